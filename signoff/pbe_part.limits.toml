@@ -1,0 +1,30 @@
+# Menorca-PBE partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[timing]
+max_delay_ns = 1.176
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.2
+macro_mw.fakeram7_64x256 = 2.5
