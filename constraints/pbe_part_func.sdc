@@ -1,0 +1,47 @@
+# CLOCKS
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The park macro and the tile banks have typical views only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Functional mode holds the scan enable low, which leaves the scan inputs of every flop untimed.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Every input but the control word comes from a top register
+set early_inputs [get_ports -filter "direction == input" {part_rst_n note_* ord_free quad_valid quad_quad* quad_buf quad_ordinal* quad_credit quad_cover* quad_live* quad_depth* quad_color* clear_value* stage_free* drain_free scan_*}]
+set_input_delay {*}$outside -max 550 $early_inputs
+set_input_delay {*}$outside -min 0 $early_inputs
+
+# The top decodes the control word from its render state read in the same cycle.
+set_input_delay {*}$outside -max 800 [get_ports quad_control*]
+set_input_delay {*}$outside -min 0 [get_ports quad_control*]
+
+# Outputs to registers beside the partition
+set near_outputs [get_ports -filter "direction == output" {note_free ord_* quad_free buf_drained* park_full scan_out*}]
+set_output_delay {*}$outside -max 550 $near_outputs
+set_output_delay {*}$outside -min 0 $near_outputs
+
+# Drained quads may travel to the staging column
+set drain_outputs [get_ports -filter "direction == output" drain_*]
+set_output_delay {*}$outside -max 650 $drain_outputs
+set_output_delay {*}$outside -min 0 $drain_outputs

@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The park macro and the tile banks have typical views only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Shift mode holds the scan enable high, so every chain flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# The tester's 4 ns each way holds for every port in shift, as at the top.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set inputs [get_ports -filter "direction == input" {part_rst_n note_* ord_free quad_* clear_value* stage_free* drain_free scan_*}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
