@@ -1,0 +1,30 @@
+# SYNTHESIS
+# $(1) level, $(2) top, $(3) file list, $(4) SDC, $(5) output folder
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.2
+SYNTH_MEMORY_LIMIT ?= 262144
+run_synthesis = SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_OUT_DIR=$(5) \
+  SYNTH_NETLIST=$(5)/1_synth.v SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_MEMORY_LIMIT=$(SYNTH_MEMORY_LIMIT) SYNTH_LIBS="$(LIBS_$(1))" SYNTH_LEFS="$(LEFS_$(1))" \
+  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_KEEP_MODULES="$(KEEP_MODULES_$(1))" \
+  TMPDIR=/tmp gatesyn --run-record $(5)/1_synth.record.json tools/synth.tcl > $(5)/1_synth.log 2>&1 \
+  || { tail -20 $(5)/1_synth.log; exit 1; }
+
+# LAYOUT
+# $(1) stage script, $(2) log file; the stage's settings come in the environment
+run_layout = TMPDIR=/tmp laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
+# Pictures are drawn by the open tool, which reads the layout as DEF.
+run_picture = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
+# EQUIVALENCE
+# $(1) level, $(2) top, $(3) file list, $(4) work folder, $(5) outputs that the netlist lacks
+run_reference = TMPDIR=/tmp gatesyn ref --top $(2) $(foreach lib,$(LIBS_$(1)),--lib $(lib)) \
+  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(5),--remove-port $(port)) \
+  --findings $(4)/in/ref.findings -o $(4)/in/ref.v -f $(3) > $(4)/ref.log 2>&1 \
+  || { tail -20 $(4)/ref.log; exit 1; }
+run_equivalence = cd $(4) && TMPDIR=/tmp eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; exit $$status
+EQUIV_WALL_S ?= 900
