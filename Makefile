@@ -1,0 +1,6 @@
+.DEFAULT_GOAL := all
+
+include mk/*.mk
+
+.PHONY: all
+all: flow

@@ -1,0 +1,293 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set db [ord::get_db]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc master_size {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name"
+  }
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc area_of {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-28s %-20s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+}
+
+# OUTLINE
+if {$level eq "pbe_part"} {
+  # The outline follows from the synthesized area. Flops are counted at the size of their scan
+  # twins, spares at their share of cell area, and taps by rows.
+  set cell_area 0.0
+  set macro_area 0.0
+  set bank_height 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [area_of $master]}]
+      continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + [area_of $master]}]
+  }
+  lassign [master_size $tap_cell] tap_width tap_height
+  set tap_area 0.0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set core_area [expr {($cell_area * (1 + $spare_share) + $tap_area + $macro_area) / $core_utilization}]
+    set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
+    set core_height [snap [expr {$core_width * $aspect_ratio}] $row_height]
+    set rows [expr {round($core_height / $row_height)}]
+    set taps_per_row [expr {$core_width / (2.0 * $tap_distance) + 2}]
+    set tap_area [expr {$rows * $taps_per_row * $tap_width * $tap_height}]
+  }
+  puts [format "outline: cells %.1f um2 (scan flops), spares %.1f, taps %.1f, macros %.1f, core %.3f x %.3f" \
+    $cell_area [expr {$cell_area * $spare_share}] $tap_area $macro_area $core_width $core_height]
+} else {
+  # The top follows from the partition row, its channels, the strip under it and the staging column.
+  lassign [master_size pbe_part] part_width part_height
+  lassign [master_size fakeram_256x128] staging_width staging_height
+  set row_width [expr {4 * $part_width + 3 * $part_channel}]
+  set column_width [expr {2 * ($pin_channel + $staging_width)}]
+  set core_width [snap [expr {$west_channel + $row_width + $column_width}] $site_width]
+  set core_height [snap [expr {$strip_height + $part_height}] $row_height]
+  puts [format "outline: partition %.3f x %.3f, row %.3f, column %.3f, core %.3f x %.3f" \
+    $part_width $part_height $row_width $column_width $core_width $core_height]
+}
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx [expr {$core_urx + $core_margin}]
+set die_ury [expr {$core_ury + $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_urx $die_ury] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury] -site asap7sc7p5t
+
+# TRACKS
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_layers
+
+# MACROS
+proc one_of {master} {
+  set found [instances_of $master]
+  if {[llength $found] != 1} {
+    error "expected one $master, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+if {$level eq "pbe_part"} {
+  # Banks stacked on the east edge from the top down, pins facing west. The park macro sits on
+  # the west edge level with the bottom of the stack, mirrored so that its pins face east.
+  set banks [instances_of fakeregfile_128x64]
+  if {[llength $banks] != 4} {
+    error "expected four banks, found [llength $banks]"
+  }
+  lassign [master_size fakeregfile_128x64] bank_width bank_height
+  set stack_bottom [expr {$core_ury - 4 * $bank_height}]
+  set index 0
+  foreach bank $banks {
+    place_fixed $bank [expr {$core_urx - $bank_width}] [expr {$stack_bottom + $index * $bank_height}] R0
+    incr index
+  }
+  place_fixed [one_of fakeram7_64x256] $core_llx $stack_bottom MY
+} else {
+  set parts [instances_of pbe_part]
+  if {[llength $parts] != 4} {
+    error "expected four partitions, found [llength $parts]"
+  }
+  set row_y [expr {$core_lly + $strip_height}]
+  set x [expr {$core_llx + $west_channel}]
+  foreach part $parts {
+    place_fixed $part $x $row_y R0
+    set x [expr {$x + $part_width + $part_channel}]
+  }
+
+  # Staging buffers side by side east of the row, each with a pin channel on its west side.
+  set x [expr {$x - $part_channel}]
+  set column_x $x
+  foreach staging [instances_of fakeram_256x128] {
+    set x [expr {$x + $pin_channel}]
+    place_fixed $staging $x $row_y R0
+    set x [expr {$x + $staging_width}]
+  }
+
+  # Render state copies back to back at the middle of the strip, pins facing outwards.
+  set copies [instances_of fakeram7_64x256]
+  if {[llength $copies] != 2} {
+    error "expected two render state copies, found [llength $copies]"
+  }
+  lassign [master_size fakeram7_64x256] copy_width copy_height
+  set middle [expr {[snap [expr {($core_llx + $core_urx) / 2.0}] $site_width]}]
+  set copy_y [snap [expr {$core_lly + ($strip_height - $copy_height) / 2.0}] $row_height]
+  place_fixed [lindex $copies 0] [expr {$middle - $copy_width}] $copy_y R0
+  place_fixed [lindex $copies 1] $middle $copy_y MY
+}
+
+# PINS
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc track_of {layer_name direction} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
+  if {$direction eq "x"} {
+    return [list [microns [lindex [$grid getGridX] 0]] [microns [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]]]
+  }
+  return [list [microns [lindex [$grid getGridY] 0]] [microns [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]]]
+}
+
+# Spreads the pins evenly between two points of one edge, each on a track of its layer.
+proc place_pin_row {names layer edge from to} {
+  if {[llength $names] == 0} {
+    return
+  }
+  set along [expr {$edge in {south north} ? "x" : "y"}]
+  lassign [track_of $layer $along] offset pitch
+  set step [expr {floor(($to - $from) / [llength $names] / $pitch) * $pitch}]
+  if {$step < 2 * $pitch} {
+    error "[llength $names] pins do not fit between $from and $to on $layer"
+  }
+  set position [expr {$from + $step / 2.0}]
+  foreach name $names {
+    set track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      south {place_pin -pin_name $name -layer $layer -location [list $track [expr {$::pin_depth / 2}]] \
+               -pin_size [list [expr {$pitch / 2}] $::pin_depth]}
+      west {place_pin -pin_name $name -layer $layer -location [list [expr {$::pin_depth / 2}] $track] \
+              -pin_size [list $::pin_depth [expr {$pitch / 2}]]}
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+proc read_pin_map {file} {
+  set names {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[$::block findBTerm $line] eq "NULL"} {
+      error "$file names $line, which is no port"
+    }
+    lappend names $line
+  }
+  close $handle
+  return $names
+}
+
+if {$level eq "pbe_part"} {
+  set south {}
+  foreach group $south_pin_groups {
+    foreach pattern $group {
+      foreach name [port_names $pattern] {
+        if {$name ni $south} {
+          lappend south $name
+        }
+      }
+    }
+  }
+  place_pin_row $south $pin_layer south $core_llx $core_urx
+} else {
+  # Shader pins in the shader core's order, split around the clock entry at the middle.
+  # The L2 pins follow the L2 slice's order under the staging column.
+  set shader [read_pin_map $shader_pin_map]
+  set l2 [read_pin_map $l2_pin_map]
+  set clock_pins {}
+  foreach pattern $clock_pin_patterns {
+    lappend clock_pins {*}[port_names $pattern]
+  }
+  foreach prefix {disp_ ord_ ret_} {
+    foreach name [port_names $prefix*] {
+      if {$name ni $shader} {
+        error "$name is missing from the shader core's pin map"
+      }
+    }
+  }
+  foreach name [port_names l2_*] {
+    if {$name ni $l2} {
+      error "$name is missing from the L2 slice's pin map"
+    }
+  }
+  set l2_from $column_x
+  set middle_gap [expr {[llength $clock_pins] * 2.0}]
+  set half [expr {[llength $shader] / 2}]
+  set middle [expr {($core_llx + $core_urx) / 2.0}]
+  place_pin_row [lrange $shader 0 [expr {$half - 1}]] $pin_layer south $core_llx [expr {$middle - $middle_gap / 2}]
+  place_pin_row $clock_pins $pin_layer south [expr {$middle - $middle_gap / 2}] [expr {$middle + $middle_gap / 2}]
+  place_pin_row [lrange $shader $half end] $pin_layer south [expr {$middle + $middle_gap / 2}] $l2_from
+  place_pin_row $l2 $pin_layer south $l2_from $core_urx
+
+  set west {}
+  foreach pattern $west_pin_patterns {
+    lappend west {*}[port_names $pattern]
+  }
+  place_pin_row $west $west_pin_layer west $core_lly $core_ury
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a place: [lrange $unplaced 0 20]"
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# REPORT
+set std_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $master]}]
+  } else {
+    set std_area [expr {$std_area + [area_of $master]}]
+  }
+}
+set report [open $report_dir/$stage.rpt w]
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_urx $die_ury $core_width $core_height]
+puts $report [format "cells and taps %.1f um2, macros %.1f um2, utilization %.1f%% before scan and spares" \
+  $std_area $macro_area [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $report [format "%-28s %-20s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+close $report
+puts [exec cat $report_dir/$stage.rpt]
+
+write_stage

@@ -1,0 +1,67 @@
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+source $::env(SETTINGS)
+
+# LIBRARIES AND DESIGN
+# The netlist stage starts from LEF; later stages carry the libraries in the database.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+if {[file extension $::env(IN_DB)] eq ".odb"} {
+  read_db $::env(IN_DB)
+} else {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(IN_DB)
+  link_design $level
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS
+# The read is kept in its own report, where a constraint that matches nothing shows.
+sta::redirect_file_begin $report_dir/$stage.sdc.log
+read_sdc $::env(SDC)
+sta::redirect_file_end
+puts [exec cat $report_dir/$stage.sdc.log]
+
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $::env(DONT_USE)
+
+# Routing layers need tracks, which the floorplan makes.
+proc set_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_layer-$::max_routing_layer
+}
+if {[file extension $::env(IN_DB)] eq ".odb"} {
+  set_layers
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc instances_of {masters} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc write_stage {} {
+  write_db $::env(OUT_DB)
+}
