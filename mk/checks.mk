@@ -1,0 +1,35 @@
+B ?= build
+
+# FLOORPLAN AND SCAN CHECK
+# The check runs in the open tool, which reads the placed design as DEF.
+FLOORPLAN_STAGE := 6_scan_stitch
+run_floorplan_check = TMPDIR=/tmp openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+
+$(B)/c/%/$(FLOORPLAN_STAGE).def: $(B)/%/$(FLOORPLAN_STAGE).odb checks/export_def.tcl
+	@mkdir -p $(@D)
+	@IN_DB=$< OUT_DEF=$@ $(call run_layout,checks/export_def.tcl,$(B)/c/$*/export_def.log)
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: check-floorplan-pbe_part
+
+check-floorplan-%: $(B)/c/%/$(FLOORPLAN_STAGE).def checks/floorplan_check.tcl
+	@echo "== $* floorplan and scan check"
+	@LEVEL=$* SETTINGS=flow/$*.cfg.tcl DEF=$< LEFS="$(LEFS_$*)" $(run_floorplan_check) > $(B)/c/$*/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE) |^floorplan check' $(B)/c/$*/floorplan_check.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(B)/c/$*/floorplan_check.log; exit 1; fi
+
+# The bad case breaks every rule once. The check must fail on each of them and on nothing else.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad: checks/floorplan_check.tcl $(BAD_CASE)/pbe_part.def $(BAD_CASE)/settings.tcl $(BAD_CASE)/expected
+	@echo "== floorplan check on a bad case"
+	@mkdir -p $(B)/c
+	@LEVEL=pbe_part SETTINGS=$(BAD_CASE)/settings.tcl DEF=$(BAD_CASE)/pbe_part.def LEFS="$(LEFS_pbe_part)" \
+	  $(run_floorplan_check) > $(B)/c/floorplan_bad.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE) |^floorplan check' $(B)/c/floorplan_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "the check ended with $$status, not 1"; exit 1; fi; \
+	  for rule in $$(cat $(BAD_CASE)/expected); do \
+	    grep -q "^FAIL $$rule:" $(B)/c/floorplan_bad.log || { echo "the check passed $$rule on the bad case"; exit 1; }; \
+	  done; \
+	  grep -q "^floorplan check of pbe_part: 0 passed, $$(wc -l < $(BAD_CASE)/expected) failed" $(B)/c/floorplan_bad.log \
+	    || { echo "the bad case failed other rules than expected"; exit 1; }; \
+	  echo "the check failed the bad case as expected"

@@ -1,0 +1,2 @@
+source flow/pbe_part.cfg.tcl
+set max_routing_layer M6
