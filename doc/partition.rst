@@ -76,11 +76,10 @@ Bank arbiter
 =================== ===== ============= ================================================
 Signal              Width From          Description
 =================== ===== ============= ================================================
-``slot_end``        1     bank_arbiter  the current cycle ends at a slot boundary
 ``ready_any``       1     part_park     some park entry is ready
 ``drain_request``   1     part_blend    the drain wants the next slot
-``blend_grant``     1     bank_arbiter  ``slot_end`` and ``ready_any``
-``drain_grant``     1     bank_arbiter  ``slot_end`` and ``drain_request``, without ``ready_any``
+``blend_grant``     1     bank_arbiter  a quad issues at the next edge
+``drain_grant``     1     bank_arbiter  the drain takes the slot that starts at the next edge
 =================== ===== ============= ================================================
 
-``slot_end`` comes from the slot phase register, which toggles every cycle and is low in the first cycle after reset. Both grants are combinational and at most one is high. A blend grant issues a quad at the boundary edge ``s``, whose reads take the bank read ports at edges ``s+1`` (banks 0 and 1) and ``s+2`` (banks 2 and 3). A drain grant gives the drain the same two edges, at each of which it reads one quad from all four banks. ``drain_request`` must come from registers of ``part_blend`` and not from either grant.
+The arbiter keeps the slot phase in a register (``slot_end``), which toggles every cycle and is low in the first cycle after reset. When ``slot_end`` is high the cycle ends at a slot boundary, and the arbiter grants blending if ``ready_any`` is high, else the drain if it asks. Both grants are combinational and at most one is high. A blend grant issues a quad at the boundary edge ``s``, whose reads take the bank read ports at edges ``s+1`` (banks 0 and 1) and ``s+2`` (banks 2 and 3). A drain grant gives the drain the same two edges, at each of which it reads one quad from all four banks. ``drain_request`` must come from registers of ``part_blend`` and not from either grant.

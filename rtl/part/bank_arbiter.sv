@@ -4,12 +4,13 @@ module bank_arbiter (
   input  logic rst_n,
   input  logic ready_any,
   input  logic drain_request,
-  output logic slot_end,
   output logic blend_grant,
   output logic drain_grant
 );
 
   // SLOT PHASE
+  logic slot_end;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_end <= 1'b0;

@@ -183,7 +183,6 @@ module pbe_part
   );
 
   // BANK ARBITER
-  logic slot_end;
   logic drain_request;
   logic drain_grant;
 
@@ -192,7 +191,6 @@ module pbe_part
     .rst_n         (rst_n),
     .ready_any     (ready_any),
     .drain_request (drain_request),
-    .slot_end      (slot_end),
     .blend_grant   (blend_grant),
     .drain_grant   (drain_grant)
   );
@@ -201,7 +199,6 @@ module pbe_part
   part_blend u_blend (
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_buf       (issue_buf),
     .issue_quad      (issue_quad),
@@ -218,7 +215,6 @@ module pbe_part
     .release_cover   (release_cover),
     .release_ordinal (release_ordinal),
     .release_credit  (release_credit),
-    .slot_end        (slot_end),
     .drain_request   (drain_request),
     .drain_grant     (drain_grant),
     .drain_pending   (drain_pending),
