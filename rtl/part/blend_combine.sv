@@ -7,16 +7,23 @@ module blend_combine
   input  logic       write_enable,          // the channel is in the color write mask
   input  logic [7:0] source,
   input  logic [7:0] destination,
-  input  logic [7:0] source_product,        // source times its factor
-  input  logic [7:0] destination_product,   // destination times its factor
+  input  logic [7:0] source_high,           // source times its factor, before the increment
+  input  logic       source_round_up,
+  input  logic [7:0] destination_high,
+  input  logic       destination_round_up,
   output logic [7:0] result
 );
 
+  logic [7:0] source_product;
+  logic [7:0] destination_product;
   logic [8:0] sum;
   logic [8:0] difference;
   logic [8:0] reverse_difference;
   logic       source_less;
   logic [7:0] blended;
+
+  assign source_product = source_high + {7'd0, source_round_up};
+  assign destination_product = destination_high + {7'd0, destination_round_up};
 
   assign sum = {1'b0, source_product} + {1'b0, destination_product};
   assign difference = {1'b0, source_product} - {1'b0, destination_product};

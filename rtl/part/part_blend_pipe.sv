@@ -92,8 +92,10 @@ module part_blend_pipe
   // PRODUCT STAGE RESULTS, ONE PAIR
   logic [1:0][3:0][7:0] product_source;
   logic [1:0][31:0]     product_destination;
-  logic [1:0][3:0][7:0] source_product;
-  logic [1:0][3:0][7:0] destination_product;
+  logic [1:0][3:0][7:0] source_high;
+  logic [1:0][3:0]      source_round_up;
+  logic [1:0][3:0][7:0] destination_high;
+  logic [1:0][3:0]      destination_round_up;
   logic [1:0][23:0]     product_depth;
   logic [1:0][7:0]      product_stencil;
   logic [1:0]           product_pass;
@@ -219,7 +221,9 @@ module part_blend_pipe
     logic [3:0][7:0] destination_color;
     logic [3:0][7:0] constant;
     logic [3:0][7:0] multiplied_source;
+    logic [3:0]      rounded_source;
     logic [3:0][7:0] multiplied_destination;
+    logic [3:0]      rounded_destination;
     logic            pass;
     logic [7:0]      stencil;
 
@@ -254,15 +258,17 @@ module part_blend_pipe
       );
 
       unorm8_multiply u_source_product (
-        .a       (tested_source[j][c]),
-        .b       (source_factor),
-        .product (multiplied_source[c])
+        .a        (tested_source[j][c]),
+        .b        (source_factor),
+        .high     (multiplied_source[c]),
+        .round_up (rounded_source[c])
       );
 
       unorm8_multiply u_destination_product (
-        .a       (destination_color[c]),
-        .b       (destination_factor),
-        .product (multiplied_destination[c])
+        .a        (destination_color[c]),
+        .b        (destination_factor),
+        .high     (multiplied_destination[c]),
+        .round_up (rounded_destination[c])
       );
     end
 
@@ -282,8 +288,10 @@ module part_blend_pipe
     always_ff @(posedge clk) begin
       product_source[j] <= tested_source[j];
       product_destination[j] <= destination_color;
-      source_product[j] <= multiplied_source;
-      destination_product[j] <= multiplied_destination;
+      source_high[j] <= multiplied_source;
+      source_round_up[j] <= rounded_source;
+      destination_high[j] <= multiplied_destination;
+      destination_round_up[j] <= rounded_destination;
       product_stencil[j] <= stencil;
       product_pass[j] <= pass;
       product_write[j] <= tested_write[j];
@@ -312,14 +320,16 @@ module part_blend_pipe
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
       blend_combine u_combine (
-        .blend_enable        (product_blend_enable),
-        .operation           (c == 3 ? product_alpha_op : product_color_op),
-        .write_enable        (product_write_mask[c]),
-        .source              (product_source[j][c]),
-        .destination         (product_destination[j][8 * c +: 8]),
-        .source_product      (source_product[j][c]),
-        .destination_product (destination_product[j][c]),
-        .result              (blended[c])
+        .blend_enable         (product_blend_enable),
+        .operation            (c == 3 ? product_alpha_op : product_color_op),
+        .write_enable         (product_write_mask[c]),
+        .source               (product_source[j][c]),
+        .destination          (product_destination[j][8 * c +: 8]),
+        .source_high          (source_high[j][c]),
+        .source_round_up      (source_round_up[j][c]),
+        .destination_high     (destination_high[j][c]),
+        .destination_round_up (destination_round_up[j][c]),
+        .result               (blended[c])
       );
     end
 
