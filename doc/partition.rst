@@ -35,10 +35,10 @@ Signal              Width Description
 ``issue_live``      4     pixels not discarded by the shader
 ``issue_depth``     96    D24 depth, pixel 0 in the low bits
 ``issue_control``   101   control word (``control_t``)
-``park_color``      256   park macro read data, valid only in the cycle after ``s+1``
+``park_color``      256   park macro read data, valid in the two cycles after ``s+1``
 =================== ===== ==============================================================
 
-``park_color`` is the macro's output, not a register. The park reads the issued entry at edge ``s+1`` and at no other time, and the macro holds its output until its next read.
+``park_color`` is the macro's output, not a register. The park reads the issued entry at edge ``s+1`` and at no other time, and the macro holds its output until its next read, which is at ``s+3`` at the earliest. The datapath converts pixels 0 and 1 in the first cycle after ``s+1`` and pixels 2 and 3 in the second.
 
 Release
 ~~~~~~~
@@ -83,3 +83,75 @@ Signal              Width From          Description
 =================== ===== ============= ================================================
 
 The arbiter keeps the slot phase in a register (``slot_end``), which toggles every cycle and is low in the first cycle after reset. When ``slot_end`` is high the cycle ends at a slot boundary, and the arbiter grants blending if ``ready_any`` is high, else the drain if it asks. Both grants are combinational and at most one is high. A blend grant issues a quad at the boundary edge ``s``, whose reads take the bank read ports at edges ``s+1`` (banks 0 and 1) and ``s+2`` (banks 2 and 3). A drain grant gives the drain the same two edges, at each of which it reads one quad from all four banks. ``drain_request`` must come from registers of ``part_blend`` and not from either grant.
+
+Datapath
+--------
+
+``part_blend`` holds the four tile banks, the cleared flags, the blend pipeline (``part_blend_pipe``) and the drain (``part_drain``). The blend pipeline handles one pixel pair per cycle. Pixels 0 and 1 of a quad go first and pixels 2 and 3 follow one cycle behind, so every stage holds one pair and a quad passes through each stage in two cycles. This matches the issue rate of one quad every two cycles and sizes the arithmetic for two pixels: eight converters, sixteen 8x8 multipliers and eight combine units.
+
+Pipeline registers
+~~~~~~~~~~~~~~~~~~
+
+Edges count from the issue edge ``s``. Registers loaded once per quad hold for two cycles, and the pair registers are loaded in every cycle.
+
+====== ====================================================== ===========================================================
+Edge   Registers loaded                                       Logic in the cycle before the edge
+====== ====================================================== ===========================================================
+s+1    test register (depth of four pixels, test state,       bank 0 and 1 read address from the issue bundle
+       buffer, written pixels); cleared flags of the quad
+s+2    tested pair 0/1 (source in UNORM8, destination word,   clear substitution, depth and stencil test and conversion
+       incoming depth, both test results); blend control      of pixels 0 and 1; bank 2 and 3 read address
+s+3    product pair 0/1 (sixteen products as high byte and    factors, products, stencil update and depth choice of
+       carry, new stencil and depth, pass); tested pair 2/3;  pixels 0 and 1; test and conversion of pixels 2 and 3
+       combine control
+s+4    merged words of pixels 0 and 1; product pair 2/3       combine of pixels 0 and 1; products of pixels 2 and 3
+s+5    merged words of pixels 2 and 3, write enables, quad    combine of pixels 2 and 3
+       fields for the write and the release
+s+6    bank write; ``release_valid``                          none: the write is presented from the merged registers
+====== ====================================================== ===========================================================
+
+The merged quad fields hold until ``s+7``, so they are the release register as well, and the release fields are valid in the cycle after the write edge. Bank data and the cleared flags read at ``s+1`` hold until the next read of bank 0, which is at ``s+3`` at the earliest, so pixels 2 and 3 are tested against banks 2 and 3 and the same flag register one cycle later. The pipeline holds about 1,300 flip-flops and the cleared flags 512.
+
+Arithmetic
+~~~~~~~~~~
+
+- Conversion multiplies the 11-bit significand by 255 as ``256m - m`` and shifts right by ``24 - exponent`` to get the result in half steps, then rounds half up. Only exponents 6 to 14 need the shift: below 6 (subnormals included) the result is 0, and from 15 up (infinity included) it is 255. Negative values, negative zero and NaN give 0.
+- A product ``mul(a, b)`` is the high byte of ``t = a*b + 128`` plus the carry out of the low byte added to the high byte. This equals ``(t + (t >> 8)) >> 8`` because the high byte is at most 254. The product stage registers the high byte and the carry, and the combine stage adds them, which keeps a carry chain out of the stage behind the multiplier.
+- A factor of the form 255 minus x is the bitwise inverse of x. Source alpha saturate is ``min(s.a, ~d.a)`` for the color channels and 255 for alpha.
+- The combine stage forms the 9-bit sum and both differences of the two products and saturates them. Min and max compare source and destination directly. With blending disabled the result is the source. Channels outside the write mask, and every channel of a failing pixel, keep the destination.
+- The stencil operation is chosen from both test results in the product stage. Depth is replaced when the pixel passes and both depth enables are set.
+
+The conversion was checked against a real-arithmetic computation over all 65,536 inputs, and the product over all 65,536 operand pairs.
+
+Clear values
+~~~~~~~~~~~~
+
+The cleared flags are 128 words of four flip-flops, one word per ``{buffer, local quad}``, and reset sets every flag. They are read with the address of bank 0. A blend issue reads bank 0 in the first cycle of its slot and the drain reads it in both cycles, so one read port serves both. The bank write clears the flags of the pixels that it writes, at the write edge. A drain read sets all four flags of its quad at the read edge.
+
+In the test stage a flagged pixel's bank word is replaced by the buffer's word of ``clear_value_q`` before the tests. Every written pixel stores a whole word, so channels outside the write mask, depth and stencil are taken from the clear values, and no part of the previous tile survives a write.
+
+A second quad at the same position with disjoint pixels can issue while the first one is still in the pipeline. It then reads stale words and flags for the first quad's pixels, but it tests and writes only its own pixels, because each bank holds one pixel of the quad.
+
+Drain schedule
+~~~~~~~~~~~~~~
+
+- The drain starts on a pending buffer when it is idle and ``stage_free_q`` of that buffer is high. When both buffers are pending it takes the one that it did not drain last. ``stage_free_q`` is checked at the start only.
+- It asks for a slot while at least two drain places are free, counting those already reserved. A grant reserves two places, and each ``drain_free_q`` pulse returns one.
+- A slot granted at boundary edge ``g`` reads quad ``2n`` at ``g+1`` and quad ``2n+1`` at ``g+2`` from all four banks, in local quad order, and sets their flags at those edges. Flagged pixels go out as the clear color. ``drain_valid`` follows each read by one cycle.
+- After the 32nd grant the drain stops asking. ``drain_done`` is registered at the edge that reads quad 63, so ``buf_drained`` leaves the partition in the same cycle as the last ``drain_valid``. The clear color is still used in the cycle after that edge. The top cannot latch new clear values for the buffer before it has seen ``buf_drained``.
+- With no blending and the top freeing a place in every cycle, a drain takes 64 cycles.
+
+Assertions
+~~~~~~~~~~
+
+================================= ==============================================================
+Assertion                         Never happens
+================================= ==============================================================
+``issue_spacing``                 two issues less than two cycles apart
+``drain_of_busy_buffer``          a drain read of a buffer with a quad between issue and release
+``write_drain_collision``         a bank write and a drain read of one word in one cycle
+``read_port_collision``           blend and drain reads in one cycle
+``set_clear_collision``           a flag set by the drain and cleared by a write in one cycle
+``grant_without_request``         a drain grant without a request
+``places_underflow``              more places reserved than the top holds
+================================= ==============================================================
