@@ -38,7 +38,7 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 read_rtl -top $top {*}$files
 link_design $top
-read_sdc $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages

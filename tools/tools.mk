@@ -3,7 +3,7 @@
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.2
 SYNTH_MEMORY_LIMIT ?= 262144
-run_synthesis = SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_OUT_DIR=$(5) \
+run_synthesis = SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_OUT_DIR=$(5) \
   SYNTH_NETLIST=$(5)/1_synth.v SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_MEMORY_LIMIT=$(SYNTH_MEMORY_LIMIT) SYNTH_LIBS="$(LIBS_$(1))" SYNTH_LEFS="$(LEFS_$(1))" \
   SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_KEEP_MODULES="$(KEEP_MODULES_$(1))" \
@@ -16,7 +16,7 @@ run_layout = TMPDIR=/tmp laypnr -exit -no_init -no_splash -threads $(THREADS) -l
   || { tail -20 $(2); exit 1; }
 
 # Pictures are drawn by the open tool, which reads the layout as DEF.
-run_picture = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui $(1) > $(2) 2>&1 \
+run_picture = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 
 # EQUIVALENCE
