@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 # REPAIR
-# Slew, capacitance and fanout first, which also builds the tree on scan_en, then setup.
+# Slew, capacitance and fanout first, then setup. The SDC holds scan_en by case analysis, so
+# its net is buffered only when asked for.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # LEGALIZATION

@@ -38,6 +38,7 @@ RTL_pbe_part = $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv))
 RTL_menorca_pbe = $(RTL_pbe_part) $(sort $(wildcard rtl/top/*.sv))
 SDC_pbe_part = constraints/pbe_part_func.sdc
 SDC_menorca_pbe = constraints/menorca_pbe_func.sdc
+SDC_HELPER_DIR := /opt/signoff
 CLOCKS_pbe_part := core_clk
 CLOCKS_menorca_pbe := core_clk cfg_clk
 
@@ -112,9 +113,11 @@ $(PART_VIEWS) &: $(B)/pbe_part/abstract.hash
 	  $(call run_layout,flow/abstract.tcl,$(B)/pbe_part/abstract.log)
 
 # PICTURES
-doc/images/%_placed.png: $(B)/%/7_detail_place.odb flow/picture.tcl
+IMAGE_WIDTH_pbe_part := 360
+IMAGE_WIDTH_menorca_pbe := 640
+doc/images/%_placed.png: $(B)/%/7_detail_place.odb flow/picture.tcl $(B)/pbe_part/pbe_part.lef
 	@echo "== $* picture"
-	@LEVEL=$* BUILD_DIR=$(B)/$* LEFS="$(LEFS_$*)" IMAGE=$@ \
+	@LEVEL=$* BUILD_DIR=$(B)/$* LEFS="$(LEFS_$*)" IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	  $(call run_picture,flow/picture.tcl,$(B)/$*/picture.log)
 
 # EQUIVALENCE

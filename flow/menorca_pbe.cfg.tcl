@@ -1,0 +1,54 @@
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set clock_wire_layer M5
+
+# FLOORPLAN
+# Sizes in um. The strip under the partition row holds the render state copies (46.8 um) with
+# their pin registers around them.
+set core_margin 1.08
+set macro_halo 1.0
+set macro_orientations {R0 MY}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set part_channel 10.0                ;# between partitions, at most 12
+set west_channel 10.0                ;# west of u_part0, beside the AXI4-Lite and scan pins
+set strip_height 55.08               ;# 204 rows
+set pin_channel 10.0                 ;# before the pin edge of each staging buffer
+
+# PINS
+set pin_layer M5
+set west_pin_layer M4
+set pin_depth 0.288
+set shader_pin_map flow/pinmap/shader_core.map
+set l2_pin_map flow/pinmap/l2_slice.map
+set clock_pin_patterns {core_clk cfg_clk core_rst_n cfg_rst_n}
+set west_pin_patterns {csr_* scan_en scan_in* scan_out*}
+
+# POWER GRID
+# Straps as width, spacing, pitch and offset in um. M6 and M7 run over the whole die and the
+# supply pins are on M7.
+set rail_width 0.018
+set strap_layers {M5 M6 M7}
+set straps {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 10.8 1.0}
+  M7 {0.544 0.128 10.8 2.0}
+}
+set boundary_strap_layers {M6 M7}
+set cut_pitches {M6-M7 {0.08 0.08}}
+
+# SCAN
+set scan_exclude_patterns {*reset_sync*}
+set scan_chain_ports {
+  core_clk {64 65 66 67 68 69 70 71}
+  cfg_clk {72}
+}
+set scan_max_flops 1000
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.45
+set place_seed 1
+set setup_margin 0.0
