@@ -27,21 +27,21 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Every input but the control word comes from a top register
-set early_inputs [get_ports -filter "direction == input" {part_rst_n note_* ord_free quad_valid quad_quad* quad_buf quad_ordinal* quad_credit quad_cover* quad_live* quad_depth* quad_color* clear_value* stage_free* drain_free scan_*}]
-set_input_delay {*}$outside -max 550 $early_inputs
-set_input_delay {*}$outside -min 0 $early_inputs
+# Inputs from top registers
+set link_inputs [get_ports -filter "direction == input" {part_rst_n note_* ord_free quad_valid quad_quad* quad_buf quad_ordinal* quad_credit quad_cover* quad_live* quad_depth* quad_color* clear_value* stage_free* drain_free scan_*}]
+set_input_delay {*}$outside -max 600 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
 
-# The top decodes the control word from its render state read in the same cycle.
-set_input_delay {*}$outside -max 800 [get_ports quad_control*]
+# The top decodes the control word from a render state read in the same cycle, so it arrives late.
+set_input_delay {*}$outside -max 750 [get_ports quad_control*]
 set_input_delay {*}$outside -min 0 [get_ports quad_control*]
 
-# Outputs to registers beside the partition
-set near_outputs [get_ports -filter "direction == output" {note_free ord_* quad_free buf_drained* park_full scan_out*}]
-set_output_delay {*}$outside -max 550 $near_outputs
-set_output_delay {*}$outside -min 0 $near_outputs
+# Outputs to top registers in the strip
+set link_outputs [get_ports -filter "direction == output" {note_free ord_* quad_free buf_drained* park_full scan_out*}]
+set_output_delay {*}$outside -max 600 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
 
-# Drained quads may travel to the staging column
+# Drained quads travel to the staging column at the east end
 set drain_outputs [get_ports -filter "direction == output" drain_*]
-set_output_delay {*}$outside -max 650 $drain_outputs
+set_output_delay {*}$outside -max 700 $drain_outputs
 set_output_delay {*}$outside -min 0 $drain_outputs

@@ -1,0 +1,106 @@
+Constraints
+===========
+
+Menorca-PBE is timed in two modes at each level: functional (``func``) and scan shift (``shift``). Each level has one SDC for each mode in ``constraints/``, in ps and fF, and the same files serve synthesis, layout and sign-off. The top level uses ``core_clk`` and ``cfg_clk``, the partition ``core_clk`` alone.
+
+Clocks
+------
+
+=============== ======================================== ============ ============
+Clock           Source                                   ``func``     ``shift``
+=============== ======================================== ============ ============
+``core_clk``    its port                                 1176 ps      10 ns
+``cfg_clk``     its port, generated from ``core_clk``    2352 ps (/2) 10 ns (/1)
+=============== ======================================== ============ ============
+
+- The shader core divides ``core_clk`` by two and delivers ``cfg_clk`` with rising edges aligned. We declare it as a generated clock on its own port, so every path between the domains is timed as synchronous and one ``core_clk`` period wide. The timer notes that no path leads from ``core_clk`` to the ``cfg_clk`` port. That is expected, since the divider is outside the block, and ``cfg_clk`` then takes its own port as its source.
+- In shift the tester drives both clock pins from one source at 10 ns, so ``cfg_clk`` stays in the ``core_clk`` domain, undivided.
+- Uncertainty is 35 ps for setup and 8 ps for hold in both modes.
+- Cells and nets take a 5% derate early and late. The SRAM macros have typical views only, so their cell delays take 10% (``fakeram7_64x256`` and ``fakeregfile_128x64`` in the partition, ``fakeram7_64x256`` and ``fakeram_256x128`` at the top). Every figure through them is an estimate.
+
+Modes
+-----
+
+- ``func`` holds ``scan_en`` at 0, which leaves the scan inputs of the flops untimed.
+- ``shift`` holds ``scan_en`` at 1, so every chain flop takes its scan input.
+
+Top ports
+---------
+
+Delays count from the mean clock arrival at the port registers. The SDC takes the reference register from the sign-off helper (``at_mean_arrival``), which gives the bare clock before the tree is built. Every minimum delay is 0. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
+
+======================================= ============ ============ ============
+Ports                                   Clock        ``func``     ``shift``
+======================================= ============ ============ ============
+``disp_*``                              ``core_clk`` 470 ps       4.0 ns
+``ret_*``, ``ord_*``                    ``core_clk`` 530 ps       4.0 ns
+``l2_*``                                ``core_clk`` 590 ps       4.0 ns
+``csr_*``                               ``cfg_clk``  1300 ps      4.0 ns
+``scan_in``, ``scan_out`` chains 0-71   ``core_clk`` 590 ps       4.0 ns
+``scan_in``, ``scan_out`` chain 72      ``cfg_clk``  590 ps       4.0 ns
+``scan_en``                             ``core_clk`` 590 ps       4.0 ns
+======================================= ============ ============ ============
+
+Each budget applies in both directions. The reset pins have no input delay, because they are asynchronous (see below).
+
+Partition ports
+---------------
+
+The partition's budgets are our own and are not locked. Every partition input goes straight into a boundary register and every output comes straight from one, so each boundary path runs from a register in the top, over the top's wire to the partition pin, to a register inside the partition (or the reverse). Such a path has 1141 ps once the setup uncertainty is taken off. An input delay is the top's share of it, and an output delay is the top's share on the way out.
+
+We size the shares from these slow-corner figures, read with OpenSTA from the kit's Liberty:
+
+- a scan flop's clock to QN is 119 ps into 10 fF, and its setup time is 58 ps.
+- a repeated wire costs about 0.8 ps per um (``BUFx8`` every 100 to 150 um of M4, with the wire's resistance added by hand).
+- a ``fakeram7_64x256`` read is 218 ps, or 240 ps with the derate.
+
+Inside the partition a boundary register lies at most about 150 um from its pin, so the partition's own part of any link is at most about 270 ps (a port buffer, the wire, and setup or clock to output).
+
+======================== ===== ======= ===================== ==================
+Link                     Dir   Budget  Top's part (estimate) Partition's share
+======================== ===== ======= ===================== ==================
+from top registers       in    600 ps  360 ps                541 ps
+control word             in    750 ps  540 ps                391 ps
+to top registers         out   600 ps  300 ps                541 ps
+drained quads            out   700 ps  442 ps                441 ps
+======================== ===== ======= ===================== ==================
+
+- Inputs from top registers are ``part_rst_n``, ``note_*``, ``ord_free``, the ``quad_*`` inputs but ``quad_control``, ``clear_value``, ``stage_free``, ``drain_free`` and the scan inputs. The top's part is a clock to QN and up to 300 um of wire.
+- The control word is ``quad_control``. The top's part is the derated read (240 ps), about 100 ps of decode and lane mux, and up to 250 um from the render state copies to the farthest partition.
+- Outputs to top registers are ``note_free``, ``ord_*``, ``quad_free``, ``buf_drained``, ``park_full`` and ``scan_out``. The top's part is up to 300 um of wire and a setup time.
+- Drained quads are the ``drain_*`` outputs. The top's part is about 480 um across the partition row to the staging column east of ``u_part3``, and a setup time.
+
+Margins follow from the table:
+
+- The control word arrives late because the top reads the render state at the steering edge and decodes it in the same cycle. Its input registers must sit by their pins, which leaves the partition about 120 ps of margin and the top about 210 ps.
+- Drained quads keep about 170 ps in the partition and 260 ps in the top. Every other link keeps more than 200 ps on each side.
+- Every minimum delay is 0. Hold at the boundary then rests on the top's clock to output, with the partition's clock pin driven early so that the registers on both sides are within 30 ps.
+- The driver (``BUFx4_ASAP7_75t_R``) and the 5 fF load stand for the top's repeater at each partition pin.
+- In shift every port has 4.0 ns each way, as at the top.
+
+The partition's timing views must be written from a copy of ``pbe_part_func.sdc`` without the ``set_driving_cell`` line, because the view would otherwise count the driver into every arc.
+
+Exceptions
+----------
+
+There are no multicycle paths, no false paths between clocks and no clock groups.
+
+================================================= =========== ================ ===============================================
+Exception                                         Level       Mode             Reason
+================================================= =========== ================ ===============================================
+``create_generated_clock cfg_clk``                top         both             the divider is in the shader core, and the
+                                                                               domains are synchronous
+``set_case_analysis`` on ``scan_en``              both        both             the mode itself (0 in ``func``, 1 in ``shift``)
+``set_timing_derate`` on the SRAM cells           both        both             typical views only
+``set_max_delay -ignore_clock_latency 1176``      top         both             the resets assert asynchronously and reach
+from ``core_rst_n`` and ``cfg_rst_n``                                          their synchronizers and the gates on the
+                                                                               ready outputs, within one ``core_clk`` period
+``set_false_path -hold`` from the same pins       top         both             an asynchronous pin has no hold relation
+================================================= =========== ================ ===============================================
+
+The reset bound is the longest that the specification allows. From ``core_rst_n`` to ``disp_ready`` it leaves 706 ps, since the output delay of 470 ps is taken off it. The sign-off configuration lists both resets as crossings: a reset scheme in ``func``, where each enters its two-stage synchronizer, and ``other`` in ``shift``, where every flop behind the synchronizers takes its scan input.
+
+Checks
+------
+
+We read every SDC with OpenSTA on the partition's first synthesized netlist and on a stand-in netlist with the top's ports. ``check_setup`` reported no unmatched name and no missing delay but on the two reset pins, which have none on purpose. The sign-off command's ``--early`` run judges the constraints of both levels in CI. Nothing has been timed on a placed or routed layout yet.
