@@ -1,0 +1,84 @@
+{
+  "top": "pbe_part",
+  "files": [
+    "rtl/common/pbe_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/park_ram.sv",
+    "rtl/common/tile_bank.sv",
+    "rtl/part/age_matrix.sv",
+    "rtl/part/bank_arbiter.sv",
+    "rtl/part/blend_combine.sv",
+    "rtl/part/blend_factor.sv",
+    "rtl/part/cleared_flags.sv",
+    "rtl/part/depth_stencil_test.sv",
+    "rtl/part/fp16_to_unorm8.sv",
+    "rtl/part/part_blend.sv",
+    "rtl/part/part_blend_pipe.sv",
+    "rtl/part/part_drain.sv",
+    "rtl/part/part_notice.sv",
+    "rtl/part/part_park.sv",
+    "rtl/part/pbe_part.sv",
+    "rtl/part/stencil_update.sv",
+    "rtl/part/unorm8_multiply.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "part_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "menorca_pbe_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/stage_ram.sv",
+      "rtl/common/state_ram.sv",
+      "rtl/top/csr_block.sv",
+      "rtl/top/dispatch_queue.sv",
+      "rtl/top/dispatch_steer.sv",
+      "rtl/top/l2_writer.sv",
+      "rtl/top/link_buffer.sv",
+      "rtl/top/menorca_pbe.sv",
+      "rtl/top/ordinal_merge.sv",
+      "rtl/top/return_lane.sv",
+      "rtl/top/return_steer.sv",
+      "rtl/top/stage_buffer.sv",
+      "rtl/top/state_decode.sv",
+      "rtl/top/tile_sequencer.sv",
+      "model/pbe_ref.sv",
+      "tb/pbe_tb_pkg.sv",
+      "tb/menorca_pbe_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part0",
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pbe_ref.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pbe_part.cfg.tcl",
+    "sdc": [
+      "constraints/pbe_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,63 @@
+include = "signoff/menorca_pbe.limits.toml"
+design = "designs/menorca_pbe.json"
+
+[files]
+synth = "build/menorca_pbe/1_synth.v"
+def = "build/menorca_pbe/final.def"
+gds = "build/menorca_pbe/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/menorca_pbe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/menorca_pbe_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+# The tile banks sit inside the partitions.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+# Four copies of the hardened partition, seen through the views of its own layout.
+[[macro]]
+name = "pbe_part"
+lef = "build/pbe_part/pbe_part.lef"
+gds = "build/pbe_part/final.gds"
+lib = { slow = "build/pbe_part/pbe_part_slow.lib", typical = "build/pbe_part/pbe_part_typical.lib", fast = "build/pbe_part/pbe_part_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside pins; each is released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift every flop behind the synchronizers takes its scan input, so the reset reaches no capture"
