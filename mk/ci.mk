@@ -1,0 +1,31 @@
+B ?= build
+SIGNOFF_JOBS ?= 3
+
+# CI
+# Every step runs even when an earlier one fails, so that one failure hides no other, and the
+# last line counts them.
+CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe check-floorplan check-floorplan-bad
+
+.PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  echo "== $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Mutants join once the bench passes on the RTL, and coverage at RTL freeze.
+ci-signoff:
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(B)/signoff-c-ci
+
+# Constraints of each level against its limits: the partition on its placed DEF, the top on
+# its synthesized netlist.
+ci-early-pbe_part: $(B)/c/pbe_part/$(FLOORPLAN_STAGE).def
+	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS) --early $< --out $(B)/signoff-c-early-pbe_part
+
+ci-early-menorca_pbe: $(B)/menorca_pbe/1_synth.v
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --early $< --out $(B)/signoff-c-early-menorca_pbe
