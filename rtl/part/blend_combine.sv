@@ -1,17 +1,15 @@
-// Blend operation and write mask of one channel, from its rounded products.
+// Blend operation and write mask of one channel, from its two biased products.
 module blend_combine
   import pbe_pkg::*;
 (
-  input  logic       blend_enable,
-  input  logic [2:0] operation,
-  input  logic       write_enable,          // the channel is in the color write mask
-  input  logic [7:0] source,
-  input  logic [7:0] destination,
-  input  logic [7:0] source_high,           // source times its factor, before the increment
-  input  logic       source_round_up,
-  input  logic [7:0] destination_high,
-  input  logic       destination_round_up,
-  output logic [7:0] result
+  input  logic        blend_enable,
+  input  logic [2:0]  operation,
+  input  logic        write_enable,         // the channel is in the color write mask
+  input  logic [7:0]  source,
+  input  logic [7:0]  destination,
+  input  logic [15:0] source_biased,        // source times its factor, plus 128
+  input  logic [15:0] destination_biased,   // destination times its factor, plus 128
+  output logic [7:0]  result
 );
 
   logic [7:0] source_product;
@@ -22,9 +20,18 @@ module blend_combine
   logic       source_less;
   logic [7:0] blended;
 
-  assign source_product = source_high + {7'd0, source_round_up};
-  assign destination_product = destination_high + {7'd0, destination_round_up};
+  // ROUNDED PRODUCTS
+  unorm8_round u_source_round (
+    .biased  (source_biased),
+    .product (source_product)
+  );
 
+  unorm8_round u_destination_round (
+    .biased  (destination_biased),
+    .product (destination_product)
+  );
+
+  // OPERANDS
   assign sum = {1'b0, source_product} + {1'b0, destination_product};
   assign difference = {1'b0, source_product} - {1'b0, destination_product};
   assign reverse_difference = {1'b0, destination_product} - {1'b0, source_product};

@@ -1,10 +1,7 @@
-// One blend factor of one channel.
-module blend_factor
-  import pbe_pkg::*;
-#(
-  parameter bit ALPHA = 1'b0                // the channel is alpha
-) (
-  input  logic [3:0] select,
+// One blend factor of one channel, from a decoded factor code.
+module blend_factor (
+  input  logic [6:0] pick,                  // from blend_factor_decode
+  input  logic       invert,
   input  logic [7:0] source,                // channel of the source color
   input  logic [7:0] source_alpha,
   input  logic [7:0] destination,
@@ -15,32 +12,20 @@ module blend_factor
 );
 
   logic [7:0] saturate;
+  logic [7:0] picked;
 
   // SOURCE ALPHA SATURATE
-  if (ALPHA) begin : g_alpha
-    assign saturate = 8'd255;
-  end else begin : g_color
-    assign saturate = (source_alpha < ~destination_alpha) ? source_alpha : ~destination_alpha;
-  end
+  assign saturate = (source_alpha < ~destination_alpha) ? source_alpha : ~destination_alpha;
 
-  always_comb begin
-    case (select)
-      BF_ONE:                      factor = 8'd255;
-      BF_SRC_COLOR:                factor = source;
-      BF_ONE_MINUS_SRC_COLOR:      factor = ~source;
-      BF_DST_COLOR:                factor = destination;
-      BF_ONE_MINUS_DST_COLOR:      factor = ~destination;
-      BF_SRC_ALPHA:                factor = source_alpha;
-      BF_ONE_MINUS_SRC_ALPHA:      factor = ~source_alpha;
-      BF_DST_ALPHA:                factor = destination_alpha;
-      BF_ONE_MINUS_DST_ALPHA:      factor = ~destination_alpha;
-      BF_CONSTANT_COLOR:           factor = constant;
-      BF_ONE_MINUS_CONSTANT_COLOR: factor = ~constant;
-      BF_CONSTANT_ALPHA:           factor = constant_alpha;
-      BF_ONE_MINUS_CONSTANT_ALPHA: factor = ~constant_alpha;
-      BF_SRC_ALPHA_SATURATE:       factor = saturate;
-      default:                     factor = 8'd0;
-    endcase
-  end
+  // The picks are one-hot or all low, so an AND-OR serves as the mux.
+  assign picked = ({8{pick[0]}} & source)
+                | ({8{pick[1]}} & destination)
+                | ({8{pick[2]}} & source_alpha)
+                | ({8{pick[3]}} & destination_alpha)
+                | ({8{pick[4]}} & constant)
+                | ({8{pick[5]}} & constant_alpha)
+                | ({8{pick[6]}} & saturate);
+
+  assign factor = picked ^ {8{invert}};
 
 endmodule

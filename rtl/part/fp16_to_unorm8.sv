@@ -8,8 +8,9 @@ module fp16_to_unorm8 (
   logic [4:0]  exponent;
   logic [9:0]  mantissa;
   logic [10:0] significand;
-  logic [18:0] scaled;              // significand * 255
-  logic [8:0]  halves;              // result in units of half an LSB
+  logic [4:0]  shift;
+  logic [19:0] half_unit;           // one half of the result's LSB, before the shift
+  logic [19:0] scaled;              // significand * 255 + half_unit
   logic [7:0]  rounded;
 
   assign sign = half[15];
@@ -17,21 +18,22 @@ module fp16_to_unorm8 (
   assign mantissa = half[9:0];
   assign significand = {1'b1, mantissa};
 
-  // SCALE BY 255
-  assign scaled = {significand, 8'd0} - {8'd0, significand};
+  // SCALE AND ROUND
+  // A value in [0, 1) is significand * 2^(exponent - 25), so the result is
+  // (significand * 255 + 2^(24 - exponent)) >> (25 - exponent). The half unit
+  // is added before the shift, which keeps an incrementer off the end of the path.
+  assign shift = 5'd25 - exponent;
+  assign half_unit = 20'd1 << (shift - 5'd1);
+  assign scaled = {1'b0, significand, 8'd0} - {9'd0, significand} + half_unit;
 
   // ALIGN
-  // A value in [0, 1) is significand * 2^(exponent - 25). Below exponent 6
-  // the result rounds to 0, and subnormals always do.
+  // Below exponent 6 the result rounds to 0, and subnormals always do.
   always_comb begin
-    halves = '0;
+    rounded = '0;
     if (exponent >= 5'd6 && exponent <= 5'd14) begin
-      halves = 9'(scaled >> (5'd24 - exponent));
+      rounded = 8'(scaled >> shift);
     end
   end
-
-  // ROUND HALF UP
-  assign rounded = 8'((10'(halves) + 10'd1) >> 1);
 
   // CLAMP
   always_comb begin

@@ -41,25 +41,31 @@ module part_blend_pipe
     logic [3:0] coverage;
   } quad_info_t;
 
+  // A decoded blend factor code.
+  typedef struct packed {
+    logic [6:0] pick;
+    logic       invert;
+  } factor_select_t;
+
   // Control fields used after the test.
   typedef struct packed {
-    logic [31:0] blend_constant;
-    logic [2:0]  alpha_op;
-    logic [3:0]  alpha_dst_factor;
-    logic [3:0]  alpha_src_factor;
-    logic [2:0]  color_op;
-    logic [3:0]  color_dst_factor;
-    logic [3:0]  color_src_factor;
-    logic [3:0]  color_write_mask;
-    logic        blend_enable;
-    logic [7:0]  stencil_write_mask;
-    logic [7:0]  stencil_reference;
-    logic [2:0]  stencil_pass_op;
-    logic [2:0]  stencil_depth_fail_op;
-    logic [2:0]  stencil_fail_op;
-    logic        stencil_enable;
-    logic        depth_write_enable;
-    logic        depth_test_enable;
+    logic [31:0]    blend_constant;
+    logic [2:0]     alpha_op;
+    factor_select_t alpha_dst_factor;
+    factor_select_t alpha_src_factor;
+    logic [2:0]     color_op;
+    factor_select_t color_dst_factor;
+    factor_select_t color_src_factor;
+    logic [3:0]     color_write_mask;
+    logic           blend_enable;
+    logic [7:0]     stencil_write_mask;
+    logic [7:0]     stencil_reference;
+    logic [2:0]     stencil_pass_op;
+    logic [2:0]     stencil_depth_fail_op;
+    logic [2:0]     stencil_fail_op;
+    logic           stencil_enable;
+    logic           depth_write_enable;
+    logic           depth_test_enable;
   } blend_control_t;
 
   // Edge s+k loads stage k. Pixels 0 and 1 are tested in the cycle after
@@ -79,6 +85,12 @@ module part_blend_pipe
   logic [7:0]  test_read_mask;
   logic        second;                        // pixels 2 and 3 in the test stage
 
+  // FACTOR SELECTS, DECODED FROM THE ISSUE BUNDLE
+  factor_select_t       color_src_select;
+  factor_select_t       color_dst_select;
+  factor_select_t       alpha_src_select;
+  factor_select_t       alpha_dst_select;
+
   // TEST STAGE RESULTS, ONE PAIR
   logic [1:0][3:0][7:0] tested_source;
   logic [1:0][63:0]     tested_destination;
@@ -92,10 +104,8 @@ module part_blend_pipe
   // PRODUCT STAGE RESULTS, ONE PAIR
   logic [1:0][3:0][7:0] product_source;
   logic [1:0][31:0]     product_destination;
-  logic [1:0][3:0][7:0] source_high;
-  logic [1:0][3:0]      source_round_up;
-  logic [1:0][3:0][7:0] destination_high;
-  logic [1:0][3:0]      destination_round_up;
+  logic [1:0][3:0][15:0] source_biased;
+  logic [1:0][3:0][15:0] destination_biased;
   logic [1:0][23:0]     product_depth;
   logic [1:0][7:0]      product_stencil;
   logic [1:0]           product_pass;
@@ -190,17 +200,44 @@ module part_blend_pipe
     end
   end
 
+  // FACTOR DECODE
+  // Factor codes are decoded ahead of the product stage, whose path runs
+  // through the factor mux into the multiplier.
+  blend_factor_decode #(.ALPHA(1'b0)) u_color_src_decode (
+    .code   (issue_control.color_src_factor),
+    .pick   (color_src_select.pick),
+    .invert (color_src_select.invert)
+  );
+
+  blend_factor_decode #(.ALPHA(1'b0)) u_color_dst_decode (
+    .code   (issue_control.color_dst_factor),
+    .pick   (color_dst_select.pick),
+    .invert (color_dst_select.invert)
+  );
+
+  blend_factor_decode #(.ALPHA(1'b1)) u_alpha_src_decode (
+    .code   (issue_control.alpha_src_factor),
+    .pick   (alpha_src_select.pick),
+    .invert (alpha_src_select.invert)
+  );
+
+  blend_factor_decode #(.ALPHA(1'b1)) u_alpha_dst_decode (
+    .code   (issue_control.alpha_dst_factor),
+    .pick   (alpha_dst_select.pick),
+    .invert (alpha_dst_select.invert)
+  );
+
   // The issue fields are still those of this quad at s+2.
   always_ff @(posedge clk) begin
     if (stage[1]) begin
       tested_control <= '{
         blend_constant: issue_control.blend_constant,
         alpha_op: issue_control.alpha_op,
-        alpha_dst_factor: issue_control.alpha_dst_factor,
-        alpha_src_factor: issue_control.alpha_src_factor,
+        alpha_dst_factor: alpha_dst_select,
+        alpha_src_factor: alpha_src_select,
         color_op: issue_control.color_op,
-        color_dst_factor: issue_control.color_dst_factor,
-        color_src_factor: issue_control.color_src_factor,
+        color_dst_factor: color_dst_select,
+        color_src_factor: color_src_select,
         color_write_mask: issue_control.color_write_mask,
         blend_enable: issue_control.blend_enable,
         stencil_write_mask: issue_control.stencil.write_mask,
@@ -220,10 +257,8 @@ module part_blend_pipe
   for (genvar j = 0; j < 2; j++) begin : g_product
     logic [3:0][7:0] destination_color;
     logic [3:0][7:0] constant;
-    logic [3:0][7:0] multiplied_source;
-    logic [3:0]      rounded_source;
-    logic [3:0][7:0] multiplied_destination;
-    logic [3:0]      rounded_destination;
+    logic [3:0][15:0] multiplied_source;
+    logic [3:0][15:0] multiplied_destination;
     logic            pass;
     logic [7:0]      stencil;
 
@@ -235,8 +270,15 @@ module part_blend_pipe
       logic [7:0] source_factor;
       logic [7:0] destination_factor;
 
-      blend_factor #(.ALPHA(c == 3)) u_source_factor (
-        .select            (c == 3 ? tested_control.alpha_src_factor : tested_control.color_src_factor),
+      factor_select_t source_select;
+      factor_select_t destination_select;
+
+      assign source_select = (c == 3) ? tested_control.alpha_src_factor : tested_control.color_src_factor;
+      assign destination_select = (c == 3) ? tested_control.alpha_dst_factor : tested_control.color_dst_factor;
+
+      blend_factor u_source_factor (
+        .pick              (source_select.pick),
+        .invert            (source_select.invert),
         .source            (tested_source[j][c]),
         .source_alpha      (tested_source[j][3]),
         .destination       (destination_color[c]),
@@ -246,8 +288,9 @@ module part_blend_pipe
         .factor            (source_factor)
       );
 
-      blend_factor #(.ALPHA(c == 3)) u_destination_factor (
-        .select            (c == 3 ? tested_control.alpha_dst_factor : tested_control.color_dst_factor),
+      blend_factor u_destination_factor (
+        .pick              (destination_select.pick),
+        .invert            (destination_select.invert),
         .source            (tested_source[j][c]),
         .source_alpha      (tested_source[j][3]),
         .destination       (destination_color[c]),
@@ -258,17 +301,15 @@ module part_blend_pipe
       );
 
       unorm8_multiply u_source_product (
-        .a        (tested_source[j][c]),
-        .b        (source_factor),
-        .high     (multiplied_source[c]),
-        .round_up (rounded_source[c])
+        .a      (tested_source[j][c]),
+        .b      (source_factor),
+        .biased (multiplied_source[c])
       );
 
       unorm8_multiply u_destination_product (
-        .a        (destination_color[c]),
-        .b        (destination_factor),
-        .high     (multiplied_destination[c]),
-        .round_up (rounded_destination[c])
+        .a      (destination_color[c]),
+        .b      (destination_factor),
+        .biased (multiplied_destination[c])
       );
     end
 
@@ -288,10 +329,8 @@ module part_blend_pipe
     always_ff @(posedge clk) begin
       product_source[j] <= tested_source[j];
       product_destination[j] <= destination_color;
-      source_high[j] <= multiplied_source;
-      source_round_up[j] <= rounded_source;
-      destination_high[j] <= multiplied_destination;
-      destination_round_up[j] <= rounded_destination;
+      source_biased[j] <= multiplied_source;
+      destination_biased[j] <= multiplied_destination;
       product_stencil[j] <= stencil;
       product_pass[j] <= pass;
       product_write[j] <= tested_write[j];
@@ -325,10 +364,8 @@ module part_blend_pipe
         .write_enable         (product_write_mask[c]),
         .source               (product_source[j][c]),
         .destination          (product_destination[j][8 * c +: 8]),
-        .source_high          (source_high[j][c]),
-        .source_round_up      (source_round_up[j][c]),
-        .destination_high     (destination_high[j][c]),
-        .destination_round_up (destination_round_up[j][c]),
+        .source_biased        (source_biased[j][c]),
+        .destination_biased   (destination_biased[j][c]),
         .result               (blended[c])
       );
     end
