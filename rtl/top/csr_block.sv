@@ -214,7 +214,7 @@ module csr_block
   end
 
   // CHECKS
-  b_stable: assert property (@(posedge clk) disable iff (!rst_n) csr_bvalid && !csr_bready |=> csr_bvalid);
-  r_stable: assert property (@(posedge clk) disable iff (!rst_n) csr_rvalid && !csr_rready |=> csr_rvalid && $stable(csr_rdata));
+  b_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) csr_bvalid && !csr_bready |=> csr_bvalid);
+  r_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) csr_rvalid && !csr_rready |=> csr_rvalid && $stable(csr_rdata));
 
 endmodule

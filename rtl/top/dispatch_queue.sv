@@ -103,7 +103,7 @@ module dispatch_queue
   assign space_two = space > 1;
 
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(send) <= (POINTER_BITS + 1)'(DEPTH));
-  credit_range: assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDIT_BITS'(NOTE_PLACES) && !(credit == CREDIT_BITS'(NOTE_PLACES) && note_free));
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(send) <= (POINTER_BITS + 1)'(DEPTH));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(NOTE_PLACES) && !(credit == CREDIT_BITS'(NOTE_PLACES) && note_free));
 
 endmodule

@@ -238,7 +238,7 @@ module dispatch_steer
   end
 
   // CHECKS
-  pin_overwrite: assert property (@(posedge clk) disable iff (!rst_n) (|accept) |-> pin_load);
-  pair_count: assert property (@(posedge clk) disable iff (!rst_n) count == 2'(pin_full) + 2'(second_full) + 2'(head_full));
+  pin_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|accept) |-> pin_load);
+  pair_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count == 2'(pin_full) + 2'(second_full) + 2'(head_full));
 
 endmodule

@@ -63,7 +63,7 @@ module link_buffer #(
   end
 
   // CHECKS
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> count < (POINTER_BITS + 1)'(DEPTH));
-  pop_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> out_valid);
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < (POINTER_BITS + 1)'(DEPTH));
+  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> out_valid);
 
 endmodule

@@ -121,7 +121,7 @@ module return_lane
   end
 
   // CHECKS
-  skid_overflow: assert property (@(posedge clk) disable iff (!rst_n) accept |-> !occupied[write_pointer]);
-  pop_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !occupied[write_pointer]);
+  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

@@ -139,9 +139,9 @@ module return_steer
 
   // CHECKS
   for (genvar p = 0; p < PARTS; p++) begin : g_check
-    credit_range: assert property (@(posedge clk) disable iff (!rst_n) credit[p] <= CREDIT_BITS'(QUAD_PLACES) && !(credit[p] == CREDIT_BITS'(QUAD_PLACES) && quad_free[p]));
+    credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[p] <= CREDIT_BITS'(QUAD_PLACES) && !(credit[p] == CREDIT_BITS'(QUAD_PLACES) && quad_free[p]));
   end
-  no_read_in_write: assert property (@(posedge clk) disable iff (!rst_n) rs_slot |-> pop == '0);
-  one_write: assert property (@(posedge clk) disable iff (!rst_n) rs_write |=> !rs_write);
+  no_read_in_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_slot |-> pop == '0);
+  one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_write |=> !rs_write);
 
 endmodule

@@ -128,8 +128,8 @@ module stage_buffer
 
   // CHECKS
   for (genvar b = 0; b < 2; b++) begin : g_check
-    slot_overfill: assert property (@(posedge clk) disable iff (!rst_n) staged[b] <= 9'd256);
-    release_full: assert property (@(posedge clk) disable iff (!rst_n) slot_release[b] |-> slot_full[b]);
+    slot_overfill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) staged[b] <= 9'd256);
+    release_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_release[b] |-> slot_full[b]);
   end
 
 endmodule

@@ -84,8 +84,8 @@ module tile_sequencer
 
   // CHECKS
   for (genvar b = 0; b < 2; b++) begin : g_check
-    drained_unused: assert property (@(posedge clk) disable iff (!rst_n) (|{buf_drained[3][b], buf_drained[2][b], buf_drained[1][b], buf_drained[0][b]}) |-> stage_free[b]);
-    start_busy: assert property (@(posedge clk) disable iff (!rst_n) tile_start[b] |-> !buffer_busy[b]);
+    drained_unused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|{buf_drained[3][b], buf_drained[2][b], buf_drained[1][b], buf_drained[0][b]}) |-> stage_free[b]);
+    start_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_start[b] |-> !buffer_busy[b]);
   end
 
 endmodule
