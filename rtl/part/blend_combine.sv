@@ -12,6 +12,14 @@ module blend_combine
   output logic [7:0]  result
 );
 
+  // (t + (t >> 8)) >> 8 is the high byte of t plus the carry out of its low
+  // byte added to its high byte. The high byte is at most 254, so the sum fits.
+  function automatic logic [7:0] divide_255(input logic [15:0] biased);
+    logic round_up;
+    round_up = (9'(biased[7:0]) + 9'(biased[15:8])) > 9'd255;
+    return biased[15:8] + {7'd0, round_up};
+  endfunction
+
   logic [7:0] source_product;
   logic [7:0] destination_product;
   logic [8:0] sum;
@@ -21,15 +29,8 @@ module blend_combine
   logic [7:0] blended;
 
   // ROUNDED PRODUCTS
-  unorm8_round u_source_round (
-    .biased  (source_biased),
-    .product (source_product)
-  );
-
-  unorm8_round u_destination_round (
-    .biased  (destination_biased),
-    .product (destination_product)
-  );
+  assign source_product = divide_255(source_biased);
+  assign destination_product = divide_255(destination_biased);
 
   // OPERANDS
   assign sum = {1'b0, source_product} + {1'b0, destination_product};

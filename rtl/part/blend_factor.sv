@@ -1,6 +1,6 @@
 // One blend factor of one channel, from a decoded factor code.
 module blend_factor (
-  input  logic [6:0] pick,                  // from blend_factor_decode
+  input  logic [6:0] pick,                  // one-hot over the operands below, or none
   input  logic       invert,
   input  logic [7:0] source,                // channel of the source color
   input  logic [7:0] source_alpha,

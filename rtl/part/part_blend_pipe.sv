@@ -47,6 +47,51 @@ module part_blend_pipe
     logic       invert;
   } factor_select_t;
 
+  // A factor is one of the operands of blend_factor, or none, optionally
+  // inverted. The picks follow the operand order of blend_factor.
+  function automatic factor_select_t decode_factor(input logic [3:0] code, input logic alpha);
+    factor_select_t select;
+    select.pick = '0;
+    select.invert = 1'b0;
+    case (code)
+      BF_ONE: begin
+        select.invert = 1'b1;
+      end
+      BF_SRC_COLOR, BF_ONE_MINUS_SRC_COLOR: begin
+        select.pick[0] = 1'b1;
+        select.invert = code[0];
+      end
+      BF_DST_COLOR, BF_ONE_MINUS_DST_COLOR: begin
+        select.pick[1] = 1'b1;
+        select.invert = code[0];
+      end
+      BF_SRC_ALPHA, BF_ONE_MINUS_SRC_ALPHA: begin
+        select.pick[2] = 1'b1;
+        select.invert = code[0];
+      end
+      BF_DST_ALPHA, BF_ONE_MINUS_DST_ALPHA: begin
+        select.pick[3] = 1'b1;
+        select.invert = code[0];
+      end
+      BF_CONSTANT_COLOR, BF_ONE_MINUS_CONSTANT_COLOR: begin
+        select.pick[4] = 1'b1;
+        select.invert = code[0];
+      end
+      BF_CONSTANT_ALPHA, BF_ONE_MINUS_CONSTANT_ALPHA: begin
+        select.pick[5] = 1'b1;
+        select.invert = code[0];
+      end
+      BF_SRC_ALPHA_SATURATE: begin
+        // The alpha channel takes 255.
+        select.pick[6] = !alpha;
+        select.invert = alpha;
+      end
+      default: begin
+      end
+    endcase
+    return select;
+  endfunction
+
   // Control fields used after the test.
   typedef struct packed {
     logic [31:0]    blend_constant;
@@ -203,29 +248,10 @@ module part_blend_pipe
   // FACTOR DECODE
   // Factor codes are decoded ahead of the product stage, whose path runs
   // through the factor mux into the multiplier.
-  blend_factor_decode #(.ALPHA(1'b0)) u_color_src_decode (
-    .code   (issue_control.color_src_factor),
-    .pick   (color_src_select.pick),
-    .invert (color_src_select.invert)
-  );
-
-  blend_factor_decode #(.ALPHA(1'b0)) u_color_dst_decode (
-    .code   (issue_control.color_dst_factor),
-    .pick   (color_dst_select.pick),
-    .invert (color_dst_select.invert)
-  );
-
-  blend_factor_decode #(.ALPHA(1'b1)) u_alpha_src_decode (
-    .code   (issue_control.alpha_src_factor),
-    .pick   (alpha_src_select.pick),
-    .invert (alpha_src_select.invert)
-  );
-
-  blend_factor_decode #(.ALPHA(1'b1)) u_alpha_dst_decode (
-    .code   (issue_control.alpha_dst_factor),
-    .pick   (alpha_dst_select.pick),
-    .invert (alpha_dst_select.invert)
-  );
+  assign color_src_select = decode_factor(issue_control.color_src_factor, 1'b0);
+  assign color_dst_select = decode_factor(issue_control.color_dst_factor, 1'b0);
+  assign alpha_src_select = decode_factor(issue_control.alpha_src_factor, 1'b1);
+  assign alpha_dst_select = decode_factor(issue_control.alpha_dst_factor, 1'b1);
 
   // The issue fields are still those of this quad at s+2.
   always_ff @(posedge clk) begin
