@@ -21,7 +21,7 @@ Every signal here is in ``core_clk``. ``rst_n`` is ``part_rst_n`` after its boun
 Issue bundle
 ~~~~~~~~~~~~
 
-From ``part_park`` to ``part_blend``. The bundle is loaded at the issue edge ``s``, a slot boundary at which ``blend_grant`` was high. ``issue_valid`` is high for the one cycle after ``s``. The other fields hold until the next issue, which is at ``s+2`` at the earliest.
+From ``part_park`` to ``part_blend``. At the issue edge ``s``, a slot boundary at which ``blend_grant`` was high, the park registers which entry issued. ``issue_valid`` is high for the one cycle after ``s``. The other fields are read from the issued entry through a multiplexer and are stable from ``s`` until ``s+2``, the first edge at which the entry can be written again. They must be registered by then.
 
 =================== ===== ==============================================================
 Signal              Width Description
@@ -68,7 +68,7 @@ Signal              Width From          Description
 ``drain_done``      2     part_blend    pulse, register output: the buffer's 64th quad is read
 =================== ===== ============= ================================================
 
-``drain_pending[b]`` falls in the same cycle as ``drain_done[b]``, so the drain never sees a stale request. The buffer is free again from the next cycle, and ``pbe_part`` pulses ``buf_drained[b]`` from its port register in that cycle. Tile ends alternate between the buffers (0, 1, 0, ...) from reset, so when both buffers are pending the one that the drain did not take last is the older.
+``drain_pending[b]`` falls in the same cycle as ``drain_done[b]``, so the drain never sees a stale request. Quads without covered pixels are not counted as in flight (see the notice stage), so one of them can still be between issue and release while its buffer drains. It writes no pixel and releases none. The buffer is free again from the next cycle, and ``pbe_part`` pulses ``buf_drained[b]`` from its port register in that cycle. Tile ends alternate between the buffers (0, 1, 0, ...) from reset, so when both buffers are pending the one that the drain did not take last is the older.
 
 Bank arbiter
 ~~~~~~~~~~~~
@@ -83,6 +83,108 @@ Signal              Width From          Description
 =================== ===== ============= ================================================
 
 The arbiter keeps the slot phase in a register (``slot_end``), which toggles every cycle and is low in the first cycle after reset. When ``slot_end`` is high the cycle ends at a slot boundary, and the arbiter grants blending if ``ready_any`` is high, else the drain if it asks. Both grants are combinational and at most one is high. A blend grant issues a quad at the boundary edge ``s``, whose reads take the bank read ports at edges ``s+1`` (banks 0 and 1) and ``s+2`` (banks 2 and 3). A drain grant gives the drain the same two edges, at each of which it reads one quad from all four banks. ``drain_request`` must come from registers of ``part_blend`` and not from either grant.
+
+Ordering
+--------
+
+Notice stage
+~~~~~~~~~~~~
+
+Notices enter four places behind their boundary register and leave them in order into the head register. The head register holds one notice together with the dispatch and retire counts of its quad, read from the count tables as it is loaded. A place is freed (``note_free``) when its notice moves into the head register, so the head register is not one of the ``NOTE_PLACES`` places.
+
+The head leaves in the cycle in which all of these hold:
+
+- its buffer is free or filling;
+- for a quad, no covered pixel has three quads in flight (``dispatch - retire = 3`` modulo 4);
+- for a quad that is dependent (a covered pixel with ``dispatch != retire``), a park credit is left;
+- for a quad, an ordinal place is left in the top.
+
+A quad that leaves sends its ordinals (uncovered pixels as 0), its tag, its buffer and the credit bit, which is set exactly when it is dependent and a credit is taken. Its covered dispatch counts are incremented. A tile end only closes its buffer.
+
+The tables hold 2 bits per pixel for 128 words of ``{buffer, local quad}``. No write needs a read of the word that it writes:
+
+- The head's counts are its own copy. A new head of the same quad takes the counts that the leaving head writes, not the table's old ones.
+- A release sets each released pixel's retire count to its ordinal plus one. The head's copy of the retire counts follows every release of its quad while it waits, and counts read in the cycle of a release include it.
+- The park reads the retire counts of an arriving quad through a third read port, with a release of the same cycle applied.
+
+A dispatch word is always written whole, so each word has its own clock gate. Retire counts are written per pixel. Reset writes zeros through the normal enables, which keeps a reset gate off every table bit.
+
+The dependence and the three-in-flight test see the head's retire counts as of the end of the previous cycle. A release in the decision cycle can only lower the count of quads in flight, so a notice may at worst wait one cycle longer or take a credit that it would not have needed. It never leaves too early.
+
+=================== ====================== ===================================================
+Counter             Range                  Changes
+=================== ====================== ===================================================
+park credits        0 to ``PARK_DEPTH-2``  \-1 when a dependent quad leaves, +1 for a release with the credit bit
+ordinal places      0 to ``ORD_PLACES``    \-1 when a quad leaves, +1 for ``ord_free``
+quads in flight     0 to 768 per buffer    +1 when a covered quad leaves, -1 for its release
+=================== ====================== ===================================================
+
+Quads with no covered pixel are left out of the count of quads in flight. They write nothing and retire nothing, and with them in the count its range would have no bound, since such a quad is independent and never waits for a credit. The count of covered quads is bounded by 256 pixels of a buffer with three quads each.
+
+A buffer moves through four states:
+
+=========== ==================================================== =====================
+State       Left when                                            Next
+=========== ==================================================== =====================
+free        a quad of the buffer leaves the head                 filling
+free        a tile end of the buffer leaves the head             closing
+filling     a tile end of the buffer leaves the head             closing
+closing     no covered quad of the buffer is in flight           draining
+draining    ``drain_done`` of the buffer                         free
+=========== ==================================================== =====================
+
+``drain_pending`` is high in the draining state. A notice of either kind waits at the head while its buffer is closing or draining.
+
+Park
+~~~~
+
+A shaded quad enters the input register, which is the partition's boundary register for the quad link, and is written into a free park entry from there or from one of two skid places. The input register and the skid places are the ``QUAD_PLACES`` places. The oldest of them is the write candidate. When it cannot be written, the quad in the input register moves into a skid place, or stays if both are full. In that case the top has no place left, so nothing arrives behind it. ``quad_free`` pulses for every park write.
+
+The candidate is written at the next edge when some entry is free and the park port is not read in this cycle. The port is read only in the cycle after an issue, so a write waits one cycle at most. The lowest free entry is taken. Color goes to the park macro at the entry's index and the other fields to the entry's flip-flops through its clock gate:
+
+=========== ====== ==================================
+Field       Bits   Written
+=========== ====== ==================================
+buffer      1      at the park write, clock gated
+quad        6
+ordinals    8
+credit      1
+coverage    4
+live        4
+depth       96
+control     101
+valid       1      set at the park write, cleared at issue
+satisfied   4      at the park write and by releases
+=========== ====== ==================================
+
+A satisfied bit is set for an uncovered pixel and for a covered pixel whose retire count equals its ordinal. At the park write the bits come from the retire table with any release of the same cycle applied. A release sets the bit of each released pixel in every entry of the same buffer and quad whose ordinal for that pixel is the released ordinal plus one. A satisfied bit is never cleared while its entry is valid. An entry is ready when it is valid and all four bits are set.
+
+The age matrix keeps one bit per pair of entries. An allocated entry becomes younger than every other, so only the bits of its own pairs change, and no bit needs a reset. The select picks the ready entry with no older ready entry. In a cycle with ``blend_grant`` the park clears the selected entry's valid bit and registers its one-hot select, which addresses the macro read at the next edge and the issue multiplexer. The entry is free from the issue edge on. ``park_full`` is registered from the valid bits, one cycle behind them.
+
+Assertions
+~~~~~~~~~~
+
+=========================== ==============================================================
+Assertion                   Never happens
+=========================== ==============================================================
+``place_overflow``          a notice arrives with every place full
+``credit_range``            credits above ``PARK_DEPTH-2``
+``credit_overflow``         a credit returned with every credit in the pool
+``credit_underflow``        a credit taken with none left
+``ord_place_range``         ordinal places above ``ORD_PLACES``
+``flight_underflow_0``,     a release of a covered quad of a buffer with none in flight
+``flight_underflow_1``
+``drain_done_state_0``,     ``drain_done`` for a buffer that is not draining
+``drain_done_state_1``
+``place_overflow`` (park)   a quad arrives while the input register holds one
+``skid_range``              more than two quads in the skid places
+``write_to_free``           a park write to a valid entry
+``select_onehot``           more than one entry selected
+``select_when_ready``       a ready entry and no selection, or the reverse
+``issue_ready``             an entry selected that is not ready
+``grant_ready``             ``blend_grant`` with no ready entry
+``arrival_copy``            the arrival path's copy of the skid state differs
+=========================== ==============================================================
 
 Datapath
 --------

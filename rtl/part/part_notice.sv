@@ -4,6 +4,7 @@ module part_notice
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  note_valid,
   input  logic                  note_end,
@@ -69,40 +70,41 @@ module part_notice
   end
 
   // NOTICE PLACES
-  notice_t               place [NOTE_PLACES];
-  logic [PLACE_BITS-1:0] place_write;
-  logic [PLACE_BITS-1:0] place_read;
-  logic [PLACE_BITS:0]   place_count;
-  logic                  place_push;
-  logic                  place_pop;
-  notice_t               place_head;
+  // Places shift toward place 0, which always holds the oldest notice, so the
+  // table read for the head register is indexed straight from flip-flops.
+  notice_t             place [NOTE_PLACES];
+  notice_t             arriving;
+  logic [PLACE_BITS:0] place_count;
+  logic [PLACE_BITS:0] place_left;
+  logic                place_push;
+  logic                place_pop;
+  notice_t             place_head;
 
   assign place_push = note_valid;
-  assign place_head = place[place_read];
+  assign place_head = place[0];
+  assign place_left = place_count - place_pop;
+
+  assign arriving.tile_end = note_end;
+  assign arriving.buffer = note_buf;
+  assign arriving.quad = note_quad;
+  assign arriving.coverage = note_cover;
+  assign arriving.tag = note_tag;
 
   always_ff @(posedge clk) begin
-    if (place_push) begin
-      place[place_write].tile_end <= note_end;
-      place[place_write].buffer <= note_buf;
-      place[place_write].quad <= note_quad;
-      place[place_write].coverage <= note_cover;
-      place[place_write].tag <= note_tag;
+    for (int k = 0; k < NOTE_PLACES; k++) begin
+      if (place_push && place_left == (PLACE_BITS+1)'(k)) begin
+        place[k] <= arriving;
+      end else if (place_pop && k < NOTE_PLACES - 1) begin
+        place[k] <= place[k + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      place_write <= '0;
-      place_read <= '0;
       place_count <= '0;
     end else begin
-      if (place_push) begin
-        place_write <= place_write + 1'b1;
-      end
-      if (place_pop) begin
-        place_read <= place_read + 1'b1;
-      end
-      place_count <= place_count + place_push - place_pop;
+      place_count <= place_left + place_push;
     end
   end
 
@@ -222,28 +224,49 @@ module part_notice
   assign head_go = quad_go | end_go;
 
   // COUNT TABLE UPDATES
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int w = 0; w < WORDS; w++) begin
-        dispatch_count[w] <= '0;
-      end
-    end else if (quad_go) begin
-      dispatch_count[head_index] <= dispatch_written;
-    end
-  end
+  // Reset writes zeros through the same enables as normal updates, so no table
+  // bit carries a reset gate of its own. A dispatch word is always written
+  // whole, through a clock gate, and a retire count only for released pixels.
+  logic [ORD_BITS-1:0] dispatch_data;
+  logic [ORD_BITS-1:0] retire_data;
+  logic [WORDS-1:0]    dispatch_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int w = 0; w < WORDS; w++) begin
-        retire_count[w] <= '0;
-      end
-    end else if (release_valid) begin
+  assign dispatch_data = dispatch_written & {ORD_BITS{rst_n}};
+  assign retire_data = release_next & {ORD_BITS{rst_n}};
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic [ORD_BITS-1:0] dispatch_word;
+    logic [ORD_BITS-1:0] retire_word;
+    logic                dispatch_write;
+    logic [3:0]          retire_write;
+
+    assign dispatch_write = ~rst_n | (quad_go & (head_index == w[QUAD_BITS:0]));
+
+    for (genvar p = 0; p < 4; p++) begin : g_pixel
+      assign retire_write[p] = ~rst_n | (release_valid & release_cover[p] & (release_index == w[QUAD_BITS:0]));
+    end
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (dispatch_write),
+      .scan_en   (scan_en),
+      .gated_clk (dispatch_clk[w])
+    );
+
+    always_ff @(posedge dispatch_clk[w]) begin
+      dispatch_word <= dispatch_data;
+    end
+
+    always_ff @(posedge clk) begin
       for (int p = 0; p < 4; p++) begin
-        if (release_cover[p]) begin
-          retire_count[release_index][2*p +: 2] <= release_next[2*p +: 2];
+        if (retire_write[p]) begin
+          retire_word[2*p +: 2] <= retire_data[2*p +: 2];
         end
       end
     end
+
+    assign dispatch_count[w] = dispatch_word;
+    assign retire_count[w] = retire_word;
   end
 
   // CREDITS AND ORDINAL PLACES

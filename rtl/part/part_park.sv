@@ -209,12 +209,33 @@ module part_park
   assign allocate = free_first & {DEPTH{write_go}};
 
   // ARRIVAL CHECK
-  // The retire counts come with any release of this cycle already applied.
-  assign arrival_index = {candidate_fields.buffer, candidate_fields.quad};
+  // The retire counts come with any release of this cycle already applied. A
+  // copy of the skid-not-empty bit steers the few fields of this path, so the
+  // table read does not wait for the wide candidate multiplexer.
+  logic                 arrival_from_skid;
+  logic [3:0]           arrival_cover;
+  logic [ORD_BITS-1:0]  arrival_ordinal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_from_skid <= 1'b0;
+    end else begin
+      arrival_from_skid <= (skid_left + in_move) != '0;
+    end
+  end
 
   always_comb begin
+    if (arrival_from_skid) begin
+      arrival_index = {skid_fields[0].buffer, skid_fields[0].quad};
+      arrival_cover = skid_fields[0].coverage;
+      arrival_ordinal = skid_fields[0].ordinal;
+    end else begin
+      arrival_index = {in_fields.buffer, in_fields.quad};
+      arrival_cover = in_fields.coverage;
+      arrival_ordinal = in_fields.ordinal;
+    end
     for (int p = 0; p < 4; p++) begin
-      arrival_satisfied[p] = ~candidate_fields.coverage[p] | (arrival_retire[2*p +: 2] == candidate_fields.ordinal[2*p +: 2]);
+      arrival_satisfied[p] = ~arrival_cover[p] | (arrival_retire[2*p +: 2] == arrival_ordinal[2*p +: 2]);
     end
   end
 
@@ -297,32 +318,25 @@ module part_park
     .select   (select)
   );
 
-  // ISSUE REGISTER
-  fields_t               issue_next;
-  logic [INDEX_BITS-1:0] issue_index_next;
-  fields_t               issue_fields;
+  // ISSUE
+  // Only the one-hot select is registered at the issue edge. The entry keeps its
+  // fields until it is written again, which is at s+2 at the earliest because the
+  // port reads at s+1, so the bundle is taken from the entry through a one-hot
+  // multiplexer. This keeps the wide multiplexer out of the select cycle.
+  logic [DEPTH-1:0]      issue_select;
   logic [INDEX_BITS-1:0] issue_index;
+  fields_t               issue_fields;
   logic                  issue_clk;
-
-  always_comb begin
-    issue_next = '0;
-    issue_index_next = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      issue_next = issue_next | ({$bits(fields_t){select[i]}} & entry[i]);
-      issue_index_next = issue_index_next | ({INDEX_BITS{select[i]}} & INDEX_BITS'(i));
-    end
-  end
 
   clock_gate u_issue_gate (
     .clk       (clk),
-    .enable    (blend_grant),
+    .enable    (blend_grant | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    issue_fields <= issue_next;
-    issue_index <= issue_index_next;
+    issue_select <= select & {DEPTH{rst_n}};
   end
 
   always_ff @(posedge clk) begin
@@ -330,6 +344,15 @@ module part_park
       issue_valid <= 1'b0;
     end else begin
       issue_valid <= blend_grant;
+    end
+  end
+
+  always_comb begin
+    issue_fields = '0;
+    issue_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      issue_fields = issue_fields | ({$bits(fields_t){issue_select[i]}} & entry[i]);
+      issue_index = issue_index | ({INDEX_BITS{issue_select[i]}} & INDEX_BITS'(i));
     end
   end
 
@@ -359,6 +382,7 @@ module part_park
   select_onehot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select));
   select_when_ready: assert property (@(posedge clk) disable iff (!rst_n) ready_any == (select != '0));
   issue_ready: assert property (@(posedge clk) disable iff (!rst_n) (select & ~ready) == '0);
+  arrival_copy: assert property (@(posedge clk) disable iff (!rst_n) arrival_from_skid == (skid_count != '0));
   grant_ready: assert property (@(posedge clk) disable iff (!rst_n) !(blend_grant && !ready_any));
 
 endmodule

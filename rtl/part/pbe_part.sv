@@ -106,6 +106,7 @@ module pbe_part
   part_notice u_notice (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .note_valid      (note_valid_q),
     .note_end        (note_end_q),
     .note_buf        (note_buf_q),
