@@ -72,6 +72,8 @@ module return_steer
   end
 
   // GRANTS
+  // A freed place is counted at the next edge before it is used, which keeps the partition's
+  // late quad_free off the grant and the wide steering selects.
   localparam int CREDIT_BITS = $clog2(QUAD_PLACES + 1);
 
   logic [CREDIT_BITS-1:0] credit [PARTS];
@@ -82,7 +84,7 @@ module return_steer
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      room[p] = (credit[p] != 0) | quad_free[p];
+      room[p] = credit[p] != 0;
       for (int l = 0; l < LANES; l++) begin
         want[p][l] = head_valid[l] & (head_part[l] == 2'(p)) & room[p] & ~rs_slot;
       end
