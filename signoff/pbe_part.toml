@@ -6,6 +6,35 @@ synth = "build/pbe_part/1_synth.v"
 def = "build/pbe_part/final.def"
 gds = "build/pbe_part/final.gds"
 
+# PORT BUDGETS
+# The partition's own, derived in doc/constraints.rst. Named entries come first, since the first
+# entry that gives a key binds.
+[[timing.port]]
+name = "quad_control*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # MODES
 [[mode]]
 name = "func"
