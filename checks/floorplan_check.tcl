@@ -488,7 +488,9 @@ foreach index [lsort -integer [dict keys $chains]] {
     set next {}
     foreach item [reached $net] {
       lassign $item kind object
-      if {$kind eq "SI" || $kind eq "port"} {
+      if {$kind eq "SI"} {
+        lappend next $item
+      } elseif {$kind eq "port" && [string match scan_out* [$object getName]]} {
         lappend next $item
       } elseif {$kind eq "block" && [regexp {^scan_in\[(\d+)\]$} [[$object getMTerm] getName]]} {
         lappend next $item

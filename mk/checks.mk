@@ -2,7 +2,7 @@ B ?= build
 
 # FLOORPLAN AND SCAN CHECK
 # The check runs in the open tool, which reads the placed design as DEF.
-FLOORPLAN_STAGE := 6_scan_stitch
+FLOORPLAN_STAGE := 7_detail_place
 run_floorplan_check = TMPDIR=/tmp openroad -exit -no_init -no_splash checks/floorplan_check.tcl
 
 $(B)/c/%/$(FLOORPLAN_STAGE).def: $(B)/%/$(FLOORPLAN_STAGE).odb checks/export_def.tcl
