@@ -33,6 +33,9 @@ puts [exec cat $report_dir/$stage.sdc.log]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists signal_wire_layers]} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $::env(DONT_USE)
 
 # Routing layers need tracks, which the floorplan makes.

@@ -3,6 +3,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set clock_wire_layer M5
+set signal_wire_layers {M6 M7}      ;# the top's long nets, with repeaters in the strip and channels
 
 # FLOORPLAN
 # Sizes in um. The strip under the partition row holds the render state copies (46.8 um) with

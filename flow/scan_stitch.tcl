@@ -45,15 +45,20 @@ foreach {clock ports} $scan_chain_ports {
     error "[llength $flops] flops on $clock do not fit $count chains of $scan_max_flops"
   }
 
-  # Each chain takes two columns of the die: up the first and down the second, so that it
-  # starts and ends near the south edge where its ports are.
-  set flops [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[center $inst]}]]
-  set columns [expr {2 * $count}]
-  set per_column [expr {int(ceil(double([llength $flops]) / $columns))}]
+  # Each chain takes two strips of the die, out along the first and back along the second, so
+  # that it starts and ends near the edge where its ports are. Strips run across that edge.
+  set port_box [[$block findBTerm "scan_in\[[lindex $ports 0]\]"] getBBox]
+  set die [$block getDieArea]
+  set across_x [expr {[$port_box yMin] <= [$die yMin] || [$port_box yMax] >= [$die yMax]}]
+  set split [expr {$across_x ? 1 : 2}]
+  set along [expr {$across_x ? 2 : 1}]
+  set flops [lsort -integer -index $split [lmap inst $flops {list $inst {*}[center $inst]}]]
+  set strips [expr {2 * $count}]
+  set per_strip [expr {int(ceil(double([llength $flops]) / $strips))}]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set up [lrange $flops [expr {2 * $chain * $per_column}] [expr {(2 * $chain + 1) * $per_column - 1}]]
-    set down [lrange $flops [expr {(2 * $chain + 1) * $per_column}] [expr {(2 * $chain + 2) * $per_column - 1}]]
-    set order [concat [lsort -integer -increasing -index 2 $up] [lsort -integer -decreasing -index 2 $down]]
+    set out [lrange $flops [expr {2 * $chain * $per_strip}] [expr {(2 * $chain + 1) * $per_strip - 1}]]
+    set back [lrange $flops [expr {(2 * $chain + 1) * $per_strip}] [expr {(2 * $chain + 2) * $per_strip - 1}]]
+    set order [concat [lsort -integer -increasing -index $along $out] [lsort -integer -decreasing -index $along $back]]
     lappend chain_list [list [lindex $ports $chain] $clock [lmap entry $order {lindex $entry 0}]]
   }
 }

@@ -113,7 +113,7 @@ $(PART_VIEWS) &: $(B)/pbe_part/abstract.hash
 	  $(call run_layout,flow/abstract.tcl,$(B)/pbe_part/abstract.log)
 
 # PICTURES
-IMAGE_WIDTH_pbe_part := 360
+IMAGE_WIDTH_pbe_part := 400
 IMAGE_WIDTH_menorca_pbe := 640
 doc/images/%_placed.png: $(B)/%/7_detail_place.odb flow/picture.tcl $(B)/pbe_part/pbe_part.lef
 	@echo "== $* picture"
