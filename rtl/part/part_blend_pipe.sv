@@ -431,14 +431,15 @@ module part_blend_pipe
   assign release_credit = merged_info.credit;
 
   // ASSERTIONS
+  // A quad without covered pixels writes nothing and may still be in the
+  // pipeline while its buffer drains, so only covered quads count.
   logic [1:0] busy;
 
   for (genvar b = 0; b < 2; b++) begin : g_busy
-    assign busy[b] = (issue_valid && issue_buf == b)
-                  || ((stage[1] || stage[2]) && test_buffer == b)
-                  || (stage[3] && tested_info.buffer == b)
-                  || (stage[4] && product_info.buffer == b)
-                  || ((stage[5] || stage[6]) && merged_info.buffer == b);
+    assign busy[b] = ((issue_valid || stage[1]) && issue_buf == b && issue_cover != 4'b0000)
+                  || ((stage[2] || stage[3]) && tested_info.buffer == b && tested_info.coverage != 4'b0000)
+                  || (stage[4] && product_info.buffer == b && product_info.coverage != 4'b0000)
+                  || ((stage[5] || stage[6]) && merged_info.buffer == b && merged_info.coverage != 4'b0000);
   end
 
   issue_spacing: assert property (@(posedge clk) disable iff (!rst_n)
