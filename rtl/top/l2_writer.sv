@@ -67,8 +67,10 @@ module l2_writer (
   assign read_request = tile_active & ~beat[7] & ~read_pending & (bursts_issued > {1'b0, beat[6:4]});
   assign read_address = {write_slot, beat[6:0]};
 
-  assign aw_load = tile_active & ~bursts_issued[3] & (~l2_awvalid | l2_awready);
-  assign w_load = read_pending & (~l2_wvalid | l2_wready);
+  // AW and W registers load only when empty, so the ready pins reach no more than their valid
+  // registers. One beat in two cycles is all that the staging port gives anyway.
+  assign aw_load = tile_active & ~bursts_issued[3] & ~l2_awvalid;
+  assign w_load = read_pending & ~l2_wvalid;
 
   // AW AND W REGISTERS
   always_ff @(posedge clk) begin

@@ -101,13 +101,20 @@ module stage_buffer
   end
 
   // STAGED COUNTS
+  // Counted from registered writes, a cycle late, to keep the adders off the write choice.
   logic [1:0][8:0] staged;
+  logic [1:0] written;
+  logic [1:0] written_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upper_first <= '0;
       staged <= '0;
+      written <= '0;
+      written_slot <= '0;
     end else begin
+      written <= write_go;
+      written_slot <= write_slot;
       for (int s = 0; s < 2; s++) begin
         if (write_go[s] && head_valid[s] && head_valid[s + 2]) begin
           upper_first[s] <= ~write_upper[s];
@@ -117,7 +124,7 @@ module stage_buffer
         if (slot_release[b]) begin
           staged[b] <= '0;
         end else begin
-          staged[b] <= staged[b] + 9'(write_go[0] && write_slot[0] == 1'(b)) + 9'(write_go[1] && write_slot[1] == 1'(b));
+          staged[b] <= staged[b] + 9'(written[0] && written_slot[0] == 1'(b)) + 9'(written[1] && written_slot[1] == 1'(b));
         end
       end
     end
