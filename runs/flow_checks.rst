@@ -1,0 +1,17 @@
+Flow checks in CI
+=================
+
+``make ci-flow`` runs the partition through synthesis, floorplan, power grid, scan swap, global placement and scan stitching, judges the four flow checks on the stitched layout, and proves the stitched netlist against the RTL. On the full-size partition it took 35 s on eight threads, of which about 10 s is the equivalence check::
+
+  flow checks passed: build/pbe_part/reports/6_scan_stitch (5 macros)
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+Each check was seen to fail once. We placed the partition under a copy of its SDC with the output delays removed and one exception on a port that does not exist, then turned the park macro by a quarter, moved a bank onto it and disconnected the supply of one cell::
+
+  FAIL timing setup: Warning: There are 184 unconstrained endpoints.
+  FAIL constraints: [WARNING STA-0366] port 'no_such_port' not found.
+  FAIL macro u_park: orientation R90, allowed R0 MY
+  FAIL macros g_bank[0].u_bank and u_park overlap
+  FAIL supply: unconnected _36183_/VDD
+
+A missing report fails too. The supply grid is checked as at the floorplan in this stage, because cells are not yet on their rails, and again in full after detailed placement. The top fails the first check (two unconstrained endpoints at the reset synchronizers), so it is not yet part of CI.
