@@ -202,12 +202,14 @@ Edge   Registers loaded                                       Logic in the cycle
 s+1    test register (depth of four pixels, test state,       bank 0 and 1 read address from the issue bundle
        buffer, written pixels); cleared flags of the quad
 s+2    tested pair 0/1 (source in UNORM8, destination word,   clear substitution, depth and stencil test and conversion
-       incoming depth, both test results); blend control      of pixels 0 and 1; bank 2 and 3 read address
-s+3    product pair 0/1 (sixteen products as high byte and    factors, products, stencil update and depth choice of
-       carry, new stencil and depth, pass); tested pair 2/3;  pixels 0 and 1; test and conversion of pixels 2 and 3
-       combine control
-s+4    merged words of pixels 0 and 1; product pair 2/3       combine of pixels 0 and 1; products of pixels 2 and 3
-s+5    merged words of pixels 2 and 3, write enables, quad    combine of pixels 2 and 3
+       incoming depth, both test results); blend control      of pixels 0 and 1; bank 2 and 3 read address; factor
+       with decoded factors                                   decode
+s+3    product pair 0/1 (sixteen products ``a*b + 128``, new  factors, products, stencil update and depth choice of
+       stencil and depth, pass); tested pair 2/3; combine     pixels 0 and 1; test and conversion of pixels 2 and 3
+       control
+s+4    merged words of pixels 0 and 1; product pair 2/3       division by 255, operation and mask of pixels 0 and 1;
+                                                              products of pixels 2 and 3
+s+5    merged words of pixels 2 and 3, write enables, quad    division by 255, operation and mask of pixels 2 and 3
        fields for the write and the release
 s+6    bank write; ``release_valid``                          none: the write is presented from the merged registers
 ====== ====================================================== ===========================================================
@@ -217,9 +219,9 @@ The merged quad fields hold until ``s+7``, so they are the release register as w
 Arithmetic
 ~~~~~~~~~~
 
-- Conversion multiplies the 11-bit significand by 255 as ``256m - m`` and shifts right by ``24 - exponent`` to get the result in half steps, then rounds half up. Only exponents 6 to 14 need the shift: below 6 (subnormals included) the result is 0, and from 15 up (infinity included) it is 255. Negative values, negative zero and NaN give 0.
-- A product ``mul(a, b)`` is the high byte of ``t = a*b + 128`` plus the carry out of the low byte added to the high byte. This equals ``(t + (t >> 8)) >> 8`` because the high byte is at most 254. The product stage registers the high byte and the carry, and the combine stage adds them, which keeps a carry chain out of the stage behind the multiplier.
-- A factor of the form 255 minus x is the bitwise inverse of x. Source alpha saturate is ``min(s.a, ~d.a)`` for the color channels and 255 for alpha.
+- Conversion forms ``256m - m + 2^(24 - e)`` from the 11-bit significand ``m`` and the exponent ``e``, which is 255 times the value plus half a unit of the result, and shifts it right by ``25 - e``. Adding the half unit before the shift rounds half up without an increment behind the shifter. Only exponents 6 to 14 need the shift: below 6 (subnormals included) the result is 0, and from 15 up (infinity included) it is 255. Negative values, negative zero and NaN give 0.
+- The product stage registers ``t = a*b + 128`` for each of its sixteen products. The combine stage divides by 255 as the high byte of ``t`` plus the carry out of its low byte added to its high byte. This equals ``(t + (t >> 8)) >> 8`` because the high byte is at most 254. Leaving the division to the combine stage keeps two carry chains out of the product stage, whose path runs through the factor mux and the multiplier.
+- Factor codes are decoded when the blend control is registered at ``s+2``. A factor is then a one-hot pick of one operand (source, destination, source alpha, destination alpha, constant, constant alpha or saturate) and an inversion, since 255 minus x is the bitwise inverse of x. Zero picks nothing, and one picks nothing and inverts. Source alpha saturate is ``min(s.a, ~d.a)`` for the color channels and 255 for alpha.
 - The combine stage forms the 9-bit sum and both differences of the two products and saturates them. Min and max compare source and destination directly. With blending disabled the result is the source. Channels outside the write mask, and every channel of a failing pixel, keep the destination.
 - The stencil operation is chosen from both test results in the product stage. Depth is replaced when the pixel passes and both depth enables are set.
 
@@ -243,6 +245,15 @@ Drain schedule
 - After the 32nd grant the drain stops asking. ``drain_done`` is registered at the edge that reads quad 63, so ``buf_drained`` leaves the partition in the same cycle as the last ``drain_valid``. The clear color is still used in the cycle after that edge. The top cannot latch new clear values for the buffer before it has seen ``buf_drained``.
 - With no blending and the top freeing a place in every cycle, a drain takes 64 cycles.
 
+Timing
+~~~~~~
+
+Synthesized alone at the slow corner, ``part_blend`` takes about 12,500 cells, 1,944 of them flip-flops, and the four banks. By the synthesis estimate it meets 1,176 ps and still meets 900 ps, where its longest paths are the conversion behind the park macro and the product stage. Paths that start at a macro use its typical view with the 10% derate, so these figures are estimates. The longest paths of the datapath are these:
+
+- park macro or bank read data through the pair select, the clear substitution and the conversion or the depth test, into the tested pair;
+- destination alpha through the saturate compare, the factor pick and the multiplier, into the products;
+- the products through the division by 255, the sum or difference and the saturation, into the merged words.
+
 Assertions
 ~~~~~~~~~~
 
@@ -250,7 +261,7 @@ Assertions
 Assertion                         Never happens
 ================================= ==============================================================
 ``issue_spacing``                 two issues less than two cycles apart
-``drain_of_busy_buffer``          a drain read of a buffer with a quad between issue and release
+``drain_of_busy_buffer``          a drain read of a buffer with a covered quad between issue and release
 ``write_drain_collision``         a bank write and a drain read of one word in one cycle
 ``read_port_collision``           blend and drain reads in one cycle
 ``set_clear_collision``           a flag set by the drain and cleared by a write in one cycle
