@@ -320,7 +320,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {[llength $supply_layers] > 0 && $top_layer ni $supply_layers} {
+if {$top_layer ni $supply_layers} {
   lappend wrong "no supply pin on $top_layer"
 }
 
