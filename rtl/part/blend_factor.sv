@@ -11,21 +11,23 @@ module blend_factor (
   output logic [7:0] factor
 );
 
-  logic [7:0] saturate;
   logic [7:0] picked;
+  logic [7:0] plain;
+  logic [7:0] saturate;
 
-  // SOURCE ALPHA SATURATE
-  assign saturate = (source_alpha < ~destination_alpha) ? source_alpha : ~destination_alpha;
-
+  // PLAIN OPERANDS
   // The picks are one-hot or all low, so an AND-OR serves as the mux.
   assign picked = ({8{pick[0]}} & source)
                 | ({8{pick[1]}} & destination)
                 | ({8{pick[2]}} & source_alpha)
                 | ({8{pick[3]}} & destination_alpha)
                 | ({8{pick[4]}} & constant)
-                | ({8{pick[5]}} & constant_alpha)
-                | ({8{pick[6]}} & saturate);
+                | ({8{pick[5]}} & constant_alpha);
+  assign plain = picked ^ {8{invert}};
 
-  assign factor = picked ^ {8{invert}};
+  // SOURCE ALPHA SATURATE
+  // It joins last, so its compare runs beside the AND-OR instead of ahead of it.
+  assign saturate = (source_alpha < ~destination_alpha) ? source_alpha : ~destination_alpha;
+  assign factor = pick[6] ? saturate : plain;
 
 endmodule
