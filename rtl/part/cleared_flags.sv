@@ -4,8 +4,9 @@ module cleared_flags (
   input  logic       rst_n,
   input  logic       read_enable,
   input  logic [6:0] read_address,      // {buffer, local quad}
-  input  logic       read_sets,         // a drain read, which sets the word's flags
   output logic [3:0] read_flags,        // flags of the word at the last read
+  input  logic       set_enable,        // a drain read, which sets the word's flags
+  input  logic [6:0] set_address,
   input  logic       clear_enable,
   input  logic [6:0] clear_address,
   input  logic [3:0] clear_pixels       // pixels written at this edge
@@ -19,7 +20,7 @@ module cleared_flags (
     for (int word = 0; word < 128; word++) begin
       if (!rst_n) begin
         flags[word] <= 4'hf;
-      end else if (read_enable && read_sets && read_address == 7'(word)) begin
+      end else if (set_enable && set_address == 7'(word)) begin
         flags[word] <= 4'hf;
       end else if (clear_enable && clear_address == 7'(word)) begin
         flags[word] <= flags[word] & ~clear_pixels;
@@ -36,6 +37,6 @@ module cleared_flags (
 
   // ASSERTIONS
   set_clear_collision: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_enable && read_sets && clear_enable && read_address == clear_address));
+    !(set_enable && clear_enable && set_address == clear_address));
 
 endmodule

@@ -84,13 +84,16 @@ module part_blend
 
   // CLEARED FLAGS
   // They are read with bank 0, which both blending and the drain read first.
+  // The drain sets flags through its own address, which keeps the issue
+  // path out of the flags' next state.
   cleared_flags u_cleared (
     .clk           (clk),
     .rst_n         (rst_n),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
-    .read_sets     (drain_read),
     .read_flags    (read_cleared),
+    .set_enable    (drain_read),
+    .set_address   (drain_read_address),
     .clear_enable  (|write_enable),
     .clear_address (write_address),
     .clear_pixels  (write_enable)
