@@ -16,5 +16,5 @@ close $sdc_out
 read_sdc $build_dir/abstract.sdc
 estimate_parasitics -placement
 
-write_timing_model -library_name ${level}_slow $build_dir/$level.lib
+write_timing_model -library_name ${level}_slow $build_dir/${level}_slow.lib
 write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

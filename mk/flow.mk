@@ -18,11 +18,11 @@ MACROS_pbe_part := fakeram7_64x256 fakeregfile_128x64
 MACROS_menorca_pbe := fakeram7_64x256 fakeram_256x128
 
 # The partition is a hard macro at the top, seen through its placed abstract.
-PART_VIEWS := $(B)/pbe_part/pbe_part.lef $(B)/pbe_part/pbe_part.lib
+PART_VIEWS := $(B)/pbe_part/pbe_part.lef $(B)/pbe_part/pbe_part_slow.lib
 
 LIBS_pbe_part = $(CELL_LIBS) $(foreach m,$(MACROS_pbe_part),$(LIB_DIR)/$(m).lib)
 LEFS_pbe_part = $(CELL_LEFS) $(foreach m,$(MACROS_pbe_part),$(LEF_DIR)/$(m).lef)
-LIBS_menorca_pbe = $(CELL_LIBS) $(foreach m,$(MACROS_menorca_pbe),$(LIB_DIR)/$(m).lib) $(B)/pbe_part/pbe_part.lib
+LIBS_menorca_pbe = $(CELL_LIBS) $(foreach m,$(MACROS_menorca_pbe),$(LIB_DIR)/$(m).lib) $(B)/pbe_part/pbe_part_slow.lib
 LEFS_menorca_pbe = $(CELL_LEFS) $(foreach m,$(MACROS_menorca_pbe),$(LEF_DIR)/$(m).lef) $(B)/pbe_part/pbe_part.lef
 
 # DFFHQx4 has no scan twin, scan flops are swapped in after the floorplan and clock gates

@@ -24,3 +24,5 @@ The partition meets its setup target after repair. The top missed it for three r
                                 -400.9   slack (VIOLATED)
 
 The flow checks at the top also fail on two unconstrained endpoints, ``u_cfg_reset_sync.stage1`` and ``u_core_reset_sync.stage1``, whose data input has no constraint. Hold is not repaired before the clock tree, so the hold figures are for the record only. Overflow and DRC are not measured until routing.
+
+An early sign-off run on each placed DEF passed every item that it judges: taps (46,321 partition cells and 34,974 top cells, channel rows included), SDC, constrained endpoints and exceptions. At the top it could not yet read the partition's timing view, which the flow now writes under the name that the sign-off configuration reads (``pbe_part_slow.lib``), so paths through the partitions were not judged there.
