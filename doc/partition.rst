@@ -248,7 +248,7 @@ Drain schedule
 Timing
 ~~~~~~
 
-Synthesized alone at the slow corner, ``part_blend`` takes about 12,500 cells, 1,944 of them flip-flops, and the four banks. By the synthesis estimate it meets 1,176 ps and still meets 900 ps, where its longest paths are the conversion behind the park macro and the product stage. Paths that start at a macro use its typical view with the 10% derate, so these figures are estimates. The longest paths of the datapath are these:
+Synthesized alone at the slow corner, ``part_blend`` takes about 12,900 cells, 1,944 of them flip-flops, and the four banks. By the synthesis estimate it meets 1,176 ps and still meets 900 ps, where its longest paths are the conversion behind the park macro and the product stage. In the synthesis of the whole partition the product stage is the latest path, and it ends within a few tens of picoseconds of the clock, because synthesis spends the slack of shallow logic on area. Paths that start at a macro use its typical view with the 10% derate, so these figures are estimates. The longest paths of the datapath are these:
 
 - park macro or bank read data through the pair select, the clear substitution and the conversion or the depth test, into the tested pair;
 - destination alpha through the saturate compare, the factor pick and the multiplier, into the products;
