@@ -26,11 +26,11 @@ Port                Dir   Width   Description
 ``core_rst_n``      in    1       reset of the ``core_clk`` logic and interfaces, active low
 ``cfg_rst_n``       in    1       reset of the ``cfg_clk`` logic, active low
 ``scan_en``         in    1       scan shift enable, low in functional use
-``scan_in``         in    73      chain inputs
-``scan_out``        out   73      chain outputs
+``scan_in``         in    75      chain inputs
+``scan_out``        out   75      chain outputs
 =================== ===== ======= ==========================================================
 
-Chains 0 to 63 belong to the partitions (16 per partition, partition ``p`` owns chains ``16p`` to ``16p+15``), chains 64 to 71 to the top's ``core_clk`` registers and chain 72 to its ``cfg_clk`` registers. In the RTL the chains are not yet stitched, and ``scan_out`` is driven low.
+Chains 0 to 63 belong to the partitions (16 per partition, partition ``p`` owns chains ``16p`` to ``16p+15``), chains 64 to 73 to the top's ``core_clk`` registers and chain 74 to its ``cfg_clk`` registers. In the RTL the chains are not yet stitched, and ``scan_out`` is driven low.
 
 Dispatch notices (``disp_``, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +264,7 @@ The block accepts two notices and two returns per clock. Each partition blends o
 Resets
 ------
 
-Both resets assert asynchronously. Each is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so the logic enters and leaves reset on clock edges. The ready outputs of a domain (``disp_ready`` and ``ret_ready`` for ``core_clk``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` for ``cfg_clk``) fall as soon as that domain's reset pin is asserted. While either reset is active the AXI4-Lite port accepts nothing, because it reaches registers in both domains.
+Both resets may assert and release at any time. Each is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so the logic enters and leaves reset on clock edges, two edges of its clock after the pin changes. The ready outputs of a domain (``disp_ready`` and ``ret_ready`` for ``core_clk``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` for ``cfg_clk``) fall at the edge at which that domain's logic enters reset, so no port accepts a transfer while the logic behind it is in reset, and no path runs from a reset pin to an output. While the logic of either domain is in reset the AXI4-Lite port accepts nothing, because it reaches registers in both domains.
 
 ================ ===================== =======================================================
 Reset            Minimum length        Effect alone

@@ -2,7 +2,7 @@
 package pbe_pkg;
 
   // SIZES
-  localparam int PARK_DEPTH = 40;          // park entries per partition
+  localparam int PARK_DEPTH = 32;          // park entries per partition
   localparam int PARK_CREDITS = PARK_DEPTH - 2;
   localparam int LANES = 2;
   localparam int PARTS = 4;
@@ -14,7 +14,7 @@ package pbe_pkg;
 
   // SCAN CHAINS
   localparam int PART_SCAN_CHAINS = 16;
-  localparam int TOP_CORE_SCAN_CHAINS = 8;
+  localparam int TOP_CORE_SCAN_CHAINS = 10;
   localparam int TOP_CFG_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = PARTS * PART_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_CFG_SCAN_CHAINS;
 
