@@ -161,6 +161,26 @@ A satisfied bit is set for an uncovered pixel and for a covered pixel whose reti
 
 The age matrix keeps one bit per pair of entries. An allocated entry becomes younger than every other, so only the bits of its own pairs change, and no bit needs a reset. The select picks the ready entry with no older ready entry. In a cycle with ``blend_grant`` the park clears the selected entry's valid bit and registers its one-hot select, which addresses the macro read at the next edge and the issue multiplexer. The entry is free from the issue edge on. ``park_full`` is registered from the valid bits, one cycle behind them.
 
+Size
+~~~~
+
+At ``PARK_DEPTH`` 40 the ordering half holds about 13,600 flip-flops and 172 clock gates:
+
+=============================== ================================ ============
+Storage                         Derivation                       Flip-flops
+=============================== ================================ ============
+park entry fields               40 x 221, clock gated            8,840
+valid and satisfied bits        40 x 5                           200
+age matrix                      40 x 39 / 2                      780
+issue select                    one per entry                    40
+quad places                     3 x (221 + 256), clock gated     1,431
+count tables                    2 x 128 words x 8                2,048
+notice places and head          4 x 28 + 45                      157
+counters, states, ordinal link                                   about 70
+=============================== ================================ ============
+
+The park entry fields dominate. Each entry adds 227 flip-flops and its age bits, so 64 entries would add about 6,700 (5,450 in the entries and 1,240 age bits).
+
 Assertions
 ~~~~~~~~~~
 

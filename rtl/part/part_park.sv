@@ -98,10 +98,10 @@ module part_park
   end
 
   // SKID PLACES
-  fields_t                 skid_fields [SKID];
-  logic [255:0]            skid_color [SKID];
   localparam int COUNT_BITS = $clog2(SKID + 1);
 
+  fields_t                 skid_fields [SKID];
+  logic [255:0]            skid_color [SKID];
   logic [COUNT_BITS-1:0]   skid_count;
   logic [COUNT_BITS-1:0]   skid_left;
   logic                    skid_pop;
@@ -204,7 +204,7 @@ module part_park
     end
   end
 
-  // The port is the read's in the cycle after an issue, so a write waits then.
+  // The port serves the read in the cycle after an issue, so a write waits then.
   assign write_go = candidate_valid & ~issue_valid & ~(&entry_valid);
   assign allocate = free_first & {DEPTH{write_go}};
 
