@@ -102,7 +102,7 @@ Both carry a keep attribute in the RTL, so synthesis leaves them as nets of thos
 Resets
 ------
 
-Each reset pin goes through a two-stage synchronizer in its own domain (``u_core_reset_sync``, ``u_cfg_reset_sync``), for assertion and release alike. Every other top register has a synchronous reset from the synchronizer output, and the partitions take ``core_clk``'s as ``part_rst_n``. The ready outputs are registered and ANDed with their domain's raw reset pin, which is the only path from a reset pin to an output. The transfer logic behind them uses the same gated readies, so nothing is taken in the cycles before the synchronized reset arrives. The slave's readies also stay low while the ``core_clk`` reset state, sampled in ``cfg_clk``, is active.
+Each reset pin goes through a two-stage synchronizer in its own domain (``u_core_reset_sync``, ``u_cfg_reset_sync``), for assertion and release alike. Every other top register has a synchronous reset from the synchronizer output, and the partitions take ``core_clk``'s as ``part_rst_n``. Each ready output is its ready register ANDed with the synchronizer output of its domain, so it falls at the edge at which the logic enters reset, and no path runs from a reset pin to an output. The transfer logic behind the readies uses the same gated signals. The register slave's ready registers also load low while the ``core_clk`` synchronizer output, sampled at each ``cfg_clk`` edge, shows the core in reset. That sample lags, so the slave may still take one transfer in the first ``cfg_clk`` cycle after the core enters reset. Such a transfer is harmless here: a read returns reset values, a write of 1 to ``L2_ERROR`` meets a bit that is being reset anyway, and a render state write waits and is written after the core leaves reset.
 
 The top needs:
 
@@ -128,4 +128,4 @@ Counters start full after reset. Assertions check every queue and buffer for ove
 Constant outputs
 ----------------
 
-``l2_awlen`` is 15, ``csr_bresp`` and ``csr_rresp`` are OKAY, and ``scan_out[72:64]`` is low until the flow stitches the top's chains.
+``l2_awlen`` is 15, ``csr_bresp`` and ``csr_rresp`` are OKAY, and ``scan_out[74:64]`` is low until the flow stitches the top's chains.

@@ -4,7 +4,6 @@ module csr_block
 (
   input  logic                 clk,               // cfg_clk
   input  logic                 rst_n,
-  input  logic                 rst_pin_n,         // raw cfg_rst_n, forces the readies low
   input  logic                 core_in_reset,     // core_clk reset state
 
   // AXI4-LITE PINS
@@ -53,9 +52,9 @@ module csr_block
   logic w_fire;
   logic ar_fire;
 
-  assign csr_awready = awready_q & rst_pin_n;
-  assign csr_wready = wready_q & rst_pin_n;
-  assign csr_arready = arready_q & rst_pin_n;
+  assign csr_awready = awready_q & rst_n;
+  assign csr_wready = wready_q & rst_n;
+  assign csr_arready = arready_q & rst_n;
   assign aw_fire = csr_awvalid & csr_awready;
   assign w_fire = csr_wvalid & csr_wready;
   assign ar_fire = csr_arvalid & csr_arready;

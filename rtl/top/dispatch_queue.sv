@@ -10,6 +10,7 @@ module dispatch_queue
   input  logic                              scan_en,
 
   // PUSH, LANE 0 FIRST
+  input  logic [LANES-1:0]                  want,          // the head's notice is for this queue
   input  logic [LANES-1:0]                  push,
   input  logic [LANES-1:0][NOTICE_BITS-1:0] push_notice,
   output logic                              space_one,
@@ -41,12 +42,14 @@ module dispatch_queue
   logic [DEPTH-1:0][NOTICE_BITS-1:0] entry_data;
   logic [POINTER_BITS-1:0] second_pointer;
 
-  assign second_pointer = write_pointer + push[0];
+  // Lane 1 never goes without lane 0, so the data choice can follow the early want alone and
+  // the late push reaches only the clock gates.
+  assign second_pointer = write_pointer + 1'b1;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      entry_write[e] = (push[0] && write_pointer == POINTER_BITS'(e)) || (push[1] && second_pointer == POINTER_BITS'(e));
-      entry_data[e] = (push[0] && write_pointer == POINTER_BITS'(e)) ? push_notice[0] : push_notice[1];
+      entry_write[e] = (write_pointer == POINTER_BITS'(e) && push != 0) || (second_pointer == POINTER_BITS'(e) && push == 2'b11);
+      entry_data[e] = (write_pointer == POINTER_BITS'(e) && want[0]) ? push_notice[0] : push_notice[1];
     end
   end
 
@@ -103,6 +106,8 @@ module dispatch_queue
   assign space_two = space > 1;
 
   // CHECKS
+  lane_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push[1] && want[0] |-> push[0]);
+  push_wanted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (push & ~want) == '0);
   queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(send) <= (POINTER_BITS + 1)'(DEPTH));
   credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(NOTE_PLACES) && !(credit == CREDIT_BITS'(NOTE_PLACES) && note_free));
 

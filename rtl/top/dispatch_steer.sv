@@ -6,7 +6,6 @@ module dispatch_steer
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              rst_pin_n,     // raw reset pin, forces the ready low
   input  logic                              scan_en,
 
   // PINS
@@ -27,6 +26,7 @@ module dispatch_steer
   // QUEUES
   input  logic [PARTS-1:0]                  space_one,     // at least one free place
   input  logic [PARTS-1:0]                  space_two,     // at least two free places
+  output logic [PARTS-1:0][LANES-1:0]       want,
   output logic [PARTS-1:0][LANES-1:0]       push,
   output logic [LANES-1:0][NOTICE_BITS-1:0] push_notice    // {end, buf, quad, cover, tag}
 );
@@ -60,7 +60,8 @@ module dispatch_steer
   logic ready_q;
   logic [LANES-1:0] accept;
 
-  assign disp_ready = ready_q & rst_pin_n;
+  // The ready falls with the synchronized reset, at the edge at which the logic enters reset.
+  assign disp_ready = ready_q & rst_n;
   assign accept = disp_valid & {LANES{disp_ready}};
 
   always_comb begin
@@ -170,6 +171,8 @@ module dispatch_steer
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
+      want[p][0] = need[0][p];
+      want[p][1] = need[1][p];
       push[p][0] = go0 & need[0][p];
       push[p][1] = go1 & need[1][p];
     end

@@ -8,8 +8,8 @@ module menorca_pbe
   input  logic         core_rst_n,
   input  logic         cfg_rst_n,
   input  logic         scan_en,
-  input  logic [72:0]  scan_in,
-  output logic [72:0]  scan_out,
+  input  logic [74:0]  scan_in,
+  output logic [74:0]  scan_out,
 
   // DISPATCH NOTICES
   input  logic [1:0]   disp_valid,
@@ -140,13 +140,13 @@ module menorca_pbe
   logic [1:0][TAG_BITS-1:0] end_index;
   logic [PARTS-1:0] space_one;
   logic [PARTS-1:0] space_two;
+  logic [PARTS-1:0][LANES-1:0] want;
   logic [PARTS-1:0][LANES-1:0] push;
   logic [LANES-1:0][NOTICE_BITS-1:0] push_notice;
 
   dispatch_steer u_dispatch (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
-    .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .disp_valid  (disp_valid),
     .disp_ready  (disp_ready),
@@ -161,6 +161,7 @@ module menorca_pbe
     .end_index   (end_index),
     .space_one   (space_one),
     .space_two   (space_two),
+    .want        (want),
     .push        (push),
     .push_notice (push_notice)
   );
@@ -170,6 +171,7 @@ module menorca_pbe
       .clk         (core_clk),
       .rst_n       (core_rst_sync_n),
       .scan_en     (scan_en),
+      .want        (want[p]),
       .push        (push[p]),
       .push_notice (push_notice),
       .space_one   (space_one[p]),
@@ -215,7 +217,6 @@ module menorca_pbe
     return_lane u_lane (
       .clk         (core_clk),
       .rst_n       (core_rst_sync_n),
-      .rst_pin_n   (core_rst_n),
       .scan_en     (scan_en),
       .ret_valid   (ret_valid[l]),
       .ret_ready   (ret_ready[l]),
@@ -400,7 +401,6 @@ module menorca_pbe
   csr_block u_csr (
     .clk                  (cfg_clk),
     .rst_n                (cfg_rst_sync_n),
-    .rst_pin_n            (cfg_rst_n),
     .core_in_reset        (~core_rst_sync_n),
     .csr_awvalid          (csr_awvalid),
     .csr_awready          (csr_awready),
@@ -598,6 +598,6 @@ module menorca_pbe
   );
 
   // The top's own chains are stitched by the flow.
-  assign scan_out[72:64] = '0;
+  assign scan_out[74:64] = '0;
 
 endmodule

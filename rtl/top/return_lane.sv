@@ -6,7 +6,6 @@ module return_lane
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   rst_pin_n,     // raw reset pin, forces the ready low
   input  logic                   scan_en,
 
   // PINS
@@ -43,7 +42,7 @@ module return_lane
   logic ready_q;
   logic accept;
 
-  assign ret_ready = ready_q & rst_pin_n;
+  assign ret_ready = ready_q & rst_n;
   assign accept = ret_valid & ret_ready;
 
   // ENTRIES

@@ -81,13 +81,18 @@ module return_steer
   logic [PARTS-1:0][LANES-1:0] want;
   logic [PARTS-1:0][LANES-1:0] grant;
   logic [PARTS-1:0] room;
+  logic [PARTS-1:0][LANES-1:0] aimed;
+  logic [PARTS-1:0] pick_lane1;
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       room[p] = credit[p] != 0;
       for (int l = 0; l < LANES; l++) begin
-        want[p][l] = head_valid[l] & (head_part[l] == 2'(p)) & room[p] & ~rs_slot;
+        aimed[p][l] = head_valid[l] & (head_part[l] == 2'(p));
+        want[p][l] = aimed[p][l] & room[p] & ~rs_slot;
       end
+      // The payload choice leaves out credits and the write slot, which only gate the valid.
+      pick_lane1[p] = aimed[p][1] & (~aimed[p][0] | priority_lane[p]);
       grant[p][0] = want[p][0] & (~want[p][1] | ~priority_lane[p]);
       grant[p][1] = want[p][1] & (~want[p][0] | priority_lane[p]);
     end
@@ -104,9 +109,9 @@ module return_steer
   // They never hold: a quad is sent only with a credit, so the payload loads in every cycle.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTS; p++) begin
-      quad_fields[p] <= grant[p][1] ? head_quad[1] : head_quad[0];
-      quad_lane[p] <= grant[p][1];
-      quad_face[p] <= grant[p][1] ? head_face[1] : head_face[0];
+      quad_fields[p] <= pick_lane1[p] ? head_quad[1] : head_quad[0];
+      quad_lane[p] <= pick_lane1[p];
+      quad_face[p] <= pick_lane1[p] ? head_face[1] : head_face[0];
     end
   end
 

@@ -31,9 +31,17 @@ module tile_sequencer
   logic [1:0][TAG_BITS-1:0] index_latched;
   logic [1:0][PARTS-1:0] drained;
   logic [1:0] ended;                                   // tile ended, slot not yet given
+  logic [1:0] address_ready;                           // tile_address holds the ended tile's sum
   logic [1:0] drained_all;
 
   // TILE START LATCHES
+  // The tile's L2 address is summed into a register, so a slot is given a cycle after the end.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      tile_address[b] <= base_latched[b] + 20'(index_latched[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (tile_start[b]) begin
@@ -53,8 +61,7 @@ module tile_sequencer
       for (int p = 0; p < PARTS; p++) begin
         drained_all[b] = drained_all[b] & (drained[b][p] | buf_drained[p][b]);
       end
-      slot_give[b] = ended[b] & slot_idle[b];
-      tile_address[b] = base_latched[b] + 20'(index_latched[b]);
+      slot_give[b] = ended[b] & address_ready[b] & slot_idle[b];
     end
   end
 
@@ -63,6 +70,7 @@ module tile_sequencer
       buffer_busy <= '0;
       drained <= '0;
       ended <= '0;
+      address_ready <= '0;
       stage_free <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -78,6 +86,7 @@ module tile_sequencer
           stage_free[b] <= stage_free[b] | slot_give[b];
         end
         ended[b] <= (ended[b] | tile_end[b]) & ~slot_give[b];
+        address_ready[b] <= ended[b] & ~slot_give[b];
       end
     end
   end
