@@ -22,7 +22,7 @@ set targets {
     aspect_ratio {}
     aspect_tolerance {}
     top_layer M7
-    chains 73
+    chains 75
     chain_setting {}
     chain_flops 1000
     resets {core_rst_n cfg_rst_n}

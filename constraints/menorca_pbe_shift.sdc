@@ -33,10 +33,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# Scan, chains 0 to 71 on core_clk and chain 72 on cfg_clk
+# Scan, with the last chain on cfg_clk
+set cfg_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 72} {incr chain} {
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -44,10 +45,10 @@ set_input_delay {*}$core_outside -max 4000 [get_ports [concat scan_en $core_scan
 set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[72]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[72]}]
-set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[72]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[72]}]
+set_input_delay {*}$cfg_outside -max 4000 [get_ports "scan_in\[$cfg_chain\]"]
+set_input_delay {*}$cfg_outside -min 0 [get_ports "scan_in\[$cfg_chain\]"]
+set_output_delay {*}$cfg_outside -max 4000 [get_ports "scan_out\[$cfg_chain\]"]
+set_output_delay {*}$cfg_outside -min 0 [get_ports "scan_out\[$cfg_chain\]"]
 
 # Functional ports on core_clk
 set core_inputs [get_ports -filter "direction == input" {disp_* ret_* l2_*}]
@@ -64,7 +65,7 @@ set_output_delay {*}$cfg_outside -max 4000 [get_ports -filter "direction == outp
 set_output_delay {*}$cfg_outside -min 0 [get_ports -filter "direction == output" csr_*]
 
 # RESETS
-# Both resets assert asynchronously. Each reaches its reset synchronizer and the gates that force its
-# ready outputs low, so it is bounded to one core_clk period and has no hold check.
+# Both resets change at any time and reach only the first stage of their two-stage synchronizers.
+# Each is bounded to one core_clk period and has no hold check.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

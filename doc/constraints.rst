@@ -36,12 +36,12 @@ Ports                                   Clock        ``func``     ``shift``
 ``ret_*``, ``ord_*``                    ``core_clk`` 530 ps       4.0 ns
 ``l2_*``                                ``core_clk`` 590 ps       4.0 ns
 ``csr_*``                               ``cfg_clk``  1300 ps      4.0 ns
-``scan_in``, ``scan_out`` chains 0-71   ``core_clk`` 590 ps       4.0 ns
-``scan_in``, ``scan_out`` chain 72      ``cfg_clk``  590 ps       4.0 ns
+``scan_in``, ``scan_out`` chains 0-73   ``core_clk`` 590 ps       4.0 ns
+``scan_in``, ``scan_out`` chain 74      ``cfg_clk``  590 ps       4.0 ns
 ``scan_en``                             ``core_clk`` 590 ps       4.0 ns
 ======================================= ============ ============ ============
 
-Each budget applies in both directions. The reset pins have no input delay, because they are asynchronous (see below).
+Each budget applies in both directions. The SDC takes the last scan chain as the ``cfg_clk`` one, so it follows the interface's chain count. The reset pins have no input delay, because they are asynchronous (see below).
 
 Partition ports
 ---------------
@@ -92,13 +92,13 @@ Exception                                         Level       Mode             R
                                                                                domains are synchronous
 ``set_case_analysis`` on ``scan_en``              both        both             the mode itself (0 in ``func``, 1 in ``shift``)
 ``set_timing_derate`` on the SRAM cells           both        both             typical views only
-``set_max_delay -ignore_clock_latency 1176``      top         both             the resets assert asynchronously and reach
-from ``core_rst_n`` and ``cfg_rst_n``                                          their synchronizers and the gates on the
-                                                                               ready outputs, within one ``core_clk`` period
+``set_max_delay -ignore_clock_latency 1176``      top         both             the resets change at any time and reach only
+from ``core_rst_n`` and ``cfg_rst_n``                                          the first stage of their synchronizers,
+                                                                               within one ``core_clk`` period
 ``set_false_path -hold`` from the same pins       top         both             an asynchronous pin has no hold relation
 ================================================= =========== ================ ===============================================
 
-The reset bound is the longest that the specification allows. From ``core_rst_n`` to ``disp_ready`` it leaves 706 ps, since the output delay of 470 ps is taken off it. The sign-off configuration lists both resets as crossings: a reset scheme in ``func``, where each enters its two-stage synchronizer, and ``other`` in ``shift``, where every flop behind the synchronizers takes its scan input.
+The reset bound is the longest that the specification allows. The sign-off configuration lists both resets as crossings: a reset scheme in ``func``, where each enters its two-stage synchronizer, and ``other`` in ``shift``, where every flop behind the synchronizers takes its scan input.
 
 Checks
 ------
