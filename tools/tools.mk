@@ -1,6 +1,6 @@
 # SYNTHESIS
 # $(1) level, $(2) top, $(3) file list, $(4) SDC, $(5) output folder
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.2
 SYNTH_MEMORY_LIMIT ?= 262144
 run_synthesis = SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_OUT_DIR=$(5) \
