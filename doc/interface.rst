@@ -10,6 +10,7 @@ Conventions
 - Coverage, live and ordinal fields are indexed by pixel: bit ``p`` (or bits ``2p+1:2p`` for an ordinal) belong to pixel ``p``.
 - A lane's field sits in its own slice of a port: lane ``l`` of a ``W``-bit field uses bits ``W*l+W-1 : W*l``.
 - A transfer on a valid/ready link happens at a rising edge of the link's clock at which both are high. Every link here has AXI's rules: once valid is high, the payload holds and valid stays high until the transfer.
+- Payload outputs (``ord_`` fields, ``l2_awaddr``, ``l2_wdata``, ``l2_wlast``, ``csr_rdata``, ``csr_rresp``, ``csr_bresp``) are undefined while their valid is low. Valid and ready outputs are defined from the first edge at which the logic is in reset.
 - RGBA8 words hold red in bits 7:0, green in 15:8, blue in 23:16 and alpha in 31:24. FP16 colors hold red in bits 15:0 up to alpha in 63:48 of a pixel's 64 bits.
 
 Ports
@@ -151,7 +152,7 @@ Offset    Name                 Access Description
 ``0x010`` ``FB_BASE``          RW     bits 31:12 of the frame buffer base, bits 11:0 read 0
 ``0x014`` ``CLEAR_COLOR``      RW     RGBA8 clear color
 ``0x018`` ``CLEAR_DEPTH_STENCIL`` RW  bits 23:0 clear depth, bits 31:24 clear stencil
-``0x020`` ``RS_WRITE``         WO     bits 5:0 draw index, reads 0
+``0x020`` ``RS_WRITE``         WO     bits 5:0 draw index, reads 0; a write with ``csr_wstrb[0]`` low starts nothing
 ``0x040`` ``RS_DATA0`` to      RW     the 256-bit render state being gathered, bits 31:0 in
 ``0x05C`` ``RS_DATA7``                ``RS_DATA0``
 ========= ==================== ====== =======================================================

@@ -102,7 +102,7 @@ Both carry a keep attribute in the RTL, so synthesis leaves them as nets of thos
 Resets
 ------
 
-Each reset pin goes through a two-stage synchronizer in its own domain (``u_core_reset_sync``, ``u_cfg_reset_sync``), for assertion and release alike. Every other top register has a synchronous reset from the synchronizer output, and the partitions take ``core_clk``'s as ``part_rst_n``. Each ready output is its ready register ANDed with the synchronizer output of its domain, so it falls at the edge at which the logic enters reset, and no path runs from a reset pin to an output. The transfer logic behind the readies uses the same gated signals. The register slave's ready registers also load low while the ``core_clk`` synchronizer output, sampled at each ``cfg_clk`` edge, shows the core in reset. That sample lags, so the slave may still take one transfer in the first ``cfg_clk`` cycle after the core enters reset. Such a transfer is harmless here: a read returns reset values, a write of 1 to ``L2_ERROR`` meets a bit that is being reset anyway, and a render state write waits and is written after the core leaves reset.
+Each reset pin goes through a two-stage synchronizer in its own domain (``u_core_reset_sync``, ``u_cfg_reset_sync``), for assertion and release alike. In ``cfg_clk`` every other register has a synchronous reset from the synchronizer output. In ``core_clk`` the synchronizer output passes three more registers (``core_logic_rst_n``) before it resets the top's registers, and the partitions take that as ``part_rst_n``. Each ready output is its ready register ANDed with the synchronizer output of its domain, so it falls at the edge at which the logic enters reset, and no path runs from a reset pin to an output. The transfer logic behind the readies uses the same gated signals. The register slave's ready registers also load low while either the ``core_clk`` synchronizer output or ``core_logic_rst_n``, sampled at each ``cfg_clk`` edge, shows the core in reset. The synchronizer output falls three ``core_clk`` edges before the core logic enters reset, and ``core_logic_rst_n`` rises after it, so the slave's readies are low before the core logic enters reset and stay low until it has left. A sample at the next ``cfg_clk`` edge is at most two ``core_clk`` edges late, which is why the delay is three.
 
 The top needs:
 

@@ -88,6 +88,18 @@ module menorca_pbe
     .sync_rst_n  (core_rst_sync_n)
   );
 
+  // The core logic enters reset three edges after the synchronizer, so that the register
+  // slave, which samples the synchronizer in cfg_clk, has closed its readies by then.
+  logic core_rst_delay1_n;
+  logic core_rst_delay2_n;
+  logic core_logic_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_delay1_n <= core_rst_sync_n;
+    core_rst_delay2_n <= core_rst_delay1_n;
+    core_logic_rst_n <= core_rst_delay2_n;
+  end
+
   reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
     .async_rst_n (cfg_rst_n),
@@ -146,7 +158,7 @@ module menorca_pbe
 
   dispatch_steer u_dispatch (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_logic_rst_n),
     .scan_en     (scan_en),
     .disp_valid  (disp_valid),
     .disp_ready  (disp_ready),
@@ -169,7 +181,7 @@ module menorca_pbe
   for (genvar p = 0; p < PARTS; p++) begin : g_queue
     dispatch_queue u_queue (
       .clk         (core_clk),
-      .rst_n       (core_rst_sync_n),
+      .rst_n       (core_logic_rst_n),
       .scan_en     (scan_en),
       .want        (want[p]),
       .push        (push[p]),
@@ -189,7 +201,7 @@ module menorca_pbe
   // ORDINALS
   ordinal_merge u_ordinal (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_logic_rst_n),
     .scan_en      (scan_en),
     .part_valid   (part_ord_valid),
     .part_tag     (part_ord_tag),
@@ -216,7 +228,7 @@ module menorca_pbe
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     return_lane u_lane (
       .clk         (core_clk),
-      .rst_n       (core_rst_sync_n),
+      .rst_n       (core_logic_rst_n),
       .scan_en     (scan_en),
       .ret_valid   (ret_valid[l]),
       .ret_ready   (ret_ready[l]),
@@ -255,7 +267,7 @@ module menorca_pbe
 
   return_steer u_steer (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_logic_rst_n),
     .head_valid  (head_valid),
     .head_part   (head_part),
     .head_face   (head_face),
@@ -314,7 +326,7 @@ module menorca_pbe
 
   tile_sequencer u_tiles (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_logic_rst_n),
     .tile_start          (tile_start),
     .tile_end            (tile_end),
     .end_index           (end_index),
@@ -332,7 +344,7 @@ module menorca_pbe
 
   stage_buffer u_stage (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_logic_rst_n),
     .scan_en      (scan_en),
     .drain_valid  (drain_valid),
     .drain_buf    (drain_buf),
@@ -362,7 +374,7 @@ module menorca_pbe
 
   // The request is a cfg_clk register, high for two core_clk cycles, so only its first cycle counts.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!core_logic_rst_n) begin
       status_clear_seen <= 1'b0;
     end else begin
       status_clear_seen <= status_clear_request;
@@ -371,7 +383,7 @@ module menorca_pbe
 
   l2_writer u_l2 (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_logic_rst_n),
     .slot_give    (slot_give),
     .tile_address (tile_address),
     .slot_full    (slot_full),
@@ -401,7 +413,7 @@ module menorca_pbe
   csr_block u_csr (
     .clk                  (cfg_clk),
     .rst_n                (cfg_rst_sync_n),
-    .core_in_reset        (~core_rst_sync_n),
+    .core_in_reset        (~core_rst_sync_n | ~core_logic_rst_n),
     .csr_awvalid          (csr_awvalid),
     .csr_awready          (csr_awready),
     .csr_awaddr           (csr_awaddr),
@@ -435,7 +447,7 @@ module menorca_pbe
   // PARTITIONS
   pbe_part u_part0 (
     .core_clk      (core_clk),
-    .part_rst_n    (core_rst_sync_n),
+    .part_rst_n    (core_logic_rst_n),
     .note_valid    (note_valid[0]),
     .note_end      (note_end[0]),
     .note_buf      (note_buf[0]),
@@ -476,7 +488,7 @@ module menorca_pbe
 
   pbe_part u_part1 (
     .core_clk      (core_clk),
-    .part_rst_n    (core_rst_sync_n),
+    .part_rst_n    (core_logic_rst_n),
     .note_valid    (note_valid[1]),
     .note_end      (note_end[1]),
     .note_buf      (note_buf[1]),
@@ -517,7 +529,7 @@ module menorca_pbe
 
   pbe_part u_part2 (
     .core_clk      (core_clk),
-    .part_rst_n    (core_rst_sync_n),
+    .part_rst_n    (core_logic_rst_n),
     .note_valid    (note_valid[2]),
     .note_end      (note_end[2]),
     .note_buf      (note_buf[2]),
@@ -558,7 +570,7 @@ module menorca_pbe
 
   pbe_part u_part3 (
     .core_clk      (core_clk),
-    .part_rst_n    (core_rst_sync_n),
+    .part_rst_n    (core_logic_rst_n),
     .note_valid    (note_valid[3]),
     .note_end      (note_end[3]),
     .note_buf      (note_buf[3]),
