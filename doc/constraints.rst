@@ -103,4 +103,4 @@ The reset bound is the longest that the specification allows. The sign-off confi
 Checks
 ------
 
-We read every SDC with OpenSTA on the partition's first synthesized netlist and on a stand-in netlist with the top's ports. ``check_setup`` reported no unmatched name and no missing delay but on the two reset pins, which have none on purpose. The sign-off command's ``--early`` run judges the constraints of both levels in CI. Nothing has been timed on a placed or routed layout yet.
+We read the partition's SDCs with OpenSTA on its synthesized netlist, and the top's on a stand-in netlist with the top's ports. ``check_setup`` found no unmatched name, and no missing input delay but on the two reset pins, which have none on purpose. The early sign-off run, which CI repeats, holds each level's constraints to its limits in both modes: the partition's on its placed DEF, and the top's on its synthesized netlist, where the partition's own paths stay out until its timing view exists. Nothing has been timed with a built clock tree or extracted parasitics yet.
