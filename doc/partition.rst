@@ -164,22 +164,23 @@ The age matrix keeps one bit per pair of entries. An allocated entry becomes you
 Size
 ~~~~
 
-At ``PARK_DEPTH`` 40 the ordering half holds about 13,600 flip-flops and 172 clock gates:
+The ordering half's flip-flops follow from its storage. With ``D`` entries:
 
-=============================== ================================ ============
-Storage                         Derivation                       Flip-flops
-=============================== ================================ ============
-park entry fields               40 x 221, clock gated            8,840
-valid and satisfied bits        40 x 5                           200
-age matrix                      40 x 39 / 2                      780
-issue select                    one per entry                    40
-quad places                     3 x (221 + 256), clock gated     1,431
-count tables                    2 x 128 words x 8                2,048
-notice places and head          4 x 28 + 45                      157
-counters, states, ordinal link                                   about 70
-=============================== ================================ ============
+=============================== ================================ ========= =========
+Storage                         Derivation                       ``D`` 32  ``D`` 40
+=============================== ================================ ========= =========
+park entry fields               D x 221, clock gated             7,072     8,840
+valid and satisfied bits        D x 5                            160       200
+age matrix                      D x (D - 1) / 2                  496       780
+issue select                    D                                32        40
+quad places                     3 x (221 + 256), clock gated     1,431     1,431
+count tables                    2 x 128 words x 8                2,048     2,048
+notice places and head          4 x 28 + 45                      157       157
+counters, states, ordinal link                                   about 70  about 70
+total                                                            11,470    13,570
+=============================== ================================ ========= =========
 
-The park entry fields dominate. Each entry adds 227 flip-flops and its age bits, so 64 entries would add about 6,700 (5,450 in the entries and 1,240 age bits).
+The clock gates number ``D + 132``: one per entry, one per dispatch word, and four for the input register, the skid places and the issue select. The park entry fields dominate, and each entry adds 227 flip-flops and its age bits.
 
 Assertions
 ~~~~~~~~~~

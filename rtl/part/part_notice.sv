@@ -273,13 +273,25 @@ module part_notice
   assign credit_take = quad_go & dependent;
   assign credit_give = release_valid & release_credit;
 
+  // Counters step by one at most, so both neighbours are formed from the
+  // register alone and the late decision only picks one of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= CREDIT_BITS'(PARK_CREDITS);
+    end else if (credit_take && !credit_give) begin
+      credit_count <= credit_count - 1'b1;
+    end else if (credit_give && !credit_take) begin
+      credit_count <= credit_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ord_places <= ORD_PLACE_BITS'(ORD_PLACES);
-    end else begin
-      credit_count <= credit_count - credit_take + credit_give;
-      ord_places <= ord_places - quad_go + ord_free;
+    end else if (quad_go && !ord_free) begin
+      ord_places <= ord_places - 1'b1;
+    end else if (ord_free && !quad_go) begin
+      ord_places <= ord_places + 1'b1;
     end
   end
 
@@ -326,7 +338,11 @@ module part_notice
       end
     end else begin
       for (int b = 0; b < 2; b++) begin
-        flight_count[b] <= flight_count[b] + flight_add[b] - flight_remove[b];
+        if (flight_add[b] && !flight_remove[b]) begin
+          flight_count[b] <= flight_count[b] + 1'b1;
+        end else if (flight_remove[b] && !flight_add[b]) begin
+          flight_count[b] <= flight_count[b] - 1'b1;
+        end
         case (buffer_state[b])
           BUF_FREE: begin
             if (end_go && head.buffer == b[0]) begin
