@@ -68,7 +68,7 @@ The credit counter starts at ``PARK_DEPTH - 2``. A release whose ticket has the 
 Park and wakeup
 ~~~~~~~~~~~~~~~
 
-A returned quad enters the partition input register and is written into a free park entry: color into the park macro (``fakeram7_64x256``, one port, entry index as address) and the rest into the entry's flip-flops (buffer, quad, ordinals, credit bit, coverage, live mask, depth and control word). Entries are written through clock gates. The park port serves at most one access per edge, and a read takes it ahead of a write. The datapath reads the colors of pixels 2 and 3 from the macro's output one cycle after those of pixels 0 and 1, which relies on the read data holding until the next read, through a write. Our model of the macro behaves so, and the kit gives no model of its own for this macro, so this is an assumption about the macro to confirm with its supplier. Reads occur only on the edge after an issue, so a write waits at most one cycle.
+A returned quad enters the partition input register and is written into a free park entry: color into the park macro (``fakeram7_64x256``, one port, entry index as address) and the rest into the entry's flip-flops (buffer, quad, ordinals, credit bit, coverage, live mask, depth and control word). Entries are written through clock gates. The park port serves at most one access per edge, and a read takes it ahead of a write. The datapath reads the colors of pixels 2 and 3 from the macro's output one cycle after those of pixels 0 and 1, which relies on the read data holding until the next read, through a write. Our model of the macro behaves so, and the kit gives no model of its own for this macro, so a real macro in its place must keep this behaviour, or the datapath must register those colors. Reads occur only on the edge after an issue, so a write waits at most one cycle.
 
 Each entry holds a satisfied bit per pixel: an uncovered pixel is satisfied, and a covered one when its retire count equals its ordinal. At the park write the bits are computed from the retire counts after any release in the same cycle. A release in cycle N updates the retire counts and the satisfied bits of every valid entry of the same buffer and quad at the end of cycle N, so the entry's ready bit (valid and all four satisfied) is set in cycle N+1. Only the pixels of the release change, and a satisfied bit never clears while its entry is valid.
 
