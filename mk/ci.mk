@@ -27,5 +27,15 @@ ci-signoff:
 ci-early-pbe_part: $(B)/c/pbe_part/$(FLOORPLAN_STAGE).def
 	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS) --early $< --out $(B)/signoff-c-early-pbe_part
 
+# Until the partition has a timing view at every corner, the top's run leaves the partition's
+# own paths out, and says so.
+PART_CORNERS := slow typical fast
+
 ci-early-menorca_pbe: $(B)/menorca_pbe/1_synth.v
-	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --early $< --out $(B)/signoff-c-early-menorca_pbe
+	@timing=$(B)/pbe_part; \
+	for corner in $(PART_CORNERS); do \
+	  [ -f $(B)/pbe_part/pbe_part_$$corner.lib ] || timing=$(B)/c/no_views; \
+	done; \
+	[ $$timing = $(B)/pbe_part ] || echo "note: pbe_part lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
+	echo "signoff run signoff/menorca_pbe.toml -D part_timing=$$timing --early $<"; \
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe

@@ -1,6 +1,10 @@
 include = "signoff/menorca_pbe.limits.toml"
 design = "designs/menorca_pbe.json"
 
+# Where the partition's timing views lie. An early run made before all three exist points elsewhere.
+[vars]
+part_timing = "build/pbe_part"
+
 [files]
 synth = "build/menorca_pbe/1_synth.v"
 def = "build/menorca_pbe/final.def"
@@ -40,7 +44,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "pbe_part"
 lef = "build/pbe_part/pbe_part.lef"
 gds = "build/pbe_part/final.gds"
-lib = { slow = "build/pbe_part/pbe_part_slow.lib", typical = "build/pbe_part/pbe_part_typical.lib", fast = "build/pbe_part/pbe_part_fast.lib" }
+lib = { slow = "$part_timing/pbe_part_slow.lib", typical = "$part_timing/pbe_part_typical.lib", fast = "$part_timing/pbe_part_fast.lib" }
 
 # SCAN
 [[inserted]]
