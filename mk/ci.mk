@@ -27,11 +27,24 @@ ci-signoff:
 ci-early-pbe_part: $(B)/c/pbe_part/$(FLOORPLAN_STAGE).def
 	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS) --early $< --out $(B)/signoff-c-early-pbe_part
 
+# The top is synthesized for this run with the partition as a black box, so that CI needs no
+# routed partition for it.
+LIBS_top_early = $(filter-out $(B)/pbe_part/%,$(LIBS_menorca_pbe))
+LEFS_top_early = $(filter-out $(B)/pbe_part/%,$(LEFS_menorca_pbe))
+BLACKBOXES_top_early = pbe_part
+KEEP_MODULES_top_early = $(KEEP_MODULES_menorca_pbe)
+
+$(B)/c/menorca_pbe/1_synth.v: $(wildcard rtl/*/*.sv) constraints/menorca_pbe_func.sdc tools/synth.tcl
+	@echo "== menorca_pbe synthesis for the early run"
+	@mkdir -p $(@D)/reports
+	@printf '%s\n' $(RTL_menorca_pbe) > $(@D)/rtl.f
+	@$(call run_synthesis,top_early,menorca_pbe,$(@D)/rtl.f,$(SDC_menorca_pbe),$(@D))
+
 # Until the partition has a timing view at every corner, the top's run leaves the partition's
 # own paths out, and says so.
 PART_CORNERS := slow typical fast
 
-ci-early-menorca_pbe: $(B)/menorca_pbe/1_synth.v
+ci-early-menorca_pbe: $(B)/c/menorca_pbe/1_synth.v
 	@timing=$(B)/pbe_part; \
 	for corner in $(PART_CORNERS); do \
 	  [ -f $(B)/pbe_part/pbe_part_$$corner.lib ] || timing=$(B)/c/no_views; \
