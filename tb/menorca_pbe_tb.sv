@@ -423,17 +423,17 @@ module menorca_pbe_tb;
     logic [255:0] state;
     for (int i = 0; i < 8; i++)
       state[32*i +: 32] = random32();
-    state[RS_DEPTH_TEST_ENABLE] = (draw + round) % 4 != 0;
+    state[RS_DEPTH_TEST_ENABLE] = (draw + 2 * round) % 4 != 1;
     state[RS_DEPTH_WRITE_ENABLE] = draw % 3 != 0;
     state[RS_DEPTH_FUNC +: 3] = 3'(draw + round);
     state[RS_STENCIL_ENABLE] = (draw + round) % 3 != 0;
-    state[RS_BLEND_ENABLE] = (draw + 2 * round) % 4 != 0;
+    state[RS_BLEND_ENABLE] = (draw + 2 * round) % 8 != 0;
     state[RS_COLOR_WRITE_MASK +: 4] = (draw % 5 == 0) ? 4'(random32()) : 4'hf;
-    state[RS_COLOR_SRC_FACTOR +: 4] = 4'(draw + 5 * round);
-    state[RS_COLOR_DST_FACTOR +: 4] = 4'(draw + 7 * round + 3);
+    state[RS_COLOR_SRC_FACTOR +: 4] = 4'(draw + 4 * round);
+    state[RS_COLOR_DST_FACTOR +: 4] = 4'(draw + 4 * round + 7);
     state[RS_COLOR_OP +: 3] = 3'(draw + round);
-    state[RS_ALPHA_SRC_FACTOR +: 4] = 4'(draw + 3 * round + 1);
-    state[RS_ALPHA_DST_FACTOR +: 4] = 4'(draw + round + 9);
+    state[RS_ALPHA_SRC_FACTOR +: 4] = 4'(draw + 12 * round + 1);
+    state[RS_ALPHA_DST_FACTOR +: 4] = 4'(draw + 12 * round + 9);
     state[RS_ALPHA_OP +: 3] = 3'(draw + round + 2);
     state[RS_FRONT_FUNC +: 3] = 3'(draw + 2 * round);
     state[RS_FRONT_FAIL_OP +: 3] = 3'(draw + round);
@@ -731,25 +731,38 @@ module menorca_pbe_tb;
     rs_write(1, blend_state(BF_SRC_ALPHA, BF_ONE_MINUS_SRC_ALPHA, BOP_ADD));
     csr_wait();
 
-    // back-pressure alone
+    // back-pressure alone, with a tile that has no quad
     for (int tile = 0; tile < 3; tile++) begin
       add_quads(150, 0, 0, 16, 16, 5);
       raster.script.push_back(tile_end(tile));
+      if (tile == 1)
+        raster.script.push_back(tile_end(40));
     end
-    while (sb.tiles_done < 2) begin
+    while (sb.tiles_done < 3) begin
       csr_read(CSR_STATUS);
       csr_read(CSR_TILES_DONE);
       csr_wait();
     end
     wait_quiet();
 
-    // error responses, with clearing writes meeting new errors
+    // error responses, first left standing, then with clearing writes meeting new ones
+    l2.error_percent = 50;
+    add_quads(80, 0, 0, 16, 16, 5);
+    raster.script.push_back(tile_end(3));
+    wait_quiet();
+    l2.error_percent = 0;
+    add_quads(40, 0, 0, 16, 16, 5);
+    raster.script.push_back(tile_end(30));
+    wait_quiet();
+    csr_read(CSR_STATUS);
+    csr_read(CSR_TILES_DONE);
+    csr_wait();
     l2.error_percent = 30;
-    for (int tile = 3; tile < 7; tile++) begin
+    for (int tile = 4; tile < 7; tile++) begin
       add_quads(120, 0, 0, 16, 16, 5);
       raster.script.push_back(tile_end(tile));
     end
-    while (sb.tiles_done < 7) begin
+    while (sb.tiles_done < 9) begin
       csr_write(CSR_STATUS, 32'h0000_0100, 4'b0010, 2'(below(3)));
       cycles(below(12));
       csr_read(CSR_STATUS);

@@ -330,7 +330,7 @@ package pbe_tb_pkg;
       if (part_queue[p].size() == 0 || part_queue[p][0] != record.seq)
         fail($sformatf("ordinals of tag %h leave partition %0d out of dispatch order (expected tag %h)",
                        tag, p, part_queue[p].size() ? part_queue[p][0][15:0] : 16'hxxxx));
-      foreach (part_queue[p][i])
+      for (int i = 0; i < part_queue[p].size(); i++)
         if (part_queue[p][i] == record.seq) begin
           part_queue[p].delete(i);
           break;
@@ -468,7 +468,7 @@ package pbe_tb_pkg;
         image[t][i][0] = tile_clear[t];
         image_count[t][i] = 1;
       end
-      foreach (tile_list[t][k]) begin
+      for (int k = 0; k < tile_list[t].size(); k++) begin
         record_t record;
         record = notes[slot(tile_list[t][k])];
         if (!record.returned) begin
@@ -865,7 +865,7 @@ package pbe_tb_pkg;
 
       // quads whose latency has passed
       slot_index = int'(cycle % WHEEL);
-      foreach (wheel[slot_index][i])
+      for (int i = 0; i < wheel[slot_index].size(); i++)
         pool.push_back(wheel[slot_index][i]);
       wheel[slot_index].delete();
 
