@@ -1,20 +1,16 @@
+set clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD_DIR)/final.spef
 
-# PARTITION VIEWS
-# The timing view is written at the slow corner with placement parasitics, from the SDC without
-# its driving cells, which would else be counted into every arc.
-set build_dir $::env(BUILD_DIR)
-set sdc_in [open $::env(SDC)]
-set sdc_out [open $build_dir/abstract.sdc w]
-foreach line [split [read $sdc_in] "\n"] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $sdc_out $line
-  }
+# TIMING VIEW
+# One corner a session, since with several loaded every view takes the slow corner's clock to
+# output. The SDC that make passes has no driving cells, which the model would else count into
+# every arc.
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name ${level}_$corner $::env(BUILD_DIR)/${level}_$corner.lib
+
+# ABSTRACT
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$level.lef
 }
-close $sdc_in
-close $sdc_out
-read_sdc $build_dir/abstract.sdc
-estimate_parasitics -placement
-
-write_timing_model -library_name ${level}_slow $build_dir/${level}_slow.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

@@ -20,11 +20,14 @@ proc area_of {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# The placer moves each macro by less than a track so that its pins lie on the routing tracks,
+# which the router needs to reach them.
 proc place_fixed {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts [format "macro %-28s %-20s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+  set box [$inst getBBox]
+  puts [format "macro %-28s %-20s %-3s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient \
+    [microns [$box xMin]] [microns [$box yMin]]]
 }
 
 # OUTLINE
@@ -99,7 +102,7 @@ if {$level eq "pbe_part"} {
     error "expected four banks, found [llength $banks]"
   }
   lassign [master_size fakeregfile_128x64] bank_width bank_height
-  set stack_bottom [expr {$core_ury - 4 * $bank_height}]
+  set stack_bottom [expr {$core_ury - 4 * $bank_height - $macro_track_margin}]
   set index 0
   foreach bank $banks {
     place_fixed $bank [expr {$core_urx - $bank_width}] [expr {$stack_bottom + $index * $bank_height}] R0
@@ -137,6 +140,27 @@ if {$level eq "pbe_part"} {
   set copy_y [snap [expr {$core_lly + ($strip_height - $copy_height) / 2.0}] $row_height]
   place_fixed [lindex $copies 0] [expr {$middle - $copy_width}] $copy_y R0
   place_fixed [lindex $copies 1] $middle $copy_y MY
+}
+
+# PIN CHANNELS
+# A soft blockage along the pin edge of each SRAM keeps the placer's logic out of the way of the
+# wires into its pins, where global routing overflowed beside the park macro.
+if {[info exists sram_pin_channel]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[microns [$box xMax]] + $macro_halo}]
+      set x1 [expr {$x0 + $sram_pin_channel}]
+    } else {
+      set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+      set x0 [expr {$x1 - $sram_pin_channel}]
+    }
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [$box yMin] [dbu $x1] [$box yMax]]
+    $blockage setSoft
+  }
 }
 
 # PINS

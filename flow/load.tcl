@@ -5,9 +5,20 @@ file mkdir $report_dir
 source $::env(SETTINGS)
 
 # LIBRARIES AND DESIGN
-# The netlist stage starts from LEF; later stages carry the libraries in the database.
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# Stages from the clock tree on time the slow and the fast corner together, the others the slow
+# corner alone. The netlist stage starts from LEF; later stages carry the cells in the database.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 if {[file extension $::env(IN_DB)] eq ".odb"} {
   read_db $::env(IN_DB)

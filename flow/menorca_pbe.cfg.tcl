@@ -17,6 +17,7 @@ set part_channel 10.0                ;# between partitions, at most 12
 set west_channel 10.0                ;# west of u_part0, beside the AXI4-Lite and scan pins
 set strip_height 55.08               ;# 204 rows
 set pin_channel 10.0                 ;# before the pin edge of each staging buffer
+set spare_share 0.03                 ;# of the top's own cell area, placed after global placement
 
 # PINS
 set pin_layer M5
@@ -43,8 +44,8 @@ set cut_pitches {M6-M7 {0.08 0.08}}
 # SCAN
 set scan_exclude_patterns {*reset_sync*}
 set scan_chain_ports {
-  core_clk {64 65 66 67 68 69 70 71}
-  cfg_clk {72}
+  core_clk {64 65 66 67 68 69 70 71 72 73}
+  cfg_clk {74}
 }
 set scan_max_flops 1000
 set scan_out_buffer BUFx2_ASAP7_75t_R
@@ -53,3 +54,39 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.45
 set place_seed 1
 set setup_margin 0.0
+
+# SPARE CELLS
+# As in the partition, with the large cluster beside the CSR block for the status bit.
+set spare_clusters {
+  small {NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
+         XOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2
+         SDFHx1_ASAP7_75t_R 2}
+  large {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+         XOR2x1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2
+         SDFHx1_ASAP7_75t_R 5}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock core_clk
+set spare_row_width 4.0
+set spare_macro_gap 2.0
+set spare_anchors {csr u_csr/* large}
+set spare_macro_sides {}
+
+# CLOCK TREE
+# As in the partition. The partitions' clock pins are sinks whose own insertion delay the tree
+# builder reads from their timing views.
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pins {clk wclk rclk}
+set register_pattern SDFH*
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 2
+
+# ROUTING
+set routing_adjustment 0.25
+# Each threshold voltage needs its own fillers to keep its implant whole along the row.
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

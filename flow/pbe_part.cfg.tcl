@@ -11,6 +11,8 @@ set spare_share 0.03                ;# of cell area, placed after global placeme
 set core_margin 1.08                ;# die edge to core, four rows
 set macro_halo 1.0
 set macro_orientations {R0 MY}      ;# never a quarter turn
+set sram_pin_channel 2.0            ;# soft blockage along each SRAM's pin edge
+set macro_track_margin 0.048        ;# one M4 pitch below the core top, as pins snap up onto tracks
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer M5
@@ -41,3 +43,40 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 set setup_margin 0.0
+
+# SPARE CELLS
+# Cells by cluster kind. The kit has no MUX2, so AO22 with one of the inverters on its select
+# stands for one. Large clusters serve the B stepping and hold at least four flops and two XOR2s.
+set spare_clusters {
+  small {NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
+         XOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2
+         SDFHx1_ASAP7_75t_R 2}
+  large {NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+         XOR2x1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2
+         SDFHx1_ASAP7_75t_R 5}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock core_clk
+set spare_row_width 4.0
+set spare_macro_gap 4.0
+set spare_anchors {arbiter u_arbiter/* large}
+set spare_macro_sides {bank fakeregfile_128x64}
+
+# CLOCK TREE
+# A BUFx12 tree in LVT on M5 wires. SRAM clock pins hang on the register tree. The hold margin
+# covers the 4 to 6 ps by which flat timing reads hold inside the partition worse than alone.
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pins {clk wclk rclk}
+set register_pattern SDFH*
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 6
+
+# ROUTING
+set routing_adjustment 0.20
+# Each threshold voltage needs its own fillers to keep its implant whole along the row.
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -113,13 +113,14 @@ close $order_file
 puts [exec cat $report_dir/$stage.chains.rpt]
 global_connect
 
-# The cells that drove the old scan outputs are left without a load, and go.
+# The cells that drove the old scan outputs are left without a load, and go. Spare gates have
+# no load either, and stay under dont_touch.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential]} {
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
       continue
     }
     set outputs 0

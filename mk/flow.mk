@@ -12,18 +12,23 @@ VTS := RVT LVT SLVT
 CELL_LIBS := $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
 CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 MACROS_pbe_part := fakeram7_64x256 fakeregfile_128x64
 MACROS_menorca_pbe := fakeram7_64x256 fakeram_256x128
 
 # The partition is a hard macro at the top, seen through its placed abstract.
-PART_VIEWS := $(B)/pbe_part/pbe_part.lef $(B)/pbe_part/pbe_part_slow.lib
+PART_VIEWS := $(B)/pbe_part/pbe_part.lef $(B)/pbe_part/pbe_part_slow.lib $(B)/pbe_part/pbe_part_fast.lib \
+  $(B)/pbe_part/pbe_part_typical.lib
 
 LIBS_pbe_part = $(CELL_LIBS) $(foreach m,$(MACROS_pbe_part),$(LIB_DIR)/$(m).lib)
 LEFS_pbe_part = $(CELL_LEFS) $(foreach m,$(MACROS_pbe_part),$(LEF_DIR)/$(m).lef)
 LIBS_menorca_pbe = $(CELL_LIBS) $(foreach m,$(MACROS_menorca_pbe),$(LIB_DIR)/$(m).lib) $(B)/pbe_part/pbe_part_slow.lib
 LEFS_menorca_pbe = $(CELL_LEFS) $(foreach m,$(MACROS_menorca_pbe),$(LEF_DIR)/$(m).lef) $(B)/pbe_part/pbe_part.lef
+FAST_LIBS_pbe_part = $(FAST_CELL_LIBS) $(foreach m,$(MACROS_pbe_part),$(LIB_DIR)/$(m).lib)
+FAST_LIBS_menorca_pbe = $(FAST_CELL_LIBS) $(foreach m,$(MACROS_menorca_pbe),$(LIB_DIR)/$(m).lib) \
+  $(B)/pbe_part/pbe_part_fast.lib
 
 # DFFHQx4 has no scan twin, scan flops are swapped in after the floorplan and clock gates
 # come only from the RTL's wrapper.
@@ -55,7 +60,7 @@ update_text = mkdir -p $(@D); printf '%s\n' $(1) > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 layout_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B)/$(1) REPORT_DIR=$(B)/$(1)/reports \
-  LEFS="$(LEFS_$(1))" LIBS="$(LIBS_$(1))" SDC=$(SDC_$(1)) SETTINGS=flow/$(1).cfg.tcl \
+  LEFS="$(LEFS_$(1))" LIBS="$(LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" SDC=$(SDC_$(1)) SETTINGS=flow/$(1).cfg.tcl \
   DONT_USE="$(DONT_USE)" MACROS="$(MACROS_$(1))"
 
 # SYNTHESIS
@@ -92,8 +97,13 @@ $(call layout_stage,$(1),2_floorplan,flow/floorplan.tcl,$(B)/$(1)/1_synth.v,$(PI
 $(call layout_stage,$(1),3_pdn,flow/pdn.tcl,$(B)/$(1)/2_floorplan.odb)
 $(call layout_stage,$(1),4_scan_swap,flow/scan_swap.tcl,$(B)/$(1)/3_pdn.odb)
 $(call layout_stage,$(1),5_global_place,flow/global_place.tcl,$(B)/$(1)/4_scan_swap.odb,flow/report.tcl)
-$(call layout_stage,$(1),6_scan_stitch,flow/scan_stitch.tcl,$(B)/$(1)/5_global_place.odb)
+$(call layout_stage,$(1),5_1_spares,flow/spares.tcl,$(B)/$(1)/5_global_place.odb)
+$(call layout_stage,$(1),6_scan_stitch,flow/scan_stitch.tcl,$(B)/$(1)/5_1_spares.odb)
 $(call layout_stage,$(1),7_detail_place,flow/detail_place.tcl,$(B)/$(1)/6_scan_stitch.odb,flow/report.tcl)
+$(call layout_stage,$(1),8_cts,flow/cts.tcl,$(B)/$(1)/7_detail_place.odb,flow/report.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
+$(call layout_stage,$(1),9_global_route,flow/global_route.tcl,$(B)/$(1)/8_cts.odb,flow/report.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
+$(call layout_stage,$(1),10_detail_route,flow/detail_route.tcl,$(B)/$(1)/9_global_route.odb,$(filter $(B)/%,$(FAST_LIBS_$(1))))
+$(call layout_stage,$(1),11_finish,flow/finish.tcl,$(B)/$(1)/10_detail_route.odb,flow/report.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
 
 .PHONY: $(1)-synth $(1)-place $(1)-check
 $(1)-synth: $(B)/$(1)/1_synth.v
@@ -104,13 +114,66 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# PARTITION ABSTRACT
-$(B)/pbe_part/abstract.hash: flow/abstract.tcl flow/load.tcl $(B)/pbe_part/7_detail_place.odb $(SDC_pbe_part) FORCE
-	@$(update_hash)
-$(PART_VIEWS) &: $(B)/pbe_part/abstract.hash
-	@echo "== pbe_part abstract"
-	@$(call layout_env,pbe_part) IN_DB=$(B)/pbe_part/7_detail_place.odb STAGE=abstract \
-	  $(call run_layout,flow/abstract.tcl,$(B)/pbe_part/abstract.log)
+# VIEWS
+# A timing view for each corner and the abstract, from the routed design without the SDC's
+# driving cells. The top reads the partition's views as those of a macro.
+VIEW_CORNERS := slow typical fast
+TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS))
+VIEW_LIBS_pbe_part_slow = $(LIBS_pbe_part)
+VIEW_LIBS_pbe_part_fast = $(FAST_LIBS_pbe_part)
+VIEW_LIBS_pbe_part_typical = $(TYPICAL_CELL_LIBS) $(foreach m,$(MACROS_pbe_part),$(LIB_DIR)/$(m).lib)
+VIEW_LIBS_menorca_pbe_slow = $(LIBS_menorca_pbe)
+VIEW_LIBS_menorca_pbe_fast = $(FAST_LIBS_menorca_pbe)
+VIEW_LIBS_menorca_pbe_typical = $(TYPICAL_CELL_LIBS) $(foreach m,$(MACROS_menorca_pbe),$(LIB_DIR)/$(m).lib) \
+  $(B)/pbe_part/pbe_part_typical.lib
+
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_pbe_part := $(CELL_GDS)
+GDS_menorca_pbe := $(CELL_GDS) $(B)/pbe_part/final.gds
+
+define view_rules
+$(B)/$(1)/view.sdc: $(SDC_$(1))
+	@mkdir -p $$(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+
+$(B)/$(1)/$(1)_%.lib: $(B)/$(1)/11_finish.odb $(B)/$(1)/view.sdc flow/abstract.tcl flow/load.tcl
+	@echo "== $(1) $$* view"
+	@$(call layout_env,$(1)) LIBS="$$(VIEW_LIBS_$(1)_$$*)" SDC=$(B)/$(1)/view.sdc IN_DB=$(B)/$(1)/final.odb \
+	  VIEW_CORNER=$$* STAGE=view_$$* $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/view_$$*.log)
+
+$(B)/$(1)/$(1).lef: $(B)/$(1)/$(1)_slow.lib
+
+$(B)/$(1)/final.gds: $(B)/$(1)/11_finish.odb flow/stream_gds.py $(filter $(B)/%,$(GDS_$(1)))
+	@echo "== $(1) GDS"
+	@$$(call run_stream,$(B)/$(1)/final.def,$(LEFS_$(1)),$(GDS_$(1)),$$@,$(B)/$(1)/stream.log)
+
+HANDOFF_$(1) := $(addprefix $(B)/handoff/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef $(1).sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib))
+$(B)/handoff/$(1)/$(1).gds: $(B)/$(1)/final.gds
+	@$$(copy_file)
+$(B)/handoff/$(1)/$(1).lef: $(B)/$(1)/$(1).lef
+	@$$(copy_file)
+$(B)/handoff/$(1)/$(1)_%.lib: $(B)/$(1)/$(1)_%.lib
+	@$$(copy_file)
+$(B)/handoff/$(1)/$(1).sdc: $(SDC_$(1))
+	@$$(copy_file)
+$(B)/handoff/$(1)/$(1).v: $(B)/$(1)/11_finish.odb
+	@mkdir -p $$(@D) && cp $(B)/$(1)/final.v $$@
+$(B)/handoff/$(1)/$(1).spef: $(B)/$(1)/11_finish.odb
+	@mkdir -p $$(@D) && cp $(B)/$(1)/final.spef $$@
+
+.PHONY: $(1)-handoff $(1)-route
+$(1)-route: $(B)/$(1)/11_finish.odb
+$(1)-handoff: $$(HANDOFF_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+copy_file = mkdir -p $(@D) && cp $< $@
+
+# The KLayout merge reads the DEF with the kit's layer map and puts in each cell's layout.
+run_stream = TMPDIR=/tmp klayout -zz -r flow/stream_gds.py -rd design=$(1) -rd lefs="$(2)" -rd gds="$(3)" \
+  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
 # PICTURES
 IMAGE_WIDTH_pbe_part := 400
@@ -142,8 +205,10 @@ endef
 $(eval $(call equivalence_rules,pbe_part))
 
 # TARGETS
-.PHONY: flow place images ci-flow
+.PHONY: flow place route handoff images ci-flow
 place: pbe_part-place menorca_pbe-place
+route: pbe_part-route menorca_pbe-route
+handoff: pbe_part-handoff menorca_pbe-handoff
 images: doc/images/pbe_part_placed.png doc/images/menorca_pbe_placed.png
 flow: place images
 

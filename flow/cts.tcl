@@ -1,0 +1,154 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers around them. Their clock pins leave the net here and join the leaf net of the nearest
+# register after the tree.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
+      continue
+    }
+    lassign [iterm_center $iterm] x y
+    set nearest NULL
+    set best 1e12
+    foreach other [$net getITerms] {
+      if {![string match $register_pattern [[[$other getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [iterm_center $other] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [$other getInst]
+      }
+    }
+    if {$nearest eq "NULL"} {
+      puts "macro clock [$inst getName]/[[$iterm getMTerm] getName] has no register on [$net getName], and stays"
+      continue
+    }
+    lappend macro_clocks [list $iterm $nearest]
+    $iterm disconnect
+  }
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+foreach entry $macro_clocks {
+  lassign $entry iterm register
+  set leaf [[$register findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$register getName]"
+}
+
+# SCAN ORDER
+# Chains were stitched by location before the tree. Each chain now visits its flops leaf net by
+# leaf net, in the order in which the leaves first appear along it, so that only the steps
+# between leaves carry clock skew and need hold cells.
+proc next_scan_flop {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+set order_file [open $::env(BUILD_DIR)/scan_chains.txt w]
+set report [open $report_dir/$stage.chains.rpt w]
+foreach {clock ports} $scan_chain_ports {
+  foreach index $ports {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {[set flop [next_scan_flop $net]] ne "NULL"} {
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    set leaves {}
+    foreach flop $flops {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $leaves]]
+
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+    }
+    foreach flop $ordered {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set out_pin [[$block findInst scan_out_buffer_$index] findITerm A]
+    $out_pin disconnect
+    $out_pin connect $previous
+
+    puts $report [format "chain %2d %-9s %4d flops on %3d leaf nets" $index $clock [llength $ordered] [dict size $leaves]]
+    puts $order_file "chain $index $clock [llength $ordered]"
+    foreach flop $ordered {
+      puts $order_file "  [$flop getName]"
+    }
+  }
+}
+close $order_file
+close $report
+
+# Buffers that fed a scan input from its old neighbour are left without a load, and go.
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# PORT BUDGETS
+# Port delays count from the mean arrival at the registers, which the SDC takes from the tree
+# once it is marked as built.
+set ::clock_tree_built 1
+sta::redirect_file_begin $report_dir/$stage.sdc_tree.log
+read_sdc $::env(SDC)
+sta::redirect_file_end
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+report_stage
+report_clock_tree
+global_connect
+
+write_stage
