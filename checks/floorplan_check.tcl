@@ -278,6 +278,16 @@ if {$level eq "menorca_pbe"} {
   if {$l2_west < $shader_east} {
     lappend wrong "l2_ pins start west of the last shader pin"
   }
+
+  # The clock enters at the middle of the south edge, here taken as the middle tenth.
+  foreach bpin [[$block findBTerm core_clk] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+      if {$offset > 0.05 * [$die dx]} {
+        lappend wrong "core_clk [format %.1f [microns $offset]] um from the middle"
+      }
+    }
+  }
 }
 rule pins [expr {$ports > 0 && [llength $wrong] == 0}] \
   "$ports signal ports, [llength $wrong] misplaced [first_lines $wrong]"
