@@ -265,7 +265,7 @@ The block accepts two notices and two returns per clock. Each partition blends o
 Resets
 ------
 
-Both resets may assert and release at any time. Each is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so the logic enters and leaves reset on clock edges, two edges of its clock after the pin changes. The ready outputs of a domain (``disp_ready`` and ``ret_ready`` for ``core_clk``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` for ``cfg_clk``) fall at the edge at which that domain's logic enters reset, so no port accepts a transfer while the logic behind it is in reset, and no path runs from a reset pin to an output. While the logic of either domain is in reset the AXI4-Lite port accepts nothing, because it reaches registers in both domains.
+Both resets may assert and release at any time. Each is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so the logic enters and leaves reset on clock edges. The ``cfg_clk`` logic does so at the second ``cfg_clk`` edge after the pin changes, and the ``core_clk`` logic at the fifth ``core_clk`` edge, because the register slave must close its readies before the core logic enters reset. A pin change close to an edge can move this by one edge. The ready outputs of a domain (``disp_ready`` and ``ret_ready`` for ``core_clk``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` for ``cfg_clk``) fall at the edge at which that domain's logic enters reset, so no port accepts a transfer while the logic behind it is in reset, and no path runs from a reset pin to an output. While the logic of either domain is in reset the AXI4-Lite port accepts nothing, because it reaches registers in both domains.
 
 ================ ===================== =======================================================
 Reset            Minimum length        Effect alone
