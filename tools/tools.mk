@@ -28,3 +28,10 @@ run_reference = TMPDIR=/tmp gatesyn ref --top $(2) $(foreach lib,$(LIBS_$(1)),--
 run_equivalence = cd $(4) && TMPDIR=/tmp eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   tail -5 eqcheck.log; exit $$status
 EQUIV_WALL_S ?= 900
+
+# SIMULATION
+# $(1) file list, $(2) top module, $(3) log file. Every run has four states and starts its
+# registers from X. Netlists run on the kit's cell models without their timing.
+SIM_THREADS ?= 3
+run_simulation = TMPDIR=/tmp poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) > $(3) 2>&1
+run_gate_simulation = TMPDIR=/tmp poppy sim -nospecify -f $(1) --top $(2) --threads $(SIM_THREADS) > $(3) 2>&1
