@@ -36,7 +36,7 @@ module cleared_flags (
   end
 
   // ASSERTIONS
-  set_clear_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  set_clear_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(set_enable && clear_enable && set_address == clear_address));
 
 endmodule

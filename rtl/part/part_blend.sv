@@ -153,9 +153,9 @@ module part_blend
   );
 
   // ASSERTIONS
-  read_port_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  read_port_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(drain_read && blend_read != 2'b00));
-  write_drain_collision: assert property (@(posedge clk) disable iff (!rst_n)
+  write_drain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(drain_read && write_enable != 4'b0000 && write_address == drain_read_address));
 
 endmodule

@@ -442,9 +442,9 @@ module part_blend_pipe
                   || ((stage[5] || stage[6]) && merged_info.buffer == b && merged_info.coverage != 4'b0000);
   end
 
-  issue_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  issue_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue_valid |-> !stage[1]);
-  drain_of_busy_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_read |-> !busy[drain_buffer]);
 
 endmodule

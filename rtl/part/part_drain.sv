@@ -150,9 +150,9 @@ module part_drain
   end
 
   // ASSERTIONS
-  grant_without_request: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_without_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_grant |-> drain_request);
-  places_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  places_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     places <= PLACE_BITS'(DRAIN_PLACES));
 
 endmodule
