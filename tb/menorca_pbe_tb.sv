@@ -717,6 +717,7 @@ module menorca_pbe_tb;
   // DRAIN, L2 BACK-PRESSURE AND ERROR RESPONSES
   task automatic test_drain();
     logic [31:0] old_base;
+    longint first;
     watchdog = 20000;
     shader.latency_min = 2;
     shader.latency_max = 30;
@@ -792,16 +793,50 @@ module menorca_pbe_tb;
     csr_write(CSR_CLEAR_COLOR, 32'hdead_beef);
     csr_write(CSR_CLEAR_DEPTH_STENCIL, 32'h1234_5678);
     csr_wait();
+    first = sb.tiles_ended;
     add_quads(60, 4, 4, 8, 8, 5);
     raster.script.push_back(tile_end(21));
-    add_quads(60, 0, 0, 16, 16, 5);
+    add_quads(20, 0, 0, 16, 16, 5);
+
+    // tile 22 has started, so its values must hold, while tile 23 takes the new ones
+    while (!(sb.tiles_ended == first + 1 && sb.tile_open && raster.script.size() == 0))
+      @(posedge core_clk);
+    csr_write(CSR_FB_BASE, 32'h3000_0000);
+    csr_write(CSR_CLEAR_COLOR, 32'h5555_aaaa);
+    csr_wait();
+    add_quads(40, 0, 0, 16, 16, 5);
     raster.script.push_back(tile_end(22));
+    add_quads(60, 0, 0, 16, 16, 5);
+    raster.script.push_back(tile_end(23));
     cycles(500);
     csr_read(CSR_TILES_DONE);
     l2.stall = 0;
     wait_quiet();
     if (sb.regs.fb_base == old_base)
       fail("bench: the base did not change");
+
+    // a tile whose first notice waits in partition 0's queue behind quads held at three in flight
+    raster.single_percent = 0;
+    raster.gap_percent = 0;
+    shader.latency_min = 150;
+    shader.latency_max = 150;
+    for (int i = 0; i < 12; i++)
+      raster.script.push_back(quad(0, 0, 4'hf));
+    while (raster.script.size() > 0 || raster.valid != 0)
+      @(posedge core_clk);
+    first = sb.tiles_ended;
+    raster.script.push_back(tile_end(24));
+    raster.script.push_back(quad(4, 0, 4'hf));
+    while (!(sb.tiles_ended == first + 1 && sb.tile_open))
+      @(posedge core_clk);
+    csr_write(CSR_FB_BASE, 32'h4000_0000);
+    csr_write(CSR_CLEAR_COLOR, 32'h1357_9bdf);
+    csr_wait();
+    shader.latency_min = 2;
+    shader.latency_max = 30;
+    add_quads(30, 0, 0, 16, 16, 5);
+    raster.script.push_back(tile_end(25));
+    wait_quiet();
     csr_read(CSR_TILES_DONE);
     csr_read(CSR_STATUS);
     csr_wait();
@@ -980,6 +1015,31 @@ module menorca_pbe_tb;
       csr_read(CSR_TILES_DONE);
       csr_read(CSR_STATUS);
       csr_wait();
+    end
+
+    // a lone cfg_rst_n while a started tile is still filling, once with its first notice alone and once
+    // with it in the pair that ends the previous tile
+    raster.gap_percent = 0;
+    raster.single_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint first;
+      csr_write(CSR_FB_BASE, 32'h0580_0000 + (round << 20));
+      csr_write(CSR_CLEAR_COLOR, 32'h0a0b_0c0d);
+      csr_wait();
+      add_quads(9, 0, 0, 16, 16, 3);
+      while (raster.script.size() > 0 || raster.valid != 0)
+        @(posedge core_clk);
+      first = sb.tiles_ended;
+      if (round == 1) begin
+        raster.script.push_back(tile_end(200));
+        raster.script.push_back(quad(5, 5, 4'hf));
+        while (!(sb.tiles_ended == first + 1 && sb.tile_open))
+          @(posedge core_clk);
+      end
+      pulse_reset(0, 1, 16);
+      add_quads(30, 0, 0, 16, 16, 3);
+      raster.script.push_back(tile_end(201 + round));
+      wait_quiet();
     end
   endtask
 

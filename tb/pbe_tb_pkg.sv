@@ -444,6 +444,11 @@ package pbe_tb_pkg;
       if (core_reset_cycle < rs_open_cycle) begin
         draw_state[draw][0] = draw_pending[draw];
         draw_state[draw][1] = -1;
+      end else begin
+        // a core reset met the write, which may or may not have reached the copies
+        draw_state[draw][1] = draw_pending[draw];
+        if (draw_state[draw][0] < 0)
+          draw_state[draw][0] = draw_pending[draw];
       end
       draw_pending[draw] = -1;
       rs_open_cycle = -1;

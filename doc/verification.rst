@@ -1,0 +1,198 @@
+Verification
+============
+
+The top-level testbench ``menorca_pbe_tb`` (``tb/menorca_pbe_tb.sv``) drives ``menorca_pbe`` at its ports only, so the four partitions are tested where they stand. It is written from the interface note, the externally visible rules of the plan and the shared layouts in ``pbe_pkg``. It never looks inside ``dut``. Expected results come from the reference model in ``model/pbe_ref.sv``.
+
+Bench structure
+---------------
+
+Every neighbour of the block is a model in ``tb/pbe_tb_pkg.sv``:
+
+- The rasterizer sends notices from a script in raster order, two per clock, with random gaps, single notices on either lane and tile ends.
+- The shader takes the ordinals of both lanes in every cycle, holds each quad for a random latency and returns it on whichever lane is free, in any order, with the ticket unchanged. Colors are random FP16 values that include NaN, both infinities, negative values, negative zero, values of 1 and above and denormals. Depths can be drawn from a few values so that equal depths occur. Live masks, faces and draw indices are random.
+- The L2 slave applies random back-pressure on AW and W, returns responses after a random delay, can stall completely and can return SLVERR or DECERR.
+- The AXI4-Lite master issues reads and writes in order on their own channels, with the address and the data of a write in either order or together, and can show the next request before the previous response is accepted.
+
+The rasterizer, shader and L2 models are reset with ``core_rst_n`` and the AXI4-Lite master with ``cfg_rst_n``. Their valid and ready outputs drop as soon as their reset pin asserts.
+
+The bench samples the design's outputs at the falling edge of ``core_clk``, where they hold the values of the next rising edge, and drives its own pins at the falling edge as well. ``cfg_clk`` toggles on every rising edge of ``core_clk``, so their rising edges are aligned. The clock period comes from ``+period_ns``.
+
+We found that Verilator 5.046 at its default optimization read the models' fields ahead of the call that updates them when both were in one process, which put every pin one cycle behind the model. The bench therefore waits 5% of a period between the model step and the pin update. The fault was seen with ``-O3`` and not with ``-O0``.
+
+Scoreboard
+----------
+
+The scoreboard records every notice at its transfer and checks everything that the pins can show:
+
+- **Ordinals.** Each quad notice gets exactly one ordinal transfer, with its own tag, the buffer of its tile (tile ``k`` uses buffer ``k mod 2``, counted from the core reset) and, for each covered pixel, the count of earlier notices on that pixel and buffer modulo 4. Uncovered pixels carry 0. Ordinals of one partition must leave in dispatch order. When both lanes carry ordinals in one cycle, lane 0 is taken as the older.
+- **Credit bit.** The bit must be set when a covered pixel has an earlier notice of the same tile whose quad the shader has not yet returned, since that quad cannot have been written. It must be clear when no earlier notice of the tile covers any of its pixels. Between these cases either value is accepted, because the pins do not show when a quad is written.
+- **Three in flight.** When a notice's ordinals appear, the notice three places earlier on each of its pixels must already have been returned.
+- **Credits.** Per partition, credit tickets that the shader still holds never exceed ``PARK_DEPTH - 2``.
+- **Tile contents.** When the first burst of a tile arrives, every quad of the tile must have been returned. The model then applies the quads to the clear values of the tile, per pixel in notice order, and every byte of all eight bursts must match. Render states that may be old or new give each pixel a small set of possible states, and the L2 value must be one of them.
+- **Addresses.** Bursts arrive in tile-end order at ``FB_BASE + index * 4096 + 512 * burst``, with the ``FB_BASE`` and clear values that held when the tile's first notice was transferred.
+- **AXI4 write port.** ``l2_awvalid`` and ``l2_wvalid`` are held until ready with a stable payload, ``l2_awlen`` is 15, ``l2_wlast`` is high on the 16th beat only, the address of a burst is shown no later than its first data beat, and ``l2_bready`` is high while the master is out of reset.
+- **Registers.** Every read is compared with the register model. Fields that live in ``core_clk`` are checked against what the pins allow (see below). The slave must answer OKAY, hold ``csr_bvalid`` and ``csr_rvalid`` until accepted, answer a write only once it holds both its address and its data, take no write address or data before the previous response is accepted, and take no read address while read data waits.
+- **Resets.** See below.
+
+Render state timing
+~~~~~~~~~~~~~~~~~~~
+
+A return transferred between the data transfer of an ``RS_WRITE`` and its write response, both cycles included, may use the old or the new state of its draw. A return transferred in the same cycle as the response may use either as well. After a ``cfg_rst_n`` that cut a render state write whose data had been transferred, or a ``core_rst_n`` during one, the draw keeps both states as candidates until it is written again.
+
+Register fields in ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note gives no latency from an L2 response to ``STATUS`` and ``TILES_DONE``, so the bench allows 8 ``core_clk`` cycles:
+
+- ``TILES_DONE`` must lie between the tiles done 8 cycles before the read address was taken and those done when the data was returned.
+- ``L2_ERROR`` must be set when an error response arrived more than 8 cycles before the read and no write of 1 to the bit could have been performed after it. It must be clear when no error response arrived since the core reset, or when a clearing write started more than 8 cycles after the last one and ended before the read.
+- ``PARK_FULL[p]`` must be clear while fewer than ``PARK_DEPTH`` quads of partition ``p`` could be parked (returned quads whose tile has not yet reached the L2). It is never required to be set.
+- ``RS_BUSY`` must be clear when no render state write was in progress within 8 cycles of the read.
+- Reads that meet a ``core_rst_n`` skip these two checks.
+
+Reset timing
+~~~~~~~~~~~~
+
+The interface note, section Resets, says that each domain's logic enters and leaves reset two edges of its clock after the pin changes, and that the ready outputs fall at the edge at which the logic enters reset. Counting the first edge at which the pin is low as edge 1, the bench checks:
+
+- ``disp_ready`` and ``ret_ready`` are low from edge 3 with ``core_rst_n`` low, and at the first two edges after it rises.
+- ``ord_valid``, ``l2_awvalid`` and ``l2_wvalid`` are low from edge 5 with ``core_rst_n`` low.
+- ``l2_bready`` is high from the fourth edge after ``core_rst_n`` rises, and no control output is unknown from then on.
+- ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low from the third ``cfg_clk`` edge with ``cfg_rst_n`` low, at the first two ``cfg_clk`` edges after it rises, and from the sixth ``core_clk`` edge with ``core_rst_n`` low.
+
+Every run starts with both resets low from time 0 for exactly their minimum lengths (16 ``core_clk`` and 8 ``cfg_clk`` edges), so the gate-level runs from random and all-ones states cover both resets together from a random start state.
+
+Runs
+----
+
+Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Run
+     - What it does and checks
+     - Rule or review finding
+   * - ``+test=workload +seed=1``
+     - Tile 0 has eight full layers (2,048 quads). The shader returns them in order after 110 cycles, so returns spread evenly over the partitions. Two render state writes land in the measured window. Tiles 1 to 6 follow back to back, each drain waiting behind the next tile's blending. Prints ``FIGURE pixels_per_clock`` (covered pixels of returns accepted per cycle between the 400th and the 1,748th return of tile 0, with no drain pending), ``FIGURE cycles_per_tile`` (from tile 1 to tile 6 done) and ``FIGURE drain_wait_cycles`` (from tile 0's last return to its first L2 beat). Gives the activity for power.
+     - throughput, findings 2, 6 and 11
+   * - ``+test=overlap +seed=2``
+     - Hot regions of 4 to 16 quads get up to 450 notices each, so pixels reach three quads in flight and most notices depend on quads held in the shader. Latency is 0 to 40 cycles with a quarter from 100 to 170, returns are out of order with 30% lane gaps, and pairs often go to one partition. Random render states, killed pixels and empty coverage.
+     - Ordering, findings 2 and 14
+   * - ``+test=pixel_ops +seed=3``
+     - Five tiles of random quads with random coverage. Each tile uses eight draws whose states walk through every blend factor (color and alpha, source and destination), every operation, every depth and stencil function and every stencil operation, front and back, with write masks, while the other eight draws are rewritten for the next tile. 15% killed pixels, 30% special FP16 values, depths from four values.
+     - Pixel operations
+   * - ``+test=csr +seed=4``
+     - Every register after reset, every write strobe in all three address and data orders, address bits 1:0 set, writes to read-only and unmapped addresses, a write and a read in flight together at eight offsets (once a read returns the new value, a later one must too), and requests shown before the previous response with random ``csr_bready`` and ``csr_rready``.
+     - Registers
+   * - ``+test=drain +seed=5``
+     - L2 back-pressure with a tile that has no quad, then 50% error responses left standing across a clean tile, then errors with clearing writes at random offsets (a clearing write meeting a new error). ``FB_BASE`` and clear values then change while a tile waits on a stalled L2 and the next tiles end while the other buffer drains, once right after a tile's first notice has been taken. Last, a tile's first notice waits in partition 0's queue behind twelve notices on one quad, held at three in flight by a 150-cycle shader, while ``FB_BASE`` and ``CLEAR_COLOR`` are rewritten. Each tile must keep the values that held when its first notice was taken from the pins.
+     - ``L2_ERROR``, ``TILES_DONE``, findings 11 and 15
+   * - ``+test=resets +seed=6``
+     - Six rounds of traffic with a reset at a random point: ``core_rst_n`` alone, ``cfg_rst_n`` alone and both, each at its minimum length. A register read and a register write are waiting, the rasterizer shows a notice from the first cycle, and the first quad after the reset returns with no latency, so the first dispatch, return and register access come in the first cycle that the ready outputs allow. Then a lone ``cfg_rst_n`` twice while a started tile fills, once with its first notice in the pair that ends the previous tile. Started tiles must keep their latched values.
+     - Resets, finding 17
+   * - ``+test=rs_reset +seed=7``
+     - A render state write with each reset (core, cfg, both) landing 0 to 11 ``core_clk`` cycles after the ``RS_WRITE`` request is shown, 36 cases in all, then a tile that uses every draw so that each must act as its old or its new state.
+     - Resets in each cycle of a transfer between clocks, finding 17
+   * - ``+test=clear +seed=8``
+     - Two full tiles fill both buffers. Four more tiles then cover single pixels, two disjoint quads back to back on one quad, and full quads with 30% killed pixels, with depth, stencil and blend states that read the destination. Untouched pixels must read the new tile's clear values.
+     - Finding 1
+   * - ``+test=blocked +seed=9``
+     - All notices go to partition 0 in same-partition pairs. The first layer is held 300 cycles in the shader, so the second layer runs the partition out of credits, followed by 48 notices on quads (0,0), (4,0), (8,0) and (12,0). Then dependent quads return ahead of the quads they wait on in partition 1, to fill the park. Every notice must get its ordinals in order, which an overflowing queue would break. Prints the most notices held without ordinals.
+     - Findings 4 and 16
+   * - ``+test=l2_reset +seed=10``
+     - ``core_rst_n`` after 0 to 15 beats of the second burst of a tile, and twice with write responses outstanding, then a tile that must be written whole. The L2 model restarts with the reset.
+     - Finding 5
+
+The runs take 10.2 seconds of Verilator run time together on the RTL (0.4 to 1.7 seconds each), measured with the checks of the reset timing taken three edges later.
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail once, on a behavioural stand-in of the block with one injected fault, or on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Fault
+     - Run
+     - First report
+   * - ordinal of pixel 0 off by one
+     - ``overlap``
+     - ordinals ... expected ...
+   * - credit bit always clear
+     - ``overlap``
+     - credit clear, but an earlier quad ... is still in the shader
+   * - credit bit always set
+     - ``overlap``
+     - credit set, but no earlier quad of the tile covers its pixels
+   * - three-in-flight limit ignored
+     - ``overlap``
+     - passed its queue with three earlier quads ...
+   * - quads written without waiting for their ordinals
+     - ``overlap``
+     - passed its queue with three earlier quads ...
+   * - one bit of a source color flipped
+     - ``pixel_ops``
+     - L2 has ..., expected ...
+   * - cleared flags not set by the drain
+     - ``clear``
+     - L2 has ..., expected ...
+   * - burst address 4 KB too high
+     - ``drain``
+     - L2 burst 0 of tile 0 ... expected ...
+   * - ``l2_wlast`` on beat 15
+     - ``drain``
+     - l2_wlast is 1 on beat 15 of a burst
+   * - ``l2_wdata`` changed while waiting for ready
+     - ``drain``
+     - l2_wdata or l2_wlast changed while waiting
+   * - first beat ahead of its address
+     - ``drain``
+     - first beat of burst 0 transferred before its address was issued
+   * - ``FB_BASE`` bits 11:0 stored
+     - ``csr``
+     - CSR read of 010 returned ..., expected ...
+   * - ``L2_ERROR`` cleared by an OKAY response
+     - ``drain``
+     - STATUS.L2_ERROR clear after an error response ...
+   * - ``TILES_DONE`` not counted
+     - ``drain``
+     - TILES_DONE reads 0, expected 1 to 1
+   * - write answered before its data
+     - ``csr``
+     - csr_bvalid with no write holding both address and data
+   * - ``l2_bready`` low out of reset
+     - every run
+     - port-only stub of the top
+   * - ready outputs high in reset
+     - ``resets``
+     - the RTL, see the misses
+   * - base latched after the first notice
+     - ``drain``
+     - the RTL, see the misses
+
+Questions and assumptions
+-------------------------
+
+- The interface note does not say whether a write to ``RS_WRITE`` whose strobe leaves out byte 0 starts a render state write. The bench always writes all four bytes.
+- The note says when ``FB_BASE`` and the clear values are latched, but the cycle between the notice's transfer and the latch is not given. The bench starts no tile from the start of a write to these registers until 8 cycles after its response, writes none of them while a tile's first notice waits at the pins, and starts no tile within 60 cycles of a ``cfg_rst_n``. Which cycle latches is therefore not tested.
+- A ``core_rst_n`` during a render state write is not covered by the note. The bench expects the write response to arrive and accepts the old or the new state afterwards.
+- The note says that an error response in the same cycle as a clearing write leaves ``L2_ERROR`` set. The pins do not show the cycle in which the slave performs the write, so the bench checks only the windows above.
+- One read at a time is taken to mean that no read address is accepted while read data waits to be accepted.
+- The whole-state rule for returns during a render state write is checked per pixel, not across the pixels of one quad.
+
+Misses
+------
+
+- **Reset latency, RTL.** Every run fails on the RTL at this check. With ``core_rst_n`` released before edge 1 of a run, ``l2_bready`` is still low at edges 4 to 6 and rises after edge 6, and in a mid-traffic reset ``disp_ready`` and ``ret_ready`` stay high until edge 5 and ``ord_valid`` until edge 6 (``+test=resets +seed=1``, cycles 560 to 563; ``+test=workload +seed=1``, cycles 19 to 21). The interface note, section Resets, puts both the entry into reset and the fall of the ready outputs at the second edge. Either the RTL's reset path or the note must change. With the checks moved three edges later, every run passes on the RTL.
+- **Latch point of ``FB_BASE`` and the clear values, RTL.** A tile whose first notice is taken from the pins while partition 0's queue is held up takes the ``FB_BASE`` written after that transfer (``+test=drain +seed=5``, cycle 9114: tile 14, index 25, written at ``0x40019000`` where ``0x30019000`` is expected). The same happens with a lone ``cfg_rst_n`` 18 cycles after a tile's first notice under random traffic (``+test=resets +seed=23``, cycle 6996: index 104 written at ``0x00068000``, expected ``0x05268000``). The interface note, section Tile sequencing, latches the values when the first notice of the tile is taken from the pins, and says that a lone ``cfg_rst_n`` affects only tiles that start later. The RTL appears to latch them when the notice leaves its queue.
+- **Assertions of the RTL in reset.** In the four-state simulator, assertions in ``part_blend``, ``cleared_flags`` and ``part_drain`` fail at 588 to 5292 ps, while both resets are low from time 0 and the registers are still unknown, so every run there ends with a failed assertion although the bench itself passes. They need to be disabled while the partition is in reset.
+- The return-to-write bound of 14 cycles is measured by the latency script, not by the bench.
+- Scan is not exercised: ``scan_en`` is held low.
+- ``PARK_FULL`` is never required to be set, and the exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked.
+- The B stepping's arbiter rule and sticky park-full bit are not tested here.
+- The ordering model note lists no counterexamples yet, so no run carries one.
+- Coverage and mutants have not been measured.
