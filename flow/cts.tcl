@@ -9,20 +9,22 @@ proc iterm_center {iterm} {
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# registers around them. Their clock pins leave the net here and join the leaf net of the nearest
-# register after the tree.
+# registers around them. Their clock pins leave the net here, and after the tree each SRAM gets
+# a buffer of its own beside the leaf buffer of the nearest register, so that it is clocked
+# with its registers without loading their leaf net.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(MACROS)} {
     continue
   }
+  set pins {}
+  set nearest NULL
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
       continue
     }
     lassign [iterm_center $iterm] x y
-    set nearest NULL
     set best 1e12
     foreach other [$net getITerms] {
       if {![string match $register_pattern [[[$other getInst] getMaster] getName]]} {
@@ -35,24 +37,46 @@ foreach inst [$block getInsts] {
         set nearest [$other getInst]
       }
     }
-    if {$nearest eq "NULL"} {
-      puts "macro clock [$inst getName]/[[$iterm getMTerm] getName] has no register on [$net getName], and stays"
-      continue
-    }
-    lappend macro_clocks [list $iterm $nearest]
+    lappend pins $iterm
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  if {$nearest eq "NULL"} {
+    puts "macro clock of [$inst getName] has no register on its net, and stays"
+    continue
+  }
+  foreach iterm $pins {
     $iterm disconnect
   }
+  lappend macro_clocks [list $inst $pins $nearest]
 }
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+set index 0
 foreach entry $macro_clocks {
-  lassign $entry iterm register
-  set leaf [[$register findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$register getName]"
+  lassign $entry inst pins register
+  set leaf_driver [[[$register findITerm CLK] getNet] getFirstOutput]
+  set upper [[[$leaf_driver getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_buffer] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [iterm_center [lindex $pins 0]] x y
+  set box [$inst getBBox]
+  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? $x - [dbu [expr {$macro_halo + 2.0}]] : $x + [dbu $macro_halo]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "macro clock [$inst getName] on [$net getName] from [$upper getName], beside [$register getName]"
+  incr index
 }
+global_connect
 
 # SCAN ORDER
 # Chains were stitched by location before the tree. Each chain now visits its flops leaf net by
@@ -137,8 +161,34 @@ read_sdc $::env(SDC)
 sta::redirect_file_end
 set_propagated_clock [all_clocks]
 
-# REPAIR
+# CLOCKS IN STEP
+# A divided clock that arrives on its own port gets its own tree, which is far shorter than the
+# tree that waits for the partitions. Buffers go in at its root until its registers' mean
+# arrival at the slow corner is within a buffer's delay of the main clock's, since paths
+# between the two are timed as synchronous.
 estimate_parasitics -placement
+if {[info exists balanced_clocks]} {
+  lassign $balanced_clocks main follower
+  set port_net [get_full_name [get_nets -of_objects [get_ports $follower]]]
+  set added 0
+  while {1} {
+    set main_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $main] slow]]
+    set follower_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $follower] slow]]
+    if {$follower_mean >= $main_mean - $clock_step_delay / 2 || $added >= 40} {
+      break
+    }
+    set root [lindex [[$block findNet $port_net] getITerms] 0]
+    set box [[$root getInst] getBBox]
+    insert_buffer -buffer_cell $clock_step_buffer -net $port_net -buffer_name clkbuf_step_$follower \
+      -net_name clknet_step_$follower -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock %s: %d step buffers, mean arrival %.1f against %.1f of %s" $follower $added \
+    $follower_mean $main_mean $main]
+}
+
+# REPAIR
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -27,7 +27,7 @@ global_route -congestion_report_file $report_dir/$stage.congestion.rpt -congesti
 # REPAIR
 # Wires are now known by layer, so slew, setup and hold are repaired once more on them.
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

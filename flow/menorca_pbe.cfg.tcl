@@ -51,6 +51,7 @@ set scan_max_flops 1000
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.45
 set place_seed 1
 set setup_margin 0.0
@@ -69,7 +70,7 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_row_width 4.0
 set spare_macro_gap 2.0
-set spare_anchors {csr u_csr/* large}
+set spare_anchors {csr u_csr* large}
 set spare_macro_sides {}
 
 # CLOCK TREE
@@ -79,12 +80,19 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_pins {clk wclk rclk}
+set clock_macro_buffer BUFx12_ASAP7_75t_L
+set balanced_clocks {core_clk cfg_clk}   ;# cfg_clk follows core_clk into step
+set clock_step_buffer BUFx12_ASAP7_75t_L
+set clock_step_delay 25
 set register_pattern SDFH*
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 2
 
 # ROUTING
+# Nets that span more than a partition's width run on M6 and M7 over the row.
 set routing_adjustment 0.25
+set long_net_length 120
+set long_net_layers M6-M7
 # Each threshold voltage needs its own fillers to keep its implant whole along the row.
 set filler_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -40,6 +40,7 @@ set scan_max_flops 1000
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 set setup_margin 0.0
@@ -69,6 +70,7 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_pins {clk wclk rclk}
+set clock_macro_buffer BUFx12_ASAP7_75t_L
 set register_pattern SDFH*
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 6

@@ -1,7 +1,7 @@
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/7_detail_place.def
+read_def $::env(DEF)
 
 # PLACEMENT VIEW
 # Macros and pins over a map of cell density, which stays legible at a small size. The

@@ -106,13 +106,19 @@ proc grid_points {pitch} {
 
 set grid_count [expr {max(1, int(ceil(($spare_target - $extra_area) / [cluster_area small])))}]
 set pitch [expr {sqrt(($core_x1 - $core_x0) * ($core_y1 - $core_y0) / $grid_count)}]
-for {set pass 0} {$pass < 20} {incr pass} {
+set points [grid_points $pitch]
+while {[llength $points] < $grid_count} {
+  set pitch [expr {$pitch * 0.98}]
   set points [grid_points $pitch]
-  if {[llength $points] >= $grid_count} {
-    break
-  }
-  set pitch [expr {$pitch * 0.97}]
 }
+
+# Points are taken evenly along the grid when it holds more than are needed.
+set step [expr {double([llength $points]) / $grid_count}]
+set chosen {}
+for {set index 0} {$index < $grid_count} {incr index} {
+  lappend chosen [lindex $points [expr {int($index * $step)}]]
+}
+set points $chosen
 
 # CLUSTERS
 # Cells of a cluster stand side by side from its point in rows of about four um; detailed

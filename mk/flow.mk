@@ -180,8 +180,12 @@ IMAGE_WIDTH_pbe_part := 400
 IMAGE_WIDTH_menorca_pbe := 640
 doc/images/%_placed.png: $(B)/%/7_detail_place.odb flow/picture.tcl $(B)/pbe_part/pbe_part.lef
 	@echo "== $* picture"
-	@LEVEL=$* BUILD_DIR=$(B)/$* LEFS="$(LEFS_$*)" IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	@LEVEL=$* DEF=$(B)/$*/7_detail_place.def LEFS="$(LEFS_$*)" IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	  $(call run_picture,flow/picture.tcl,$(B)/$*/picture.log)
+doc/images/%_routed.png: $(B)/%/11_finish.odb flow/picture.tcl $(B)/pbe_part/pbe_part.lef
+	@echo "== $* routed picture"
+	@LEVEL=$* DEF=$(B)/$*/final.def LEFS="$(LEFS_$*)" IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	  $(call run_picture,flow/picture.tcl,$(B)/$*/picture_routed.log)
 
 # EQUIVALENCE
 # The check runs in the real folder behind the build link, with its inputs one folder below.
