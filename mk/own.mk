@@ -1,0 +1,245 @@
+B ?= build
+OWN := $(B)/own
+OWN_RESULTS := $(OWN)/results.txt
+
+# The project's own checks of what sign-off does not measure. Each prints its figures and a
+# PASS or FAIL line, and its normal run writes them to the results file.
+.PHONY: own own-bad
+own: own-latency own-scan own-reset-x own-physical own-flat-timing own-ir-drop
+own-bad: own-latency-bad own-scan-bad own-reset-x-bad own-physical-bad own-flat-timing-bad own-ir-drop-bad
+
+# $(1) key, $(2) log, $(3) exit status of the run. Prints the verdict and records it.
+own_verdict = sh checks/own/verdict.sh $(2) $(1) $(3) $(OWN_RESULTS)
+
+# $(1) key, $(2) log, $(3) exit status, $(4) a line that the log must hold. A bad input passes
+# this only when the check failed on it, for the expected reason.
+own_expect_failure = if sh checks/own/verdict.sh $(2) $(1) $(3) > /dev/null; then \
+    echo "the check passed a bad input, see $(2)"; exit 1; fi; \
+  grep -E '^FAIL ' $(2); \
+  grep -qE '$(4)' $(2) || { echo "the check failed, but not with '$(4)', see $(2)"; exit 1; }; \
+  echo "the check failed the bad input as expected"
+
+# CELL MODELS
+# The kit's models are RVT only. LVT and SLVT cells behave alike, so they get run-time copies
+# under their own names, without the primitives, which the RVT files already define.
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+OWN_MODELS := $(OWN)/cells/asap7sc7p5t_L.v $(OWN)/cells/asap7sc7p5t_SL.v
+MACRO_MODELS := $(sort $(wildcard models/*.sv))
+
+$(OWN)/cells/asap7sc7p5t_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@cat $(KIT_MODELS) | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# $(1) file list, then the files
+write_file_list = mkdir -p $(dir $(1)); \
+  { for model in $(KIT_MODELS) $(OWN_MODELS); do echo "-v $$model"; done; \
+    for file in $(2); do echo $$file; done; } > $(1)
+
+# RETURN-TO-WRITE LATENCY
+LATENCY_FILES = $(RTL_menorca_pbe) $(MACRO_MODELS) checks/own/return_latency_tb.sv
+LATENCY_BAD := tests/cases/own_latency_slow_bank
+
+.PHONY: own-latency own-latency-bad
+own-latency: $(OWN_MODELS)
+	@echo "== return-to-write latency"
+	@$(call write_file_list,$(OWN)/latency/files.f,$(LATENCY_FILES))
+	@status=0; $(call run_simulation,$(OWN)/latency/files.f,return_latency_tb,$(OWN)/latency/sim.log) || status=$$?; \
+	  grep -E '^  lane' $(OWN)/latency/sim.log; \
+	  $(call own_verdict,return_to_write,$(OWN)/latency/sim.log,$$status)
+
+own-latency-bad: $(OWN_MODELS)
+	@echo "== return-to-write latency with bank writes two edges late"
+	@$(call write_file_list,$(OWN)/latency_bad/files.f,$(subst rtl/common/tile_bank.sv,$(LATENCY_BAD)/tile_bank.sv,$(LATENCY_FILES)))
+	@status=0; $(call run_simulation,$(OWN)/latency_bad/files.f,return_latency_tb,$(OWN)/latency_bad/sim.log) || status=$$?; \
+	  $(call own_expect_failure,return_to_write,$(OWN)/latency_bad/sim.log,$$status,^FAIL return_to_write: worst bank write at edge 15)
+
+# SCAN SHIFT
+# Each level's latest stitched netlist: the routed one once it is newer than the stitched one.
+# The top's chains run through the partition's netlist.
+latest_netlist = $$(if [ $(B)/$(1)/final.v -nt $(B)/$(1)/6_scan_stitch.v ]; then echo $(B)/$(1)/final.v; \
+  else echo $(B)/$(1)/6_scan_stitch.v; fi)
+SCAN_BLOCK_pbe_part :=
+SCAN_BLOCK_menorca_pbe := pbe_part
+
+.PHONY: own-scan own-scan-bad
+own-scan: own-scan-pbe_part own-scan-menorca_pbe
+
+own-scan-%: $(OWN_MODELS)
+	@echo "== $* scan shift"
+	@mkdir -p $(OWN)/scan/$*
+	@status=0; netlist=$(call latest_netlist,$*); block_netlist=""; block=""; \
+	  if [ -n "$(SCAN_BLOCK_$*)" ]; then \
+	    block_netlist=$(call latest_netlist,$(SCAN_BLOCK_$*)); \
+	    block="--block $(SCAN_BLOCK_$*):$$block_netlist:$(B)/$(SCAN_BLOCK_$*)/scan_chains.txt"; \
+	  fi; \
+	  echo "netlists: $$netlist $$block_netlist"; \
+	  python3 checks/own/scan_shift.py --top $* --netlist $$netlist --chains $(B)/$*/scan_chains.txt $$block \
+	    --out $(OWN)/scan/$* > $(OWN)/scan/$*/check.log 2>&1 || status=1; \
+	  $(call write_file_list,$(OWN)/scan/$*/files.f,$(MACRO_MODELS) $$block_netlist $$netlist $(OWN)/scan/$*/scan_shift_tb.sv); \
+	  if [ -f $(OWN)/scan/$*/scan_shift_tb.sv ]; then \
+	    $(call run_gate_simulation,$(OWN)/scan/$*/files.f,scan_shift_tb,$(OWN)/scan/$*/sim.log) || status=$$?; \
+	    cat $(OWN)/scan/$*/sim.log >> $(OWN)/scan/$*/check.log; \
+	  fi; \
+	  $(call own_verdict,scan_shift_$*,$(OWN)/scan/$*/check.log,$$status)
+
+# The bad netlist skips one flop of partition chain 3.
+SCAN_BAD := tests/cases/own_scan_broken
+own-scan-bad: $(OWN_MODELS)
+	@echo "== pbe_part scan shift on a netlist with one scan input reconnected"
+	@mkdir -p $(OWN)/scan_bad
+	@status=0; python3 $(SCAN_BAD)/reconnect.py $(call latest_netlist,pbe_part) $(B)/pbe_part/scan_chains.txt \
+	    $(OWN)/scan_bad/pbe_part.v; \
+	  python3 checks/own/scan_shift.py --top pbe_part --netlist $(OWN)/scan_bad/pbe_part.v \
+	    --chains $(B)/pbe_part/scan_chains.txt --out $(OWN)/scan_bad > $(OWN)/scan_bad/check.log 2>&1 || status=1; \
+	  $(call write_file_list,$(OWN)/scan_bad/files.f,$(MACRO_MODELS) $(OWN)/scan_bad/pbe_part.v $(OWN)/scan_bad/scan_shift_tb.sv); \
+	  $(call run_gate_simulation,$(OWN)/scan_bad/files.f,scan_shift_tb,$(OWN)/scan_bad/sim.log) || status=$$?; \
+	  cat $(OWN)/scan_bad/sim.log >> $(OWN)/scan_bad/check.log; \
+	  $(call own_expect_failure,scan_shift_pbe_part,$(OWN)/scan_bad/check.log,$$status,^FAIL chain 3: [0-9]+ of 64 bits)
+
+# FOUR-STATE RESET
+# The top's RTL, and the synthesized netlists of the partition and of the top with the
+# partition's netlist inside.
+RESET_X_RUNS := menorca_pbe_rtl pbe_part_netlist menorca_pbe_netlist
+RESET_X_FILES_menorca_pbe_rtl = $(RTL_menorca_pbe) $(MACRO_MODELS) checks/own/reset_x_top_tb.sv
+RESET_X_FILES_pbe_part_netlist = $(MACRO_MODELS) $(B)/pbe_part/1_synth.v checks/own/reset_x_part_tb.sv
+RESET_X_FILES_menorca_pbe_netlist = $(MACRO_MODELS) $(B)/pbe_part/1_synth.v $(B)/menorca_pbe/1_synth.v \
+  checks/own/reset_x_top_tb.sv
+RESET_X_TOP_menorca_pbe_rtl := reset_x_top_tb
+RESET_X_TOP_pbe_part_netlist := reset_x_part_tb
+RESET_X_TOP_menorca_pbe_netlist := reset_x_top_tb
+RESET_X_SIM_menorca_pbe_rtl := run_simulation
+RESET_X_SIM_pbe_part_netlist := run_gate_simulation
+RESET_X_SIM_menorca_pbe_netlist := run_gate_simulation
+RESET_X_BAD := tests/cases/own_reset_x_dead_sync
+
+.PHONY: own-reset-x own-reset-x-bad
+own-reset-x: $(addprefix own-reset-x-,$(RESET_X_RUNS))
+
+own-reset-x-%: $(OWN_MODELS)
+	@echo "== $* four-state reset"
+	@$(call write_file_list,$(OWN)/reset_x/$*/files.f,$(RESET_X_FILES_$*))
+	@status=0; for file in $(RESET_X_FILES_$*); do \
+	    [ -f $$file ] || { echo "FAIL reset_x_$*: $$file is missing"; status=1; }; \
+	  done > $(OWN)/reset_x/$*/sim.log; \
+	  if [ $$status -eq 0 ]; then \
+	    $(call $(RESET_X_SIM_$*),$(OWN)/reset_x/$*/files.f,$(RESET_X_TOP_$*),$(OWN)/reset_x/$*/sim.log) || status=$$?; \
+	  fi; \
+	  sed -i 's/^\(PASS\|FAIL\) reset_x:/\1 reset_x_$*:/; s/^FIGURE unknown_control_outputs/FIGURE unknown_control_outputs_$*/' \
+	    $(OWN)/reset_x/$*/sim.log; \
+	  $(call own_verdict,reset_x_$*,$(OWN)/reset_x/$*/sim.log,$$status)
+
+own-reset-x-bad: $(OWN_MODELS)
+	@echo "== menorca_pbe four-state reset with a synchronizer that never asserts"
+	@$(call write_file_list,$(OWN)/reset_x_bad/files.f,$(subst rtl/common/reset_sync.sv,$(RESET_X_BAD)/reset_sync.sv,$(RESET_X_FILES_menorca_pbe_rtl)))
+	@status=0; $(call run_simulation,$(OWN)/reset_x_bad/files.f,reset_x_top_tb,$(OWN)/reset_x_bad/sim.log) || status=$$?; \
+	  $(call own_expect_failure,reset_x,$(OWN)/reset_x_bad/sim.log,$$status,^FAIL disp_ready unknown)
+
+# PHYSICAL CHECKS
+# SLVT share, spare cells, channels and pin order, on each level's latest placed or routed DEF.
+# The open tool reads the DEF.
+latest_def = $$(if [ $(B)/$(1)/final.def -nt $(B)/$(1)/7_detail_place.def ]; then echo $(B)/$(1)/final.def; \
+  else echo $(B)/$(1)/7_detail_place.def; fi)
+run_physical_check = TMPDIR=/tmp openroad -exit -no_init -no_splash -threads 3 checks/own/physical.tcl
+PHYSICAL_KEYS_pbe_part := slvt_share spare_area spare_flops spare_spread spare_banks
+PHYSICAL_KEYS_menorca_pbe := slvt_share spare_area spare_flops spare_spread channels pin_order
+PHYSICAL_BAD := tests/cases/own_physical_bad
+
+.PHONY: own-physical own-physical-bad
+own-physical: own-physical-pbe_part own-physical-menorca_pbe
+
+own-physical-%:
+	@echo "== $* physical checks"
+	@mkdir -p $(OWN)/physical/$*
+	@def=$(call latest_def,$*); echo "$$def"; \
+	  LEVEL=$* DEF=$$def LEFS="$(LEFS_$*)" PINMAPS="$(PINMAPS_$*)" $(run_physical_check) \
+	    > $(OWN)/physical/$*/check.log 2>&1; \
+	  status=0; grep -q '^physical checks of $*:' $(OWN)/physical/$*/check.log || status=1; \
+	  failed=0; for key in $(PHYSICAL_KEYS_$*); do \
+	    $(call own_verdict,$${key}_$*,$(OWN)/physical/$*/check.log,$$status) || failed=1; \
+	  done; \
+	  [ $$failed -eq 0 ] || { grep '^physical checks of' $(OWN)/physical/$*/check.log; exit 1; }
+
+# The bad top keeps five spare clusters in one corner, one of them with an unclocked flop, has
+# two cells in five in SLVT, u_part1 5 um east of its place and two pins swapped.
+own-physical-bad:
+	@echo "== menorca_pbe physical checks on a broken copy"
+	@mkdir -p $(OWN)/physical_bad
+	@python3 $(PHYSICAL_BAD)/break_def.py $(call latest_def,menorca_pbe) $(OWN)/physical_bad/menorca_pbe.def
+	@status=0; LEVEL=menorca_pbe DEF=$(OWN)/physical_bad/menorca_pbe.def LEFS="$(LEFS_menorca_pbe)" \
+	    PINMAPS="$(PINMAPS_menorca_pbe)" $(run_physical_check) \
+	    > $(OWN)/physical_bad/check.log 2>&1 || status=$$?; \
+	  for key in $(PHYSICAL_KEYS_menorca_pbe); do \
+	    grep -q "^FAIL $${key}_menorca_pbe:" $(OWN)/physical_bad/check.log \
+	      || { echo "the check passed $$key on the bad case, see $(OWN)/physical_bad/check.log"; exit 1; }; \
+	  done; \
+	  grep -E '^FAIL ' $(OWN)/physical_bad/check.log; \
+	  [ $$status -ne 0 ] || { echo "the check ended with 0 on the bad case"; exit 1; }; \
+	  echo "the check failed every rule of the bad case as expected"
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, each partition's under its instance, in every
+# mode and corner, one session a mode. The tile banks' view comes from the partition's list.
+FLAT_MODES := func shift
+FLAT_NETLISTS = $(B)/pbe_part/final.v $(B)/menorca_pbe/final.v
+FLAT_SPEFS = $(B)/menorca_pbe/final.spef:top $(foreach part,0 1 2 3,$(B)/pbe_part/final.spef:u_part$(part))
+FLAT_BAD := tests/cases/own_flat_timing
+flat_libs = $(sort $(filter-out $(B)/pbe_part/%,$(1)))
+
+# $(1) top, $(2) netlists, $(3) parasitics, $(4) modes, $(5) SDC with MODE for the mode,
+# $(6) slow libraries, $(7) fast libraries, $(8) folder. Writes $(8)/check.log.
+run_flat_timing = mkdir -p $(8); status=0; : > $(8)/check.log; \
+  for mode in $(4); do \
+    ( TOP=$(1) NETLISTS="$(2)" SPEFS="$(3)" MODE=$$mode SDC=$$(echo $(5) | sed "s/MODE/$$mode/") \
+      SLOW_LIBS="$(call flat_libs,$(6))" FAST_LIBS="$(call flat_libs,$(7))" \
+      $(call run_layout,checks/own/flat_timing.tcl,$(8)/$$mode.log) ) > /dev/null || status=1; \
+    grep -E '^(PASS|FAIL|slack) ' $(8)/$$mode.log >> $(8)/check.log \
+      || echo "FAIL flat_timing: no result in $(8)/$$mode.log" >> $(8)/check.log; \
+  done; \
+  if [ $$status -eq 0 ] && ! grep -q '^FAIL ' $(8)/check.log; then \
+    awk '/^slack / { if (setup == "" || $$5 < setup) setup = $$5; if (hold == "" || $$7 < hold) hold = $$7 } \
+      END { printf "PASS flat_timing: worst setup %s ns, hold %s ns over modes $(4) at slow and fast\n", setup, hold }' \
+      $(8)/check.log >> $(8)/check.log; \
+  fi
+
+.PHONY: own-flat-timing own-flat-timing-bad
+own-flat-timing: THREADS := 3
+own-flat-timing:
+	@echo "== flat timing of menorca_pbe"
+	@$(call run_flat_timing,menorca_pbe,$(FLAT_NETLISTS),$(FLAT_SPEFS),$(FLAT_MODES),constraints/menorca_pbe_MODE.sdc,$(LIBS_menorca_pbe) $(LIBS_pbe_part),$(FAST_LIBS_menorca_pbe) $(FAST_LIBS_pbe_part),$(OWN)/flat_timing); \
+	  grep -E '^slack ' $(OWN)/flat_timing/check.log; \
+	  $(call own_verdict,flat_timing,$(OWN)/flat_timing/check.log,$$status)
+
+# Two bad inputs: a missing parasitics file, and the routed partition alone under a 300 ps clock.
+own-flat-timing-bad: THREADS := 3
+own-flat-timing-bad:
+	@echo "== flat timing with a missing parasitics file"
+	@$(call run_flat_timing,pbe_part,$(B)/pbe_part/final.v,$(FLAT_BAD)/missing.spef:top,func,$(FLAT_BAD)/fast_clock.sdc,$(LIBS_pbe_part),$(FAST_LIBS_pbe_part),$(OWN)/flat_timing_bad/missing); \
+	  $(call own_expect_failure,flat_timing,$(OWN)/flat_timing_bad/missing/check.log,$$status,^FAIL flat_timing: missing .*missing.spef)
+	@echo "== flat timing of the partition under a 300 ps clock"
+	@$(call run_flat_timing,pbe_part,$(B)/pbe_part/final.v,$(B)/pbe_part/final.spef:top,func,$(FLAT_BAD)/fast_clock.sdc,$(LIBS_pbe_part),$(FAST_LIBS_pbe_part),$(OWN)/flat_timing_bad/fast_clock); \
+	  $(call own_expect_failure,flat_timing,$(OWN)/flat_timing_bad/fast_clock/check.log,$$status,^FAIL flat_timing: .*negative)
+
+# IR DROP OVER BOTH LEVELS
+IR_REPORTS := $(B)/signoff/pbe_part/report.json $(B)/signoff/menorca_pbe/report.json
+IR_BAD := tests/cases/own_ir_drop
+
+.PHONY: own-ir-drop own-ir-drop-bad
+own-ir-drop:
+	@echo "== IR drop over both levels"
+	@mkdir -p $(OWN)/ir_drop
+	@status=0; python3 checks/own/ir_drop_sum.py $(IR_REPORTS) > $(OWN)/ir_drop/check.log 2>&1 || status=$$?; \
+	  grep -v '^FIGURE' $(OWN)/ir_drop/check.log; \
+	  $(call own_verdict,ir_drop_sum,$(OWN)/ir_drop/check.log,$$status)
+
+own-ir-drop-bad:
+	@echo "== IR drop over both levels from reports that add up to more than the limit"
+	@mkdir -p $(OWN)/ir_drop_bad
+	@status=0; python3 checks/own/ir_drop_sum.py $(IR_BAD)/pbe_part.json $(IR_BAD)/menorca_pbe.json \
+	    > $(OWN)/ir_drop_bad/over.log 2>&1 || status=$$?; \
+	  $(call own_expect_failure,ir_drop_sum,$(OWN)/ir_drop_bad/over.log,$$status,^FAIL ir_drop_sum: .*VSS)
+	@echo "== IR drop over both levels with a report missing"
+	@status=0; python3 checks/own/ir_drop_sum.py $(IR_BAD)/pbe_part.json $(IR_BAD)/none.json \
+	    > $(OWN)/ir_drop_bad/missing.log 2>&1 || status=$$?; \
+	  $(call own_expect_failure,ir_drop_sum,$(OWN)/ir_drop_bad/missing.log,$$status,^FAIL ir_drop_sum: .*none.json)
