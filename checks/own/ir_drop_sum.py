@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+import json
+import re
+import sys
+
+LIMIT_PCT = 2.5
+
+
+# A level's drop per rail comes from the items of its ir check where they carry a value, and
+# otherwise from its ir_drop_pct figure, the worst rail, which then stands for every rail.
+def level_drops(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    check = report.get("checks", {}).get("ir", {})
+    figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if not isinstance(figure, (int, float)):
+        raise ValueError(f"{path} has no ir_drop_pct figure")
+    rails = {}
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", str(item.get("name", "")))
+        value = item.get("value")
+        if match and isinstance(value, (int, float)):
+            rails[match.group(1)] = float(value)
+    return float(figure), rails, report.get("verdict", "unknown")
+
+
+def main():
+    paths = sys.argv[1:]
+    levels = []
+    unread = []
+    for path in paths:
+        try:
+            levels.append((path, *level_drops(path)))
+        except (OSError, ValueError) as error:
+            unread.append(f"{path} ({error.strerror if isinstance(error, OSError) else error})")
+    if unread:
+        print(f"FAIL ir_drop_sum: cannot read {', '.join(unread)}")
+        return 1
+
+    names = sorted({rail for level in levels for rail in level[2]}) or ["worst rail"]
+    worst = 0.0
+    failing = []
+    for rail in names:
+        parts = []
+        total = 0.0
+        for path, figure, rails, verdict in levels:
+            value = rails.get(rail, figure)
+            total += value
+            parts.append(f"{value:.2f}% in {path} ({'rail' if rail in rails else 'worst rail'}, run {verdict})")
+        print(f"{rail}: {' + '.join(parts)} = {total:.2f}%")
+        worst = max(worst, total)
+        if total > LIMIT_PCT:
+            failing.append(f"{rail} {total:.2f}%")
+
+    print(f"FIGURE ir_drop_sum_pct {worst:.2f}")
+    if failing:
+        print(f"FAIL ir_drop_sum: {', '.join(failing)} over both levels against {LIMIT_PCT}%")
+        return 1
+    print(f"PASS ir_drop_sum: {worst:.2f}% at worst over both levels against {LIMIT_PCT}%")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
