@@ -15,10 +15,12 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "$level: [file tail $::env(DEF)]"
+set def_name [file tail $::env(DEF)]
+puts "$level: $def_name"
 
 set failed 0
 proc verdict {key ok text} {
+  set text "[string trim $text] ($::def_name)"
   if {$ok} {
     puts "PASS $key: $text"
   } else {
@@ -273,7 +275,7 @@ if {[llength $partitions] > 1} {
   }
   figure channel_max_um_$level [format %.2f $widest]
   verdict channels_$level [expr {[llength $faults] == 0}] \
-    "[join $widths {, }] um, against $channel_limit um in one row; faults: [llength $faults] $faults"
+    "[join $widths {, }] um against $channel_limit um, [llength $faults] too wide, shut or out of the row $faults"
 }
 
 # PIN ORDER

@@ -136,7 +136,7 @@ def trace(module, modules, block_chains):
 
 
 # TESTBENCH
-def write_testbench(path, top, module, expected, inverted):
+def write_testbench(path, top, module, expected, inverted, sources):
     chains = len(expected)
     cycles = max(expected) + WINDOW
     clocks = {"core_clk", "cfg_clk"}
@@ -211,9 +211,9 @@ module scan_shift_tb;
     end
     $display("FIGURE scan_chains_failing_{top} %0d", failing);
     if (failing == 0) begin
-      $display("PASS scan_shift_{top}: %0d chains shift", CHAINS);
+      $display("PASS scan_shift_{top}: %0d chains shift ({sources})", CHAINS);
     end else begin
-      $display("FAIL scan_shift_{top}: %0d of %0d chains do not shift", failing, CHAINS);
+      $display("FAIL scan_shift_{top}: %0d of %0d chains do not shift ({sources})", failing, CHAINS);
       $error("scan chains broken");
     end
     $finish;
@@ -274,7 +274,8 @@ def main():
         inverted.append((inverters - flops + length) % 2 == 1)
         print(f"chain {chain}: {length} flops, {inverters - flops} inverters")
 
-    write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), args.top, top, expected, inverted)
+    sources = " and ".join(os.path.basename(path) for path in [args.netlist] + ([netlist] if args.block else []))
+    write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), args.top, top, expected, inverted, sources)
     for problem in problems:
         print(f"FAIL {problem}")
     return 1 if problems else 0
