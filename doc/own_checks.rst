@@ -1,0 +1,118 @@
+Own checks
+==========
+
+Sign-off judges timing, layout and function at each level, but several of the specification's targets fall outside it: the return-to-write bound, scan shifting, unknown outputs after reset, the SLVT share, spare cells, channel widths, pin order, timing across the hierarchy and the IR drop of both levels together. We cover these with short scripts in ``checks/own/``, one make target each in ``mk/own.mk``.
+
+``make own`` runs them all and ``make own-bad`` runs every bad case. Each check prints its figures and one ``PASS`` or ``FAIL`` line per item, and its normal run writes that line to ``build/own/results.txt`` under the item's key. A check that cannot run, because a file is missing, a tool stops or no verdict line is printed, records a failure. Each bad case keeps its input under ``tests/cases/own_*`` and passes only when the check fails on it with the expected line.
+
+Simulations run in the simulator named in ``tools/``, in four states with every register starting unknown. Netlists use the kit's cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` without their timing. The kit models only RVT cells, so the build makes copies of them under the LVT and SLVT names in ``build/own/cells``. The SRAMs use the project's own models in ``models/``.
+
+Return-to-write latency
+-----------------------
+
+``make own-latency`` simulates the top's RTL with ``checks/own/return_latency_tb.sv``. After both resets the harness writes draw 0 (all four color channels written, no test, no blending) through the register port. For each case the core is reset again, so the block is idle, a notice is sent for quad ``(p, 0)`` of partition ``p`` and its ordinals are collected, and the shaded quad is then returned on one lane. The harness probes the tile banks' write pins inside the partition and counts edges as the plan's return-to-write table does: the transfer at the pins is edge 1.
+
+Every lane sends to every partition, the farthest included, at two consecutive cycles, so that the return meets both phases of the partition's slot. In the other cases an earlier quad of the same partition is returned 1 to 4 cycles ahead, which puts that quad's park read at edge 4 of the quad under test for some of them. Each case is classed by whether the park port was read at edge 4. The check fails when any bank write comes after edge 14, when a quad is not written within 60 cycles, or when a lane and partition never met the port free in both slot phases and busy at least once.
+
+Note that the design's assertions use ``disable iff (!rst_n)``, which does not hold them off while ``rst_n`` is unknown. The harness turns assertions off until the first reset has reached every register.
+
+The bad case (``tests/cases/own_latency_slow_bank``) replaces the tile bank wrapper with one whose writes reach the macro two edges late, and the check fails at edge 15.
+
+Not checked: timing of the return path, and latency under contention.
+
+Scan shift
+----------
+
+``make own-scan`` shifts a random pattern through every chain of both levels on the latest stitched netlist, which is the routed ``final.v`` once it is newer than ``6_scan_stitch.v``. The top runs with the partition's netlist inside each ``u_partN``. ``checks/own/scan_shift.py`` follows each chain back from its ``scan_out`` bit through scan flops, buffers, inverters and the partitions, and writes the testbench. Both clocks come from one source, the resets are released and ``scan_en`` is high. Each chain's length is taken from the flow's ``scan_chains.txt``, and every chain must give 64 bits at ``scan_out`` exactly that many edges after they entered at ``scan_in``. Every flop inverts, because the kit's scan flops have only ``QN``, and so does every inverter found along the chain, so the expected polarity is the parity of both.
+
+The bad case (``tests/cases/own_scan_broken``) copies the partition's netlist with the scan input of the 100th flop of chain 3 taken from the 98th, and the chain fails.
+
+Not checked: capture, the scan enable's timing, and chains in any stage after the one simulated.
+
+Four-state reset
+----------------
+
+``make own-reset-x`` runs three simulations: the top's RTL, the partition's synthesized netlist, and the top's synthesized netlist with the partition's inside. All inputs are held at 0 with both resets low from the start, ``core_rst_n`` for 16 ``core_clk`` edges and ``cfg_rst_n`` for 8 ``cfg_clk`` edges (the partition's ``part_rst_n`` for 16 edges), the minimum lengths of the interface note. For 64 ``core_clk`` cycles after the release, none of these outputs may be unknown:
+
+=============== ===============================================================================
+Level           Outputs
+=============== ===============================================================================
+``menorca_pbe`` ``disp_ready``, ``ord_valid``, ``ret_ready``, ``l2_awvalid``, ``l2_wvalid``, ``l2_bready``, ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``
+``pbe_part``    ``note_free``, ``ord_valid``, ``quad_free``, ``drain_valid``, ``buf_drained``, ``park_full``
+=============== ===============================================================================
+
+The bad case (``tests/cases/own_reset_x_dead_sync``) uses a reset synchronizer whose input is tied off, so that no register is reset, and ten outputs of the top stay unknown.
+
+Not checked: outputs while the reset is still low, payload outputs, and the routed netlists.
+
+Physical targets
+----------------
+
+``make own-physical`` reads each level's latest DEF (``final.def`` once it is newer than ``7_detail_place.def``) in OpenROAD with the kit's LEFs and runs ``checks/own/physical.tcl``. Fillers and taps are not counted as cells.
+
+=================== =========== ==========================================================================
+Item                Level       Rule
+=================== =========== ==========================================================================
+``slvt_share``      both        SLVT cells (``*_SL``) at most 32% of all cells
+``spare_area``      both        cells named ``spare_*`` at least 3% of the area of the other cells
+``spare_flops``     both        every spare flop has its clock and scan input driven, not tied
+``spare_spread``    both        every tile of two pitches that is at least half free core holds a cluster
+``spare_banks``     partition   a spare cluster within 10 um of each tile bank
+``channels``        top         neighbouring partitions in one row, 0 to 12 um apart
+``pin_order``       top         every pin of the shader core's and L2 slice's maps on the south edge, in map order from west to east
+=================== =========== ==========================================================================
+
+A cluster is the set of spares that share their second name field (``spare_grid12_*``), taken at its centre. The pitch is the side of the free core's share of one cluster, counting at least the clusters that a 3% spare area needs at the present cluster size. On an even grid every tile of two pitches holds about four clusters, so an empty tile marks a hole. Tiles whose free core covers less than half a tile, at the core edge and in the 10 um channels between partitions, are not judged.
+
+The bad case (``tests/cases/own_physical_bad``) copies the top's DEF with all but five spare clusters renamed, one spare flop unclocked, two cells in five swapped to SLVT, ``u_part1`` moved 5 um east and the pins of ``disp_valid[0]`` and ``disp_valid[1]`` swapped. Every item of the top fails.
+
+Not checked: the spare cell mix of each cluster, the large clusters beside the arbiter and the register block, and the partition's pin order, which no map gives.
+
+Flat timing
+-----------
+
+``make own-flat-timing`` runs ``checks/own/flat_timing.tcl`` in the layout tool, one session per mode. It reads both levels' routed netlists (``final.v``), links ``menorca_pbe``, reads the top's ``final.spef`` and the partition's ``final.spef`` under each of ``u_part0`` to ``u_part3`` at the slow and fast corners, and times the top's SDC of the mode with propagated clocks. The tile banks take their 10% derate here, since the top's SDC does not name them. The check fails when any file is missing or any setup or hold slack is negative, and prints the failing paths.
+
+The bad cases (``tests/cases/own_flat_timing``) name a parasitics file that does not exist, and time the routed partition alone under a 300 ps clock, which misses setup by 0.79 ns.
+
+Not checked: the typical corner, and clock skew across the boundary as a figure of its own.
+
+IR drop over both levels
+------------------------
+
+``make own-ir-drop`` reads ``ir_drop_pct`` from the sign-off reports of both levels (``build/signoff/pbe_part/report.json`` and ``build/signoff/menorca_pbe/report.json``) and adds them per rail. Where a report gives no value per rail, its worst rail stands for both. The sum must be at most 2.5%. A missing report or figure fails.
+
+The bad cases (``tests/cases/own_ir_drop``) are two reports whose ground drops add up to 2.70%, and a missing report.
+
+Not checked: where the two levels' worst points lie, which the sum takes as coinciding.
+
+Results
+-------
+
+Figures of ``make own`` on the partition's routed layout and the top's placed layout, which were the latest builds when the checks were written.
+
+=================================== ====== ==========================================================================
+Key                                 Result Figure
+=================================== ====== ==========================================================================
+``return_to_write``                 PASS   edge 13 at worst over 80 cases, 12 or 13 with the port free, 13 busy
+``scan_shift_pbe_part``             PASS   16 chains on ``final.v``
+``scan_shift_menorca_pbe``          PASS   75 chains on ``6_scan_stitch.v`` with the partition's ``final.v``
+``reset_x_menorca_pbe_rtl``         PASS   no unknown output
+``reset_x_pbe_part_netlist``        PASS   no unknown output
+``reset_x_menorca_pbe_netlist``     PASS   no unknown output
+``slvt_share_pbe_part``             PASS   2.4% (``final.def``)
+``slvt_share_menorca_pbe``          PASS   2.1% (``7_detail_place.def``)
+``spare_area_pbe_part``             FAIL   2.81%, 240.1 um2 of spares against 8,546 um2 of other cells
+``spare_area_menorca_pbe``          FAIL   2.94%, 173.9 um2 against 5,909 um2
+``spare_flops_pbe_part``            PASS   233 flops
+``spare_flops_menorca_pbe``         PASS   169 flops
+``spare_spread_pbe_part``           PASS   115 clusters, no empty tile of 32
+``spare_spread_menorca_pbe``        PASS   83 clusters, no empty tile of 18
+``spare_banks_pbe_part``            PASS   each of the 4 banks
+``channels_menorca_pbe``            PASS   10.04 um at most
+``pin_order_menorca_pbe``           PASS   1,194 pins in order
+``flat_timing``                     FAIL   the top's ``final.v`` and ``final.spef`` do not exist yet
+``ir_drop_sum``                     FAIL   no sign-off report of either level yet
+=================================== ====== ==========================================================================
+
+The spares are placed at 3% of the cell area after global placement, and the clock tree and timing repair add cells afterwards, so the share falls below 3% by the routed layout. The flat timing script was run on the top's stitched netlist without a clock tree, with the partition's parasitics read under each instance. It linked and timed both modes at both corners in 31 s, which shows that it reads the hierarchy. Those slacks are not a result, since the top had no clock tree and no parasitics.
