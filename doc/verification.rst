@@ -27,7 +27,7 @@ The scoreboard records every notice at its transfer and checks everything that t
 - **Ordinals.** Each quad notice gets exactly one ordinal transfer, with its own tag, the buffer of its tile (tile ``k`` uses buffer ``k mod 2``, counted from the core reset) and, for each covered pixel, the count of earlier notices on that pixel and buffer modulo 4. Uncovered pixels carry 0. Ordinals of one partition must leave in dispatch order. When both lanes carry ordinals in one cycle, lane 0 is taken as the older.
 - **Credit bit.** The bit must be set when a covered pixel has an earlier notice of the same tile whose quad the shader has not yet returned, since that quad cannot have been written. It must be clear when no earlier notice of the tile covers any of its pixels. Between these cases either value is accepted, because the pins do not show when a quad is written.
 - **Three in flight.** When a notice's ordinals appear, the notice three places earlier on each of its pixels must already have been returned.
-- **Credits.** Per partition, credit tickets that the shader still holds never exceed ``PARK_DEPTH - 2``.
+- **Credits.** Per partition, credit tickets whose quads cannot have been written never exceed ``PARK_DEPTH - 2``. A quad cannot have been written while it, or one of the two notices before it on one of its pixels, is still in the shader.
 - **Tile contents.** When the first burst of a tile arrives, every quad of the tile must have been returned. The model then applies the quads to the clear values of the tile, per pixel in notice order, and every byte of all eight bursts must match. Render states that may be old or new give each pixel a small set of possible states, and the L2 value must be one of them.
 - **Addresses.** Bursts arrive in tile-end order at ``FB_BASE + index * 4096 + 512 * burst``, with the ``FB_BASE`` and clear values that held when the tile's first notice was transferred.
 - **AXI4 write port.** ``l2_awvalid`` and ``l2_wvalid`` are held until ready with a stable payload, ``l2_awlen`` is 15, ``l2_wlast`` is high on the 16th beat only, the address of a burst is shown no later than its first data beat, and ``l2_bready`` is high while the master is out of reset.
@@ -53,12 +53,13 @@ The interface note gives no latency from an L2 response to ``STATUS`` and ``TILE
 Reset timing
 ~~~~~~~~~~~~
 
-The interface note, section Resets, says that each domain's logic enters and leaves reset two edges of its clock after the pin changes, and that the ready outputs fall at the edge at which the logic enters reset. Counting the first edge at which the pin is low as edge 1, the bench checks:
+The interface note, section Resets, says that the ``cfg_clk`` logic enters and leaves reset at the second ``cfg_clk`` edge after its pin changes and the ``core_clk`` logic at the fifth ``core_clk`` edge, either of which a pin change close to an edge can move by one. The ready outputs fall at the edge at which the logic enters reset, and valid and ready outputs are defined from then on. The bench changes the reset pins a quarter period after a rising edge and allows the extra edge. Counting the first edge at which the pin is low as edge 1, it checks:
 
-- ``disp_ready`` and ``ret_ready`` are low from edge 3 with ``core_rst_n`` low, and at the first two edges after it rises.
-- ``ord_valid``, ``l2_awvalid`` and ``l2_wvalid`` are low from edge 5 with ``core_rst_n`` low.
-- ``l2_bready`` is high from the fourth edge after ``core_rst_n`` rises, and no control output is unknown from then on.
-- ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low from the third ``cfg_clk`` edge with ``cfg_rst_n`` low, at the first two ``cfg_clk`` edges after it rises, and from the sixth ``core_clk`` edge with ``core_rst_n`` low.
+- ``disp_ready`` and ``ret_ready`` are low from edge 7 with ``core_rst_n`` low, and at the first four edges after it rises.
+- ``ord_valid``, ``l2_awvalid`` and ``l2_wvalid`` are low from edge 8 with ``core_rst_n`` low.
+- ``l2_bready`` is high from the eighth edge after ``core_rst_n`` rises.
+- ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low from the fourth ``cfg_clk`` edge with ``cfg_rst_n`` low and at the first two after it rises, and from the seventh ``core_clk`` edge with ``core_rst_n`` low until the fourth after it rises.
+- No valid or ready output is unknown from the edges at which its domain's logic is in reset.
 
 Every run starts with both resets low from time 0 for exactly their minimum lengths (16 ``core_clk`` and 8 ``cfg_clk`` edges), so the gate-level runs from random and all-ones states cover both resets together from a random start state.
 
@@ -93,7 +94,7 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
      - Six rounds of traffic with a reset at a random point: ``core_rst_n`` alone, ``cfg_rst_n`` alone and both, each at its minimum length. A register read and a register write are waiting, the rasterizer shows a notice from the first cycle, and the first quad after the reset returns with no latency, so the first dispatch, return and register access come in the first cycle that the ready outputs allow. Then a lone ``cfg_rst_n`` twice while a started tile fills, once with its first notice in the pair that ends the previous tile. Started tiles must keep their latched values.
      - Resets, finding 17
    * - ``+test=rs_reset +seed=7``
-     - A render state write with each reset (core, cfg, both) landing 0 to 11 ``core_clk`` cycles after the ``RS_WRITE`` request is shown, 36 cases in all, then a tile that uses every draw so that each must act as its old or its new state.
+     - A render state write with each reset (core, cfg, both) landing 0 to 11 ``core_clk`` cycles after the ``RS_WRITE`` request is shown, 36 cases in all, then a write to ``RS_WRITE`` without its low byte, which starts nothing, then a tile that uses every draw so that each must act as its old or its new state.
      - Resets in each cycle of a transfer between clocks, finding 17
    * - ``+test=clear +seed=8``
      - Two full tiles fill both buffers. Four more tiles then cover single pixels, two disjoint quads back to back on one quad, and full quads with 30% killed pixels, with depth, stencil and blend states that read the destination. Untouched pixels must read the new tile's clear values.
@@ -104,8 +105,11 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
    * - ``+test=l2_reset +seed=10``
      - ``core_rst_n`` after 0 to 15 beats of the second burst of a tile, and twice with write responses outstanding, then a tile that must be written whole. The L2 model restarts with the reset.
      - Finding 5
+   * - ``+test=ordering +seed=11``
+     - The five counterexamples of the ordering model note, on quads of partition 0 with the shader keeping every quad until the case releases it. ``credit_ticket_mix``: 31 pairs of notices on one pixel, the first returned and given 24 cycles to be written before the second returns, then 30 dependent pairs whose first quads are held, which must all get ordinals. ``count_limit_wrap``: the fourth notice on a pixel must get no ordinals for 80 cycles while three quads are held, and must get them once the first returns. ``park_read_write_collision``: 30 dependents returned behind five held quads fill the park to its last free places, and an independent quad returns 0 to 5 cycles after another. ``park_fill_held_predecessor``: four more dependents then wait without credits. ``release_arrival_same_cycle``: a quad returns 0 to 20 cycles after its predecessor on one pixel, with the lane otherwise idle. Each case ends its tile, whose contents are checked.
+     - Ordering model note, section Counterexamples
 
-The runs take 10.2 seconds of Verilator run time together on the RTL (0.4 to 1.7 seconds each), measured with the checks of the reset timing taken three edges later.
+The eleven runs take 10.5 seconds of Verilator run time together on the RTL, 0.3 to 1.7 seconds each.
 
 Checks seen to fail
 -------------------
@@ -164,12 +168,15 @@ Each check was seen to fail once, on a behavioural stand-in of the block with on
    * - write answered before its data
      - ``csr``
      - csr_bvalid with no write holding both address and data
+   * - more credit tickets than credits
+     - ``ordering``
+     - partition 0 has given 31 credit tickets ...
    * - ``l2_bready`` low out of reset
      - every run
      - port-only stub of the top
    * - ready outputs high in reset
-     - ``resets``
-     - the RTL, see the misses
+     - every run
+     - the RTL before the interface note moved the core reset to the fifth edge
    * - base latched after the first notice
      - ``drain``
      - the RTL, see the misses
@@ -177,7 +184,6 @@ Each check was seen to fail once, on a behavioural stand-in of the block with on
 Questions and assumptions
 -------------------------
 
-- The interface note does not say whether a write to ``RS_WRITE`` whose strobe leaves out byte 0 starts a render state write. The bench always writes all four bytes.
 - The note says when ``FB_BASE`` and the clear values are latched, but the cycle between the notice's transfer and the latch is not given. The bench starts no tile from the start of a write to these registers until 8 cycles after its response, writes none of them while a tile's first notice waits at the pins, and starts no tile within 60 cycles of a ``cfg_rst_n``. Which cycle latches is therefore not tested.
 - A ``core_rst_n`` during a render state write is not covered by the note. The bench expects the write response to arrive and accepts the old or the new state afterwards.
 - The note says that an error response in the same cycle as a clearing write leaves ``L2_ERROR`` set. The pins do not show the cycle in which the slave performs the write, so the bench checks only the windows above.
@@ -187,12 +193,11 @@ Questions and assumptions
 Misses
 ------
 
-- **Reset latency, RTL.** Every run fails on the RTL at this check. With ``core_rst_n`` released before edge 1 of a run, ``l2_bready`` is still low at edges 4 to 6 and rises after edge 6, and in a mid-traffic reset ``disp_ready`` and ``ret_ready`` stay high until edge 5 and ``ord_valid`` until edge 6 (``+test=resets +seed=1``, cycles 560 to 563; ``+test=workload +seed=1``, cycles 19 to 21). The interface note, section Resets, puts both the entry into reset and the fall of the ready outputs at the second edge. Either the RTL's reset path or the note must change. With the checks moved three edges later, every run passes on the RTL.
 - **Latch point of ``FB_BASE`` and the clear values, RTL.** A tile whose first notice is taken from the pins while partition 0's queue is held up takes the ``FB_BASE`` written after that transfer (``+test=drain +seed=5``, cycle 9114: tile 14, index 25, written at ``0x40019000`` where ``0x30019000`` is expected). The same happens with a lone ``cfg_rst_n`` 18 cycles after a tile's first notice under random traffic (``+test=resets +seed=23``, cycle 6996: index 104 written at ``0x00068000``, expected ``0x05268000``). The interface note, section Tile sequencing, latches the values when the first notice of the tile is taken from the pins, and says that a lone ``cfg_rst_n`` affects only tiles that start later. The RTL appears to latch them when the notice leaves its queue.
 - **Assertions of the RTL in reset.** In the four-state simulator, assertions in ``part_blend``, ``cleared_flags`` and ``part_drain`` fail at 588 to 5292 ps, while both resets are low from time 0 and the registers are still unknown, so every run there ends with a failed assertion although the bench itself passes. They need to be disabled while the partition is in reset.
 - The return-to-write bound of 14 cycles is measured by the latency script, not by the bench.
 - Scan is not exercised: ``scan_en`` is held low.
 - ``PARK_FULL`` is never required to be set, and the exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked.
 - The B stepping's arbiter rule and sticky park-full bit are not tested here.
-- The ordering model note lists no counterexamples yet, so no run carries one.
+- The ordering model's ``release_arrival_same_cycle`` expects the quad to be written within the latency bound, which the pins do not show. The run checks that it is written and in order.
 - Coverage and mutants have not been measured.

@@ -258,24 +258,24 @@ module menorca_pbe_tb;
 
     // ports during and right after a reset
     if (cycle > 2) begin
-      if (((!at_core_rst_n && core_low >= 3) || (at_core_rst_n && core_high <= 2))
+      if (((!at_core_rst_n && core_low >= 7) || (at_core_rst_n && core_high <= 4))
           && (at_disp_ready !== 1'b0 || at_ret_ready !== 2'b00))
         fail($sformatf("disp_ready %b ret_ready %b while the core logic is in reset", at_disp_ready, at_ret_ready));
-      if (!at_core_rst_n && core_low >= 5 && (at_ord_valid !== 2'b00 || at_l2_awvalid !== 1'b0 || at_l2_wvalid !== 1'b0))
+      if (!at_core_rst_n && core_low >= 8 && (at_ord_valid !== 2'b00 || at_l2_awvalid !== 1'b0 || at_l2_wvalid !== 1'b0))
         fail("ord_valid, l2_awvalid or l2_wvalid high while the core logic is in reset");
-      if (at_core_rst_n && core_high >= 4) begin
-        if (at_l2_bready !== 1'b1)
-          fail("l2_bready low while the core logic is out of reset");
-        if ($isunknown({at_disp_ready, at_ret_ready, at_ord_valid, at_l2_awvalid, at_l2_wvalid}))
-          fail("a valid or ready output is unknown out of reset");
-      end
+      if (at_core_rst_n && core_high >= 8 && at_l2_bready !== 1'b1)
+        fail("l2_bready low while the core logic is out of reset");
+      if ((at_core_rst_n || core_low >= 7)
+          && $isunknown({at_disp_ready, at_ret_ready, at_ord_valid, at_l2_awvalid, at_l2_wvalid, at_l2_bready}))
+        fail("a valid or ready output of core_clk is unknown");
       if (cfg_edge) begin
-        if (((!at_cfg_rst_n && cfg_low >= 3) || (at_cfg_rst_n && cfg_high <= 2) || (!at_core_rst_n && core_low >= 6))
+        if (((!at_cfg_rst_n && cfg_low >= 4) || (at_cfg_rst_n && cfg_high <= 2) || (!at_core_rst_n && core_low >= 7)
+             || (at_core_rst_n && core_high <= 4))
             && (at_csr_awready !== 1'b0 || at_csr_wready !== 1'b0 || at_csr_arready !== 1'b0))
           fail("a csr_ ready is high while a reset is active");
-        if (at_cfg_rst_n && cfg_high >= 4 && at_core_rst_n && core_high >= 8
+        if ((at_cfg_rst_n || cfg_low >= 4)
             && $isunknown({at_csr_awready, at_csr_wready, at_csr_arready, at_csr_bvalid, at_csr_rvalid}))
-          fail("a csr_ valid or ready output is unknown out of reset");
+          fail("a valid or ready output of cfg_clk is unknown");
       end
     end
 
@@ -1081,6 +1081,13 @@ module menorca_pbe_tb;
       csr_wait();
     end
 
+    // a write to RS_WRITE without its low byte starts nothing
+    state_a = blend_state(BF_ZERO, BF_ZERO, BOP_ADD);
+    for (int i = 0; i < 8; i++)
+      csr_write(CSR_RS_DATA0 + 12'(4 * i), state_a[32*i +: 32]);
+    csr_write(CSR_RS_WRITE, 32'd8, 4'b1110);
+    csr_wait();
+
     // every draw once more, with traffic
     shader.draws.delete();
     for (int round = 0; round < 36; round++)
@@ -1131,6 +1138,155 @@ module menorca_pbe_tb;
     csr_wait();
   endtask
 
+  // ORDERING MODEL COUNTEREXAMPLES
+  // The five cases of the ordering model note, on quads of partition 0, one tile each. The shader
+  // keeps every quad until the case releases it.
+  function automatic notice_t part0_quad(input int index, input logic [3:0] coverage);
+    int qy;
+    int qx;
+    qy = index / 4;
+    qx = 4 * (index % 4) + 2 * (qy % 2);
+    return quad(qx, qy, coverage);
+  endfunction
+
+  task automatic raster_idle();
+    while (raster.script.size() > 0 || raster.valid != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_ordinal(input longint seq, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!sb.notes[sb.slot(seq)].has_ordinal && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sb.notes[sb.slot(seq)].has_ordinal)
+      fail($sformatf("%s: no ordinals %0d cycles after the notice", what, limit));
+  endtask
+
+  task automatic wait_return(input longint seq, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!sb.notes[sb.slot(seq)].returned && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!sb.notes[sb.slot(seq)].returned)
+      fail($sformatf("%s: a released quad was not taken in %0d cycles", what, limit));
+  endtask
+
+  task automatic close_tile(input int index);
+    shader.give_back_all();
+    raster.script.push_back(tile_end(index));
+    shader.manual = 0;
+    wait_quiet();
+    shader.manual = 1;
+  endtask
+
+  task automatic test_ordering();
+    longint base;
+    watchdog = 12000;
+    shader.draws = {0, 1};
+    shader.latency_min = 0;
+    shader.latency_max = 2;
+    shader.wild_percent = 10;
+    raster.single_percent = 0;
+    power_up();
+    csr_write(CSR_FB_BASE, 32'h0900_0000);
+    csr_write(CSR_CLEAR_COLOR, 32'h3030_3030);
+    rs_write(0, blend_state(BF_SRC_ALPHA, BF_ONE_MINUS_SRC_ALPHA, BOP_ADD));
+    rs_write(1, blend_state(BF_ONE, BF_ONE, BOP_REVERSE_SUBTRACT));
+    csr_wait();
+    shader.manual = 1;
+
+    // credit_ticket_mix: B depends on A, and A is written before B returns
+    for (int i = 0; i < PARK_DEPTH - 1; i++) begin
+      raster_idle();
+      base = raster.next_seq;
+      raster.script.push_back(part0_quad(i, 4'b0010));
+      raster.script.push_back(part0_quad(i, 4'b0010));
+      wait_ordinal(base + 1, 200, "credit_ticket_mix");
+      shader.give_back(base);
+      wait_return(base, 50, "credit_ticket_mix");
+      cycles(24);
+      shader.give_back(base + 1);
+      wait_return(base + 1, 50, "credit_ticket_mix");
+    end
+    raster_idle();
+    base = raster.next_seq;
+    for (int i = 0; i < PARK_DEPTH - 2; i++) begin
+      raster.script.push_back(part0_quad(PARK_DEPTH - 1 + i % (64 - PARK_DEPTH + 1), 4'b0100));
+      raster.script.push_back(part0_quad(PARK_DEPTH - 1 + i % (64 - PARK_DEPTH + 1), 4'b0100));
+    end
+    for (int i = 0; i < 2 * (PARK_DEPTH - 2); i++)
+      wait_ordinal(base + i, 300, "credit_ticket_mix, dependent notices after the mixed pairs");
+    close_tile(60);
+
+    // count_limit_wrap: the fourth notice on a pixel waits for the first quad's write
+    raster_idle();
+    base = raster.next_seq;
+    for (int i = 0; i < 4; i++)
+      raster.script.push_back(part0_quad(0, 4'b0001));
+    wait_ordinal(base + 2, 100, "count_limit_wrap");
+    cycles(80);
+    if (sb.notes[sb.slot(base + 3)].has_ordinal)
+      fail("count_limit_wrap: the fourth notice on a pixel got ordinals with three quads held");
+    shader.give_back(base);
+    wait_ordinal(base + 3, 100, "count_limit_wrap");
+    close_tile(61);
+
+    // park_read_write_collision: 30 dependents wait in the park behind held roots, an independent
+    // quad issues and another arrives in the same cycle, at six offsets
+    raster_idle();
+    base = raster.next_seq;
+    for (int q = 0; q < 5; q++)
+      raster.script.push_back(part0_quad(q, 4'hf));
+    for (int i = 0; i < PARK_DEPTH - 2; i++)
+      raster.script.push_back(part0_quad(i % 5, 4'(1 << ((i / 5) % 4))));
+    for (int i = 0; i < PARK_DEPTH - 2; i++) begin
+      wait_ordinal(base + 5 + i, 200, "park_fill_held_predecessor");
+      shader.give_back(base + 5 + i);
+    end
+    for (int i = 0; i < PARK_DEPTH - 2; i++)
+      wait_return(base + 5 + i, 100, "park_fill_held_predecessor");
+    for (int offset = 0; offset < 6; offset++) begin
+      longint first;
+      raster_idle();
+      first = raster.next_seq;
+      raster.script.push_back(part0_quad(10 + 2 * offset, 4'hf));
+      raster.script.push_back(part0_quad(11 + 2 * offset, 4'hf));
+      wait_ordinal(first + 1, 100, "park_read_write_collision");
+      shader.give_back(first);
+      cycles(offset);
+      shader.give_back(first + 1);
+      wait_return(first + 1, 100, "park_read_write_collision");
+      cycles(20);
+    end
+
+    // park_fill_held_predecessor: with every credit taken, further dependents wait at the queue head
+    raster_idle();
+    for (int i = 0; i < 4; i++)
+      raster.script.push_back(part0_quad(i, 4'b1000));
+    cycles(150);
+    close_tile(62);
+
+    // release_arrival_same_cycle: B returns 0 to 20 cycles after A, on one pixel, the lane otherwise idle
+    for (int offset = 0; offset <= 20; offset++) begin
+      raster_idle();
+      base = raster.next_seq;
+      raster.script.push_back(part0_quad(offset, 4'b0001));
+      raster.script.push_back(part0_quad(offset, 4'b0001));
+      wait_ordinal(base + 1, 100, "release_arrival_same_cycle");
+      shader.give_back(base);
+      cycles(offset);
+      shader.give_back(base + 1);
+      wait_return(base + 1, 100, "release_arrival_same_cycle");
+      cycles(30);
+    end
+    close_tile(63);
+  endtask
+
   initial begin
     int seed_value;
     seed_value = 1;
@@ -1154,6 +1310,7 @@ module menorca_pbe_tb;
       "clear": test_clear();
       "blocked": test_blocked();
       "l2_reset": test_l2_reset();
+      "ordering": test_ordering();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish();

@@ -111,7 +111,7 @@ package pbe_tb_pkg;
     longint ordinals_seen = 0;
     longint returns_seen = 0;
     longint part_queue [4][$];
-    int credits_out [4];                   // credit tickets not yet returned
+    longint credit_tickets [4][$];         // credit tickets whose quads may not have been written
     longint pixels_returned = 0;
     longint epoch_notices = 0;             // counts since the core reset
     longint epoch_ordinals = 0;
@@ -195,7 +195,7 @@ package pbe_tb_pkg;
       epoch_returns = 0;
       foreach (part_queue[p]) begin
         part_queue[p].delete();
-        credits_out[p] = 0;
+        credit_tickets[p].delete();
         parked_bound[p] = 0;
       end
       foreach (dispatch_count[b, i]) begin
@@ -362,16 +362,37 @@ package pbe_tb_pkg;
         fail($sformatf("tag %h quad (%0d,%0d): credit set, but no earlier quad of the tile covers its pixels",
                        tag, record.notice.qx, record.notice.qy));
       if (credit === 1'b1) begin
-        credits_out[p]++;
-        if (credits_out[p] > PARK_CREDITS)
-          fail($sformatf("partition %0d holds %0d credit tickets that the shader has not returned",
-                         p, credits_out[p]));
+        credit_tickets[p].push_back(record.seq);
+        for (int i = credit_tickets[p].size() - 1; i >= 0; i--)
+          if (maybe_written(credit_tickets[p][i]))
+            credit_tickets[p].delete(i);
+        if (credit_tickets[p].size() > PARK_CREDITS)
+          fail($sformatf("partition %0d has given %0d credit tickets to quads that cannot have been written",
+                         p, credit_tickets[p].size()));
       end
 
       notes[s].has_ordinal = 1;
       notes[s].ordinal_cycle = cycle;
       notes[s].credit = credit;
       return record.seq;
+    endfunction
+
+    // A quad cannot have been written while it, or an earlier quad on one of its pixels, is in the shader.
+    function bit maybe_written(input longint seq);
+      record_t record;
+      record = notes[slot(seq)];
+      if (!record.returned)
+        return 0;
+      for (int k = 0; k < 4; k++) begin
+        longint earlier;
+        earlier = record.prev1[k];
+        for (int step = 0; step < 2 && earlier != -1; step++) begin
+          if (!notes[slot(earlier)].returned)
+            return 0;
+          earlier = notes[slot(earlier)].prev1[k];
+        end
+      end
+      return 1;
     endfunction
 
     // RENDER STATE CANDIDATES FOR A RETURN TRANSFERRED NOW
@@ -420,8 +441,6 @@ package pbe_tb_pkg;
       returns_seen++;
       epoch_returns++;
       pixels_returned += $countones(notes[s].notice.coverage);
-      if (notes[s].credit)
-        credits_out[partition(notes[s].notice.qx, notes[s].notice.qy)]--;
       t = tile_slot(notes[s].tile);
       tile_returned[t]++;
       tile_returned_part[t][partition(notes[s].notice.qx, notes[s].notice.qy)]++;
@@ -769,6 +788,8 @@ package pbe_tb_pkg;
     int wild_percent = 20;
     int depth_values = 0;                  // 0: any depth, else one of this many
     bit in_order = 0;                      // return the oldest ready quad first
+    bit manual = 0;                        // keep every quad until the test releases it
+    longint kept [$];
     int draws [$];
     int first_latency = -1;                // latency of the next quad, once
     longint wheel [WHEEL][$];
@@ -808,6 +829,7 @@ package pbe_tb_pkg;
       foreach (wheel[i])
         wheel[i].delete();
       pool.delete();
+      kept.delete();
       valid = 0;
       held = 0;
     endfunction
@@ -832,11 +854,32 @@ package pbe_tb_pkg;
       ticket_buffer[s] = buffer_bit;
       ticket_ordinal[s] = ordinal_field;
       ticket_credit[s] = credit_bit;
+      if (manual) begin
+        kept.push_back(seq);
+        held++;
+        return;
+      end
       wait_cycles = latency();
       if (wait_cycles >= WHEEL)
         wait_cycles = WHEEL - 1;
       wheel[int'((cycle + wait_cycles) % WHEEL)].push_back(seq);
       held++;
+    endfunction
+
+    function void give_back(input longint seq);
+      for (int i = 0; i < kept.size(); i++)
+        if (kept[i] == seq) begin
+          kept.delete(i);
+          pool.push_back(seq);
+          return;
+        end
+      fail($sformatf("bench: quad %0d is not kept in the shader", seq));
+    endfunction
+
+    function void give_back_all();
+      foreach (kept[i])
+        pool.push_back(kept[i]);
+      kept.delete();
     endfunction
 
     function logic [23:0] random_depth();
@@ -1137,7 +1180,7 @@ package pbe_tb_pkg;
     // A cfg_rst_n: the master restarts, and a write it cut may or may not have taken place.
     function void reset();
       if (write_busy && (address_taken || data_taken || awvalid || wvalid)) begin
-        if (is_rs_write(write_request.address) && data_taken)
+        if (is_rs_write(write_request.address) && write_request.strobe[0] && data_taken)
           sb.rs_abandoned(int'(write_request.data[5:0]));
         if ({write_request.address[11:2], 2'b00} == CSR_STATUS && write_request.strobe[1]
             && write_request.data[STATUS_L2_ERROR]) begin
@@ -1200,7 +1243,7 @@ package pbe_tb_pkg;
       sb.regs_before.rs_data = sb.regs.rs_data;
       sb.regs.write(write_request.address, write_request.data, write_request.strobe);
       sb.last_write_cycle = cycle;
-      if (is_rs_write(write_request.address))
+      if (is_rs_write(write_request.address) && write_request.strobe[0])
         sb.rs_response(int'(write_request.data[5:0]));
       if (word == CSR_STATUS && write_request.strobe[1] && write_request.data[STATUS_L2_ERROR]) begin
         sb.w1c_start.push_back(write_start);
@@ -1296,7 +1339,7 @@ package pbe_tb_pkg;
           data_taken = 1;
           wvalid = 0;
           write_start = cycle;
-          if (is_rs_write(write_request.address))
+          if (is_rs_write(write_request.address) && write_request.strobe[0])
             sb.rs_data_taken(int'(write_request.data[5:0]));
         end
       end
