@@ -236,14 +236,14 @@ module return_latency_tb;
 
   // CASES
   // A case sends the quad under test to its partition at one of two cycles, so that it meets
-  // both slot phases. With a lead, an earlier quad of the same partition is returned that many
+  // both slot phases. With a head start, an earlier quad of the same partition is returned that many
   // cycles before it, which puts that quad's park read in the way of the park write.
   int cases = 0;
   int failures = 0;
   int worst = 0;
   int worst_of [string];
 
-  task automatic run_case(int lane, int part, int lead, int delay);
+  task automatic run_case(int lane, int part, int ahead, int delay);
     int quad_x = part;                         // (qx + 2*qy) mod 4 = part, local quad 0
     int early_x = part + 4;                    // local quad 1
     string kind;
@@ -251,11 +251,11 @@ module return_latency_tb;
 
     reset_core(0);
     send_notice(quad_x, 0, 1);
-    if (lead > 0) begin
+    if (ahead > 0) begin
       send_notice(early_x, 0, 2);
     end
     wait_cycles(20);
-    if (!ordinal_of.exists(1) || (lead > 0 && !ordinal_of.exists(2))) begin
+    if (!ordinal_of.exists(1) || (ahead > 0 && !ordinal_of.exists(2))) begin
       $display("FAIL case lane %0d part %0d: no ordinals returned", lane, part);
       failures++;
       return;
@@ -273,11 +273,11 @@ module return_latency_tb;
       failures++;
       return;
     end
-    if (lead > 0) begin
+    if (ahead > 0) begin
       drive_return(lane, early_x, 0, 2, COLOR_EARLY);
       @(negedge core_clk);
       ret_valid = '0;
-      wait_cycles(lead - 1);
+      wait_cycles(ahead - 1);
     end
     drive_return(lane, quad_x, 0, 1, COLOR_LATE);
     @(negedge core_clk);
@@ -289,13 +289,13 @@ module return_latency_tb;
     cases++;
     kind = port_busy ? "busy" : "free";
     if (transfer_cycle < 0 || park_edge == 0 || bank_edge == 0) begin
-      $display("FAIL case lane %0d part %0d lead %0d: the quad was not written within %0d cycles",
-               lane, part, lead, WATCHDOG);
+      $display("FAIL case lane %0d part %0d ahead %0d: the quad was not written within %0d cycles",
+               lane, part, ahead, WATCHDOG);
       failures++;
       return;
     end
-    $display("case lane %0d part %0d slot phase %0d lead %0d  park port %s  park write edge %0d  bank write edge %0d",
-             lane, part, slot_phase, lead, kind, park_edge, bank_edge);
+    $display("case lane %0d part %0d slot phase %0d ahead %0d  park port %s  park write edge %0d  bank write edge %0d",
+             lane, part, slot_phase, ahead, kind, park_edge, bank_edge);
     if (bank_edge > LIMIT) begin
       failures++;
     end
@@ -322,9 +322,9 @@ module return_latency_tb;
 
     for (int lane = 0; lane < 2; lane++) begin
       for (int part = 0; part < PARTS; part++) begin
-        for (int lead = 0; lead <= 4; lead++) begin
+        for (int ahead = 0; ahead <= 4; ahead++) begin
           for (int delay = 0; delay < 2; delay++) begin
-            run_case(lane, part, lead, delay);
+            run_case(lane, part, ahead, delay);
           end
         end
       end
