@@ -109,7 +109,7 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
      - The five counterexamples of the ordering model note, on quads of partition 0 with the shader keeping every quad until the case releases it. ``credit_ticket_mix``: 31 pairs of notices on one pixel, the first returned and given 24 cycles to be written before the second returns, then 30 dependent pairs whose first quads are held, which must all get ordinals. ``count_limit_wrap``: the fourth notice on a pixel must get no ordinals for 80 cycles while three quads are held, and must get them once the first returns. ``park_read_write_collision``: 30 dependents returned behind five held quads fill the park to its last free places, and an independent quad returns 0 to 5 cycles after another. ``park_fill_held_predecessor``: four more dependents then wait without credits. ``release_arrival_same_cycle``: a quad returns 0 to 20 cycles after its predecessor on one pixel, with the lane otherwise idle. Each case ends its tile, whose contents are checked.
      - Ordering model note, section Counterexamples
 
-The eleven runs take 10.5 seconds of Verilator run time together on the RTL, 0.3 to 1.7 seconds each.
+The eleven runs take 9.7 seconds of Verilator run time together on the RTL, 0.3 to 1.3 seconds each. They also run in the four-state simulator with the same verdicts and no failed assertion.
 
 Checks seen to fail
 -------------------
@@ -194,7 +194,6 @@ Misses
 ------
 
 - **Latch point of ``FB_BASE`` and the clear values, RTL.** A tile whose first notice is taken from the pins while partition 0's queue is held up takes the ``FB_BASE`` written after that transfer (``+test=drain +seed=5``, cycle 9114: tile 14, index 25, written at ``0x40019000`` where ``0x30019000`` is expected). The same happens with a lone ``cfg_rst_n`` 18 cycles after a tile's first notice under random traffic (``+test=resets +seed=23``, cycle 6996: index 104 written at ``0x00068000``, expected ``0x05268000``). The interface note, section Tile sequencing, latches the values when the first notice of the tile is taken from the pins, and says that a lone ``cfg_rst_n`` affects only tiles that start later. The RTL appears to latch them when the notice leaves its queue.
-- **Assertions of the RTL in reset.** In the four-state simulator, assertions in ``part_blend``, ``cleared_flags`` and ``part_drain`` fail at 588 to 5292 ps, while both resets are low from time 0 and the registers are still unknown, so every run there ends with a failed assertion although the bench itself passes. They need to be disabled while the partition is in reset.
 - The return-to-write bound of 14 cycles is measured by the latency script, not by the bench.
 - Scan is not exercised: ``scan_en`` is held low.
 - ``PARK_FULL`` is never required to be set, and the exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked.
