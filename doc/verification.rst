@@ -45,10 +45,10 @@ Register fields in ``core_clk``
 The interface note gives no latency from an L2 response to ``STATUS`` and ``TILES_DONE``, so the bench allows 8 ``core_clk`` cycles:
 
 - ``TILES_DONE`` must lie between the tiles done 8 cycles before the read address was taken and those done when the data was returned.
-- ``L2_ERROR`` must be set when an error response arrived more than 8 cycles before the read and no write of 1 to the bit could have been performed after it. It must be clear when no error response arrived since the core reset, or when a clearing write started more than 8 cycles after the last one and ended before the read.
+- ``L2_ERROR`` must be set when an error response arrived more than 8 cycles before the read and no write of 1 to the bit could have been performed after it. It must be clear when no error response arrived since the core reset, or when a clearing write started more than 8 cycles after the last error response and ended before the read.
 - ``PARK_FULL[p]`` must be clear while fewer than ``PARK_DEPTH`` quads of partition ``p`` could be parked (returned quads whose tile has not yet reached the L2). It is never required to be set.
 - ``RS_BUSY`` must be clear when no render state write was in progress within 8 cycles of the read.
-- Reads that meet a ``core_rst_n`` skip these two checks.
+- Reads that meet a ``core_rst_n`` skip the checks of ``TILES_DONE`` and ``L2_ERROR``.
 
 Reset timing
 ~~~~~~~~~~~~
