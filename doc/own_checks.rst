@@ -23,9 +23,9 @@ Not checked: timing of the return path, and latency under contention.
 Scan shift
 ----------
 
-``make own-scan`` shifts a random pattern through every chain of both levels on the latest stitched netlist, which is the routed ``final.v`` once it is newer than ``6_scan_stitch.v``. The top runs with the partition's netlist inside each ``u_partN``. ``checks/own/scan_shift.py`` follows each chain back from its ``scan_out`` bit through scan flops, buffers, inverters and the partitions, and writes the testbench. Both clocks come from one source, the resets are released and ``scan_en`` is high. Each chain's length is taken from the flow's ``scan_chains.txt``, and every chain must give 64 bits at ``scan_out`` exactly that many edges after they entered at ``scan_in``. Every flop inverts, because the kit's scan flops have only ``QN``, and so does every inverter found along the chain, so the expected polarity is the parity of both.
+``make own-scan`` shifts a random pattern through every chain of both levels on the latest stitched netlist, which is the routed ``final.v`` once it is newer than ``6_scan_stitch.v``. The top runs with the partition's netlist inside each ``u_partN``. ``checks/own/scan_shift.py`` follows each chain back from its ``scan_out`` bit through scan flops, buffers, inverters and the partitions, and writes the testbench. Both clocks come from one source, the resets are released and ``scan_en`` is high. Each chain's length is taken from the flow's ``scan_chains.txt``, and every chain must give 64 bits at ``scan_out`` exactly that many edges after they entered at ``scan_in``. Every scan flop of the level must lie on a chain, and each chain must hold as many flops as the list gives. Every flop inverts, because the kit's scan flops have only ``QN``, and so does every inverter found along the chain, so the expected polarity is the parity of both.
 
-The bad case (``tests/cases/own_scan_broken``) copies the partition's netlist with the scan input of the 100th flop of chain 3 taken from the 98th, and the chain fails.
+The bad case (``tests/cases/own_scan_broken``) copies the partition's netlist with the scan input of the 100th flop of chain 3 taken from the 98th. The chain then fails in simulation, and the skipped flop is on no chain.
 
 Not checked: capture, the scan enable's timing, and chains in any stage after the one simulated.
 
@@ -95,7 +95,7 @@ Figures of ``make own`` on the partition's routed layout and the top's placed la
 Key                                 Result Figure
 =================================== ====== ==========================================================================
 ``return_to_write``                 PASS   edge 13 at worst over 80 cases, 12 or 13 with the port free, 13 busy
-``scan_shift_pbe_part``             PASS   16 chains on ``final.v``
+``scan_shift_pbe_part``             FAIL   16 chains shift on ``final.v``, but 3,471 of its 13,808 scan flops are on no chain
 ``scan_shift_menorca_pbe``          PASS   75 chains on ``6_scan_stitch.v`` with the partition's ``final.v``
 ``reset_x_menorca_pbe_rtl``         PASS   no unknown output
 ``reset_x_pbe_part_netlist``        PASS   no unknown output
@@ -114,5 +114,7 @@ Key                                 Result Figure
 ``flat_timing``                     FAIL   the top's ``final.v`` and ``final.spef`` do not exist yet
 ``ir_drop_sum``                     FAIL   no sign-off report of either level yet
 =================================== ====== ==========================================================================
+
+In the partition's routed netlist the chains hold 10,337 flops, as the chain list written by the clock tree stage says, and the other 3,471 scan flops hang in six branches that reach no ``scan_out``. The stitched netlist (``6_scan_stitch.v``) has every scan flop on a chain, so the chains are cut between stitching and routing. The clock tree stage reorders each chain by following scan inputs through buffers whose names start with ``BUF``, and it stops at the first hold buffer or inverter in the way, which may be the cause.
 
 The spares are placed at 3% of the cell area after global placement, and the clock tree and timing repair add cells afterwards, so the share falls below 3% by the routed layout. The flat timing script was run on the top's stitched netlist without a clock tree, with the partition's parasitics read under each instance. It linked and timed both modes at both corners in 31 s, which shows that it reads the hierarchy. Those slacks are not a result, since the top had no clock tree and no parasitics.

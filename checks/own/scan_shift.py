@@ -91,6 +91,7 @@ def trace(module, modules, block_chains):
                 drivers[net] = (master, name, pins, pin, bit)
 
     chains = {}
+    visited = set()
     width = module["ports"]["scan_out"][1]
     for chain in range(width):
         net = f"scan_out[{chain}]"
@@ -109,6 +110,7 @@ def trace(module, modules, block_chains):
                 break
             master, name, pins, pin, bit = drivers[net]
             if SCAN_FLOPS.match(master) and pin == "QN":
+                visited.add(name)
                 flops += 1
                 inverters += 1
                 net = pins["SI"][0]
@@ -132,7 +134,9 @@ def trace(module, modules, block_chains):
             if steps > 100000:
                 fault = "does not end"
         chains[chain] = (flops, inverters, fault)
-    return chains
+    unchained = [name for master, name, pins in module["instances"]
+                 if SCAN_FLOPS.match(master) and name not in visited]
+    return chains, unchained
 
 
 # TESTBENCH
@@ -241,14 +245,18 @@ def main():
         modules.update(read_netlist(netlist))
         if name not in modules:
             raise SystemExit(f"{netlist} has no module {name}")
-        block_chains[name] = trace(modules[name], modules, {})
+        block_chains[name] = trace(modules[name], modules, {})[0]
         block_lengths = read_chain_list(chain_list)
     modules.update({key: value for key, value in read_netlist(args.netlist).items() if key == args.top})
     if args.top not in modules:
         raise SystemExit(f"{args.netlist} has no module {args.top}")
     top = modules[args.top]
     lengths = read_chain_list(args.chains)
-    chains = trace(top, modules, block_chains)
+    chains, unchained = trace(top, modules, block_chains)
+    print(f"{sum(1 for master, name, pins in top['instances'] if SCAN_FLOPS.match(master))} scan flops in "
+          f"{args.top}, {len(unchained)} in no chain")
+    if unchained:
+        problems.append(f"{len(unchained)} scan flops of {args.top} in no chain: {' '.join(unchained[:4])}")
 
     # The flow's list gives each chain's length. A chain of the top that enters a block takes
     # the block's chain of the same index within the block.
@@ -277,7 +285,7 @@ def main():
     sources = " and ".join(os.path.basename(path) for path in [args.netlist] + ([netlist] if args.block else []))
     write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), args.top, top, expected, inverted, sources)
     for problem in problems:
-        print(f"FAIL {problem}")
+        print(f"FAIL scan_shift_{args.top}: {problem}")
     return 1 if problems else 0
 
 
