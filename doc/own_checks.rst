@@ -115,6 +115,6 @@ Key                                 Result Figure
 ``ir_drop_sum``                     FAIL   no sign-off report of either level yet
 =================================== ====== ==========================================================================
 
-In the partition's routed netlist the chains hold 10,337 flops, as the chain list written by the clock tree stage says, and the other 3,471 scan flops hang in six branches that reach no ``scan_out``. The stitched netlist (``6_scan_stitch.v``) has every scan flop on a chain, so the chains are cut between stitching and routing. The clock tree stage reorders each chain by following scan inputs through buffers whose names start with ``BUF``, and it stops at the first hold buffer or inverter in the way, which may be the cause.
+In the partition's routed netlist the chains hold 10,337 flops, as the chain list written by the clock tree stage says, and the other 3,471 scan flops hang in six branches that reach no ``scan_out``. The stitched netlist (``6_scan_stitch.v``) has every scan flop on a chain, so the chains are cut between stitching and routing. The clock tree stage reorders each chain by following scan inputs through cells whose names start with ``BUF``, so it stops at the first inverter in the way. Each of the six branches starts behind a pair of inverters that placement repair put on the chain.
 
 The spares are placed at 3% of the cell area after global placement, and the clock tree and timing repair add cells afterwards, so the share falls below 3% by the routed layout. The flat timing script was run on the top's stitched netlist without a clock tree, with the partition's parasitics read under each instance. It linked and timed both modes at both corners in 31 s, which shows that it reads the hierarchy. Those slacks are not a result, since the top had no clock tree and no parasitics.
