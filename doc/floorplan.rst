@@ -3,7 +3,7 @@ Menorca-PBE floorplan
 
 The floorplan follows the data flow. Shaded returns and dispatch notices enter on the south edge of the top, are registered in a strip under a row of four partitions, and are steered north into the partition that owns the quad. Inside a partition the quad travels north and east, from the south edge through the park macro on the west to the tile banks on the east. Drained quads leave each partition at the south end of its bank stack, run east through the strip to the staging column and leave for the L2 at the east end of the south edge.
 
-The floorplan scripts find every macro and pin by query: macros by master name, ports by name pattern and the pin maps. Sizes below are those of the first full-size synthesis at ``PARK_DEPTH`` 40. They move with the synthesized area, since the scripts derive the outline on every run.
+The floorplan scripts find every macro and pin by query: macros by master name, ports by name pattern and the pin maps. Sizes below are those of the synthesis at ``PARK_DEPTH`` 32. They move with the synthesized area, since the scripts derive the outline on every run.
 
 .. image:: images/pbe_part_placed.png
    :width: 30%
@@ -26,14 +26,14 @@ The core area is taken from the synthesized netlist, with every plain flop count
 =========================== ============
 Item                        Area (um2)
 =========================== ============
-Cells, with scan flops      8,659
-Spares (3%)                 260
-Taps                        87
+Cells, with scan flops      7,577
+Spares (3%)                 227
+Taps                        81
 Five macros                 2,680
-Core at 53%                 22,050
+Core at 53%                 19,953
 =========================== ============
 
-A 1 by 1.5 rectangle of that area is 121.3 um wide and 182.0 um high, snapped to the site (0.054 um) and the row (0.27 um). The die adds 1.08 um (four rows) on each side for the pins, which gives a die of 123.4 x 184.1 um.
+A 1 by 1.5 rectangle of that area is 115.3 um wide and 173.1 um high, snapped to the site (0.054 um) and the row (0.27 um). The die adds 1.08 um (four rows) on each side for the pins, which gives a die of 117.5 x 175.2 um.
 
 Macros
 ~~~~~~
@@ -45,7 +45,9 @@ Macro                   Count        Orient  Place
 ``fakeram7_64x256``     1            MY      on the west edge, level with the stack's bottom
 ======================= ============ ======= ================================================
 
-Every macro has its signal pins on the west edge on M4. The banks in R0 face them west into the datapath, and the park macro in MY faces them east. The four banks (33.6 um each) fill 134.4 um of the 182.0 um core, which leaves a band of about 48 um along the south edge under both macros. That band holds the boundary registers, the notice stage and, under the bank stack, the drain. Park entries and select sit north of the band between the macros, with the blend datapath beside the banks. Macros sit flush with the core edge, so no short row is left beside them, and rows keep a 1 um halo from every macro. No macro is turned by a quarter.
+Every macro has its signal pins on the west edge on M4. The banks in R0 face them west into the datapath, and the park macro in MY faces them east. The four banks (33.6 um each) fill 134.4 um of the 173.1 um core, which leaves a band of about 39 um along the south edge under both macros. That band holds the boundary registers, the notice stage and, under the bank stack, the drain. Park entries and select sit north of the band between the macros, with the blend datapath beside the banks. Macros sit flush with the core edge, so no short row is left beside them, and rows keep a 1 um halo from every macro. No macro is turned by a quarter.
+
+The macro placer moves each macro by less than one M4 pitch (0.048 um) so that its pins lie on the M4 tracks, since the router reaches no pin that lies off them. The stack therefore starts one pitch below the top of the core. Along the pin edge of every SRAM a soft placement blockage 2 um wide keeps the placer's logic away from the wires into the pins. Without it global routing overflowed beside the foot of the park macro's pin edge.
 
 Pins
 ~~~~
@@ -60,6 +62,22 @@ The partition routes and supplies on M1 to M5.
 - M1 and M2 rails (0.018 um) follow the rows.
 - M5 straps of 0.12 um in VDD and VSS pairs (0.072 um apart) repeat every 5.4 um over the whole core, macros included, and are the partition's supply pins.
 - Over each macro the M5 straps pick up the macro's M4 supply rails.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells take 3% of the cell area at global placement (240 um2). They are placed by script after global placement, in clusters on an even grid over the free core (110 clusters at a pitch of about 11.7 um), with extra clusters beside each of the four banks, 4 um west of the stack, and one large cluster at the centre of ``bank_arbiter``. Detailed placement legalizes them with the rest.
+
+=============== ===================================================================================
+Cluster         Cells
+=============== ===================================================================================
+small           2 ``NAND2``, 2 ``NOR2``, ``AOI21``, ``OAI21``, 2 ``XOR2``, ``AO22``, 2 ``INV``, 2 ``BUF``, 2 scan flops
+large           4 ``NAND2``, 4 ``NOR2``, 2 ``AOI21``, 2 ``OAI21``, 3 ``XOR2``, 2 ``AO22``, 3 ``INV``, 2 ``BUF``, 5 scan flops
+=============== ===================================================================================
+
+The kit has no 2:1 mux, so an ``AO22`` with one of the cluster's inverters on its select stands for it. Every cluster has its own ``TIELO`` cell, which ties all of its inputs low. Gates and tie cells are kept under dont_touch. The spare flops are left free, so that the tree builder can clock them from ``core_clk``, and are stitched into the chains like any other flop.
+
+Instances are named ``spare_<cluster>_<cell>_<n>`` (for example ``spare_arbiter_xor2x1_1`` or ``spare_grid42_sdfhx1_0``), so that a metal-only change finds them by name and place. The grid clusters are ``spare_grid<n>``, those beside the banks ``spare_bank<n>``, and the large one ``spare_arbiter`` in the partition and ``spare_csr`` at the top.
 
 Top
 ---
@@ -129,9 +147,11 @@ The top routes on M1 to M7.
 Clock
 -----
 
-``core_clk`` and ``cfg_clk`` enter at the middle of the south edge, under the render state copies and between the two halves of the shader pins. From there the clock reaches the four partitions' clock pins and the staging column over similar distances.
+``core_clk`` and ``cfg_clk`` enter at the middle of the south edge, under the render state copies and between the two halves of the shader pins. From there the clock reaches the four partitions' clock pins and the staging column over similar distances. The trees, their buffers and their figures are described in the clocking note.
+
+The top's spare cells are laid out in the same way, 3% of its own cell area, on a grid over the strip, the channels and the column, with the large cluster at the centre of the CSR block.
 
 Scan
 ----
 
-Plain flops become scan flops after the floorplan and are stitched by location after global placement, 16 chains per partition and nine at the top (eight in ``core_clk`` and one in ``cfg_clk``), each of at most 1,000 flops. A chain runs out along one strip of the die and back along the next, so that it starts and ends by its ports. Reset synchronizer stages stay plain flops and belong to no chain.
+Plain flops become scan flops after the floorplan and are stitched by location after global placement, 16 chains per partition and eleven at the top (ten in ``core_clk`` and one in ``cfg_clk``), each of at most 1,000 flops. After the clock tree each chain is reordered by leaf clock net, as the clocking note describes. A chain runs out along one strip of the die and back along the next, so that it starts and ends by its ports. Reset synchronizer stages stay plain flops and belong to no chain.
