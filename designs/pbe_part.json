@@ -58,7 +58,19 @@
     ],
     "inc": [],
     "instance": "dut.u_part0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=overlap +seed=2",
+      "+test=pixel_ops +seed=3",
+      "+test=csr +seed=4",
+      "+test=drain +seed=5",
+      "+test=resets +seed=6",
+      "+test=rs_reset +seed=7",
+      "+test=clear +seed=8",
+      "+test=blocked +seed=9",
+      "+test=l2_reset +seed=10",
+      "+test=ordering +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pbe_ref.sv",
