@@ -101,13 +101,13 @@ Key                                 Result Figure
 ``reset_x_pbe_part_netlist``        PASS   no unknown output
 ``reset_x_menorca_pbe_netlist``     PASS   no unknown output
 ``slvt_share_pbe_part``             PASS   2.4% (``final.def``)
-``slvt_share_menorca_pbe``          PASS   2.1% (``7_detail_place.def``)
+``slvt_share_menorca_pbe``          PASS   3.2% (``7_detail_place.def``)
 ``spare_area_pbe_part``             FAIL   2.81%, 240.1 um2 of spares against 8,546 um2 of other cells
-``spare_area_menorca_pbe``          FAIL   2.94%, 173.9 um2 against 5,909 um2
+``spare_area_menorca_pbe``          FAIL   2.96%, 175.9 um2 against 5,941 um2
 ``spare_flops_pbe_part``            PASS   233 flops
-``spare_flops_menorca_pbe``         PASS   169 flops
+``spare_flops_menorca_pbe``         PASS   171 flops
 ``spare_spread_pbe_part``           PASS   115 clusters, no empty tile of 32
-``spare_spread_menorca_pbe``        PASS   83 clusters, no empty tile of 18
+``spare_spread_menorca_pbe``        PASS   84 clusters, no empty tile of 14
 ``spare_banks_pbe_part``            PASS   each of the 4 banks
 ``channels_menorca_pbe``            PASS   10.04 um at most
 ``pin_order_menorca_pbe``           PASS   1,194 pins in order
