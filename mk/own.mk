@@ -68,7 +68,7 @@ own-scan: own-scan-pbe_part own-scan-menorca_pbe
 
 own-scan-%: $(OWN_MODELS)
 	@echo "== $* scan shift"
-	@mkdir -p $(OWN)/scan/$*
+	@mkdir -p $(OWN)/scan/$* && rm -f $(OWN)/scan/$*/scan_shift_tb.sv
 	@status=0; netlist=$(call latest_netlist,$*); block_netlist=""; block=""; \
 	  if [ -n "$(SCAN_BLOCK_$*)" ]; then \
 	    block_netlist=$(call latest_netlist,$(SCAN_BLOCK_$*)); \
