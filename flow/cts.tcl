@@ -81,7 +81,10 @@ global_connect
 # SCAN ORDER
 # Chains were stitched by location before the tree. Each chain now visits its flops leaf net by
 # leaf net, in the order in which the leaves first appear along it, so that only the steps
-# between leaves carry clock skew and need hold cells.
+# between leaves carry clock skew and need hold cells. A chain is followed through the buffers
+# and inverter pairs that placement repair put on it, and each scan input is then joined to its
+# new neighbour's output directly.
+set scan_path_cells {^(BUF|INV|HB)}
 proc next_scan_flop {net} {
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -95,8 +98,11 @@ proc next_scan_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        lappend queue [[$inst findITerm Y] getNet]
+      if {[regexp $::scan_path_cells [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL"} {
+          lappend queue $out_net
+        }
       }
     }
   }
@@ -141,14 +147,20 @@ foreach {clock ports} $scan_chain_ports {
 close $order_file
 close $report
 
-# Buffers that fed a scan input from its old neighbour are left without a load, and go.
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-    odb::dbInst_destroy $inst
+# Buffers and inverters that fed a scan input from its old neighbour are left without a load,
+# and go, an inverter pair in two rounds.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp $scan_path_cells [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
   }
 }
 
