@@ -70,4 +70,9 @@ Sign-off items
 - clocks passes. The first run had failed the clock slew limit at typical on 181 register pins (112 ps, at most 60), all on leaf nets that also carried an SRAM's clock pins. Each SRAM now has its own clock buffer, and the worst clock slew is 26 ps.
 - electrical passes. The first run had failed slew on 50 ``scan_en`` pins (378 ps, at most 320), since repair on global routes left that net under case analysis alone, and six ports that met logic with no buffer between.
 
+Chain fix after the run
+-----------------------
+
+The scan check on the routed netlist then found 3,471 scan flops on no chain. The reorder after the tree followed a chain only through buffers, and six chains were cut where placement repair had put an inverter pair on them. The reorder now follows buffers, inverters and delay cells, and joins each scan input to its new neighbour directly. All 13,808 flops are chained again, and the scan shift check passes on the routed netlist. The rebuilt database has 49,039 cells (57.4%, 1.9% SLVT), meets setup and hold at both corners on the flow's own extraction, and leaves 1,102 router markers at the same bank edge. Sign-off was not run again on it.
+
 Not run here: equivalence of the routed netlist, drc and lvs of the GDS, power and IR drop, and flat timing with the top.

@@ -13,3 +13,4 @@ cts_first,2026-12-23,ef5b78c,pbe_part,clock tree,0.000,0.000,-0.067,,,11744
 route_first,2026-12-23,48499ff,pbe_part,routed and filled,0.037,0.000,0.009,23,1076,11535
 gr_strip55,2026-12-23,48499ff,menorca_pbe,global route (failed),-0.079,-0.443,0.000,60502,,
 gr_strip70_trial,2026-12-23,48499ff,menorca_pbe,global route (failed),-0.029,-0.106,0.000,31074,,
+route_chainfix,2026-12-23,b277149,pbe_part,routed and filled,0.000,0.000,0.000,23,1102,11460
