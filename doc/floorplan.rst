@@ -52,7 +52,19 @@ The macro placer moves each macro by less than one M4 pitch (0.048 um) so that i
 Pins
 ~~~~
 
-All 844 signal ports are on the south edge on M5, spread evenly over the core width on every second track (0.096 um). From west to east they follow the data flow: the shaded quad (under the park macro), the notices and ordinals, the clock, reset and scan ports in the middle, then the clear values, staging and drain ports under the bank stack.
+All 842 signal ports are on the south edge on M5, at least two tracks (0.096 um) apart. Tracks under the partition's M5 straps, and one track on either side of each, are left free, since a wire from a pin there could not run straight north. This leaves 1,108 slots over the 115.3 um of core width.
+
+The shaded quad (479 pins) takes every second or third slot over the whole edge, so that the top's wires from its steering registers arrive evenly under the partition instead of converging at one end. Its color comes first from the west end, which is nearest the park macro, then depth, the control word and the ticket fields. The other links take the free slots between the quad pins, each group in its own stretch of the edge:
+
+==================================================================== ========= ===============================================
+Ports                                                                Stretch   Reason
+==================================================================== ========= ===============================================
+``note_*``, ``ord_*``, ``park_full``                                 0.08-0.40 notice stage and count tables, beside the park
+``scan_in``, ``core_clk``, ``part_rst_n``, ``scan_en``, ``scan_out`` 0.43-0.57 clock at the middle, chains start and end there
+``clear_value``, ``stage_free``, ``drain_*``, ``buf_drained``        0.57-1.00 blend test stage and drain beside the banks
+==================================================================== ========= ===============================================
+
+The stretches are fractions of the core width from the west. The east end is nearest the tile banks, and the drain leaves there towards the staging column east of the row. The script stops if a group does not fit its stretch or a port belongs to no group.
 
 Power grid
 ~~~~~~~~~~

@@ -227,17 +227,7 @@ proc read_pin_map {file} {
 }
 
 if {$level eq "pbe_part"} {
-  set south {}
-  foreach group $south_pin_groups {
-    foreach pattern $group {
-      foreach name [port_names $pattern] {
-        if {$name ni $south} {
-          lappend south $name
-        }
-      }
-    }
-  }
-  place_pin_row $south $pin_layer south $core_llx $core_urx
+  source [file join [file dirname [info script]] part_pins.tcl]
 } else {
   # Shader pins in the shader core's order, split around the clock entry at the middle.
   # The L2 pins follow the L2 slice's order under the staging column.

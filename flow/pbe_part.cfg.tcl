@@ -18,10 +18,18 @@ set tap_distance 25
 set pin_layer M5
 set pin_depth 0.288
 
-# Ports along the south edge, west to east, in the order of the data flow.
-set south_pin_groups {
-  quad_* note_* ord_* {core_clk part_rst_n scan_en scan_in* scan_out*} clear_value* stage_free*
-  drain_* buf_drained* park_full
+# Ports along the south edge. The shaded quad spreads over the whole edge, color first from
+# the west end, where the park macro takes it. The other links each keep a stretch of the edge,
+# given as fractions of the core width from the west: notices and ordinals by the park, the
+# clock in the middle, then the clear values and the drain at the east end under the banks.
+set quad_pin_order {
+  quad_color* quad_depth* quad_control* quad_valid quad_quad* quad_buf quad_ordinal* quad_credit
+  quad_cover* quad_live* quad_free
+}
+set south_pin_stretches {
+  {note_* ord_* park_full}                                   0.08 0.40
+  {scan_in* core_clk part_rst_n scan_en scan_out*}           0.43 0.57
+  {clear_value* stage_free* drain_* buf_drained*}            0.57 1.00
 }
 
 # POWER GRID
