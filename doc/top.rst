@@ -36,7 +36,16 @@ The ready rule follows from the registered ready:
 
 Three places are needed for full rate. With two, the pin register and the head are both full in steady flow and the ready would fall every other cycle.
 
-The tile gate sits at the head. Tile ``k`` uses buffer ``k mod 2``. The first notice of a tile (or its end, for an empty tile) goes only when its buffer is free, and at that edge ``FB_BASE`` and both clear values are latched for the buffer. A buffer becomes free again when all four partitions have pulsed ``buf_drained`` for it. After reset both buffers are free.
+The tile gate sits at the head. Tile ``k`` uses buffer ``k mod 2``. The first notice of a tile (or its end, for an empty tile) goes only when its buffer is free. A buffer becomes free again when all four partitions have pulsed ``buf_drained`` for it. After reset both buffers are free.
+
+``FB_BASE`` bits 31:12 and both clear values (84 bits) are taken at the pins and latched at the gate:
+
+- Every pair place holds a copy of the three values, which loads with the pair. The pin register therefore takes the values that stand in the cycle in which the pair is transferred, and the copy travels with the pair to the head.
+- When a tile's first notice passes the gate, its buffer's values are latched from the head's copy. They cannot be latched earlier, because the buffer's previous tile needs its own values until every partition has drained it.
+
+CSR writes and a lone ``cfg_rst_n`` after the transfer thus leave the tile's values alone. A ``core_rst_n`` clears the places' valid bits, which drops the copies with their pairs.
+
+We size the copies from the tile starts that can be between the pins and the gate. The three places hold six notices, and with empty tiles every one of them starts a tile. Both notices of a pair are transferred at one edge, though, so the two starts of a pair share one set of values, and one copy per place is exactly enough. The copies cannot overflow, because each exists only with its place, and they take 252 flops where a queue of one entry per start would take 504 and its pointers. With them, synthesis gives the top 20,989 cells, 8,734 of them registers.
 
 Ordinals
 --------

@@ -2,7 +2,8 @@
 module dispatch_steer
   import pbe_pkg::*;
 #(
-  parameter int NOTICE_BITS = 2 + QUAD_BITS + 4 + TAG_BITS
+  parameter int NOTICE_BITS = 2 + QUAD_BITS + 4 + TAG_BITS,
+  parameter int START_BITS = 20 + 32 + 32
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -17,11 +18,17 @@ module dispatch_steer
   input  logic [LANES*4-1:0]                disp_cover,
   input  logic [LANES*TAG_BITS-1:0]         disp_tag,
 
+  // CSR VALUES, CFG_CLK
+  input  logic [19:0]                       fb_base,       // bits 31:12
+  input  logic [31:0]                       clear_color,
+  input  logic [31:0]                       clear_depth_stencil,
+
   // TILE BUFFERS
   input  logic [1:0]                        buffer_busy,
   output logic [1:0]                        tile_start,    // first notice of a tile taken, by buffer
   output logic [1:0]                        tile_end,      // end notice taken, by buffer
   output logic [1:0][TAG_BITS-1:0]          end_index,
+  output logic [START_BITS-1:0]             start_values,  // {clear depth and stencil, clear color, base} of tile_start
 
   // QUEUES
   input  logic [PARTS-1:0]                  space_one,     // at least one free place
@@ -32,8 +39,11 @@ module dispatch_steer
 );
 
   // A pair place holds both lanes' notices; the partition mask has all bits set for a tile end.
+  // Each place also holds the base and clear values that stood when its pair was taken from the
+  // pins, which the tile gate latches for a tile that starts in the pair. Both notices of a pair
+  // are taken at one edge, so one copy serves both when each starts a tile.
   localparam int LANE_BITS = 1 + PARTS + QUAD_BITS + 4 + TAG_BITS;
-  localparam int PAIR_BITS = LANES * LANE_BITS;
+  localparam int PAIR_BITS = LANES * LANE_BITS + START_BITS;
 
   function automatic logic [LANE_BITS-1:0] pin_notice(logic last, logic [3:0] qx, logic [3:0] qy, logic [3:0] covered, logic [TAG_BITS-1:0] tag);
     logic [1:0] part;
@@ -65,6 +75,7 @@ module dispatch_steer
   assign accept = disp_valid & {LANES{disp_ready}};
 
   always_comb begin
+    pin_word[PAIR_BITS-1 -: START_BITS] = {clear_depth_stencil, clear_color, fb_base};
     for (int l = 0; l < LANES; l++) begin
       pin_word[LANE_BITS*l +: LANE_BITS] = pin_notice(disp_end[l], disp_qx[4*l +: 4], disp_qy[4*l +: 4], disp_cover[4*l +: 4], disp_tag[TAG_BITS*l +: TAG_BITS]);
     end
@@ -179,6 +190,7 @@ module dispatch_steer
 
     push_notice[0] = {head_end[0], tile_buf, head_fields[0]};
     push_notice[1] = {head_end[1], buf1, head_fields[1]};
+    start_values = head_pair[PAIR_BITS-1 -: START_BITS];
 
     tile_start = '0;
     tile_end = '0;

@@ -150,6 +150,10 @@ module menorca_pbe
   logic [1:0] tile_start;
   logic [1:0] tile_end;
   logic [1:0][TAG_BITS-1:0] end_index;
+  logic [83:0] start_values;
+  logic [19:0] fb_base;
+  logic [31:0] clear_color;
+  logic [31:0] clear_depth_stencil;
   logic [PARTS-1:0] space_one;
   logic [PARTS-1:0] space_two;
   logic [PARTS-1:0][LANES-1:0] want;
@@ -157,25 +161,29 @@ module menorca_pbe
   logic [LANES-1:0][NOTICE_BITS-1:0] push_notice;
 
   dispatch_steer u_dispatch (
-    .clk         (core_clk),
-    .rst_n       (core_logic_rst_n),
-    .scan_en     (scan_en),
-    .disp_valid  (disp_valid),
-    .disp_ready  (disp_ready),
-    .disp_end    (disp_end),
-    .disp_qx     (disp_qx),
-    .disp_qy     (disp_qy),
-    .disp_cover  (disp_cover),
-    .disp_tag    (disp_tag),
-    .buffer_busy (buffer_busy),
-    .tile_start  (tile_start),
-    .tile_end    (tile_end),
-    .end_index   (end_index),
-    .space_one   (space_one),
-    .space_two   (space_two),
-    .want        (want),
-    .push        (push),
-    .push_notice (push_notice)
+    .clk                 (core_clk),
+    .rst_n               (core_logic_rst_n),
+    .scan_en             (scan_en),
+    .disp_valid          (disp_valid),
+    .disp_ready          (disp_ready),
+    .disp_end            (disp_end),
+    .disp_qx             (disp_qx),
+    .disp_qy             (disp_qy),
+    .disp_cover          (disp_cover),
+    .disp_tag            (disp_tag),
+    .fb_base             (fb_base),
+    .clear_color         (clear_color),
+    .clear_depth_stencil (clear_depth_stencil),
+    .buffer_busy         (buffer_busy),
+    .tile_start          (tile_start),
+    .tile_end            (tile_end),
+    .end_index           (end_index),
+    .start_values        (start_values),
+    .space_one           (space_one),
+    .space_two           (space_two),
+    .want                (want),
+    .push                (push),
+    .push_notice         (push_notice)
   );
 
   for (genvar p = 0; p < PARTS; p++) begin : g_queue
@@ -311,9 +319,6 @@ module menorca_pbe
   end
 
   // TILES AND STAGING
-  logic [19:0] fb_base;
-  logic [31:0] clear_color;
-  logic [31:0] clear_depth_stencil;
   logic [1:0] slot_idle;
   logic [1:0] slot_give;
   logic [1:0][19:0] tile_address;
@@ -331,9 +336,7 @@ module menorca_pbe
     .tile_end            (tile_end),
     .end_index           (end_index),
     .buffer_busy         (buffer_busy),
-    .fb_base             (fb_base),
-    .clear_color         (clear_color),
-    .clear_depth_stencil (clear_depth_stencil),
+    .start_values        (start_values),
     .buf_drained         (buf_drained),
     .clear_value         (clear_value),
     .stage_free          (stage_free),

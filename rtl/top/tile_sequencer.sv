@@ -9,12 +9,8 @@ module tile_sequencer
   input  logic [1:0]                  tile_start,
   input  logic [1:0]                  tile_end,
   input  logic [1:0][TAG_BITS-1:0]    end_index,
+  input  logic [83:0]                 start_values,   // {clear depth and stencil, clear color, base} taken at the pins
   output logic [1:0]                  buffer_busy,
-
-  // CSR VALUES, CFG_CLK
-  input  logic [19:0]                 fb_base,        // bits 31:12
-  input  logic [31:0]                 clear_color,
-  input  logic [31:0]                 clear_depth_stencil,
 
   // PARTITIONS
   input  logic [PARTS-1:0][1:0]       buf_drained,
@@ -42,11 +38,13 @@ module tile_sequencer
     end
   end
 
+  // The values were taken with the tile's first notice at the pins. They are latched only at the
+  // gate, because the buffer's previous tile keeps its own until every partition has drained it.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (tile_start[b]) begin
-        base_latched[b] <= fb_base;
-        clear_value[64*b +: 64] <= {clear_depth_stencil, clear_color};
+        base_latched[b] <= start_values[19:0];
+        clear_value[64*b +: 64] <= start_values[83:20];
       end
       if (tile_end[b]) begin
         index_latched[b] <= end_index[b];
