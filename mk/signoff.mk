@@ -1,0 +1,24 @@
+B ?= build
+SIGNOFF_JOBS ?= 4
+
+# WHOLE SIGN-OFF
+# The partition runs first and whole, because the top's levels check reads its report from the
+# default folder. Every step runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe own
+
+.PHONY: signoff signoff-pbe_part signoff-menorca_pbe
+signoff: handoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=failed; fi; \
+	  echo "== $$step $$result"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-pbe_part: pbe_part-handoff
+	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS)
+
+signoff-menorca_pbe: menorca_pbe-handoff
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS)
