@@ -130,14 +130,15 @@ if {$level eq "pbe_part"} {
     set x [expr {$x + $staging_width}]
   }
 
-  # Render state copies back to back at the middle of the strip, pins facing outwards.
+  # Render state copies back to back at the middle of the die, pins facing outwards, at the
+  # height above the core's south edge that the settings give.
   set copies [instances_of fakeram7_64x256]
   if {[llength $copies] != 2} {
     error "expected two render state copies, found [llength $copies]"
   }
   lassign [master_size fakeram7_64x256] copy_width copy_height
   set middle [expr {[snap [expr {($core_llx + $core_urx) / 2.0}] $site_width]}]
-  set copy_y [snap [expr {$core_lly + ($strip_height - $copy_height) / 2.0}] $row_height]
+  set copy_y [snap [expr {$core_lly + $copy_offset}] $row_height]
   place_fixed [lindex $copies 0] [expr {$middle - $copy_width}] $copy_y R0
   place_fixed [lindex $copies 1] $middle $copy_y MY
 }
@@ -160,6 +161,30 @@ if {[info exists sram_pin_channel]} {
     }
     set blockage [odb::dbBlockage_create $block [dbu $x0] [$box yMin] [dbu $x1] [$box yMax]]
     $blockage setSoft
+  }
+}
+
+# PIN ACCESS
+# Where a macro's pins are too small to take a via, a cut obstruction along its pin edge makes the
+# router enter them on their own layer from outside. A via on such a pin needs a minimum-area
+# patch, which the router laid inward into the macro's supply rails and obstruction.
+if {[info exists via_free_pin_edges]} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $via_free_pin_edges $master]} {
+      continue
+    }
+    lassign [dict get $via_free_pin_edges $master] cut_layer depth
+    set box [$inst getBBox]
+    set margin 0.005
+    if {[$inst getOrient] eq "MY"} {
+      set x1 [expr {[microns [$box xMax]] + $margin}]
+      set x0 [expr {[microns [$box xMax]] - $depth}]
+    } else {
+      set x0 [expr {[microns [$box xMin]] - $margin}]
+      set x1 [expr {[microns [$box xMin]] + $depth}]
+    }
+    odb::dbObstruction_create $block [$tech findLayer $cut_layer] [dbu $x0] [$box yMin] [dbu $x1] [$box yMax]
   }
 }
 
@@ -250,12 +275,18 @@ if {$level eq "pbe_part"} {
     }
   }
   set l2_from $column_x
-  set middle_gap [expr {[llength $clock_pins] * 2.0}]
+  set clock_gap [expr {[llength $clock_pins] * 2.0}]
+  set shader_gap $clock_gap
+  if {$copy_y - $core_lly < $row_height} {
+    # Copies on the south edge keep shader pins out from under them, since the pins' registers
+    # could not stand beside their pins there.
+    set shader_gap [expr {max($shader_gap, 2 * ($copy_width + $macro_halo))}]
+  }
   set half [expr {[llength $shader] / 2}]
   set middle [expr {($core_llx + $core_urx) / 2.0}]
-  place_pin_row [lrange $shader 0 [expr {$half - 1}]] $pin_layer south $core_llx [expr {$middle - $middle_gap / 2}]
-  place_pin_row $clock_pins $pin_layer south [expr {$middle - $middle_gap / 2}] [expr {$middle + $middle_gap / 2}]
-  place_pin_row [lrange $shader $half end] $pin_layer south [expr {$middle + $middle_gap / 2}] $l2_from
+  place_pin_row [lrange $shader 0 [expr {$half - 1}]] $pin_layer south $core_llx [expr {$middle - $shader_gap / 2}]
+  place_pin_row $clock_pins $pin_layer south [expr {$middle - $clock_gap / 2}] [expr {$middle + $clock_gap / 2}]
+  place_pin_row [lrange $shader $half end] $pin_layer south [expr {$middle + $shader_gap / 2}] $l2_from
   place_pin_row $l2 $pin_layer south $l2_from $core_urx
 
   set west {}

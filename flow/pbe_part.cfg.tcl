@@ -15,6 +15,12 @@ set sram_pin_channel 2.0            ;# soft blockage along each SRAM's pin edge
 set macro_track_margin 0.048        ;# one M4 pitch below the core top, as pins snap up onto tracks
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+
+# The bank pins are 24 nm squares 24 nm from the macro's M4 rails, with no room for the
+# minimum-area patch that a via on them needs. No V4 stands over the bank's outer 0.1 um, up to
+# its M4 obstruction, so the router enters the pins on M4 from the west.
+set via_free_pin_edges {fakeregfile_128x64 {V4 0.1}}
+
 set pin_layer M5
 set pin_depth 0.288
 
