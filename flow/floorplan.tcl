@@ -130,15 +130,14 @@ if {$level eq "pbe_part"} {
     set x [expr {$x + $staging_width}]
   }
 
-  # Render state copies back to back at the middle of the die, pins facing outwards, at the
-  # height above the core's south edge that the settings give.
+  # Render state copies back to back at the middle of the strip, pins facing outwards.
   set copies [instances_of fakeram7_64x256]
   if {[llength $copies] != 2} {
     error "expected two render state copies, found [llength $copies]"
   }
   lassign [master_size fakeram7_64x256] copy_width copy_height
   set middle [expr {[snap [expr {($core_llx + $core_urx) / 2.0}] $site_width]}]
-  set copy_y [snap [expr {$core_lly + $copy_offset}] $row_height]
+  set copy_y [snap [expr {$core_lly + ($strip_height - $copy_height) / 2.0}] $row_height]
   place_fixed [lindex $copies 0] [expr {$middle - $copy_width}] $copy_y R0
   place_fixed [lindex $copies 1] $middle $copy_y MY
 }
@@ -275,18 +274,12 @@ if {$level eq "pbe_part"} {
     }
   }
   set l2_from $column_x
-  set clock_gap [expr {[llength $clock_pins] * 2.0}]
-  set shader_gap $clock_gap
-  if {$copy_y - $core_lly < $row_height} {
-    # Copies on the south edge keep shader pins out from under them, since the pins' registers
-    # could not stand beside their pins there.
-    set shader_gap [expr {max($shader_gap, 2 * ($copy_width + $macro_halo))}]
-  }
+  set middle_gap [expr {[llength $clock_pins] * 2.0}]
   set half [expr {[llength $shader] / 2}]
   set middle [expr {($core_llx + $core_urx) / 2.0}]
-  place_pin_row [lrange $shader 0 [expr {$half - 1}]] $pin_layer south $core_llx [expr {$middle - $shader_gap / 2}]
-  place_pin_row $clock_pins $pin_layer south [expr {$middle - $clock_gap / 2}] [expr {$middle + $clock_gap / 2}]
-  place_pin_row [lrange $shader $half end] $pin_layer south [expr {$middle + $shader_gap / 2}] $l2_from
+  place_pin_row [lrange $shader 0 [expr {$half - 1}]] $pin_layer south $core_llx [expr {$middle - $middle_gap / 2}]
+  place_pin_row $clock_pins $pin_layer south [expr {$middle - $middle_gap / 2}] [expr {$middle + $middle_gap / 2}]
+  place_pin_row [lrange $shader $half end] $pin_layer south [expr {$middle + $middle_gap / 2}] $l2_from
   place_pin_row $l2 $pin_layer south $l2_from $core_urx
 
   set west {}
