@@ -19,42 +19,42 @@ First round
      - One cleared flag per quad: after a drain, a quad that covers only pixel 0 clears the quad's flag, and pixels 1 to 3 show the old tile's color and depth to later tests and to the drain. Killed pixels do the same.
      - serious
      - One cleared flag per pixel and buffer (512 per partition). The drain sets the flags of every pixel it reads and a pixel's write clears its own flag.
-     - testbench cases for partial coverage after a drain, two disjoint quads back to back on a cleared quad, and a killed pixel
+     - testbench run ``clear``
    * - 2
      - Credits held by every quad from dispatch to write limit the quads in the shader to the park depth, so a 100-cycle shader gives 4.3 to 8 pixels per clock over 32 to 64 entries.
      - serious
      - Only dependent notices take one of ``PARK_DEPTH - 2`` credits. Independent quads are ready on arrival, so at least two entries are always free or ready.
-     - Murphi message model, and the sustained workload with a shader latency over 100 cycles
+     - Murphi message model (``ordering``), testbench runs ``workload`` (110-cycle shader, 7.88 pixels per clock) and ``overlap``
    * - 3
      - Two registers at one edge on the return path and a park port that writes on even cycles only put an odd-phase arrival at edge 15.
      - serious
      - One register at the partition boundary, steering beside the partition at edge 2, and a park port shared with reads first. The worst case in the plan's table is edge 13.
-     - latency script, arrivals in both phases at the farthest partition
+     - own latency check, arrivals in both phases at every partition (edge 13 at worst)
    * - 4
      - A registered ``disp_ready`` with a pin register in front of the queues lets four notices land in a full queue when one partition is blocked and pairs go to it.
      - serious
      - ``disp_ready`` falls while any queue has fewer free places than the notices that can still arrive, and the return lanes get matching skid room.
-     - testbench case with one partition blocked and same-partition pairs, with an overflow assertion on every queue
+     - testbench run ``blocked``, and an overflow assertion on every queue
    * - 5
      - A lone ``core_rst_n`` in the middle of a burst drops WVALID and loses the response count, so the L2 completes the old burst with the next tile's beats.
      - serious
      - ``core_rst_n`` resets the whole ``core_clk`` interface, neighbours included, as AXI4 requires of both ends of a link. The interface and integration notes say so.
-     - testbench runs with the core reset in each beat of a burst and with responses outstanding, under AXI4 protocol assertions
+     - testbench run ``l2_reset``, under the bench's AXI4 protocol checks
    * - 6
      - At full rate both one-port render state copies are read every cycle, so a CSR write either waits for shading to stop or corrupts a lane's read.
      - serious
      - The CSR block gathers the 256 bits, the top stops both lanes for one cycle and writes both copies then.
-     - render state writes during the sustained workload, with the write latency given in the top's note
+     - testbench runs ``workload`` (two writes in the measured window) and ``pixel_ops``; the write latency is in the top's note
    * - 7
      - Three register ranks of 385 bits per lane, their repeaters and the steering muxes nearly fill the top's cell estimate.
      - serious
      - One rank removed (finding 3). The top's estimate is restated from the first synthesis count.
-     - first synthesis run record
+     - runs/first_synthesis.rst (top restated at about 20,000 cells)
    * - 8
      - About 1,290 long nets cross the cut between ``u_part2`` and ``u_part3`` against 859 M6 tracks in a 55 um strip.
      - serious
      - The long nets run on M6 over the southern part of the partition row and on M7, with repeaters in the strip and the channels. The floorplan note counts tracks at each cut.
-     - global route of the top without overflow, with its congestion map
+     - global route of the top without overflow, with its congestion map (open: runs/top_global_route.rst)
    * - 9
      - The 46.8 um render state copies set the strip's height, so the top's region cannot reach 53% utilization.
      - serious
@@ -69,7 +69,7 @@ First round
      - Under full-rate blending the drain waits for a slot without a blend issue, so a finished tile can wait until the next one ends.
      - serious
      - Not taken. Blend reads winning over the drain is the base rule, and the B stepping bounds exactly this wait. The throughput figure is the blend rate over a steady window with no drain pending, and the bench prints the cycles per tile with drains.
-     - testbench case where unbroken blending holds off a drain
+     - testbench runs ``workload`` (the drain waits 550 cycles behind blending) and ``drain``
    * - 12
      - Macro pins on a short edge cannot face east or west without a quarter turn.
      - none
@@ -99,22 +99,22 @@ Second round
      - The ticket does not say whether a quad holds a credit. A dependent quad that arrives ready after its predecessor's write and an independent quad carry the same ticket, so the write cannot tell which returns a credit, and credits leak or multiply.
      - serious
      - The ticket carries a credit bit on the ``ord_`` and ``ret_`` links and in the park entry. Only a write whose quad has the bit set returns a credit.
-     - Murphi message model, with a variant without the bit that finds the leak; testbench ordinal checks of the credit bit
+     - Murphi message model and its variant without the bit, which finds the leak; testbench runs ``ordering`` (``credit_ticket_mix``) and ``overlap``, which check the credit bit of every ticket
    * - 15
      - ``FB_BASE`` and the clear values are latched per buffer, so a new tile in buffer 0 can overwrite them while the buffer's previous tile still drains or waits in staging for a stalled L2, and its last bursts go to the new frame.
      - serious
      - A tile starts in a buffer only once all four partitions have drained it. The tile's ``FB_BASE`` and index travel with it into its staging slot and stay until its eighth response.
-     - testbench case that changes ``FB_BASE`` and the clear values while a tile drains with a stalled L2
+     - testbench runs ``drain`` and ``resets``, which found the values latched at the queue head instead of the pins, now fixed
    * - 16
      - The ``disp_ready`` threshold counted pairs, but one pair can put two notices into one queue, so same-partition pairs overflow a queue with two free places.
      - serious
      - The threshold counts notices, two for every pair that can still arrive.
-     - testbench case with one partition blocked and same-partition pairs, with an overflow assertion on every queue
+     - testbench run ``blocked`` (48 notices on quads (0,0), (4,0), (8,0) and (12,0) in same-partition pairs), and an overflow assertion on every queue
    * - 17
      - An asynchronously asserted reset reaches synchronous-reset flops without setup time, so a render state crossing into the running ``core_clk`` domain is written partly cleared, and a ``csr_`` ready forced low by ``core_rst_n`` near a ``cfg_clk`` edge can be seen high by the master and low by the slave.
      - serious
      - Each reset is synchronized for assertion as well as release in its own domain, so all logic enters reset on a clock edge. The ``csr_`` readies are held low by the core reset state sampled in ``cfg_clk``.
-     - testbench runs with each reset in each cycle of a render state write, and a lone ``core_rst_n`` during CSR traffic
+     - testbench runs ``rs_reset`` (each reset 0 to 11 cycles into a render state write) and ``resets``
    * - 18
      - The top's static IR drop check has no load for the four partitions, so the top can pass with most of its current missing.
      - serious
