@@ -113,7 +113,7 @@ Second round
    * - 17
      - An asynchronously asserted reset reaches synchronous-reset flops without setup time, so a render state crossing into the running ``core_clk`` domain is written partly cleared, and a ``csr_`` ready forced low by ``core_rst_n`` near a ``cfg_clk`` edge can be seen high by the master and low by the slave.
      - serious
-     - Each reset is synchronized for assertion as well as release in its own domain, so all logic enters reset on a clock edge. The ``csr_`` readies are held low by the core reset state sampled in ``cfg_clk``.
+     - Each reset is synchronized for assertion as well as release in its own domain, so all logic enters reset on a clock edge, and the ready outputs follow the synchronized reset, with no path from a reset pin to an output. The ``csr_`` readies are held low by the core reset state sampled in ``cfg_clk``, and the core logic enters reset three edges after its synchronizer, so the readies close first.
      - testbench runs ``rs_reset`` (each reset 0 to 11 cycles into a render state write) and ``resets``
    * - 18
      - The top's static IR drop check has no load for the four partitions, so the top can pass with most of its current missing.
