@@ -618,7 +618,8 @@ module menorca_pbe_tb;
       int first;
       first = 8 * (round % 2);
       csr_write(CSR_CLEAR_COLOR, random32());
-      csr_write(CSR_CLEAR_DEPTH_STENCIL, {8'(random32()), 24'(below(4) * 24'h20_0001)});
+      // Odd rounds start every stencil at 255, where increment and clamp must hold.
+      csr_write(CSR_CLEAR_DEPTH_STENCIL, {round[0] ? 8'hff : 8'(random32()), 24'(below(4) * 24'h20_0001)});
       csr_wait();
       shader.draws.delete();
       for (int d = first; d < first + 8; d++)
@@ -962,6 +963,39 @@ module menorca_pbe_tb;
       @(posedge core_clk);
     end
     wait_quiet();
+
+    // park full: every credit held by a parked dependent, then independent quads at full rate
+    shader.manual = 1;
+    raster.single_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint base;
+      base = raster.next_seq;
+      for (int q = 0; q < 5; q++)
+        raster.script.push_back(part0_quad(q, 4'hf));
+      for (int i = 0; i < PARK_CREDITS; i++)
+        raster.script.push_back(part0_quad(i % 5, 4'(1 << ((i / 5) % 4))));
+      for (int i = 0; i < 5 + PARK_CREDITS; i++)
+        wait_ordinal(base + i, 200, "park_full, dependents");
+      for (int i = 5; i < 5 + PARK_CREDITS; i++)
+        shader.give_back(base + i);
+      for (int i = 5; i < 5 + PARK_CREDITS; i++)
+        wait_return(base + i, 200, "park_full, dependents");
+      for (int q = 0; q < 24; q++)
+        raster.script.push_back(part0_quad(8 + q, between(0, 9) == 0 ? 4'b0000 : 4'hf));
+      for (int i = 0; i < 24; i++)
+        wait_ordinal(base + 5 + PARK_CREDITS + i, 200, "park_full, independent quads");
+      while (cycle % 2 != round)
+        @(posedge core_clk);
+      for (int i = 0; i < 24; i++)
+        shader.give_back(base + 5 + PARK_CREDITS + i);
+      for (int i = 0; i < 12; i++) begin
+        csr_read(CSR_STATUS, 1, 0);
+        cycles(2);
+      end
+      for (int i = 0; i < 24; i++)
+        wait_return(base + 5 + PARK_CREDITS + i, 200, "park_full, independent quads");
+      close_tile(2 + round);
+    end
   endtask
 
   // RESETS IN MID-TRAFFIC

@@ -6,7 +6,7 @@ package pbe_tb_pkg;
   // SIZES OF THE BENCH TABLES
   localparam int NOTICE_SLOTS = 16384;
   localparam int TILE_SLOTS = 8;
-  localparam int STATES = 16;              // possible states of one pixel
+  localparam int STATES = 16;              // possible states of one quad
   localparam int WHEEL = 1024;             // shader latency wheel
   localparam int SLACK = 8;                // core cycles from an L2 response to its register bit
 
@@ -101,6 +101,16 @@ package pbe_tb_pkg;
     int option_count;
   } record_t;
 
+  // COLOR, DEPTH AND STENCIL OF ONE QUAD
+  typedef pixel_t [3:0] quad_image_t;
+
+  function automatic logic [127:0] colors(input quad_image_t image);
+    logic [127:0] result;
+    for (int p = 0; p < 4; p++)
+      result[32*p +: 32] = image[p].color;
+    return result;
+  endfunction
+
   // SCOREBOARD
   class scoreboard;
 
@@ -134,8 +144,8 @@ package pbe_tb_pkg;
     longint tile_last_return [TILE_SLOTS];
     bit tile_built [TILE_SLOTS];
     int tile_returned [TILE_SLOTS];
-    pixel_t image [TILE_SLOTS][1024][STATES];
-    int image_count [TILE_SLOTS][1024];
+    quad_image_t image [TILE_SLOTS][256][STATES];
+    int image_count [TILE_SLOTS][256];
 
     // L2 side, counted from the core reset
     longint bursts_addressed = 0;
@@ -487,53 +497,57 @@ package pbe_tb_pkg;
     endfunction
 
     // TILE IMAGE, built once every quad of the tile has been returned
+    // Candidates are kept per quad, since a quad takes one render state for all its pixels.
     function void build(input int t);
-      for (int i = 0; i < 1024; i++) begin
-        image[t][i][0] = tile_clear[t];
-        image_count[t][i] = 1;
+      for (int q = 0; q < 256; q++) begin
+        image[t][q][0] = {4{tile_clear[t]}};
+        image_count[t][q] = 1;
       end
       for (int k = 0; k < tile_list[t].size(); k++) begin
         record_t record;
+        int q;
+        quad_image_t next [STATES];
+        int next_count;
         record = notes[slot(tile_list[t][k])];
         if (!record.returned) begin
           fail($sformatf("tile %0d reaches the L2 before quad tag %h (%0d,%0d) was returned",
                          tile_number[t], record.seq[15:0], record.notice.qx, record.notice.qy));
           continue;
         end
-        for (int p = 0; p < 4; p++) begin
-          int pixel;
-          fragment_t fragment;
-          pixel_t next [STATES];
-          int next_count;
-          if (!(record.notice.coverage[p] && record.live[p]))
-            continue;
-          pixel = 4 * (16 * record.notice.qy + record.notice.qx) + p;
-          fragment.color = record.color[64*p +: 64];
-          fragment.depth = record.depth[24*p +: 24];
-          fragment.back = record.face;
-          next_count = 0;
-          for (int i = 0; i < image_count[t][pixel]; i++)
-            for (int o = 0; o < record.option_count; o++) begin
-              pixel_t result;
-              bit seen;
-              result = apply(states[record.options[o]], fragment, image[t][pixel][i]);
-              seen = 0;
-              for (int j = 0; j < next_count; j++)
-                if (next[j] == result)
-                  seen = 1;
-              if (!seen) begin
-                if (next_count == STATES)
-                  fail("bench: too many render state candidates on one pixel");
-                else begin
-                  next[next_count] = result;
-                  next_count++;
-                end
+        if ((record.notice.coverage & record.live) == 4'b0000)
+          continue;
+        q = 16 * record.notice.qy + record.notice.qx;
+        next_count = 0;
+        for (int i = 0; i < image_count[t][q]; i++)
+          for (int o = 0; o < record.option_count; o++) begin
+            quad_image_t result;
+            bit seen;
+            result = image[t][q][i];
+            for (int p = 0; p < 4; p++) begin
+              fragment_t fragment;
+              if (!(record.notice.coverage[p] && record.live[p]))
+                continue;
+              fragment.color = record.color[64*p +: 64];
+              fragment.depth = record.depth[24*p +: 24];
+              fragment.back = record.face;
+              result[p] = apply(states[record.options[o]], fragment, image[t][q][i][p]);
+            end
+            seen = 0;
+            for (int j = 0; j < next_count; j++)
+              if (next[j] == result)
+                seen = 1;
+            if (!seen) begin
+              if (next_count == STATES)
+                fail("bench: too many render state candidates on one quad");
+              else begin
+                next[next_count] = result;
+                next_count++;
               end
             end
-          for (int j = 0; j < next_count; j++)
-            image[t][pixel][j] = next[j];
-          image_count[t][pixel] = next_count;
-        end
+          end
+        for (int j = 0; j < next_count; j++)
+          image[t][q][j] = next[j];
+        image_count[t][q] = next_count;
       end
       tile_built[t] = 1;
     endfunction
@@ -575,25 +589,27 @@ package pbe_tb_pkg;
       if (!tile_built[t])
         build(t);
       for (int beat = 0; beat < 16; beat++)
-        for (int half = 0; half < 2; half++)
-          for (int p = 0; p < 4; p++) begin
-            int quad;
-            int pixel;
-            logic [31:0] value;
-            bit match;
-            quad = 32 * burst + 2 * beat + half;
-            pixel = 4 * quad + p;
-            value = data[beat][128*half + 32*p +: 32];
-            match = 0;
-            for (int i = 0; i < image_count[t][pixel]; i++)
-              if (value === image[t][pixel][i].color)
-                match = 1;
-            bytes_checked += 4;
-            if (!match)
-              fail($sformatf("tile %0d index %0d quad (%0d,%0d) pixel %0d: L2 has %h, expected %h%s",
-                             tile, tile_index[t], quad % 16, quad / 16, p, value, image[t][pixel][0].color,
-                             image_count[t][pixel] > 1 ? " or another candidate" : ""));
-          end
+        for (int half = 0; half < 2; half++) begin
+          int quad;
+          logic [127:0] value;
+          bit match;
+          quad = 32 * burst + 2 * beat + half;
+          value = data[beat][128*half +: 128];
+          match = 0;
+          for (int i = 0; i < image_count[t][quad]; i++)
+            if (value === colors(image[t][quad][i]))
+              match = 1;
+          bytes_checked += 16;
+          if (!match)
+            for (int p = 0; p < 4; p++)
+              if (value[32*p +: 32] !== image[t][quad][0][p].color) begin
+                fail($sformatf("tile %0d index %0d quad (%0d,%0d) pixel %0d: L2 has %h, expected %h%s",
+                               tile, tile_index[t], quad % 16, quad / 16, p, value[32*p +: 32],
+                               image[t][quad][0][p].color,
+                               image_count[t][quad] > 1 ? " or the same pixel of another whole-quad candidate" : ""));
+                break;
+              end
+        end
     endfunction
 
     // L2: a write response
