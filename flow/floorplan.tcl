@@ -130,16 +130,21 @@ if {$level eq "pbe_part"} {
     set x [expr {$x + $staging_width}]
   }
 
-  # Render state copies back to back at the middle of the strip, pins facing outwards.
+  # Render state copies on the core's south edge, each centred under the channel east of the
+  # partition that the settings name.
   set copies [instances_of fakeram7_64x256]
   if {[llength $copies] != 2} {
     error "expected two render state copies, found [llength $copies]"
   }
   lassign [master_size fakeram7_64x256] copy_width copy_height
-  set middle [expr {[snap [expr {($core_llx + $core_urx) / 2.0}] $site_width]}]
-  set copy_y [snap [expr {$core_lly + ($strip_height - $copy_height) / 2.0}] $row_height]
-  place_fixed [lindex $copies 0] [expr {$middle - $copy_width}] $copy_y R0
-  place_fixed [lindex $copies 1] $middle $copy_y MY
+  set copy_y $core_lly
+  set copy_spans {}
+  foreach copy $copies index $copy_channels orient $copy_orientations {
+    set centre [expr {[microns [[[lindex $parts $index] getBBox] xMax]] + $part_channel / 2.0}]
+    set copy_x [snap [expr {$centre - $copy_width / 2.0}] $site_width]
+    place_fixed $copy $copy_x $copy_y $orient
+    lappend copy_spans $copy_x [expr {$copy_x + $copy_width}]
+  }
 }
 
 # PIN CHANNELS
@@ -253,40 +258,7 @@ proc read_pin_map {file} {
 if {$level eq "pbe_part"} {
   source [file join [file dirname [info script]] part_pins.tcl]
 } else {
-  # Shader pins in the shader core's order, split around the clock entry at the middle.
-  # The L2 pins follow the L2 slice's order under the staging column.
-  set shader [read_pin_map $shader_pin_map]
-  set l2 [read_pin_map $l2_pin_map]
-  set clock_pins {}
-  foreach pattern $clock_pin_patterns {
-    lappend clock_pins {*}[port_names $pattern]
-  }
-  foreach prefix {disp_ ord_ ret_} {
-    foreach name [port_names $prefix*] {
-      if {$name ni $shader} {
-        error "$name is missing from the shader core's pin map"
-      }
-    }
-  }
-  foreach name [port_names l2_*] {
-    if {$name ni $l2} {
-      error "$name is missing from the L2 slice's pin map"
-    }
-  }
-  set l2_from $column_x
-  set middle_gap [expr {[llength $clock_pins] * 2.0}]
-  set half [expr {[llength $shader] / 2}]
-  set middle [expr {($core_llx + $core_urx) / 2.0}]
-  place_pin_row [lrange $shader 0 [expr {$half - 1}]] $pin_layer south $core_llx [expr {$middle - $middle_gap / 2}]
-  place_pin_row $clock_pins $pin_layer south [expr {$middle - $middle_gap / 2}] [expr {$middle + $middle_gap / 2}]
-  place_pin_row [lrange $shader $half end] $pin_layer south [expr {$middle + $middle_gap / 2}] $l2_from
-  place_pin_row $l2 $pin_layer south $l2_from $core_urx
-
-  set west {}
-  foreach pattern $west_pin_patterns {
-    lappend west {*}[port_names $pattern]
-  }
-  place_pin_row $west $west_pin_layer west $core_lly $core_ury
+  source [file join [file dirname [info script]] top_pins.tcl]
 }
 
 set unplaced {}

@@ -6,8 +6,8 @@ set clock_wire_layer M5
 set signal_wire_layers {M6 M7}      ;# the top's long nets, with repeaters in the strip and channels
 
 # FLOORPLAN
-# Sizes in um. The strip under the partition row holds the render state copies (46.8 um) with
-# their pin registers around them.
+# Sizes in um. The render state copies (46.8 um high) stand on the south edge of the strip
+# under the partition row, and the rows above them hold the steering registers.
 set core_margin 1.08
 set macro_halo 1.0
 set macro_orientations {R0 MY}
@@ -15,7 +15,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set part_channel 10.0                ;# between partitions, at most 12
 set west_channel 10.0                ;# west of u_part0, beside the AXI4-Lite and scan pins
-set strip_height 55.08               ;# 204 rows
+set strip_height 70.2                ;# 260 rows
+set copy_channels {0 2}              ;# each copy under the channel east of this partition
+set copy_orientations {MY R0}        ;# pins facing the middle of the die
 set pin_channel 10.0                 ;# before the pin edge of each staging buffer
 set spare_share 0.03                 ;# of the top's own cell area, placed after global placement
 

@@ -1,0 +1,64 @@
+# SHADER AND L2 PINS
+# The shader pins follow the shader core's map from the west edge to the staging column, with
+# the clock entry at the middle. No pin stands under a render state copy, because the copy
+# blocks the rows where its register would stand. The L2 pins follow the L2 slice's map under
+# the staging column.
+set shader [read_pin_map $shader_pin_map]
+set l2 [read_pin_map $l2_pin_map]
+set clock_pins {}
+foreach pattern $clock_pin_patterns {
+  lappend clock_pins {*}[port_names $pattern]
+}
+foreach prefix {disp_ ord_ ret_} {
+  foreach name [port_names $prefix*] {
+    if {$name ni $shader} {
+      error "$name is missing from the shader core's pin map"
+    }
+  }
+}
+foreach name [port_names l2_*] {
+  if {$name ni $l2} {
+    error "$name is missing from the L2 slice's pin map"
+  }
+}
+
+set middle [expr {($core_llx + $core_urx) / 2.0}]
+set clock_gap [expr {[llength $clock_pins] * 2.0}]
+set gaps [list [list [expr {$middle - $clock_gap / 2}] [expr {$middle + $clock_gap / 2}]]]
+foreach {from to} $copy_spans {
+  lappend gaps [list [expr {$from - $macro_halo}] [expr {$to + $macro_halo}]]
+}
+set stretches {}
+set from $core_llx
+foreach gap [lsort -real -index 0 $gaps] {
+  lassign $gap gap_from gap_to
+  if {$gap_from > $from} {
+    lappend stretches [list $from $gap_from]
+  }
+  set from [expr {max($from, $gap_to)}]
+}
+lappend stretches [list $from $column_x]
+
+# Each stretch takes a share of the map in proportion to its length, in the map's order.
+set free 0.0
+foreach stretch $stretches {
+  set free [expr {$free + [lindex $stretch 1] - [lindex $stretch 0]}]
+}
+set first 0
+set covered 0.0
+foreach stretch $stretches {
+  lassign $stretch from to
+  set covered [expr {$covered + $to - $from}]
+  set last [expr {round([llength $shader] * $covered / $free) - 1}]
+  place_pin_row [lrange $shader $first $last] $pin_layer south $from $to
+  set first [expr {$last + 1}]
+}
+place_pin_row $clock_pins $pin_layer south [expr {$middle - $clock_gap / 2}] [expr {$middle + $clock_gap / 2}]
+place_pin_row $l2 $pin_layer south $column_x $core_urx
+
+# WEST PINS
+set west {}
+foreach pattern $west_pin_patterns {
+  lappend west {*}[port_names $pattern]
+}
+place_pin_row $west $west_pin_layer west $core_lly $core_ury
