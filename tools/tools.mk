@@ -11,8 +11,9 @@ run_synthesis = SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(3) SYNTH_SDC=$(4) SYNTH_SDC_DIR
   || { tail -20 $(5)/1_synth.log; exit 1; }
 
 # LAYOUT
-# $(1) stage script, $(2) log file; the stage's settings come in the environment
-run_layout = TMPDIR=/tmp laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+# $(1) stage script, $(2) log file; the stage's settings come in the environment, and the
+# hook holds the settings that only the layout tool has
+run_layout = LAYOUT_HOOK=tools/layout_hook.tcl TMPDIR=/tmp laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
   || { tail -20 $(2); exit 1; }
 
 # Pictures are drawn by the open tool, which reads the layout as DEF.
