@@ -58,6 +58,12 @@ if {[file extension $::env(IN_DB)] eq ".odb"} {
   set_layers
 }
 
+# TOOL SETTINGS
+# Settings that only the layout tool reads stand in its own folder.
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
+
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }

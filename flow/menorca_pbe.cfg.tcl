@@ -92,6 +92,7 @@ set hold_margin 2
 
 # ROUTING
 # Nets that span more than a partition's width run on M6 and M7 over the row.
+set crosstalk_cures 0                ;# sign-off times without crosstalk, and the cures filled the strip
 set routing_adjustment 0.25
 set long_net_length 120
 set long_net_layers M6-M7

@@ -81,7 +81,7 @@ endef
 # LAYOUT STAGES
 # $(1) level, $(2) stage, $(3) script, $(4) upstream product, $(5) further inputs
 define layout_stage
-$(B)/$(1)/$(2).hash: $(3) flow/load.tcl flow/$(1).cfg.tcl $(SDC_$(1)) $(B)/$(1)/settings.txt $(4) $(5) FORCE
+$(B)/$(1)/$(2).hash: $(3) flow/load.tcl tools/layout_hook.tcl flow/$(1).cfg.tcl $(SDC_$(1)) $(B)/$(1)/settings.txt $(4) $(5) FORCE
 	@$$(update_hash)
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@echo "== $(1) $(2)"
