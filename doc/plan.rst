@@ -124,3 +124,20 @@ Edge Park port free at edge 4                Park port read at edge 4
 ==== ======================================= =======================================
 
 When the port is read at edge 4, read edges are even, so slot boundaries are odd and the earliest issue after a write at edge 5 is edge 7. When the port is free at edge 4, the issue comes at edge 5 or 6. The latency script measures both cases at the farthest partition.
+
+Top level
+---------
+
+The top registers every interface at its pins. Dispatch pairs pass a three-place skid and a tile gate, then enter a queue of four notices per partition. ``disp_ready`` is registered, so it stays high only while at most two of the three places are held, which counts every notice that can still arrive, two for a pair that goes to one partition. Ordinals come back into four buffers and are merged onto the two ``ord_`` lanes, with each partition's ordinals kept in order. Each return lane has a pin register and two skid places. A lane's head leaves for the steering register beside its partition when the partition has a quad credit, and the render state copy of that lane is read at the same edge and decoded into the partition's control word in the next cycle. Drained quads fill two staging memories, even quads in one and odd quads in the other, and the AXI4 master writes a tile once all its quads are staged. The register slave runs in ``cfg_clk``. The top note gives the structure module by module, the derivation of every skid depth, the render state write sequence and the reset lengths.
+
+A tile's ``FB_BASE`` and clear values are taken with its first notice at the pins and travel with it to the tile gate, where they are latched for its buffer once all four partitions have drained that buffer's previous tile. The tile's ``FB_BASE`` and index then travel into its staging slot and stay there until its eighth write response.
+
+Sizes
+-----
+
+The first full-size synthesis counted about 670 cells per park entry, 260 of them flops, and about 19,800 cells for the rest of a partition (runs/first_synthesis.rst). At 32 entries a partition synthesizes to 37,842 cells, at 40 to about 43,000 and at 64 to about 62,500, above the limit of 54,000. We set ``PARK_DEPTH`` to 32, the depth nearest the estimate of 27,000 cells, and the sustained workload still blends 7.88 pixels per clock with a 110-cycle shader. The top synthesizes to about 21,000 cells, of which about 8,700 are flops, against the estimate of 12,000. Clock trees, hold repair and repeaters on the long nets add about 30% to the partition and more at the top, as the run records show.
+
+Floorplan and clocking
+----------------------
+
+The floorplan note derives the outlines. A partition's core is the synthesized cell area with scan flops, 3% of spares, the taps and its five macros at 53% utilization, in a 1 by 1.5 rectangle (about 115 x 173 um at 32 entries). The park macro stands on the west edge in MY and the four banks on the east edge in R0, and every port is on the south edge. The four partitions stand in a row with 10 um channels above a strip that holds the pin registers, queues, steering registers and render state copies. The staging memories and the AXI4 master stand in a column east of ``u_part3``. The clocking note gives the trees. ``core_clk`` enters at the middle of the south edge, and each partition's clock pin is driven early by the partition's own insertion delay, so that registers on both sides of every boundary are clocked within 30 ps.
