@@ -25,8 +25,9 @@ foreach name [port_names l2_*] {
 set middle [expr {($core_llx + $core_urx) / 2.0}]
 set clock_gap [expr {[llength $clock_pins] * 2.0}]
 set gaps [list [list [expr {$middle - $clock_gap / 2}] [expr {$middle + $clock_gap / 2}]]]
+set copy_margin [expr {$macro_halo + ([info exists sram_pin_channel] ? $sram_pin_channel : 0)}]
 foreach {from to} $copy_spans {
-  lappend gaps [list [expr {$from - $macro_halo}] [expr {$to + $macro_halo}]]
+  lappend gaps [list [expr {$from - $copy_margin}] [expr {$to + $copy_margin}]]
 }
 set stretches {}
 set from $core_llx
