@@ -915,7 +915,7 @@ module menorca_pbe_tb;
   // layer's dependent notices run the partition out of credits while pairs keep arriving.
   task automatic test_blocked();
     longint peak;
-    watchdog = 9000;
+    watchdog = 12000;
     shader.latency_min = 300;
     shader.latency_max = 320;
     shader.draws = {0, 1};
@@ -964,16 +964,18 @@ module menorca_pbe_tb;
     end
     wait_quiet();
 
-    // park full: every credit held by a parked dependent, then independent quads at full rate
+    // park full: in each partition every credit is held by a parked dependent, then independent
+    // quads return at full rate and back up both lanes while draw 1 is rewritten
     shader.manual = 1;
     raster.single_percent = 0;
-    for (int round = 0; round < 2; round++) begin
+    for (int part = 0; part < 4; part++) begin
       longint base;
+      logic [255:0] state;
       base = raster.next_seq;
       for (int q = 0; q < 5; q++)
-        raster.script.push_back(part0_quad(q, 4'hf));
+        raster.script.push_back(part_quad(part, q, 4'hf));
       for (int i = 0; i < PARK_CREDITS; i++)
-        raster.script.push_back(part0_quad(i % 5, 4'(1 << ((i / 5) % 4))));
+        raster.script.push_back(part_quad(part, i % 5, 4'(1 << ((i / 5) % 4))));
       for (int i = 0; i < 5 + PARK_CREDITS; i++)
         wait_ordinal(base + i, 200, "park_full, dependents");
       for (int i = 5; i < 5 + PARK_CREDITS; i++)
@@ -981,20 +983,26 @@ module menorca_pbe_tb;
       for (int i = 5; i < 5 + PARK_CREDITS; i++)
         wait_return(base + i, 200, "park_full, dependents");
       for (int q = 0; q < 24; q++)
-        raster.script.push_back(part0_quad(8 + q, between(0, 9) == 0 ? 4'b0000 : 4'hf));
+        raster.script.push_back(part_quad(part, 8 + q, between(0, 9) == 0 ? 4'b0000 : 4'hf));
       for (int i = 0; i < 24; i++)
         wait_ordinal(base + 5 + PARK_CREDITS + i, 200, "park_full, independent quads");
-      while (cycle % 2 != round)
+      state = part[0] ? blend_state(BF_ONE, BF_ONE_MINUS_SRC_COLOR, BOP_ADD) : blend_state(BF_ZERO, BF_SRC_COLOR, BOP_ADD);
+      for (int i = 0; i < 8; i++)
+        csr_write(CSR_RS_DATA0 + 12'(4 * i), state[32*i +: 32]);
+      csr_wait();
+      while (cycle % 2 != part % 2)
         @(posedge core_clk);
       for (int i = 0; i < 24; i++)
         shader.give_back(base + 5 + PARK_CREDITS + i);
+      cycles(8);
+      csr_write(CSR_RS_WRITE, 32'd1);
       for (int i = 0; i < 12; i++) begin
         csr_read(CSR_STATUS, 1, 0);
         cycles(2);
       end
       for (int i = 0; i < 24; i++)
         wait_return(base + 5 + PARK_CREDITS + i, 200, "park_full, independent quads");
-      close_tile(2 + round);
+      close_tile(2 + part);
     end
   endtask
 
@@ -1175,12 +1183,17 @@ module menorca_pbe_tb;
   // ORDERING MODEL COUNTEREXAMPLES
   // The five cases of the ordering model note, on quads of partition 0, one tile each. The shader
   // keeps every quad until the case releases it.
-  function automatic notice_t part0_quad(input int index, input logic [3:0] coverage);
+  // Quad number index of a partition, in raster order.
+  function automatic notice_t part_quad(input int part, input int index, input logic [3:0] coverage);
     int qy;
     int qx;
     qy = index / 4;
-    qx = 4 * (index % 4) + 2 * (qy % 2);
+    qx = 4 * (index % 4) + ((part + 2 * qy) % 4);
     return quad(qx, qy, coverage);
+  endfunction
+
+  function automatic notice_t part0_quad(input int index, input logic [3:0] coverage);
+    return part_quad(0, index, coverage);
   endfunction
 
   task automatic raster_idle();
