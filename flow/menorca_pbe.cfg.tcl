@@ -92,11 +92,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set hold_margin 2
 
 # ROUTING
-# Nets that span more than a partition's width run on M6 and M7 over the row.
+# Long nets keep the whole layer range. Held to M6 and M7, every repeater and register in the
+# strip took a via stack and two line ends on M6 there, and detailed routing left over 40,000
+# markers on M6; with M2 to M7 it closes.
 set crosstalk_cures 0                ;# sign-off times without crosstalk, and the cures filled the strip
 set routing_adjustment 0.25
-set long_net_length 120
-set long_net_layers M6-M7
 # Each threshold voltage needs its own fillers to keep its implant whole along the row.
 set filler_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
