@@ -8,16 +8,20 @@ set report_dir $::env(REPORT_DIR)
 detailed_route -output_drc $::env(REPORT_DIR)/$stage.drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
-# HOLD ON EXTRACTED WIRES
+# REPAIR ON EXTRACTED WIRES
 # The tree's latency falls by about a quarter from the estimate once the wires are extracted,
-# which moves the skew that hold repair was based on. Hold is repaired once more on the
-# extracted wires, and only the touched nets are routed again. Shorts left at the bank pins are
-# counted in the DRC report, so extraction keeps its result despite them.
+# which moves the skew that hold repair was based on, and the scan_en tree's slews rise above
+# their estimate. Both are repaired once more on the extracted wires, with scan_en switching as
+# at placement, and only the touched nets are routed again. Extraction keeps its result despite
+# any short left, which the DRC report counts.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(BUILD_DIR)/$stage.spef
 read_spef $::env(BUILD_DIR)/$stage.spef
 unset_dont_use $hold_cells
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

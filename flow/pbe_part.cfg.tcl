@@ -58,6 +58,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 set setup_margin 0.0
+set slew_margin 5                    ;# percent of the slew limit kept in hand, for extracted wires
 
 # SPARE CELLS
 # Cells by cluster kind. The kit has no MUX2, so AO22 with one of the inverters on its select
