@@ -71,6 +71,7 @@ set spare_clusters {
          XOR2x1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2
          SDFHx1_ASAP7_75t_R 5}
 }
+set spare_growth 0.10                ;# cell area added after global placement, 8% on the routed partition
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_row_width 4.0

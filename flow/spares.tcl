@@ -51,7 +51,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-set spare_target [expr {$cell_area * $spare_share}]
+
+# Repair, hold cells and port buffers add cells after this step, while the spare share is
+# counted on the routed layout, so a level may ask for its expected growth on top.
+set spare_target [expr {$cell_area * $spare_share * (1 + ([info exists spare_growth] ? $spare_growth : 0))}]
 
 # EXTRA CLUSTERS
 # Beside the blocks that the B stepping changes, and beside the bank stack, where a late fix of
