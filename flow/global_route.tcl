@@ -29,7 +29,7 @@ global_route -congestion_report_file $report_dir/$stage.congestion.rpt -congesti
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/$stage.congestion_final.rpt -congestion_iterations 100 -verbose

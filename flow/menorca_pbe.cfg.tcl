@@ -90,6 +90,10 @@ set clock_step_delay 25
 set register_pattern SDFH*
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 2
+# On global routes hold is repaired to just under 0, which ends the padding of ends that meet
+# it narrowly. The repair on extracted wires after detailed routing keeps the margin. Padded on
+# estimates, 93 ends that missed by at most 5 ps took 6,312 hold cells.
+set route_hold_margin -1
 
 # ROUTING
 # Long nets keep the whole layer range. Held to M6 and M7, every repeater and register in the
