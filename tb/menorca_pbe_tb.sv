@@ -965,7 +965,7 @@ module menorca_pbe_tb;
     wait_quiet();
 
     // park full: in each partition every credit is held by a parked dependent, then independent
-    // quads return at full rate and back up both lanes while draw 1 is rewritten
+    // quads return at full rate on one lane or both and back them up while draw 1 is rewritten
     shader.manual = 1;
     raster.single_percent = 0;
     for (int part = 0; part < 4; part++) begin
@@ -992,6 +992,8 @@ module menorca_pbe_tb;
       csr_wait();
       while (cycle % 2 != part % 2)
         @(posedge core_clk);
+      shader.draws = {1};
+      shader.lanes_used = (part < 2) ? 2'(1 << part) : 2'b11;
       for (int i = 0; i < 24; i++)
         shader.give_back(base + 5 + PARK_CREDITS + i);
       cycles(8);
@@ -1002,6 +1004,8 @@ module menorca_pbe_tb;
       end
       for (int i = 0; i < 24; i++)
         wait_return(base + 5 + PARK_CREDITS + i, 200, "park_full, independent quads");
+      shader.draws = {0, 1};
+      shader.lanes_used = 2'b11;
       close_tile(2 + part);
     end
   endtask

@@ -805,6 +805,7 @@ package pbe_tb_pkg;
     int depth_values = 0;                  // 0: any depth, else one of this many
     bit in_order = 0;                      // return the oldest ready quad first
     bit manual = 0;                        // keep every quad until the test releases it
+    bit [1:0] lanes_used = 2'b11;
     longint kept [$];
     int draws [$];
     int first_latency = -1;                // latency of the next quad, once
@@ -938,7 +939,7 @@ package pbe_tb_pkg;
         int pick;
         longint seq;
         record_t record;
-        if (valid[l] || pool.size() == 0 || !chance(valid_percent))
+        if (!lanes_used[l] || valid[l] || pool.size() == 0 || !chance(valid_percent))
           continue;
         pick = below(pool.size() < 6 ? pool.size() : 6);
         if (chance(10))
