@@ -48,6 +48,9 @@ if {[info exists signal_wire_layers]} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
 set_dont_use $::env(DONT_USE)
+if {[info exists repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 
 # Routing layers need tracks, which the floorplan makes.
 proc set_layers {} {
