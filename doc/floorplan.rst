@@ -97,26 +97,33 @@ Top
 Outline
 ~~~~~~~
 
-The top's outline follows from the partition row and the macros, not from a utilization.
+The top's outline follows from the partition row, the strip under it and the staging column, not from a utilization.
 
 ================================ ============ ============================================
 Item                             Size (um)    Reason
 ================================ ============ ============================================
 West channel                     10           AXI4-Lite and scan pin registers, CSR block
-Partition row                    523.8        four partitions of 123.4 um and three channels of 10 um
+Partition row                    499.8        four partitions of 117.45 um and three channels of 10 um
 Staging column                   53.4         two 16.72 um buffers, each with a 10 um pin channel
-Core width                       587.3
-Strip under the row              55.08        render state copies (46.8 um) and 4.1 um of rows above and below
-Core height                      239.2        strip and partition height
+Core width                       563.3
+Strip under the row              64.8         render state copies (46.8 um), their 1 um halo and 17 um of rows above them
+Core height                      240.0        strip and partition height (175.23 um)
 ================================ ============ ============================================
 
 The partitions ``u_part0`` to ``u_part3`` stand in one row from west to east in R0, flush with the top of the core, with 10 um channels between them. The channels stay below the 12 um limit.
 
-The two render state copies sit back to back at the middle of the strip, the west one in R0 with its pins facing west and the east one in MY with its pins facing east. Each copy thus faces one half of the strip, where the return lanes' pin and steering registers are.
+The two render state copies stand on the south edge of the strip, each centred under a channel: copy 0 in MY under the channel between ``u_part0`` and ``u_part1``, copy 1 in R0 under the channel between ``u_part2`` and ``u_part3``. Both face their pins towards the middle of the die. The shaded quad pins cover each partition's whole south edge, so a copy under a partition's foot would have taken the rows for the steering registers of the pins above it. Under the outer channels the copies also stand clear of the middle of the die, where about 2,000 nets cross the strip, and each copy's read data reach the farthest partition over about 350 um within the control word's budget. Back to back at the middle, the copies overflowed global routing by 56,233 tracks (runs/top_route.rst).
 
 The two staging buffers stand side by side in R0 in the column east of ``u_part3``, level with the partition row. Each has a 10 um channel on its west side, where its pins are, so the column is 2 x (10 + 16.72) = 53.44 um wide. The AXI4 write master sits under them in the strip, above the ``l2_`` pins.
 
-The top region is about 25% utilized once the partitions are counted as blocks, because the strip height is set by the render state copies.
+Strip
+~~~~~
+
+The copies and their halo take the lower 48 um of the strip. The rows above them hold the steering registers, decoders and repeaters for the part of the partition row over each copy, about 33 um of width. These cells fill under a third of those rows (about 100 um2 in each 20 um of width), so the rows are sized by wires, not by cells. Over a copy only M5 to M7 are free, and the nets that cross the copy's cut run on M6 over it, on M2, M4 and M6 in the rows above it, and on M6 over the southern part of the partition row.
+
+We routed strips of 59.4, 64.8 and 70.2 um globally. All three ended within the free tracks, with 2,100 to 3,200 tracks taken from the router's reserve, which is within the spread of repeated runs. At 59.4 um the tightest place, at copy 1's pin edge, reached 121% of what detailed routing fills, against 108 to 111% at 64.8 um. We keep 64.8 um (240 rows).
+
+The top's own cells (about 6,000 um2 with the taps) fill about 13% of the core that the partitions and the SRAMs leave.
 
 Pins
 ~~~~
@@ -124,27 +131,62 @@ Pins
 ================================== ======= =====================================================
 Ports                              Edge    Order
 ================================== ======= =====================================================
-``disp_``, ``ord_``, ``ret_``      south   the shader core's pin map, from the west edge
-``core_clk``, ``cfg_clk``, resets  south   at the middle of the edge, splitting the shader pins
+``disp_``, ``ord_``, ``ret_``      south   the shader core's pin map, from the west edge to the staging column
+``core_clk``, ``cfg_clk``, resets  south   at the middle of the edge
 ``l2_``                            south   the L2 slice's pin map, under the staging column
-``csr_``, ``scan_``                west    by name, along the whole edge
+``scan_``, then ``csr_``           west    by name, from the south end
 ================================== ======= =====================================================
 
-The shader core orders its pins by bit, with both lanes of each bit side by side (``ret_color[0]``, ``ret_color[256]``, ``ret_color[1]`` and so on), so each lane spans the whole south edge under all four partitions. The maps are ``flow/pinmap/shader_core.map`` and ``flow/pinmap/l2_slice.map``, one port bit per line in order from west to east. The floorplan stops if a map names a port that does not exist or misses one of its interface.
+The shader core orders its pins by bit, with both lanes of each bit side by side (``ret_color[0]``, ``ret_color[256]``, ``ret_color[1]`` and so on), so each lane spans the whole south edge under all four partitions. The maps are ``flow/pinmap/shader_core.map`` and ``flow/pinmap/l2_slice.map``, one port bit per line in order from west to east. No shader pin stands under a copy or within 3 um of it (the halo and the 2 um pin channel), because the copy blocks the rows where the pin's register would stand. Each stretch of the edge between the copies and the clock pins takes its share of the map in proportion to its length. The floorplan stops if a map names a port that does not exist or misses one of its interface.
+
+The scan ports sit at the south end of the west edge, beside the strip. In the functional mode they are held to 590 ps, and a chain input of ``u_part3`` crosses about 500 um of the die to its first flop. North of the AXI4-Lite ports, that path missed by 165 ps at global routing.
 
 Tracks at the cuts
 ~~~~~~~~~~~~~~~~~~
 
-The top's long nets cross the cuts between partitions east to west on M6, which runs along x. M7 runs along y and carries the north-south legs into the partitions and the strip. The partitions use nothing above M5, so both layers are free over the whole row.
+The top's long nets cross the cuts between partitions east to west on M2, M4 and M6 in the strip and on M6 over the partition row, which uses nothing above M5. M7 carries the north-south legs. The router may put a long net on any layer from M2 to M7: held to M6 and M7, the repeaters and registers in the strip brought a via stack and two line ends to M6 at every few tens of um, and detailed routing left 16,229 shorts on M6 there.
 
-================================== ========== =========== ==============
-Region at a cut                    Height     M6 tracks   After straps
-================================== ========== =========== ==============
-Strip                              55.08 um   860         about 800
-Partition row                      184.1 um   2,880       about 2,680
-================================== ========== =========== ==============
+=================================== ========== ========================= ================
+Cut                                 Nets       Strip tracks (M2, M4, M6) M6 over the row
+=================================== ========== ========================= ================
+Copy 0, east of ``u_part0``         1,700      1,730                     2,570
+Middle channel                      2,010      3,980                     2,570
+Copy 1, east of ``u_part2``         1,360      1,730                     2,570
+West of the staging column          440        3,980                     2,570
+=================================== ========== ========================= ================
 
-The M6 pitch is 0.064 um. Each 10.8 um of height loses about 12 tracks to a VDD and VSS strap pair, or 7%. The busiest cut, between ``u_part2`` and ``u_part3``, carries about 1,290 long nets. The strip takes about 800 of them, and the other 490 use the southern 35 um of the partition row on M6. Repeaters for these nets stand in the strip and the channels.
+Nets are those whose pins lie on both sides of the cut on the placed layout. Tracks count every track of the layer less those under the straps (one VDD and VSS pair on M6 every 10.8 um takes about 11 tracks). At a copy's cut the strip offers M6 over the copy (686) and the three layers in the 17 um of rows above it. Global routing keeps a quarter of each layer in reserve.
+
+Cells
+~~~~~
+
+The top's cell count grows at each step of the flow. Figures are those of the layout handed to sign-off (runs/top_route.rst).
+
+===================================== ========= ==============================================
+Step                                  Cells     Added
+===================================== ========= ==============================================
+Synthesis                             20,922    8,734 registers among them
+Global placement                      24,578    repeaters from timing-driven placement
+Detailed placement                    26,114    1,148 spare cells, repair and port buffers
+Clock tree                            28,925    clock buffers and 2,234 hold cells
+Global routing                        30,716    1,660 slew repeaters and 126 hold cells
+Detailed routing                      32,078    1,362 hold cells on extracted wires
+===================================== ========= ==============================================
+
+=================================================== =========
+Kind, routed                                        Cells
+=================================================== =========
+Logic from synthesis                                11,901
+Registers, clock gates and spare flops              8,936
+Repeaters for setup                                 3,793
+Hold cells                                          3,722
+Repeaters for slew                                  2,082
+Spare gates and ties                                1,003
+Clock buffers                                       588
+Port buffers                                        51
+=================================================== =========
+
+This is 32,078 cells against the 24,000 of the limits. Synthesis alone gives 20,922, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold without padding on global routes about 6,000, and keeping the smallest buffers and inverters out of repair about 2,000.
 
 Power grid
 ~~~~~~~~~~
@@ -159,7 +201,7 @@ The top routes on M1 to M7.
 Clock
 -----
 
-``core_clk`` and ``cfg_clk`` enter at the middle of the south edge, under the render state copies and between the two halves of the shader pins. From there the clock reaches the four partitions' clock pins and the staging column over similar distances. The trees, their buffers and their figures are described in the clocking note.
+``core_clk`` and ``cfg_clk`` enter at the middle of the south edge, between the two halves of the shader pins. From there the clock reaches the four partitions' clock pins and the staging column over similar distances. The trees, their buffers and their figures are described in the clocking note.
 
 The top's spare cells are laid out in the same way, 3% of its own cell area, on a grid over the strip, the channels and the column, with the large cluster at the centre of the CSR block.
 

@@ -14,3 +14,13 @@ route_first,2026-12-23,48499ff,pbe_part,routed and filled,0.037,0.000,0.009,23,1
 gr_strip55,2026-12-23,48499ff,menorca_pbe,global route (failed),-0.079,-0.443,0.000,60502,,
 gr_strip70_trial,2026-12-23,48499ff,menorca_pbe,global route (failed),-0.029,-0.106,0.000,31074,,
 route_chainfix,2026-12-23,b277149,pbe_part,routed and filled,0.000,0.000,0.000,23,1102,11460
+gr_strip55_spread_base,2026-12-23,6bb6192,menorca_pbe,global route (failed),,,,56233,,
+gr_copies_south_middle_trial,2026-12-23,741d84d,menorca_pbe,global route,-0.267,-9.586,-0.033,13428,,96259
+gr_copies_channels,2026-12-23,71d0dc0,menorca_pbe,global route,-0.176,-5.094,0.000,2820,,95586
+gr_no_crosstalk_cures,2026-12-23,1b3237c,menorca_pbe,global route,-0.175,-4.588,-0.003,2131,,94621
+gr_strip59_trial,2026-12-23,1b3237c,menorca_pbe,global route,-0.148,-4.582,-0.004,2464,,94517
+gr_strip65_trial,2026-12-23,1b3237c,menorca_pbe,global route,-0.166,-3.316,-0.013,3207,,94372
+route_long_m6m7,2026-12-23,b858064,menorca_pbe,routed and filled,-0.130,-1.201,0.000,3208,43101,94286
+route_long_open,2026-12-23,e1905a5,menorca_pbe,routed and filled,0.000,0.000,0.000,4836,0,94212
+route_hold_unpadded,2026-12-23,2ff7ef9,menorca_pbe,routed and filled,0.000,0.000,0.000,5103,0,94131
+route_larger_repeaters,2026-12-23,f0d4c14,menorca_pbe,routed and filled,0.000,0.000,0.000,4309,0,94216
