@@ -49,6 +49,8 @@ Every macro has its signal pins on the west edge on M4. The banks in R0 face the
 
 The macro placer moves each macro by less than one M4 pitch (0.048 um) so that its pins lie on the M4 tracks, since the router reaches no pin that lies off them. The stack therefore starts one pitch below the top of the core. Along the pin edge of every SRAM a soft placement blockage 2 um wide keeps the placer's logic away from the wires into the pins. Without it global routing overflowed beside the foot of the park macro's pin edge.
 
+The tile banks' pins are 24 nm squares, and their M4 supply rails start 24 nm inside the pin edge, often on the same track. A via on such a pin needs a minimum-area patch on M4, and the router laid these patches eastward into the rails and the macro's obstruction. The floorplan therefore puts a V4 obstruction over the outer 0.1 um of each bank, up to its M4 obstruction, and the router enters every bank pin on M4 from the west. This took the routed partition from about 1,100 router markers at the bank edge to none. The park macro's pins are 36 nm long with 60 nm to its rails, and route clean without it.
+
 Pins
 ~~~~
 
@@ -78,7 +80,7 @@ The partition routes and supplies on M1 to M5.
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells take 3% of the cell area at global placement (240 um2). They are placed by script after global placement, in clusters on an even grid over the free core (110 clusters at a pitch of about 11.7 um), with extra clusters beside each of the four banks, 4 um west of the stack, and one large cluster at the centre of ``bank_arbiter``. Detailed placement legalizes them with the rest.
+Spare cells are placed by script after global placement. They are sized at 3% of the cell area there plus 10% for the cells that repair, hold fixing and port buffers add later (265 um2), which leaves 3.14% of the routed cell area. They stand in clusters on an even grid over the free core (127 clusters at a pitch of about 11.6 um), with extra clusters beside each of the four banks, 4 um west of the stack, and one large cluster at the centre of ``bank_arbiter``. Detailed placement legalizes them with the rest.
 
 =============== ===================================================================================
 Cluster         Cells

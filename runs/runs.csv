@@ -24,3 +24,6 @@ route_long_m6m7,2026-12-23,b858064,menorca_pbe,routed and filled,-0.130,-1.201,0
 route_long_open,2026-12-23,e1905a5,menorca_pbe,routed and filled,0.000,0.000,0.000,4836,0,94212
 route_hold_unpadded,2026-12-23,2ff7ef9,menorca_pbe,routed and filled,0.000,0.000,0.000,5103,0,94131
 route_larger_repeaters,2026-12-23,f0d4c14,menorca_pbe,routed and filled,0.000,0.000,0.000,4309,0,94216
+part_pins,2026-12-23,741d84d,pbe_part,routed and filled,0.050,0.000,0.013,13,1069,11412
+part_bank_access,2026-12-23,afc550e,pbe_part,whole sign-off run,0.063,0.000,0.012,,0,11342
+part_signoff,2026-12-23,deef996,pbe_part,whole sign-off run,0.025,0.000,0.012,8,0,11370
