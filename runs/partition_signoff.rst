@@ -30,7 +30,7 @@ We put a V4 obstruction over the outer 0.1 um of each bank, up to its M4 obstruc
 
   NEW M4 ( 104769 39804 ) ( 108022 * )
 
-On the old placement and global route, the router's own check went from 1,102 markers to none, and OpenROAD's check over the bank edge (x above 100 um) from 1,135 to 3 (two on M2 and one on M1, all away from the banks). In the whole run on the rebuilt partition, routing passed with no marker at all, so the question of a stock block with this macro did not arise.
+We routed the global route of the pins rebuild again with the obstruction. The router's own check then found no marker, against 1,069 without it, and OpenROAD's check over the bank edge (x above 100 um) found 3, two on M2 and one on M1, none at the banks. On the layout of the last record the same check had found 1,135 there. In the whole run on the rebuilt partition, routing passed with no marker at all, so the question of a stock block with this macro did not arise.
 
 First whole run
 ---------------
@@ -42,7 +42,7 @@ The first whole run (1,117 s) failed three items on the design; every other chec
   OPEN  gatesim      fail synth/test=workload,seed=1: fails from seed1, seed2, ones: %Error: dispatch_queue.sv:112:
                      Assertion failed in menorca_pbe_tb.dut.g_queue[0].u_queue.credit_range
 
-- The slew misses were all on the scan_en tree. The SDC holds scan_en at 0, and under that case analysis the layout tool sees 15 ps at ``rebuffer312/A`` where sign-off sees 349 ps, so no repair touched the tree. Slew is now repaired with the case analysis lifted, at placement with 5% of the limit in hand and again on the extracted wires after routing.
+- The slew misses were all on the scan_en tree. The SDC holds scan_en at 0, and under that case analysis the layout tool saw no transition on the tree (15 ps at one of its inverters, where it read 352 ps and sign-off 349 ps without the case analysis), so no repair touched it. Slew is now repaired with the case analysis lifted, at placement with 5% of the limit in hand and again on the extracted wires after routing.
 - Placement repair folded the inverter behind ``ord_free`` and ``quad_valid`` into the gate that follows, after the port buffers had been placed. The port-buffer pass now runs again after repair.
 - The own spare check then read 2.85% of cell area, because repair and hold cells add about 8% of cell area after the spares are placed. A level can now size its spares for that growth (``spare_growth``, 10% in the partition).
 - The gate-level bench stops at once in every run that starts from random or all-ones register values, on an assertion of the top's dispatch queue. The queue's reset synchronizer starts high, so the assertion is live before ``core_rst_n`` reaches it. The same run from zeros completes, and the partition's netlist is proved equal to its RTL, so this stays open in the pending list against the top's RTL.
