@@ -326,10 +326,14 @@ module menorca_pbe_tb;
   endtask
 
   // Both resets from time 0, at their minimum length.
+  // The design's assertions are held off until the resets have acted, because gate-level runs
+  // start from random register values, among them the reset synchronizers' own.
   task automatic power_up();
+    $assertoff;
     core_rst_n = 0;
     cfg_rst_n = 0;
     cycles(16);
+    $asserton;
     #(period_ns * 0.25);
     core_rst_n = 1;
     cfg_rst_n = 1;
