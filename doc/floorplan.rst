@@ -170,9 +170,9 @@ Step                                  Cells     Added
 Synthesis                             20,922    8,734 registers among them
 Global placement                      24,578    repeaters from timing-driven placement
 Detailed placement                    26,114    1,148 spare cells, repair and port buffers
-Clock tree                            28,925    clock buffers and 2,234 hold cells
-Global routing                        30,716    1,660 slew repeaters and 126 hold cells
-Detailed routing                      32,078    1,362 hold cells on extracted wires
+Clock tree                            28,942    clock buffers, 2,234 hold cells and 17 port buffers
+Global routing                        31,348    1,726 slew repeaters and 834 hold cells
+Detailed routing                      32,468    1,118 hold cells on extracted wires
 ===================================== ========= ==============================================
 
 =================================================== =========
@@ -181,14 +181,14 @@ Kind, routed                                        Cells
 Logic from synthesis                                11,901
 Registers, clock gates and spare flops              8,936
 Repeaters for setup                                 3,793
-Hold cells                                          3,722
-Repeaters for slew                                  2,082
+Hold cells                                          4,032
+Repeaters for slew                                  2,145
 Spare gates and ties                                1,003
 Clock buffers                                       588
-Port buffers                                        51
+Port buffers                                        68
 =================================================== =========
 
-This is 32,078 cells against the 24,000 of the limits. Synthesis alone gives 20,922, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold without padding on global routes about 6,000, and keeping the smallest buffers and inverters out of repair about 2,000.
+This is 32,468 cells against the 24,000 of the limits. Synthesis alone gives 20,922, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold without padding on global routes about 6,000, and keeping the smallest buffers and inverters out of repair about 2,000.
 
 Power grid
 ~~~~~~~~~~

@@ -47,7 +47,7 @@ The top now repairs hold there to just under 0, and the repair on extracted wire
 Larger repeaters
 ----------------
 
-Repair built the long nets from every size of buffer and inverter, 7,650 repeaters in all. With ``BUFx2``, ``BUFx3``, ``INVx1`` and ``INVx2`` kept out of repair it used 5,875 of the larger ones. The routed top fell from 34,264 to 32,078 cells for 85 um2 more cell area. Hold cells vary by a few hundred from run to run (3,700 to 4,500 in these runs).
+Repair built the long nets from every size of buffer and inverter, 7,650 repeaters in all. With ``BUFx2``, ``BUFx3``, ``INVx1`` and ``INVx2`` kept out of repair it used 5,875 of the larger ones (in a run otherwise equal to the last of the hold margin). The routed top fell from 34,264 to 32,078 cells for 85 um2 more cell area. Hold cells vary by a few hundred from run to run (3,700 to 4,500 in these runs).
 
 Results
 -------
@@ -57,20 +57,20 @@ Figure                         Plan           Copies at      Crosstalk      Long
                                               channels       cures off      open           on routes      repeaters
 ============================== ============== ============== ============== ============== ============== ==============
 Strip (um)                     55.08          70.2           70.2           64.8           64.8           64.8
-Tracks over reserve, first     56,233 (fails) 2,820          2,131          4,836          5,103          4,309
+Tracks over reserve, first     56,233 (fails) 2,820          2,131          4,836          5,103          5,198
 Edges short of tracks          6,301          0              0              0              0              0
-Tightest place                 265%           107%           108%           108%           109%           111%
+Tightest place                 265%           107%           108%           108%           109%           110%
 Markers after detailed route                                                0              0              0
-Setup WNS, slow (ps)           -79            -176           -175           0              +40            +62
+Setup WNS, slow (ps)           -79            -176           -175           0              +40            +33
 Hold WNS, fast (ps)                                                         0              +12            +6
-Cells                                         51,336         40,798         35,498         34,264         32,078
+Cells                                         51,336         40,798         35,498         34,264         32,468
 ============================== ============== ============== ============== ============== ============== ==============
 
-Slack is the flow's, on placement estimates up to global routing and on extracted wires once routed. The first three columns stop at global routing. The plan's column is the earlier record (runs/top_global_route.rst). The last column is the layout handed to sign-off.
+Slack is the flow's, on placement estimates up to global routing and on extracted wires once routed. The first three columns stop at global routing. The plan's column is the earlier record (runs/top_global_route.rst). The last column is the layout handed to sign-off, which also buffers the 17 inputs that reach a register or a partition pin directly after hold repair.
 
 What failed or went unchecked
 -----------------------------
 
 - The run with long nets on M4 to M7 reached no marker, but a later rerouting step of the router ran on one thread for over nine minutes and we stopped it.
 - Global routing still uses about 5,000 tracks of its 25% reserve, all within free tracks.
-- The top has 32,078 cells against the limit of 24,000 (see the floorplan note).
+- The top has 32,468 cells against the limit of 24,000 (see the floorplan note).
