@@ -18,9 +18,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Mutants join once the bench passes on the RTL, and coverage at RTL freeze.
+# Coverage joins at RTL freeze.
 ci-signoff:
-	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(B)/signoff-c-ci
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(B)/signoff-c-ci
 
 # Constraints of each level against its limits: the partition on its placed DEF, the top on
 # its synthesized netlist.
