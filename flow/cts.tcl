@@ -206,22 +206,23 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 
 # PORT BUFFERS
-# Sign-off asks for a buffer at every input that switches. Hold cells give most inputs one, and
-# an input that still reaches a register or a block pin directly gets a buffer here: at the top
-# these are the resets, whose hold is not checked, and scan inputs that go straight into a
-# partition.
+# Sign-off asks for a buffer at every port that switches. Hold cells give most inputs one, and
+# a port that still meets a register or a block pin directly gets a buffer here: at the top
+# these are the resets, whose hold is not checked, and the scan ports that go straight into or
+# out of a partition.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
-      [$bterm getName] in [concat scan_en $clock_ports]} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat scan_en $clock_ports]} {
     continue
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
     }
   }
   if {$bare} {
