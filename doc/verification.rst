@@ -28,7 +28,7 @@ The scoreboard records every notice at its transfer and checks everything that t
 - **Credit bit.** The bit must be set when a covered pixel has an earlier notice of the same tile whose quad the shader has not yet returned, since that quad cannot have been written. It must be clear when no earlier notice of the tile covers any of its pixels. Between these cases either value is accepted, because the pins do not show when a quad is written.
 - **Three in flight.** When a notice's ordinals appear, the notice three places earlier on each of its pixels must already have been returned.
 - **Credits.** Per partition, credit tickets whose quads cannot have been written never exceed ``PARK_DEPTH - 2``. A quad cannot have been written while it, or one of the two notices before it on one of its pixels, is still in the shader.
-- **Tile contents.** When the first burst of a tile arrives, every quad of the tile must have been returned. The model then applies the quads to the clear values of the tile, per pixel in notice order, and every byte of all eight bursts must match. Render states that may be old or new give each pixel a small set of possible states, and the L2 value must be one of them.
+- **Tile contents.** When the first burst of a tile arrives, every quad of the tile must have been returned. The model then applies the quads to the clear values of the tile, per pixel in notice order, and every byte of all eight bursts must match. A return whose render state may be old or new gives its quad position a small set of possible contents, each built with one state for all four pixels, and the four L2 words of the quad must together match one of them.
 - **Addresses.** Bursts arrive in tile-end order at ``FB_BASE + index * 4096 + 512 * burst``, with the ``FB_BASE`` and clear values that held when the tile's first notice was transferred.
 - **AXI4 write port.** ``l2_awvalid`` and ``l2_wvalid`` are held until ready with a stable payload, ``l2_awlen`` is 15, ``l2_wlast`` is high on the 16th beat only, the address of a burst is shown no later than its first data beat, and ``l2_bready`` is high while the master is out of reset.
 - **Registers.** Every read is compared with the register model. Fields that live in ``core_clk`` are checked against what the pins allow (see below). The slave must answer OKAY, hold ``csr_bvalid`` and ``csr_rvalid`` until accepted, answer a write only once it holds both its address and its data, take no write address or data before the previous response is accepted, and take no read address while read data waits.
@@ -82,7 +82,7 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
      - Hot regions of 4 to 16 quads get up to 450 notices each, so pixels reach three quads in flight and most notices depend on quads held in the shader. Latency is 0 to 40 cycles with a quarter from 100 to 170, returns are out of order with 30% lane gaps, and pairs often go to one partition. Random render states, killed pixels and empty coverage.
      - Ordering, findings 2 and 14
    * - ``+test=pixel_ops +seed=3``
-     - Five tiles of random quads with random coverage. Each tile uses eight draws whose states walk through every blend factor (color and alpha, source and destination), every operation, every depth and stencil function and every stencil operation, front and back, with write masks, while the other eight draws are rewritten for the next tile. 15% killed pixels, 30% special FP16 values, depths from four values.
+     - Five tiles of random quads with random coverage. Each tile uses eight draws whose states walk through every blend factor (color and alpha, source and destination), every operation, every depth and stencil function and every stencil operation, front and back, with write masks, while the other eight draws are rewritten for the next tile. 15% killed pixels, 30% special FP16 values, depths from four values. Tiles 1 and 3 clear the stencil to 255, so that increment and clamp meets its limit.
      - Pixel operations
    * - ``+test=csr +seed=4``
      - Every register after reset, every write strobe in all three address and data orders, address bits 1:0 set, writes to read-only and unmapped addresses, a write and a read in flight together at eight offsets (once a read returns the new value, a later one must too), and requests shown before the previous response with random ``csr_bready`` and ``csr_rready``.
@@ -100,8 +100,8 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
      - Two full tiles fill both buffers. Four more tiles then cover single pixels, two disjoint quads back to back on one quad, and full quads with 30% killed pixels, with depth, stencil and blend states that read the destination. Untouched pixels must read the new tile's clear values.
      - Finding 1
    * - ``+test=blocked +seed=9``
-     - All notices go to partition 0 in same-partition pairs. The first layer is held 300 cycles in the shader, so the second layer runs the partition out of credits, followed by 48 notices on quads (0,0), (4,0), (8,0) and (12,0). Then dependent quads return ahead of the quads they wait on in partition 1, to fill the park. Every notice must get its ordinals in order, which an overflowing queue would break. Prints the most notices held without ordinals.
-     - Findings 4 and 16
+     - All notices go to partition 0 in same-partition pairs. The first layer is held 300 cycles in the shader, so the second layer runs the partition out of credits, followed by 48 notices on quads (0,0), (4,0), (8,0) and (12,0). Then dependent quads return ahead of the quads they wait on in partition 1. Last, in each partition in turn, five quads are held in the shader while 30 quads that depend on them take every credit and park, and 24 independent quads under draw 1 then return at once on lane 0, lane 1 or both, which fills the park and backs up the lanes used. Draw 1 is rewritten while the lanes still hold quads returned before the write, which must use the old state. Every notice must get its ordinals in order, which an overflowing queue would break. Prints the most notices held without ordinals.
+     - Findings 4 and 16, ``PARK_FULL``
    * - ``+test=l2_reset +seed=10``
      - ``core_rst_n`` after 0 to 15 beats of the second burst of a tile, and twice with write responses outstanding, then a tile that must be written whole. The L2 model restarts with the reset.
      - Finding 5
@@ -109,7 +109,9 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
      - The five counterexamples of the ordering model note, on quads of partition 0 with the shader keeping every quad until the case releases it. ``credit_ticket_mix``: 31 pairs of notices on one pixel, the first returned and given 24 cycles to be written before the second returns, then 30 dependent pairs whose first quads are held, which must all get ordinals. ``count_limit_wrap``: the fourth notice on a pixel must get no ordinals for 80 cycles while three quads are held, and must get them once the first returns. ``park_read_write_collision``: 30 dependents returned behind five held quads fill the park to its last free places, and an independent quad returns 0 to 5 cycles after another. ``park_fill_held_predecessor``: four more dependents then wait without credits. ``release_arrival_same_cycle``: a quad returns 0 to 20 cycles after its predecessor on one pixel, with the lane otherwise idle. Each case ends its tile, whose contents are checked.
      - Ordering model note, section Counterexamples
 
-The eleven runs take 9.7 seconds of Verilator run time together on the RTL, 0.3 to 1.3 seconds each. They also run in the four-state simulator with the same verdicts and no failed assertion.
+All five counterexamples of the ordering model note are cases of ``ordering``. In ``park_fill_held_predecessor`` the wait at the queue head is checked through the credit rules, since a further dependent notice that got ordinals while its predecessors are held would either exceed the credit-ticket bound or carry a clear credit bit.
+
+The eleven runs take 7.7 seconds of Verilator run time together on the RTL, 0.2 to 1.1 seconds each, as the sign-off command builds them. The four-state simulator ran them with the same verdicts and no failed assertion before the park-full case and the whole-quad check were added, and has not run them since.
 
 Checks seen to fail
 -------------------
@@ -179,7 +181,10 @@ Each check was seen to fail once, on a behavioural stand-in of the block with on
      - the RTL before the interface note moved the core reset to the fifth edge
    * - base latched after the first notice
      - ``drain``
-     - the RTL, see the misses
+     - the RTL before the top took the values with each dispatch pair at the pins
+   * - pixels 0 and 1 of a quad with the old state, 2 and 3 with the new
+     - scoreboard alone, fed one quad
+     - tile 0 index 5 quad (0,0) pixel 2: L2 has ..., expected ... or the same pixel of another whole-quad candidate
 
 Questions and assumptions
 -------------------------
@@ -188,15 +193,66 @@ Questions and assumptions
 - A ``core_rst_n`` during a render state write is not covered by the note. The bench expects the write response to arrive and accepts the old or the new state afterwards.
 - The note says that an error response in the same cycle as a clearing write leaves ``L2_ERROR`` set. The pins do not show the cycle in which the slave performs the write, so the bench checks only the windows above.
 - One read at a time is taken to mean that no read address is accepted while read data waits to be accepted.
-- The whole-state rule for returns during a render state write is checked per pixel, not across the pixels of one quad.
+
+Coverage and mutants
+--------------------
+
+Both are measured by the sign-off command on the RTL with all eleven runs of the present bench: the top's mutants by the CI step, the top's coverage by a coverage run, and the partition's figures by one run of design, bench, coverage and mutants. The partition is tested where it stands, and its figures count its four instances as one module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all (bar 26 of 30)
+     - Mutants caught, control (bar 14 of 20)
+   * - ``menorca_pbe``
+     - 100% (992 of 992)
+     - 100% (383 of 383)
+     - 27
+     - 17
+   * - ``pbe_part``
+     - 100% (519 of 519)
+     - 100% (231 of 231)
+     - 27
+     - 20
+
+The first draw at the top, made before the park-full case of ``blocked`` existed, left seven survivors. Two of them set the satisfied bits of a park entry in partition 3 on any release (the whole wakeup condition of one entry and pixel stuck at 1, and ``release_hit`` of entry 11 stuck at 1). Partition 3 had never held a dependent quad in those entries while other quads of it were released, so the park-full case now fills every partition behind held quads. ``release_hit`` is caught since. The stuck wakeup condition was caught while the independent quads used both lanes and both draws, and survives the present draw, in which each partition's independent quads take one lane or both under draw 1. Each parked dependent waits on one pixel only, so the mutant shows only when its entry holds a dependent on its own pixel, which now depends on the order of returns. The remaining survivors stay. The first four rows are the top's and the last three the partition's. All but the last change nothing that the interface note lets the pins show, and the last was not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run fails
+   * - ``stage_buffer``: ``upper_first[0]`` stuck at 0, and ``head_valid[1]`` stuck at 1 in its update
+     - Both change only which of two partitions writes its drained quad into a staging memory first. Every quad has its own staging address, and the tile goes to the L2 once all 256 are staged, so no port sees the order.
+   * - ``ordinal_merge``: ``first_part[0]`` inverted
+     - It changes which partition's ordinals leave first, and the interface note leaves the order between partitions free.
+   * - ``menorca_pbe``: ``status_clear_seen`` inverted in the clear strobe of ``L2_ERROR``
+     - The clear lands one ``core_clk`` cycle later. Only an error response in that very cycle would show it, and the pins do not show the cycle in which the slave performs the write.
+   * - ``return_steer``: the lane mark of a render state write counts down without pops
+     - The early write reaches only quads that entered the lane after the ``RS_WRITE`` data transfer, for which either state is allowed. The request takes several cycles to reach the core logic, and the lanes pop too quickly for an older quad to be left. The park-full case backs up lane 0 alone, lane 1 alone and both under draw 1 while draw 1 is rewritten, without a failure.
+   * - ``clock_gate`` of dispatch count word 50: clock inverted at the cell
+     - The word takes its new count half a cycle early. Every reader registers it at the next rising edge, and the notice that follows on the same word takes the written count by its bypass anyway.
+   * - ``part_blend_pipe``: test registers loaded in every cycle, not only after an issue
+     - They are read only in the two cycles after an issue, in which the issued entry and its fields cannot change, so the extra loads take the same values.
+   * - ``age_matrix``: one order bit of entry 19 against one older entry stuck at 1 where entry 19's select reads it
+     - Only the case in which these two entries are the two oldest ready entries at one grant shows it, as two entries issued at once. The park-full case wakes four entries with one release, but the runs never make this pair the oldest two.
+
+CI runs the mutants of the top since the bench passes on the RTL. The CI step (lock, design, bench and mutants, three jobs) took 19 minutes 48 seconds on a shared machine, nearly all of it in the mutant check (1,185 seconds), so CI as a whole will exceed its aim of 20 minutes.
+
+No line or branch of either level is uncovered. The last one reached was the clamp of increment and clamp at a stencil of 255, which ``pixel_ops`` now meets by clearing the stencil to 255.
 
 Misses
 ------
 
-- **Latch point of ``FB_BASE`` and the clear values, RTL.** A tile whose first notice is taken from the pins while partition 0's queue is held up takes the ``FB_BASE`` written after that transfer (``+test=drain +seed=5``, cycle 9114: tile 14, index 25, written at ``0x40019000`` where ``0x30019000`` is expected). The same happens with a lone ``cfg_rst_n`` 18 cycles after a tile's first notice under random traffic (``+test=resets +seed=23``, cycle 6996: index 104 written at ``0x00068000``, expected ``0x05268000``). The interface note, section Tile sequencing, latches the values when the first notice of the tile is taken from the pins, and says that a lone ``cfg_rst_n`` affects only tiles that start later. The RTL appears to latch them when the notice leaves its queue.
 - The return-to-write bound of 14 cycles is measured by the latency script, not by the bench.
 - Scan is not exercised: ``scan_en`` is held low.
-- ``PARK_FULL`` is never required to be set, and the exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked.
+- ``PARK_FULL`` is never required to be set. The park is full for at most one cycle, because the credits keep two entries free or held by ready quads, and a ready entry issues at the next slot boundary. The interface note gives no latency for the live bit, so a read need not see it. The park-full case fills the park in every partition, and ``PARK_FULL`` must still read clear whenever fewer than ``PARK_DEPTH`` quads of the partition can be parked.
+- The partition's input register never holds its quad. A park write waits at most two cycles (the full cycle and the port read after an issue), and a place freed by a write reaches the top and brings the next quad four cycles later, so three quads never wait in the partition at once. In the park-full case both skid places fill, and the input register then moves its quad on.
+- The exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked, since the interface note gives none. The bench allows 8 cycles.
 - The B stepping's arbiter rule and sticky park-full bit are not tested here.
 - The ordering model's ``release_arrival_same_cycle`` expects the quad to be written within the latency bound, which the pins do not show. The run checks that it is written and in order.
-- Coverage and mutants have not been measured.
