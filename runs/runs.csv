@@ -28,3 +28,4 @@ part_pins,2026-12-23,741d84d,pbe_part,routed and filled,0.050,0.000,0.013,13,106
 part_bank_access,2026-12-23,afc550e,pbe_part,whole sign-off run,0.063,0.000,0.012,,0,11342
 part_signoff,2026-12-23,deef996,pbe_part,whole sign-off run,0.025,0.000,0.012,8,0,11370
 route_signoff_layout,2026-12-23,019e917,menorca_pbe,routed and filled,0.000,0.000,0.000,5198,0,94224
+part_signoff_pass,2026-12-23,16809b5,pbe_part,whole sign-off run (SIGNOFF PASS),0.025,0.000,0.012,8,0,11370
