@@ -18,9 +18,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Coverage joins at RTL freeze.
+# Coverage and mutants hold the frozen RTL to the bench.
 ci-signoff:
-	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(B)/signoff-c-ci
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(B)/signoff-c-ci
 
 # Constraints of each level against its limits: the partition on its placed DEF, the top on
 # its synthesized netlist.
