@@ -141,3 +141,11 @@ Floorplan and clocking
 ----------------------
 
 The floorplan note derives the outlines. A partition's core is the synthesized cell area with scan flops, 3% of spares, the taps and its five macros at 53% utilization, in a 1 by 1.5 rectangle (about 115 x 173 um at 32 entries). The park macro stands on the west edge in MY and the four banks on the east edge in R0, and every port is on the south edge. The four partitions stand in a row with 10 um channels above a strip that holds the pin registers, queues, steering registers and render state copies. The staging memories and the AXI4 master stand in a column east of ``u_part3``. The clocking note gives the trees. ``core_clk`` enters at the middle of the south edge, and each partition's clock pin is driven early by the partition's own insertion delay, so that registers on both sides of every boundary are clocked within 30 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 671e1ad, the last RTL change, which took a tile's ``FB_BASE`` and clear values at the pins after the testbench's ``drain`` run failed on the earlier latch point. Later RTL changes must cite the report, review finding or failing test that asks for them. The outlines follow from the frozen RTL:
+
+- Partition: core 115.3 x 173.1 um (die 117.5 x 175.2 um), from its synthesized area with scan flops, 3% of spares, taps and its five macros at 53% utilization in a 1 by 1.5 rectangle.
+- Top: core 563.3 x 240.0 um, from the row of four partitions with 10 um channels, a 10 um west channel, the 53.4 um staging column, and a 64.8 um strip that holds the 46.8 um render state copies with 17 um of rows above them.
