@@ -43,19 +43,21 @@ Top
 The top's ``core_clk`` tree drives the four partitions' clock pins and about 8,700 registers of its own. A partition's timing view gives its clock tree delay from its pin to its registers (``min_clock_tree_path`` and ``max_clock_tree_path``), and the tree builder counts it as the insertion delay of that sink. Each partition pin is therefore driven early by that delay, so that the partition's registers and the top's registers on each boundary are clocked together.
 
 ========================================== =================
-Figure (slow corner, routed and extracted) Value
+Figure (sign-off, extracted)               Value
 ========================================== =================
 Partition clock tree delay in its view     252 to 342 ps
-Arrival at the partition clock pins        129 to 140 ps
-Mean arrival at the top's port registers   447 ps
-Port registers, farthest from their mean   16 ps
+Arrival at the partition clock pins        129 to 140 ps (flow)
+Mean arrival at the top's registers, SS    449 ps
+Skew at the top's registers                28 ps
+Port registers, farthest from their mean   14 ps
+Clock slew at the registers, TT            30 ps
 ========================================== =================
 
-These are the flow's figures on the routed top. With the partition's own mean arrival of about 300 ps, the registers on the two sides of each boundary are within about 15 ps of each other. Flat timing across both levels has not been run yet, and will give the figure that counts.
+With the partition's own mean arrival of about 300 ps, the registers on the two sides of each boundary are within about 15 ps of each other. Flat timing across both levels has not been run yet, and will give the figure that counts.
 
 ``cfg_clk`` arrives on its own port, aligned with ``core_clk`` at the pins, and is timed as a divided clock of it. Its tree of about 450 sinks is short (about 160 ps), while the ``core_clk`` tree waits for the partitions. The flow therefore puts ``BUFx12`` cells in series at the root of ``cfg_clk`` until the mean arrival of its registers is within half a buffer's delay of the ``core_clk`` registers. Ten were needed on the present floorplan (464 ps against 457 ps at placement), and the mean arrival of the ``cfg_clk`` port registers is 450 ps once routed.
 
-Hold is repaired three times at the top: after the tree (2,234 cells, most on the shader and dispatch inputs, whose minimum delay is 0 from the mean clock arrival), on global routes to just under 0 without padding (834 cells), and on extracted wires after detailed routing with the margin of 2 ps (1,118 cells).
+Hold is repaired three times at the top: after the tree (2,234 cells, most on the shader and dispatch inputs, whose minimum delay is 0 from the mean clock arrival), on global routes to just under 0 (1,837 cells), and on extracted wires after detailed routing with the margin of 2 ps (923 cells). Sign-off reads the worst hold slack as 6.5 ps at the fast corner.
 
 Scan shift
 ----------

@@ -125,7 +125,7 @@ The copies and their halo take the lower 48 um of the strip. The rows above them
 
 We routed strips of 59.4, 64.8 and 70.2 um globally. All three ended within the free tracks, with 2,100 to 3,200 tracks taken from the router's reserve, which is within the spread of repeated runs. At 59.4 um the tightest place, at copy 1's pin edge, reached 121% of what detailed routing fills, against 108 to 111% at 64.8 um. We keep 64.8 um (240 rows).
 
-The top's own cells (about 6,000 um2 with the taps) fill about 13% of the core that the partitions and the SRAMs leave.
+The top's own cells (about 6,100 um2 with the taps) fill about 13% of the core that the partitions and the SRAMs leave.
 
 Pins
 ~~~~
@@ -170,9 +170,9 @@ Step                                  Cells     Added
 Synthesis                             20,922    8,734 registers among them
 Global placement                      24,578    repeaters from timing-driven placement
 Detailed placement                    26,114    1,148 spare cells, repair and port buffers
-Clock tree                            28,942    clock buffers, 2,234 hold cells and 17 port buffers
-Global routing                        31,348    1,726 slew repeaters and 834 hold cells
-Detailed routing                      32,468    1,118 hold cells on extracted wires
+Clock tree                            28,957    clock buffers, 2,234 hold cells and 32 port buffers
+Global routing                        32,205    1,689 slew repeaters and 1,837 hold cells
+Detailed routing                      33,132    923 hold cells on extracted wires
 ===================================== ========= ==============================================
 
 =================================================== =========
@@ -181,14 +181,14 @@ Kind, routed                                        Cells
 Logic from synthesis                                11,901
 Registers, clock gates and spare flops              8,936
 Repeaters for setup                                 3,793
-Hold cells                                          4,032
-Repeaters for slew                                  2,145
+Hold cells                                          4,716
+Repeaters for slew                                  2,110
 Spare gates and ties                                1,003
 Clock buffers                                       588
-Port buffers                                        68
+Port buffers                                        83
 =================================================== =========
 
-This is 32,468 cells against the 24,000 of the limits. Synthesis alone gives 20,922, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold without padding on global routes about 6,000, and keeping the smallest buffers and inverters out of repair about 2,000.
+This is 33,132 cells against the 24,000 of the limits. Synthesis alone gives 20,922, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold on global routes to just under 0 another 4,000 to 6,000, and keeping the smallest buffers and inverters out of repair about 2,000. Hold cells still vary by about 1,000 from run to run, because the repair on global routes keeps some slack in hand for the wires to come.
 
 Power grid
 ~~~~~~~~~~

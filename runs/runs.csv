@@ -29,3 +29,4 @@ part_bank_access,2026-12-23,afc550e,pbe_part,whole sign-off run,0.063,0.000,0.01
 part_signoff,2026-12-23,deef996,pbe_part,whole sign-off run,0.025,0.000,0.012,8,0,11370
 route_signoff_layout,2026-12-23,019e917,menorca_pbe,routed and filled,0.000,0.000,0.000,5198,0,94224
 part_signoff_pass,2026-12-23,16809b5,pbe_part,whole sign-off run (SIGNOFF PASS),0.025,0.000,0.012,8,0,11370
+route_signoff_outputs,2026-12-23,92a463e,menorca_pbe,routed and filled,0.056,0.000,0.007,4775,0,94326

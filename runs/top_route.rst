@@ -57,20 +57,48 @@ Figure                         Plan           Copies at      Crosstalk      Long
                                               channels       cures off      open           on routes      repeaters
 ============================== ============== ============== ============== ============== ============== ==============
 Strip (um)                     55.08          70.2           70.2           64.8           64.8           64.8
-Tracks over reserve, first     56,233 (fails) 2,820          2,131          4,836          5,103          5,198
+Tracks over reserve, first     56,233 (fails) 2,820          2,131          4,836          5,103          4,775
 Edges short of tracks          6,301          0              0              0              0              0
-Tightest place                 265%           107%           108%           108%           109%           110%
+Tightest place                 265%           107%           108%           108%           109%           113%
 Markers after detailed route                                                0              0              0
-Setup WNS, slow (ps)           -79            -176           -175           0              +40            +33
-Hold WNS, fast (ps)                                                         0              +12            +6
-Cells                                         51,336         40,798         35,498         34,264         32,468
+Setup WNS, slow (ps)           -79            -176           -175           0              +40            +34
+Hold WNS, fast (ps)                                                         0              +12            +9
+Cells                                         51,336         40,798         35,498         34,264         33,132
 ============================== ============== ============== ============== ============== ============== ==============
 
-Slack is the flow's, on placement estimates up to global routing and on extracted wires once routed. The first three columns stop at global routing. The plan's column is the earlier record (runs/top_global_route.rst). The last column is the layout handed to sign-off, which also buffers the 17 inputs that reach a register or a partition pin directly after hold repair.
+Slack is the flow's, on placement estimates up to global routing and on extracted wires once routed. The first three columns stop at global routing. The plan's column is the earlier record (runs/top_global_route.rst). The last column is the layout handed to sign-off, which also buffers the 32 ports that meet a register or a partition pin directly after hold repair.
+
+Sign-off
+--------
+
+``signoff run signoff/menorca_pbe.toml --only slack,electrical,clocks,placement,routing`` passed every item of the five checks on the last layout. Each check still fails one item, because the pending list holds a row for it under which nothing fails any more::
+
+  FAIL  routing      6 of 7 items passed, 1235 s
+          fail pending/*: nothing fails under the pending row menorca_pbe:routing: remove the row
+  figures: ... cell_area_um2=5761.7 wire_length_um=1.0924e+06 period_ns=1.176 setup_slack_ns=0.0557 hold_slack_ns=0.006545
+
+A run on the layout before the output buffers failed one electrical item, ``port_buffers: 14 ports meet logic with no buffer or pad between: scan_out[0], ...``, the partitions' scan outputs, which the flow now buffers with the inputs.
+
+======================================== ===============
+Figure (sign-off)                        Value
+======================================== ===============
+Setup slack, func, SS / TT / FF          +56 / +175 / +237 ps
+Setup slack, shift, SS                   +1.07 ns
+Hold slack, func, FF / SS / TT           +6.5 / +25 / +14 ps
+Clock skew, port skew                    28 ps, 14 ps
+Clock slew at the registers              30 ps
+Router markers                           0
+Wire length                              1.09 m (M6 312 mm, M4 254 mm, M2 156 mm)
+Vias                                     533,697
+Placed cells                             33,132
+======================================== ===============
+
+Slack through the SRAMs rests on their typical views and is an estimate. The partitions are timed by their views, not flat.
 
 What failed or went unchecked
 -----------------------------
 
 - The run with long nets on M4 to M7 reached no marker, but a later rerouting step of the router ran on one thread for over nine minutes and we stopped it.
 - Global routing still uses about 5,000 tracks of its 25% reserve, all within free tracks.
-- The top has 32,468 cells against the limit of 24,000 (see the floorplan note).
+- DRC, LVS, antennas, the power grid, IR drop, flat timing and the other checks of a whole sign-off run were not run on the top.
+- The top has 33,132 cells against the limit of 24,000 (see the floorplan note).
