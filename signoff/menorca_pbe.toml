@@ -65,3 +65,13 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift every flop behind the synchronizers takes its scan input, so the reset reaches no capture"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "l2_awlen"]
+reason = "the register slave answers every access with OKAY, and every L2 burst has 16 beats, as the interface note specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the interface note ignores address bits 1 and 0"
