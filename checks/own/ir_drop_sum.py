@@ -6,22 +6,29 @@ import sys
 LIMIT_PCT = 2.5
 
 
-# A level's drop per rail comes from the items of its ir check where they carry a value, and
-# otherwise from its ir_drop_pct figure, the worst rail, which then stands for every rail.
+# A level's drop per rail comes from the items of its ir check, whose text opens with the
+# percentage, and otherwise from its ir_drop_pct figure, the worst rail, which then stands for
+# every rail. The check's figures hold a value each, the report's figures a bare number.
 def level_drops(path):
     with open(path) as handle:
         report = json.load(handle)
     check = report.get("checks", {}).get("ir", {})
-    figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    figure = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
+    if figure is None:
+        figure = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):
         raise ValueError(f"{path} has no ir_drop_pct figure")
     rails = {}
     for item in check.get("items", []):
         match = re.fullmatch(r"drop/(\w+)", str(item.get("name", "")))
-        value = item.get("value")
-        if match and isinstance(value, (int, float)):
-            rails[match.group(1)] = float(value)
-    return float(figure), rails, report.get("verdict", "unknown")
+        if not match:
+            continue
+        value = re.match(r"\s*([0-9.]+)\s*%", str(item.get("text", "")))
+        if not value:
+            raise ValueError(f"{path} item {item.get('name')} gives no percentage")
+        rails[match.group(1)] = float(value.group(1))
+    verdict = report.get("verdict", "unknown")
+    return float(figure), rails, verdict
 
 
 def main():
