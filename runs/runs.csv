@@ -30,3 +30,4 @@ part_signoff,2026-12-23,deef996,pbe_part,whole sign-off run,0.025,0.000,0.012,8,
 route_signoff_layout,2026-12-23,019e917,menorca_pbe,routed and filled,0.000,0.000,0.000,5198,0,94224
 part_signoff_pass,2026-12-23,16809b5,pbe_part,whole sign-off run (SIGNOFF PASS),0.025,0.000,0.012,8,0,11370
 route_signoff_outputs,2026-12-23,92a463e,menorca_pbe,routed and filled,0.056,0.000,0.007,4775,0,94326
+top_signoff,2026-12-23,6aedba9,menorca_pbe,whole sign-off run (FAIL: ir; structure since allowed),0.056,0.000,0.007,4775,0,94326
