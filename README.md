@@ -2,28 +2,36 @@
 
 Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 at 850 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`.
 
-![Routed partition](doc/images/pbe_part_routed.png)
+![Routed top level: four partitions over the strip, with the staging column at the east end (cell density)](doc/images/menorca_pbe_routed.png)
 
-The design is **not signed off**. The partition is routed and meets setup and hold. The top level is placed and has a clock tree, but its global route still overflows. The open items are listed in `signoff/pending` and below.
+**Status.** The design is **not signed off**. The partition passes its whole sign-off run (SIGNOFF PASS). The top level is routed with no router marker and meets setup and hold flat across both levels, but its whole sign-off run fails static IR drop (1.53% against its 1.0% share) and its spare cells are 2.66% of cell area against 3%. The open items stand in `signoff/pending`. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
+Figures come from the runs named, on the layouts built at the commits given. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| `core_clk` setup at SS, 5% OCV, 35 ps | slack >= 0 | partition +37 ps; top not routed | partition sign-off `--only slack` (runs/partition_route.rst), commit 48499ff |
-| Hold at FF, 8 ps | slack >= 0 | partition +9 ps | same run |
-| Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload`, commit 671e1ad |
-| Shaded return to color write | <= 14 cycles | 13 at worst (RTL, 80 cases) | own latency check (doc/own_checks.rst) |
-| Partition outline | 1.5:1, 53% | 1.501, 53.1% at placement | floorplan check, commit 6bb6192 |
-| Channels between partitions | <= 12 um | 10.04 um | own physical check |
-| SLVT share | <= 32% of cells | partition 1.9%, top 3.2% | own physical check |
-| Spare cells | 3% of cell area | partition 2.81% routed, top 2.96% placed | own physical check |
-| Static IR drop | 1.5% + 1.0% per rail | not measured | |
-| Cells | 27,000 a partition, 12,000 top (estimates) | partition 37,842 synthesized, 49,039 routed; top 20,989 synthesized | runs/first_synthesis.rst |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run at 16809b5 (runs/partition_signoff_pass.rst) |
+| Sign-off, top | SIGNOFF PASS | fails `ir`; `structure` failed on two unlisted allowances, since added | whole run at 6aedba9 (runs/top_signoff.rst) |
+| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +25 ps, top +56 ps, flat +17.5 ps | sign-off runs above; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +12 ps, top +6.5 ps, flat +5.0 ps | same |
+| `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
+| Port budgets and port skew | as the limits | met; port skew partition 9 ps, top 14 ps | sign-off `sdc`, `clocks` |
+| Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
+| Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check |
+| Pins | south and west, in the neighbours' order | 1,194 south pins in map order | own pin order check |
+| Partition outline | 1.5:1, 53% | 1.501, 53.1% at placement (57.3% routed) | floorplan check; sign-off `placement` |
+| Channels between partitions | <= 12 um | 10.04 um at most | own physical check |
+| SLVT share | <= 32% of cells | partition 1.5%, top 3.5% | own physical check |
+| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.35%, top 1.53% (fails) | sign-off `ir` at both levels |
+| Spare cells | 3% of cell area | partition 3.14%, top 2.66% (fails) | own physical check on the routed layouts |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 27 and 17, partition 27 and 20 | sign-off `coverage`, `mutants` |
+| Cells | about 27,000 a partition and 12,000 at the top | partition 38,018 synthesized, 48,568 placed; top 20,922 synthesized, 33,132 placed | sign-off `size`, `placement` |
 
-`PARK_DEPTH` is 32, the smallest allowed, because it comes nearest to the partition's cell estimate (runs/first_synthesis.rst).
+`PARK_DEPTH` is 32, the smallest allowed, because it comes nearest the partition's cell estimate (runs/first_synthesis.rst). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the recorded sign-off figures.
 
-## Layout of the repository
+## Repository
 
 | Path | Contents |
 |---|---|
@@ -33,17 +41,17 @@ The design is **not signed off**. The partition is routed and meets setup and ho
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage, per-level settings and the neighbours' pin maps |
-| `tools/` | the tools' command lines, the synthesis script and their versions (see `tools/README.rst`) |
-| `checks/` | the project's own checks (floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR sum) |
+| `tools/` | the tools' command lines, the synthesis script and the tool versions (`tools/README.rst`) |
+| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels |
 | `signoff/`, `designs/` | sign-off configuration, the specification's locked limits and the pending list |
-| `doc/` | the plan (specification), interface, partition and top notes, floorplan, clocking, constraints, verification, design review, integration notes |
+| `doc/` | the plan (the specification), interface, partition and top notes, floorplan, clocking, constraints, verification, own checks, ordering model, design review and integration notes |
 | `runs/` | the run table and the records of deciding runs |
 
 ## Use
 
-Required tools: the installed `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
+Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command: sign-off of lock, design and bench, the partition through global placement with its flow checks and an equivalence proof, early constraint runs of both levels and the floorplan check.
-- `make flow` runs both levels through detailed placement; `make route` and `make handoff` go on to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/`.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It took about 23 minutes before coverage joined it.
+- `make flow` runs both levels through detailed placement, and `make route` and `make handoff` go on to GDS and the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/handoff/`.
 - `make signoff` rebuilds both levels and runs the whole sign-off of the partition, then of the top, then the own checks.
-- `make own` runs the own checks, `make model` the Murphi models (outside CI; needs Debian's `rumur`).
+- `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
