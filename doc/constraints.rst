@@ -27,7 +27,7 @@ Modes
 Top ports
 ---------
 
-Delays count from the mean clock arrival at the port registers. The SDC takes the reference register from the sign-off helper (``at_mean_arrival``), which gives the bare clock before the tree is built. Every minimum delay is 0. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
+Delays count from the mean clock arrival at the port registers. The SDC takes the reference register from the sign-off command's SDC procedure (``at_mean_arrival``), which gives the bare clock before the tree is built. Every minimum delay is 0. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
 
 ======================================= ============ ============ ============
 Ports                                   Clock        ``func``     ``shift``
