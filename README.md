@@ -51,7 +51,7 @@ Figures come from the runs named, on the layouts built at the commits given. Pow
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It took about 23 minutes before coverage joined it.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It took about 22 minutes in a clean clone.
 - `make flow` runs both levels through detailed placement, and `make route` and `make handoff` go on to GDS and the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/handoff/`.
 - `make signoff` rebuilds both levels and runs the whole sign-off of the partition, then of the top, then the own checks.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
