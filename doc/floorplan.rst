@@ -196,16 +196,18 @@ Power grid
 The top routes on M1 to M7.
 
 - M1 and M2 rails follow the rows, and M5 straps (as in the partition) cover the strip, the channels and the column.
-- M6 straps of 0.288 um and M7 straps of 0.544 um, each as a VDD and VSS pair every 10.8 um, run over the whole die. The supply pins are the M7 straps.
+- M6 straps of 0.288 um as a VDD and VSS pair every 10.8 um, and M7 straps of 0.288 um as a pair every 2.7 um, run over the whole die. The supply pins are the M7 straps.
 - The M6 straps join each partition's M5 straps where they cross, and the top's M5 straps pick up the M4 rails of its four SRAMs.
 - Vias between M6 and M7 use a cut pitch of 0.08 um.
+
+Each partition draws 57 mA (39.9 mW at 0.7 V), which the IR drop analysis takes from its M5 straps at the row through its middle. From there the current rises to the M6 strap of that row and runs along it to the nearest M7 strap, so the length of that run sets most of the drop. With M7 every 10.8 um it was up to 4.6 um, and the drop was 1.53% against the top's 1.0%, worst in ``u_part3``. With M7 every 2.7 um no run is longer than 1.35 um, and an M7 strap lies on either side. M6 keeps its width and pitch because the strip's routing depends on M6 (runs/top_grid.rst).
 
 Clock
 -----
 
 ``core_clk`` and ``cfg_clk`` enter at the middle of the south edge, between the two halves of the shader pins. From there the clock reaches the four partitions' clock pins and the staging column over similar distances. The trees, their buffers and their figures are described in the clocking note.
 
-The top's spare cells are laid out in the same way, 3% of its own cell area, on a grid over the strip, the channels and the column, with the large cluster at the centre of the CSR block.
+The top's spare cells are laid out in the same way, on a grid over the strip, the channels and the column, with the large cluster at the centre of the CSR block. They are sized at 3% of the top's own cell area at placement plus 18% for the cells added later (about 16% on the routed top), which leaves about 3.1% of the routed cell area.
 
 Scan
 ----

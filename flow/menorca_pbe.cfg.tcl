@@ -34,12 +34,16 @@ set west_pin_patterns {scan_in* scan_out* scan_en csr_*}   ;# scan from the sout
 # POWER GRID
 # Straps as width, spacing, pitch and offset in um. M6 and M7 run over the whole die and the
 # supply pins are on M7.
+# Each partition's current rises from its M5 straps to the M6 strap through its middle and runs
+# along M6 to the nearest M7 strap. With M7 every 10.8 um that run was up to 4.6 um and the drop
+# read 1.53%. M7 every 2.7 um keeps it under 1.35 um, while M6 keeps its width for the strip's
+# routing.
 set rail_width 0.018
 set strap_layers {M5 M6 M7}
 set straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 10.8 1.0}
-  M7 {0.544 0.128 10.8 2.0}
+  M7 {0.288 0.096 2.7 1.0}
 }
 set boundary_strap_layers {M6 M7}
 set cut_pitches {M6-M7 {0.08 0.08}}
@@ -76,6 +80,7 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_row_width 4.0
 set spare_macro_gap 2.0
+set spare_growth 0.18                ;# cell area added after global placement, 16% on the routed top
 set spare_anchors {csr u_csr* large}
 set spare_macro_sides {}
 
