@@ -4,7 +4,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions over the strip, with the staging column at the east end (cell density)](doc/images/menorca_pbe_routed.png)
 
-**Status.** The design is **not signed off**. The partition passes its whole sign-off run (SIGNOFF PASS). The top level is routed with no router marker and meets setup and hold flat across both levels, but its whole sign-off run fails static IR drop (1.53% against its 1.0% share) and its spare cells are 2.66% of cell area against 3%. The open items stand in `signoff/pending`. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** The design is **not signed off**. The partition passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run (commit 6aedba9) passed 27 checks and failed two: `structure`, on constant outputs and unread address bits that the interface specifies and that are now listed as allowed (a `structure` run since passes), and `ir`, at 1.53% against the top's 1.0% share. The top was then rebuilt from its power grid with M7 straps every 2.7 um and larger spare allowance (commit d913f06): on that layout `ir` reads 0.60%, and grid, routing, slack, electrical, clocks and power pass, but no whole run has been made on it yet, so its DRC, LVS, gate-level and equivalence checks are from the earlier layout. `signoff/pending` lists no miss. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
@@ -13,9 +13,9 @@ Figures come from the runs named, on the layouts built at the commits given. Pow
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run at 16809b5 (runs/partition_signoff_pass.rst) |
-| Sign-off, top | SIGNOFF PASS | fails `ir`; `structure` failed on two unlisted allowances, since added | whole run at 6aedba9 (runs/top_signoff.rst) |
-| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +25 ps, top +56 ps, flat +17.5 ps | sign-off runs above; own flat timing |
-| Hold, 8 ps, fast corner | slack >= 0 | partition +12 ps, top +6.5 ps, flat +5.0 ps | same |
+| Sign-off, top | SIGNOFF PASS | 27 of 29 at 6aedba9, failing `ir` and `structure`; both fixed since, no whole run on the rebuilt top yet | runs/top_signoff.rst, runs/top_grid.rst |
+| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +25 ps, top +29 ps (rebuilt), flat +17.5 ps (before the rebuild) | sign-off runs above; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +12 ps, top +6.8 ps (rebuilt), flat +5.0 ps (before the rebuild) | same |
 | `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
 | Port budgets and port skew | as the limits | met; port skew partition 9 ps, top 14 ps | sign-off `sdc`, `clocks` |
 | Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
@@ -23,11 +23,11 @@ Figures come from the runs named, on the layouts built at the commits given. Pow
 | Pins | south and west, in the neighbours' order | 1,194 south pins in map order | own pin order check |
 | Partition outline | 1.5:1, 53% | 1.501, 53.1% at placement (57.3% routed) | floorplan check; sign-off `placement` |
 | Channels between partitions | <= 12 um | 10.04 um at most | own physical check |
-| SLVT share | <= 32% of cells | partition 1.5%, top 3.5% | own physical check |
-| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.35%, top 1.53% (fails) | sign-off `ir` at both levels |
-| Spare cells | 3% of cell area | partition 3.14%, top 2.66% (fails) | own physical check on the routed layouts |
+| SLVT share | <= 32% of cells | partition 1.5%, top 2.9% | own physical check |
+| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.35%, top 0.60% (1.53% before the rebuild), 0.94% summed | sign-off `ir` at both levels; own IR sum |
+| Spare cells | 3% of cell area | partition 3.14%, top 3.12% (2.66% before the rebuild) | own physical check on the routed layouts |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 27 and 17, partition 27 and 20 | sign-off `coverage`, `mutants` |
-| Cells | about 27,000 a partition and 12,000 at the top | partition 38,018 synthesized, 48,568 placed; top 20,922 synthesized, 33,132 placed | sign-off `size`, `placement` |
+| Cells | about 27,000 a partition and 12,000 at the top | partition 38,018 synthesized, 48,568 placed; top 20,922 synthesized, 34,368 placed | sign-off `size`, `placement` |
 
 `PARK_DEPTH` is 32, the smallest allowed, because it comes nearest the partition's cell estimate (runs/first_synthesis.rst). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the recorded sign-off figures.
 
