@@ -14,8 +14,8 @@ Figures come from the runs named, on the layouts built at the commits given. Pow
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run at 16809b5 (runs/partition_signoff_pass.rst) |
 | Sign-off, top | SIGNOFF PASS | 27 of 29 at 6aedba9, failing `ir` and `structure`; both fixed since, no whole run on the rebuilt top yet | runs/top_signoff.rst, runs/top_grid.rst |
-| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +25 ps, top +29 ps (rebuilt), flat +17.5 ps (before the rebuild) | sign-off runs above; own flat timing |
-| Hold, 8 ps, fast corner | slack >= 0 | partition +12 ps, top +6.8 ps (rebuilt), flat +5.0 ps (before the rebuild) | same |
+| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +25 ps, top +29 ps, flat +2.0 ps (rebuilt top) | sign-off runs above; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +12 ps, top +6.8 ps, flat +11.5 ps (rebuilt top) | same |
 | `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
 | Port budgets and port skew | as the limits | met; port skew partition 9 ps, top 14 ps | sign-off `sdc`, `clocks` |
 | Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
