@@ -84,3 +84,8 @@ macro_mw.fakeram_256x128 = 2.5
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 7.8
+
+# Outline at RTL freeze: four partitions in a row with plain channels, the strip and the staging column
+[[goal]]
+figure = "die_area_um2"
+max = 137000

@@ -28,3 +28,8 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram7_64x256 = 2.5
+
+# Outline at RTL freeze: the partition's area at 53% utilization in a 1.5:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 20600
