@@ -23,6 +23,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+
+# SPARE SHARE
+# This hold repair is the last step that adds cells, so the spares are made up here to their
+# share of the final cell area.
+source [file join [file dirname [info script]] spare_topup.tcl]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/$stage.drc.rpt -bottom_routing_layer $min_routing_layer \

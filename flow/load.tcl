@@ -75,6 +75,10 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
 proc instances_of {masters} {
   set found {}
   foreach inst [$::block getInsts] {

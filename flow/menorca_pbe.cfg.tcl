@@ -81,6 +81,8 @@ set spare_clock core_clk
 set spare_row_width 4.0
 set spare_macro_gap 2.0
 set spare_growth 0.18                ;# cell area added after global placement, 16% on the routed top
+set spare_final_share 0.032          ;# made up after the last repair, 0.2 points above the specification's share
+set spare_topup_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
 set spare_anchors {csr u_csr* large}
 set spare_macro_sides {}
 

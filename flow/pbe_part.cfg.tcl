@@ -72,6 +72,8 @@ set spare_clusters {
          SDFHx1_ASAP7_75t_R 5}
 }
 set spare_growth 0.10                ;# cell area added after global placement, 8% on the routed partition
+set spare_final_share 0.032          ;# made up after the last repair, 0.2 points above the specification's share
+set spare_topup_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_row_width 4.0

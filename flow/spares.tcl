@@ -4,10 +4,6 @@ set db [ord::get_db]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
-proc master_area {master} {
-  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
 proc cluster_area {kind} {
   set area 0.0
   dict for {name count} [dict get $::spare_clusters $kind] {
