@@ -37,9 +37,14 @@ set_input_delay {*}$outside -max 750 [get_ports quad_control*]
 set_input_delay {*}$outside -min 0 [get_ports quad_control*]
 
 # Outputs to top registers in the strip
-set link_outputs [get_ports -filter "direction == output" {note_free ord_* quad_free buf_drained* park_full scan_out*}]
+set link_outputs [get_ports -filter "direction == output" {note_free ord_* quad_free buf_drained* park_full}]
 set_output_delay {*}$outside -max 600 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
+
+# Chain ends run straight to the top's scan pins, whose own budget is 590 ps, so the partition
+# keeps 276 ps after its mean clock arrival and leaves the rest to the top's wires and buffers.
+set_output_delay {*}$outside -max 900 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Drained quads travel to the staging column at the east end
 set drain_outputs [get_ports -filter "direction == output" drain_*]

@@ -15,6 +15,11 @@ modes = ["func"]
 input_ns = [0.0, 0.750]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
 name = "drain_*"
 modes = ["func"]
 output_ns = [0.0, 0.700]
