@@ -1,15 +1,19 @@
 B ?= build
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 # WHOLE SIGN-OFF
 # The partition runs first and whole, because the top's levels check reads its report from the
-# default folder. Every step runs even when an earlier one fails, and the last line counts them.
+# default folder. The top is built meanwhile, since it needs only the partition's views. Every
+# step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe own
 
 .PHONY: signoff signoff-pbe_part signoff-menorca_pbe
-signoff: handoff
-	@passed=0; failed=0; \
+signoff: pbe_part-handoff
+	@$(MAKE) --no-print-directory menorca_pbe-handoff > $(B)/menorca_pbe_build.log 2>&1 & build=$$!; \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
+	  if [ $$step = signoff-menorca_pbe ] && ! wait $$build; then tail -20 $(B)/menorca_pbe_build.log; fi; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=failed; fi; \
 	  echo "== $$step $$result"; \
@@ -18,7 +22,7 @@ signoff: handoff
 	test $$failed -eq 0
 
 signoff-pbe_part: pbe_part-handoff
-	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-menorca_pbe: menorca_pbe-handoff
-	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
