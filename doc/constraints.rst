@@ -62,12 +62,14 @@ Link                     Dir   Budget  Top's part (estimate) Partition's share
 from top registers       in    600 ps  360 ps                541 ps
 control word             in    750 ps  540 ps                391 ps
 to top registers         out   600 ps  300 ps                541 ps
+chain ends               out   900 ps  586 ps                241 ps
 drained quads            out   700 ps  442 ps                441 ps
 ======================== ===== ======= ===================== ==================
 
 - Inputs from top registers are ``part_rst_n``, ``note_*``, ``ord_free``, the ``quad_*`` inputs but ``quad_control``, ``clear_value``, ``stage_free``, ``drain_free`` and the scan inputs. The top's part is a clock to QN and up to 300 um of wire.
 - The control word is ``quad_control``. The top's part is the derated read (240 ps), about 100 ps of decode and lane mux, and up to 250 um from the render state copies to the farthest partition.
-- Outputs to top registers are ``note_free``, ``ord_*``, ``quad_free``, ``buf_drained``, ``park_full`` and ``scan_out``. The top's part is up to 300 um of wire and a setup time.
+- Outputs to top registers are ``note_free``, ``ord_*``, ``quad_free``, ``buf_drained`` and ``park_full``. The top's part is up to 300 um of wire and a setup time.
+- Chain ends are the ``scan_out`` outputs. They run to the top's own ``scan_out`` pins without a register, and the top's budget for those pins is 590 ps, so the two budgets must add up within one cycle. The top's part is the 586 ps that its pin budget leaves, of which the wire from the partition pin to the south edge took 293 ps on the first routed top. Flat timing found the earlier split, 600 ps like the other outputs, only 2 ps from a miss on ``scan_out[42]``, because it gave each level most of the cycle.
 - Drained quads are the ``drain_*`` outputs. The top's part is about 480 um across the partition row to the staging column east of ``u_part3``, and a setup time.
 
 Margins follow from the table:

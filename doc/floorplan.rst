@@ -80,7 +80,7 @@ The partition routes and supplies on M1 to M5.
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells are placed by script after global placement. They are sized at 3% of the cell area there plus 10% for the cells that repair, hold fixing and port buffers add later (265 um2), which leaves 3.14% of the routed cell area. They stand in clusters on an even grid over the free core (127 clusters at a pitch of about 11.6 um), with extra clusters beside each of the four banks, 4 um west of the stack, and one large cluster at the centre of ``bank_arbiter``. Detailed placement legalizes them with the rest.
+Spare cells are placed by script after global placement. They are sized at 3% of the cell area there plus 10% for the cells that repair, hold fixing and port buffers add later (265 um2), which left 3.14% of the routed cell area. Because that share rests on an estimate of growth, the detailed routing stage makes it up once more after its hold repair on extracted wires, which is the last step that adds cells: ``NAND2``, ``NOR2`` and ``INV`` gates join the grid clusters in turn, tied to each cluster's low net, until the spares reach 3.2% of the other cells. The 0.2 points cover the rounding of the last gate, so a rebuild cannot fall below 3% through a change in repair. They stand in clusters on an even grid over the free core (127 clusters at a pitch of about 11.6 um), with extra clusters beside each of the four banks, 4 um west of the stack, and one large cluster at the centre of ``bank_arbiter``. Detailed placement legalizes them with the rest.
 
 =============== ===================================================================================
 Cluster         Cells
@@ -207,7 +207,7 @@ Clock
 
 ``core_clk`` and ``cfg_clk`` enter at the middle of the south edge, between the two halves of the shader pins. From there the clock reaches the four partitions' clock pins and the staging column over similar distances. The trees, their buffers and their figures are described in the clocking note.
 
-The top's spare cells are laid out in the same way, on a grid over the strip, the channels and the column, with the large cluster at the centre of the CSR block. They are sized at 3% of the top's own cell area at placement plus 18% for the cells added later (about 16% on the routed top), which leaves about 3.1% of the routed cell area.
+The top's spare cells are laid out in the same way, on a grid over the strip, the channels and the column, with the large cluster at the centre of the CSR block. They are sized at 3% of the top's own cell area at placement plus 18% for the cells added later (about 16% on the routed top), and made up to 3.2% of the final cell area after the last hold repair, as in the partition.
 
 Scan
 ----
