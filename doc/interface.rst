@@ -1,7 +1,7 @@
 Menorca-PBE interface
 =====================
 
-Menorca-PBE takes dispatch notices from the rasterizer, hands ordinals back to the shader, accepts shaded quads from the shader, blends them into the on-chip 32x32 tile and writes finished tiles to the L2 slice. This note gives what is seen at the ports and registers of ``menorca_pbe``, fully enough to write a testbench from. The block's internal structure is in the plan.
+Menorca-PBE takes dispatch notices from the rasterizer, hands ordinals back to the shader, accepts shaded quads from the shader, blends them into the on-chip 32x32 tile and writes finished tiles to the L2 slice. This note gives what is seen at the ports and registers of ``menorca_pbe``, fully enough to write a testbench from. The block's internal structure is in the plan. It covers the base design and its B stepping. What is not marked for one revision applies to both, and the differences are collected under B stepping.
 
 Conventions
 -----------
@@ -159,15 +159,16 @@ Offset    Name                 Access Description
 
 ``STATUS``:
 
-===== ============= ====== ===============================================================
-Bits  Field         Access Description
-===== ============= ====== ===============================================================
-3:0   ``PARK_FULL`` RO     live: partition ``p``'s park has every entry in use
-8     ``L2_ERROR``  W1C    sticky: an L2 write response other than OKAY has arrived
-16    ``RS_BUSY``   RO     a render state write is in progress
-===== ============= ====== ===============================================================
+===== ================== ====== ======== ==========================================================
+Bits  Field              Access Revision Description
+===== ================== ====== ======== ==========================================================
+3:0   ``PARK_FULL``      RO     both     live: partition ``p``'s park has every entry in use
+8     ``L2_ERROR``       W1C    both     sticky: an L2 write response other than OKAY has arrived
+9     ``PARK_FULL_SEEN`` W1C    B        sticky: some partition's park has had every entry in use
+16    ``RS_BUSY``        RO     both     a render state write is in progress
+===== ================== ====== ======== ==========================================================
 
-``FB_BASE``, ``CLEAR_COLOR``, ``CLEAR_DEPTH_STENCIL`` and ``RS_DATA0`` to ``RS_DATA7`` reset to 0 with ``cfg_rst_n``. ``L2_ERROR`` and ``TILES_DONE`` live in ``core_clk`` and reset with ``core_rst_n``. When an error response arrives in the same ``core_clk`` cycle as a write of 1 to ``L2_ERROR``, the bit stays set.
+``FB_BASE``, ``CLEAR_COLOR``, ``CLEAR_DEPTH_STENCIL`` and ``RS_DATA0`` to ``RS_DATA7`` reset to 0 with ``cfg_rst_n``. ``L2_ERROR`` and ``TILES_DONE`` live in ``core_clk`` and reset with ``core_rst_n``. When an error response arrives in the same ``core_clk`` cycle as a write of 1 to ``L2_ERROR``, the bit stays set. In the base, bit 9 reads 0 and ignores writes, and ``PARK_FULL_SEEN`` is specified under B stepping.
 
 Render state
 ~~~~~~~~~~~~
@@ -260,7 +261,7 @@ A partition drains its quarter of a buffer after the tile's end notice has reach
 Throughput and latency
 ----------------------
 
-The block accepts two notices and two returns per clock. Each partition blends one quad every two cycles, so the block blends eight pixels per clock when returns spread evenly over the partitions. A shaded return accepted at the pins reaches the tile banks at most 14 ``core_clk`` cycles later when nothing else competes for the partition.
+The block accepts two notices and two returns per clock. Each partition blends one quad every two cycles, so the block blends eight pixels per clock when returns spread evenly over the partitions. A shaded return accepted at the pins reaches the tile banks at most 14 ``core_clk`` cycles later when nothing else competes for the partition. In the base, a partition's drain of a finished tile takes only slots in which no quad of that partition is ready to blend, so unbroken blending can hold it off. The B stepping bounds this wait (see B stepping).
 
 Resets
 ------
@@ -270,8 +271,39 @@ Both resets may assert and release at any time. Each is taken into its own clock
 ================ ===================== =======================================================
 Reset            Minimum length        Effect alone
 ================ ===================== =======================================================
-``core_rst_n``   16 ``core_clk``       Empties every queue, park and pipeline, clears the counts, credits, cleared flags (every pixel reads as clear values), staging and the AXI4 master, and resets ``L2_ERROR`` and ``TILES_DONE``. Registers in ``cfg_clk`` keep their values. The tile buffers' contents and the render state copies are kept but unreachable until written.
-``cfg_rst_n``    8 ``cfg_clk``         Resets the register slave and the registers in ``cfg_clk`` (``FB_BASE``, clear values, ``RS_DATA``). Traffic on the ``core_clk`` links goes on, and tiles already started keep their latched values. A render state write in progress is either completed or not started.
+``core_rst_n``   16 ``core_clk``       Empties every queue, park and pipeline, clears the counts, credits, cleared flags (every pixel reads as clear values), staging and the AXI4 master, and resets ``L2_ERROR``, ``TILES_DONE`` and, in the B stepping, ``PARK_FULL_SEEN``. Registers in ``cfg_clk`` keep their values. The tile buffers' contents and the render state copies are kept but unreachable until written.
+``cfg_rst_n``    8 ``cfg_clk``         Resets the register slave and the registers in ``cfg_clk`` (``FB_BASE``, clear values, ``RS_DATA``). ``L2_ERROR`` and ``PARK_FULL_SEEN`` keep their values. Traffic on the ``core_clk`` links goes on, and tiles already started keep their latched values. A render state write in progress is either completed or not started.
 ================ ===================== =======================================================
 
 ``core_rst_n`` is the reset of the whole ``core_clk`` interface. The rasterizer's dispatch and ordinal links, the shader's return link and the L2 slice's write port must be reset with it, as AXI4 requires of both ends of a link, so a burst half sent or a response outstanding at reset is abandoned by both ends. The clocks must run during both resets. The first transfer after a reset may come in the first cycle after the reset's release reaches the logic, which the ready outputs show.
+
+B stepping
+----------
+
+The B stepping is a metal-only respin of the base with two changes. Everything else, the ``ID`` value included, is the same in both revisions.
+
+================================= ============================== ==============================================
+Behaviour                         Base                           B stepping
+================================= ============================== ==============================================
+Drain against blending            a drain slot only when no      the drain also gets the slot after four
+                                  quad of the partition is ready refusals running
+``STATUS`` bit 9                  reads 0, writes ignored        ``PARK_FULL_SEEN``, sticky, write one to clear
+================================= ============================== ==============================================
+
+Drain turn
+~~~~~~~~~~
+
+Each partition reads its banks in two-cycle slots, and each slot goes to one blend issue or to the drain, which reads two quads of the finished tile. A refusal is a slot boundary at which the partition's drain requests and a blend issue takes the slot. After four refusals running, the next slot goes to the drain, even when a quad is ready, provided the drain still requests. A drain grant, a slot boundary at which the drain does not request and a ``core_rst_n`` reset all restart the count from zero.
+
+While a drain is pending and quads are ready at every boundary, a partition therefore blends in four slots of five and drains in the fifth, so it blends at four fifths of its rate during such a stretch. The rate of 7.8 pixels per clock or more for the sustained workload is measured over a window with no drain pending and holds in both revisions. The order of drained quads, the L2 writes and the pixel results are the same as in the base. Only the timing of drains against blending changes.
+
+``PARK_FULL_SEEN``
+~~~~~~~~~~~~~~~~~~
+
+``STATUS.PARK_FULL_SEEN`` (bit 9) is set at the end of every ``core_clk`` cycle in which any partition's park has every entry in use, which is any cycle in which ``STATUS.PARK_FULL`` is not 0. It stays set until software clears it.
+
+- A write to ``STATUS`` with ``csr_wstrb[1]`` high and data bit 9 set clears it. The clear takes effect at the first ``core_clk`` edge after the ``cfg_clk`` edge that performs the write, so a read performed after the write returns the cleared value, in line with the rule that a write takes effect ahead of a read in the same cycle.
+- A write of 1 to bit 8 clears only ``L2_ERROR``, and a write of 1 to bit 9 clears only ``PARK_FULL_SEEN``. A write with data 0x300 and ``csr_wstrb[1]`` high clears both. A write with ``csr_wstrb[1]`` low clears neither.
+- When a park is full in the same ``core_clk`` cycle as the clear, the bit stays set, so no event is lost, and the next read returns 1. While any park stays full the bit cannot be cleared.
+- The bit follows ``PARK_FULL`` by one ``core_clk`` cycle, so one read can show a ``PARK_FULL`` bit set while ``PARK_FULL_SEEN`` is still 0. A read performed at a later ``cfg_clk`` edge shows it set.
+- The bit lives in ``core_clk`` and resets to 0 with ``core_rst_n``. ``cfg_rst_n`` alone keeps it. A clearing write that a ``cfg_clk`` reset cancels before it is performed clears nothing.

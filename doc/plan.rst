@@ -1,7 +1,7 @@
 Menorca-PBE plan
 ================
 
-Menorca-PBE is the tile pixel backend of one shader core. It owns the on-chip 32x32 tile, orders and blends shaded quads into it, and drains finished tiles to the L2. It is built in ASAP7 at 850 MHz (``core_clk``, 1.176 ns) as four identical hardened partitions, ``pbe_part`` instances ``u_part0`` to ``u_part3`` from west to east, under the top level ``menorca_pbe``. The ports and registers are specified in the interface note. This note is the specification of the structure, with its floorplan and clocking.
+Menorca-PBE is the tile pixel backend of one shader core. It owns the on-chip 32x32 tile, orders and blends shaded quads into it, and drains finished tiles to the L2. It is built in ASAP7 at 850 MHz (``core_clk``, 1.176 ns) as four identical hardened partitions, ``pbe_part`` instances ``u_part0`` to ``u_part3`` from west to east, under the top level ``menorca_pbe``. The ports and registers are specified in the interface note. This note is the specification of the structure, with its floorplan and clocking. It covers the base design and its B stepping, a metal-only respin that changes the bank arbiter and adds a status bit (see B stepping). What is not marked for one revision applies to both.
 
 Each partition owns the quads with ``(qx + 2*qy) mod 4`` equal to its number. Its local quad index is ``{qy, qx[3:2]}`` (6 bits), and a pixel's word in the tile banks is at ``{buffer, local quad}``. Every 2x2 group of quads and every run of four quads along a row covers all four partitions.
 
@@ -79,6 +79,8 @@ Bank arbiter
 
 The arbiter is its own module (``bank_arbiter``), kept as a hierarchy through synthesis and layout. It keeps the slot phase, a register that toggles every cycle. In the cycle before each slot boundary it grants the slot to blending when any entry is ready, else to the drain when the drain asks. Its grant to the select stage is the single net ``blend_grant``. A quad that becomes ready inside a slot waits for the next boundary.
 
+This is the base rule. The B stepping limits how long the drain can be refused (see Drain turn).
+
 Blend pipeline
 ~~~~~~~~~~~~~~
 
@@ -149,3 +151,90 @@ The RTL is frozen at commit 671e1ad, the last RTL change, which took a tile's ``
 
 - Partition: core 115.3 x 173.1 um (die 117.5 x 175.2 um), from its synthesized area with scan flops, 3% of spares, taps and its five macros at 53% utilization in a 1 by 1.5 rectangle.
 - Top: core 563.3 x 240.0 um, from the row of four partitions with 10 um channels, a 10 um west channel, the 53.4 um staging column, and a 64.8 um strip that holds the 46.8 um render state copies with 17 um of rows above them.
+
+B stepping
+----------
+
+The B stepping is a metal-only respin of the routed base databases. It carries two changes that were held from the base: a limit on how long each partition's bank arbiter refuses the drain, and a sticky park-full bit in the top's ``STATUS`` register. Each change is built from spare cells that the base already holds, within the specification's 30 spare gates per change, and no instance is added, moved or resized. Each is a script on the routed base database, proved equivalent to the patched RTL and signed off like the base.
+
+The base RTL, bench and scripts stay as they are, so that make still rebuilds the base. The B stepping's RTL changes are two patches against the base RTL in ``eco/``, one per change:
+
+======================================= ===================================================================
+Patch                                   Files changed
+======================================= ===================================================================
+``eco/pbe_part_b_rtl.patch``            ``rtl/part/bank_arbiter.sv``
+``eco/menorca_pbe_b_rtl.patch``         ``rtl/common/pbe_pkg.sv``, ``rtl/top/csr_block.sv``, ``rtl/top/menorca_pbe.sv``
+======================================= ===================================================================
+
+Make applies both to a copy of ``rtl/`` under ``$(B)/b/rtl/`` (``mk/eco_rtl.mk``), and the file lists ``RTL_pbe_part_b`` and ``RTL_menorca_pbe_b`` name that copy for synthesis, simulation and the equivalence proof of the B stepping. The patched RTL is written as the spare cells build it, and its register names are the names that the ECO gives to the spare flops.
+
+The spare flops are ``SDFHx1`` scan flops in ``core_clk`` with a ``QN`` output only and no reset pin. A register of the B stepping therefore has its synchronous reset as gates on its ``D`` input and is read through ``QN``, with an inverter where the true value is needed. ``D`` always takes the register's true next value, so the flops hold the same polarity as the RTL's registers. The inverted resets come from the ``QN`` outputs of the base reset registers (``rst_n`` in the partition, ``core_logic_rst_n`` at the top), which costs no spare inverter.
+
+Drain turn
+~~~~~~~~~~
+
+In the B stepping the arbiter counts the drain's refusals in a three-bit register ``refusal_count`` and gives the drain its turn after four:
+
+- A refusal is a slot boundary at which the drain requests and a blend issue takes the slot. Each refusal adds one to the count.
+- The slot after the fourth refusal running goes to the drain, even when an entry is ready. The ready entry waits for the next boundary through the select stage's not-granted path, like a quad that becomes ready inside a slot.
+- Every other slot boundary sets the count to zero: a drain grant (its turn, or a slot with no blend issue while the drain requests), and a boundary at which the drain does not request, whether a blend issue takes the slot or the slot stays idle. If the drain stops requesting after its fourth refusal, the count also returns to zero, and blending keeps the slot.
+- Between slot boundaries the count holds. A partition reset sets it to zero at every edge at which the reset is asserted.
+
+Refusals therefore count only at consecutive slot boundaries. The count never passes four, because at four the drain takes the slot or the count restarts, so bit 2 alone marks the fourth refusal. The grants are:
+
+- ``blend_grant = slot_end & ready_any & ~drain_turn``
+- ``drain_grant = slot_end & drain_request & (~ready_any | drain_turn)``
+
+where ``drain_turn = refusal_count[2] & drain_request``. While the drain requests at every boundary and an entry is ready at every boundary, the slots run blend, blend, blend, blend, drain. Blending then gets four slots of five while a drain is pending, and a drain that keeps requesting is never held off for more than four slots (eight cycles). Over a window with no drain pending the arbiter acts as in the base, so the sustained blend rate stays at 7.8 pixels per clock or more. The return-to-write bound holds without contention, and a drain turn delays a ready quad by one slot.
+
+The patch maps to these spare cells. ``slot_end``, ``ready_any``, ``drain_request``, ``rst_n`` and their inverted forms are nets of the base.
+
+====================================================================== =====================
+Function                                                               Cells
+====================================================================== =====================
+``refusal_count``                                                      3 SDFHx1
+increment from ``QN``: bit 1 ``c1 ^ c0``, bit 2 ``c1 & c0``            1 XOR2, 1 NOR2
+refusal with reset, ``rst_n & blend_grant & drain_request``            1 NAND2, 1 NOR2
+hold between boundaries, ``~(rst_n & ~slot_end)``                      1 NAND2
+next value per bit, from ``QN``, hold, refusal and increment           3 NAND2, 3 OAI21
+``refusal_count[2]`` from ``QN``                                       1 INV
+``slot_end & ~drain_turn`` into the base AND of ``blend_grant``        1 AOI21
+``drain_grant``, AOI21 of ``ready_any``, bit 2's ``QN`` and a NAND2    1 AOI21, 1 NAND2
+total                                                                  15 gates, 3 flops
+====================================================================== =====================
+
+Each bit's next value is an OAI21 of its ``QN``, the hold term and a NAND2 of the refusal and the bit's increment, which gives the hold, the increment and the clear without an inverter on ``QN``. ``ready_any`` still reaches ``blend_grant`` through the base AND, so the change adds no gate on the select stage's path. The large spare cluster beside the arbiter holds enough flops, XOR2, NOR2, INV and AOI21 cells but only four NAND2 and two OAI21, so two NAND2 and one OAI21 come from the nearest small cluster.
+
+Park-full sticky bit
+~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.PARK_FULL_SEEN`` (bit 9, register ``park_full_seen``) is set at the end of every ``core_clk`` cycle in which any partition's ``park_full`` is high (``park_full_any``), and is cleared by a write of one to bit 9 with ``csr_wstrb[1]`` high. It lives in ``core_clk`` and resets with the core logic, like ``L2_ERROR``. The interface note gives what software sees. The structure is as follows:
+
+- The base net ``status_clear_strobe`` is the ``core_clk`` pulse of a write of one to bit 8 (``L2_ERROR``). Clearing the new bit with it would make a write to ``L2_ERROR`` clear ``PARK_FULL_SEEN``, so the new bit gets its own strobe.
+- The clear request ``park_clear_request`` is decoded in the register slave from the registers that hold a performed write: the write response valid (``csr_bvalid``), the write word address, byte enable 1 and data bit 9. They hold from the edge that performs the write until its response is accepted, at least one ``cfg_clk`` cycle, so the request is stable for two ``core_clk`` cycles or more. A spare flop in ``core_clk`` (``park_clear_seen``) samples it, and the strobe ``park_clear_strobe`` is the request while that flop is still low, as ``status_clear_seen`` does for ``L2_ERROR``. The clear therefore acts at the first ``core_clk`` edge after the edge that performs the write, as the clear of ``L2_ERROR`` does.
+- We do not sample the slave's ``write_go`` instead. It can rise at a ``core_clk`` edge inside a ``cfg_clk`` cycle, when ``rs_done`` falls, and a write that a ``cfg_clk`` reset cancels would still clear the bit.
+- The next value is ``park_full_any | (park_full_seen & ~park_clear_strobe)``, so a park-full cycle that meets the clear keeps the bit set and no event is lost.
+- Both flops reset with ``core_logic_rst_n``. ``cfg_rst_n`` alone clears ``csr_bvalid``, so it cancels a clear request that is still pending but never clears the bit.
+- The bit enters bit 9 of the slave's read data register through the read multiplexer, under the base's decoded select of ``STATUS``. That path from ``core_clk`` into ``cfg_clk`` and the request's path into ``park_clear_seen`` are timed as synchronous crossings of one ``core_clk`` period, like ``L2_ERROR`` and ``status_clear_request``.
+
+The routed base has the net ``park_full_any`` by name but no driver. Its OR gate had no load, and the layout removed it with the other unloaded cells, so the ECO builds the OR of the four ``park_full`` nets again. The write word decode of ``STATUS`` is present in the base as two partial decodes that feed the ``L2_ERROR`` clear, and the read select of ``STATUS`` as one inverted select net.
+
+====================================================================== =====================
+Function                                                               Cells
+====================================================================== =====================
+``park_full_seen``, ``park_clear_seen``                                2 SDFHx1
+``park_full_any``, OR of the four ``park_full`` nets                   2 NOR2, 1 NAND2
+``park_clear_request`` from the write registers and word decodes       2 NAND2, 2 NOR2, 1 INV
+``park_clear_seen`` next value, with reset                             1 INV, 1 NOR2
+``park_full_seen & ~park_clear_strobe``                                1 AOI21
+``park_full_seen`` next value, set and reset                           2 NOR2
+read data bit 9 into both data inputs of the base AO32                 1 INV, 1 OAI21
+total                                                                  15 gates, 2 flops
+====================================================================== =====================
+
+The large spare cluster beside the register slave holds enough flops, NAND2, INV, AOI21 and OAI21 cells but only four NOR2, so three NOR2 come from the nearest small cluster.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model takes the revision from the plusarg ``+REVISION=base`` (the default) or ``+REVISION=B``, and any other value is an error. Under ``B`` it gives the owner of each slot from the refusal count and models ``PARK_FULL_SEEN`` with its clear, and under ``base`` it gives the base rule and no bit 9.
