@@ -35,7 +35,7 @@ fi
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
   echo "budget_wall_s: $wall"
-  echo "threads: 8"
+  echo "threads: ${EQUIV_THREADS:-8}"
   echo "report_json: 'report.json'"
   if [ "$count" -gt 1 ]; then
     echo "control_rule: off"
