@@ -2,6 +2,20 @@ package pbe_ref;
 
   import pbe_pkg::*;
 
+  // REVISION
+  // Chosen with +REVISION=base or +REVISION=B; the base is the default.
+  typedef enum {REVISION_BASE, REVISION_B} revision_t;
+
+  function automatic revision_t revision();
+    string name;
+    if (!$value$plusargs("REVISION=%s", name) || name == "base")
+      return REVISION_BASE;
+    if (name == "B")
+      return REVISION_B;
+    $fatal(1, "REVISION=%s is neither base nor B", name);
+    return REVISION_BASE;
+  endfunction
+
   // PIXEL STATE
   typedef struct packed {
     logic [7:0] stencil;
@@ -306,6 +320,95 @@ package pbe_ref;
       foreach (rs_data[i])
         state[32*i +: 32] = rs_data[i];
       return state;
+    endfunction
+  endclass
+
+  // BANK SLOTS OF ONE PARTITION
+  // One call per slot boundary. Refusals are counted in both revisions, and only the B
+  // stepping gives the drain the slot after four running.
+  typedef enum {SLOT_IDLE, SLOT_BLEND, SLOT_DRAIN} slot_owner_t;
+
+  class bank_slots;
+    revision_t stepping;
+    int refusals;
+
+    function new(input revision_t stepping);
+      this.stepping = stepping;
+      reset();
+    endfunction
+
+    function void reset();
+      refusals = 0;
+    endfunction
+
+    function slot_owner_t grant(input bit blend_ready, input bit drain_request);
+      slot_owner_t owner;
+      if (drain_request && (!blend_ready || (stepping == REVISION_B && refusals == 4)))
+        owner = SLOT_DRAIN;
+      else if (blend_ready)
+        owner = SLOT_BLEND;
+      else
+        owner = SLOT_IDLE;
+      if (owner == SLOT_BLEND && drain_request)
+        refusals++;
+      else
+        refusals = 0;
+      return owner;
+    endfunction
+  endclass
+
+  // STATUS BITS OF THE B STEPPING
+  // PARK_FULL_SEEN in core_clk. A set wins over a clear in the same cycle.
+  class status_b;
+    localparam int PARK_FULL_SEEN = 9;
+
+    revision_t stepping;
+    bit park_full_seen;
+
+    function new(input revision_t stepping);
+      this.stepping = stepping;
+      reset();
+    endfunction
+
+    // core_rst_n only
+    function void reset();
+      park_full_seen = 0;
+    endfunction
+
+    // Whether a performed write clears the bit.
+    function bit clears(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+      return stepping == REVISION_B && {address[11:2], 2'b00} == CSR_STATUS && strobe[1]
+             && data[PARK_FULL_SEEN];
+    endfunction
+
+    // One core_clk cycle, with the live PARK_FULL field and the cycle's clear.
+    function void cycle(input logic [PARTS-1:0] park_full, input bit clear);
+      if (stepping != REVISION_B)
+        return;
+      if (park_full != 0)
+        park_full_seen = 1;
+      else if (clear)
+        park_full_seen = 0;
+    endfunction
+
+    // STATUS bits that can read 1 in this revision
+    function logic [31:0] defined_bits();
+      logic [31:0] bits;
+      bits = 0;
+      bits[STATUS_PARK_FULL +: PARTS] = '1;
+      bits[STATUS_L2_ERROR] = 1;
+      bits[STATUS_RS_BUSY] = 1;
+      if (stepping == REVISION_B)
+        bits[PARK_FULL_SEEN] = 1;
+      return bits;
+    endfunction
+
+    // Sticky bits of the B stepping, in place
+    function logic [31:0] value();
+      logic [31:0] bits;
+      bits = 0;
+      bits[PARK_FULL_SEEN] = park_full_seen;
+      return bits;
     endfunction
   endclass
 
