@@ -54,10 +54,11 @@ FORCE:
 
 # A stage's hash file holds the sums of its inputs and is rewritten only when they change,
 # so that a stage is redone on content, not on dates.
-update_hash = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-update_text = mkdir -p $(@D); printf '%s\n' $(1) > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The scratch file carries the shell's process number, since two makes may check one stage at once.
+update_hash = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+update_text = mkdir -p $(@D); printf '%s\n' $(1) > $@.$$$$; \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 layout_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B)/$(1) REPORT_DIR=$(B)/$(1)/reports \
   LEFS="$(LEFS_$(1))" LIBS="$(LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" SDC=$(SDC_$(1)) SETTINGS=flow/$(1).cfg.tcl \
@@ -147,15 +148,13 @@ $(B)/$(1)/final.gds: $(B)/$(1)/11_finish.odb flow/stream_gds.py $(filter $(B)/%,
 	@echo "== $(1) GDS"
 	@$$(call run_stream,$(B)/$(1)/final.def,$(LEFS_$(1)),$(GDS_$(1)),$$@,$(B)/$(1)/stream.log)
 
-HANDOFF_$(1) := $(addprefix $(B)/handoff/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef $(1).sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib))
+HANDOFF_$(1) := $(addprefix $(B)/handoff/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_func_$(corner).sdc $(1)_shift_$(corner).sdc))
 $(B)/handoff/$(1)/$(1).gds: $(B)/$(1)/final.gds
 	@$$(copy_file)
 $(B)/handoff/$(1)/$(1).lef: $(B)/$(1)/$(1).lef
 	@$$(copy_file)
 $(B)/handoff/$(1)/$(1)_%.lib: $(B)/$(1)/$(1)_%.lib
-	@$$(copy_file)
-$(B)/handoff/$(1)/$(1).sdc: $(SDC_$(1))
 	@$$(copy_file)
 $(B)/handoff/$(1)/$(1).v: $(B)/$(1)/11_finish.odb
 	@mkdir -p $$(@D) && cp $(B)/$(1)/final.v $$@
