@@ -106,3 +106,16 @@ Checks
 ------
 
 We read the partition's SDCs with OpenSTA on its synthesized netlist, and the top's on a stand-in netlist with the top's ports. ``check_setup`` found no unmatched name, and no missing input delay but on the two reset pins, which have none on purpose. The early sign-off run, which CI repeats, holds each level's constraints to its limits in both modes: the partition's on its placed DEF, and the top's on its synthesized netlist, where the partition's own paths stay out until its timing view exists. Nothing has been timed with a built clock tree or extracted parasitics yet.
+
+Hand-off
+--------
+
+The SDCs in ``constraints/`` place their port delays through the sign-off command's SDC procedure, which chip integration does not have. The hand-off therefore carries, for each level, mode and view corner, a copy that stands alone (``pbe_part_func_slow.sdc`` beside ``pbe_part_slow.lib``, and so on). The layout tool reads the routed database, its SPEF at the slow, typical and fast corners and the mode's SDC, and measures each clock's mean arrival at the registers at each corner. The copy keeps every other line and comment of the mode's SDC, sets the clocks propagated, and gives each port delay against the clock's ideal edge as the budget plus that mean for an input, or the budget less it for an output.
+
+We write numbers rather than the reference register that the procedure names, and rather than the constraints that the timer can write back out, for three reasons:
+
+- A delay with a reference pin is timed differently by different timers. With the same register as reference, the layout tool read -9.9 ps on the partition's ``scan_out[10]`` and OpenSTA +25.2 ps, because the one takes the register's early arrival and a reconvergence credit for an output and the other its late arrival. A number from the mean reads the same in both (+2.4 and +2.5 ps), and it is what the budgets say.
+- The reference register is named in one netlist, with escaped characters, and changes with every rebuild or ECO.
+- The timer's own SDC writer expands every port, drops the comments that give the exceptions their reasons, and names the slow corner's library in each driving cell.
+
+The mean moves with the corner (by 110 ps between the slow and the fast corner at the partition), so each corner needs its own file. ``make handoff-sdc-check`` reads every copy in a fresh session with the routed netlist, the SPEF and the corner's Liberty. It fails on a sourced file, a call of the procedure, a warning in the read or an endpoint without a setup check, and it prints the worst setup and hold slack. Its bad cases are in ``tests/cases/handoff_sdc_bad`` (``make handoff-sdc-check-bad``).

@@ -35,6 +35,16 @@ Interface      Clock          Edge         Budget each way
 
 Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF load.
 
+Constraints
+-----------
+
+Each level is handed off with one SDC for each mode (``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``), named like ``menorca_pbe_func_slow.sdc`` after the Liberty view of the same corner. It is read with the routed netlist, the SPEF and the kit's Liberty at that corner, and needs no other file.
+
+- The clocks are propagated, and port delays are numbers against the ideal clock edge.
+- Each delay is the budget above moved by the mean clock arrival at our registers at that corner, which the file states. An input delay adds the mean and an output delay takes it off, so the budgets count from the mean as specified.
+- The reset pins have no input delay. Each is bounded to one ``core_clk`` period by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+- The files are written from the routed database, so a new layout or an ECO comes with new ones.
+
 Pins
 ----
 
