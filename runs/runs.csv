@@ -32,3 +32,4 @@ part_signoff_pass,2026-12-23,16809b5,pbe_part,whole sign-off run (SIGNOFF PASS),
 route_signoff_outputs,2026-12-23,92a463e,menorca_pbe,routed and filled,0.056,0.000,0.007,4775,0,94326
 top_signoff,2026-12-23,6aedba9,menorca_pbe,whole sign-off run (FAIL: ir; structure since allowed),0.056,0.000,0.007,4775,0,94326
 top_grid,2026-12-23,c0c2600,menorca_pbe,routed and filled,0.029,0.000,0.007,4232,0,94385
+handoff_sdc,2026-12-23,83aa243,pbe_part and menorca_pbe,hand-off SDC read in a plain session,0.002,0.000,0.012,,,
