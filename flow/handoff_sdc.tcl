@@ -44,7 +44,7 @@ foreach corner $corners {
   lappend out ""
   foreach line $lines {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
-      if {[file normalize $sourced] ne [file normalize $::env(SDC_HELPER)]} {
+      if {[file normalize $sourced] ne [file normalize $::env(SIGNOFF_SDC)]} {
         error "$mode_sdc sources $sourced, which the hand-off copy cannot carry"
       }
       lappend out "# Port delays count from the mean clock arrival at the registers of the routed layout at"

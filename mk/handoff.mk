@@ -28,7 +28,7 @@ $(foreach corner,$(VIEW_CORNERS),$(B)/handoff/$(1)$(2)/$(1)_%_$(corner).sdc): $$
     constraints/$(1)_%.sdc flow/handoff_sdc.tcl $$(filter $(B)/%,$(foreach corner,$(VIEW_CORNERS),$$(HANDOFF_LIBS_$(1)$(2)_$(corner))))
 	@echo "== $(1)$(2) $$* hand-off SDC"
 	@mkdir -p $$(@D) $(B)/handoff_sdc/$(1)$(2)
-	@LEVEL=$(1) SDC=constraints/$(1)_$$*.sdc BUILD_DIR=$(B)/$(1)$(2) SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
+	@LEVEL=$(1) SDC=constraints/$(1)_$$*.sdc BUILD_DIR=$(B)/$(1)$(2) SIGNOFF_SDC=$(SDC_HELPER_DIR)/sdc.tcl \
 	  LIBS="$$(HANDOFF_LIBS_$(1)$(2)_slow)" TYPICAL_LIBS="$$(HANDOFF_LIBS_$(1)$(2)_typical)" \
 	  FAST_LIBS="$$(HANDOFF_LIBS_$(1)$(2)_fast)" OUT_PREFIX=$$(@D)/$(1)_$$* \
 	  $$(call run_layout,flow/handoff_sdc.tcl,$(B)/handoff_sdc/$(1)$(2)/$$*.log)
