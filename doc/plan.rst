@@ -238,3 +238,21 @@ Reference model
 ~~~~~~~~~~~~~~~
 
 The reference model takes the revision from the plusarg ``+REVISION=base`` (the default) or ``+REVISION=B``, and any other value is an error. Under ``B`` it gives the owner of each slot from the refusal count and models ``PARK_FULL_SEEN`` with its clear, and under ``base`` it gives the base rule and no bit 9.
+
+Runs on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the present bench's eleven runs in the four-state simulator on the patched RTL, and on the base RTL with the revised reference model. On the base RTL all eleven pass. On the patched RTL ten pass, and ``blocked`` fails only on the bench's check that no ``STATUS`` bit outside the base's fields reads 1. That run fills every park, so ``PARK_FULL_SEEN`` is set (``STATUS`` reads 0x200 and 0x10200), as the B stepping intends. The same runs on the patched RTL built with Verilator, which the sign-off command uses for the bench, give the same verdicts and figures. The bench's own tests of the B stepping are not written yet.
+
+Two monitors outside the bench held the patched RTL to the reference model. The owner of every slot of all four partitions matched the model in ``workload``, ``drain``, ``blocked`` and ``resets`` in both revisions, over 8,556 to 22,268 slot boundaries a run. ``PARK_FULL_SEEN`` matched the model in every cycle of ``drain``, ``csr`` and ``resets``, with park-full pulses and clear requests forced into the top, including 65 clears that met a set in the same cycle and 97 writes of one to bit 8 alone while the bit was set.
+
+================================================== ========= =========
+``workload`` figure                                 Base      B
+================================================== ========= =========
+``pixels_per_clock``, no drain pending              7.88      7.88
+``cycles_per_tile``                                 454.8     375.8
+``drain_wait_cycles``                               550       376
+longest refusal run in a partition                  128       4
+================================================== ========= =========
+
+Synthesis of the arbiter alone, restricted to the spare cell kinds, gives 19 gates and 4 flops for the B stepping against 7 gates and 1 flop for the base. A fresh build thus needs 12 more gates and 3 more flops, against the 15 gates and 3 flops counted above for a change that keeps the base's gates. The patched partition and top have not been synthesized, and no equivalence proof or gate-level run of the B stepping has been made here.
