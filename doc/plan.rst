@@ -168,7 +168,7 @@ Patch                                   Files changed
 
 Make applies both to a copy of ``rtl/`` under ``$(B)/b/rtl/`` (``mk/eco_rtl.mk``), and the file lists ``RTL_pbe_part_b`` and ``RTL_menorca_pbe_b`` name that copy for synthesis, simulation and the equivalence proof of the B stepping. The patched RTL is written as the spare cells build it, and its register names are the names that the ECO gives to the spare flops.
 
-The spare flops are ``SDFHx1`` scan flops in ``core_clk`` with a ``QN`` output only and no reset pin. A register of the B stepping therefore has its synchronous reset as gates on its ``D`` input and is read through ``QN``, with an inverter where the true value is needed. ``D`` always takes the register's true next value, so the flops hold the same polarity as the RTL's registers. The inverted resets come from the ``QN`` outputs of the base reset registers (``rst_n`` in the partition, ``core_logic_rst_n`` at the top), which costs no spare inverter.
+The spare flops are ``SDFHx1`` scan flops in ``core_clk`` with a ``QN`` output only and no reset pin. A register of the B stepping therefore has its synchronous reset as gates on its ``D`` input and is read through ``QN``, with an inverter where the true value is needed. ``D`` always takes the register's true next value, so the flops hold the same polarity as the RTL's registers. The inverted resets come from the ``QN`` outputs of the base reset registers (``rst_n`` in the partition, ``core_logic_rst_n`` at the top), which costs no spare inverter. No input of a base cell is reconnected. A net whose function changes is driven from spares, and its base driver's output is left open.
 
 Drain turn
 ~~~~~~~~~~
@@ -189,21 +189,21 @@ where ``drain_turn = refusal_count[2] & drain_request``. While the drain request
 
 The patch maps to these spare cells. ``slot_end``, ``ready_any``, ``drain_request``, ``rst_n`` and their inverted forms are nets of the base.
 
-====================================================================== =====================
-Function                                                               Cells
-====================================================================== =====================
-``refusal_count``                                                      3 SDFHx1
-increment from ``QN``: bit 1 ``c1 ^ c0``, bit 2 ``c1 & c0``            1 XOR2, 1 NOR2
-refusal with reset, ``rst_n & blend_grant & drain_request``            1 NAND2, 1 NOR2
-hold between boundaries, ``~(rst_n & ~slot_end)``                      1 NAND2
-next value per bit, from ``QN``, hold, refusal and increment           3 NAND2, 3 OAI21
-``refusal_count[2]`` from ``QN``                                       1 INV
-``slot_end & ~drain_turn`` into the base AND of ``blend_grant``        1 AOI21
-``drain_grant``, AOI21 of ``ready_any``, bit 2's ``QN`` and a NAND2    1 AOI21, 1 NAND2
-total                                                                  15 gates, 3 flops
-====================================================================== =====================
+===================================================================== =================
+Function                                                              Cells
+===================================================================== =================
+``refusal_count``                                                     3 SDFHx1
+increment from ``QN``: bit 1 ``c1 ^ c0``, bit 2 ``c1 & c0``           1 XOR2, 1 NOR2
+refusal with reset, ``rst_n & blend_grant & drain_request``           1 NAND2, 1 NOR2
+hold between boundaries, ``~(rst_n & ~slot_end)``                     1 NAND2
+next value per bit, from ``QN``, hold, refusal and increment          3 NAND2, 3 OAI21
+``refusal_count[2]`` from ``QN``                                      1 INV
+``blend_grant``, AOI21 of bit 2, ``drain_request`` and a NAND2        1 AOI21, 1 NAND2
+``drain_grant``, AOI21 of ``ready_any``, bit 2's ``QN`` and a NAND2   1 AOI21, 1 NAND2
+total                                                                 16 gates, 3 flops
+===================================================================== =================
 
-Each bit's next value is an OAI21 of its ``QN``, the hold term and a NAND2 of the refusal and the bit's increment, which gives the hold, the increment and the clear without an inverter on ``QN``. ``ready_any`` still reaches ``blend_grant`` through the base AND, so the change adds no gate on the select stage's path. The large spare cluster beside the arbiter holds enough flops, XOR2, NOR2, INV and AOI21 cells but only four NAND2 and two OAI21, so two NAND2 and one OAI21 come from the nearest small cluster.
+Each bit's next value is an OAI21 of its ``QN``, the hold term and a NAND2 of the refusal and the bit's increment, which gives the hold, the increment and the clear without an inverter on ``QN``. The two grants replace the base AND gates, whose outputs are left open. ``ready_any`` then passes a NAND2 and an AOI21 to ``blend_grant``, which has 16 loads in the routed base, so the ECO may add a spare BUFx2 on it, which the count leaves out. The large spare cluster beside the arbiter holds enough flops, XOR2, NOR2, INV and AOI21 cells but only four NAND2 and two OAI21, so the other three NAND2 and one OAI21 come from the nearest small clusters.
 
 Park-full sticky bit
 ~~~~~~~~~~~~~~~~~~~~
@@ -219,20 +219,20 @@ Park-full sticky bit
 
 The routed base has the net ``park_full_any`` by name but no driver. Its OR gate had no load, and the layout removed it with the other unloaded cells, so the ECO builds the OR of the four ``park_full`` nets again. The write word decode of ``STATUS`` is present in the base as two partial decodes that feed the ``L2_ERROR`` clear, and the read select of ``STATUS`` as one inverted select net.
 
-====================================================================== =====================
-Function                                                               Cells
-====================================================================== =====================
-``park_full_seen``, ``park_clear_seen``                                2 SDFHx1
-``park_full_any``, OR of the four ``park_full`` nets                   2 NOR2, 1 NAND2
-``park_clear_request`` from the write registers and word decodes       2 NAND2, 2 NOR2, 1 INV
-``park_clear_seen`` next value, with reset                             1 INV, 1 NOR2
-``park_full_seen & ~park_clear_strobe``                                1 AOI21
-``park_full_seen`` next value, set and reset                           2 NOR2
-read data bit 9 into both data inputs of the base AO32                 1 INV, 1 OAI21
-total                                                                  15 gates, 2 flops
-====================================================================== =====================
+===================================================================== ======================
+Function                                                              Cells
+===================================================================== ======================
+``park_full_seen``, ``park_clear_seen``                               2 SDFHx1
+``park_full_any``, OR of the four ``park_full`` nets                  2 NOR2, 1 NAND2
+``park_clear_request`` from the write registers and word decodes      2 NAND2, 2 NOR2, 1 INV
+``park_clear_seen`` next value, with reset                            1 INV, 1 NOR2
+``park_full_seen & ~park_clear_strobe``                               1 AOI21
+``park_full_seen`` next value, set and reset                          2 NOR2
+read data bit 9, its multiplexer with the new bit                     1 INV, 1 OAI21, 1 AO22
+total                                                                 16 gates, 2 flops
+===================================================================== ======================
 
-The large spare cluster beside the register slave holds enough flops, NAND2, INV, AOI21 and OAI21 cells but only four NOR2, so three NOR2 come from the nearest small cluster.
+The input of bit 9 of the read data register is driven again from spares. An AO22 takes the place of the base's multiplexer between the held data and the read value, with both polarities of its select taken from base nets, and an OAI21 of inverted inputs ORs the select of ``STATUS`` and the new bit into the read value. The large spare cluster beside the register slave holds enough flops, NAND2, INV, AO22, AOI21 and OAI21 cells but only four NOR2, so three NOR2 come from the nearest small clusters.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -255,4 +255,4 @@ Two monitors outside the bench held the patched RTL to the reference model. The 
 longest refusal run in a partition                  128       4
 ================================================== ========= =========
 
-Synthesis of the arbiter alone, restricted to the spare cell kinds, gives 19 gates and 4 flops for the B stepping against 7 gates and 1 flop for the base. A fresh build thus needs 12 more gates and 3 more flops, against the 15 gates and 3 flops counted above for a change that keeps the base's gates. The patched partition and top have not been synthesized, and no equivalence proof or gate-level run of the B stepping has been made here.
+Synthesis of the arbiter alone, restricted to the spare cell kinds, gives 19 gates and 4 flops for the B stepping against 7 gates and 1 flop for the base. A fresh build thus needs 12 more gates and 3 more flops, against the 16 gates and 3 flops counted above for a change that keeps the base's gates in place. The patched partition and top have not been synthesized, and no equivalence proof or gate-level run of the B stepping has been made here.
