@@ -80,7 +80,8 @@
       "+test=clear +seed=8",
       "+test=blocked +seed=9",
       "+test=l2_reset +seed=10",
-      "+test=ordering +seed=11"
+      "+test=ordering +seed=11",
+      "+test=age_pairs +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

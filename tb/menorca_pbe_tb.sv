@@ -845,6 +845,74 @@ module menorca_pbe_tb;
     csr_read(CSR_TILES_DONE);
     csr_read(CSR_STATUS);
     csr_wait();
+
+    error_clear_sweep();
+  endtask
+
+  // ERROR RESPONSE AGAINST A CLEARING WRITE
+  // An error response is sent at every core_clk edge from 9 before to 9 after the edge at which the
+  // clearing write's csr_bvalid rises, on both phases of cfg_clk. The bit read afterwards must be set
+  // exactly when the error came at that edge or later.
+  task automatic error_clear_sweep();
+    longint start;
+    longint latency;
+    longint errors_before;
+    longint error_edge;
+    longint offset;
+    bit expected;
+    bit [18:0] seen;
+    l2.aw_percent = 100;
+    l2.w_percent = 100;
+    l2.hold_responses = 1;
+    for (int tile = 0; tile < 4; tile++)
+      raster.script.push_back(tile_end(50 + tile));
+
+    // latency from a request shown on an aligned cfg_clk edge to its response
+    @(posedge cfg_clk);
+    start = cycle;
+    csr_write(CSR_STATUS, 32'h0000_0100, 4'b0010, 2'd0);
+    csr_wait();
+    latency = csr.response_edge - start;
+
+    seen = '0;
+    for (int target = -9; target <= 9; target++) begin
+      while (l2.response_due.size() == 0)
+        @(posedge core_clk);
+      csr_write(CSR_STATUS, 32'h0000_0100, 4'b0010, 2'd0);
+      csr_wait();
+      cycles(4);
+
+      @(posedge cfg_clk);
+      start = cycle;
+      errors_before = sb.error_cycles.size();
+      l2.release_cycle = start + 12 + latency + target - 1;
+      l2.release_code = (target % 2 == 0) ? 2'd2 : 2'd3;
+      cycles(12);
+      csr_write(CSR_STATUS, 32'h0000_0100, 4'b0010, 2'd0);
+      csr_wait();
+      cycles(12);
+      csr_read(CSR_STATUS);
+      csr_wait();
+
+      if (sb.error_cycles.size() != errors_before + 1) begin
+        fail($sformatf("bench: %0d error responses in the clearing case at %0d, expected one",
+                       sb.error_cycles.size() - errors_before, target));
+        continue;
+      end
+      error_edge = sb.error_cycles[errors_before];
+      offset = error_edge - csr.response_edge;
+      expected = offset >= 0;
+      if (offset >= -9 && offset <= 9)
+        seen[offset + 9] = 1;
+      if (csr.read_value[STATUS_L2_ERROR] !== expected)
+        fail($sformatf("STATUS.L2_ERROR reads %b after an error response %0d core_clk edges %s the edge at which the clearing write's csr_bvalid rose, expected %b",
+                       csr.read_value[STATUS_L2_ERROR], offset < 0 ? -offset : offset,
+                       offset < 0 ? "before" : "after or at", expected));
+    end
+    if (seen != '1)
+      fail($sformatf("bench: the clearing sweep missed error offsets (seen %b, from -9 up)", seen));
+    l2.hold_responses = 0;
+    wait_quiet();
   endtask
 
   // CLEARED PIXELS
@@ -1342,6 +1410,254 @@ module menorca_pbe_tb;
     close_tile(63);
   endtask
 
+  // AGE ORDER OF THE PARK
+  // Every ordered pair of park entries 0 to 29 becomes the two oldest ready entries at one grant,
+  // in all four partitions at once. Entries are taken lowest free first, as the partition note
+  // gives. A quad that waits in the park holds a credit, so at most 30 wait, and entries 30 and 31
+  // are taken only while every lower entry is in use, by a quad that is ready on arrival and
+  // issues at the next slot boundary. A pair with entry 30 or 31 therefore forms only at a slot
+  // phase that the pins do not show, and the case leaves those two entries out.
+  //
+  // Entries 0 to 29 always hold a quad that waits on a held quad of its group. A group is up to
+  // four quads on one quad position, one pixel each, so that one release wakes them together. Each
+  // round returns the held quads of a chain of entries taken in age order and cut into groups.
+  // Only the chain's entries can become ready, so whatever the timing, each pair of neighbours
+  // inside a group is the two oldest ready entries when the older of them is selected. The freed
+  // entries are then refilled in index order, which makes them the youngest. The refills get their
+  // ordinals only once every quad of the round has been written, because waiting quads hold all
+  // 30 credits, so the refills find exactly the freed entries.
+  //
+  // The interface leaves the order free between quads that share no pixel, so the pins cannot show
+  // which of the two went first. Two quads issued at once would write one merged quad, lose a
+  // credit and strand the quads behind them, and the run then fails on ordinals that never come or
+  // on the tile's contents.
+  localparam int AGE_GROUPS = 2048;
+  int group_entry [AGE_GROUPS][4];
+  int group_size [AGE_GROUPS];
+  int group_quad [AGE_GROUPS];             // local quad index, -1 until the group opens
+  longint group_root [AGE_GROUPS][4];      // held quad in each partition
+  int group_count = 0;                     // planned groups
+  int group_total = 0;                     // with the groups that only keep an entry filled
+  int round_first [$];                     // first group of each round, then the end
+  longint entry_quad [4][PARK_CREDITS];    // waiting quad of each partition and entry
+  int free_quads [$];
+
+  function automatic void add_group(input int entries [$], input int first, input int size);
+    for (int i = 0; i < size; i++)
+      group_entry[group_count][i] = entries[first + i];
+    group_size[group_count] = size;
+    group_quad[group_count] = -1;
+    group_count++;
+  endfunction
+
+  // Greedy plan: each round takes the longest chain of pairs still open in the present age order.
+  function automatic int plan_age_pairs();
+    longint stamp [PARK_CREDITS];
+    bit done [PARK_CREDITS][PARK_CREDITS];
+    int order [PARK_CREDITS];
+    int length [PARK_CREDITS];
+    int parent [PARK_CREDITS];
+    bit released [PARK_CREDITS];
+    longint next_stamp;
+    int left;
+    next_stamp = PARK_CREDITS;
+    left = PARK_CREDITS * (PARK_CREDITS - 1);
+    for (int e = 0; e < PARK_CREDITS; e++) begin
+      stamp[e] = e;
+      for (int f = 0; f < PARK_CREDITS; f++)
+        done[e][f] = e == f;
+    end
+    group_count = 0;
+    round_first.delete();
+
+    while (left > 0 && group_count < AGE_GROUPS / 2) begin
+      int chain [$];
+      int last;
+      round_first.push_back(group_count);
+      released = '{default: 0};
+
+      // oldest first
+      for (int e = 0; e < PARK_CREDITS; e++)
+        order[e] = e;
+      for (int i = 1; i < PARK_CREDITS; i++)
+        for (int j = i; j > 0 && stamp[order[j]] < stamp[order[j - 1]]; j--) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j - 1];
+          order[j - 1] = swap;
+        end
+
+      // longest chain of open pairs
+      last = order[0];
+      for (int j = 0; j < PARK_CREDITS; j++) begin
+        length[order[j]] = 0;
+        parent[order[j]] = -1;
+        for (int i = 0; i < j; i++)
+          if (!done[order[i]][order[j]] && length[order[i]] + 1 > length[order[j]]) begin
+            length[order[j]] = length[order[i]] + 1;
+            parent[order[j]] = order[i];
+          end
+        if (length[order[j]] > length[last])
+          last = order[j];
+      end
+
+      if (length[last] == 0) begin
+        // Every open pair has its younger entry older than the other now, so that entry is
+        // released alone to become the youngest.
+        for (int f = 0; f < PARK_CREDITS; f++) begin
+          bit open;
+          open = 0;
+          for (int e = 0; e < PARK_CREDITS; e++)
+            if (!done[e][f])
+              open = 1;
+          if (open) begin
+            chain = {f};
+            add_group(chain, 0, 1);
+            released[f] = 1;
+          end
+        end
+      end else begin
+        for (int e = last; e >= 0; e = parent[e])
+          chain.push_front(e);
+        for (int i = 0; i < chain.size(); i += 4) begin
+          int size;
+          size = (chain.size() - i < 4) ? chain.size() - i : 4;
+          if (size == 1)
+            break;
+          add_group(chain, i, size);
+          for (int k = 0; k < size; k++) begin
+            released[chain[i + k]] = 1;
+            if (k > 0) begin
+              done[chain[i + k - 1]][chain[i + k]] = 1;
+              left--;
+            end
+          end
+        end
+      end
+
+      // refilled in index order
+      for (int e = 0; e < PARK_CREDITS; e++)
+        if (released[e]) begin
+          stamp[e] = next_stamp;
+          next_stamp++;
+        end
+    end
+    round_first.push_back(group_count);
+    group_total = group_count;
+    return left;
+  endfunction
+
+  // The group that an entry refilled after the given round waits in, and its pixel.
+  function automatic void next_group(input int round, input int entry, output int group, output int pixel);
+    for (int g = round_first[round + 1]; g < group_count; g++)
+      for (int i = 0; i < group_size[g]; i++)
+        if (group_entry[g][i] == entry) begin
+          group = g;
+          pixel = i;
+          return;
+        end
+    // no planned group left: a group of its own, returned at the end
+    group = group_total;
+    pixel = 0;
+    group_entry[group][0] = entry;
+    group_size[group] = 1;
+    group_quad[group] = -1;
+    group_total++;
+  endfunction
+
+  // Refill the freed entries in index order, the same in every partition.
+  task automatic refill_entries(input int round, input bit freed [PARK_CREDITS]);
+    longint sent [$];
+    raster_idle();
+    for (int e = 0; e < PARK_CREDITS; e++) begin
+      int group;
+      int pixel;
+      if (!freed[e])
+        continue;
+      next_group(round, e, group, pixel);
+      if (group_total >= AGE_GROUPS) begin
+        fail("bench: age order plan table overflow");
+        return;
+      end
+      if (group_quad[group] < 0) begin
+        if (free_quads.size() == 0) begin
+          fail("bench: no free quad position for a new group");
+          return;
+        end
+        group_quad[group] = free_quads.pop_front();
+        for (int part = 0; part < 4; part++) begin
+          group_root[group][part] = raster.next_seq + raster.script.size();
+          raster.script.push_back(part_quad(part, group_quad[group], 4'((1 << group_size[group]) - 1)));
+          sent.push_back(group_root[group][part]);
+        end
+      end
+      for (int part = 0; part < 4; part++) begin
+        entry_quad[part][e] = raster.next_seq + raster.script.size();
+        raster.script.push_back(part_quad(part, group_quad[group], 4'(1 << pixel)));
+        sent.push_back(entry_quad[part][e]);
+      end
+    end
+    if (round >= 0)
+      for (int g = round_first[round]; g < round_first[round + 1]; g++)
+        for (int part = 0; part < 4; part++)
+          shader.give_back(group_root[g][part]);
+    // A lost credit strands the round, so the run ends at the first refill that finds none.
+    foreach (sent[i]) begin
+      wait_ordinal(sent[i], 400, "age order, refill");
+      if (errors > 0)
+        finish();
+    end
+    if (round >= 0)
+      for (int g = round_first[round]; g < round_first[round + 1]; g++)
+        free_quads.push_back(group_quad[g]);
+    for (int e = 0; e < PARK_CREDITS; e++)
+      if (freed[e])
+        for (int part = 0; part < 4; part++)
+          shader.give_back(entry_quad[part][e]);
+  endtask
+
+  task automatic test_age_pairs();
+    int left;
+    int rounds;
+    bit freed [PARK_CREDITS];
+    watchdog = 40000;
+    shader.manual = 1;
+    shader.in_order = 1;
+    shader.lane_by_part = 1;
+    shader.draws = {0};
+    raster.single_percent = 0;
+    power_up();
+    csr_write(CSR_FB_BASE, 32'h0b00_0000);
+    csr_write(CSR_CLEAR_COLOR, 32'h2040_6080);
+    rs_write(0, blend_state(BF_SRC_ALPHA, BF_ONE_MINUS_SRC_ALPHA, BOP_ADD));
+    csr_wait();
+
+    left = plan_age_pairs();
+    rounds = round_first.size() - 1;
+    if (left != 0)
+      fail($sformatf("bench: the age order plan leaves %0d pairs open", left));
+    $display("age order: %0d ordered pairs of park entries 0 to %0d in %0d rounds of %0d groups",
+             PARK_CREDITS * (PARK_CREDITS - 1) - left, PARK_CREDITS - 1, rounds, group_count);
+    for (int q = 0; q < 64; q++)
+      free_quads.push_back(q);
+
+    freed = '{default: 1};
+    refill_entries(-1, freed);
+    for (int round = 0; round < rounds; round++) begin
+      freed = '{default: 0};
+      for (int g = round_first[round]; g < round_first[round + 1]; g++)
+        for (int i = 0; i < group_size[g]; i++)
+          freed[group_entry[g][i]] = 1;
+      if (round < rounds - 1)
+        refill_entries(round, freed);
+      else
+        for (int g = round_first[round]; g < round_first[round + 1]; g++)
+          for (int part = 0; part < 4; part++)
+            shader.give_back(group_root[g][part]);
+    end
+    close_tile(0);
+  endtask
+
   initial begin
     int seed_value;
     seed_value = 1;
@@ -1366,6 +1682,7 @@ module menorca_pbe_tb;
       "blocked": test_blocked();
       "l2_reset": test_l2_reset();
       "ordering": test_ordering();
+      "age_pairs": test_age_pairs();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish();

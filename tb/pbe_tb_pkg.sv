@@ -805,6 +805,7 @@ package pbe_tb_pkg;
     int depth_values = 0;                  // 0: any depth, else one of this many
     bit in_order = 0;                      // return the oldest ready quad first
     bit manual = 0;                        // keep every quad until the test releases it
+    bit lane_by_part = 0;                  // lane l returns only quads of partitions 2l and 2l+1
     bit [1:0] lanes_used = 2'b11;
     longint kept [$];
     int draws [$];
@@ -946,6 +947,18 @@ package pbe_tb_pkg;
           pick = below(pool.size());
         if (in_order)
           pick = 0;
+        if (lane_by_part) begin
+          pick = -1;
+          foreach (pool[i]) begin
+            record = sb.notes[int'(pool[i] % NOTICE_SLOTS)];
+            if (partition(record.notice.qx, record.notice.qy) / 2 == l) begin
+              pick = i;
+              break;
+            end
+          end
+          if (pick < 0)
+            continue;
+        end
         seq = pool[pick];
         pool.delete(pick);
         record = sb.notes[int'(seq % NOTICE_SLOTS)];
@@ -978,6 +991,9 @@ package pbe_tb_pkg;
     int response_max = 4;
     int error_percent = 0;
     bit stall = 0;
+    bit hold_responses = 0;                // a response goes out only at release_cycle
+    longint release_cycle = -1;
+    logic [1:0] release_code = 0;
     bit awready = 0;
     bit wready = 0;
     bit bvalid = 0;
@@ -1099,9 +1115,10 @@ package pbe_tb_pkg;
         sb.l2_response(bresp);
         bvalid = 0;
       end
-      if (!bvalid && response_due.size() > 0 && response_due[0] <= cycle && !stall) begin
+      if (!bvalid && response_due.size() > 0 && response_due[0] <= cycle && !stall
+          && (!hold_responses || cycle == release_cycle)) begin
         bvalid = 1;
-        bresp = response_code[0];
+        bresp = hold_responses ? release_code : response_code[0];
         void'(response_due.pop_front());
         void'(response_code.pop_front());
       end
@@ -1146,6 +1163,7 @@ package pbe_tb_pkg;
     int data_delay = 0;
     csr_request_t write_request;
     longint write_start = 0;
+    longint response_edge = -1;            // core_clk edge at which csr_bvalid last rose
     bit read_busy = 0;
     bit read_waiting = 0;
     csr_request_t read_request;
@@ -1333,6 +1351,9 @@ package pbe_tb_pkg;
         fail("csr_bvalid with no write holding both address and data");
       if (rvalid && !read_waiting)
         fail("csr_rvalid with no read outstanding");
+      // The pins seen at this cfg_clk edge were set at the one before, two core_clk edges back.
+      if (bvalid && !last_bvalid)
+        response_edge = cycle - 2;
       last_bvalid = bvalid;
       last_bready = bready;
       last_rvalid = rvalid;
