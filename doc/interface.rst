@@ -168,7 +168,7 @@ Bits  Field              Access Revision Description
 16    ``RS_BUSY``        RO     both     a render state write is in progress
 ===== ================== ====== ======== ==========================================================
 
-``FB_BASE``, ``CLEAR_COLOR``, ``CLEAR_DEPTH_STENCIL`` and ``RS_DATA0`` to ``RS_DATA7`` reset to 0 with ``cfg_rst_n``. ``L2_ERROR`` and ``TILES_DONE`` live in ``core_clk`` and reset with ``core_rst_n``. When an error response arrives in the same ``core_clk`` cycle as a write of 1 to ``L2_ERROR``, the bit stays set. In the base, bit 9 reads 0 and ignores writes, and ``PARK_FULL_SEEN`` is specified under B stepping.
+``FB_BASE``, ``CLEAR_COLOR``, ``CLEAR_DEPTH_STENCIL`` and ``RS_DATA0`` to ``RS_DATA7`` reset to 0 with ``cfg_rst_n``. ``L2_ERROR`` and ``TILES_DONE`` live in ``core_clk`` and reset with ``core_rst_n``. A write of 1 to ``L2_ERROR`` counts at the ``core_clk`` edge at which ``csr_bvalid`` rises for that write. An error response transferred at that edge or later leaves the bit set, and one transferred at an earlier edge is cleared by the write. In the base, bit 9 reads 0 and ignores writes, and ``PARK_FULL_SEEN`` is specified under B stepping.
 
 Render state
 ~~~~~~~~~~~~
