@@ -97,7 +97,7 @@ Register slave
 
 The slave in ``cfg_clk`` holds one write and one read at a time. A read waits out a write that is performed in the same cycle, so it returns the written value. ``STATUS.L2_ERROR`` and ``TILES_DONE`` live in ``core_clk`` and are read across, as are the live ``park_full`` bits. A write of 1 to ``STATUS`` bit 8 raises a ``cfg_clk`` request for one ``cfg_clk`` cycle, and the core turns its first cycle into the clear. A new error in the same cycle keeps the bit set.
 
-Two nets are kept by name for a later sticky park-full bit in ``STATUS``:
+The RTL keeps two nets by name, with a keep attribute, for a later sticky park-full bit in ``STATUS``:
 
 ======================== ============================================================================
 Net                      Meaning
@@ -106,7 +106,7 @@ Net                      Meaning
 ``status_clear_strobe``  one ``core_clk`` cycle after a write of 1 to ``STATUS`` bit 8 with ``wstrb[1]``
 ======================== ============================================================================
 
-Both carry a keep attribute in the RTL, so synthesis leaves them as nets of those names.
+Synthesis keeps both, but only ``status_clear_strobe`` is still driven in the routed base, where it clears ``L2_ERROR``. ``park_full_any`` has no load, so the layout tool removed its OR gate with the other unloaded cells, and the routed base has a net of that name with no driver. The B stepping's ECO therefore builds the OR again from three spare gates (two NOR2 and a NAND2). It does not clear the new bit with ``status_clear_strobe`` either, because a write to ``L2_ERROR`` would then clear it too, and gives the bit a strobe of its own (see B stepping in the plan).
 
 Resets
 ------
