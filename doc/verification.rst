@@ -46,6 +46,7 @@ The interface note gives no latency from an L2 response to ``STATUS`` and ``TILE
 
 - ``TILES_DONE`` must lie between the tiles done 8 cycles before the read address was taken and those done when the data was returned.
 - ``L2_ERROR`` must be set when an error response arrived more than 8 cycles before the read and no write of 1 to the bit could have been performed after it. It must be clear when no error response arrived since the core reset, or when a clearing write started more than 8 cycles after the last error response and ended before the read.
+- Where one error response meets one clearing write, ``L2_ERROR`` read afterwards must be set exactly when the response was transferred at or after the edge at which the write's ``csr_bvalid`` rose. The bench sees ``csr_bvalid`` at ``cfg_clk`` edges, so it dates the rise two ``core_clk`` edges before the edge at which it first sees it high.
 - ``PARK_FULL[p]`` must be clear while fewer than ``PARK_DEPTH`` quads of partition ``p`` could be parked (returned quads whose tile has not yet reached the L2). It is never required to be set.
 - ``RS_BUSY`` must be clear when no render state write was in progress within 8 cycles of the read.
 - Reads that meet a ``core_rst_n`` skip the checks of ``TILES_DONE`` and ``L2_ERROR``.
@@ -88,7 +89,7 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
      - Every register after reset, every write strobe in all three address and data orders, address bits 1:0 set, writes to read-only and unmapped addresses, a write and a read in flight together at eight offsets (once a read returns the new value, a later one must too), and requests shown before the previous response with random ``csr_bready`` and ``csr_rready``.
      - Registers
    * - ``+test=drain +seed=5``
-     - L2 back-pressure with a tile that has no quad, then 50% error responses left standing across a clean tile, then errors with clearing writes at random offsets (a clearing write meeting a new error). ``FB_BASE`` and clear values then change while a tile waits on a stalled L2 and the next tiles end while the other buffer drains, once right after a tile's first notice has been taken. Last, a tile's first notice waits in partition 0's queue behind twelve notices on one quad, held at three in flight by a 150-cycle shader, while ``FB_BASE`` and ``CLEAR_COLOR`` are rewritten. Each tile must keep the values that held when its first notice was taken from the pins.
+     - L2 back-pressure with a tile that has no quad, then 50% error responses left standing across a clean tile, then errors with clearing writes at random offsets (a clearing write meeting a new error). ``FB_BASE`` and clear values then change while a tile waits on a stalled L2 and the next tiles end while the other buffer drains, once right after a tile's first notice has been taken. Last, a tile's first notice waits in partition 0's queue behind twelve notices on one quad, held at three in flight by a 150-cycle shader, while ``FB_BASE`` and ``CLEAR_COLOR`` are rewritten. Each tile must keep the values that held when its first notice was taken from the pins. Then, with the L2 holding its responses, one error response is sent at each ``core_clk`` edge from 9 before to 9 after the edge at which a clearing write's ``csr_bvalid`` rises, on both ``cfg_clk`` phases, and ``STATUS`` is read after each. The run fails if an offset in that range is not met.
      - ``L2_ERROR``, ``TILES_DONE``, findings 11 and 15
    * - ``+test=resets +seed=6``
      - Six rounds of traffic with a reset at a random point: ``core_rst_n`` alone, ``cfg_rst_n`` alone and both, each at its minimum length. A register read and a register write are waiting, the rasterizer shows a notice from the first cycle, and the first quad after the reset returns with no latency, so the first dispatch, return and register access come in the first cycle that the ready outputs allow. Then a lone ``cfg_rst_n`` twice while a started tile fills, once with its first notice in the pair that ends the previous tile. Started tiles must keep their latched values.
@@ -108,10 +109,15 @@ Each run is one entry of plusargs. The run stops with ``BENCH FAIL`` at its watc
    * - ``+test=ordering +seed=11``
      - The five counterexamples of the ordering model note, on quads of partition 0 with the shader keeping every quad until the case releases it. ``credit_ticket_mix``: 31 pairs of notices on one pixel, the first returned and given 24 cycles to be written before the second returns, then 30 dependent pairs whose first quads are held, which must all get ordinals. ``count_limit_wrap``: the fourth notice on a pixel must get no ordinals for 80 cycles while three quads are held, and must get them once the first returns. ``park_read_write_collision``: 30 dependents returned behind five held quads fill the park to its last free places, and an independent quad returns 0 to 5 cycles after another. ``park_fill_held_predecessor``: four more dependents then wait without credits. ``release_arrival_same_cycle``: a quad returns 0 to 20 cycles after its predecessor on one pixel, with the lane otherwise idle. Each case ends its tile, whose contents are checked.
      - Ordering model note, section Counterexamples
+   * - ``+test=age_pairs +seed=12``
+     - Each of the 870 ordered pairs of park entries 0 to 29 is made the two oldest ready entries at one grant, in all four partitions at once. Entries 0 to 29 are kept full of quads that wait on held quads, in groups of up to four on one quad position, one pixel each. Each of 176 rounds returns the held quads of a chain of entries taken in age order, so that each group wakes at one release and leaves oldest first, and then refills the freed entries in index order, which makes them the youngest. The rounds are planned greedily at the start of the run, and the run fails if the plan leaves a pair open.
+     - Age matrix, plan section Park and wakeup
 
 All five counterexamples of the ordering model note are cases of ``ordering``. In ``park_fill_held_predecessor`` the wait at the queue head is checked through the credit rules, since a further dependent notice that got ordinals while its predecessors are held would either exceed the credit-ticket bound or carry a clear credit bit.
 
-The eleven runs take 7.7 seconds of Verilator run time together on the RTL, 0.2 to 1.1 seconds each, as the sign-off command builds them. The four-state simulator ran them with the same verdicts and no failed assertion before the park-full case and the whole-quad check were added, and has not run them since.
+In ``age_pairs`` entries are taken lowest free first, as the partition note gives. At most 30 quads wait in a park, one for each credit, so entries 30 and 31 are taken only while every lower entry is in use, by a quad that is ready on arrival and issues at the next slot boundary. A pair with either entry forms only at a slot phase that the pins do not show, and the run leaves them out. Within a round only the chain's entries can become ready, and the chain is in age order, so each pair of neighbours in a group is the two oldest ready entries when the older one is selected, whatever the timing. The refills find exactly the freed entries, because waiting quads hold all 30 credits and the refills get their ordinals only once every quad of the round has been written. The interface note leaves the order free between quads that share no pixel, so the pins cannot show which of the two issued first. Two quads issued together would be written as one merged quad and lose a credit, and the run then fails on refill ordinals that never come or on the tile's contents. We checked the plan once with a monitor bound to each park's select, which is not part of the bench and is not kept: all 870 pairs met at a grant in every partition. Of six earlier runs measured the same way, ``blocked`` reached the most, 104 pairs in partition 0.
+
+The twelve runs take 6.1 seconds of Verilator run time together on the RTL, 0.15 to 0.83 seconds each, as the sign-off command builds them (the top's run of commit b479358 below). ``age_pairs`` takes 0.83 seconds of it, and the clearing sweep adds about 0.1 seconds to ``drain``. The four-state simulator ran them with the same verdicts and no failed assertion before the park-full case and the whole-quad check were added, and has not run them since.
 
 Checks seen to fail
 -------------------
@@ -185,19 +191,25 @@ Each check was seen to fail once, on a behavioural stand-in of the block with on
    * - pixels 0 and 1 of a quad with the old state, 2 and 3 with the new
      - scoreboard alone, fed one quad
      - tile 0 index 5 quad (0,0) pixel 2: L2 has ..., expected ... or the same pixel of another whole-quad candidate
+   * - clear of ``L2_ERROR`` one ``core_clk`` cycle late (sign-off mutant)
+     - ``drain``
+     - STATUS.L2_ERROR reads 0 after an error response 0 core_clk edges after or at the edge ...
+   * - two park entries issued at once (sign-off mutant of one age matrix bit)
+     - ``age_pairs``
+     - age order, refill: no ordinals 400 cycles after the notice
 
 Questions and assumptions
 -------------------------
 
 - The note says when ``FB_BASE`` and the clear values are latched, but the cycle between the notice's transfer and the latch is not given. The bench starts no tile from the start of a write to these registers until 8 cycles after its response, writes none of them while a tile's first notice waits at the pins, and starts no tile within 60 cycles of a ``cfg_rst_n``. Which cycle latches is therefore not tested.
 - A ``core_rst_n`` during a render state write is not covered by the note. The bench expects the write response to arrive and accepts the old or the new state afterwards.
-- The note says that an error response in the same cycle as a clearing write leaves ``L2_ERROR`` set. The pins do not show the cycle in which the slave performs the write, so the bench checks only the windows above.
+- The interface note first said only that an error response in the same cycle as a clearing write leaves ``L2_ERROR`` set, which the pins cannot date. It now ties the write to the edge at which its ``csr_bvalid`` rises, which the top note's clear strobe and the register slave give, and ``drain`` checks that edge exactly.
 - One read at a time is taken to mean that no read address is accepted while read data waits to be accepted.
 
 Coverage and mutants
 --------------------
 
-Both are measured by the sign-off command on the RTL with all eleven runs of the present bench: the top's mutants by the CI step, the top's coverage by a coverage run, and the partition's figures by one run of design, bench, coverage and mutants. The partition is tested where it stands, and its figures count its four instances as one module.
+Both are measured by the sign-off command on the RTL with all twelve runs of the present bench: the top's figures by one run of lock, design, bench, coverage and mutants (the CI step with coverage), and the partition's by one run of design, bench, coverage and mutants, both at two jobs on commit b479358. The partition is tested where it stands, and its figures count its four instances as one module.
 
 .. list-table::
    :header-rows: 1
@@ -211,15 +223,21 @@ Both are measured by the sign-off command on the RTL with all eleven runs of the
    * - ``menorca_pbe``
      - 100% (992 of 992)
      - 100% (383 of 383)
-     - 27
-     - 17
+     - 28 (27 before)
+     - 18 (17 before)
    * - ``pbe_part``
      - 100% (519 of 519)
      - 100% (231 of 231)
-     - 27
-     - 20
+     - 28 (27 before)
+     - 20 (20 before)
 
-The first draw at the top, made before the park-full case of ``blocked`` existed, left seven survivors. Two of them set the satisfied bits of a park entry in partition 3 on any release (the whole wakeup condition of one entry and pixel stuck at 1, and ``release_hit`` of entry 11 stuck at 1). Partition 3 had never held a dependent quad in those entries while other quads of it were released, so the park-full case now fills every partition behind held quads. ``release_hit`` is caught since. The stuck wakeup condition was caught while the independent quads used both lanes and both draws, and survives the present draw, in which each partition's independent quads take one lane or both under draw 1. Each parked dependent waits on one pixel only, so the mutant shows only when its entry holds a dependent on its own pixel, which now depends on the order of returns. The remaining survivors stay. The first four rows are the top's and the last three the partition's. All but the last change nothing that the interface note lets the pins show, and the last was not reached:
+The draw is the same as before, since the RTL has not changed. Three survivors of the earlier runs are now caught:
+
+- ``menorca_pbe``: ``status_clear_seen`` inverted in the clear strobe of ``L2_ERROR``, which moves the clear one ``core_clk`` cycle later. The clearing sweep of ``drain`` catches it at offset 0, the only edge at which the outcome changes (``STATUS.L2_ERROR reads 0 after an error response 0 core_clk edges after or at the edge at which the clearing write's csr_bvalid rose, expected 1``).
+- ``age_matrix``: bit 19 of ``older[j]`` stuck at 1 where entry 19's select reads it, which issues entry 19 together with an older ready entry. ``age_pairs`` catches it (``age order, refill: no ordinals 400 cycles after the notice``), because the merged issue loses a credit.
+- ``part_park``: the whole wakeup condition of one entry and pixel of partition 3 stuck at 1, which sets that satisfied bit on any release. It had survived since the first draw at the top, where it and ``release_hit`` of entry 11 stuck at 1 led to the park-full case of ``blocked``, which caught only the latter. ``age_pairs`` keeps every entry of every partition waiting on one pixel while other quads of the partition are released, and catches it at the first refill (``age order, refill: no ordinals 400 cycles after the notice``).
+
+The remaining survivors stay. The first four rows are the top's and the last two the partition's. None of them changes anything that the interface note lets the pins show:
 
 .. list-table::
    :header-rows: 1
@@ -231,18 +249,14 @@ The first draw at the top, made before the park-full case of ``blocked`` existed
      - Both change only which of two partitions writes its drained quad into a staging memory first. Every quad has its own staging address, and the tile goes to the L2 once all 256 are staged, so no port sees the order.
    * - ``ordinal_merge``: ``first_part[0]`` inverted
      - It changes which partition's ordinals leave first, and the interface note leaves the order between partitions free.
-   * - ``menorca_pbe``: ``status_clear_seen`` inverted in the clear strobe of ``L2_ERROR``
-     - The clear lands one ``core_clk`` cycle later. Only an error response in that very cycle would show it, and the pins do not show the cycle in which the slave performs the write.
    * - ``return_steer``: the lane mark of a render state write counts down without pops
      - The early write reaches only quads that entered the lane after the ``RS_WRITE`` data transfer, for which either state is allowed. The request takes several cycles to reach the core logic, and the lanes pop too quickly for an older quad to be left. The park-full case backs up lane 0 alone, lane 1 alone and both under draw 1 while draw 1 is rewritten, without a failure.
    * - ``clock_gate`` of dispatch count word 50: clock inverted at the cell
      - The word takes its new count half a cycle early. Every reader registers it at the next rising edge, and the notice that follows on the same word takes the written count by its bypass anyway.
    * - ``part_blend_pipe``: test registers loaded in every cycle, not only after an issue
      - They are read only in the two cycles after an issue, in which the issued entry and its fields cannot change, so the extra loads take the same values.
-   * - ``age_matrix``: one order bit of entry 19 against one older entry stuck at 1 where entry 19's select reads it
-     - Only the case in which these two entries are the two oldest ready entries at one grant shows it, as two entries issued at once. The park-full case wakes four entries with one release, but the runs never make this pair the oldest two.
 
-CI runs the mutants of the top since the bench passes on the RTL. The CI step (lock, design, bench and mutants, three jobs) took 19 minutes 48 seconds on a shared machine, nearly all of it in the mutant check (1,185 seconds), so CI as a whole will exceed its aim of 20 minutes.
+CI runs the mutants of the top since the bench passes on the RTL. The CI step (lock, design, bench and mutants, three jobs) took 19 minutes 48 seconds on a shared machine before ``age_pairs`` was added, nearly all of it in the mutant check (1,185 seconds), so CI as a whole will exceed its aim of 20 minutes. Our run of the same checks with coverage, at two jobs, took 23 minutes 16 seconds, of which the mutant check took 1,395 seconds, while the partition's run shared the machine for its first 6 minutes. It is not a clean measure of the CI step, which we have not timed again at three jobs. ``age_pairs`` adds 0.8 seconds to the bench on the RTL and stops at the first refill that finds no credit, and each survivor it removes saves the mutant check about a minute of proof, so we expect the CI step to change by well under a minute.
 
 No line or branch of either level is uncovered. The last one reached was the clamp of increment and clamp at a stencil of 255, which ``pixel_ops`` now meets by clearing the stencil to 255.
 
@@ -255,4 +269,5 @@ Misses
 - The partition's input register never holds its quad. A park write waits at most two cycles (the full cycle and the port read after an issue), and a place freed by a write reaches the top and brings the next quad four cycles later, so three quads never wait in the partition at once. In the park-full case both skid places fill, and the input register then moves its quad on.
 - The exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked, since the interface note gives none. The bench allows 8 cycles.
 - The B stepping's arbiter rule and sticky park-full bit are not tested here.
+- ``age_pairs`` leaves out pairs that include park entry 30 or 31, for the reason given under Runs.
 - The ordering model's ``release_arrival_same_cycle`` expects the quad to be written within the latency bound, which the pins do not show. The run checks that it is written and in order.
