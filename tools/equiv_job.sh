@@ -16,8 +16,9 @@ for clock in $clocks; do
   count=$((count + 1))
 done
 
+# A netlist as the golden, with EQUIV_GOLDEN=netlist, is read as cells and needs no hints.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case)\b' in/ref.findings 2>/dev/null; then
+if [ "$EQUIV_GOLDEN" != netlist ] && grep -qE '^(x|undriven|full_case|parallel_case)\b' in/ref.findings 2>/dev/null; then
   golden_x=dont_care
 fi
 
@@ -30,10 +31,14 @@ fi
   echo "liberty_files: [$libs]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
-  echo "coarse_cells: true"
+  if [ "$EQUIV_GOLDEN" != netlist ]; then
+    echo "coarse_cells: true"
+  fi
   echo "clock: [$clock_list]"
   echo "constants: {scan_en: 0}"
-  echo "hints: ['in/stages']"
+  if [ "$EQUIV_GOLDEN" != netlist ]; then
+    echo "hints: ['in/stages']"
+  fi
   echo "budget_wall_s: $wall"
   echo "threads: ${EQUIV_THREADS:-8}"
   echo "report_json: 'report.json'"
