@@ -5,7 +5,8 @@ SIGNOFF_FLAGS ?=
 # WHOLE SIGN-OFF
 # The partition runs first and whole, because the top's levels check reads its report from the
 # default folder. The top is built meanwhile, since it needs only the partition's views. Every
-# step runs even when an earlier one fails, and the last line counts them.
+# step runs, and every own check within a step, even when an earlier one fails, and the last line
+# counts the steps.
 SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe own
 
 .PHONY: signoff signoff-pbe_part signoff-menorca_pbe
@@ -14,7 +15,7 @@ signoff: pbe_part-handoff
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ $$step = signoff-menorca_pbe ] && ! wait $$build; then tail -20 $(B)/menorca_pbe_build.log; fi; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  if $(MAKE) -k --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=failed; fi; \
 	  echo "== $$step $$result"; \
 	done; \

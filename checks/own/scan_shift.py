@@ -8,7 +8,7 @@ WINDOW = 64
 
 # Kit cells that pass a chain on, and the pins that they pass it through.
 REPEATERS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTERS = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTERS = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOPS = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 MACRO_OUTPUTS = {"rd_out", "rdata_out"}
