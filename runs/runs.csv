@@ -33,3 +33,5 @@ route_signoff_outputs,2026-12-23,92a463e,menorca_pbe,routed and filled,0.056,0.0
 top_signoff,2026-12-23,6aedba9,menorca_pbe,whole sign-off run (FAIL: ir; structure since allowed),0.056,0.000,0.007,4775,0,94326
 top_grid,2026-12-23,c0c2600,menorca_pbe,routed and filled,0.029,0.000,0.007,4232,0,94385
 handoff_sdc,2026-12-23,83aa243,pbe_part and menorca_pbe,hand-off SDC read in a plain session,0.002,0.000,0.012,,,
+clean_part_signoff,2026-12-23,929d783,pbe_part,whole sign-off run from a clean clone (SIGNOFF PASS),0.027,0.000,0.013,,0,11365
+clean_top_signoff,2026-12-23,929d783,menorca_pbe,whole sign-off run from a clean clone (SIGNOFF PASS),0.044,0.000,0.010,,0,94364
