@@ -1,35 +1,57 @@
 # Menorca-PBE
 
-Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 at 850 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`.
+Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 at 850 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue.
 
-![Routed top level: four partitions over the strip, with the staging column at the east end (cell density)](doc/images/menorca_pbe_routed.png)
+![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** The design is **not signed off**. The partition passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run (commit 6aedba9) passed 27 checks and failed two: `structure`, on constant outputs and unread address bits that the interface specifies and that are now listed as allowed (a `structure` run since passes), and `ir`, at 1.53% against the top's 1.0% share. The top was then rebuilt from its power grid with M7 straps every 2.7 um and larger spare allowance (commit d913f06): on that layout `ir` reads 0.60%, and grid, routing, slack, electrical, clocks and power pass, but no whole run has been made on it yet, so its DRC, LVS, gate-level and equivalence checks are from the earlier layout. `signoff/pending` lists no miss. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** The base design is **signed off**. A `make signoff` from a fresh clone at commit 929d783, with an empty build folder, gave SIGNOFF PASS at `pbe_part` (27 checks) and at `menorca_pbe` (28 checks), and every own check passed once the scan shift check counted clock inverters (commit 7994ab7, run again in the same clone). The clone had no locked limits beside it, so its `lock` check was not applicable; the same limits pass the lock comparison in the working tree. The record is `runs/clean_rebuild.rst`. The B stepping is open: see below. `signoff/pending` lists no miss. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
-Figures come from the runs named, on the layouts built at the commits given. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from the clean rebuild at commit 929d783 (both whole sign-off runs and the own checks), unless a row names another run. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run at 16809b5 (runs/partition_signoff_pass.rst) |
-| Sign-off, top | SIGNOFF PASS | 27 of 29 at 6aedba9, failing `ir` and `structure`; both fixed since, no whole run on the rebuilt top yet | runs/top_signoff.rst, runs/top_grid.rst |
-| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +25 ps, top +29 ps, flat +2.0 ps (rebuilt top) | sign-off runs above; own flat timing |
-| Hold, 8 ps, fast corner | slack >= 0 | partition +12 ps, top +6.8 ps, flat +11.5 ps (rebuilt top) | same |
+| Sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels | `runs/clean_rebuild.rst` |
+| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +27 ps, top +44 ps, flat +20 ps | sign-off `slack`; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +13 ps, top +10 ps, flat +12 ps | same |
 | `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
-| Port budgets and port skew | as the limits | met; port skew partition 9 ps, top 14 ps | sign-off `sdc`, `clocks` |
+| Port budgets and port skew | as the limits | met; port skew partition 9 ps, top 20 ps | sign-off `sdc`, `clocks` |
 | Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
 | Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check |
 | Pins | south and west, in the neighbours' order | 1,194 south pins in map order | own pin order check |
-| Partition outline | 1.5:1, 53% | 1.501, 53.1% at placement (57.3% routed) | floorplan check; sign-off `placement` |
+| Partition outline | 1.5:1, 53%, die at most 20,600 um2 | 1.501, 53.1% at placement (57.3% routed), 20,581 um2 | floorplan check; sign-off `placement`, `goals` |
+| Top outline | die at most 137,000 um2 | 136,942 um2 | sign-off `goals` |
 | Channels between partitions | <= 12 um | 10.04 um at most | own physical check |
-| SLVT share | <= 32% of cells | partition 1.5%, top 2.9% | own physical check |
-| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.35%, top 0.60% (1.53% before the rebuild), 0.94% summed | sign-off `ir` at both levels; own IR sum |
-| Spare cells | 3% of cell area | partition 3.14%, top 3.12% (2.66% before the rebuild) | own physical check on the routed layouts |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 27 and 17, partition 27 and 20 | sign-off `coverage`, `mutants` |
-| Cells | about 27,000 a partition and 12,000 at the top | partition 38,018 synthesized, 48,568 placed; top 20,922 synthesized, 34,368 placed | sign-off `size`, `placement` |
+| SLVT share | <= 32% of cells | partition 1.2%, top 2.6% | own physical check |
+| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.32%, top 0.60%, 0.92% summed | sign-off `ir` at both levels; own IR sum |
+| Spare cells | 3% of cell area | partition 3.20%, top 3.20% | own physical check |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` at commit b479358 (`--only` runs; the clean rebuild's runs predate two new cases and read 27 and 17, 27 and 20) |
 
-`PARK_DEPTH` is 32, the smallest allowed, because it comes nearest the partition's cell estimate (runs/first_synthesis.rst). The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the recorded sign-off figures.
+## Size
+
+The specification estimated about 120,000 placed cells: 27,000 a partition at a park depth of 40 and 12,000 at the top.
+
+| Level | Synthesized | Placed and routed | Copies | Synthesized, all copies | Placed, all copies |
+|---|---|---|---|---|---|
+| `pbe_part` | 38,018 | 48,702 | 4 | 152,072 | 194,808 |
+| `menorca_pbe` | 20,855 | 37,018 | 1 | 20,855 | 37,018 |
+| Whole design | | | | 172,927 | 231,826 |
+
+Placed cells include spares, clock trees, hold cells and repeaters, and leave out taps and fillers. The first full-size synthesis showed that a park entry costs about 670 cells, 260 of them flops, against a few hundred in the estimate, so a partition at the smallest accepted depth of 32 synthesizes to 38,000 cells, and clock trees, scan, spares and repair add about 28% more. The top holds about 8,700 flops of link queues and staging state. The planned size is therefore restated as about 38,000 synthesized cells a partition and 21,000 at the top, about 173,000 in all, within the limits' ceilings (54,000 and 24,000 synthesized). `PARK_DEPTH` stays at 32, the depth nearest the estimate, since the workload still blends 7.88 pixels per clock (`runs/first_synthesis.rst`).
+
+## B stepping
+
+The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). On the clean rebuild's base, the partition's ECO connects 18 spares (15 gates and 3 flops), adds, removes, moves and resizes no cell, is proved equal to its patched RTL in two steps, and its GDS shows no difference below M1. The B stepping's sign-off runs, the top's ECO on the clean base and release 1.0 are not done yet.
+
+## Not covered
+
+- Crosstalk. Timing at both levels is static timing without coupling, and the top's repair runs without crosstalk cures.
+- Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
+- SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
+- The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note).
+- Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
+- The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
 ## Repository
 
@@ -37,13 +59,14 @@ Figures come from the runs named, on the layouts built at the commits given. Pow
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` (package, SRAM, clock gate and synchronizer wrappers), `part/` (partition), `top/` (top level) |
 | `models/` | behavioural models of the SRAM macros, for simulation only |
-| `model/` | the reference model (`pbe_ref.sv`) and the Murphi models of the ordering protocol (`murphi/`) |
+| `model/` | the reference model (`pbe_ref.sv`, both revisions) and the Murphi models of the ordering protocol (`murphi/`) |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage, per-level settings and the neighbours' pin maps |
+| `flow/` | layout scripts, one per stage, per-level settings, the neighbours' pin maps, the hand-off SDC writer and the layout pictures |
+| `eco/` | the B stepping: RTL and testbench patches and the ECO scripts |
 | `tools/` | the tools' command lines, the synthesis script and the tool versions (`tools/README.rst`) |
-| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels |
-| `signoff/`, `designs/` | sign-off configuration, the specification's locked limits and the pending list |
+| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels, the B stepping's spare-gate count and XOR below M1 |
+| `signoff/`, `designs/` | sign-off configuration of both levels and both revisions, the specification's locked limits and the pending list |
 | `doc/` | the plan (the specification), interface, partition and top notes, floorplan, clocking, constraints, verification, own checks, ordering model, design review and integration notes |
 | `runs/` | the run table and the records of deciding runs |
 
@@ -52,6 +75,7 @@ Figures come from the runs named, on the layouts built at the commits given. Pow
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
 - `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It took about 22 minutes in a clean clone.
-- `make flow` runs both levels through detailed placement, and `make route` and `make handoff` go on to GDS and the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/handoff/`.
-- `make signoff` rebuilds both levels and runs the whole sign-off of the partition, then of the top, then the own checks.
+- `make flow` runs both levels through detailed placement, and `make route` and `make handoff` go on to GDS and the hand-off views under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner.
+- `make signoff` rebuilds both levels and runs the whole sign-off of the partition, then of the top, then the own checks. The flow runs at eight threads, so a rebuild repeats exactly.
+- `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
