@@ -81,7 +81,7 @@ reason = "registers are 32 bits wide and word aligned, so the interface note ign
 # A metal-only change on the routed base: every base cell, fill included, stays where it was, and
 # only spares already placed are connected.
 [frozen]
-start = "build/menorca_pbe/final.odb"
+start = "build/menorca_pbe/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]

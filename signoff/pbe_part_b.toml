@@ -78,7 +78,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # A metal-only change on the routed base: every base cell, fill included, stays where it was, and
 # only spares already placed are connected.
 [frozen]
-start = "build/pbe_part/final.odb"
+start = "build/pbe_part/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
