@@ -271,7 +271,7 @@ proc expect_function {net names lambda} {
 }
 
 # Nets that a root net reaches through buffers and inverters, as net and inversion, each with
-# the distance from the point to its nearest pin. Reset trees are searched so.
+# the distance from the point to its driver. Reset trees and repeated long nets are searched so.
 proc tree_nets {root x y} {
   set found [list [list $root 0]]
   set result {}
@@ -280,12 +280,11 @@ proc tree_nets {root x y} {
     lassign $entry net inverted
     set distance ""
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      set here [expr {abs([microns $inst_x] - $x) + abs([microns $inst_y] - $y)}]
-      if {$distance eq "" || $here < $distance} {
-        set distance $here
-      }
       set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set distance [expr {abs([microns $inst_x] - $x) + abs([microns $inst_y] - $y)}]
+      }
       if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
         continue
       }
@@ -295,7 +294,9 @@ proc tree_nets {root x y} {
         }
       }
     }
-    lappend result [list $net $inverted $distance]
+    if {$distance ne ""} {
+      lappend result [list $net $inverted $distance]
+    }
   }
   return $result
 }
@@ -348,7 +349,8 @@ set redriven {}
 # is the output of another row or a base signal. Every row takes the nearest free spare of its
 # master to the point given.
 proc net_name {signal} {
-  return "eco_[string trim [regsub -all {[^A-Za-z0-9]+} $signal _] _]"
+  set words [string map {~ _not_ | _or_ & _and_} $signal]
+  return "eco_[string trim [regsub -all {[^A-Za-z0-9]+} $words _] _]"
 }
 
 # A flop row's signal is its register's name with _n, since the flop is read through QN. The

@@ -107,7 +107,7 @@ $(2)/equiv.pass: $(2)/equiv.hash
 	@python3 tools/strip_ports.py $(2)/synth/1_synth.v $(2)/equiv/in/net.v $(1) $$(SCAN_OUTPUTS)
 	@$$(call run_reference,$(1)_b,$(1),$(2)/rtl.f,$(2)/equiv,$$(SCAN_OUTPUTS))
 	@cd $$$$(realpath $(2)/equiv) && EQUIV_THREADS=$$(THREADS) \
-	  sh $$(CURDIR)/tools/equiv_job.sh $(1) "$$(CLOCKS_$(1))" $$(EQUIV_WALL_S) $$(LIBS_$(1)_b)
+	  sh $$(CURDIR)/tools/equiv_job.sh $(1) "$$(CLOCKS_$(1))" $$(EQUIV_WALL_S) $$(abspath $$(LIBS_$(1)_b))
 	@$$(call run_equivalence,$(1),$(1),,$$$$(realpath $(2)/equiv))
 	@echo "== $(1) B equivalence, ECO netlist against the synthesized netlist"
 	@cp $(2)/equiv/in/net.v $(2)/equiv_eco/in/ref.v && cp $(2)/equiv/in/ref.v.boxes $(2)/equiv_eco/in/
@@ -115,7 +115,7 @@ $(2)/equiv.pass: $(2)/equiv.hash
 	@awk 'NR == FNR {name[$$$$1] = $$$$2; next} ($$$$2 in name) && $$$$3 ~ /^\(/ {$$$$2 = "\\" name[$$$$2] " "} {print}' \
 	  $(2)/register_names.txt $(2)/equiv_eco/in/spares.v > $(2)/equiv_eco/in/net.v && rm $(2)/equiv_eco/in/spares.v
 	@cd $$$$(realpath $(2)/equiv_eco) && EQUIV_THREADS=$$(THREADS) EQUIV_GOLDEN=netlist \
-	  sh $$(CURDIR)/tools/equiv_job.sh $(1) "$$(CLOCKS_$(1))" $$(EQUIV_WALL_S) $$(LIBS_$(1)_b)
+	  sh $$(CURDIR)/tools/equiv_job.sh $(1) "$$(CLOCKS_$(1))" $$(EQUIV_WALL_S) $$(abspath $$(LIBS_$(1)_b))
 	@$$(call run_equivalence,$(1),$(1),,$$$$(realpath $(2)/equiv_eco))
 	@touch $$@
 
