@@ -65,8 +65,8 @@
     "top": "menorca_pbe_tb",
     "files": [
       "model/pbe_ref.sv",
-      "build/b/tb/pbe_tb_pkg.sv",
-      "build/b/tb/menorca_pbe_tb.sv"
+      "tb/pbe_tb_pkg.sv",
+      "tb/menorca_pbe_tb.sv"
     ],
     "inc": [],
     "plusargs": [

@@ -53,8 +53,8 @@
       "build/b/rtl/top/state_decode.sv",
       "build/b/rtl/top/tile_sequencer.sv",
       "model/pbe_ref.sv",
-      "build/b/tb/pbe_tb_pkg.sv",
-      "build/b/tb/menorca_pbe_tb.sv"
+      "tb/pbe_tb_pkg.sv",
+      "tb/menorca_pbe_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_part0",

@@ -1,14 +1,16 @@
 include = "signoff/menorca_pbe.limits.toml"
 design = "designs/menorca_pbe_b.json"
 
-# Where the partition's timing views lie. An early run made before all three exist points elsewhere.
+# Where the B stepping's products lie, and the synthesized patched RTL that its netlist is
+# compared with. The partitions are the B partition.
 [vars]
 part_timing = "build/pbe_part_b"
+b_dir = "build/menorca_pbe_b"
 
 [files]
-synth = "build/menorca_pbe_b/synth/1_synth.v"
-def = "build/menorca_pbe_b/final.def"
-gds = "build/menorca_pbe_b/final.gds"
+synth = "$b_dir/synth/1_synth.v"
+def = "$b_dir/final.def"
+gds = "$b_dir/final.gds"
 
 # MODES
 [[mode]]
@@ -42,9 +44,8 @@ model = ["models/fakeregfile_128x64.sv"]
 # Four copies of the hardened partition, seen through the views of its own layout.
 [[macro]]
 name = "pbe_part"
-lef = "build/pbe_part_b/pbe_part.lef"
-gds = "build/pbe_part_b/final.gds"
-report = "build/signoff/pbe_part_b/report.json"
+lef = "$part_timing/pbe_part.lef"
+gds = "$part_timing/final.gds"
 lib = { slow = "$part_timing/pbe_part_slow.lib", typical = "$part_timing/pbe_part_typical.lib", fast = "$part_timing/pbe_part_fast.lib" }
 
 # SCAN
@@ -78,11 +79,12 @@ names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
 reason = "registers are 32 bits wide and word aligned, so the interface note ignores address bits 1 and 0"
 
 # B STEPPING
-# A metal-only change on the routed base: every base cell, fill included, stays where it was, and
-# only spares already placed are connected.
+# A metal-only change of the routed base: the base's cells stay where they are, and only
+# spares change their connections. The base is given as DEF, which the sign-off tools read.
 [frozen]
 start = "build/menorca_pbe/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "the B stepping reconnects spares that the routed base already holds and changes no layer below the metal"
 
 [[goal]]
 figure = "cells_added"

@@ -1,10 +1,15 @@
 include = "signoff/pbe_part.limits.toml"
 design = "designs/pbe_part_b.json"
 
+# Where the B stepping's products lie, and the synthesized patched RTL that its netlist is
+# compared with.
+[vars]
+b_dir = "build/pbe_part_b"
+
 [files]
-synth = "build/pbe_part_b/synth/1_synth.v"
-def = "build/pbe_part_b/final.def"
-gds = "build/pbe_part_b/final.gds"
+synth = "$b_dir/synth/1_synth.v"
+def = "$b_dir/final.def"
+gds = "$b_dir/final.gds"
 
 # PORT BUDGETS
 # The partition's own, derived in doc/constraints.rst. Named entries come first, since the first
@@ -75,11 +80,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
 # B STEPPING
-# A metal-only change on the routed base: every base cell, fill included, stays where it was, and
-# only spares already placed are connected.
+# A metal-only change of the routed base: the base's cells stay where they are, and only
+# spares change their connections. The base is given as DEF, which the sign-off tools read.
 [frozen]
 start = "build/pbe_part/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "the B stepping reconnects spares that the routed base already holds and changes no layer below the metal"
 
 [[goal]]
 figure = "cells_added"
