@@ -71,7 +71,8 @@ $(2)/final.gds: $(2)/final.odb flow/stream_gds.py $(ECO_PART_GDS_$(1))
 	@echo "== $(1) B GDS"
 	@$$(call run_stream,$(2)/final.def,$$(LEFS_$(1)_b),$$(GDS_$(1)_b),$$@,$(2)/stream.log)
 
-ECO_PRODUCTS_$(1) := $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(ECO_CORNERS),$(2)/$(1)_$(corner).lib)
+ECO_PRODUCTS_$(1) := $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(ECO_CORNERS),$(2)/$(1)_$(corner).lib) \
+  $(2)/synth/1_synth.v
 
 # PATCHED RTL
 # Synthesized for the sign-off's netlist check, which compares the ECO's netlist with it, and
