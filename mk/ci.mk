@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 3
 # CI
 # Every step runs even when an earlier one fails, so that one failure hides no other, and the
 # last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe check-floorplan check-floorplan-bad
+CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe check-floorplan check-floorplan-bad ci-b-bench
 
 .PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe
 ci:
