@@ -271,3 +271,75 @@ Misses
 - The B stepping's arbiter rule and sticky park-full bit are not tested here.
 - ``age_pairs`` leaves out pairs that include park entry 30 or 31, for the reason given under Runs.
 - The ordering model's ``release_arrival_same_cycle`` expects the quad to be written within the latency bound, which the pins do not show. The run checks that it is written and in order.
+
+B stepping
+----------
+
+The B stepping's bench is the base bench with one patch, ``eco/tb_b.patch``, which make applies to a copy under ``build/b/tb/`` (``make b-tb``, ``mk/eco_tb.mk``). The patch must apply to ``tb/`` with no offset and no fuzz, or the copy is not made. The base bench and its runs are unchanged.
+
+The patched bench reads the revision from ``+REVISION`` through the reference model, as the plan's section Reference model gives, and changes the base bench in these ways:
+
+- ``STATUS`` may read 1 only in the bits that the model defines for the revision, so bit 9 is allowed under ``B`` and must read 0 under ``base``.
+- Every read of ``STATUS`` checks ``PARK_FULL_SEEN`` against what the pins allow. It must read 0 when no park could have been full (fewer than ``PARK_DEPTH`` returned quads of each partition whose tile has not reached the L2) since the core reset, or since a clearing write performed at or before the read's edge and more than 8 cycles after the last cycle in which a park could have been full. It must read 1 when an earlier read showed a ``PARK_FULL`` bit set and no clearing write was performed after that read. A clearing write that a ``cfg_rst_n`` may have cut after it was performed counts as a possible clear.
+- A failed run ends with ``$fatal`` after its ``BENCH FAIL`` line, so the simulator's exit status is nonzero.
+- Two new runs print a ``CASE`` line with ``PASS`` or ``FAIL`` for each case.
+
+We found that Verilator 5.046 read ``+REVISION`` as absent when the model's ``revision()`` was called inside the argument list of a constructor, so the scoreboard reads the revision first and then builds the model's ``PARK_FULL_SEEN`` object.
+
+New runs
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does and checks
+   * - ``+test=drain_turn +seed=13``
+     - Tile 0 is one quad of partition 0, held in the shader. In tile 1, five quads are held and the 30 quads that depend on them park, which holds partition 0's park nearly full. Then 224 independent single-pixel quads of tile 1 are returned at once on both lanes, so a blend is ready at every slot boundary and the partition takes a quad at the pins only when one issues. After 40 of them, tile 0's quad is returned at the head of the stream, and tile 0's drain then competes with the blends. A slot that goes to the drain shows as a 4-cycle gap between quads taken. The bench gives the model's ``bank_slots`` a ready blend at every boundary and a drain of 32 reads, and the drain slots seen must fall after exactly the quads that the model gives, with the first one fixing the offset. It prints the drain wait from the first request in slots and cycles, the model's wait under both rules, and the cycles from tile 0's quad to its first L2 beat.
+   * - ``+test=park_seen +seed=14``
+     - A park is filled by the stimulus of ``drain_turn`` at a smaller size: a one-quad tile drains against 48 independent quads behind 30 parked dependents, so every drain slot leaves a quad in the park while the lanes bring more. Cases: the bit is 0 after power-up, and each partition alone sets it, with no other partition's ``PARK_FULL`` read set. It stays set once that park has emptied. It is kept by a write of 0 to bit 9, by a write of 1 with ``csr_wstrb[1]`` low, by a write of 1 to ``L2_ERROR`` alone and by a write of 1 to every other bit, and is cleared by a write of 1 and by 0x300. A clearing write with a ``STATUS`` read beside it is then swept over 40 ``core_clk`` offsets from a short fill: a read at or after the clear that shows ``PARK_FULL`` must be followed by a read with the bit set (the read itself may show it clear), and over the offsets the bit must read 1 up to some offset and 0 from then on, with both seen. Last, the bit is cleared by ``core_rst_n`` alone, kept through ``cfg_rst_n`` alone, and kept when ``cfg_rst_n`` cuts a clearing write whose address was taken and whose data was not.
+
+Results
+~~~~~~~
+
+We ran the patched bench in the four-state simulator, at two threads. ``make b-bench`` runs the two new runs and every run of the sign-off bench settings on the patched RTL with ``+REVISION=B``, and ``make b-bench-on-base`` runs the new runs on the base RTL with ``+REVISION=B``, where each must fail on its own check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Run
+     - RTL
+     - Result
+     - Notes
+   * - ``drain_turn``
+     - B
+     - pass
+     - 32 drain slots, after every fourth quad of the stream (the first after quad 19). The drain took 160 slots (320 cycles) from its first request, as the model gives. The base rule would hold it for 199 slots (398 cycles) with the 167 quads behind it. Tile 0 reached the L2 386 cycles after its quad was taken.
+   * - ``drain_turn``
+     - base
+     - fail
+     - No drain slot in the stream, where the B rule expects 32. With ``+REVISION=base`` the run passes and tile 0 reached the L2 694 cycles after its quad was taken.
+   * - ``park_seen``
+     - B
+     - pass
+     - All 12 cases pass. In the sweep the next read shows the bit set for offsets 0 to 22 and clear from 23 on, and the reads at offsets 21 and 22 show ``PARK_FULL`` set with the bit still clear.
+   * - ``park_seen``
+     - base
+     - fail
+     - 11 of 12 cases fail, since bit 9 never sets. Only the case after power-up passes.
+   * - the 12 base runs, seeds 1 to 12
+     - B
+     - pass
+     - ``blocked`` now passes, since bit 9 is allowed under ``B`` and reads 1 only after its parks fill.
+
+The 14 runs on the patched RTL take 20 seconds of wall time together. We also built the patched bench and RTL with Verilator 5.046, as the sign-off command builds a bench, and all 14 runs pass there with the same drain slots and sweep outcomes. ``park_seen`` takes 9.6 seconds of that and the other 13 runs 0.4 to 2.1 seconds each. CI runs ``make ci-b-bench``, which builds the patched RTL and bench and runs ``drain_turn``, ``park_seen``, ``csr``, ``blocked`` and ``resets`` on the patched RTL, without coverage or mutants. It took 8 seconds in a clean clone.
+
+What is not covered:
+
+- The pins do not show the cycle in which a park is full, so the sweep cannot place a set in exactly the clear's cycle. It checks that the outcome moves once from set to clear as the clear moves later, and that a read at or after the clear that shows ``PARK_FULL`` is followed by a read with the bit set.
+- ``drain_turn`` cannot see the drain's first request, so the first drain slot fixes the offset, and only the spacing of the later 31 slots shows the fifth-slot rule. A boundary at which the drain stops requesting is not tested.
+- A park is filled only through the drain turn, so ``park_seen`` relies on the B stepping's arbiter to fill it.
+- The new runs are not in the sign-off bench settings of the B stepping, which hold the 12 base runs, the most that the sign-off command takes. Coverage and mutants of the patched RTL have not been measured with them.
+- No gate-level run of the patched bench has been made.
