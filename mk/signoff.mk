@@ -4,12 +4,13 @@ SIGNOFF_FLAGS ?=
 
 # WHOLE SIGN-OFF
 # The partition runs first and whole, because the top's levels check reads its report from the
-# default folder. The top is built meanwhile, since it needs only the partition's views. Every
-# step runs, and every own check within a step, even when an earlier one fails, and the last line
-# counts the steps.
-SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe own
+# default folder. The top is built meanwhile, since it needs only the partition's views. The B
+# stepping follows in the same order, on the routed base. Every step runs, and every check
+# within a step, even when an earlier one fails, and the last line counts the steps.
+SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe signoff-pbe_part_b signoff-menorca_pbe_b \
+  own eco-check xor-pbe_part xor-menorca_pbe b-bench
 
-.PHONY: signoff signoff-pbe_part signoff-menorca_pbe
+.PHONY: signoff signoff-pbe_part signoff-menorca_pbe signoff-pbe_part_b signoff-menorca_pbe_b
 signoff: pbe_part-handoff
 	@$(MAKE) --no-print-directory menorca_pbe-handoff > $(B)/menorca_pbe_build.log 2>&1 & build=$$!; \
 	passed=0; failed=0; \
@@ -27,3 +28,9 @@ signoff-pbe_part: pbe_part-handoff
 
 signoff-menorca_pbe: menorca_pbe-handoff
 	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-pbe_part_b: pbe_part_b-handoff $(ECO_PRODUCTS_pbe_part) b-tb
+	signoff run signoff/pbe_part_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-menorca_pbe_b: menorca_pbe_b-handoff $(ECO_PRODUCTS_menorca_pbe) b-tb
+	signoff run signoff/menorca_pbe_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
