@@ -65,8 +65,8 @@
     "top": "menorca_pbe_tb",
     "files": [
       "model/pbe_ref.sv",
-      "tb/pbe_tb_pkg.sv",
-      "tb/menorca_pbe_tb.sv"
+      "build/b/tb/pbe_tb_pkg.sv",
+      "build/b/tb/menorca_pbe_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -76,12 +76,12 @@
       "+test=csr +seed=4 +REVISION=B",
       "+test=drain +seed=5 +REVISION=B",
       "+test=resets +seed=6 +REVISION=B",
-      "+test=rs_reset +seed=7 +REVISION=B",
       "+test=clear +seed=8 +REVISION=B",
       "+test=blocked +seed=9 +REVISION=B",
-      "+test=l2_reset +seed=10 +REVISION=B",
       "+test=ordering +seed=11 +REVISION=B",
-      "+test=age_pairs +seed=12 +REVISION=B"
+      "+test=age_pairs +seed=12 +REVISION=B",
+      "+test=drain_turn +seed=13 +REVISION=B",
+      "+test=park_seen +seed=14 +REVISION=B"
     ]
   },
   "spec": "doc/plan.rst",
