@@ -89,32 +89,34 @@ Not checked: where the two levels' worst points lie, which the sum takes as coin
 Results
 -------
 
-Figures of ``make own`` on the partition's routed layout and the top's placed layout, which were the latest builds when the checks were written.
+Figures of ``make own`` in the clean rebuild at commit 929d783 (``runs/clean_rebuild.rst``), with the scan shift check as mended at commit 7994ab7, and of the B stepping's checks on that base.
 
 =================================== ====== ==========================================================================
 Key                                 Result Figure
 =================================== ====== ==========================================================================
-``return_to_write``                 PASS   edge 13 at worst over 80 cases, 12 or 13 with the port free, 13 busy
-``scan_shift_pbe_part``             FAIL   16 chains shift on ``final.v``, but 3,471 of its 13,808 scan flops are on no chain
-``scan_shift_menorca_pbe``          PASS   75 chains on ``6_scan_stitch.v`` with the partition's ``final.v``
-``reset_x_menorca_pbe_rtl``         PASS   no unknown output
-``reset_x_pbe_part_netlist``        PASS   no unknown output
-``reset_x_menorca_pbe_netlist``     PASS   no unknown output
-``slvt_share_pbe_part``             PASS   2.4% (``final.def``)
-``slvt_share_menorca_pbe``          PASS   3.2% (``7_detail_place.def``)
-``spare_area_pbe_part``             FAIL   2.81%, 240.1 um2 of spares against 8,546 um2 of other cells
-``spare_area_menorca_pbe``          FAIL   2.96%, 175.9 um2 against 5,941 um2
-``spare_flops_pbe_part``            PASS   233 flops
+``return_to_write``                 PASS   edge 13 at worst over 80 cases
+``scan_shift_pbe_part``             PASS   16 chains shift on ``final.v``
+``scan_shift_menorca_pbe``          PASS   75 chains shift on both routed netlists
+``reset_x_menorca_pbe_rtl``         PASS   no unknown control output
+``reset_x_pbe_part_netlist``        PASS   no unknown control output
+``reset_x_menorca_pbe_netlist``     PASS   no unknown control output
+``slvt_share_pbe_part``             PASS   596 of 48,702 cells, 1.2%
+``slvt_share_menorca_pbe``          PASS   953 of 37,018 cells, 2.6%
+``spare_area_pbe_part``             PASS   3.20%, 269.3 um2 against 8,416 um2
+``spare_area_menorca_pbe``          PASS   3.20%, 189.8 um2 against 5,931 um2
+``spare_flops_pbe_part``            PASS   257 flops
 ``spare_flops_menorca_pbe``         PASS   171 flops
-``spare_spread_pbe_part``           PASS   115 clusters, no empty tile of 32
-``spare_spread_menorca_pbe``        PASS   84 clusters, no empty tile of 14
+``spare_spread_pbe_part``           PASS   127 clusters, no empty tile of 34
+``spare_spread_menorca_pbe``        PASS   84 clusters, no empty tile of 12
 ``spare_banks_pbe_part``            PASS   each of the 4 banks
 ``channels_menorca_pbe``            PASS   10.04 um at most
 ``pin_order_menorca_pbe``           PASS   1,194 pins in order
-``flat_timing``                     FAIL   the top's ``final.v`` and ``final.spef`` do not exist yet
-``ir_drop_sum``                     FAIL   no sign-off report of either level yet
+``flat_timing``                     PASS   setup +20.3 ps, hold +12.4 ps over both modes at slow and fast
+``ir_drop_sum``                     PASS   0.92% at worst against 2.5%
+``eco_gates_pbe_part``              PASS   18 spares of at most 30, no cell added, removed, moved or resized
+``eco_gates_menorca_pbe``           PASS   18 spares of at most 30, no cell added, removed, moved or resized
+``xor_base_pbe_part``               PASS   no difference on 16 layers below M1
+``xor_base_menorca_pbe``            PASS   no difference on 16 layers below M1, partitions merged
 =================================== ====== ==========================================================================
 
-In the partition's routed netlist the chains hold 10,337 flops, as the chain list written by the clock tree stage says, and the other 3,471 scan flops hang in six branches that reach no ``scan_out``. The stitched netlist (``6_scan_stitch.v``) has every scan flop on a chain, so the chains are cut between stitching and routing. The clock tree stage reorders each chain by following scan inputs through cells whose names start with ``BUF``, so it stops at the first inverter in the way. Each of the six branches starts behind a pair of inverters that placement repair put on the chain.
-
-The spares are placed at 3% of the cell area after global placement, and the clock tree and timing repair add cells afterwards, so the share falls below 3% by the routed layout. The flat timing script was run on the top's stitched netlist without a clock tree, with the partition's parasitics read under each instance. It linked and timed both modes at both corners in 31 s, which shows that it reads the hierarchy. Those slacks are not a result, since the top had no clock tree and no parasitics.
+The first run of the top's scan shift check failed: timing repair had put clock inverters on 15 of the top's chains, and the check counted only cells named ``INV*`` as inverters. It now counts ``CKINVDC*`` cells too.
