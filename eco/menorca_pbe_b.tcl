@@ -202,14 +202,18 @@ dict for {name net} $base_signals {
 # decoded from the held write registers, and the read value of bit 9 gains
 # PARK_FULL_SEEN & read_status. The park_full outputs of u_part2 and u_part3 reach the register
 # slave last, about 1 ns after the clock, so they enter the next value of park_full_seen in its
-# last gate and the other terms are merged ahead of it.
+# last gate and the other terms are merged ahead of it. Every park_full is read inverted from
+# its repeaters beside the register slave, because a load on a partition's output net itself
+# broke its slew limit.
 dict set redriven park_full_any $park_full_any
 dict set redriven read_next $read_next
 set park_full_seen {
   park_clear_seen_n        SDFHx1_ASAP7_75t_R  QN {D clear_seen_next}
   park_full_seen_n         SDFHx1_ASAP7_75t_R  QN {D full_seen_next}
-  ~(park_full[0]|[1])      NOR2x1_ASAP7_75t_R  Y  {A park_full[0] B park_full[1]}
-  ~(park_full[2]|[3])      NOR2x1_ASAP7_75t_R  Y  {A park_full[2] B park_full[3]}
+  park_full[0]|[1]         NAND2x1_ASAP7_75t_R Y  {A park_full[0]_n B park_full[1]_n}
+  park_full[2]|[3]         NAND2x1_ASAP7_75t_R Y  {A park_full[2]_n B park_full[3]_n}
+  ~(park_full[0]|[1])      INVx1_ASAP7_75t_R   Y  {A park_full[0]|[1]}
+  ~(park_full[2]|[3])      INVx1_ASAP7_75t_R   Y  {A park_full[2]|[3]}
   park_full_any            NAND2x1_ASAP7_75t_R Y  {A ~(park_full[0]|[1]) B ~(park_full[2]|[3])}
   csr_bvalid&strobe[1]     NOR2x1_ASAP7_75t_R  Y  {A csr_bvalid_n B write_strobe_n[1]}
   ~write_status            NAND2x1_ASAP7_75t_R Y  {A write_status_a B write_status_b}
@@ -218,7 +222,6 @@ set park_full_seen {
   park_clear_request       INVx1_ASAP7_75t_R   Y  {A park_clear_request_n}
   clear_seen_next          NOR2x1_ASAP7_75t_R  Y  {A park_clear_request_n B core_logic_rst_n_n}
   seen&~park_clear_strobe  AOI21x1_ASAP7_75t_R Y  {A1 park_clear_request A2 park_clear_seen_n B park_full_seen_n}
-  park_full[0]|[1]         NAND2x1_ASAP7_75t_R Y  {A park_full[0]_n B park_full[1]_n}
   ~([0]|[1]|seen&~strobe)  NOR2x1_ASAP7_75t_R  Y  {A park_full[0]|[1] B seen&~park_clear_strobe}
   full_seen_next           AOI21x1_ASAP7_75t_R Y  {A1 ~(park_full[2]|[3]) A2 ~([0]|[1]|seen&~strobe) B core_logic_rst_n_n}
   read_value_n             INVx1_ASAP7_75t_R   Y  {A read_value}
