@@ -35,3 +35,5 @@ top_grid,2026-12-23,c0c2600,menorca_pbe,routed and filled,0.029,0.000,0.007,4232
 handoff_sdc,2026-12-23,83aa243,pbe_part and menorca_pbe,hand-off SDC read in a plain session,0.002,0.000,0.012,,,
 clean_part_signoff,2026-12-23,929d783,pbe_part,whole sign-off run from a clean clone (SIGNOFF PASS),0.027,0.000,0.013,,0,11365
 clean_top_signoff,2026-12-23,929d783,menorca_pbe,whole sign-off run from a clean clone (SIGNOFF PASS),0.044,0.000,0.010,,0,94364
+b_part_signoff,2026-12-23,d9dc372,pbe_part_b,whole sign-off run of the B stepping on the clean base (SIGNOFF PASS),0.027,0.000,0.013,,0,11365
+b_top_signoff,2026-12-23,d9dc372,menorca_pbe_b,whole sign-off run of the B stepping on the clean base (FAIL: electrical),,,,,0,94364
