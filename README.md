@@ -4,7 +4,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** The base design is **signed off**. A `make signoff` from a fresh clone at commit 929d783, with an empty build folder, gave SIGNOFF PASS at `pbe_part` (27 checks) and at `menorca_pbe` (28 checks), and every own check passed once the scan shift check counted clock inverters (commit 7994ab7, run again in the same clone). The clone had no locked limits beside it, so its `lock` check was not applicable; the same limits pass the lock comparison in the working tree. The record is `runs/clean_rebuild.rst`. The B stepping is open: see below. `signoff/pending` lists no miss. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** The base design is **signed off**. A `make signoff` from a fresh clone at commit 929d783, with an empty build folder, gave SIGNOFF PASS at `pbe_part` (27 checks) and at `menorca_pbe` (28 checks), and every own check passed once the scan shift check counted clock inverters (commit 7994ab7, run again in the same clone). The clone had no locked limits beside it, so its `lock` check was not applicable; the same limits pass the lock comparison in the working tree. The record is `runs/clean_rebuild.rst`. The B stepping is not yet signed off: on that base, `pbe_part_b` gave SIGNOFF PASS and `menorca_pbe_b` failed `electrical` on one slew, which the ECO script now avoids; its run again is listed in `signoff/pending` until it passes (see below). The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
@@ -42,7 +42,19 @@ Placed cells include spares, clock trees, hold cells and repeaters, and leave ou
 
 ## B stepping
 
-The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). On the clean rebuild's base, the partition's ECO connects 18 spares (15 gates and 3 flops), adds, removes, moves and resizes no cell, is proved equal to its patched RTL in two steps, and its GDS shows no difference below M1. The B stepping's sign-off runs, the top's ECO on the clean base and release 1.0 are not done yet.
+The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from the clean rebuild's base (`runs/b_stepping.rst`).
+
+| Target | Required | `pbe_part_b` | `menorca_pbe_b` |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commit d9dc372) | first run failed `electrical` (slew 0.647 ns against 0.32 ns on `park_full` nets), 28 other checks passed; run again from commit dbb98c1 |
+| Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 19 after the slew fix (18 before) |
+| Cells added, removed, moved, resized | 0 | 0 | 0 |
+| Layers below M1 | no difference | none on 16 layers | none on 16 layers, partitions merged (first top ECO) |
+| Equivalence with the patched RTL | proved | proved in two steps | proved in two steps (first top ECO) |
+| Setup / hold | slack >= 0 | +27 / +13 ps | first run: passed `slack` |
+| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100% |
+
+The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions. Release 1.0, a clean `make signoff` of all four configurations and `signoff run --release`, has not been made.
 
 ## Not covered
 
@@ -74,7 +86,7 @@ The specification of both revisions is in the plan and the interface note, the R
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It took about 22 minutes in a clean clone.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in 19 minutes in a clean clone with an empty home folder at commit d9dc372.
 - `make flow` runs both levels through detailed placement, and `make route` and `make handoff` go on to GDS and the hand-off views under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner.
 - `make signoff` rebuilds both levels and runs the whole sign-off of the partition, then of the top, then the own checks. The flow runs at eight threads, so a rebuild repeats exactly.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
