@@ -242,7 +242,7 @@ The reference model takes the revision from the plusarg ``+REVISION=base`` (the 
 Runs on the patched RTL
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the present bench's eleven runs in the four-state simulator on the patched RTL, and on the base RTL with the revised reference model. On the base RTL all eleven pass. On the patched RTL ten pass, and ``blocked`` fails only on the bench's check that no ``STATUS`` bit outside the base's fields reads 1. That run fills every park, so ``PARK_FULL_SEEN`` is set (``STATUS`` reads 0x200 and 0x10200), as the B stepping intends. The same runs on the patched RTL built with Verilator, which the sign-off command uses for the bench, give the same verdicts and figures. The bench's own tests of the B stepping are not written yet.
+We ran the present bench's eleven runs in the four-state simulator on the patched RTL, and on the base RTL with the revised reference model. On the base RTL all eleven pass. On the patched RTL ten pass, and ``blocked`` fails only on the bench's check that no ``STATUS`` bit outside the base's fields reads 1. That run fills every park, so ``PARK_FULL_SEEN`` is set (``STATUS`` reads 0x200 and 0x10200), as the B stepping intends. The same runs on the patched RTL built with Verilator, which the sign-off command uses for the bench, give the same verdicts and figures. The B stepping's own runs, ``drain_turn`` and ``park_seen``, were added later and are described in the verification note.
 
 Two monitors outside the bench held the patched RTL to the reference model. The owner of every slot of all four partitions matched the model in ``workload``, ``drain``, ``blocked`` and ``resets`` in both revisions, over 8,556 to 22,268 slot boundaries a run. ``PARK_FULL_SEEN`` matched the model in every cycle of ``drain``, ``csr`` and ``resets``, with park-full pulses and clear requests forced into the top, including 65 clears that met a set in the same cycle and 97 writes of one to bit 8 alone while the bit was set.
 
@@ -255,4 +255,4 @@ Two monitors outside the bench held the patched RTL to the reference model. The 
 longest refusal run in a partition                  128       4
 ================================================== ========= =========
 
-Synthesis of the arbiter alone, restricted to the spare cell kinds, gives 19 gates and 4 flops for the B stepping against 7 gates and 1 flop for the base. A fresh build thus needs 12 more gates and 3 more flops, against the 16 gates and 3 flops counted above for a change that keeps the base's gates in place. The patched partition and top have not been synthesized, and no equivalence proof or gate-level run of the B stepping has been made here.
+Synthesis of the arbiter alone, restricted to the spare cell kinds, gives 19 gates and 4 flops for the B stepping against 7 gates and 1 flop for the base. A fresh build thus needs 12 more gates and 3 more flops, against the 16 gates and 3 flops counted above for a change that keeps the base's gates in place. The tables above are the planned counts. The ECO scripts map the changes by query on the routed base, and use 15 gates and 3 flops in the partition and 17 gates and 2 flops at the top. The top needs one more inverter than planned and reads every ``park_full`` inverted from its repeater beside the register slave, because a spare that loaded those nets at their far end broke their slew limit in the first sign-off run. Both ECO netlists are proved equal to the synthesized patched RTL, which is proved equal to the patched RTL (``runs/b_stepping.rst``).
