@@ -37,3 +37,4 @@ clean_part_signoff,2026-12-23,929d783,pbe_part,whole sign-off run from a clean c
 clean_top_signoff,2026-12-23,929d783,menorca_pbe,whole sign-off run from a clean clone (SIGNOFF PASS),0.044,0.000,0.010,,0,94364
 b_part_signoff,2026-12-23,d9dc372,pbe_part_b,whole sign-off run of the B stepping on the clean base (SIGNOFF PASS),0.027,0.000,0.013,,0,11365
 b_top_signoff,2026-12-23,d9dc372,menorca_pbe_b,whole sign-off run of the B stepping on the clean base (FAIL: electrical),,,,,0,94364
+b_top_signoff_2,2026-12-23,dbb98c1,menorca_pbe_b,whole sign-off run of the B stepping on the clean base (SIGNOFF PASS),0.047,0.000,0.010,,0,94364

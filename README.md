@@ -4,7 +4,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** The base design is **signed off**. A `make signoff` from a fresh clone at commit 929d783, with an empty build folder, gave SIGNOFF PASS at `pbe_part` (27 checks) and at `menorca_pbe` (28 checks), and every own check passed once the scan shift check counted clock inverters (commit 7994ab7, run again in the same clone). The clone had no locked limits beside it, so its `lock` check was not applicable; the same limits pass the lock comparison in the working tree. The record is `runs/clean_rebuild.rst`. The B stepping is not yet signed off: on that base, `pbe_part_b` gave SIGNOFF PASS and `menorca_pbe_b` failed `electrical` on one slew, which the ECO script now avoids; its run again is listed in `signoff/pending` until it passes (see below). The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** The base design is **signed off**. A `make signoff` from a fresh clone at commit 929d783, with an empty build folder, gave SIGNOFF PASS at `pbe_part` (27 checks) and at `menorca_pbe` (28 checks), and every own check passed once the scan shift check counted clock inverters (commit 7994ab7, run again in the same clone). The clone had no locked limits beside it, so its `lock` check was not applicable; the same limits pass the lock comparison in the working tree. The record is `runs/clean_rebuild.rst`. The B stepping, built by its ECO scripts on that base, gave SIGNOFF PASS at `pbe_part_b` (commit d9dc372) and at `menorca_pbe_b` (commit dbb98c1, after a first run failed one slew), with empty XORs below M1 and both ECO netlists proved. `signoff/pending` lists no miss. Release 1.0, one clean `make signoff` of all four configurations, has not been made yet. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
@@ -46,13 +46,13 @@ The specification of both revisions is in the plan and the interface note, the R
 
 | Target | Required | `pbe_part_b` | `menorca_pbe_b` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commit d9dc372) | first run failed `electrical` (slew 0.647 ns against 0.32 ns on `park_full` nets), 28 other checks passed; run again from commit dbb98c1 |
-| Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 19 after the slew fix (18 before) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commit d9dc372) | SIGNOFF PASS, 29 checks (commit dbb98c1); a first run failed `electrical` on the slew of the `park_full` nets (0.647 ns against 0.32 ns) |
+| Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 19 (17 gates, 2 flops) |
 | Cells added, removed, moved, resized | 0 | 0 | 0 |
-| Layers below M1 | no difference | none on 16 layers | none on 16 layers, partitions merged (first top ECO) |
-| Equivalence with the patched RTL | proved | proved in two steps | proved in two steps (first top ECO) |
-| Setup / hold | slack >= 0 | +27 / +13 ps | first run: passed `slack` |
-| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100% |
+| Layers below M1 | no difference | none on 16 layers | none on 16 layers, partitions merged |
+| Equivalence with the patched RTL | proved | proved in two steps | proved in two steps |
+| Setup / hold | slack >= 0 | +27 / +13 ps | +47 / +10 ps |
+| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 |
 
 The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions. Release 1.0, a clean `make signoff` of all four configurations and `signoff run --release`, has not been made.
 
