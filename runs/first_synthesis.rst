@@ -19,10 +19,6 @@ Flop counts include the clock gates (44 in a partition, 57 at the top). The top'
 - Depth 32 saves 5,400 cells a partition and is the only depth that brings the partition near 41,000. The choice of depth is left to the plan, which must weigh it against the rate.
 - The top's 8,433 flops in ``core_clk`` fill its eight chains to 1,000 flops exactly (998 on average). Spare flops, which go into the chains, will not fit unless the RTL declares more top chains.
 
-Lines from the logs at depth 40::
-
-  [FLOW-040] 46613 cells, 15738 of them registers, area 10381.8; the clock of 1176 ps is missed by 26 ps
-  [FLOW-040] 19726 cells, 8433 of them registers, area 56704.1; the clock of 2352 ps is missed by 160 ps, at cfg_clk
-  [FLOW-046] the latest path runs from cfg_rst_n to csr_awready
+At depth 40 synthesis estimated that the partition missed the 1,176 ps clock by 26 ps, and the top missed its 2,352 ps ``cfg_clk`` paths by 160 ps, on the path from ``cfg_rst_n`` to ``csr_awready``. The log lines are among the tools' log excerpts.
 
 The top's miss is the reset path described in the placement record. A later synthesis of the partition after RTL changes gave 43,286 cells and 15,676 registers.

@@ -1,10 +1,9 @@
 Flow checks in CI
 =================
 
-``make ci-flow`` runs the partition through synthesis, floorplan, power grid, scan swap, global placement and scan stitching, judges the four flow checks on the stitched layout, and proves the stitched netlist against the RTL. On the full-size partition it took 35 s on eight threads, of which about 10 s is the equivalence check::
+``make ci-flow`` runs the partition through synthesis, floorplan, power grid, scan swap, global placement and scan stitching, judges the four flow checks on the stitched layout, and proves the stitched netlist against the RTL. On the full-size partition it took 35 s on eight threads, of which about 10 s is the equivalence check, which proved the netlist equivalent::
 
   flow checks passed: build/pbe_part/reports/6_scan_stitch (5 macros)
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
 Each check was seen to fail once. We took the stitched partition, read a copy of its SDC with the output delays removed and one exception on a port that does not exist, turned the park macro by a quarter, moved a bank onto it and disconnected the supply of one cell, and wrote the same reports::
 

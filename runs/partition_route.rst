@@ -6,10 +6,14 @@ The partition ran at ``PARK_DEPTH`` 32 from synthesis to a filled, routed databa
 Synthesis effort
 ----------------
 
-At depth 32 the high effort of synthesis gave fewer cells and a smaller miss than the medium effort, in 21 s, so the flow now uses it::
+At depth 32 the high effort of synthesis gave fewer cells and a smaller miss than the medium effort, in 21 s, so the flow now uses it. The log lines are among the tools' log excerpts.
 
-  medium  [FLOW-040] 39171 cells, 13575 of them registers, area 9281.7; the clock of 1176 ps is missed by 33 ps
-  high    [FLOW-040] 37842 cells, 13575 of them registers, area 9197.7; the clock of 1176 ps is missed by 27 ps
+====== ======= ========= ========== ==============
+Effort Cells   Registers Area (um2) Estimated miss
+====== ======= ========= ========== ==============
+medium 39,171  13,575    9,281.7    33 ps
+high   37,842  13,575    9,197.7    27 ps
+====== ======= ========= ========== ==============
 
 Both misses are synthesis estimates. Repair after placement closed the clock (WNS 0 at detailed placement).
 
