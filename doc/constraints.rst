@@ -105,7 +105,7 @@ The reset bound is the longest that the specification allows. The sign-off confi
 Checks
 ------
 
-We read the partition's SDCs with OpenSTA on its synthesized netlist, and the top's on a stand-in netlist with the top's ports. ``check_setup`` found no unmatched name, and no missing input delay but on the two reset pins, which have none on purpose. The early sign-off run, which CI repeats, holds each level's constraints to its limits in both modes: the partition's on its placed DEF, and the top's on its synthesized netlist, where the partition's own paths stay out until its timing view exists. Nothing has been timed with a built clock tree or extracted parasitics yet.
+We read the partition's SDCs with OpenSTA on its synthesized netlist, and the top's on a stand-in netlist with the top's ports. ``check_setup`` found no unmatched name, and no missing input delay but on the two reset pins, which have none on purpose. The early sign-off run, which CI repeats, holds each level's constraints to its limits in both modes: the partition's on its placed DEF, and the top's on its synthesized netlist, where the partition's own paths stay out until its timing view exists. Both levels have since been timed with built trees and extracted parasitics in their whole sign-off runs (runs/clean_rebuild.rst).
 
 Hand-off
 --------

@@ -49,12 +49,12 @@ First round
      - Three register ranks of 385 bits per lane, their repeaters and the steering muxes nearly fill the top's cell estimate.
      - serious
      - One rank removed (finding 3). The top's estimate is restated from the first synthesis count.
-     - runs/first_synthesis.rst (top restated at about 20,000 cells)
+     - runs/first_synthesis.rst (top restated at about 21,000 cells)
    * - 8
      - About 1,290 long nets cross the cut between ``u_part2`` and ``u_part3`` against 859 M6 tracks in a 55 um strip.
      - serious
      - The long nets run on M6 over the southern part of the partition row and on M7, with repeaters in the strip and the channels. The floorplan note counts tracks at each cut.
-     - global route of the top without overflow, with its congestion map (open: runs/top_global_route.rst)
+     - global route of the top without overflow (runs/top_global_route.rst), the routed top without router markers (runs/top_route.rst) and its SIGNOFF PASS (runs/clean_rebuild.rst)
    * - 9
      - The 46.8 um render state copies set the strip's height, so the top's region cannot reach 53% utilization.
      - serious
@@ -64,7 +64,7 @@ First round
      - A park entry is about 233 bits, so 40 entries come to about 14,700 flops and 64 to about 21,500, not 13,000.
      - serious
      - Flops are derived from the entry width, and the outline is set after ``PARK_DEPTH`` is chosen at the first synthesis.
-     - sizing run record
+     - runs/first_synthesis.rst
    * - 11
      - Under full-rate blending the drain waits for a slot without a blend issue, so a finished tile can wait until the next one ends.
      - serious
@@ -118,5 +118,5 @@ Second round
    * - 18
      - The top's static IR drop check has no load for the four partitions, so the top can pass with most of its current missing.
      - serious
-     - Open. The sign-off command takes a hardened block's own run's power as its load by default, which would cover the partitions once their own runs exist. The first top-level sign-off run must show the partitions' load in the top's drop.
+     - The top's ``ir`` check takes each partition's power from the partition's own sign-off report as its load (runs/top_grid.rst), and the drops of the two levels sum to 0.92% (runs/clean_rebuild.rst).
      - top-level sign-off run, ir check

@@ -1,7 +1,7 @@
 Ordering model
 ==============
 
-We checked the per-pixel ordering rules of a partition in two Murphi models before the park and wakeup RTL is written. The message model covers dispatch, ordinals, credits, out-of-order returns, the park, merged writes and the tile buffers, with every step atomic. The cycle model covers the park, wakeup, select and blend pipeline of one partition edge by edge, with the tables the plan gives them. Both are in ``model/murphi`` and run with ``make model``, which fails when a property fails or a checker runs past five minutes.
+We checked the per-pixel ordering rules of a partition in two Murphi models before the park and wakeup RTL was written. The message model covers dispatch, ordinals, credits, out-of-order returns, the park, merged writes and the tile buffers, with every step atomic. The cycle model covers the park, wakeup, select and blend pipeline of one partition edge by edge, with the tables the plan gives them. Both are in ``model/murphi`` and run with ``make model``, which fails when a property fails or a checker runs past five minutes.
 
 Message model
 -------------

@@ -137,7 +137,7 @@ A tile's ``FB_BASE`` and clear values are taken with its first notice at the pin
 Sizes
 -----
 
-The first full-size synthesis counted about 670 cells per park entry, 260 of them flops, and about 19,800 cells for the rest of a partition (runs/first_synthesis.rst). At 32 entries a partition synthesizes to 37,842 cells, at 40 to about 43,000 and at 64 to about 62,500, above the limit of 54,000. We set ``PARK_DEPTH`` to 32, the depth nearest the estimate of 27,000 cells, and the sustained workload still blends 7.88 pixels per clock with a 110-cycle shader. The top synthesizes to about 21,000 cells, of which about 8,700 are flops, against the estimate of 12,000. Clock trees, hold repair and repeaters on the long nets add about 30% to the partition and more at the top, as the run records show.
+The first full-size synthesis counted about 670 cells per park entry, 260 of them flops, and about 19,800 cells for the rest of a partition (runs/first_synthesis.rst). At 32 entries a partition synthesizes to about 38,000 cells (38,018 in the signed-off build), at 40 to about 43,000 and at 64 to about 62,500, above the limit of 54,000. We set ``PARK_DEPTH`` to 32, the depth nearest the estimate of 27,000 cells, and the sustained workload still blends 7.88 pixels per clock with a 110-cycle shader. The top synthesizes to about 21,000 cells, of which about 8,700 are flops, against the estimate of 12,000. Clock trees, scan, spares, hold repair and repeaters on the long nets add about 28% to the partition and more at the top, as the run records show.
 
 Floorplan and clocking
 ----------------------
@@ -242,7 +242,7 @@ The reference model takes the revision from the plusarg ``+REVISION=base`` (the 
 Runs on the patched RTL
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the present bench's eleven runs in the four-state simulator on the patched RTL, and on the base RTL with the revised reference model. On the base RTL all eleven pass. On the patched RTL ten pass, and ``blocked`` fails only on the bench's check that no ``STATUS`` bit outside the base's fields reads 1. That run fills every park, so ``PARK_FULL_SEEN`` is set (``STATUS`` reads 0x200 and 0x10200), as the B stepping intends. The same runs on the patched RTL built with Verilator, which the sign-off command uses for the bench, give the same verdicts and figures. The B stepping's own runs, ``drain_turn`` and ``park_seen``, were added later and are described in the verification note.
+We ran the eleven runs that the bench had before ``age_pairs`` in the four-state simulator on the patched RTL, and on the base RTL with the revised reference model. On the base RTL all eleven pass. On the patched RTL ten pass, and ``blocked`` fails only on the bench's check that no ``STATUS`` bit outside the base's fields reads 1. That run fills every park, so ``PARK_FULL_SEEN`` is set (``STATUS`` reads 0x200 and 0x10200), as the B stepping intends. The same runs on the patched RTL built with Verilator, which the sign-off command uses for the bench, give the same verdicts and figures. The B stepping's own runs, ``drain_turn`` and ``park_seen``, were added later and are described in the verification note.
 
 Two monitors outside the bench held the patched RTL to the reference model. The owner of every slot of all four partitions matched the model in ``workload``, ``drain``, ``blocked`` and ``resets`` in both revisions, over 8,556 to 22,268 slot boundaries a run. ``PARK_FULL_SEEN`` matched the model in every cycle of ``drain``, ``csr`` and ``resets``, with park-full pulses and clear requests forced into the top, including 65 clears that met a set in the same cycle and 97 writes of one to bit 8 alone while the bit was set.
 

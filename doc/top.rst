@@ -45,7 +45,7 @@ The tile gate sits at the head. Tile ``k`` uses buffer ``k mod 2``. The first no
 
 CSR writes and a lone ``cfg_rst_n`` after the transfer thus leave the tile's values alone. A ``core_rst_n`` clears the places' valid bits, which drops the copies with their pairs.
 
-We size the copies from the tile starts that can be between the pins and the gate. The three places hold six notices, and with empty tiles every one of them starts a tile. Both notices of a pair are transferred at one edge, though, so the two starts of a pair share one set of values, and one copy per place is exactly enough. The copies cannot overflow, because each exists only with its place, and they take 252 flops where a queue of one entry per start would take 504 and its pointers. With them, synthesis gives the top 20,989 cells, 8,734 of them registers.
+We size the copies from the tile starts that can be between the pins and the gate. The three places hold six notices, and with empty tiles every one of them starts a tile. Both notices of a pair are transferred at one edge, though, so the two starts of a pair share one set of values, and one copy per place is exactly enough. The copies cannot overflow, because each exists only with its place, and they take 252 flops where a queue of one entry per start would take 504 and its pointers. With them, synthesis gave the top 20,989 cells, 8,734 of them registers, when the copies were added. The signed-off build has 20,855 cells (runs/signoff.csv).
 
 Ordinals
 --------
@@ -106,7 +106,7 @@ Net                      Meaning
 ``status_clear_strobe``  one ``core_clk`` cycle after a write of 1 to ``STATUS`` bit 8 with ``wstrb[1]``
 ======================== ============================================================================
 
-Synthesis keeps both, but only ``status_clear_strobe`` is still driven in the routed base, where it clears ``L2_ERROR``. ``park_full_any`` has no load, so the layout tool removed its OR gate with the other unloaded cells, and the routed base has a net of that name with no driver. The B stepping's ECO therefore builds the OR again from three spare gates (two NOR2 and a NAND2). It does not clear the new bit with ``status_clear_strobe`` either, because a write to ``L2_ERROR`` would then clear it too, and gives the bit a strobe of its own (see B stepping in the plan).
+Synthesis keeps both, but only ``status_clear_strobe`` is still driven in the routed base, where it clears ``L2_ERROR``. ``park_full_any`` has no load, so the layout tool removed its OR gate with the other unloaded cells, and the routed base has a net of that name with no driver. The B stepping's ECO therefore builds the OR again from spare gates, as NAND2 gates of the ``park_full`` nets read inverted from their repeaters beside the register slave (three NAND2 and two inverters). It does not clear the new bit with ``status_clear_strobe`` either, because a write to ``L2_ERROR`` would then clear it too, and gives the bit a strobe of its own (see B stepping in the plan).
 
 Resets
 ------

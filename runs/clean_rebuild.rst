@@ -6,7 +6,7 @@ We rebuilt both levels from a fresh clone at commit 929d783, with an empty build
 Before the rebuild we changed the two margins that a rebuild could lose:
 
 - Spares were sized at placement with an allowance for later growth, which had left 3.12% at the top. They are now made up to 3.2% of the final cell area right after the hold repair on extracted wires, the last step that adds cells. The rebuild added 50 gates in the partition and 159 at the top, whose cell area had grown more than its allowance (5,931 um2 against 5,645 um2 before).
-- Flat timing had read +2.0 ps on ``scan_out[42]``. The partition's chain ends had the 600 ps output budget of its links to top registers, but they run straight to the top's own scan pins, whose budget is 590 ps, so both levels were given most of one cycle. They now have 900 ps in the partition, which leaves 276 ps there and 586 ps to the top.
+- Flat timing had read +2.0 ps on ``scan_out[42]``. The partition's chain ends had the 600 ps output budget of its links to top registers, but they run straight to the top's own scan pins, whose budget is 590 ps, so both levels were given most of one cycle. They now have 900 ps in the partition, which leaves 241 ps there, after the setup uncertainty, and 586 ps to the top.
 
 Lines from the runs::
 
