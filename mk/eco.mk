@@ -138,6 +138,7 @@ eco-equiv-$(1): $(2)/equiv.pass
 endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level),$(ECO_DIR_$(level)))))
+.SECONDARY: $(foreach level,$(ECO_LEVELS),$(foreach corner,$(ECO_CORNERS),$(ECO_DIR_$(level))/$(level)_$(corner).lib))
 
 # A made-up change that reconnects a gate that is no spare, uses 31 spares and moves a cell.
 ECO_GATES_BAD := tests/cases/eco_gates_bad

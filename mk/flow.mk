@@ -168,6 +168,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# Views that pattern rules make are kept, since make would else delete them as intermediates
+# at the end of a run and build them again at the next.
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(B)/$(level)/$(level)_$(corner).lib))
+
 copy_file = mkdir -p $(@D) && cp $< $@
 
 # The KLayout merge reads the DEF with the kit's layer map and puts in each cell's layout.
