@@ -17,13 +17,15 @@ Once the tree stands, the flow marks it as built and reads the SDC again, so tha
 ========================================== ========== ========== ==========
 Figure (sign-off, extracted)               SS         TT         FF
 ========================================== ========== ========== ==========
-Mean arrival at the registers              306 ps     230 ps     187 ps
-Skew                                       22 ps
-Port registers, farthest from their mean   11 ps
+Mean arrival at the registers              281 ps     210 ps     170 ps
+Skew                                       25 ps
+Port registers, farthest from their mean   9 ps
 Clock slew at the registers                           26 ps
 ========================================== ========== ========== ==========
 
 The port registers stay well inside the port-skew rule of the kit (5% of the period, or 30 ps of the mean).
+
+The figures of both levels come from the sign-off runs of release 1.0 (runs/release_1_0.rst). The hand-off SDCs state their own mean, taken over the registers halfway between each one's early and late arrival (282, 211 and 170 ps in the partition, 452, 342 and 279 ps for ``core_clk`` at the top), so they differ from the sign-off's figures by up to 7 ps.
 
 Hold
 ~~~~
@@ -32,7 +34,7 @@ Hold is repaired at the fast corner with a margin of 6 ps. Flat timing of both l
 
 Most hold cells sit on two kinds of path:
 
-- Inputs, whose minimum delay is 0 from the mean clock arrival. With 290 ps of latency and 5% derates each way, every input bit needs about 60 ps of delay at its register.
+- Inputs, whose minimum delay is 0 from the mean clock arrival. With about 280 ps of latency and 5% derates each way, every input bit needs about 60 ps of delay at its register.
 - SRAM inputs, which need 50 ps of hold time at every corner.
 
 The latency falls by about a quarter from the placement estimate once the wires are extracted, which moves the skew that hold repair was based on. Hold is therefore repaired once more after detailed routing, on extracted wires, and only the nets that changed are routed again.
@@ -47,17 +49,17 @@ Figure (sign-off, extracted)               Value
 ========================================== =================
 Partition clock tree delay in its view     252 to 342 ps
 Arrival at the partition clock pins        129 to 140 ps (flow)
-Mean arrival at the top's registers, SS    449 ps
-Skew at the top's registers                28 ps
-Port registers, farthest from their mean   14 ps
-Clock slew at the registers, TT            30 ps
+Mean arrival at the top's registers, SS    459 ps
+Skew at the top's registers                37 ps
+Port registers, farthest from their mean   20 ps
+Clock slew at the registers, TT            34 ps
 ========================================== =================
 
-With the partition's own mean arrival of about 300 ps, the registers on the two sides of each boundary are within about 15 ps of each other. Flat timing across both levels has not been run yet, and will give the figure that counts.
+With the partition's own mean arrival of 281 ps at the slow corner, the registers on the two sides of each boundary are clocked close together. Flat timing across both levels, which reads both netlists with the parasitics of each, gives +20.3 ps of setup and +12.4 ps of hold over both modes at the slow and fast corners.
 
 ``cfg_clk`` arrives on its own port, aligned with ``core_clk`` at the pins, and is timed as a divided clock of it. Its tree of about 450 sinks is short (about 160 ps), while the ``core_clk`` tree waits for the partitions. The flow therefore puts ``BUFx12`` cells in series at the root of ``cfg_clk`` until the mean arrival of its registers is within half a buffer's delay of the ``core_clk`` registers. Ten were needed on the present floorplan (464 ps against 457 ps at placement), and the mean arrival of the ``cfg_clk`` port registers is 450 ps once routed.
 
-Hold is repaired three times at the top: after the tree (2,234 cells, most on the shader and dispatch inputs, whose minimum delay is 0 from the mean clock arrival), on global routes to just under 0 (1,837 cells), and on extracted wires after detailed routing with the margin of 2 ps (923 cells). Sign-off reads the worst hold slack as 6.5 ps at the fast corner.
+Hold is repaired three times at the top: after the tree (2,234 cells, most on the shader and dispatch inputs, whose minimum delay is 0 from the mean clock arrival), on global routes to just under 0 (1,837 cells), and on extracted wires after detailed routing with the margin of 2 ps (923 cells). Sign-off reads the worst hold slack as +10 ps at the fast corner. The cell counts of the three repairs are those of the first routed top (runs/top_route.rst).
 
 Scan shift
 ----------

@@ -89,9 +89,9 @@ The top's IR drop analysis takes an ideal supply at every M7 strap, and a partit
 =============== ===================== ===================================== =====================
 Level           Share of the limit    Supplied at                           Worst rail, base
 =============== ===================== ===================================== =====================
-``pbe_part``    1.5%                  its M5 straps                         0.35%
+``pbe_part``    1.5%                  its M5 straps                         0.32%
 ``menorca_pbe`` 1.0%                  its M7 straps                         0.60%
-both            2.5%                                                        0.94%
+both            2.5%                                                        0.92%
 =============== ===================== ===================================== =====================
 
 The analysis counts 1.2 mW for each 128x64 SRAM and 2.5 mW for each larger one, as the specification gives. With the partitions' own activity the block draws 194 mW in the sustained workload. Power and drop count the SRAMs by their typical views alone, so both are estimates.
@@ -116,7 +116,7 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The partitions' chains 
 Hand-off views
 --------------
 
-``make handoff`` writes each level's views to ``build/handoff/pbe_part`` and ``build/handoff/menorca_pbe``, named after the level.
+``make handoff`` writes each level's views to ``build/handoff/pbe_part`` and ``build/handoff/menorca_pbe``, named after the level, and those of the B stepping to ``build/handoff/pbe_part_b`` and ``build/handoff/menorca_pbe_b``.
 
 ============ =================================================== =====================================================================
 View         Files (top)                                         Contents

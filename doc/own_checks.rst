@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off judges timing, layout and function at each level, but several of the specification's targets fall outside it: the return-to-write bound, scan shifting, unknown outputs after reset, the SLVT share, spare cells, channel widths, pin order, timing across the hierarchy and the IR drop of both levels together. We cover these with short scripts in ``checks/own/``, one make target each in ``mk/own.mk``.
+Sign-off judges timing, layout and function at each level, but several of the specification's targets fall outside it: the return-to-write bound, scan shifting, unknown outputs after reset, the SLVT share, spare cells, channel widths, pin order, timing across the hierarchy and the IR drop of both levels together. We cover these with short scripts in ``checks/own/``, one make target each in ``mk/own.mk``, and the B stepping's spare-gate count and XOR in ``mk/eco.mk`` and ``mk/xor.mk``.
 
 ``make own`` runs them all and ``make own-bad`` runs every bad case. Each check prints its figures and one ``PASS`` or ``FAIL`` line per item, and its normal run writes that line to ``build/own/results.txt`` under the item's key. A check that cannot run, because a file is missing, a tool stops or no verdict line is printed, records a failure. Each bad case keeps its input under ``tests/cases/own_*`` and passes only when the check fails on it with the expected line.
 
@@ -85,6 +85,24 @@ IR drop over both levels
 The bad cases (``tests/cases/own_ir_drop``) are two reports whose ground drops add up to 2.70%, and a missing report.
 
 Not checked: where the two levels' worst points lie, which the sum takes as coinciding.
+
+Spare gates of the B stepping
+-----------------------------
+
+``make eco-gates`` runs ``checks/own/eco_gates.py`` at each level on the B stepping's routed netlist and DEF against the base's. An instance that is added, removed, moved or resized fails, as does any instance outside the spares whose pins were reconnected, unless only its output was left open (a base driver released to a spare). The check counts the spares whose connections changed, which must be at most 30 and more than none, and at the top it also compares the partition abstract's pins with the base's. ``make eco-check`` runs it with the two equivalence proofs of each level.
+
+The bad case (``tests/cases/eco_gates_bad``, ``make eco-gates-bad``) is a made-up change on a small netlist that reconnects a gate which is no spare, uses 31 spares and moves a cell. The check must fail and name all three.
+
+Not checked: the spares' distance from the logic that they join, which the ECO scripts choose by query.
+
+Layers below M1
+---------------
+
+``make xor-pbe_part`` and ``make xor-menorca_pbe`` run ``checks/own/xor_base.py`` in KLayout on the base and B stepping GDS of a level, the top with its partitions merged in. Every datatype of each layer below M1 is compared, V0 included, together with the cell boundaries, and the check passes only when every XOR is empty. A missing file, a partition held without its layout or a layer that the script does not classify fails.
+
+The bad case (``tests/cases/xor_moved_cell``, ``make xor-bad``) moves one flop of the blend pipeline by one placement site east, in the partition and inside the top's partition cells, and names a revised file that does not exist. Each XOR must fail with shapes on V0 among others.
+
+Not checked: the metal layers, which the B stepping changes by design.
 
 Results
 -------

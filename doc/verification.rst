@@ -256,7 +256,7 @@ The remaining survivors stay. The first four rows are the top's and the last two
    * - ``part_blend_pipe``: test registers loaded in every cycle, not only after an issue
      - They are read only in the two cycles after an issue, in which the issued entry and its fields cannot change, so the extra loads take the same values.
 
-CI runs the mutants of the top since the bench passes on the RTL. The CI step (lock, design, bench and mutants, three jobs) took 19 minutes 48 seconds on a shared machine before ``age_pairs`` was added, nearly all of it in the mutant check (1,185 seconds), so CI as a whole will exceed its aim of 20 minutes. Our run of the same checks with coverage, at two jobs, took 23 minutes 16 seconds, of which the mutant check took 1,395 seconds, while the partition's run shared the machine for its first 6 minutes. It is not a clean measure of the CI step, which we have not timed again at three jobs. ``age_pairs`` adds 0.8 seconds to the bench on the RTL and stops at the first refill that finds no credit, and each survivor it removes saves the mutant check about a minute of proof, so we expect the CI step to change by well under a minute.
+CI runs the mutants of the top since the bench passes on the RTL. Its sign-off step runs lock, design, bench, coverage and mutants at three jobs, and nearly all of its time is spent in the mutant check. The whole of ``make ci`` passed in a clean clone with an empty home folder in 1,129 s at commit d9dc372, and the CI run at commit 8329dae passed in 1,533 s, so CI runs near its aim of 20 minutes or above it.
 
 No line or branch of either level is uncovered. The last one reached was the clamp of increment and clamp at a stencil of 255, which ``pixel_ops`` now meets by clearing the stencil to 255.
 
@@ -341,5 +341,6 @@ What is not covered:
 - The pins do not show the cycle in which a park is full, so the sweep cannot place a set in exactly the clear's cycle. It checks that the outcome moves once from set to clear as the clear moves later, and that a read at or after the clear that shows ``PARK_FULL`` is followed by a read with the bit set.
 - ``drain_turn`` cannot see the drain's first request, so the first drain slot fixes the offset, and only the spacing of the later 31 slots shows the fifth-slot rule. A boundary at which the drain stops requesting is not tested.
 - A park is filled only through the drain turn, so ``park_seen`` relies on the B stepping's arbiter to fill it.
+- The sign-off mutant check of ``menorca_pbe_b`` leaves one survivor that the base does not have: ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late (27 of 30 caught in release 1.0). The outcome differs only when a park is full in the cycle of the clear and not in the next, and the sweep, which cannot see that cycle at the pins, places no clear there.
 - The B stepping's sign-off bench holds the two new runs in place of ``rs_reset`` and ``l2_reset``, within the twelve runs that the sign-off command takes. Those two base runs still pass on the patched RTL under ``make b-bench``. With this set, coverage of the patched RTL is 100% of lines and branches at both levels (``--only design,bench,coverage`` runs at commit d9dc372).
-- No gate-level run of the patched bench has been made.
+- The gate-level runs of the patched bench are those of the sign-off command's ``gatesim`` check, which runs the twelve runs of the B stepping's bench on the synthesized patched RTL and on the netlist of the routed ECO layout of each B configuration, from four initial states, and passed at both levels in release 1.0 (runs/release_1_0.rst). The ECO netlists are not simulated otherwise.

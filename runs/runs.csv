@@ -38,3 +38,4 @@ clean_top_signoff,2026-12-23,929d783,menorca_pbe,whole sign-off run from a clean
 b_part_signoff,2026-12-23,d9dc372,pbe_part_b,whole sign-off run of the B stepping on the clean base (SIGNOFF PASS),0.027,0.000,0.013,,0,11365
 b_top_signoff,2026-12-23,d9dc372,menorca_pbe_b,whole sign-off run of the B stepping on the clean base (FAIL: electrical),,,,,0,94364
 b_top_signoff_2,2026-12-23,dbb98c1,menorca_pbe_b,whole sign-off run of the B stepping on the clean base (SIGNOFF PASS),0.047,0.000,0.010,,0,94364
+release_1_0,2026-12-23,8329dae,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each; own checks passed),0.027,0.000,0.010,,0,

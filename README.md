@@ -4,15 +4,15 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** The base design is **signed off**. A `make signoff` from a fresh clone at commit 929d783, with an empty build folder, gave SIGNOFF PASS at `pbe_part` (27 checks) and at `menorca_pbe` (28 checks), and every own check passed once the scan shift check counted clock inverters (commit 7994ab7, run again in the same clone). The clone had no locked limits beside it, so its `lock` check was not applicable; the same limits pass the lock comparison in the working tree. The record is `runs/clean_rebuild.rst`. The B stepping, built by its ECO scripts on that base, gave SIGNOFF PASS at `pbe_part_b` (commit d9dc372) and at `menorca_pbe_b` (commit dbb98c1, after a first run failed one slew), with empty XORs below M1 and both ECO netlists proved. `signoff/pending` lists no miss. Release 1.0, one clean `make signoff` of all four configurations, has not been made yet. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** Release 1.0 is commit 8329dae, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed (`runs/release_1_0.rst`). `make handoff` built the views of both revisions in the same clone, and every own check failed its bad case there. `signoff/pending` is empty. Later commits change the notes, the run records and the make rules that keep the timing views, not the RTL, constraints, flow or ECO scripts. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
-Figures come from the clean rebuild at commit 929d783 (both whole sign-off runs and the own checks), unless a row names another run. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from release 1.0 at commit 8329dae (`runs/release_1_0.rst`), both whole sign-off runs and the own checks. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS at both levels | `runs/clean_rebuild.rst` |
+| Sign-off, partition and top | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
 | `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +27 ps, top +44 ps, flat +20 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | partition +13 ps, top +10 ps, flat +12 ps | same |
 | `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
@@ -26,7 +26,7 @@ Figures come from the clean rebuild at commit 929d783 (both whole sign-off runs 
 | SLVT share | <= 32% of cells | partition 1.2%, top 2.6% | own physical check |
 | Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.32%, top 0.60%, 0.92% summed | sign-off `ir` at both levels; own IR sum |
 | Spare cells | 3% of cell area | partition 3.20%, top 3.20% | own physical check |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` at commit b479358 (`--only` runs; the clean rebuild's runs predate two new cases and read 27 and 17, 27 and 20) |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
 
 ## Size
 
@@ -42,19 +42,22 @@ Placed cells include spares, clock trees, hold cells and repeaters, and leave ou
 
 ## B stepping
 
-The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from the clean rebuild's base (`runs/b_stepping.rst`).
+The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 1.0 (`runs/release_1_0.rst`). The ECO's development is recorded in `runs/b_stepping.rst`.
 
 | Target | Required | `pbe_part_b` | `menorca_pbe_b` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commit d9dc372) | SIGNOFF PASS, 29 checks (commit dbb98c1); a first run failed `electrical` on the slew of the `park_full` nets (0.647 ns against 0.32 ns) |
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (an earlier run at commit d9dc372 failed `electrical` on the slew of the `park_full` nets, fixed at dbb98c1) |
 | Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 19 (17 gates, 2 flops) |
 | Cells added, removed, moved, resized | 0 | 0 | 0 |
 | Layers below M1 | no difference | none on 16 layers | none on 16 layers, partitions merged |
 | Equivalence with the patched RTL | proved | proved in two steps | proved in two steps |
 | Setup / hold | slack >= 0 | +27 / +13 ps | +47 / +10 ps |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.32% | 0.61% |
+| Frozen against the base: placement, layers below M1, pins, pin order, outline, ports, clock tree | no change | none | none |
 | Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 |
+| Drain under unbroken blending | a slot after four refusals running | a drain slot after every four blend slots (`drain_turn`); bench record 376 cycles of drain wait against the base's 550 | same |
 
-The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions. Release 1.0, a clean `make signoff` of all four configurations and `signoff run --release`, has not been made.
+The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
 
 ## Not covered
 
@@ -62,6 +65,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
 - SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
 - The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note).
+- The B stepping's top keeps one survivor that the base does not have: the clear of `PARK_FULL_SEEN` one `core_clk` cycle late. It changes the outcome only when a park is full in the clear's cycle and not in the next, where the B bench places no clear (`runs/release_1_0.rst`).
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
@@ -86,8 +90,8 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through global placement with its flow checks and an equivalence proof, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in 19 minutes in a clean clone with an empty home folder at commit d9dc372.
-- `make flow` runs both levels through detailed placement, and `make route` and `make handoff` go on to GDS and the hand-off views under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner.
-- `make signoff` rebuilds both levels and runs the whole sign-off of the partition, then of the top, then the own checks. The flow runs at eight threads, so a rebuild repeats exactly.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 19 minutes at commit d9dc372, and the CI run at commit 8329dae passed in 26 minutes.
+- `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, and `make handoff` writes the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
+- `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (release 1.0 used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
