@@ -94,7 +94,7 @@ Level           Share of the limit    Supplied at                           Wors
 both            2.5%                                                        0.92%
 =============== ===================== ===================================== =====================
 
-The analysis counts 1.2 mW for each 128x64 SRAM and 2.5 mW for each larger one, as the specification gives. With the partitions' own activity the block draws 194 mW in the sustained workload. Power and drop count the SRAMs by their typical views alone, so both are estimates.
+The figures are those of release 1.0 (runs/release_1_0.rst). The B stepping's top reads 0.61%, and its partition the base's 0.32%. The analysis counts 1.2 mW for each 128x64 SRAM and 2.5 mW for each larger one, as the specification gives. With the partitions' own activity the block draws 194 mW in the sustained workload. Power and drop count the SRAMs by their typical views alone, so both are estimates.
 
 Scan
 ----

@@ -107,7 +107,7 @@ Not checked: the metal layers, which the B stepping changes by design.
 Results
 -------
 
-Figures of ``make own`` in the clean rebuild at commit 929d783 (``runs/clean_rebuild.rst``), with the scan shift check as mended at commit 7994ab7, and of the B stepping's checks on that base.
+Figures of ``make signoff`` in release 1.0 at commit 8329dae (``runs/release_1_0.rst``), which runs ``make own``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone.
 
 =================================== ====== ==========================================================================
 Key                                 Result Figure
@@ -132,7 +132,7 @@ Key                                 Result Figure
 ``flat_timing``                     PASS   setup +20.3 ps, hold +12.4 ps over both modes at slow and fast
 ``ir_drop_sum``                     PASS   0.92% at worst against 2.5%
 ``eco_gates_pbe_part``              PASS   18 spares of at most 30, no cell added, removed, moved or resized
-``eco_gates_menorca_pbe``           PASS   18 spares of at most 30, no cell added, removed, moved or resized
+``eco_gates_menorca_pbe``           PASS   19 spares of at most 30, no cell added, removed, moved or resized
 ``xor_base_pbe_part``               PASS   no difference on 16 layers below M1
 ``xor_base_menorca_pbe``            PASS   no difference on 16 layers below M1, partitions merged
 =================================== ====== ==========================================================================
