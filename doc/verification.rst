@@ -265,7 +265,7 @@ Misses
 
 - The return-to-write bound of 14 cycles is measured by the latency script, not by the bench.
 - Scan is not exercised: ``scan_en`` is held low.
-- ``PARK_FULL`` is never required to be set. The park is full for at most one cycle, because the credits keep two entries free or held by ready quads, and a ready entry issues at the next slot boundary. The interface note gives no latency for the live bit, so a read need not see it. The park-full case fills the park in every partition, and ``PARK_FULL`` must still read clear whenever fewer than ``PARK_DEPTH`` quads of the partition can be parked.
+- ``PARK_FULL`` is never required to be set. The park is full only briefly, because the credits keep two entries free or held by ready quads, and a ready entry issues at the next slot boundary. The interface note gives no latency for the live bit, so a read need not see it. The park-full case fills the park in every partition, and ``PARK_FULL`` must still read clear whenever fewer than ``PARK_DEPTH`` quads of the partition can be parked.
 - The partition's input register never holds its quad. A park write waits at most two cycles (the full cycle and the port read after an issue), and a place freed by a write reaches the top and brings the next quad four cycles later, so three quads never wait in the partition at once. In the park-full case both skid places fill, and the input register then moves its quad on.
 - The exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked, since the interface note gives none. The bench allows 8 cycles.
 - The B stepping's arbiter rule and sticky park-full bit are tested by the B stepping's bench, described below.
@@ -298,7 +298,7 @@ New runs
    * - ``+test=drain_turn +seed=13``
      - Tile 0 is one quad of partition 0, held in the shader. In tile 1, five quads are held and the 30 quads that depend on them park, which holds partition 0's park nearly full. Then 224 independent single-pixel quads of tile 1 are returned at once on both lanes, so a blend is ready at every slot boundary and the partition takes a quad at the pins only when one issues. After 40 of them, tile 0's quad is returned at the head of the stream, and tile 0's drain then competes with the blends. A slot that goes to the drain shows as a 4-cycle gap between quads taken. The bench gives the model's ``bank_slots`` a ready blend at every boundary and a drain of 32 reads, and the drain slots seen must fall after exactly the quads that the model gives, with the first one fixing the offset. It prints the drain wait from the first request in slots and cycles, the model's wait under both rules, and the cycles from tile 0's quad to its first L2 beat.
    * - ``+test=park_seen +seed=14``
-     - A park is filled by the stimulus of ``drain_turn`` at a smaller size: a one-quad tile drains against 48 independent quads behind 30 parked dependents, so every drain slot leaves a quad in the park while the lanes bring more. Cases: the bit is 0 after power-up, and each partition alone sets it, with no other partition's ``PARK_FULL`` read set. It stays set once that park has emptied. It is kept by a write of 0 to bit 9, by a write of 1 with ``csr_wstrb[1]`` low, by a write of 1 to ``L2_ERROR`` alone and by a write of 1 to every other bit, and is cleared by a write of 1 and by 0x300. A clearing write with a ``STATUS`` read beside it is then swept over 40 ``core_clk`` offsets from a short fill: a read at or after the clear that shows ``PARK_FULL`` must be followed by a read with the bit set (the read itself may show it clear), and over the offsets the bit must read 1 up to some offset and 0 from then on, with both seen. Last, the bit is cleared by ``core_rst_n`` alone, kept through ``cfg_rst_n`` alone, and kept when ``cfg_rst_n`` cuts a clearing write whose address was taken and whose data was not.
+     - A park is filled by the stimulus of ``drain_turn`` at a smaller size: a one-quad tile drains against 48 independent quads behind 30 parked dependents, so every drain slot leaves a quad in the park while the lanes bring more. Cases: the bit is 0 after power-up, and each partition alone sets it, with no other partition's ``PARK_FULL`` read set. It stays set once that park has emptied. It is kept by a write of 0 to bit 9, by a write of 1 with ``csr_wstrb[1]`` low, by a write of 1 to ``L2_ERROR`` alone and by a write of 1 to every other bit, and is cleared by a write of 1 and by 0x300. A clearing write with a ``STATUS`` read beside it is then swept over 20 offsets, two ``core_clk`` cycles apart, from a short fill of partition 0, at both phases of the bank slots against ``cfg_clk``. The second phase follows a ``core_rst_n`` alone released one ``core_clk`` cycle later. A read beside the clear that shows ``PARK_FULL`` must be followed by a read with the bit set (the read itself may show it clear), and in each phase the bit must read 1 up to some offset and 0 from then on, with both seen. The clear acts at the ``core_clk`` edge after a ``cfg_clk`` edge, and a set at that edge wins, so the fill's last full edge meets a clear only at the second phase, and the last offset with the bit set must be one step later there than at the first. This rests on the second reset moving the whole fill exactly one ``core_clk`` cycle later against the clears, which the run checks from the pins: the fill's last return must be taken exactly one cycle later against the clear at the second phase, and the last read beside a clear that shows ``PARK_FULL`` must fall at the same offset in both phases. Last, the bit is cleared by ``core_rst_n`` alone, kept through ``cfg_rst_n`` alone, and kept when ``cfg_rst_n`` cuts a clearing write whose address was taken and whose data was not.
 
 Results
 ~~~~~~~
@@ -324,11 +324,11 @@ We ran the patched bench in the four-state simulator, at two threads. ``make b-b
    * - ``park_seen``
      - B
      - pass
-     - All 12 cases pass. In the sweep the next read shows the bit set for offsets 0 to 22 and clear from 23 on, and the reads at offsets 21 and 22 show ``PARK_FULL`` set with the bit still clear.
+     - All 11 cases pass. The bit stays set after the clear up to offset 22 at the first phase and up to offset 24 at the second. With the clear one ``core_clk`` cycle late in a hand-made copy of the patched RTL, the second phase also stops at offset 22 and the run fails.
    * - ``park_seen``
      - base
      - fail
-     - 11 of 12 cases fail, since bit 9 never sets. Only the case after power-up passes.
+     - 10 of 11 cases fail, since bit 9 never sets. Only the case after power-up passes.
    * - the 12 base runs, seeds 1 to 12
      - B
      - pass
@@ -338,9 +338,11 @@ The 14 runs on the patched RTL take 20 seconds of wall time together. We also bu
 
 What is not covered:
 
-- The pins do not show the cycle in which a park is full, so the sweep cannot place a set in exactly the clear's cycle. It checks that the outcome moves once from set to clear as the clear moves later, and that a read at or after the clear that shows ``PARK_FULL`` is followed by a read with the bit set.
+- The pins do not show the cycle in which a park is full. The sweep takes the last full edge to keep the same distance from the fill's last return in both phases, which the pins narrow only to two edges.
+- A clear one or more cycles late is caught, by the step between the phases or by the ``PARK_FULL`` witness check. A clear one or three cycles early would fail the step but was not run, and a clear two, four or more cycles early would not be caught.
+- The sweep covers partition 0 only, at one seed and one fill size.
 - ``drain_turn`` cannot see the drain's first request, so the first drain slot fixes the offset, and only the spacing of the later 31 slots shows the fifth-slot rule. A boundary at which the drain stops requesting is not tested.
 - A park is filled only through the drain turn, so ``park_seen`` relies on the B stepping's arbiter to fill it.
-- The sign-off mutant check of ``menorca_pbe_b`` leaves one survivor that the base does not have: ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late (27 of 30 caught in release 1.0). The outcome differs only when a park is full in the cycle of the clear and not in the next, and the sweep, which cannot see that cycle at the pins, places no clear there.
+- In release 1.0 the sign-off mutant check of ``menorca_pbe_b`` left one survivor that the base does not have (27 of 30 caught): ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late. The outcome differs only when a park is full in the cycle of the clear and not in the next, where that bench's sweep placed no clear. The sweep at both phases was added for it at commit 2d55453, and a run of bench, coverage, mutants and the gate-level check of ``menorca_pbe_b`` at that commit caught it (28 of 30, 18 of 20, every other check of the run passed). A first version read the partitions' ``park_full`` ports inside ``dut`` and was taken back, because the sign-off's mutant and gate-level builds of the top have no partition hierarchy and the bench did not build there.
 - The B stepping's sign-off bench holds the two new runs in place of ``rs_reset`` and ``l2_reset``, within the twelve runs that the sign-off command takes. Those two base runs still pass on the patched RTL under ``make b-bench``. With this set, coverage of the patched RTL is 100% of lines and branches at both levels (``--only design,bench,coverage`` runs at commit d9dc372).
 - The gate-level runs of the patched bench are those of the sign-off command's ``gatesim`` check, which runs the twelve runs of the B stepping's bench on the synthesized patched RTL and on the netlist of the routed ECO layout of each B configuration, from four initial states, and passed at both levels in release 1.0 (runs/release_1_0.rst). The ECO netlists are not simulated otherwise.

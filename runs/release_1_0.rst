@@ -41,5 +41,23 @@ After the run we built the hand-off of both revisions in the same clone (``make 
 
 Not run or not met in this release:
 
-- The B stepping's top keeps a survivor that the base does not have: ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late. The outcome differs only when a park is full in the cycle of the clear and not in the next, and the B bench does not place a clear there. It stays a listed miss of the bench (see the verification note).
+- The B stepping's top kept a survivor that the base does not have: ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late. The outcome differs only when a park is full in the cycle of the clear and not in the next, and that bench placed no clear there. The B bench of commit 2d55453 catches it (below).
 - The rest of what is not covered is listed in the README.
+
+After the release
+-----------------
+
+The B stepping's bench at commit 2d55453 sweeps the clearing write at both phases of the bank slots against ``cfg_clk`` and checks from the pins that the last offset keeping ``PARK_FULL_SEEN`` set moves one step between them (see the verification note). We ran bench, coverage, mutants and the gate-level check of both B configurations at that commit on the release's build, at seven jobs:
+
+================= ======== ========== ======================== ========== =====
+Configuration     Bench    Coverage   Mutants, all / control   Gate level Time
+================= ======== ========== ======================== ========== =====
+``menorca_pbe_b`` 16 of 16 100%, 100% 28 / 18 (27 / 18 before) 24 of 24   877 s
+``pbe_part_b``    15 of 15 100%, 100% 28 / 20 (as before)      24 of 24   401 s
+================= ======== ========== ======================== ========== =====
+
+The late clear is caught in ``park_seen``. A first version of the change read the partitions' ``park_full`` ports inside the bench's ``dut``, and its run failed to build the bench for the mutant and gate-level checks, whose top has no partition hierarchy::
+
+  error run: the bench does not build: %Error: build/b/tb/menorca_pbe_tb.sv:236:25: Can't find definition of 'u_part3' in dotted scope/variable: 'dut.u_part3'
+
+That version was not kept. The release's whole runs and their figures are those above, and no whole run has been made with the new bench.

@@ -65,7 +65,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
 - SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
 - The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note).
-- The B stepping's top keeps one survivor that the base does not have: the clear of `PARK_FULL_SEEN` one `core_clk` cycle late. It changes the outcome only when a park is full in the clear's cycle and not in the next, where the B bench places no clear (`runs/release_1_0.rst`).
+- In release 1.0 the B stepping's top kept one survivor that the base does not have: the clear of `PARK_FULL_SEEN` one `core_clk` cycle late. The B bench of commit 2d55453, which sweeps the clear at both phases of the bank slots, catches it (28 of 30 in a run of bench, coverage, mutants and the gate-level check), but the release's whole runs predate it. The sweep still covers partition 0 alone, and a clear two or more cycles early would not be caught (see the verification note).
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
