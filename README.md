@@ -4,7 +4,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** Release 1.0 is commit 8329dae, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed (`runs/release_1_0.rst`). `make handoff` built the views of both revisions in the same clone, and every own check failed its bad case there. `signoff/pending` is empty. Later commits change the notes, the run records and the make rules that keep the timing views, not the RTL, constraints, flow or ECO scripts. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** Release 1.0 is commit 8329dae, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed (`runs/release_1_0.rst`). `make handoff` built the views of both revisions in the same clone, and every own check failed its bad case there. `signoff/pending` is empty. Later commits change the notes, the run records, the make rules that keep the timing views and the B stepping's testbench patch (a sweep that catches a late clear of `PARK_FULL_SEEN`, run on its own after the release), not the RTL, constraints, flow or ECO scripts. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ The specification of both revisions is in the plan and the interface note, the R
 | Setup / hold | slack >= 0 | +27 / +13 ps | +47 / +10 ps |
 | Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.32% | 0.61% |
 | Frozen against the base: placement, layers below M1, pins, pin order, outline, ports, clock tree | no change | none | none |
-| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 |
+| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 (28 of 30 with the bench of commit 2d55453) |
 | Drain under unbroken blending | a slot after four refusals running | a drain slot after every four blend slots (`drain_turn`); bench record 376 cycles of drain wait against the base's 550 | same |
 
 The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
