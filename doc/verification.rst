@@ -256,7 +256,7 @@ The remaining survivors stay. The first four rows are the top's and the last two
    * - ``part_blend_pipe``: test registers loaded in every cycle, not only after an issue
      - They are read only in the two cycles after an issue, in which the issued entry and its fields cannot change, so the extra loads take the same values.
 
-CI runs the mutants of the top since the bench passes on the RTL. Its sign-off step runs lock, design, bench, coverage and mutants at three jobs, and nearly all of its time is spent in the mutant check. The whole of ``make ci`` passed in a clean clone with an empty home folder in 1,129 s at commit d9dc372, and the CI run at commit 8329dae passed in 1,533 s, so CI runs near its aim of 20 minutes or above it.
+CI runs the mutants of the top since the bench passes on the RTL. Its sign-off step runs lock, design, bench, coverage and mutants at three jobs, and nearly all of its time is spent in the mutant check. The whole of ``make ci`` passed in a clean clone with an empty home folder in 1,129 s at commit d9dc372 and in 1,497 s at commit 43ff7e7 (1,129 s of it in the sign-off step), and the CI run at commit 8329dae passed in 1,533 s, so CI runs near its aim of 20 minutes or above it.
 
 No line or branch of either level is uncovered. The last one reached was the clamp of increment and clamp at a stencil of 255, which ``pixel_ops`` now meets by clearing the stencil to 255.
 
