@@ -28,13 +28,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Inputs from top registers
-set link_inputs [get_ports -filter "direction == input" {part_rst_n note_* ord_free quad_valid quad_quad* quad_buf quad_ordinal* quad_credit quad_cover* quad_live* quad_depth* quad_color* clear_value* stage_free* drain_free scan_*}]
+# Each input leaves a top register, whose clock-to-output and repeaters at the fast corner
+# bound its minimum delay after this partition's mean clock arrival. The scan inputs come
+# straight from the top's scan ports through a port buffer, and the scan enable from its port.
+set link_inputs [get_ports -filter "direction == input" {part_rst_n note_* ord_free quad_valid quad_quad* quad_buf quad_ordinal* quad_credit quad_cover* quad_live* quad_depth* quad_color* clear_value* stage_free* drain_free}]
 set_input_delay {*}$outside -max 600 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min 45 $link_inputs
+set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -min 20 [get_ports scan_in*]
+set_input_delay {*}$outside -max 600 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # The top decodes the control word from a render state read in the same cycle, so it arrives late.
 set_input_delay {*}$outside -max 750 [get_ports quad_control*]
-set_input_delay {*}$outside -min 0 [get_ports quad_control*]
+set_input_delay {*}$outside -min 45 [get_ports quad_control*]
 
 # Outputs to top registers in the strip
 set link_outputs [get_ports -filter "direction == output" {note_free ord_* quad_free buf_drained* park_full}]

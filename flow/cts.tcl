@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 set index 0
+set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry inst pins register
   set leaf_driver [[[$register findITerm CLK] getNet] getFirstOutput]
@@ -74,17 +75,98 @@ foreach entry $macro_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "macro clock [$inst getName] on [$net getName] from [$upper getName], beside [$register getName]"
+  lappend macro_buffers [list $buffer $pins $register]
   incr index
 }
 global_connect
 
+# PORT BUDGETS
+# Port delays count from the mean arrival at the registers, which the SDC takes from the tree
+# once it is marked as built.
+set ::clock_tree_built 1
+sta::redirect_file_begin $report_dir/$stage.sdc_tree.log
+read_sdc $::env(SDC)
+sta::redirect_file_end
+set_propagated_clock [all_clocks]
+
+# CLOCKS IN STEP
+# A divided clock that arrives on its own port gets its own tree, which is far shorter than the
+# tree that waits for the partitions. Buffers go in at its root until its registers' mean
+# arrival at the slow corner is within a buffer's delay of the main clock's, since paths
+# between the two are timed as synchronous.
+estimate_parasitics -placement
+if {[info exists balanced_clocks]} {
+  lassign $balanced_clocks main follower
+  set port_net [get_full_name [get_nets -of_objects [get_ports $follower]]]
+  set added 0
+  while {1} {
+    set main_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $main] slow]]
+    set follower_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $follower] slow]]
+    if {$follower_mean >= $main_mean - $clock_step_delay / 2 || $added >= 40} {
+      break
+    }
+    set root [lindex [[$block findNet $port_net] getITerms] 0]
+    set box [[$root getInst] getBBox]
+    insert_buffer -buffer_cell $clock_step_buffer -net $port_net -buffer_name clkbuf_step_$follower \
+      -net_name clknet_step_$follower -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock %s: %d step buffers, mean arrival %.1f against %.1f of %s" $follower $added \
+    $follower_mean $main_mean $main]
+}
+
+# SRAM CLOCK LEAD
+# An SRAM needs 50 ps of hold at its inputs, and its read data has the least setup slack
+# around it, while the paths into it have slack to spare. Each SRAM's buffer climbs the tree
+# until the SRAM is clocked macro_clock_lead before the mean arrival at the registers, and
+# stops below a clock gate or at the root.
+set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $macro_clock] slow]]
+foreach entry $macro_buffers {
+  lassign $entry buffer pins register
+  set target [expr {$register_mean - $macro_clock_lead}]
+  set climbed 0
+  while {1} {
+    set arrival [tcl::mathfunc::max {*}[lmap iterm $pins {
+      get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+    }]]
+    if {$arrival <= $target} {
+      break
+    }
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set next [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $next
+    estimate_parasitics -placement
+    incr climbed
+  }
+  puts [format "macro clock %s: %d levels up, %.1f against %.1f" [$buffer getName] $climbed $arrival $target]
+}
+
 # SCAN ORDER
 # Chains were stitched by location before the tree. Each chain now visits its flops leaf net by
-# leaf net, in the order in which the leaves first appear along it, so that only the steps
-# between leaves carry clock skew and need hold cells. A chain is followed through the buffers
-# and inverter pairs that placement repair put on it, and each scan input is then joined to its
-# new neighbour's output directly.
+# leaf net, so that only the steps between leaves carry clock skew. Leaves are inserted one by
+# one where they add least to the chain's cost, which counts each step's length in repeater
+# spans and a later clock at its end in hold cells, since a step that is captured later than it
+# is launched needs delay and a long step needs repeaters. A chain is followed through the
+# buffers and inverter pairs that placement repair put on it, and each scan input is then
+# joined to its new neighbour's output directly.
 set scan_path_cells {^(BUF|INV|HB)}
+proc clock_arrival_at {flop} {
+  return [get_property [sta::find_pin "[$flop getName]/CLK"] arrival_max_rise]
+}
+
+# A step from one leaf's last flop to the next leaf's first, in repeaters and hold cells.
+proc scan_step_cost {from to} {
+  lassign $from - - - from_x from_y from_arrival
+  lassign $to - to_x to_y - - to_arrival
+  set distance [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set later [expr {$to_arrival - $from_arrival + $::scan_step_skew}]
+  return [expr {$distance / $::scan_step_span + max(0.0, $later) / $::scan_step_hold}]
+}
 proc next_scan_flop {net} {
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -123,7 +205,29 @@ foreach {clock ports} $scan_chain_ports {
     foreach flop $flops {
       dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set ordered [concat {*}[dict values $leaves]]
+    set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    set out_box [[$block findInst scan_out_buffer_$index] getBBox]
+    set head [list {} [$port_box xMin] [$port_box yMin] [$port_box xMin] [$port_box yMin] 1e9]
+    set tail [list {} [$out_box xMin] [$out_box yMin] [$out_box xMin] [$out_box yMin] -1e9]
+    set sequence [list $head $tail]
+    foreach group [dict values $leaves] {
+      set entry [list $group {*}[iterm_center [[lindex $group 0] findITerm CLK]] \
+        {*}[iterm_center [[lindex $group end] findITerm CLK]] [clock_arrival_at [lindex $group 0]]]
+      set best_cost 1e12
+      set best 1
+      for {set position 1} {$position < [llength $sequence]} {incr position} {
+        set before [lindex $sequence [expr {$position - 1}]]
+        set after [lindex $sequence $position]
+        set cost [expr {[scan_step_cost $before $entry] + [scan_step_cost $entry $after] \
+          - [scan_step_cost $before $after]}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $position
+        }
+      }
+      set sequence [linsert $sequence $best $entry]
+    }
+    set ordered [concat {*}[lmap entry $sequence {lindex $entry 0}]]
 
     set previous [[[lindex $flops 0] findITerm SI] getNet]
     foreach flop $flops {
@@ -164,53 +268,23 @@ while {$removed} {
   }
 }
 
-# PORT BUDGETS
-# Port delays count from the mean arrival at the registers, which the SDC takes from the tree
-# once it is marked as built.
-set ::clock_tree_built 1
-sta::redirect_file_begin $report_dir/$stage.sdc_tree.log
-read_sdc $::env(SDC)
-sta::redirect_file_end
-set_propagated_clock [all_clocks]
-
-# CLOCKS IN STEP
-# A divided clock that arrives on its own port gets its own tree, which is far shorter than the
-# tree that waits for the partitions. Buffers go in at its root until its registers' mean
-# arrival at the slow corner is within a buffer's delay of the main clock's, since paths
-# between the two are timed as synchronous.
-estimate_parasitics -placement
-if {[info exists balanced_clocks]} {
-  lassign $balanced_clocks main follower
-  set port_net [get_full_name [get_nets -of_objects [get_ports $follower]]]
-  set added 0
-  while {1} {
-    set main_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $main] slow]]
-    set follower_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $follower] slow]]
-    if {$follower_mean >= $main_mean - $clock_step_delay / 2 || $added >= 40} {
-      break
-    }
-    set root [lindex [[$block findNet $port_net] getITerms] 0]
-    set box [[$root getInst] getBBox]
-    insert_buffer -buffer_cell $clock_step_buffer -net $port_net -buffer_name clkbuf_step_$follower \
-      -net_name clknet_step_$follower -location [list [microns [$box xMin]] [microns [$box yMin]]]
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "clock %s: %d step buffers, mean arrival %.1f against %.1f of %s" $follower $added \
-    $follower_mean $main_mean $main]
-}
-
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+
+# INPUT DELAY CELLS
+source [file join [file dirname [info script]] input_delay.tcl]
+add_input_delay_cells $cts_hold_margin {estimate_parasitics -placement}
+
+# Ends that meet the margin get no further padding.
+repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
 
 # PORT BUFFERS
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 # Sign-off asks for a buffer at every port that switches. Hold cells give most inputs one, and
 # a port that still meets a register or a block pin directly gets a buffer here: at the top
 # these are the resets, whose hold is not checked, and the scan ports that go straight into or
 # out of a partition.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -22,7 +22,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists route_timing_repair] && !$route_timing_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+source [file join [file dirname [info script]] input_delay.tcl]
+add_input_delay_cells $hold_margin {}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # SPARE SHARE
 # This hold repair is the last step that adds cells, so the spares are made up here to their

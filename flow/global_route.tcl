@@ -28,8 +28,10 @@ global_route -congestion_report_file $report_dir/$stage.congestion.rpt -congesti
 # Wires are now known by layer, so slew, setup and hold are repaired once more on them.
 estimate_parasitics -global_routing
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+if {![info exists route_timing_repair] || $route_timing_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/$stage.congestion_final.rpt -congestion_iterations 100 -verbose

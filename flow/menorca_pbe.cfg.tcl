@@ -55,6 +55,9 @@ set scan_chain_ports {
   cfg_clk {74}
 }
 set scan_max_flops 1000
+set scan_step_span 50.0              ;# um of chain wire that one repeater serves
+set scan_step_hold 25.0              ;# ps of later capture that one hold cell pays, slow corner
+set scan_step_skew 10.0              ;# ps, a step between leaves with equal arrivals misses too
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
@@ -93,6 +96,7 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_pins {clk wclk rclk}
+set macro_clock core_clk
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set balanced_clocks {core_clk cfg_clk}   ;# cfg_clk follows core_clk into step
 set clock_step_buffer BUFx12_ASAP7_75t_L
@@ -100,10 +104,15 @@ set clock_step_delay 25
 set register_pattern SDFH*
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 2
-# On global routes hold is repaired to just under 0, which ends the padding of ends that meet
-# it narrowly. The repair on extracted wires after detailed routing keeps the margin. Padded on
-# estimates, 93 ends that missed by at most 5 ps took 6,312 hold cells.
-set route_hold_margin -1
+set cts_hold_margin 2                ;# ps, on the estimated tree
+set macro_clock_lead 60              ;# ps at the slow corner, SRAM clock ahead of the mean register
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_cell_setup_floor 150       ;# ps of setup slack an input keeps to take a delay cell
+# Timing is not repaired on global routes. Their estimate puts the top's tree up to 100 ps
+# later than extraction does, unevenly, and setup repair there also mends the hold misses that
+# this estimate shows: 1,935 hold cells, most of them with slack to spare once extracted.
+# Setup and hold are repaired on the extracted wires after detailed routing instead.
+set route_timing_repair 0
 
 # ROUTING
 # Long nets keep the whole layer range. Held to M6 and M7, every repeater and register in the

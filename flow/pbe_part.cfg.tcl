@@ -51,6 +51,9 @@ set cut_pitches {}
 set scan_exclude_patterns {*reset_sync*}
 set scan_chain_ports {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_max_flops 1000
+set scan_step_span 50.0              ;# um of chain wire that one repeater serves
+set scan_step_hold 25.0              ;# ps of later capture that one hold cell pays, slow corner
+set scan_step_skew 10.0              ;# ps, a step between leaves with equal arrivals misses too
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
@@ -88,10 +91,15 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_pins {clk wclk rclk}
+set macro_clock core_clk
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set register_pattern SDFH*
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 6
+set hold_margin 2
+set cts_hold_margin -30                ;# ps, on the estimated tree
+set macro_clock_lead 60              ;# ps at the slow corner, SRAM clock ahead of the mean register
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_cell_setup_floor 150       ;# ps of setup slack an input keeps to take a delay cell
 
 # ROUTING
 set routing_adjustment 0.20

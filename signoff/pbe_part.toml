@@ -12,7 +12,17 @@ gds = "build/pbe_part/final.gds"
 [[timing.port]]
 name = "quad_control*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
+input_ns = [0.045, 0.750]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "scan_out*"
@@ -27,15 +37,25 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.045, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "*"
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.045, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
