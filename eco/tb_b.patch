@@ -20,7 +20,7 @@
      $finish;
    endfunction
  
-@@ -1658,6 +1661,486 @@
+@@ -1658,6 +1661,494 @@
      close_tile(0);
    endtask
  
@@ -296,17 +296,134 @@
 +    close_tile(tile + 1);
 +  endtask
 +
-+  localparam int SWEEP_OFFSETS = 40;
++  // CLEAR SWEEP
++  // A clearing write and a STATUS read go out together at every other core_clk offset from a
++  // short burst that fills one partition's park, so the clear moves through the cycles in which
++  // the park is full to after them. The clear acts at the core_clk edge after a cfg_clk edge, and
++  // a set at that edge wins, so the bit stays set exactly when the clear's edge is at or before
++  // the burst's last full edge.
++  //
++  // The read beside each clear is performed at the cfg_clk edge after the clear's, and its
++  // PARK_FULL bits show the cycle that ends at that edge. These reads sample every other edge of
++  // the fill, so the sweep runs at both phases of the bank slots against cfg_clk, which a core
++  // reset alone sets. We assume that phase 1 moves the end of the fill one cycle later against
++  // the clears, and check it from the burst's last return. Its reads then sample the edges
++  // between, and when both phases last show PARK_FULL at the same offset, the last full edge is
++  // the one that phase 0 samples there. The bit must then read set after the clears up to that
++  // offset at phase 0 and up to the next at phase 1, whose clear meets the last full edge, and
++  // clear after them. A clear that acts early leaves the bit set past that offset at phase 0,
++  // one a cycle late clears it one offset too soon at phase 1, and one two or more cycles late
++  // does so at both.
++  //
++  // The offsets run from 14 to 30, four steps either side of the last full edge, which falls at
++  // offset 22 in every partition, to keep the run short.
++  localparam int SWEEP_FIRST = 14;
++  localparam int SWEEP_STEPS = 9;
++
++  // A core_rst_n alone, released where phase 0 gives the bank slots the phase that they take
++  // after power-up and phase 1 one core_clk cycle later.
++  task automatic slot_phase(input int phase);
++    @(posedge cfg_clk);
++    pulse_reset(1, 0, 17 - phase);
++    cycles(8);
++    rs_write(0, blank_state());
++    csr_wait();
++  endtask
++
++  task automatic clear_sweep(input int part);
++    string outcomes [2];
++    string expected [2];
++    int last_full_read [2];                // last offset whose read beside the clear showed PARK_FULL
++    longint return_delay [2][SWEEP_STEPS]; // burst's last return after the clear
++    bit moved;
++    case_start($sformatf("seen_clear_sweep_partition_%0d", part));
++    for (int phase = 0; phase < 2; phase++) begin
++      slot_phase(phase);
++      outcomes[phase] = "";
++      last_full_read[phase] = -1;
++      for (int step = 0; step < SWEEP_STEPS; step++) begin
++        int offset;
++        int tile;
++        longint stream;
++        logic [31:0] together;
++        longint clear_edge;
++        longint read_edge;
++        longint last_return;
++        offset = SWEEP_FIRST + 2 * step;
++        tile = 1000 + 200 * part + 100 * phase + 2 * step;
++        write_status(32'h0000_0200, 4'b0010);
++        read_seen(0, $sformatf("partition %0d, phase %0d, offset %0d, before the burst", part, phase, offset));
++        start_fill(part, tile, 12, stream);
++        cycles(offset);
++        csr_write(CSR_STATUS, 32'h0000_0200, 4'b0010, 2'd0, 0, 0);
++        csr_read(CSR_STATUS, 0, 0);
++        csr_wait();
++        together = csr.read_value;
++        clear_edge = csr.response_edge + 1;
++        read_edge = csr.read_edge;
++        for (int i = 0; i < 12; i++)
++          wait_return(stream + i, 300, "park fill, independent quads");
++        cycles(40);
++        csr_read(CSR_STATUS);
++        csr_wait();
++
++        last_return = 0;
++        for (int i = 0; i < 12; i++)
++          if (sb.notes[sb.slot(stream + i)].return_cycle > last_return)
++            last_return = sb.notes[sb.slot(stream + i)].return_cycle;
++        return_delay[phase][step] = last_return - clear_edge;
++        $display("partition %0d, phase %0d, offset %0d: clear at edge %0d, last return at edge %0d, read at edge %0d reads %h, next read %h",
++                 part, phase, offset, clear_edge, last_return, read_edge, together, csr.read_value);
++        if (read_edge != clear_edge + 1)
++          fail($sformatf("bench: partition %0d, phase %0d, offset %0d, the read beside the clear was performed at edge %0d, not at the cfg_clk edge after the clear's edge %0d",
++                         part, phase, offset, read_edge, clear_edge));
++
++        if (together[STATUS_PARK_FULL +: PARTS] != 0) begin
++          last_full_read[phase] = offset;
++          if (!csr.read_value[status_b::PARK_FULL_SEEN])
++            fail($sformatf("partition %0d, phase %0d, offset %0d: a read performed at or after the clearing write showed PARK_FULL %b, and the next read shows PARK_FULL_SEEN clear",
++                           part, phase, offset, together[STATUS_PARK_FULL +: PARTS]));
++        end
++        outcomes[phase] = {outcomes[phase], csr.read_value[status_b::PARK_FULL_SEEN] ? "1" : "0"};
++        close_tile(tile + 1);
++      end
++      $display("partition %0d, phase %0d, PARK_FULL_SEEN after the clear, by offset from %0d in steps of 2: %s",
++               part, phase, SWEEP_FIRST, outcomes[phase]);
++    end
++    $display("partition %0d: the reads beside the clears last showed PARK_FULL at offset %0d at phase 0 and %0d at phase 1",
++             part, last_full_read[0], last_full_read[1]);
++
++    // fill timing against the clears
++    moved = 1;
++    for (int phase = 0; phase < 2; phase++)
++      for (int step = 0; step < SWEEP_STEPS; step++)
++        if (moved && return_delay[phase][step] != return_delay[0][0] + phase - 2 * step) begin
++          moved = 0;
++          fail($sformatf("partition %0d, phase %0d, offset %0d: the burst's last return was taken %0d cycles after the clear, expected %0d, so the fill did not move by exactly one core_clk cycle between the phases",
++                         part, phase, SWEEP_FIRST + 2 * step, return_delay[phase][step], return_delay[0][0] + phase - 2 * step));
++        end
++
++    // the last full edge, from the reads beside the clears
++    if (last_full_read[0] != last_full_read[1])
++      fail($sformatf("partition %0d: the reads beside the clears last showed PARK_FULL at different offsets in the two phases, so the last full edge is not one that phase 0 samples",
++                     part));
++    else if (last_full_read[0] < 0 || last_full_read[0] + 4 > SWEEP_FIRST + 2 * (SWEEP_STEPS - 1))
++      fail($sformatf("partition %0d: the offsets do not reach the last full edge and two offsets after it", part));
++    else begin
++      for (int phase = 0; phase < 2; phase++) begin
++        expected[phase] = "";
++        for (int step = 0; step < SWEEP_STEPS; step++)
++          expected[phase] = {expected[phase], SWEEP_FIRST + 2 * step <= last_full_read[0] + 2 * phase ? "1" : "0"};
++        if (outcomes[phase] != expected[phase])
++          fail($sformatf("partition %0d, phase %0d: PARK_FULL_SEEN after the clear reads %s by offset, expected %s from the last full edge at offset %0d",
++                         part, phase, outcomes[phase], expected[phase], last_full_read[0]));
++      end
++    end
++    case_end();
++  endtask
 +
 +  task automatic test_park_seen();
-+    int coincident;
-+    int first_clear;
-+    string outcomes;
-+    int last_set [2];                      // last offset with the bit set after the clear
-+    int last_full_read [2];                // last offset whose read beside the clear showed PARK_FULL
-+    longint return_delay [2][SWEEP_OFFSETS / 2]; // burst's last return after the clear
-+    bit moved;
-+    watchdog = 60000;
++    watchdog = 150000;
 +    shader.manual = 1;
 +    shader.in_order = 1;
 +    shader.draws = {0};
@@ -356,117 +473,8 @@
 +    read_seen(0, "after a write of 0x300");
 +    case_end();
 +
-+    // A clearing write and a STATUS read go out together at every other core_clk offset from a
-+    // short burst that fills partition 0's park, so the clear moves from before the park is full,
-+    // through the cycles in which it is full, to after them. A read performed at or after the
-+    // clear's edge that shows PARK_FULL saw the park full after the clear, so the next read must
-+    // show the bit set, although that read itself may show it clear. Over the offsets the next
-+    // read must show the bit set up to some offset and clear from then on, with both outcomes
-+    // seen.
-+    //
-+    // The clear acts at the core_clk edge after a cfg_clk edge, and a set at that edge wins, so
-+    // the bit stays set exactly when the clear's edge is at or before the burst's last full edge.
-+    // The park empties at a boundary of its bank slots, whose phase against cfg_clk the core reset
-+    // fixes. The sweep therefore runs again after a core_rst_n alone released one core_clk cycle
-+    // later, which we assume moves the whole fill exactly one cycle later against the clears. The
-+    // last full edge then falls on a cfg_clk edge at phase 0 and on a clear's edge at phase 1, so
-+    // the bit must stay set one offset step further at phase 1. A clear one cycle late gives the
-+    // same last offset in both phases.
-+    //
-+    // The pins do not show the last full edge, so the assumption is checked from the burst's last
-+    // return, which must be taken exactly one cycle later against the clear at phase 1, and from
-+    // the reads beside the clears, which sample the park at the cfg_clk edge after the clear's and
-+    // must last show PARK_FULL at the same offset in both phases. Without the second check a late
-+    // clear would pass if phase 0's last full edge fell between cfg_clk edges.
-+    case_start("seen_set_and_clear_in_one_cycle");
-+    coincident = 0;
-+    for (int phase = 0; phase < 2; phase++) begin
-+      if (phase == 1) begin
-+        @(posedge cfg_clk);
-+        pulse_reset(1, 0, 16);
-+        cycles(8);
-+        rs_write(0, blank_state());
-+        csr_wait();
-+      end
-+      outcomes = "";
-+      first_clear = -1;
-+      last_set[phase] = -1;
-+      last_full_read[phase] = -1;
-+      for (int offset = 0; offset < SWEEP_OFFSETS; offset += 2) begin
-+        longint stream;
-+        logic [31:0] together;
-+        longint clear_edge;
-+        longint read_edge;
-+        longint last_return;
-+        write_status(32'h0000_0200, 4'b0010);
-+        read_seen(0, $sformatf("phase %0d, offset %0d, before the burst", phase, offset));
-+        start_fill(0, 20 + 100 * phase + 2 * offset, 12, stream);
-+        cycles(offset);
-+        csr_write(CSR_STATUS, 32'h0000_0200, 4'b0010, 2'd0, 0, 0);
-+        csr_read(CSR_STATUS, 0, 0);
-+        csr_wait();
-+        together = csr.read_value;
-+        clear_edge = csr.response_edge + 1;
-+        read_edge = csr.read_edge;
-+        for (int i = 0; i < 12; i++)
-+          wait_return(stream + i, 300, "park fill, independent quads");
-+        cycles(40);
-+        csr_read(CSR_STATUS);
-+        csr_wait();
-+
-+        last_return = 0;
-+        for (int i = 0; i < 12; i++)
-+          if (sb.notes[sb.slot(stream + i)].return_cycle > last_return)
-+            last_return = sb.notes[sb.slot(stream + i)].return_cycle;
-+        return_delay[phase][offset / 2] = last_return - clear_edge;
-+        $display("phase %0d, offset %0d: clear at edge %0d, last return at edge %0d, read at edge %0d reads %h, next read %h",
-+                 phase, offset, clear_edge, last_return, read_edge, together, csr.read_value);
-+        if (read_edge != clear_edge + 1)
-+          fail($sformatf("bench: phase %0d, offset %0d, the read beside the clear was performed at edge %0d, not at the cfg_clk edge after the clear's edge %0d",
-+                         phase, offset, read_edge, clear_edge));
-+
-+        if (together[STATUS_PARK_FULL +: PARTS] != 0) begin
-+          coincident++;
-+          last_full_read[phase] = offset;
-+          if (!csr.read_value[status_b::PARK_FULL_SEEN])
-+            fail($sformatf("phase %0d, offset %0d: a read performed at or after the clearing write showed PARK_FULL %b, and the next read shows PARK_FULL_SEEN clear",
-+                           phase, offset, together[STATUS_PARK_FULL +: PARTS]));
-+        end
-+        outcomes = {outcomes, csr.read_value[status_b::PARK_FULL_SEEN] ? "1" : "0"};
-+        if (csr.read_value[status_b::PARK_FULL_SEEN])
-+          last_set[phase] = offset;
-+        if (!csr.read_value[status_b::PARK_FULL_SEEN] && first_clear < 0)
-+          first_clear = offset;
-+        if (csr.read_value[status_b::PARK_FULL_SEEN] && first_clear >= 0)
-+          fail($sformatf("phase %0d, offset %0d: the bit is set after a clear that came later than one which left it clear at offset %0d",
-+                         phase, offset, first_clear));
-+        close_tile(21 + 100 * phase + 2 * offset);
-+      end
-+      $display("phase %0d, PARK_FULL_SEEN after the clear, by offset from 0 in steps of 2: %s", phase, outcomes);
-+      if (first_clear <= 0)
-+        fail($sformatf("phase %0d: the offsets did not reach both a clear ahead of the full park and one after it", phase));
-+    end
-+    $display("%0d reads at or after the clear showed PARK_FULL", coincident);
-+    if (coincident == 0)
-+      fail("no read at or after a clear showed PARK_FULL, so the case did not run");
-+
-+    // fill timing against the clears
-+    moved = 1;
-+    for (int phase = 0; phase < 2; phase++)
-+      for (int step = 0; step < SWEEP_OFFSETS / 2; step++)
-+        if (moved && return_delay[phase][step] != return_delay[0][0] + phase - 2 * step) begin
-+          moved = 0;
-+          fail($sformatf("phase %0d, offset %0d: the burst's last return was taken %0d cycles after the clear, expected %0d, so the fill did not move by exactly one core_clk cycle between the phases",
-+                         phase, 2 * step, return_delay[phase][step], return_delay[0][0] + phase - 2 * step));
-+        end
-+    if (last_full_read[0] != last_full_read[1])
-+      fail($sformatf("the reads beside the clears last showed PARK_FULL at offset %0d at phase 0 and %0d at phase 1, so the last full edge at phase 0 is not the one that they sample",
-+                     last_full_read[0], last_full_read[1]));
-+
-+    if (last_set[0] >= 0 && last_set[1] != last_set[0] + 2)
-+      fail($sformatf("PARK_FULL_SEEN stays set after the clear up to offset %0d at phase 0 and %0d at phase 1, where phase 1 must reach offset %0d because its last full edge meets a clear, which must leave the bit set",
-+                     last_set[0], last_set[1], last_set[0] + 2));
-+    case_end();
++    for (int part = 0; part < PARTS; part++)
++      clear_sweep(part);
 +
 +    // each reset alone
 +    case_start("seen_core_reset_alone");
@@ -507,7 +515,7 @@
    initial begin
      int seed_value;
      seed_value = 1;
-@@ -1683,6 +2166,8 @@
+@@ -1683,6 +2174,8 @@
        "l2_reset": test_l2_reset();
        "ordering": test_ordering();
        "age_pairs": test_age_pairs();
