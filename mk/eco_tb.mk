@@ -88,3 +88,43 @@ b-bench-on-base: $(B_TB_STAMP) $(B_CELL_MODELS)
 ci-b-bench: $(B_RTL_STAMP) $(B_TB_STAMP) $(B_CELL_MODELS)
 	@echo "== B stepping bench on the B RTL, new runs and a subset of the base's"
 	@$(call run_b_bench,$(B)/b/bench_ci,$(RTL_menorca_pbe_b),B,$(B_CI_RUNS))
+
+# PARK_SEEN MUTANTS
+# Hand-made faults of PARK_FULL_SEEN in the B RTL, each a patch that must apply exactly to a
+# copy of the patched RTL. park_seen must fail on every one of them, in the case that the
+# expected list names for it, and a run that passes, crashes or fails elsewhere fails the target.
+B_MUTANT_DIR ?= tests/cases/park_seen_mutants
+B_MUTANT_OUT := $(B)/b/mutants
+
+.PHONY: b-bench-mutants
+b-bench-mutants: $(B_RTL_STAMP) $(B_TB_STAMP) $(B_CELL_MODELS)
+	@echo "== park_seen on hand-made mutants of the B RTL, each of which must fail"
+	@test -n "$(wildcard $(B_MUTANT_DIR)/*.patch)" || { echo "no mutants in $(B_MUTANT_DIR)"; exit 1; }
+	@caught=0; missed=0; \
+	for patch in $(sort $(wildcard $(B_MUTANT_DIR)/*.patch)); do \
+	  mutant=$$(basename $$patch .patch); out=$(B_MUTANT_OUT)/$$mutant; \
+	  expected=$$(awk -v name=$$mutant '$$1 == name {print $$2}' $(B_MUTANT_DIR)/expected); \
+	  test -n "$$expected" || { echo "$$mutant has no expected case in $(B_MUTANT_DIR)/expected"; exit 1; }; \
+	  rm -rf $$out; mkdir -p $$out; cp -r $(B_RTL_DIR) $$out/rtl; \
+	  result=$$(patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $$out < $$patch 2>&1); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || echo "$$result" | grep -qiE 'offset|fuzz|reject' || diff -rq $(B_RTL_DIR) $$out/rtl > /dev/null; then \
+	    echo "$$result"; echo "$$patch does not apply exactly to the B RTL"; exit 1; \
+	  fi; \
+	  files=$$(for file in $(RTL_menorca_pbe_b); do echo $$out/rtl/$${file#$(B_RTL_DIR)/}; done); \
+	  list=$$out/park_seen.f; log=$$out/park_seen.log; \
+	  $(call write_file_list,$$list,$$files $(MACRO_MODELS) $(BENCH_FILES_b)); \
+	  printf '%s\n' +test=park_seen +seed=14 +REVISION=B >> $$list; \
+	  start=$$(date +%s); status=0; \
+	  $(call run_simulation,$$list,menorca_pbe_tb,$$log) < /dev/null || status=$$?; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $$log; then \
+	    missed=$$((missed + 1)); echo "MISSED $$mutant, $$seconds s: park_seen passes"; \
+	  elif grep -q "^CASE $$expected FAIL" $$log && grep -q '^BENCH FAIL (' $$log; then \
+	    caught=$$((caught + 1)); echo "CAUGHT $$mutant, $$seconds s, in $$expected: $$(grep -m1 '^ERROR' $$log)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED $$mutant, $$seconds s: no failed check in $$expected, see $$log"; \
+	  fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	test $$missed -eq 0
