@@ -298,12 +298,12 @@ New runs
    * - ``+test=drain_turn +seed=13``
      - Tile 0 is one quad of partition 0, held in the shader. In tile 1, five quads are held and the 30 quads that depend on them park, which holds partition 0's park nearly full. Then 224 independent single-pixel quads of tile 1 are returned at once on both lanes, so a blend is ready at every slot boundary and the partition takes a quad at the pins only when one issues. After 40 of them, tile 0's quad is returned at the head of the stream, and tile 0's drain then competes with the blends. A slot that goes to the drain shows as a 4-cycle gap between quads taken. The bench gives the model's ``bank_slots`` a ready blend at every boundary and a drain of 32 reads, and the drain slots seen must fall after exactly the quads that the model gives, with the first one fixing the offset. It prints the drain wait from the first request in slots and cycles, the model's wait under both rules, and the cycles from tile 0's quad to its first L2 beat.
    * - ``+test=park_seen +seed=14``
-     - A park is filled by the stimulus of ``drain_turn`` at a smaller size: a one-quad tile drains against 48 independent quads behind 30 parked dependents, so every drain slot leaves a quad in the park while the lanes bring more. Cases: the bit is 0 after power-up, and each partition alone sets it, with no other partition's ``PARK_FULL`` read set. It stays set once that park has emptied. It is kept by a write of 0 to bit 9, by a write of 1 with ``csr_wstrb[1]`` low, by a write of 1 to ``L2_ERROR`` alone and by a write of 1 to every other bit, and is cleared by a write of 1 and by 0x300. A clearing write with a ``STATUS`` read beside it is then swept over 20 offsets, two ``core_clk`` cycles apart, from a short fill of partition 0, at both phases of the bank slots against ``cfg_clk``. The second phase follows a ``core_rst_n`` alone released one ``core_clk`` cycle later. A read beside the clear that shows ``PARK_FULL`` must be followed by a read with the bit set (the read itself may show it clear), and in each phase the bit must read 1 up to some offset and 0 from then on, with both seen. The clear acts at the ``core_clk`` edge after a ``cfg_clk`` edge, and a set at that edge wins, so the fill's last full edge meets a clear only at the second phase, and the last offset with the bit set must be one step later there than at the first. This rests on the second reset moving the whole fill exactly one ``core_clk`` cycle later against the clears, which the run checks from the pins: the fill's last return must be taken exactly one cycle later against the clear at the second phase, and the last read beside a clear that shows ``PARK_FULL`` must fall at the same offset in both phases. Last, the bit is cleared by ``core_rst_n`` alone, kept through ``cfg_rst_n`` alone, and kept when ``cfg_rst_n`` cuts a clearing write whose address was taken and whose data was not.
+     - A park is filled by the stimulus of ``drain_turn`` at a smaller size: a one-quad tile drains against 48 independent quads behind 30 parked dependents, so every drain slot leaves a quad in the park while the lanes bring more. Cases: the bit is 0 after power-up, and each partition alone sets it, with no other partition's ``PARK_FULL`` read set. It stays set once that park has emptied. It is kept by a write of 0 to bit 9, by a write of 1 with ``csr_wstrb[1]`` low, by a write of 1 to ``L2_ERROR`` alone and by a write of 1 to every other bit, and is cleared by a write of 1 and by 0x300. Then, in one case per partition, a clearing write with a ``STATUS`` read beside it is swept over nine offsets, two ``core_clk`` cycles apart (14 to 30), from a short fill of that partition's park alone, at both phases of the bank slots against ``cfg_clk``. A ``core_rst_n`` alone sets the phase before each half: phase 0 as after power-up, phase 1 one ``core_clk`` cycle later. The clear acts at the ``core_clk`` edge after a ``cfg_clk`` edge, and the read beside it is performed at the next ``cfg_clk`` edge, where its ``PARK_FULL`` bits show the cycle that ends there. So the reads of phase 0 sample every other edge of the fill and those of phase 1 the edges between, provided phase 1 moves the end of the fill one cycle later, which the run checks from the fill's last return at every offset. Both phases must last show ``PARK_FULL`` at the same offset, which places the last full edge at the edge that phase 0 samples there. A set at the clear's edge wins, so the bit must read 1 after the clears up to that offset at phase 0 and up to the next one at phase 1, whose clear meets the last full edge, and 0 at every later offset. A read beside a clear that shows ``PARK_FULL`` must also be followed by a read with the bit set. Last, the bit is cleared by ``core_rst_n`` alone, kept through ``cfg_rst_n`` alone, and kept when ``cfg_rst_n`` cuts a clearing write whose address was taken and whose data was not.
 
 Results
 ~~~~~~~
 
-We ran the patched bench in the four-state simulator, at two threads. ``make b-bench`` runs the two new runs and every run of the sign-off bench settings on the patched RTL with ``+REVISION=B``, and ``make b-bench-on-base`` runs the new runs on the base RTL with ``+REVISION=B``, where each must fail on its own check.
+We ran the patched bench in the four-state simulator at three threads, at commit a9fccb6. ``make b-bench`` runs the two new runs and every run of the sign-off bench settings on the patched RTL with ``+REVISION=B``, and ``make b-bench-on-base`` runs the new runs on the base RTL with ``+REVISION=B``, where each must fail on its own check.
 
 .. list-table::
    :header-rows: 1
@@ -324,25 +324,92 @@ We ran the patched bench in the four-state simulator, at two threads. ``make b-b
    * - ``park_seen``
      - B
      - pass
-     - All 11 cases pass. The bit stays set after the clear up to offset 22 at the first phase and up to offset 24 at the second. With the clear one ``core_clk`` cycle late in a hand-made copy of the patched RTL, the second phase also stops at offset 22 and the run fails.
+     - All 14 cases pass. In every partition both phases last show ``PARK_FULL`` beside the clear at offset 22, and the bit reads 1 after the clears up to offset 22 at phase 0 and up to offset 24 at phase 1 (``111110000`` and ``111111000`` over offsets 14 to 30).
    * - ``park_seen``
      - base
      - fail
-     - 10 of 11 cases fail, since bit 9 never sets. Only the case after power-up passes.
+     - 13 of 14 cases fail, since bit 9 never sets. Only the case after power-up passes.
    * - the 12 base runs, seeds 1 to 12
      - B
      - pass
      - ``blocked`` now passes, since bit 9 is allowed under ``B`` and reads 1 only after its parks fill.
 
-The 14 runs on the patched RTL take 20 seconds of wall time together. We also built the patched bench and RTL with Verilator 5.046, as the sign-off command builds a bench, and all 14 runs pass there with the same drain slots and sweep outcomes. ``park_seen`` takes 9.6 seconds of that and the other 13 runs 0.4 to 2.1 seconds each. CI runs ``make ci-b-bench``, which builds the patched RTL and bench and runs ``drain_turn``, ``park_seen``, ``csr``, ``blocked`` and ``resets`` on the patched RTL, without coverage or mutants. It took 8 seconds in a clean clone.
+The 14 runs on the patched RTL took 24 seconds of wall time together. ``park_seen`` now runs 77,906 cycles, against 46,626 with the sweep of partition 0 alone (commit eb6dc3d). In the sign-off command's Verilator build, ``signoff run signoff/menorca_pbe_b.toml --only bench,coverage -j 4`` at commit a9fccb6 passed all twelve runs of the B stepping's bench with the same sweep outcomes, and coverage stayed at 100% of lines (1,005) and branches (390). ``park_seen`` took 5.8 seconds of Verilator wall time there and the other eleven runs 0.1 to 0.9 seconds each, 11.2 seconds together. Run alone, the Verilator build of ``park_seen`` took 5.6 seconds at commit a9fccb6 and 4.5 seconds at commit eb6dc3d. CI runs ``make ci-b-bench``, which builds the patched RTL and bench and runs ``drain_turn``, ``park_seen``, ``csr``, ``blocked`` and ``resets`` on the patched RTL, without coverage or mutants. It took 8 seconds in a clean clone at commit d9dc372, and 10 seconds at commit a9fccb6 with the patched copies already made.
+
+Hand-made mutants
+~~~~~~~~~~~~~~~~~
+
+``make b-bench-mutants`` applies each patch in ``tests/cases/park_seen_mutants/`` to a copy of the patched RTL and runs ``park_seen`` on it. Every patch must apply with no offset and no fuzz and must change the RTL, and every run must end in ``BENCH FAIL`` with the sweep case that the folder's ``expected`` list names among its failed cases. A run that passes, or fails without that case (a build error or a crash), fails the target. The clear mutants change ``park_clear_request`` or ``park_clear_strobe``. The partition mutants change the path of one partition's ``park_full`` where the top combines the four, because the four partitions' bits come from identical logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 19 19
+
+   * - Mutant
+     - Change
+     - Bench of commit eb6dc3d
+     - Bench of commit a242523
+   * - ``clear_late_one``
+     - the strobe registered once more, so the clear acts one cycle late
+     - fails
+     - fails, phase 1 of every partition
+   * - ``clear_early_one``
+     - the request taken from the write's last cycle before it is performed, and the strobe from the second cycle of the request, so the clear acts one cycle early
+     - fails
+     - fails, phase 0 of every partition
+   * - ``clear_early_two``
+     - the request as in ``clear_early_one``, with the strobe in its first cycle, so the clear acts two cycles early
+     - passes
+     - fails, both phases of every partition
+   * - ``clear_early_three``
+     - the request taken from the cycles in which the address and data are taken, and the strobe from its second cycle, so the clear acts three cycles early
+     - fails
+     - fails, both phases of every partition
+   * - ``partition_1_set_lost``
+     - partition 1's park-full set lost to a clear in the same cycle
+     - passes
+     - fails, phase 1 of partition 1 only
+   * - ``partition_2_set_late``
+     - partition 2's ``park_full`` registered once before it sets the bit
+     - passes
+     - fails, phase 0 of partition 2 only
+   * - ``partition_3_set_two_late``
+     - partition 3's ``park_full`` registered twice before it sets the bit
+     - passes
+     - fails, both phases of partition 3 only
+
+Every failure is the outcome check of the sweep. A typical report is ``partition 0, phase 0: PARK_FULL_SEEN after the clear reads 111111000 by offset, expected 111110000 from the last full edge at offset 22``. ``make b-bench-mutants`` at commit a9fccb6 caught all seven in 34 seconds. The earlier column comes from the same target with ``B_TB_PATCH`` set to the testbench patch of commit eb6dc3d. That bench failed three mutants in its sweep of partition 0, whose case has another name, and passed four, so the target reported ``0 caught, 7 missed``. No mutant was run for a clear two or more cycles late or four or more cycles early. Such a clear fails the same check at phase 0, where the bit must read 1 at the last full edge's offset and 0 at the next.
+
+We ran the target once by hand on three bad inputs, which are not kept. Each failed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Report
+   * - a mutant that changes nothing (``park_full_any`` written as the OR of the four bits)
+     - ``MISSED equivalent_or, 4 s: park_seen passes``, then ``0 caught, 1 missed``
+   * - the same patch with its hunk two lines off
+     - ``Hunk #1 succeeded at 372 (offset 2 lines).``, then ``does not apply exactly to the B RTL``
+   * - the same patch with its semicolon dropped, so the RTL does not build
+     - ``MISSED broken_build, 1 s: no failed check in seen_clear_sweep_partition_0``
+
+The target is not run by CI or by ``make signoff``.
+
+Sign-off mutants
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/menorca_pbe_b.toml --only mutants -j 4`` at commit a9fccb6 took 892 seconds and caught 28 of 30 mutants of the B top and 18 of 20 in control logic, as with the bench of commit 2d55453 (27 of 30 in release 1.0). The late-clear mutant (``park_clear_request`` inverted where ``park_clear_seen`` takes it) is caught by ``park_seen``. The four survivors are those of the base top listed under Coverage and mutants: ``upper_first[0]`` and ``head_valid[1]`` of ``stage_buffer``, the countdown of ``return_steer``'s lane mark and ``first_part[0]`` of ``ordinal_merge``.
 
 What is not covered:
 
-- The pins do not show the cycle in which a park is full. The sweep takes the last full edge to keep the same distance from the fill's last return in both phases, which the pins narrow only to two edges.
-- A clear one or more cycles late is caught, by the step between the phases or by the ``PARK_FULL`` witness check. A clear one or three cycles early would fail the step but was not run, and a clear two, four or more cycles early would not be caught.
-- The sweep covers partition 0 only, at one seed and one fill size.
+- The pins do not show the cycle in which a park is full. The sweep finds the last full edge from the live ``PARK_FULL`` reads of both phases, which rests on phase 1 moving the end of the fill exactly one cycle later. The run checks this from the fill's last return, not cycle by cycle, and the start of the fill does differ between the phases: in the ``park_seen`` run of commit eb6dc3d (``make ci-b-bench B_CI_RUNS=park_seen:14``), which swept offsets 0 to 38, the read beside the clear at offset 2 of phase 1 showed the bit set with ``PARK_FULL`` clear, so phase 1's park was full at that clear, where phase 0 showed no full park.
+- Each park is filled alone, at one fill size and one seed, and every clear meets the end of a fill, where the park empties. A clear that meets a park as it becomes full, two parks full at once, and sets from two partitions in one cycle are not swept.
+- The offsets run from 14 to 30 around the last full edge at offset 22, which is the same in every partition. A change that moves the fill's timing makes the run fail on its coverage of the last full edge, and the window must then be moved.
 - ``drain_turn`` cannot see the drain's first request, so the first drain slot fixes the offset, and only the spacing of the later 31 slots shows the fifth-slot rule. A boundary at which the drain stops requesting is not tested.
 - A park is filled only through the drain turn, so ``park_seen`` relies on the B stepping's arbiter to fill it.
 - In release 1.0 the sign-off mutant check of ``menorca_pbe_b`` left one survivor that the base does not have (27 of 30 caught): ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late. The outcome differs only when a park is full in the cycle of the clear and not in the next, where that bench's sweep placed no clear. The sweep at both phases was added for it at commit 2d55453, and a run of bench, coverage, mutants and the gate-level check of ``menorca_pbe_b`` at that commit caught it (28 of 30, 18 of 20, every other check of the run passed). A first version read the partitions' ``park_full`` ports inside ``dut`` and was taken back, because the sign-off's mutant and gate-level builds of the top have no partition hierarchy and the bench did not build there.
 - The B stepping's sign-off bench holds the two new runs in place of ``rs_reset`` and ``l2_reset``, within the twelve runs that the sign-off command takes. Those two base runs still pass on the patched RTL under ``make b-bench``. With this set, coverage of the patched RTL is 100% of lines and branches at both levels (``--only design,bench,coverage`` runs at commit d9dc372).
+- The bench of commit a242523 has been run on the RTL only. The sign-off's ``gatesim`` check needs the routed ECO layouts, which were not built for these runs, and ``pbe_part_b``, whose bench is the same, was not run again.
 - The gate-level runs of the patched bench are those of the sign-off command's ``gatesim`` check, which runs the twelve runs of the B stepping's bench on the synthesized patched RTL and on the netlist of the routed ECO layout of each B configuration, from four initial states, and passed at both levels in release 1.0 (runs/release_1_0.rst). The ECO netlists are not simulated otherwise.

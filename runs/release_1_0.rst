@@ -61,3 +61,13 @@ The late clear is caught in ``park_seen``. A first version of the change read th
   error run: the bench does not build: %Error: build/b/tb/menorca_pbe_tb.sv:236:25: Can't find definition of 'u_part3' in dotted scope/variable: 'dut.u_part3'
 
 That version was not kept. The release's whole runs and their figures are those above, and no whole run has been made with the new bench.
+
+The bench of commit a242523 sweeps the clear in every partition alone and holds the outcome at each offset to the last full edge that the live ``PARK_FULL`` reads of both phases show, so that a clear acting early or late by any number of cycles fails (see the verification note). We ran the sign-off's bench and coverage, then its mutants, of ``menorca_pbe_b`` at commit a9fccb6, at four jobs, without the routed ECO layouts:
+
+================= ======== ========== ======================= ========== ===============
+Configuration     Bench    Coverage   Mutants, all / control  Gate level Time
+================= ======== ========== ======================= ========== ===============
+``menorca_pbe_b`` 16 of 16 100%, 100% 28 / 18 (as at 2d55453) not run    106 s and 892 s
+================= ======== ========== ======================= ========== ===============
+
+``park_seen`` took 5.8 s of the twelve runs' 11.2 s, and the late-clear mutant is still caught there. The four survivors are the base top's. ``pbe_part_b`` and the gate-level check were not run with this bench. ``make b-bench-mutants`` caught all seven hand-made mutants of ``PARK_FULL_SEEN``, where the bench of commit eb6dc3d failed three and passed four.

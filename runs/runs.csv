@@ -40,3 +40,4 @@ b_top_signoff,2026-12-23,d9dc372,menorca_pbe_b,whole sign-off run of the B stepp
 b_top_signoff_2,2026-12-23,dbb98c1,menorca_pbe_b,whole sign-off run of the B stepping on the clean base (SIGNOFF PASS),0.047,0.000,0.010,,0,94364
 release_1_0,2026-12-23,8329dae,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each; own checks passed),0.027,0.000,0.010,,0,
 b_bench_late_clear,2026-12-23,2d55453,menorca_pbe_b and pbe_part_b,bench coverage mutants gatesim only (PARTIAL; all four passed; late-clear mutant caught),,,,,,
+b_bench_clear_sweep,2026-12-24,a9fccb6,menorca_pbe_b,bench coverage then mutants only (PARTIAL; all three passed; 28 of 30 and 18 of 20 caught),,,,,,

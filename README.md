@@ -4,7 +4,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** Release 1.0 is commit 8329dae, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed (`runs/release_1_0.rst`). `make handoff` built the views of both revisions in the same clone, and every own check failed its bad case there. `signoff/pending` is empty. Later commits change the notes, the run records, the make rules that keep the timing views and the B stepping's testbench patch (a sweep that catches a late clear of `PARK_FULL_SEEN`, run on its own after the release), not the RTL, constraints, flow or ECO scripts. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** Release 1.0 is commit 8329dae, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed (`runs/release_1_0.rst`). `make handoff` built the views of both revisions in the same clone, and every own check failed its bad case there. `signoff/pending` is empty. Later commits change the notes, the run records, the make rules that keep the timing views and the B stepping's testbench patch with its hand-made mutants (a sweep of the clear of `PARK_FULL_SEEN` in every partition that catches a clear acting early or late, run on its own after the release), not the RTL, constraints, flow or ECO scripts. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ The specification of both revisions is in the plan and the interface note, the R
 | Setup / hold | slack >= 0 | +27 / +13 ps | +47 / +10 ps |
 | Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.32% | 0.61% |
 | Frozen against the base: placement, layers below M1, pins, pin order, outline, ports, clock tree | no change | none | none |
-| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 (28 of 30 with the bench of commit 2d55453) |
+| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 (28 of 30 with the bench of commit 2d55453 or a242523) |
 | Drain under unbroken blending | a slot after four refusals running | a drain slot after every four blend slots (`drain_turn`); bench record 376 cycles of drain wait against the base's 550 | same |
 
 The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
@@ -65,7 +65,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
 - SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
 - The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note).
-- In release 1.0 the B stepping's top kept one survivor that the base does not have: the clear of `PARK_FULL_SEEN` one `core_clk` cycle late. The B bench of commit 2d55453, which sweeps the clear at both phases of the bank slots, catches it (28 of 30 in a run of bench, coverage, mutants and the gate-level check), but the release's whole runs predate it. The sweep still covers partition 0 alone, and a clear two or more cycles early would not be caught (see the verification note).
+- In release 1.0 the B stepping's top kept one survivor that the base does not have: the clear of `PARK_FULL_SEEN` one `core_clk` cycle late. The B bench of commit 2d55453, which sweeps the clear at both phases of the bank slots, catches it (28 of 30 in a run of bench, coverage, mutants and the gate-level check), but the release's whole runs predate it. The bench of commit a242523 sweeps every partition's park alone and catches a clear that acts any number of cycles early or late, with the same 28 of 30 in a run of bench, coverage and mutants. It has not been run at gate level, and it fills one park at a time, so two parks full at once and a clear as a park becomes full are not swept (see the verification note).
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
@@ -94,4 +94,5 @@ Required tools: the installed `signoff` command, which is the project's sign-off
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, and `make handoff` writes the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
 - `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (release 1.0 used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
+- `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
