@@ -1,0 +1,38 @@
+B ?= build
+
+# CELL ACCOUNT
+# Placed cells of each level's routed DEF by class, written to runs/ beside the run records.
+# Any DEF can be accounted with DEF and OUT given, such as a copy of an earlier run's.
+CELL_ACCOUNT := checks/own/cell_account.py
+CELL_ACCOUNT_LEFS = $(sort $(CELL_LEFS) $(foreach level,$(LEVELS),$(filter-out $(B)/%,$(LEFS_$(level)))) \
+  $(wildcard $(B)/pbe_part/pbe_part.lef))
+CELL_ACCOUNT_BAD := tests/cases/cell_account_bad
+
+run_cell_account = python3 $(CELL_ACCOUNT) $(1) $(2) $(addprefix --lef ,$(CELL_ACCOUNT_LEFS))
+
+.PHONY: cell-account cell-account-def cell-account-bad
+cell-account: runs/cells_pbe_part.txt runs/cells_menorca_pbe.txt
+
+runs/cells_%.txt: $(B)/%/final.def $(CELL_ACCOUNT)
+	@echo "== $* cell account"
+	@$(call run_cell_account,$<,$@)
+
+cell-account-def:
+	@test -n "$(DEF)" -a -n "$(OUT)" || { echo "give DEF=routed.def and OUT=file"; exit 1; }
+	@$(call run_cell_account,$(DEF),$(OUT))
+
+# Each bad case must end the script with an error that names its fault.
+CELL_ACCOUNT_CASES := unclassified:'2 instances match no rule' wrong_count:'declares 7 instances, the section holds 6'
+
+cell-account-bad:
+	@mkdir -p $(B)/cells_bad
+	@for case in $(CELL_ACCOUNT_CASES); do \
+	  name=$${case%%:*}; message=$${case#*:}; log=$(B)/cells_bad/$$name.log; \
+	  echo "== cell account of $(CELL_ACCOUNT_BAD)/$$name.def"; \
+	  if $(call run_cell_account,$(CELL_ACCOUNT_BAD)/$$name.def,$(B)/cells_bad/$$name.txt) > $$log 2>&1; then \
+	    echo "the script accepted $$name.def, see $$log"; exit 1; \
+	  fi; \
+	  cat $$log; \
+	  grep -q "$$message" $$log || { echo "the script failed, but not with '$$message'"; exit 1; }; \
+	done; \
+	echo "the script failed on every bad case as expected"
