@@ -4,18 +4,22 @@ B ?= build
 # Placed cells of each level's routed DEF by class, written to runs/ beside the run records.
 # Any DEF can be accounted with DEF and OUT given, such as a copy of an earlier run's.
 CELL_ACCOUNT := checks/own/cell_account.py
-CELL_ACCOUNT_LEFS = $(sort $(CELL_LEFS) $(foreach level,$(LEVELS),$(filter-out $(B)/%,$(LEFS_$(level)))) \
+CELL_ACCOUNT_LEFS = $(sort $(CELL_LEFS) $(foreach level,$(CELL_ACCOUNT_LEVELS),$(filter-out $(B)/%,$(LEFS_$(level)))) \
   $(wildcard $(B)/pbe_part/pbe_part.lef))
 CELL_ACCOUNT_BAD := tests/cases/cell_account_bad
+CELL_ACCOUNT_LEVELS := pbe_part menorca_pbe
 
 run_cell_account = python3 $(CELL_ACCOUNT) $(1) $(2) $(addprefix --lef ,$(CELL_ACCOUNT_LEFS))
 
-.PHONY: cell-account cell-account-def cell-account-bad
-cell-account: runs/cells_pbe_part.txt runs/cells_menorca_pbe.txt
+# The routed DEF is read where it lies. As a prerequisite it would make the flow run up to it,
+# since its rule depends on the finishing stage.
+.PHONY: cell-account cell-account-def cell-account-bad $(addprefix cell-account-,$(CELL_ACCOUNT_LEVELS))
+cell-account: $(addprefix cell-account-,$(CELL_ACCOUNT_LEVELS))
 
-runs/cells_%.txt: $(B)/%/final.def $(CELL_ACCOUNT)
+$(addprefix cell-account-,$(CELL_ACCOUNT_LEVELS)): cell-account-%:
 	@echo "== $* cell account"
-	@$(call run_cell_account,$<,$@)
+	@test -f $(B)/$*/final.def || { echo "no $(B)/$*/final.def, route the level first"; exit 1; }
+	@$(call run_cell_account,$(B)/$*/final.def,runs/cells_$*.txt)
 
 cell-account-def:
 	@test -n "$(DEF)" -a -n "$(OUT)" || { echo "give DEF=routed.def and OUT=file"; exit 1; }
