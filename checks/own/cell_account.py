@@ -20,7 +20,9 @@ RULES = [
     ("clock tree",   r"clkbuf_macro_\d+",                DRIVER),   # SRAM clock buffers
     ("clock tree",   r"clkbuf_step_\w+",                 DRIVER),   # cfg_clk brought into step
     ("hold",         r"hold\d+",                         r"(HB\dxp67|BUFx\w+)" + KIT),
-    ("rebuffer",     r"rebuffer\d+",                     DRIVER),
+    # Repair after the clock tree can give a rebuffer a hold cell's master, since hold cells are
+    # allowed from then on.
+    ("rebuffer",     r"rebuffer\d+",                     r"(BUF|INV|CKINVDC)x\w+|HB\dxp67" + KIT),
     ("load",         r"load_slew\d+",                    DRIVER),
     ("other repair", r"remap\d+",                        COMBINATIONAL),
     ("port buffers", r"port_buffer\d*",                  r"BUFx\w+" + KIT),
