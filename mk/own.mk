@@ -6,7 +6,8 @@ OWN_RESULTS := $(OWN)/results.txt
 # PASS or FAIL line, and its normal run writes them to the results file.
 .PHONY: own own-bad
 own: own-latency own-scan own-reset-x own-physical own-flat-timing own-ir-drop
-own-bad: own-latency-bad own-scan-bad own-reset-x-bad own-physical-bad own-flat-timing-bad own-ir-drop-bad
+own-bad: own-latency-bad own-scan-bad own-reset-x-bad own-physical-bad own-flat-timing-bad own-ir-drop-bad \
+  cell-account-bad
 
 # $(1) key, $(2) log, $(3) exit status of the run. Prints the verdict and records it.
 own_verdict = sh checks/own/verdict.sh $(2) $(1) $(3) $(OWN_RESULTS)
