@@ -104,6 +104,55 @@ The bad case (``tests/cases/xor_moved_cell``, ``make xor-bad``) moves one flop o
 
 Not checked: the metal layers, which the B stepping changes by design.
 
+Cell account
+------------
+
+``make cell-account`` runs ``checks/own/cell_account.py`` on each level's routed ``final.def`` and writes ``runs/cells_pbe_part.txt`` and ``runs/cells_menorca_pbe.txt``, each a table of cells, area and shares by class. The script reads the DEF's ``COMPONENTS`` section and takes the masters' sizes from the kit's cell LEFs, the SRAM LEFs and the partition's abstract. ``make cell-account-def DEF=file OUT=file`` accounts any other DEF, such as a copy of an earlier run kept under ``build/``.
+
+Each instance is classed by its leaf name (after the last ``/``, which only the kept arbiter's cells carry) and its master together:
+
+================ ============================================= ============================================= ==========================================
+Class            Name                                          Master                                        Made by
+================ ============================================= ============================================= ==========================================
+logic            ``_N_``                                       any combinational cell                        synthesis
+flops            holds ``$_`` (``stored[5]$_DFF_P_``)          ``SDFH*``, ``DFFHQN*``                        synthesis and the scan swap
+clock gates      ``*.u_icg``                                   ``ICG*``                                      the RTL's clock gate wrapper
+clock tree       ``clkbuf_*``                                  ``BUF*``, ``INV*``, ``CKINVDC*``              the tree builder, with ``clkbuf_macro_N`` for the SRAMs and ``clkbuf_step_cfg_clkN`` for the step buffers
+hold             ``holdN``                                     ``HB*``, ``BUF*``                             hold repair
+rebuffer         ``rebufferN``                                 ``BUF*``, ``INV*``, ``CKINVDC*``, ``HB*``     timing repair
+load             ``load_slewN``                                ``BUF*``, ``INV*``, ``CKINVDC*``              slew repair
+other repair     ``remapN``                                    any combinational cell                        timing repair
+port buffers     ``port_bufferN``, ``scan_out_buffer_N``       ``BUF*``                                      the flow's port pass and scan stitching
+spares           ``spare_<cluster>_*``                         any cell, flops and ties included             spare clusters and their top-up
+ties             ending in ``_N`` or ``_N_``, not ``spare_*``  ``TIEHI*``, ``TIELO*``                        synthesis and tie repair
+macros           ``*.u_macro``, ``u_partN``                    SRAMs, ``pbe_part``                           RTL
+fillers          ``FILLER_N_N``                                ``FILLER*``                                   filler placement
+taps             ``TAP_TAPCELL_ROW_*``, ``PHY_EDGE_ROW_*``     ``TAPCELL*``                                  tap insertion
+================ ============================================= ============================================= ==========================================
+
+Both patterns must match in full, and every instance must match exactly one rule. An instance that matches none or several, a section whose count differs from the ``COMPONENTS`` line, a missing section, an unplaced instance or a master without a LEF size stops the script with an error and no table. Placed cells are those of the first eleven classes, and macros, fillers and taps are counted apart.
+
+Some rules are wider than their names suggest:
+
+- Repair after the clock tree can give a rebuffer a hold cell's master, since hold cells are allowed from then on. The top holds 18 such rebuffers.
+- Tie repair names each copy of a tie after the load it serves, so the 255 ties on the partition's tile bank pins are named ``u_macro_N`` after the banks.
+- ``remapN`` cells are gates that timing repair rebuilt. They carry logic but are counted apart from synthesis's gates.
+
+Neither layout holds ``split``, ``clone``, ``input``, ``output`` or ``clkload`` instances, so no rule names them. A run that adds such cells stops the account until a rule is added.
+
+The bad cases (``tests/cases/cell_account_bad``, ``make cell-account-bad``) are two small DEFs. One holds an instance under an unknown name (``debug_probe0``) and a hold cell name on a NAND2 master (``hold7``), and the other declares seven components and lists six. The script must fail on each with the expected message.
+
+The release 1.0 layout (commit 8329dae, its DEFs rebuilt at commit eb6dc3d with the same flow) gives:
+
+=============== ====== ====== ====== ========== ===== ======== ===== ============ ====== =====
+Level           Placed Logic  Flops  Clock tree Hold  Rebuffer Load  Other repair Spares Other
+=============== ====== ====== ====== ========== ===== ======== ===== ============ ====== =====
+``pbe_part``    48,702 23,844 13,575 970        4,691 2,774    15    296          2,094  443
+``menorca_pbe`` 37,018 11,798 8,734  508        8,224 3,861    2,139 107          1,515  132
+=============== ====== ====== ====== ========== ===== ======== ===== ============ ====== =====
+
+Flops leave out the spares' flops, and Other is the clock gates, port buffers and ties. With the spares' flops, the partition holds 13,832 flops and the top 8,905.
+
 Results
 -------
 

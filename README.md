@@ -81,10 +81,10 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 | `flow/` | layout scripts, one per stage, per-level settings, the neighbours' pin maps, the hand-off SDC writer and the layout pictures |
 | `eco/` | the B stepping: RTL and testbench patches and the ECO scripts |
 | `tools/` | the tools' command lines, the synthesis script and the tool versions (`tools/README.rst`) |
-| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels, the B stepping's spare-gate count and XOR below M1 |
+| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels, the B stepping's spare-gate count and XOR below M1, and the cell account |
 | `signoff/`, `designs/` | sign-off configuration of both levels and both revisions, the specification's locked limits and the pending list |
 | `doc/` | the plan (the specification), interface, partition and top notes, floorplan, clocking, constraints, verification, own checks, ordering model, design review and integration notes |
-| `runs/` | the run table and the records of deciding runs |
+| `runs/` | the run table, the records of deciding runs and the cell account of each level |
 
 ## Use
 
@@ -95,3 +95,4 @@ Required tools: the installed `signoff` command, which is the project's sign-off
 - `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (release 1.0 used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
+- `make cell-account` classes the placed cells of each level's routed DEF and writes `runs/cells_pbe_part.txt` and `runs/cells_menorca_pbe.txt`. `make cell-account-def DEF=file OUT=file` accounts any other DEF, and `make cell-account-bad` runs its bad cases (see the own checks note).
