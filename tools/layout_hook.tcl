@@ -5,3 +5,17 @@
 if {[info exists crosstalk_cures] && !$crosstalk_cures} {
   set_signoff_parts -noise_cures 0
 }
+
+# HOLD PADDING
+# Hold repair also pads ends that meet the margin narrowly, which took 1,168 cells of the
+# partition after detailed routing in release 1.0. Every hold repair of the flow keeps to the
+# ends that miss the margin.
+if {[info commands ::repair_timing_padded] eq ""} {
+  rename ::repair_timing ::repair_timing_padded
+  proc ::repair_timing {args} {
+    if {"-hold" in $args} {
+      lappend args -hold_missed_only
+    }
+    uplevel 1 [list ::repair_timing_padded {*}$args]
+  }
+}
