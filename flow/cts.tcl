@@ -276,8 +276,7 @@ unset_dont_use $hold_cells
 source [file join [file dirname [info script]] input_delay.tcl]
 add_input_delay_cells $cts_hold_margin {estimate_parasitics -placement}
 
-# Ends that meet the margin get no further padding.
-repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $cts_hold_margin
 
 # PORT BUFFERS
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]

@@ -17,17 +17,22 @@ detailed_route -output_drc $::env(REPORT_DIR)/$stage.drc.rpt -bottom_routing_lay
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(BUILD_DIR)/$stage.spef
 read_spef $::env(BUILD_DIR)/$stage.spef
-unset_dont_use $hold_cells
 global_route -start_incremental
+source [file join [file dirname [info script]] input_delay.tcl]
+# Slew repair may turn a delay cell on a long input net into a buffer, and a new delay cell
+# then goes in front of it.
+keep_input_delay_cells 0
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_case_analysis 0 [get_ports scan_en]
-if {[info exists route_timing_repair] && !$route_timing_repair} {
+keep_input_delay_cells 1
+if {[info exists route_repair] && !$route_repair} {
   repair_timing -setup -setup_margin $setup_margin
 }
-source [file join [file dirname [info script]] input_delay.tcl]
+# Delay cells are freed only here, since slew and setup repair would take them for buffers.
+unset_dont_use $hold_cells
 add_input_delay_cells $hold_margin {}
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin
 
 # SPARE SHARE
 # This hold repair is the last step that adds cells, so the spares are made up here to their

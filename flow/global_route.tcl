@@ -27,10 +27,10 @@ global_route -congestion_report_file $report_dir/$stage.congestion.rpt -congesti
 # REPAIR
 # Wires are now known by layer, so slew, setup and hold are repaired once more on them.
 estimate_parasitics -global_routing
-repair_design -case_ports
-if {![info exists route_timing_repair] || $route_timing_repair} {
+if {![info exists route_repair] || $route_repair} {
+  repair_design -case_ports
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 check_placement -verbose

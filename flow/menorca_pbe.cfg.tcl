@@ -68,6 +68,7 @@ set place_density 0.45
 set repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_*}
 set place_seed 1
 set setup_margin 0.0
+set slew_margin 5                    ;# percent of the slew limit kept in hand, for extracted wires
 
 # SPARE CELLS
 # As in the partition, with the large cluster beside the CSR block for the status bit.
@@ -103,16 +104,21 @@ set clock_step_buffer BUFx12_ASAP7_75t_L
 set clock_step_delay 25
 set register_pattern SDFH*
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 2
+set hold_margin 6                    ;# sign-off read the top 5 ps worse than the flow did
 set cts_hold_margin 2                ;# ps, on the estimated tree
 set macro_clock_lead 60              ;# ps at the slow corner, SRAM clock ahead of the mean register
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Flat timing of both levels takes the input budgets from a mean arrival that the partitions'
+# registers dominate, and its reference register reads up to 30 ps earlier at the fast corner
+# than the top's own.
+set input_hold_margin 35              ;# ps, for the top's input delay cells
 set delay_cell_setup_floor 150       ;# ps of setup slack an input keeps to take a delay cell
-# Timing is not repaired on global routes. Their estimate puts the top's tree up to 100 ps
-# later than extraction does, unevenly, and setup repair there also mends the hold misses that
-# this estimate shows: 1,935 hold cells, most of them with slack to spare once extracted.
-# Setup and hold are repaired on the extracted wires after detailed routing instead.
-set route_timing_repair 0
+# Nothing is repaired on global routes. Their estimate puts the top's tree up to 100 ps later
+# than extraction does, unevenly, and setup repair there also mends the hold misses that this
+# estimate shows (1,935 hold cells, most with slack to spare once extracted). Slew repair there
+# buffered 1,670 nets, of which 1,532 met their limits and were only near them. Slew, setup and
+# hold are repaired on the extracted wires after detailed routing instead.
+set route_repair 0
 
 # ROUTING
 # Long nets keep the whole layer range. Held to M6 and M7, every repeater and register in the

@@ -101,9 +101,9 @@ $(call layout_stage,$(1),5_global_place,flow/global_place.tcl,$(B)/$(1)/4_scan_s
 $(call layout_stage,$(1),5_1_spares,flow/spares.tcl,$(B)/$(1)/5_global_place.odb)
 $(call layout_stage,$(1),6_scan_stitch,flow/scan_stitch.tcl,$(B)/$(1)/5_1_spares.odb)
 $(call layout_stage,$(1),7_detail_place,flow/detail_place.tcl,$(B)/$(1)/6_scan_stitch.odb,flow/report.tcl)
-$(call layout_stage,$(1),8_cts,flow/cts.tcl,$(B)/$(1)/7_detail_place.odb,flow/report.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
+$(call layout_stage,$(1),8_cts,flow/cts.tcl,$(B)/$(1)/7_detail_place.odb,flow/report.tcl flow/input_delay.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
 $(call layout_stage,$(1),9_global_route,flow/global_route.tcl,$(B)/$(1)/8_cts.odb,flow/report.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
-$(call layout_stage,$(1),10_detail_route,flow/detail_route.tcl,$(B)/$(1)/9_global_route.odb,flow/spare_topup.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
+$(call layout_stage,$(1),10_detail_route,flow/detail_route.tcl,$(B)/$(1)/9_global_route.odb,flow/spare_topup.tcl flow/input_delay.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
 $(call layout_stage,$(1),11_finish,flow/finish.tcl,$(B)/$(1)/10_detail_route.odb,flow/report.tcl $(filter $(B)/%,$(FAST_LIBS_$(1))))
 
 .PHONY: $(1)-synth $(1)-place $(1)-check
