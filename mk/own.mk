@@ -195,7 +195,7 @@ run_flat_timing = mkdir -p $(8); status=0; : > $(8)/check.log; \
     ( TOP=$(1) NETLISTS="$(2)" SPEFS="$(3)" MODE=$$mode SDC=$$(echo $(5) | sed "s/MODE/$$mode/") \
       SLOW_LIBS="$(call flat_libs,$(6))" FAST_LIBS="$(call flat_libs,$(7))" \
       $(call run_layout,checks/own/flat_timing.tcl,$(8)/$$mode.log) ) > /dev/null || status=1; \
-    grep -E '^(PASS|FAIL|slack) ' $(8)/$$mode.log >> $(8)/check.log \
+    grep -E '^(PASS|FAIL|slack|boundary) ' $(8)/$$mode.log >> $(8)/check.log \
       || echo "FAIL flat_timing: no result in $(8)/$$mode.log" >> $(8)/check.log; \
   done; \
   if [ $$status -eq 0 ] && ! grep -q '^FAIL ' $(8)/check.log; then \
@@ -209,7 +209,7 @@ own-flat-timing: THREADS := 3
 own-flat-timing:
 	@echo "== flat timing of menorca_pbe"
 	@$(call run_flat_timing,menorca_pbe,$(FLAT_NETLISTS),$(FLAT_SPEFS),$(FLAT_MODES),constraints/menorca_pbe_MODE.sdc,$(LIBS_menorca_pbe) $(LIBS_pbe_part),$(FAST_LIBS_menorca_pbe) $(FAST_LIBS_pbe_part),$(OWN)/flat_timing); \
-	  grep -E '^slack ' $(OWN)/flat_timing/check.log; \
+	  grep -E '^(slack|boundary) ' $(OWN)/flat_timing/check.log; \
 	  $(call own_verdict,flat_timing,$(OWN)/flat_timing/check.log,$$status)
 
 # Two bad inputs: a missing parasitics file, and the routed partition alone under a 300 ps clock.

@@ -22,8 +22,9 @@ RULES = [
     ("hold",         r"hold\d+",                         r"(HB\dxp67|BUFx\w+)" + KIT),
     # Repair after the clock tree can give a rebuffer a hold cell's master, since hold cells are
     # allowed from then on.
+    ("delay cells",  r"input_delay\d+",                  r"(HB\dxp67|BUFx\w+)" + KIT),
     ("rebuffer",     r"rebuffer\d+",                     r"(BUF|INV|CKINVDC)x\w+|HB\dxp67" + KIT),
-    ("load",         r"load_slew\d+",                    DRIVER),
+    ("load",         r"load_slew\d+",                    r"(BUF|INV|CKINVDC)x\w+|HB\dxp67" + KIT),
     ("other repair", r"remap\d+",                        COMBINATIONAL),
     ("port buffers", r"port_buffer\d*",                  r"BUFx\w+" + KIT),
     ("port buffers", r"scan_out_buffer_\d+",             r"BUFx\w+" + KIT),
@@ -37,7 +38,7 @@ RULES = [
 ]
 RULES = [(name, re.compile(leaf), re.compile(master)) for name, leaf, master in RULES]
 
-CLASSES = ["logic", "flops", "clock gates", "clock tree", "hold", "rebuffer", "load", "other repair",
+CLASSES = ["logic", "flops", "clock gates", "clock tree", "hold", "delay cells", "rebuffer", "load", "other repair",
            "port buffers", "spares", "ties"]
 APART = ["macros", "fillers", "taps"]
 SCRIPT = "checks/own/cell_account.py"

@@ -77,6 +77,33 @@ foreach corner $corners {
     report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
   }
 }
+# BOUNDARY
+# Hold through the partitions' input and output pins, where the partition's minimum input
+# delay stands for the top's drivers.
+set partitions [get_cells -quiet u_part*]
+if {[llength $partitions] > 0} {
+  foreach direction {input output} {
+    set pins {}
+    foreach pin [get_pins -of_objects $partitions -filter "direction == $direction"] {
+      if {![string match */core_clk [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    foreach corner $corners {
+      set path [lindex [find_timing_paths -path_delay min -through $pins -scenes $corner -group_path_count 1] 0]
+      if {$path eq ""} {
+        puts "FAIL flat_timing: no hold path through the partitions' ${direction}s at $corner"
+        exit 1
+      }
+      set slack [expr {[$path slack] * 1e9}]
+      puts [format "boundary %s %s %s hold %.4f ns" $mode $corner $direction $slack]
+      if {$slack < 0} {
+        lappend negative "hold through the partitions' ${direction}s at $corner"
+      }
+    }
+  }
+}
+
 if {$worst_setup > 1e8 || $worst_hold > 1e8} {
   puts "FAIL flat_timing: no constrained path in $mode"
   exit 1
