@@ -8,9 +8,9 @@ Partition
 
 ``core_clk`` enters at the middle of the south edge and reaches 13,808 sinks: every register, the clock gates of the park entries and the spare flops.
 
-We take the SRAMs off the tree before it is built. The tree builder would otherwise put the five macros on a branch of their own, clocked well ahead of the registers around them. After the tree each macro gets a ``BUFx12`` of its own, driven from the same net as the leaf buffer of its nearest register. It is thus clocked one buffer stage after the upper level, as those registers are, and adds no load to their leaf net.
+We take the SRAMs off the tree before it is built. The tree builder would otherwise put the five macros on a branch of their own, clocked well ahead of the registers around them. After the tree each macro gets a ``BUFx12`` of its own, first driven from the same net as the leaf buffer of its nearest register. That clocked it about 30 ps after the registers that write it, while it needs 50 ps of hold time, and its read data has the least setup slack around it. The buffer therefore climbs the tree, a level at a time, until the macro is clocked 60 ps before the mean arrival at the registers at the slow corner, and stops below a clock gate or at the root. The paths into the macros keep over 200 ps of setup slack. In the partition the macros climb two to four levels.
 
-The scan chains are stitched by location before the tree. Each chain is then reordered so that it visits its flops leaf net by leaf net, in the order in which the leaves first appear along it. Only the steps between leaves carry clock skew, which cut the hold buffers after the tree by about 40% (9,134 to 5,367, before the delay cells below).
+The scan chains are stitched by location before the tree. Each chain is then reordered so that it visits its flops leaf net by leaf net, so that only the steps between leaves carry clock skew. Leaves are inserted one by one where they add least to the chain's cost. A step costs its length in repeater spans (50 um) and, where its end is clocked later than its start, that difference in hold cells (25 ps each at the slow corner, with 10 ps added, since a step between leaves with equal arrivals misses too). The chain's ends stay at its scan ports. In release 1.0 the leaves followed the order of stitching, and 1,825 of the 2,589 steps between leaves needed hold cells. Ordered by falling arrival alone, the chains needed no hold cells, but repair put about 2,000 repeaters on their long steps (runs/cell_recovery.rst).
 
 Once the tree stands, the flow marks it as built and reads the SDC again, so that the port delays count from the mean arrival at the registers, as the sign-off does.
 
@@ -30,14 +30,9 @@ The figures of both levels come from the sign-off runs of release 1.0 (runs/rele
 Hold
 ~~~~
 
-Hold is repaired at the fast corner with a margin of 6 ps. Flat timing of both levels reads hold inside the partition 4 to 6 ps worse than the partition alone, because the top's parasitics and the partition's own latency then meet on one path. The repair uses the kit's ``HB`` delay cells, which the platform's list of barred cells would else exclude, and which need half the cells that buffers do.
+Hold is repaired at the fast corner with a margin of 2 ps, and ends that meet the margin get no further padding, which the layout tool otherwise adds (tools/README.rst). With padding, release 1.0 spent 1,168 cells of the partition after detailed routing on ends that already met it. The repair uses the kit's ``HB`` delay cells, which the platform's list of barred cells would else exclude, and which need half the cells that buffers do.
 
-Most hold cells sit on two kinds of path:
-
-- Inputs, whose minimum delay is 0 from the mean clock arrival. With about 280 ps of latency and 5% derates each way, every input bit needs about 60 ps of delay at its register.
-- SRAM inputs, which need 50 ps of hold time at every corner.
-
-The latency falls by about a quarter from the placement estimate once the wires are extracted, which moves the skew that hold repair was based on. Hold is therefore repaired once more after detailed routing, on extracted wires, and only the nets that changed are routed again.
+The partition's inputs have a minimum delay of 45 ps and its scan inputs 20 ps, derived from the top registers and ports that drive them (doc/constraints.rst). The placement estimate reads the tree about a quarter slower than extraction, and inputs about 15 ps worse, so after the tree only misses beyond 30 ps are repaired. The rest is repaired after detailed routing, on extracted wires, where an input that still misses gets one delay cell at its port, and only the nets that changed are routed again.
 
 Top
 ---
@@ -59,7 +54,9 @@ With the partition's own mean arrival of 281 ps at the slow corner, the register
 
 ``cfg_clk`` arrives on its own port, aligned with ``core_clk`` at the pins, and is timed as a divided clock of it. Its tree of about 450 sinks is short (about 160 ps), while the ``core_clk`` tree waits for the partitions. The flow therefore puts ``BUFx12`` cells in series at the root of ``cfg_clk`` until the mean arrival of its registers is within half a buffer's delay of the ``core_clk`` registers. Ten were needed on the present floorplan (464 ps against 457 ps at placement), and the mean arrival of the ``cfg_clk`` port registers is 450 ps once routed.
 
-Hold is repaired three times at the top: after the tree (2,234 cells, most on the shader and dispatch inputs, whose minimum delay is 0 from the mean clock arrival), on global routes to just under 0 (1,837 cells), and on extracted wires after detailed routing with the margin of 2 ps (923 cells). Sign-off reads the worst hold slack as +10 ps at the fast corner. The cell counts of the three repairs are those of the first routed top (runs/top_route.rst).
+At the top every input has a minimum delay of 0 from the mean arrival, while the registers that it feeds are clocked up to 50 ps later with the derates on a 460 ps tree, and each input feeds three registers on average. Each input that misses therefore gets a delay cell at its port, raised one size at a time and doubled at the largest, which serves all of its registers, where hold repair would delay each register on its own. The cells are held to 35 ps of hold rather than the margin, because flat timing of both levels measures the top's inputs from a mean over both levels' registers, whose reference register reads up to 30 ps earlier at the fast corner than the top's own. They are kept from later repair, which would size them into buffers, but slew repair after detailed routing may still turn one on a long net into a buffer, and a new delay cell then goes in front.
+
+Nothing is repaired on global routes at the top. Their estimate put the tree up to 100 ps later than extraction (610 against 502 ps), unevenly, and repair there added 1,935 hold cells and buffered 1,532 nets that only came near their slew limit. Slew, setup and hold are repaired after detailed routing, on extracted wires, with a hold margin of 6 ps and 5% of the slew limit in hand, because sign-off read the top's hold 5 ps worse than the flow did.
 
 Scan shift
 ----------

@@ -76,9 +76,35 @@ Margins follow from the table:
 
 - The control word arrives late because the top reads the render state at the steering edge and decodes it in the same cycle. Its input registers must sit by their pins, which leaves the partition about 120 ps of margin and the top about 210 ps.
 - Drained quads keep about 170 ps in the partition and 260 ps in the top. Every other link keeps more than 200 ps on each side.
-- Every minimum delay is 0. Hold at the boundary then rests on the top's clock to output, with the partition's clock pin driven early so that the registers on both sides are within 30 ps.
+- Minimum delays are derived below.
 - The driver (``BUFx4_ASAP7_75t_R``) and the 5 fF load stand for the top's repeater at each partition pin.
 - In shift every port has 4.0 ns each way, as at the top.
+
+Minimum delays
+~~~~~~~~~~~~~~
+
+Each partition input is driven by a top register, so its earliest change at the pin is that register's clock to output and the repeaters and wire behind it, counted from the partition's mean clock arrival. The top balances its registers with the partition's, which its tree builder reads from the partition's timing view. We read the earliest arrival at every partition input pin in the routed top of release 1.0 at the fast corner, with the derates, against the early arrival at the partition's clock pin plus the partition's mean register latency at the fast corner (170 ps):
+
+======================================= ============= =====================================
+Inputs                                  Earliest      Pins under 40 / 45 / 50 ps (of 2,560)
+======================================= ============= =====================================
+Functional inputs, ``quad_control`` too 36.4 ps       12 / 74 / 195
+Scan inputs                             24.3 ps
+======================================= ============= =====================================
+
+A scan flop's clock to QN is 37 to 44 ps at the fast corner with the early derate, and one repeater adds about 10 ps, which gives the 45 ps minimum delay of every functional input. The pins that the top drives faster than that get a hold cell at the top, where its repair sees the partition's hold requirement in the view. One cell there serves a pin once, where the same delay inside the partition is paid in all four copies. The scan inputs come straight from the top's ``scan_in`` pins, whose minimum delay is 0, through a port buffer, so they get 20 ps. ``scan_en`` keeps 0, as it comes from its port and is held constant in both modes.
+
+========================================= =========== ===========
+Inputs                                    ``func``    ``shift``
+========================================= =========== ===========
+Functional inputs, ``part_rst_n`` too     45 ps       45 ps
+``scan_in``                               20 ps       20 ps
+``scan_en``                               0           0
+========================================= =========== ===========
+
+In shift the same top registers drive the functional inputs, so the minimum delays are those of the functional mode. Each output's minimum delay stays 0: the partition's outputs leave registers, whose fastest clock to output at the fast corner (about 37 ps after the mean arrival) is what the top reads in the view, and a larger minimum would only ask the partition for delay that it does not need. The top keeps the specification's minimum of 0 at its own pins.
+
+The budgets stand in ``constraints/pbe_part_func.sdc`` and ``pbe_part_shift.sdc``, in the port entries of ``signoff/pbe_part.toml`` and ``pbe_part_b.toml``, and, as numbers from the mean, in the hand-off SDCs. Flat timing of both levels at the fast corner, in both modes, checks that the top's real drivers meet them (own checks, flat timing).
 
 The partition's timing views must be written from a copy of ``pbe_part_func.sdc`` without the ``set_driving_cell`` line, because the view would otherwise count the driver into every arc.
 

@@ -162,7 +162,7 @@ Nets are those whose pins lie on both sides of the cut on the placed layout. Tra
 Cells
 ~~~~~
 
-The top's cell count grows at each step of the flow. Figures are those of the first routed top (runs/top_route.rst). The signed-off layout has 20,855 cells after synthesis and 37,018 placed (runs/signoff.csv). Its steps have not been counted in the same way.
+The top's cell count grows at each step of the flow. Figures are those of the first routed top (runs/top_route.rst). Release 1.0 had 20,855 cells after synthesis and 37,018 placed. Release 1.1 repairs nothing on global routes and delays each input once at its port, and its account by class is in ``runs/cells_menorca_pbe.txt`` (runs/cell_recovery.rst).
 
 ===================================== ========= ==============================================
 Step                                  Cells     Added
@@ -188,7 +188,7 @@ Clock buffers                                       588
 Port buffers                                        83
 =================================================== =========
 
-Synthesis gives 20,922 cells on that layout, within the limits' ceiling of 24,000 synthesized cells, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold on global routes to just under 0 another 4,000 to 6,000, and keeping the smallest buffers and inverters out of repair about 2,000. Hold cells still vary by about 1,000 from run to run, because the repair on global routes keeps some slack in hand for the wires to come.
+Synthesis gives 20,922 cells on that layout, within the limits' ceiling of 24,000 synthesized cells, where the plan estimated 12,000: each return lane holds three places of 388 bits, each partition has 388 bits of steering registers, and each partition's drain link buffer holds four places of 136 bits. The repeaters carry the lane heads to all four partitions and the drained quads to the staging column, over up to 500 um. Most hold cells sit on the return and dispatch inputs, whose minimum delay of 0 from the mean clock arrival asks about 60 ps at every input register. Turning off the crosstalk cures saved about 12,000 buffers after global routing, repairing hold on global routes to just under 0 another 4,000 to 6,000, and keeping the smallest buffers and inverters out of repair about 2,000. In release 1.0, hold cells varied by about 1,000 from run to run, because the repair on global routes kept some slack in hand for the wires to come.
 
 Power grid
 ~~~~~~~~~~

@@ -71,7 +71,9 @@ Not checked: the spare cell mix of each cluster, the large clusters beside the a
 Flat timing
 -----------
 
-``make own-flat-timing`` runs ``checks/own/flat_timing.tcl`` in the layout tool, one session per mode. It reads both levels' routed netlists (``final.v``), links ``menorca_pbe``, reads the top's ``final.spef`` and the partition's ``final.spef`` under each of ``u_part0`` to ``u_part3`` at the slow and fast corners, and times the top's SDC of the mode with propagated clocks. The tile banks take their 10% derate here, since the top's SDC does not name them. The check fails when any file is missing or any setup or hold slack is negative, and prints the failing paths.
+``make own-flat-timing`` runs ``checks/own/flat_timing.tcl`` in the layout tool, one session per mode. It reads both levels' routed netlists (``final.v``), links ``menorca_pbe``, reads the top's ``final.spef`` and the partition's ``final.spef`` under each of ``u_part0`` to ``u_part3`` at the slow and fast corners, and times the top's SDC of the mode with propagated clocks. The tile banks take their 10% derate here, since the top's SDC does not name them. It also prints the worst hold slack through the partitions' input pins and through their output pins at each corner, which is where the partition's minimum input delay stands for the top's registers and repeaters. The check fails when any file is missing, when no hold path crosses the partitions' pins, or when any setup or hold slack, those at the pins included, is negative, and prints the failing paths.
+
+The top's input budgets count from the mean arrival over all registers, which in the flat design the partitions' registers dominate. Its reference register reads up to 30 ps earlier at the fast corner than the top's own, so the top's inputs are held to more than the margin (doc/clocking.rst).
 
 The bad cases (``tests/cases/own_flat_timing``) name a parasitics file that does not exist, and time the routed partition alone under a 300 ps clock, which misses setup by 0.79 ns.
 
@@ -119,8 +121,9 @@ flops            holds ``$_`` (``stored[5]$_DFF_P_``)          ``SDFH*``, ``DFFH
 clock gates      ``*.u_icg``                                   ``ICG*``                                      the RTL's clock gate wrapper
 clock tree       ``clkbuf_*``                                  ``BUF*``, ``INV*``, ``CKINVDC*``              the tree builder, with ``clkbuf_macro_N`` for the SRAMs and ``clkbuf_step_cfg_clkN`` for the step buffers
 hold             ``holdN``                                     ``HB*``, ``BUF*``                             hold repair
+delay cells      ``input_delayN``                              ``HB*``, ``BUF*``                             the flow's input delay cells
 rebuffer         ``rebufferN``                                 ``BUF*``, ``INV*``, ``CKINVDC*``, ``HB*``     timing repair
-load             ``load_slewN``                                ``BUF*``, ``INV*``, ``CKINVDC*``              slew repair
+load             ``load_slewN``                                ``BUF*``, ``INV*``, ``CKINVDC*``, ``HB*``     slew repair
 other repair     ``remapN``                                    any combinational cell                        timing repair
 port buffers     ``port_bufferN``, ``scan_out_buffer_N``       ``BUF*``                                      the flow's port pass and scan stitching
 spares           ``spare_<cluster>_*``                         any cell, flops and ties included             spare clusters and their top-up
@@ -130,12 +133,13 @@ fillers          ``FILLER_N_N``                                ``FILLER*``      
 taps             ``TAP_TAPCELL_ROW_*``, ``PHY_EDGE_ROW_*``     ``TAPCELL*``                                  tap insertion
 ================ ============================================= ============================================= ==========================================
 
-Both patterns must match in full, and every instance must match exactly one rule. An instance that matches none or several, a section whose count differs from the ``COMPONENTS`` line, a missing section, an unplaced instance or a master without a LEF size stops the script with an error and no table. Placed cells are those of the first eleven classes, and macros, fillers and taps are counted apart.
+Both patterns must match in full, and every instance must match exactly one rule. An instance that matches none or several, a section whose count differs from the ``COMPONENTS`` line, a missing section, an unplaced instance or a master without a LEF size stops the script with an error and no table. Placed cells are those of the first twelve classes, and macros, fillers and taps are counted apart.
 
 Some rules are wider than their names suggest:
 
 - Repair after the clock tree can give a rebuffer a hold cell's master, since hold cells are allowed from then on. The top holds 18 such rebuffers.
 - Tie repair names each copy of a tie after the load it serves, so the 255 ties on the partition's tile bank pins are named ``u_macro_N`` after the banks.
+- A delay cell is sized into a buffer where slew repair after detailed routing turned it into one, and a slew repeater can carry a hold cell's master.
 - ``remapN`` cells are gates that timing repair rebuilt. They carry logic but are counted apart from synthesis's gates.
 
 Neither layout holds ``split``, ``clone``, ``input``, ``output`` or ``clkload`` instances, so no rule names them. A run that adds such cells stops the account until a rule is added.

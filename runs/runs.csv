@@ -41,3 +41,9 @@ b_top_signoff_2,2026-12-23,dbb98c1,menorca_pbe_b,whole sign-off run of the B ste
 release_1_0,2026-12-23,8329dae,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each; own checks passed),0.027,0.000,0.010,,0,
 b_bench_late_clear,2026-12-23,2d55453,menorca_pbe_b and pbe_part_b,bench coverage mutants gatesim only (PARTIAL; all four passed; late-clear mutant caught),,,,,,
 b_bench_clear_sweep,2026-12-24,a9fccb6,menorca_pbe_b,bench coverage then mutants only (PARTIAL; all three passed; 28 of 30 and 18 of 20 caught),,,,,,
+cells_a_arrival_order,2026-12-24,3fecbc9 with chains by arrival,both levels,flow to finish (222455 placed),-0.211,-2.058,0.000,,,
+cells_c_insertion_order,2026-12-24,3fecbc9 with changes,both levels,flow to finish (210549 placed),0.000,0.000,0.000,,,
+cells_d_no_route_repair,2026-12-24,3fecbc9 with changes,both levels,flow and own flat timing (207226 placed; flat hold -0.011),0.000,0.000,-0.011,,,
+cells_e_kept_delay_cells,2026-12-24,3fecbc9 with changes,menorca_pbe,sign-off slack electrical clocks sdc constrained (hold -0.002; 2 slews over),0.079,,-0.002,,,
+cells_g_input_margin_35,2026-12-24,3fecbc9 with changes,both levels,own flat timing (hold -0.007) and top sign-off timing (hold -0.003; 15 slews over),,,-0.003,,,
+cells_i_final,2026-12-24,e3cbfc3,both levels,sign-off placement slack clocks electrical sdc constrained exceptions power size routing (PARTIAL; all passed; recorded) and own flat timing (207906 placed),0.058,0.000,0.002,,,
