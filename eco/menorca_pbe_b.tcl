@@ -193,6 +193,40 @@ foreach name [lsort $part_names] index {0 1 2 3} {
   tree_signals [pin_net [$block findInst $name] park_full] park_full\[$index\] $csr_x $csr_y
 }
 
+# A park_full net that is driven from far away is read through a spare buffer beside its load
+# nearest the register slave. On the routed base of release 1.1, the tap of u_part3's net,
+# driven by an INVx4 150 um away, broke its slew limit by a quarter.
+set tap_reach 100.0
+foreach index {0 1 2 3} {
+  set signal park_full\[$index\]_n
+  set net [dict get $base_signals $signal]
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs([microns $driver_x] - $csr_x) + abs([microns $driver_y] - $csr_y) <= $tap_reach} {
+    continue
+  }
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distance [expr {abs([microns $load_x] - $csr_x) + abs([microns $load_y] - $csr_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set near_x [microns $load_x]
+      set near_y [microns $load_y]
+    }
+  }
+  set buffer [take_spare BUFx2_ASAP7_75t_R $near_x $near_y]
+  set tapped [new_net [net_name ${signal}_tap]]
+  hook $buffer A $net
+  hook $buffer Y $tapped
+  dict set base_signals $signal $tapped
+  puts [format "tap %s of %s through %s beside its load %.0f um from the slave" $signal [$net getName] \
+    [$buffer getName] $nearest]
+}
+
 dict for {name net} $base_signals {
   puts [format "base signal %-20s %s" $name [$net getName]]
 }
