@@ -54,4 +54,18 @@ I: delay cells among their loads                 44,804    28,690  207,906     f
 - H puts a second delay cell in front of one at the largest size and raises the top's hold margin to 6 ps. Both timings then met hold, but 16 pins over the slew limit remained behind delay cells on long nets, which repair could not touch.
 - I places each delay cell among its loads, so that the port's driver takes the long wire, and lets slew repair after detailed routing turn a delay cell into a buffer, with a new delay cell put in front of it.
 
+B stepping on the new base
+--------------------------
+
+Both ECO scripts ran unchanged on the new routed base at first. ``make eco-check`` passed with 18 spares in the partition and 19 at the top, both proofs held, and both XORs below M1 were empty. The sign-off's timing of the B top then failed its slew limit on two pins of one net, 0.398 ns against 0.32 at the slow corner::
+
+  fail slew/func/SS: 2 pins over; worst spare_grid52_nand2x1_0/B 0.3982 ns (at most 0.32), _32432_/B1 0.3826 ns (at most 0.32)
+
+The change reads ``park_full`` of ``u_part3`` inverted on ``net2131``, which an ``INVx4`` drives from 150 um east of the register slave, and the tap added 36 um and a pin to a net that the base had left close to its limit. The script now reads each ``park_full`` net whose driver lies over 100 um from the register slave through a spare ``BUFx2`` beside its load nearest the slave. That took the nets of ``u_part2`` and ``u_part3``, and the top's change uses 21 spares. ``make eco-check`` and ``make xor-menorca_pbe`` passed again, and the sign-off's timing of the B top passed.
+
+Power
+-----
+
+Sign-off's power on the sustained workload at the typical corner moved from 39.94 to 39.97 mW in the partition. At the top the figure of a whole run adds the partitions' own, which a run of single checks does not: such a run read 33.41 mW for the top alone (34.83 mW for the B top), against about 34.2 mW in release 1.0. The recorded figures of the two top configurations are therefore left at those of release 1.0 (194.0 and 198.8 mW), and the whole runs of release 1.1 compare their own figures with them.
+
 What was not run here: the whole sign-off of each run. Runs E, G, H and I were timed by the sign-off's slack, clocks, electrical, sdc and constrained checks at the top, runs D to I by the own flat timing, and the partition of runs B to I by the same sign-off checks.
