@@ -47,3 +47,4 @@ cells_d_no_route_repair,2026-12-24,3fecbc9 with changes,both levels,flow and own
 cells_e_kept_delay_cells,2026-12-24,3fecbc9 with changes,menorca_pbe,sign-off slack electrical clocks sdc constrained (hold -0.002; 2 slews over),0.079,,-0.002,,,
 cells_g_input_margin_35,2026-12-24,3fecbc9 with changes,both levels,own flat timing (hold -0.007) and top sign-off timing (hold -0.003; 15 slews over),,,-0.003,,,
 cells_i_final,2026-12-24,e3cbfc3,both levels,sign-off placement slack clocks electrical sdc constrained exceptions power size routing (PARTIAL; all passed; recorded) and own flat timing (207906 placed),0.058,0.000,0.002,,,
+release_1_1,2026-12-24,388954f,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each; own checks passed; 207906 placed),0.058,0.000,0.002,,0,

@@ -4,29 +4,52 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** Release 1.0 is commit 8329dae, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed (`runs/release_1_0.rst`). `make handoff` built the views of both revisions in the same clone, and every own check failed its bad case there. `signoff/pending` is empty. Later commits change the notes, the run records, the make rules that keep the timing views and the B stepping's testbench patch with its hand-made mutants (a sweep of the clear of `PARK_FULL_SEEN` in every partition that catches a clear acting early or late, run on its own after the release), not the RTL, constraints, flow or ECO scripts. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** Release 1.1 takes out the cells that budgets, clock structure and repair settings put in, with the RTL and every target of release 1.0 unchanged: 207,906 placed cells over the four partitions and the top, from 231,826 (`runs/cell_recovery.rst`). Release 1.1 is commit 388954f, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,020 seconds (`runs/release_1_1.rst`). Later commits change only the README, the notes, the layout pictures and the run records. Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`), and its own checkout still rebuilds both levels, byte for byte as before, with `make route`. `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan).
 
 ## Targets and results
 
-Figures come from release 1.0 at commit 8329dae (`runs/release_1_0.rst`), both whole sign-off runs and the own checks. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from release 1.1 (`runs/release_1_1.rst`), both whole sign-off runs and the own checks. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition and top | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
-| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +27 ps, top +44 ps, flat +20 ps | sign-off `slack`; own flat timing |
-| Hold, 8 ps, fast corner | slack >= 0 | partition +13 ps, top +10 ps, flat +12 ps | same |
+| Sign-off, partition and top | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels | `runs/release_1_1.rst` |
+| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +66 ps, top +58 ps, flat +12 ps | sign-off `slack`; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +1.6 ps, top +3.1 ps, flat +2.2 ps; through the partitions' pins in flat +36 ps in, +101 ps out | same |
 | `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
-| Port budgets and port skew | as the limits | met; port skew partition 9 ps, top 20 ps | sign-off `sdc`, `clocks` |
+| Port budgets and port skew | as the limits; partition inputs' minimum delays 45 ps (scan 20 ps) | met | sign-off `sdc`, `clocks` |
 | Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
 | Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check |
 | Pins | south and west, in the neighbours' order | 1,194 south pins in map order | own pin order check |
-| Partition outline | 1.5:1, 53%, die at most 20,600 um2 | 1.501, 53.1% at placement (57.3% routed), 20,581 um2 | floorplan check; sign-off `placement`, `goals` |
+| Partition outline | 1.5:1, 53%, die at most 20,600 um2 | 1.501, 53.1% at placement, 20,581 um2 | floorplan check; sign-off `placement`, `goals` |
 | Top outline | die at most 137,000 um2 | 136,942 um2 | sign-off `goals` |
 | Channels between partitions | <= 12 um | 10.04 um at most | own physical check |
-| SLVT share | <= 32% of cells | partition 1.2%, top 2.6% | own physical check |
+| SLVT share | <= 32% of cells | partition 3.1%, top 0.4% | own physical check |
 | Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.32%, top 0.60%, 0.92% summed | sign-off `ir` at both levels; own IR sum |
-| Spare cells | 3% of cell area | partition 3.20%, top 3.20% | own physical check |
+| Spare cells | 3% of cell area | partition 3.25%, top 3.38% | own physical check |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
+| Placed cells, all levels | at most 210,000 | 207,906 | cell account |
+
+## Release 1.1 against 1.0
+
+Placed cells by class (`runs/cells_1_0_*.txt` and `runs/cells_*.txt`, from the routed DEFs), and the sign-off figures of both releases:
+
+| | `pbe_part` 1.0 | `pbe_part` 1.1 | `menorca_pbe` 1.0 | `menorca_pbe` 1.1 |
+|---|---|---|---|---|
+| Logic | 23,844 | 23,824 | 11,798 | 11,922 |
+| Flops (spares apart) and clock gates | 13,739 | 13,739 | 8,791 | 8,791 |
+| Clock tree | 970 | 972 | 508 | 610 |
+| Hold cells | 4,691 | 244 | 8,224 | 533 |
+| Input delay cells | | 15 | | 1,504 |
+| Repair buffers (rebuffer, slew) | 2,789 | 2,745 | 6,000 | 3,882 |
+| Other repair, port buffers, ties | 575 | 1,221 | 182 | 92 |
+| Spares | 2,094 | 2,044 | 1,515 | 1,356 |
+| Placed cells | 48,702 | 44,804 | 37,018 | 28,690 |
+| All levels (four partitions and the top) | 231,826 | 207,906 | | |
+| Cell area, um2 | 8,685 | 8,417 | 6,120 | 5,383 |
+| Setup / hold slack, ps | +26.7 / +12.6 | +66.1 / +1.6 | +43.7 / +10.2 | +58.2 / +3.1 |
+| Power on the sustained workload, TT, mW | 39.9 | 40.0 | 194.0 | 193.3 |
+
+The partitions' port buffers rose by about 600, since the inputs, whose hold cells served as their buffers before, now meet hold without them. The top's power includes its four partitions. Power changes little, because hold cells switch with their data at a small load and the workload's power is in the registers, the clock and the SRAMs.
 
 ## Size
 
@@ -34,38 +57,41 @@ The specification estimated about 120,000 placed cells: 27,000 a partition at a 
 
 | Level | Synthesized | Placed and routed | Copies | Synthesized, all copies | Placed, all copies |
 |---|---|---|---|---|---|
-| `pbe_part` | 38,018 | 48,702 | 4 | 152,072 | 194,808 |
-| `menorca_pbe` | 20,855 | 37,018 | 1 | 20,855 | 37,018 |
-| Whole design | | | | 172,927 | 231,826 |
+| `pbe_part` | 38,018 | 44,804 | 4 | 152,072 | 179,216 |
+| `menorca_pbe` | 20,905 | 28,690 | 1 | 20,905 | 28,690 |
+| Whole design | | | | 172,977 | 207,906 |
 
-Placed cells include spares, clock trees, hold cells and repeaters, and leave out taps and fillers. The first full-size synthesis showed that a park entry costs about 670 cells, 260 of them flops, against a few hundred in the estimate, so a partition at the smallest accepted depth of 32 synthesizes to 38,000 cells, and clock trees, scan, spares and repair add about 28% more. The top holds about 8,700 flops of link queues and staging state. The planned size is therefore restated as about 38,000 synthesized cells a partition and 21,000 at the top, about 173,000 in all, within the limits' ceilings (54,000 and 24,000 synthesized). `PARK_DEPTH` stays at 32, the depth nearest the estimate, since the workload still blends 7.88 pixels per clock (`runs/first_synthesis.rst`).
+Placed cells include spares, clock trees, hold and delay cells and repeaters, and leave out taps and fillers. The first full-size synthesis showed that a park entry costs about 670 cells, 260 of them flops, against a few hundred in the estimate, so a partition at the smallest accepted depth of 32 synthesizes to 38,000 cells, and clock trees, scan, spares and repair add about 18% more. The top holds about 8,700 flops of link queues and staging state. The planned size is therefore restated as about 38,000 synthesized cells a partition and 21,000 at the top, about 173,000 in all, within the limits' ceilings (54,000 and 24,000 synthesized). `PARK_DEPTH` stays at 32, the depth nearest the estimate, since the workload still blends 7.88 pixels per clock (`runs/first_synthesis.rst`). The top's synthesis reads the partition's timing views, so its count moved with the partition's layout (20,855 in release 1.0).
 
 ## B stepping
 
-The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 1.0 (`runs/release_1_0.rst`). The ECO's development is recorded in `runs/b_stepping.rst`.
+The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 1.1 (`runs/release_1_1.rst`). The ECO's development is recorded in `runs/b_stepping.rst`, and its move to the base of release 1.1 in `runs/cell_recovery.rst`.
 
 | Target | Required | `pbe_part_b` | `menorca_pbe_b` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (an earlier run at commit d9dc372 failed `electrical` on the slew of the `park_full` nets, fixed at dbb98c1) |
-| Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 19 (17 gates, 2 flops) |
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 21 (19 gates, 2 flops) |
 | Cells added, removed, moved, resized | 0 | 0 | 0 |
 | Layers below M1 | no difference | none on 16 layers | none on 16 layers, partitions merged |
 | Equivalence with the patched RTL | proved | proved in two steps | proved in two steps |
-| Setup / hold | slack >= 0 | +27 / +13 ps | +47 / +10 ps |
+| Setup / hold | slack >= 0 | +66 / +1.6 ps | +57 / +3.1 ps |
 | Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.32% | 0.61% |
 | Frozen against the base: placement, layers below M1, pins, pin order, outline, ports, clock tree | no change | none | none |
-| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 27 of 30, 18 of 20 (28 of 30 with the bench of commit 2d55453 or a242523) |
+| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 18 of 20 |
 | Drain under unbroken blending | a slot after four refusals running | a drain slot after every four blend slots (`drain_turn`); bench record 376 cycles of drain wait against the base's 550 | same |
 
-The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone), and every base run passes on the patched RTL. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
+The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone, with the clear swept over every partition's park and caught when it acts any number of cycles early or late), and every base run passes on the patched RTL. On the routed base of release 1.1 the top's change reads the two `park_full` nets that are driven from far away through spare buffers, since a tap on one of them broke its slew limit. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
 
 ## Not covered
 
 - Crosstalk. Timing at both levels is static timing without coupling, and the top's repair runs without crosstalk cures.
 - Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
 - SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
-- The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note).
-- In release 1.0 the B stepping's top kept one survivor that the base does not have: the clear of `PARK_FULL_SEEN` one `core_clk` cycle late. The B bench of commit 2d55453, which sweeps the clear at both phases of the bank slots, catches it (28 of 30 in a run of bench, coverage, mutants and the gate-level check), but the release's whole runs predate it. The bench of commit a242523 sweeps every partition's park alone and catches a clear that acts any number of cycles early or late, with the same 28 of 30 in a run of bench, coverage and mutants. It has not been run at gate level, and it fills one park at a time, so two parks full at once and a clear as a park becomes full are not swept (see the verification note).
+- The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note). It stays a listed miss while the testbench is locked.
+- The B bench sweeps every partition's park alone and catches a clear of `PARK_FULL_SEEN` that acts any number of cycles early or late (seven hand-made mutants, `make b-bench-mutants`). It fills one park at a time, so two parks full at once and a clear as a park becomes full are not swept (see the verification note).
+- The partition's minimum input delays of 45 ps rest on the top's drivers, which flat timing checks for this top. A top of another shape must keep them, or its own hold repair adds the delay at the partition pins.
+- Hold is met with little in hand. Repair no longer pads ends that meet its margin (2 ps in the partition, 6 ps at the top), so the sign-off reads the worst hold ends a few picoseconds above 0 at each level and flat, where release 1.0 read about 10 ps.
+- Flat timing takes the top's input budgets from a mean arrival over both levels' registers, which differs from the top's own by up to 30 ps at the fast corner, so the top's input delay cells are held to 35 ps to pass it (see the own checks note).
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
@@ -90,9 +116,9 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 19 minutes at commit d9dc372 and in 25 minutes at commit 43ff7e7, and the CI run at commit 8329dae passed in 26 minutes. Nearly all of the time is in the mutant check.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 24 minutes at commit bff7c72, whose flow, constraints and checks are those of release 1.1. Nearly all of the time is in the mutant check.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, and `make handoff` writes the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
-- `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (release 1.0 used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
+- `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (both releases used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
