@@ -160,7 +160,7 @@ Flops leave out the spares' flops, and Other is the clock gates, port buffers an
 Results
 -------
 
-Figures of ``make signoff`` in release 1.0 at commit 8329dae (``runs/release_1_0.rst``), which runs ``make own``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone.
+Figures of ``make signoff`` in release 1.0 at commit 8329dae (``runs/release_1_0.rst``), which runs ``make own``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone. The own checks of release 1.1 all passed, and their moved figures are in ``runs/release_1_1.rst``.
 
 =================================== ====== ==========================================================================
 Key                                 Result Figure
