@@ -1,21 +1,21 @@
-# Menorca-PBE top level: the specification's limits
+# Menorca-PBE top level: the specification's limits at the 900 MHz speed grade
 kind = "block"
 kit = "asap7"
 cells = 24000
 
 [timing]
-max_delay_ns = 1.176
+max_delay_ns = 1.111
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.111
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
-period_ns = 2.352
+period_ns = 2.222
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

@@ -1,15 +1,15 @@
-# Menorca-PBE partition: the specification's limits
+# Menorca-PBE partition: the specification's limits at the 900 MHz speed grade
 kind = "block"
 kit = "asap7"
 cells = 54000
 
 [timing]
-max_delay_ns = 1.176
+max_delay_ns = 1.111
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.111
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
