@@ -19,3 +19,15 @@ if {[info commands ::repair_timing_padded] eq ""} {
     uplevel 1 [list ::repair_timing_padded {*}$args]
   }
 }
+
+# LONG LINK LAYERS
+# Nets that a level's settings name as long links keep to the upper layers, repeaters and all.
+if {[info exists long_link_ports] && [info exists long_link_layers]} {
+  set long_links [link_nets $long_link_ports]
+  if {[llength $long_links] > 0} {
+    sta::redirect_file_begin $report_dir/$stage.long_links.rpt
+    set_net_routing -layers $long_link_layers [lmap net $long_links {sta::find_net [$net getName]}]
+    sta::redirect_file_end
+  }
+  puts "long links: [llength $long_links] nets on $long_link_layers"
+}
