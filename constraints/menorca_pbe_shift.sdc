@@ -67,5 +67,5 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports -filter "direction == output"
 # RESETS
 # Both resets change at any time and reach only the first stage of their two-stage synchronizers.
 # Each is bounded to one core_clk period and has no hold check.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

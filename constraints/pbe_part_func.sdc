@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -49,8 +49,8 @@ set_output_delay {*}$outside -max 600 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Chain ends run straight to the top's scan pins, whose own budget is 590 ps, so the partition
-# keeps 276 ps after its mean clock arrival and leaves the rest to the top's wires and buffers.
-set_output_delay {*}$outside -max 900 [get_ports scan_out*]
+# keeps 251 ps after its mean clock arrival and leaves the rest to the top's wires and buffers.
+set_output_delay {*}$outside -max 860 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Drained quads travel to the staging column at the east end

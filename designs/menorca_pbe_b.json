@@ -40,13 +40,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "cfg_clk",
-      "period_ns": 2.352,
-      "target_ns": 2.352
+      "period_ns": 2.222,
+      "target_ns": 2.222
     }
   ],
   "reset": {

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.111,
+      "target_ns": 1.111
     }
   ],
   "reset": {

@@ -9,8 +9,8 @@ Clocks
 =============== ======================================== ============ ============
 Clock           Source                                   ``func``     ``shift``
 =============== ======================================== ============ ============
-``core_clk``    its port                                 1176 ps      10 ns
-``cfg_clk``     its port, generated from ``core_clk``    2352 ps (/2) 10 ns (/1)
+``core_clk``    its port                                 1111 ps      10 ns
+``cfg_clk``     its port, generated from ``core_clk``    2222 ps (/2) 10 ns (/1)
 =============== ======================================== ============ ============
 
 - The shader core divides ``core_clk`` by two and delivers ``cfg_clk`` with rising edges aligned. We declare it as a generated clock on its own port, so every path between the domains is timed as synchronous and one ``core_clk`` period wide. The timer notes that no path leads from ``core_clk`` to the ``cfg_clk`` port. That is expected, since the divider is outside the block, and ``cfg_clk`` then takes its own port as its source.
@@ -46,7 +46,7 @@ Each budget applies in both directions. The SDC takes the last scan chain as the
 Partition ports
 ---------------
 
-The partition's budgets are our own and are not locked. Every partition input goes straight into a boundary register and every output comes straight from one, so each boundary path runs from a register in the top, over the top's wire to the partition pin, to a register inside the partition (or the reverse). Such a path has 1141 ps once the setup uncertainty is taken off. An input delay is the top's share of it, and an output delay is the top's share on the way out.
+The partition's budgets are our own and are not locked. Every partition input goes straight into a boundary register and every output comes straight from one, so each boundary path runs from a register in the top, over the top's wire to the partition pin, to a register inside the partition (or the reverse). Such a path has 1076 ps at the 900 MHz grade once the setup uncertainty is taken off. An input delay is the top's share of it, and an output delay is the top's share on the way out.
 
 We size the shares from these slow-corner figures, read with OpenSTA from the kit's Liberty:
 
@@ -59,23 +59,23 @@ Inside the partition a boundary register lies at most about 150 um from its pin,
 ======================== ===== ======= ===================== ==================
 Link                     Dir   Budget  Top's part (estimate) Partition's share
 ======================== ===== ======= ===================== ==================
-from top registers       in    600 ps  360 ps                541 ps
-control word             in    750 ps  540 ps                391 ps
-to top registers         out   600 ps  300 ps                541 ps
-chain ends               out   900 ps  586 ps                241 ps
-drained quads            out   700 ps  442 ps                441 ps
+from top registers       in    600 ps  360 ps                476 ps
+control word             in    750 ps  540 ps                326 ps
+to top registers         out   600 ps  300 ps                476 ps
+chain ends               out   860 ps  770 ps                216 ps
+drained quads            out   700 ps  442 ps                376 ps
 ======================== ===== ======= ===================== ==================
 
 - Inputs from top registers are ``part_rst_n``, ``note_*``, ``ord_free``, the ``quad_*`` inputs but ``quad_control``, ``clear_value``, ``stage_free``, ``drain_free`` and the scan inputs. The top's part is a clock to QN and up to 300 um of wire.
 - The control word is ``quad_control``. The top's part is the derated read (240 ps), about 100 ps of decode and lane mux, and up to 250 um from the render state copies to the farthest partition.
 - Outputs to top registers are ``note_free``, ``ord_*``, ``quad_free``, ``buf_drained`` and ``park_full``. The top's part is up to 300 um of wire and a setup time.
-- Chain ends are the ``scan_out`` outputs. They run to the top's own ``scan_out`` pins without a register, and the top's budget for those pins is 590 ps, so the two budgets must add up within one cycle. The top's part is the 586 ps that its pin budget leaves, of which the wire from the partition pin to the south edge took 293 ps on the first routed top. Flat timing found the earlier split, 600 ps like the other outputs, only 2 ps from a miss on ``scan_out[42]``, because it gave each level most of the cycle.
+- Chain ends are the ``scan_out`` outputs. They run to the top's own ``scan_out`` pins on the west edge without a register, and the top's budget for those pins is 590 ps, so the two budgets must add up within one cycle. The top's part is that 590 ps and the wire from the partition pin to the west edge, up to 450 um from ``u_part3``. On M4 and M5 the last 350 um of that wire took 262 ps in release 1.1, so these links are routed on M6 and M7, where the same wire takes about half, and the top's part is about 770 ps. At 850 MHz the split was 900 ps. Flat timing had found an earlier split, 600 ps like the other outputs, only 2 ps from a miss on ``scan_out[42]``, because it gave each level most of the cycle.
 - Drained quads are the ``drain_*`` outputs. The top's part is about 480 um across the partition row to the staging column east of ``u_part3``, and a setup time.
 
 Margins follow from the table:
 
-- The control word arrives late because the top reads the render state at the steering edge and decodes it in the same cycle. Its input registers must sit by their pins, which leaves the partition about 120 ps of margin and the top about 210 ps.
-- Drained quads keep about 170 ps in the partition and 260 ps in the top. Every other link keeps more than 200 ps on each side.
+- The control word arrives late because the top reads the render state at the steering edge and decodes it in the same cycle. Its input registers must sit by their pins, which leaves the partition about 55 ps of margin and the top about 210 ps.
+- Drained quads keep about 105 ps in the partition and 260 ps in the top. Chain ends keep about 65 ps in the partition (a clock to ``QN`` and the chain's output buffer) and 90 ps in the top. Every other link keeps about 200 ps on each side.
 - Minimum delays are derived below.
 - The driver (``BUFx4_ASAP7_75t_R``) and the 5 fF load stand for the top's repeater at each partition pin.
 - In shift every port has 4.0 ns each way, as at the top.
@@ -120,7 +120,7 @@ Exception                                         Level       Mode             R
                                                                                domains are synchronous
 ``set_case_analysis`` on ``scan_en``              both        both             the mode itself (0 in ``func``, 1 in ``shift``)
 ``set_timing_derate`` on the SRAM cells           both        both             typical views only
-``set_max_delay -ignore_clock_latency 1176``      top         both             the resets change at any time and reach only
+``set_max_delay -ignore_clock_latency 1111``      top         both             the resets change at any time and reach only
 from ``core_rst_n`` and ``cfg_rst_n``                                          the first stage of their synchronizers,
                                                                                within one ``core_clk`` period
 ``set_false_path -hold`` from the same pins       top         both             an asynchronous pin has no hold relation

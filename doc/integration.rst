@@ -32,7 +32,7 @@ The shader pins leave the stretches under the two render state copies free (103.
 Clocks
 ------
 
-``core_clk`` runs at 850 MHz (1.176 ns). ``cfg_clk`` is ``core_clk`` divided by two in the shader core, delivered on its own pin with its rising edges aligned to those of ``core_clk``. The constraints declare it as a generated clock of ``core_clk``, so every path between the domains is timed as synchronous, one ``core_clk`` period wide, and no data passes a synchronizer. There are no asynchronous clocks.
+``core_clk`` runs at 900 MHz (1.111 ns). ``cfg_clk`` is ``core_clk`` divided by two in the shader core, delivered on its own pin with its rising edges aligned to those of ``core_clk``. The constraints declare it as a generated clock of ``core_clk``, so every path between the domains is timed as synchronous, one ``core_clk`` period wide, and no data passes a synchronizer. There are no asynchronous clocks.
 
 The chip must therefore:
 

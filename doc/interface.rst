@@ -22,7 +22,7 @@ Clocks, resets and scan
 =================== ===== ======= ==========================================================
 Port                Dir   Width   Description
 =================== ===== ======= ==========================================================
-``core_clk``        in    1       1.176 ns (850 MHz)
+``core_clk``        in    1       1.111 ns (900 MHz)
 ``cfg_clk``         in    1       ``core_clk`` divided by two, rising edges aligned
 ``core_rst_n``      in    1       reset of the ``core_clk`` logic and interfaces, active low
 ``cfg_rst_n``       in    1       reset of the ``cfg_clk`` logic, active low

@@ -1,7 +1,7 @@
 Menorca-PBE plan
 ================
 
-Menorca-PBE is the tile pixel backend of one shader core. It owns the on-chip 32x32 tile, orders and blends shaded quads into it, and drains finished tiles to the L2. It is built in ASAP7 at 850 MHz (``core_clk``, 1.176 ns) as four identical hardened partitions, ``pbe_part`` instances ``u_part0`` to ``u_part3`` from west to east, under the top level ``menorca_pbe``. The ports and registers are specified in the interface note. This note is the specification of the structure, with its floorplan and clocking. It covers the base design and its B stepping, a metal-only respin that changes the bank arbiter and adds a status bit (see B stepping). What is not marked for one revision applies to both.
+Menorca-PBE is the tile pixel backend of one shader core. It owns the on-chip 32x32 tile, orders and blends shaded quads into it, and drains finished tiles to the L2. It is built in ASAP7 at 900 MHz (``core_clk``, 1.111 ns) as four identical hardened partitions, ``pbe_part`` instances ``u_part0`` to ``u_part3`` from west to east, under the top level ``menorca_pbe``. The ports and registers are specified in the interface note. This note is the specification of the structure, with its floorplan and clocking. It covers the base design and its B stepping, a metal-only respin that changes the bank arbiter and adds a status bit (see B stepping). What is not marked for one revision applies to both.
 
 Each partition owns the quads with ``(qx + 2*qy) mod 4`` equal to its number. Its local quad index is ``{qy, qx[3:2]}`` (6 bits), and a pixel's word in the tile banks is at ``{buffer, local quad}``. Every 2x2 group of quads and every run of four quads along a row covers all four partitions.
 

@@ -61,6 +61,51 @@ if {[file extension $::env(IN_DB)] eq ".odb"} {
   set_layers
 }
 
+# LONG LINKS
+# The nets from a port through its repeaters to a hardened block's pin. A port that reaches
+# another cell first is no link.
+proc link_nets {port_patterns} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    set matched 0
+    foreach pattern $port_patterns {
+      set matched [expr {$matched || [string match $pattern [$bterm getName]]}]
+    }
+    if {$net eq "NULL" || !$matched} {
+      continue
+    }
+    set chain {}
+    set queue [list $net]
+    set block_pin 0
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {[dict exists $chain [$net getName]]} {
+        continue
+      }
+      dict set chain [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+          set block_pin 1
+        }
+        if {![regexp {^(BUF|INV)} [$master getName]]} {
+          continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+    if {$block_pin} {
+      set found [dict merge $found $chain]
+    }
+  }
+  return [dict values $found]
+}
+
 # TOOL SETTINGS
 # Settings that only the layout tool reads stand in its own folder.
 if {[info exists ::env(LAYOUT_HOOK)]} {

@@ -4,6 +4,10 @@ set max_routing_layer M7
 set min_clock_layer M4
 set clock_wire_layer M5
 set signal_wire_layers {M6 M7}      ;# the top's long nets, with repeaters in the strip and channels
+# The chains of u_part1 to u_part3 cross the die to the scan pins on the west edge. On M4 and M5
+# the last 350 um took 262 ps, which M6 and M7 halve.
+set long_link_ports {scan_in* scan_out*}
+set long_link_layers M6-M7
 
 # FLOORPLAN
 # Sizes in um. The render state copies (46.8 um high) stand on the south edge of the strip

@@ -223,3 +223,12 @@ flow: place images
 # checks and proves the stitched netlist against the RTL.
 ci-flow: pbe_part-check $(B)/pbe_part/equiv.pass
 	@echo "ci-flow passed"
+
+# PATH CLASSES
+# The worst ends of a stage's database grouped by class, for closure work.
+CLASS_STAGE ?= 7_detail_place
+PATH_COUNT ?= 200
+.PHONY: $(addsuffix -path-classes,$(LEVELS))
+$(addsuffix -path-classes,$(LEVELS)): %-path-classes:
+	@$(call layout_env,$*) IN_DB=$(B)/$*/$(CLASS_STAGE).odb STAGE=$(CLASS_STAGE) PATH_COUNT=$(PATH_COUNT) \
+	  $(call run_layout,flow/path_classes.tcl,$(B)/$*/reports/$(CLASS_STAGE).classes.log)

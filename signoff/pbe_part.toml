@@ -27,7 +27,7 @@ input_ns = [0.0, 0.600]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.900]
+output_ns = [0.0, 0.860]
 
 [[timing.port]]
 name = "drain_*"
