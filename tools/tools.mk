@@ -27,8 +27,12 @@ run_reference = TMPDIR=/tmp gatesyn ref --top $(2) $(foreach lib,$(LIBS_$(1)),--
   --findings $(4)/in/ref.findings -o $(4)/in/ref.v -f $(3) > $(4)/ref.log 2>&1 \
   || { tail -20 $(4)/ref.log; exit 1; }
 run_equivalence = cd $(4) && TMPDIR=/tmp eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-  tail -5 eqcheck.log; exit $$status
+  tail -5 eqcheck.log; python3 $(CURDIR)/tools/equiv_summary.py report.json $$status
 EQUIV_WALL_S ?= 900
+EQUIV_THREADS ?= $(THREADS)
+
+# Exit status of a proof that found a difference, as opposed to one that gave no answer
+EQUIV_DIFFERS := 1
 
 # SIMULATION
 # $(1) file list, $(2) top module, $(3) log file. Every run has four states and starts its
