@@ -192,24 +192,36 @@ doc/images/%_routed.png: $(B)/%/11_finish.odb flow/picture.tcl $(B)/pbe_part/pbe
 
 # EQUIVALENCE
 # The check runs in the real folder behind the build link, with its inputs one folder below.
-EQUIV_DIR = $(realpath $(B))/$(1)/equiv
+# Both the stitched and the routed netlist are proved against the RTL in one step, guided by
+# synthesis's stages.
 SCAN_OUTPUTS := scan_out
 
+# $(1) level, $(2) work folder, $(3) netlist
+prepare_equivalence = rm -rf $(2) && mkdir -p $(2)/in && cp -r $(B)/$(1)/stages $(2)/in/stages \
+  && python3 tools/strip_ports.py $(3) $(2)/in/net.v $(1) $(SCAN_OUTPUTS) \
+  && { $(call run_reference,$(1),$(1),$(B)/$(1)/rtl.f,$(2),$(SCAN_OUTPUTS)); } \
+  && cd "$$(realpath $(2))" && EQUIV_THREADS=$(EQUIV_THREADS) \
+  sh $(CURDIR)/tools/equiv_job.sh $(1) "$(CLOCKS_$(1))" $(EQUIV_WALL_S) $(abspath $(LIBS_$(1)))
+
+# $(1) level, $(2) work folder name, $(3) stage, $(4) netlist that the stage writes
 define equivalence_rules
-$(B)/$(1)/equiv.hash: $(B)/$(1)/6_scan_stitch.odb $(B)/$(1)/rtl.f $(RTL_$(1)) tools/equiv_job.sh tools/strip_ports.py FORCE
+$(B)/$(1)/$(2).hash: $(B)/$(1)/$(3).odb $(B)/$(1)/rtl.f $(RTL_$(1)) $(filter $(B)/%,$(LIBS_$(1))) \
+    tools/equiv_job.sh tools/strip_ports.py FORCE
 	@$$(update_hash)
-$(B)/$(1)/equiv.pass: $(B)/$(1)/equiv.hash
-	@echo "== $(1) equivalence"
-	@rm -rf $(B)/$(1)/equiv && mkdir -p $(B)/$(1)/equiv/in
-	@cp -r $(B)/$(1)/stages $(B)/$(1)/equiv/in/stages
-	@python3 tools/strip_ports.py $(B)/$(1)/6_scan_stitch.v $(B)/$(1)/equiv/in/net.v $(1) $(SCAN_OUTPUTS)
-	@$$(call run_reference,$(1),$(1),$(B)/$(1)/rtl.f,$(B)/$(1)/equiv,$(SCAN_OUTPUTS))
-	@cd $$(call EQUIV_DIR,$(1)) && sh $(CURDIR)/tools/equiv_job.sh $(1) "$(CLOCKS_$(1))" $(EQUIV_WALL_S) $(LIBS_$(1))
-	@$$(call run_equivalence,$(1),$(1),,$$(call EQUIV_DIR,$(1)))
+$(B)/$(1)/$(2).pass: $(B)/$(1)/$(2).hash
+	@echo "== $(1) equivalence of $(4) against the RTL"
+	@rm -f $$@
+	@$$(call prepare_equivalence,$(1),$(B)/$(1)/$(2),$(B)/$(1)/$(4))
+	@$$(call run_equivalence,$(1),$(1),,$$$$(realpath $(B)/$(1)/$(2)))
 	@touch $$@
 endef
 
-$(eval $(call equivalence_rules,pbe_part))
+$(eval $(call equivalence_rules,pbe_part,equiv,6_scan_stitch,6_scan_stitch.v))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),equiv_routed,11_finish,final.v)))
+
+.PHONY: equiv-routed $(addprefix equiv-routed-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval equiv-routed-$(level): $(B)/$(level)/equiv_routed.pass))
+equiv-routed: $(addprefix equiv-routed-,$(LEVELS))
 
 # TARGETS
 .PHONY: flow place route handoff images ci-flow

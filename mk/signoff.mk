@@ -5,10 +5,11 @@ SIGNOFF_FLAGS ?=
 # WHOLE SIGN-OFF
 # The partition runs first and whole, because the top's levels check reads its report from the
 # default folder. The top is built meanwhile, since it needs only the partition's views. The B
-# stepping follows in the same order, on the routed base. Every step runs, and every check
-# within a step, even when an earlier one fails, and the last line counts the steps.
+# stepping follows in the same order, on the routed base. The routed netlists of both levels are
+# proved against the RTL once the top is built. Every step runs, and every check within a step,
+# even when an earlier one fails, and the last line counts the steps.
 SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe signoff-pbe_part_b signoff-menorca_pbe_b \
-  own eco-check xor-pbe_part xor-menorca_pbe b-bench
+  own equiv-routed eco-check xor-pbe_part xor-menorca_pbe b-bench
 
 .PHONY: signoff signoff-pbe_part signoff-menorca_pbe signoff-pbe_part_b signoff-menorca_pbe_b
 signoff: pbe_part-handoff
