@@ -219,9 +219,24 @@ endef
 $(eval $(call equivalence_rules,pbe_part,equiv,6_scan_stitch,6_scan_stitch.v))
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),equiv_routed,11_finish,final.v)))
 
-.PHONY: equiv-routed $(addprefix equiv-routed-,$(LEVELS))
+.PHONY: equiv-routed $(addprefix equiv-routed-,$(LEVELS)) equiv-routed-bad
 $(foreach level,$(LEVELS),$(eval equiv-routed-$(level): $(B)/$(level)/equiv_routed.pass))
 equiv-routed: $(addprefix equiv-routed-,$(LEVELS))
+
+# One gate in the cone of a blend multiplier register of the routed partition is given the
+# opposite function. The target passes only when the proof finds the difference.
+EQUIV_BAD := tests/cases/equiv_routed_bad
+EQUIV_BAD_DIR := $(B)/pbe_part/equiv_routed_bad
+
+equiv-routed-bad: $(B)/pbe_part/11_finish.odb $(B)/pbe_part/rtl.f
+	@echo "== pbe_part equivalence of a routed netlist with one gate changed"
+	@mkdir -p $(B)/pbe_part/changed
+	@python3 $(EQUIV_BAD)/change_gate.py $(B)/pbe_part/final.v $(B)/pbe_part/changed/final.v
+	@$(call prepare_equivalence,pbe_part,$(EQUIV_BAD_DIR),$(B)/pbe_part/changed/final.v)
+	@status=0; ( $(call run_equivalence,pbe_part,pbe_part,,$$(realpath $(EQUIV_BAD_DIR))) ) || status=$$?; \
+	  if [ $$status -ne $(EQUIV_DIFFERS) ]; then \
+	    echo "the proof did not find the changed gate (exit status $$status), see $(EQUIV_BAD_DIR)"; exit 1; fi; \
+	  echo "the proof rejected the changed netlist as expected"
 
 # TARGETS
 .PHONY: flow place route handoff images ci-flow
