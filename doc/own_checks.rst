@@ -106,6 +106,24 @@ The bad case (``tests/cases/xor_moved_cell``, ``make xor-bad``) moves one flop o
 
 Not checked: the metal layers, which the B stepping changes by design.
 
+Routed netlist equivalence
+--------------------------
+
+``make equiv-routed`` proves the routed netlist (``final.v``) of each level against the level's RTL, and ``make signoff`` runs it as one of its steps. Each proof is a single step, guided by the stages that synthesis wrote, and is not a chain through an intermediate netlist. The rules are those of the stitched partition's proof in CI:
+
+- ``scan_en`` is held at 0, and ``scan_out`` is taken off the reference and off a copy of the netlist.
+- Registers need not pair one to one, so the unconnected spare flops are allowed.
+- SRAMs are compared at their pins. At the top, so are the four partitions, which the partition's own proof covers.
+- At the top, with ``core_clk`` and ``cfg_clk``, glitches and transfers between the clocks are not judged.
+
+A proof passes only when the equivalence tool says equivalent and its report leaves no compare point open. No answer, a time-out, a crash or a missing report fails. The proof is redone when the content of the finish stage, the RTL, the partition's views or the proof scripts changes. ``make equiv-routed-pbe_part`` and ``make equiv-routed-menorca_pbe`` run one level each.
+
+The bad case (``tests/cases/equiv_routed_bad``, ``make equiv-routed-bad``) writes a copy of the routed partition in which the XOR gate that loads ``u_blend.u_pipe.destination_biased[4]`` is an XNOR. The target passes only when the proof finds the difference.
+
+On the layouts of release 1.1 the partition's proof decided all 1,509 compare points of the RTL in 11.3 s and the top's all 4,009 in 5.2 s, on four threads (``runs/routed_equivalence.rst``).
+
+Not checked: scan mode, which the scan shift check covers, and timing.
+
 Cell account
 ------------
 
