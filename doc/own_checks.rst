@@ -164,35 +164,26 @@ Neither layout holds ``split``, ``clone``, ``input``, ``output`` or ``clkload`` 
 
 The bad cases (``tests/cases/cell_account_bad``, ``make cell-account-bad``) are two small DEFs. One holds an instance under an unknown name (``debug_probe0``) and a hold cell name on a NAND2 master (``hold7``), and the other declares seven components and lists six. The script must fail on each with the expected message.
 
-The release 1.0 layout (commit 8329dae, its DEFs rebuilt at commit eb6dc3d with the same flow) gives:
-
-=============== ====== ====== ====== ========== ===== ======== ===== ============ ====== =====
-Level           Placed Logic  Flops  Clock tree Hold  Rebuffer Load  Other repair Spares Other
-=============== ====== ====== ====== ========== ===== ======== ===== ============ ====== =====
-``pbe_part``    48,702 23,844 13,575 970        4,691 2,774    15    296          2,094  443
-``menorca_pbe`` 37,018 11,798 8,734  508        8,224 3,861    2,139 107          1,515  132
-=============== ====== ====== ====== ========== ===== ======== ===== ============ ====== =====
-
-Flops leave out the spares' flops, and Other is the clock gates, port buffers and ties. With the spares' flops, the partition holds 13,832 flops and the top 8,905.
+The account of each release's routed layouts is kept in ``runs/cells_*.txt``, and the README compares the latest two releases by class.
 
 Results
 -------
 
-Figures of ``make signoff`` in release 1.0 at commit 8329dae (``runs/release_1_0.rst``), which runs ``make own``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone. The own checks of release 1.1 all passed, and their moved figures are in ``runs/release_1_1.rst``.
+This is the one table of the own checks' figures. It holds those of the latest release run, ``make signoff`` of release 1.1 at commit 388954f (``runs/release_1_1.rst``), which runs ``make own``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone. The README and the run records point here for these figures.
 
 =================================== ====== ==========================================================================
 Key                                 Result Figure
 =================================== ====== ==========================================================================
-``return_to_write``                 PASS   edge 13 at worst over 80 cases
+``return_to_write``                 PASS   bank write at edge 13 at worst over 80 cases
 ``scan_shift_pbe_part``             PASS   16 chains shift on ``final.v``
 ``scan_shift_menorca_pbe``          PASS   75 chains shift on both routed netlists
 ``reset_x_menorca_pbe_rtl``         PASS   no unknown control output
 ``reset_x_pbe_part_netlist``        PASS   no unknown control output
 ``reset_x_menorca_pbe_netlist``     PASS   no unknown control output
-``slvt_share_pbe_part``             PASS   596 of 48,702 cells, 1.2%
-``slvt_share_menorca_pbe``          PASS   953 of 37,018 cells, 2.6%
-``spare_area_pbe_part``             PASS   3.20%, 269.3 um2 against 8,416 um2
-``spare_area_menorca_pbe``          PASS   3.20%, 189.8 um2 against 5,931 um2
+``slvt_share_pbe_part``             PASS   1,391 of 44,804 cells, 3.1%
+``slvt_share_menorca_pbe``          PASS   116 of 28,690 cells, 0.4%
+``spare_area_pbe_part``             PASS   3.25%, 265.0 um2 against 8,151.9 um2
+``spare_area_menorca_pbe``          PASS   3.38%, 175.9 um2 against 5,206.6 um2
 ``spare_flops_pbe_part``            PASS   257 flops
 ``spare_flops_menorca_pbe``         PASS   171 flops
 ``spare_spread_pbe_part``           PASS   127 clusters, no empty tile of 34
@@ -200,12 +191,14 @@ Key                                 Result Figure
 ``spare_banks_pbe_part``            PASS   each of the 4 banks
 ``channels_menorca_pbe``            PASS   10.04 um at most
 ``pin_order_menorca_pbe``           PASS   1,194 pins in order
-``flat_timing``                     PASS   setup +20.3 ps, hold +12.4 ps over both modes at slow and fast
+``flat_timing``                     PASS   setup +11.6 ps, hold +2.2 ps over both modes at slow and fast
 ``ir_drop_sum``                     PASS   0.92% at worst against 2.5%
 ``eco_gates_pbe_part``              PASS   18 spares of at most 30, no cell added, removed, moved or resized
-``eco_gates_menorca_pbe``           PASS   19 spares of at most 30, no cell added, removed, moved or resized
+``eco_gates_menorca_pbe``           PASS   21 spares of at most 30, no cell added, removed, moved or resized
 ``xor_base_pbe_part``               PASS   no difference on 16 layers below M1
 ``xor_base_menorca_pbe``            PASS   no difference on 16 layers below M1, partitions merged
 =================================== ====== ==========================================================================
+
+The routed netlist proofs were added after release 1.1 and have not run in a release run yet.
 
 The first run of the top's scan shift check failed: timing repair had put clock inverters on 15 of the top's chains, and the check counted only cells named ``INV*`` as inverters. It now counts ``CKINVDC*`` cells too.

@@ -48,3 +48,8 @@ cells_e_kept_delay_cells,2026-12-24,3fecbc9 with changes,menorca_pbe,sign-off sl
 cells_g_input_margin_35,2026-12-24,3fecbc9 with changes,both levels,own flat timing (hold -0.007) and top sign-off timing (hold -0.003; 15 slews over),,,-0.003,,,
 cells_i_final,2026-12-24,e3cbfc3,both levels,sign-off placement slack clocks electrical sdc constrained exceptions power size routing (PARTIAL; all passed; recorded) and own flat timing (207906 placed),0.058,0.000,0.002,,,
 release_1_1,2026-12-24,388954f,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each; own checks passed; 207906 placed),0.058,0.000,0.002,,0,
+grade_r1,2026-12-24,382975b,both levels,flow to finish and own flat timing (207435 placed; partition sign-off slack electrical passed: setup 0.0436 hold 0.0005),0.0035,0.000,0.0022,,,
+grade_r2,2026-12-24,382975b with top setup margin 15,menorca_pbe,flow to finish (scan_out[51] -0.0101),-0.0101,-0.010,,,,
+grade_r3,2026-12-24,382975b with top setup margin 15 and BUFx4f chain ends,both levels,flow to finish (scan_out[62] -0.0171; partition sign-off slack electrical passed),-0.0171,-0.025,,,,
+grade_r5,2026-12-24,382975b as r3 with 120 um repeaters after routing,menorca_pbe,flow to finish (scan_out[38] -0.0972; 31525 placed),-0.0972,,,,,
+grade_r6,2026-12-24,382975b,both levels,flow to finish and own flat timing (repeats r1 exactly),0.0035,0.000,0.0022,,,

@@ -1,14 +1,16 @@
 # Menorca-PBE
 
-Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 at 850 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue.
+Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz (release 1.1 is signed off at 850 MHz) as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue.
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** Release 1.1 takes out the cells that budgets, clock structure and repair settings put in, with the RTL and every target of release 1.0 unchanged: 207,906 placed cells over the four partitions and the top, from 231,826 (`runs/cell_recovery.rst`). Release 1.1 is commit 388954f, and both revisions are **signed off** there. A fresh clone of that commit beside the locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,020 seconds (`runs/release_1_1.rst`). Later commits change only the README, the notes, the layout pictures and the run records. Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`), and its own checkout still rebuilds both levels, byte for byte as before, with `make route`. `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan).
+**Status.** The specification's limits now ask for a 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), and the repository's constraints and flow are set to it. The grade is **not signed off yet**: release 2.0 has not been run, and **release 1.1 is the signed-off release**, at commit 388954f, against the 850 MHz limits of its time. Its checkout still builds, with the limits of that commit beside it. The work toward the grade is in *Speed grade 900 MHz* below and in `runs/speed_grade_900.rst`.
+
+Release 1.1 took out the cells that budgets, clock structure and repair settings put in, with the RTL and every target of release 1.0 unchanged: 207,906 placed cells over the four partitions and the top, from 231,826 (`runs/cell_recovery.rst`). A fresh clone of commit 388954f beside the limits of its time, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,020 seconds (`runs/release_1_1.rst`). Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
 
 ## Targets and results
 
-Figures come from release 1.1 (`runs/release_1_1.rst`), both whole sign-off runs and the own checks. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from release 1.1 at 850 MHz (`runs/release_1_1.rst`), both whole sign-off runs and the own checks, whose figures are tabled in the own checks note. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -28,6 +30,21 @@ Figures come from release 1.1 (`runs/release_1_1.rst`), both whole sign-off runs
 | Spare cells | 3% of cell area | partition 3.25%, top 3.38% | own physical check |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
 | Placed cells, all levels | at most 210,000 | 207,906 | cell account |
+
+## Speed grade 900 MHz
+
+The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). Figures of run r6 at the commit that adds `runs/speed_grade_900.rst`, from the flow's reports, our flat timing and the sign-off's `slack` and `electrical` checks of the partition:
+
+| Target | Required | Measured at the grade | Source |
+|---|---|---|---|
+| Setup, partition | slack >= 0 | +43.6 ps (sign-off), +25.1 ps (flow) | `signoff --only slack,electrical`, passed; flow |
+| Hold, partition | slack >= 0 | +0.5 ps (sign-off), +2.2 ps (flow) | same |
+| Setup and hold, top | slack >= 0 | +3.5 ps and +6.1 ps (flow) | flow; sign-off not run at the grade |
+| Flat timing, both modes | slack >= 0 | setup +3.5 ps, hold +2.2 ps; through the partitions' pins +21.8 ps in, +110.7 ps out | own flat timing, passed |
+| SLVT share | <= 32% | partition 4.4%, top 1.1% | flow |
+| Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_900_*.txt` |
+
+Open at the grade: the top's sign-off, the recorded figures, power and IR drop, the B stepping on this base and the whole release run. The top's chain-end links meet with only a few picoseconds in hand and move by 10 to 20 ps with any change of the top's placement (runs r2 to r5 in the run record).
 
 ## Release 1.1 against 1.0
 
@@ -84,6 +101,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 ## Not covered
 
+- The sign-off's RTL check of the partition is not a full proof: it reports 127 of its 41,905 compare points (the blend multiplier's `destination_biased` bits) as resting on 20,000 random cycles. Our proofs of each level's routed netlist against its RTL (`make equiv-routed`, `runs/routed_equivalence.rst`) decide every compare point, those registers included, and stand in for it.
 - Crosstalk. Timing at both levels is static timing without coupling, and the top's repair runs without crosstalk cures.
 - Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
 - SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
