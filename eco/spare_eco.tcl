@@ -326,9 +326,13 @@ proc base_signal {name x y} {
   if {[dict exists $::base_signals $name]} {
     return [dict get $::base_signals $name]
   }
+  # A name that ends in _n has two complements: rst_n is the complement of rst and of rst_n_n.
   set other [complement_name $name]
+  if {![dict exists $::base_signals $other] && [dict exists $::base_signals ${name}_n]} {
+    set other ${name}_n
+  }
   if {![dict exists $::base_signals $other]} {
-    error "no base signal $name or $other"
+    error "no base signal $name, $other or ${name}_n"
   }
   set inverter [take_spare INVx1_ASAP7_75t_R $x $y]
   set net [new_net [net_name $name]]
