@@ -141,7 +141,7 @@ clock tree       ``clkbuf_*``                                  ``BUF*``, ``INV*`
 hold             ``holdN``                                     ``HB*``, ``BUF*``                             hold repair
 delay cells      ``input_delayN``                              ``HB*``, ``BUF*``                             the flow's input delay cells
 rebuffer         ``rebufferN``                                 ``BUF*``, ``INV*``, ``CKINVDC*``, ``HB*``     timing repair
-load             ``load_slewN``                                ``BUF*``, ``INV*``, ``CKINVDC*``, ``HB*``     slew repair
+load             ``load_slewN``, ``max_lengthN``               ``BUF*``, ``INV*``, ``CKINVDC*``, ``HB*``     slew and wire length repair
 other repair     ``remapN``                                    any combinational cell                        timing repair
 port buffers     ``port_bufferN``, ``scan_out_buffer_N``       ``BUF*``                                      the flow's port pass and scan stitching
 spares           ``spare_<cluster>_*``                         any cell, flops and ties included             spare clusters and their top-up

@@ -24,7 +24,7 @@ RULES = [
     # allowed from then on.
     ("delay cells",  r"input_delay\d+",                  r"(HB\dxp67|BUFx\w+)" + KIT),
     ("rebuffer",     r"rebuffer\d+",                     r"(BUF|INV|CKINVDC)x\w+|HB\dxp67" + KIT),
-    ("load",         r"load_slew\d+",                    r"(BUF|INV|CKINVDC)x\w+|HB\dxp67" + KIT),
+    ("load",         r"load_slew\d+|max_length\d+",      r"(BUF|INV|CKINVDC)x\w+|HB\dxp67" + KIT),
     ("other repair", r"remap\d+",                        COMBINATIONAL),
     ("port buffers", r"port_buffer\d*",                  r"BUFx\w+" + KIT),
     ("port buffers", r"scan_out_buffer_\d+",             r"BUFx\w+" + KIT),
