@@ -40,18 +40,31 @@ r1      grade, chain links on M6 and M7, chain-end budget 860 ps            +25.
 r2      r1 with a 15 ps setup margin in the top's repairs                   as r1                   -10.1 ps                not run
 r3      r2 with a ``BUFx4f`` at each partition chain end                    +31.7 / +2.3 ps         -17.1 ps                not run
 r5      r3 with repeaters every 120 um in the top's repair after routing    as r3                   -97.2 ps, 31,525 cells  not run
-r6      r1 again                                                            see below               see below               see below
+r6      r1 again                                                            +25.1 / +2.2 ps         +3.5 / +6.1 ps          +3.5 ps
+r7      r6 with repeaters every 120 um at the top, after the chains' order  as r6                   +9.8 / +6.2 ps          see below
 ======= =================================================================== ======================= ======================= ================
 
 Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, but flat timing, which is the own check. The sign-off command's timing of r1's partition read setup +43.6 ps and hold +0.5 ps (``--only slack,electrical``, both passed), and of r3's partition both checks passed as well.
 
 - r2 and r3 moved the top's placement, since the setup margin is also used by repair after placement and after the tree. Their worst ends became other chain ends of ``u_part3`` (``scan_out[51]``, ``scan_out[62]``), with the partition's view arc at 425 to 434 ps and five repeaters on the top's wire whose inputs slewed up to 207 ps. Repair on the extracted wires did not mend them.
 - r5 broke the wires of every long net of the top into 120 um pieces after detailed routing. The new repeaters were placed and routed incrementally, added 2,700 cells and lost 80 ps, so the setting was dropped. Put in at placement instead, the same setting put repeaters on the scan chains before the chains are reordered, which stopped the tree stage.
-- r6 rebuilds r1's settings, which the flow repeats exactly at a fixed thread count.
+- r6 rebuilt r1's settings, which the flow repeats exactly at a fixed thread count.
+- r7 puts the repeaters in after the tree stage has reordered the chains, on placement estimates, so that they are routed with everything else. It adds 1,530 wire-length repeaters (named ``max_lengthN``, counted as load repair), saves 309 rebuffers, and the top grows by 1,310 cells to 29,965. The chain ends gain about 25 ps and the worst top end is now ``scan_out[57]`` at +9.8 ps in the flow.
+
+The sign-off command's timing (``--only slack,electrical,clocks,sdc``) of both tops, with the partition of r1:
+
+======= =================== =================== =======================
+Run     Setup, SS, ``func`` Hold, FF, ``func``  ``shift`` at SS and FF
+======= =================== =================== =======================
+r6      +11.2 ps            +2.7 ps             met, hold +2.7 ps
+r7      +18.1 ps            +4.3 ps             met, hold +4.3 ps
+======= =================== =================== =======================
+
+Both passed ``slack`` and ``electrical``. We keep r7 for its 7 ps of setup and 1.6 ps of hold, at 0.6% more placed cells over the whole design (208,745 against 207,435).
 
 What is open
 ------------
 
-- The top's chain-end links to the west scan pins are the class that limits the grade. They meet in r1 with a few ps in hand, and any change of the top's placement moves them by 10 to 20 ps. Repeaters sized and spaced for M6 and M7 at placement, ahead of the chains' reordering, are the next step.
+- The top's chain-end links to the west scan pins still limit the top, with about 18 ps in hand at sign-off.
 - Hold stays thin: +0.5 ps in the partition at sign-off.
-- Release 2.0 has not been run. The recorded figures, the B stepping on this base, the top's sign-off and the whole release run are still to come.
+- Release 2.0 has not been run. The recorded figures, power and IR drop at the grade, and the whole release run are still to come.
