@@ -269,10 +269,6 @@ while {$removed} {
 }
 
 # REPAIR
-# Long wires get repeaters once the chains are in their final order.
-if {[info exists max_wire_length]} {
-  repair_design -case_ports -max_wire_length $max_wire_length
-}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 

@@ -73,10 +73,6 @@ set repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2
 set place_seed 1
 set setup_margin 0.0
 set slew_margin 5                    ;# percent of the slew limit kept in hand, for extracted wires
-# The chains from u_part3 to the west scan pins ran with repeaters up to 200 um apart and input
-# slews up to 200 ps. Repeaters go in after the chains are reordered, since those on chain nets
-# would hide the chains from the reordering.
-set max_wire_length 120              ;# um between repeaters
 
 # SPARE CELLS
 # As in the partition, with the large cluster beside the CSR block for the status bit.

@@ -41,7 +41,7 @@ r2      r1 with a 15 ps setup margin in the top's repairs                   as r
 r3      r2 with a ``BUFx4f`` at each partition chain end                    +31.7 / +2.3 ps         -17.1 ps                not run
 r5      r3 with repeaters every 120 um in the top's repair after routing    as r3                   -97.2 ps, 31,525 cells  not run
 r6      r1 again                                                            +25.1 / +2.2 ps         +3.5 / +6.1 ps          +3.5 ps
-r7      r6 with repeaters every 120 um at the top, after the chains' order  as r6                   +9.8 / +6.2 ps          see below
+r7      r6 with repeaters every 120 um at the top, after the chains' order  as r6                   +9.8 / +6.2 ps          -1.4 ps
 ======= =================================================================== ======================= ======================= ================
 
 Figures are the flow's own reports at the slow corner for setup and the fast corner for hold, but flat timing, which is the own check. The sign-off command's timing of r1's partition read setup +43.6 ps and hold +0.5 ps (``--only slack,electrical``, both passed), and of r3's partition both checks passed as well.
@@ -60,11 +60,11 @@ r6      +11.2 ps            +2.7 ps             met, hold +2.7 ps
 r7      +18.1 ps            +4.3 ps             met, hold +4.3 ps
 ======= =================== =================== =======================
 
-Both passed ``slack`` and ``electrical``. We keep r7 for its 7 ps of setup and 1.6 ps of hold, at 0.6% more placed cells over the whole design (208,745 against 207,435).
+Both passed ``slack``, ``electrical``, ``clocks`` and ``sdc``. Flat timing of r7, however, failed by 1.4 ps on ``u_part3``'s chain end to ``scan_out[55]``, since it measures the port budget from a mean arrival that the partitions' registers dominate (its reference register sits in ``u_part1``'s park at 420 ps, where the top's own reference is later). The repeaters made the chain ends faster at the top's reference and in the flow, and slower than r6 against flat timing's earlier reference, through a different placement of the top. We keep r6, which passes flat timing with +3.5 ps, and r7's setting is not in the flow.
 
 What is open
 ------------
 
-- The top's chain-end links to the west scan pins still limit the top, with about 18 ps in hand at sign-off.
+- The top's chain-end links to the west scan pins limit the top and flat timing, with +11.2 ps at the top's sign-off and +3.5 ps flat in r6. Repeaters for them alone, sized for M6 and M7, are the next step; repair of every long wire (r5, r7) moved the rest of the top as well.
 - Hold stays thin: +0.5 ps in the partition at sign-off.
 - Release 2.0 has not been run. The recorded figures, power and IR drop at the grade, and the whole release run are still to come.
