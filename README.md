@@ -33,18 +33,19 @@ Figures come from release 1.1 at 850 MHz (`runs/release_1_1.rst`), both whole si
 
 ## Speed grade 900 MHz
 
-The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). Figures of run r6 at the commit that adds `runs/speed_grade_900.rst`, from the flow's reports, our flat timing and the sign-off's `slack` and `electrical` checks of the partition:
+The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). The figures below come from run r6 (`runs/speed_grade_900.rst`), whose flow settings are those of commit f95843e, through the sign-off command's `slack`, `electrical`, `clocks` and `sdc` checks of each level, our flat timing and the B stepping's checks. They are not a release run.
 
 | Target | Required | Measured at the grade | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 | +43.6 ps (sign-off), +25.1 ps (flow) | `signoff --only slack,electrical`, passed; flow |
-| Hold, partition | slack >= 0 | +0.5 ps (sign-off), +2.2 ps (flow) | same |
-| Setup and hold, top | slack >= 0 | +3.5 ps and +6.1 ps (flow) | flow; sign-off not run at the grade |
-| Flat timing, both modes | slack >= 0 | setup +3.5 ps, hold +2.2 ps; through the partitions' pins +21.8 ps in, +110.7 ps out | own flat timing, passed |
+| Setup, SS, `func` | slack >= 0 | partition +43.6 ps, top +11.2 ps, flat +3.5 ps | sign-off `slack` (passed at both levels); own flat timing |
+| Hold, FF | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
+| `shift` at 100 MHz | slack >= 0 | met at both corners | sign-off `slack` |
+| Slew, capacitance, clock checks | as the limits | passed at both levels | sign-off `electrical`, `clocks` |
 | SLVT share | <= 32% | partition 4.4%, top 1.1% | flow |
 | Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_900_*.txt` |
+| B stepping on this base | at most 30 spares, proofs, XOR below M1 | 19 and 21 spares, four proofs, no difference below M1 | `make eco-check`, XORs |
 
-Open at the grade: the top's sign-off, the recorded figures, power and IR drop, the B stepping on this base and the whole release run. The top's chain-end links meet with only a few picoseconds in hand and move by 10 to 20 ps with any change of the top's placement (runs r2 to r5 in the run record).
+Open at the grade: the sign-off's other checks at each level, the recorded figures, power and IR drop, the B stepping's sign-off and bench, and the whole release run. The top's chain-end links to the west scan pins leave the least in hand, and a repair of every long wire that helped them at the top's sign-off failed flat timing by 1.4 ps (run r7).
 
 ## Release 1.1 against 1.0
 
@@ -141,4 +142,5 @@ Required tools: the installed `signoff` command, which is the project's sign-off
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
 - `make equiv-routed` proves the routed netlist of each level against its RTL (`equiv-routed-pbe_part`, `equiv-routed-menorca_pbe`), and `make equiv-routed-bad` must see the proof reject a routed partition with one gate changed (`runs/routed_equivalence.rst`).
+- `make pbe_part-path-classes` and `make menorca_pbe-path-classes` list the worst ends of a stage's database by class (`CLASS_STAGE`, default `7_detail_place`; `PATH_COUNT`, default 200 a clock group) in the level's reports folder.
 - `make cell-account` classes the placed cells of each level's routed DEF and writes `runs/cells_pbe_part.txt` and `runs/cells_menorca_pbe.txt`. `make cell-account-def DEF=file OUT=file` accounts any other DEF, and `make cell-account-bad` runs its bad cases (see the own checks note).
