@@ -53,3 +53,6 @@ grade_r2,2026-12-24,382975b with top setup margin 15,menorca_pbe,flow to finish 
 grade_r3,2026-12-24,382975b with top setup margin 15 and BUFx4f chain ends,both levels,flow to finish (scan_out[62] -0.0171; partition sign-off slack electrical passed),-0.0171,-0.025,,,,
 grade_r5,2026-12-24,382975b as r3 with 120 um repeaters after routing,menorca_pbe,flow to finish (scan_out[38] -0.0972; 31525 placed),-0.0972,,,,,
 grade_r6,2026-12-24,382975b,both levels,flow to finish and own flat timing (repeats r1 exactly),0.0035,0.000,0.0022,,,
+grade_r6_top_signoff,2026-12-24,382975b,menorca_pbe,sign-off slack electrical clocks sdc (PARTIAL; all passed),0.0112,0.000,0.0027,,,
+grade_r7,2026-12-24,7124745,menorca_pbe,flow to finish and sign-off slack electrical clocks sdc (all passed: setup 0.0181 hold 0.0043; 29965 placed) and own flat timing (FAIL setup -0.0014),-0.0014,,0.0003,,,
+grade_r8,2026-12-24,f95843e,both levels,flow to finish (repeats r6 exactly) with own physical scan flat timing and equivalence of routed netlists; B stepping eco-check and both XORs (all passed),0.0035,0.000,0.0022,,,

@@ -62,6 +62,11 @@ r7      +18.1 ps            +4.3 ps             met, hold +4.3 ps
 
 Both passed ``slack``, ``electrical``, ``clocks`` and ``sdc``. Flat timing of r7, however, failed by 1.4 ps on ``u_part3``'s chain end to ``scan_out[55]``, since it measures the port budget from a mean arrival that the partitions' registers dominate (its reference register sits in ``u_part1``'s park at 420 ps, where the top's own reference is later). The repeaters made the chain ends faster at the top's reference and in the flow, and slower than r6 against flat timing's earlier reference, through a different placement of the top. We keep r6, which passes flat timing with +3.5 ps, and r7's setting is not in the flow.
 
+B stepping on the new base
+--------------------------
+
+Both ECO scripts ran on r6's routed base (rebuilt as r8). The partition's reset tree now carries only ``rst_n_n`` near the arbiter, so the change takes one spare inverter more for ``rst_n`` (``eco/spare_eco.tcl`` now finds a name's complement under ``name_n`` too). The partition's change uses 19 spares and the top's 21, with no cell added, removed, moved or resized, and the abstract's 1,457 pins as in the base. Both proofs of each level passed (synthesized patched RTL against the patch, 1,509 and 4,009 compare points; ECO netlist against that, 28,665 and 21,481 points), and the XOR of the 16 layers below M1 found no difference at either level. The routed netlists of both base levels are proved against their RTL (1,509 and 4,009 compare points, none open). The B stepping's sign-off and bench were not run at the grade.
+
 What is open
 ------------
 
