@@ -62,6 +62,22 @@ r7      +18.1 ps            +4.3 ps             met, hold +4.3 ps
 
 Both passed ``slack``, ``electrical``, ``clocks`` and ``sdc``. Flat timing of r7, however, failed by 1.4 ps on ``u_part3``'s chain end to ``scan_out[55]``, since it measures the port budget from a mean arrival that the partitions' registers dominate (its reference register sits in ``u_part1``'s park at 420 ps, where the top's own reference is later). The repeaters made the chain ends faster at the top's reference and in the flow, and slower than r6 against flat timing's earlier reference, through a different placement of the top. We keep r6, which passes flat timing with +3.5 ps, and r7's setting is not in the flow.
 
+Power and threshold mix
+-----------------------
+
+The partition's sign-off power check at TT on the sustained workload, at 900 MHz, read 41.70 mW against 39.97 mW of release 1.1 at 850 MHz (``--only`` run r8 of the partition, which also passed ``placement``, ``routing``, ``ir`` at 0.35%, ``size``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``). The cells' leakage in its instance table is 0.681 mW against 0.673 mW. The top's power needs a whole run, since a run of single checks leaves the partitions out, and was not measured at the grade.
+
+===================== ======= ======= =======
+Level                 RVT     LVT     SLVT
+===================== ======= ======= =======
+``pbe_part``, 1.1     88.7%   8.2%    3.1%
+``pbe_part``          84.9%   10.7%   4.4%
+``menorca_pbe``, 1.1  96.1%   3.5%    0.4%
+``menorca_pbe``       95.4%   3.5%    1.1%
+===================== ======= ======= =======
+
+Shares are of the placed cells of the routed DEFs, without fillers and taps.
+
 B stepping on the new base
 --------------------------
 

@@ -33,7 +33,7 @@ Figures come from release 1.1 at 850 MHz (`runs/release_1_1.rst`), both whole si
 
 ## Speed grade 900 MHz
 
-The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). The figures below come from run r6 (`runs/speed_grade_900.rst`), whose flow settings are those of commit f95843e, through the sign-off command's `slack`, `electrical`, `clocks` and `sdc` checks of each level, our flat timing and the B stepping's checks. They are not a release run.
+The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). The figures below come from run r6 (`runs/speed_grade_900.rst`), whose flow settings are those of commit f95843e, through the sign-off command's `slack`, `electrical`, `clocks` and `sdc` checks of each level (and the partition's `placement`, `routing`, `power`, `ir`, `size`, `constrained` and `exceptions`), our flat timing and the B stepping's checks. They are not a release run.
 
 | Target | Required | Measured at the grade | Source |
 |---|---|---|---|
@@ -41,7 +41,9 @@ The grade takes 65 ps from every register-to-register path. We read the worst 20
 | Hold, FF | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
 | `shift` at 100 MHz | slack >= 0 | met at both corners | sign-off `slack` |
 | Slew, capacitance, clock checks | as the limits | passed at both levels | sign-off `electrical`, `clocks` |
-| SLVT share | <= 32% | partition 4.4%, top 1.1% | flow |
+| SLVT share | <= 32% | partition 4.4%, top 1.1% (LVT 10.7% and 3.5%) | own physical check |
+| Power, sustained workload, TT | reported beside 1.1 | partition 41.70 mW at 900 MHz (39.97 mW at 850 MHz in 1.1), cells' leakage 0.68 mW; top not measured | sign-off `power` of the partition |
+| Static IR drop, partition | 1.5% | 0.35% | sign-off `ir` |
 | Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_900_*.txt` |
 | B stepping on this base | at most 30 spares, proofs, XOR below M1 | 19 and 21 spares, four proofs, no difference below M1 | `make eco-check`, XORs |
 
