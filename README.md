@@ -47,7 +47,7 @@ The grade takes 65 ps from every register-to-register path. We read the worst 20
 | Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_900_*.txt` |
 | B stepping on this base | at most 30 spares, proofs, XOR below M1 | 19 and 21 spares, four proofs, no difference below M1 | `make eco-check`, XORs |
 
-Open at the grade: the sign-off's other checks at each level, the recorded figures, power and IR drop, the B stepping's sign-off and bench, and the whole release run. The top's chain-end links to the west scan pins leave the least in hand, and a repair of every long wire that helped them at the top's sign-off failed flat timing by 1.4 ps (run r7).
+Open at the grade: the sign-off's other checks at each level, the recorded figures, the top's power and IR drop, the B stepping's sign-off and bench, and the whole release run. The top's chain-end links to the west scan pins leave the least in hand, and a repair of every long wire that helped them at the top's sign-off failed flat timing by 1.4 ps (run r7).
 
 ## Release 1.1 against 1.0
 
