@@ -56,3 +56,5 @@ grade_r6,2026-12-24,382975b,both levels,flow to finish and own flat timing (repe
 grade_r6_top_signoff,2026-12-24,382975b,menorca_pbe,sign-off slack electrical clocks sdc (PARTIAL; all passed),0.0112,0.000,0.0027,,,
 grade_r7,2026-12-24,7124745,menorca_pbe,flow to finish and sign-off slack electrical clocks sdc (all passed: setup 0.0181 hold 0.0043; 29965 placed) and own flat timing (FAIL setup -0.0014),-0.0014,,0.0003,,,
 grade_r8,2026-12-24,f95843e,both levels,flow to finish (repeats r6 exactly) with own physical scan flat timing and equivalence of routed netlists; B stepping eco-check and both XORs (all passed),0.0035,0.000,0.0022,,,
+grade_r8_part_signoff,2026-12-24,f95843e,pbe_part,sign-off placement clocks sdc constrained exceptions power ir size routing (PARTIAL; all passed; power 41.704 mW; IR 0.35%),,,,,,
+grade_r8_top_signoff,2026-12-24,f95843e,menorca_pbe,sign-off placement constrained exceptions size routing (PARTIAL; all passed; die 136890 um2),,,,,,

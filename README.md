@@ -33,7 +33,7 @@ Figures come from release 1.1 at 850 MHz (`runs/release_1_1.rst`), both whole si
 
 ## Speed grade 900 MHz
 
-The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). The figures below come from run r6 (`runs/speed_grade_900.rst`), whose flow settings are those of commit f95843e, through the sign-off command's `slack`, `electrical`, `clocks` and `sdc` checks of each level (and the partition's `placement`, `routing`, `power`, `ir`, `size`, `constrained` and `exceptions`), our flat timing and the B stepping's checks. They are not a release run.
+The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). The figures below come from run r6 (`runs/speed_grade_900.rst`), whose flow settings are those of commit f95843e, through the sign-off command's `slack`, `electrical`, `clocks` and `sdc` checks of each level (and `placement`, `routing`, `size`, `constrained` and `exceptions` at both levels, with `power` and `ir` of the partition), our flat timing and the B stepping's checks. They are not a release run.
 
 | Target | Required | Measured at the grade | Source |
 |---|---|---|---|
