@@ -137,7 +137,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 24 minutes at commit bff7c72, whose flow, constraints and checks are those of release 1.1. Nearly all of the time is in the mutant check.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 26 minutes at commit f95843e, with the constraints and flow of the 900 MHz grade. Nearly all of the time is in the mutant check.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, and `make handoff` writes the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
 - `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the proofs of both levels' routed netlists against the RTL (`equiv-routed`), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (both releases used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
