@@ -162,7 +162,7 @@ Nets are those whose pins lie on both sides of the cut on the placed layout. Tra
 Cells
 ~~~~~
 
-The top's cell count grows at each step of the flow. Figures are those of the first routed top (runs/top_route.rst). Release 1.0 had 20,855 cells after synthesis and 37,018 placed. Release 1.1 repairs nothing on global routes and delays each input once at its port, and its account by class is in ``runs/cells_menorca_pbe.txt`` (runs/cell_recovery.rst).
+The top's cell count grows at each step of the flow. Figures are those of the first routed top (runs/top_route.rst). Release 1.0 had 20,855 cells after synthesis and 37,018 placed. Release 1.1 repairs nothing on global routes and delays each input once at its port, and its account by class is in ``runs/cells_1_1_menorca_pbe.txt`` (runs/cell_recovery.rst).
 
 ===================================== ========= ==============================================
 Step                                  Cells     Added

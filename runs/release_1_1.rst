@@ -59,7 +59,7 @@ Level            1.0       1.1       Copies
 All levels       231,826   207,906
 ================ ========= ========= =========
 
-The tables by class are ``runs/cells_1_0_pbe_part.txt``, ``runs/cells_pbe_part.txt``, ``runs/cells_1_0_menorca_pbe.txt`` and ``runs/cells_menorca_pbe.txt``, from the routed DEFs of each release.
+The tables by class are ``runs/cells_1_0_pbe_part.txt``, ``runs/cells_1_1_pbe_part.txt``, ``runs/cells_1_0_menorca_pbe.txt`` and ``runs/cells_1_1_menorca_pbe.txt``, from the routed DEFs of each release.
 
 Release 1.0
 -----------

@@ -44,7 +44,7 @@ The grade takes 65 ps from every register-to-register path. We read the worst 20
 | SLVT share | <= 32% | partition 4.4%, top 1.1% (LVT 10.7% and 3.5%) | own physical check |
 | Power, sustained workload, TT | reported beside 1.1 | partition 41.70 mW at 900 MHz (39.97 mW at 850 MHz in 1.1), cells' leakage 0.68 mW; top not measured | sign-off `power` of the partition |
 | Static IR drop, partition | 1.5% | 0.35% | sign-off `ir` |
-| Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_900_*.txt` |
+| Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_*.txt` |
 | B stepping on this base | at most 30 spares, proofs, XOR below M1 | 19 and 21 spares, four proofs, no difference below M1 | `make eco-check`, XORs |
 
 Open at the grade: the sign-off's other checks at each level, the recorded figures, the top's power and IR drop, the B stepping's sign-off and bench, and the whole release run. The top's chain-end links to the west scan pins leave the least in hand, and a repair of every long wire that helped them at the top's sign-off failed flat timing by 1.4 ps (run r7).
