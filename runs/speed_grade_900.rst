@@ -62,10 +62,35 @@ r7      +18.1 ps            +4.3 ps             met, hold +4.3 ps
 
 Both passed ``slack``, ``electrical``, ``clocks`` and ``sdc``. Flat timing of r7, however, failed by 1.4 ps on ``u_part3``'s chain end to ``scan_out[55]``, since it measures the port budget from a mean arrival that the partitions' registers dominate (its reference register sits in ``u_part1``'s park at 420 ps, where the top's own reference is later). The repeaters made the chain ends faster at the top's reference and in the flow, and slower than r6 against flat timing's earlier reference, through a different placement of the top. We keep r6, which passes flat timing with +3.5 ps, and r7's setting is not in the flow.
 
+Whole runs of r8
+----------------
+
+Once the ``--only`` runs had passed, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran on r8's build at commit fa490bf (the flow of f95843e; nothing was rebuilt). Every one of its ten steps passed in 126 minutes, and the figures of all four configurations were written to ``runs/signoff.csv`` (commit 4ce667a):
+
+================= ================= ================= ========== ========= ============= ==================
+Configuration     Verdict           Setup / hold      Power, TT  IR drop   Mutants       Coverage
+================= ================= ================= ========== ========= ============= ==================
+``pbe_part``      SIGNOFF PASS, 28  +43.6 / +0.5 ps   41.70 mW   0.35%     28/30, 20/20  100%, 100%
+``menorca_pbe``   SIGNOFF PASS, 29  +11.2 / +2.7 ps   201.59 mW  0.62%     28/30, 18/20  100%, 100%
+``pbe_part_b``    SIGNOFF PASS, 29  +43.6 / +0.5 ps   42.56 mW   0.35%     28/30, 20/20  100%, 100%
+``menorca_pbe_b`` SIGNOFF PASS, 30  +11.2 / +2.6 ps   206.51 mW  0.63%     28/30, 18/20  100%, 100%
+================= ================= ================= ========== ========= ============= ==================
+
+These were not release runs, and the ``record`` check only wrote the figures. The own checks of the same run passed: flat timing +3.5 / +2.2 ps, IR drop over both levels 0.95%, SLVT 4.4% and 1.1%, spares 3.23% and 3.39%, and the B stepping with 19 and 21 spares. The sign-off's RTL check of the partition now says that 110 of 41,894 compare points rest on random cycles (127 of 41,905 in release 1.1).
+
 Power and threshold mix
 -----------------------
 
-The partition's sign-off power check at TT on the sustained workload, at 900 MHz, read 41.70 mW against 39.97 mW of release 1.1 at 850 MHz (``--only`` run r8 of the partition, which also passed ``placement``, ``routing``, ``ir`` at 0.35%, ``size``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``). The cells' leakage in its instance table is 0.681 mW against 0.673 mW. The top's power needs a whole run, since a run of single checks leaves the partitions out, and was not measured at the grade.
+Power at TT on the sustained workload, from the sign-off power checks of the whole runs above:
+
+================ ========================== ========================== =====================
+Level            Release 1.1, 850 MHz       Grade, 900 MHz             Cells' leakage, grade
+================ ========================== ========================== =====================
+``pbe_part``     39.97 mW                   41.70 mW                   0.681 mW (1.1: 0.673)
+``menorca_pbe``  193.3 mW                   201.59 mW                  0.531 mW
+================ ========================== ========================== =====================
+
+The top's power counts its four partitions and its SRAMs (187.8 mW of it is in these blocks), and its leakage is that of the top's own cells. Release 1.1's top leakage was not kept. Power grows by 4.3% at both levels against 5.9% of frequency. The SRAMs take 29.8 mW of the partition's 41.70 mW, from their typical-only views, so these figures are estimates.
 
 ===================== ======= ======= =======
 Level                 RVT     LVT     SLVT
@@ -78,14 +103,39 @@ Level                 RVT     LVT     SLVT
 
 Shares are of the placed cells of the routed DEFs, without fillers and taps.
 
+Cells against release 1.1
+-------------------------
+
+The account of r8's routed DEFs (``runs/cells_*.txt``) against release 1.1's (``runs/cells_1_1_*.txt``):
+
+=================== ================ ============ ================ ============
+Class               ``pbe_part`` 1.1 grade        ``menorca_pbe``  grade
+                                                  1.1
+=================== ================ ============ ================ ============
+logic               23,824           23,635       11,922           11,829
+flops               13,575           13,575       8,734            8,734
+clock gates         164              164          57               57
+clock tree          972              840          610              521
+hold                244              505          533              209
+delay cells         15               41           1,504            1,527
+rebuffer            2,729            2,574        3,493            3,819
+load                16               50           389              411
+other repair        328              407          43               138
+port buffers        636              619          45               50
+spares              2,044            2,028        1,356            1,356
+ties                257              257          4                4
+placed cells        44,804           44,695       28,690           28,655
+=================== ================ ============ ================ ============
+
+Over all levels the grade places 207,435 cells against 207,906. Every class that grew did so in r1, the first run at the grade, and r6 and r8 repeat it cell for cell; r1 changed nothing of the flow but the period, the chain-end budget and the layers of the long links. In the partition, 261 more hold cells and 79 more other repair cells stand against 132 fewer clock tree cells and 155 fewer rebuffers: synthesis for 1111 ps gave a different netlist and a smaller tree, and hold repair padded more ends of it. At the top, 326 more rebuffers and 95 more other repair cells come from setup repair at the shorter period, while 324 fewer hold cells were needed. We did not trace the classes' changes further than this.
+
 B stepping on the new base
 --------------------------
 
-Both ECO scripts ran on r6's routed base (rebuilt as r8). The partition's reset tree now carries only ``rst_n_n`` near the arbiter, so the change takes one spare inverter more for ``rst_n`` (``eco/spare_eco.tcl`` now finds a name's complement under ``name_n`` too). The partition's change uses 19 spares and the top's 21, with no cell added, removed, moved or resized, and the abstract's 1,457 pins as in the base. Both proofs of each level passed (synthesized patched RTL against the patch, 1,509 and 4,009 compare points; ECO netlist against that, 28,665 and 21,481 points), and the XOR of the 16 layers below M1 found no difference at either level. The routed netlists of both base levels are proved against their RTL (1,509 and 4,009 compare points, none open). The B stepping's sign-off and bench were not run at the grade.
+Both ECO scripts ran on r6's routed base (rebuilt as r8). The partition's reset tree now carries only ``rst_n_n`` near the arbiter, so the change takes one spare inverter more for ``rst_n`` (``eco/spare_eco.tcl`` now finds a name's complement under ``name_n`` too). The partition's change uses 19 spares and the top's 21, with no cell added, removed, moved or resized, and the abstract's 1,457 pins as in the base. Both proofs of each level passed (synthesized patched RTL against the patch, 1,509 and 4,009 compare points; ECO netlist against that, 28,665 and 21,481 points), and the XOR of the 16 layers below M1 found no difference at either level. The routed netlists of both base levels are proved against their RTL (1,509 and 4,009 compare points, none open). The B stepping's sign-offs passed in the whole runs above, and its bench passed its 14 runs on the patched RTL.
 
 What is open
 ------------
 
-- The top's chain-end links to the west scan pins limit the top and flat timing, with +11.2 ps at the top's sign-off and +3.5 ps flat in r6. Repeaters for them alone, sized for M6 and M7, are the next step; repair of every long wire (r5, r7) moved the rest of the top as well.
+- The top's chain-end links to the west scan pins limit the top and flat timing, with +11.2 ps at the top's sign-off and +3.5 ps flat. Repeaters for them alone, sized for M6 and M7, are the next step; repair of every long wire (r5, r7) moved the rest of the top as well.
 - Hold stays thin: +0.5 ps in the partition at sign-off.
-- Release 2.0 has not been run. The recorded figures, power and IR drop at the grade, and the whole release run are still to come.
