@@ -28,7 +28,8 @@ $(foreach level,$(XOR_LEVELS),$(eval $(call xor_rules,$(level))))
 # One flop moved by one placement site, in the partition and inside the partition cells of
 # the top, and a revised file that is missing.
 XOR_BAD := tests/cases/xor_moved_cell
-XOR_MOVE = TMPDIR=/tmp klayout -zz -r $(XOR_BAD)/move_instance.py -rd case=$(XOR_BAD)/move.txt
+XOR_MOVE = TMPDIR=/tmp klayout -zz -r $(XOR_BAD)/move_instance.py -rd case=$(XOR_BAD)/move.txt \
+  -rd def_file=$(B)/pbe_part/final.def
 
 xor-bad:
 	@mkdir -p $(XOR_DIR)/bad
