@@ -52,7 +52,7 @@ Clock slew at the registers, TT            34 ps
 
 With the partition's own mean arrival of 281 ps at the slow corner, the registers on the two sides of each boundary are clocked close together. Flat timing across both levels, which reads both netlists with the parasitics of each, gives +20.3 ps of setup and +12.4 ps of hold over both modes at the slow and fast corners.
 
-``cfg_clk`` arrives on its own port, aligned with ``core_clk`` at the pins, and is timed as a divided clock of it. Its tree of about 450 sinks is short (about 160 ps), while the ``core_clk`` tree waits for the partitions. The flow therefore puts ``BUFx12`` cells in series at the root of ``cfg_clk`` until the mean arrival of its registers is within half a buffer's delay of the ``core_clk`` registers. Eleven are needed on the layout of release 1.1 (458 ps against 449 ps at placement), and the mean arrival of the ``cfg_clk`` port registers is 455 ps once routed, against 442 ps for ``core_clk``. A chain of buffers is the cheapest delay that a clock root can take: the ``HB`` delay cells would give more delay a cell but cannot drive the tree's first level within the clock slew limit. Paths between the two clocks start on separate ports and share no part of their trees, so they carry the derates on both latencies in full, and hold cells on the render state writes paid for it until the SRAMs were clocked ahead.
+``cfg_clk`` arrives on its own port, aligned with ``core_clk`` at the pins, and is timed as a divided clock of it. Its tree of about 450 sinks is short (about 160 ps), while the ``core_clk`` tree waits for the partitions. The flow therefore puts ``BUFx12`` cells in series at the root of ``cfg_clk`` until the mean arrival of its registers is within half a buffer's delay of the ``core_clk`` registers. Eleven are needed on the layout of release 1.1 (458 ps against 449 ps at placement), and the mean arrival of the ``cfg_clk`` port registers is 455 ps once routed, against 442 ps for ``core_clk``. On the layout of release 2.0 ten are needed (470.2 ps against 462.2 ps at the tree stage). A chain of buffers is the cheapest delay that a clock root can take: the ``HB`` delay cells would give more delay a cell but cannot drive the tree's first level within the clock slew limit. Paths between the two clocks start on separate ports and share no part of their trees, so they carry the derates on both latencies in full, and hold cells on the render state writes paid for it until the SRAMs were clocked ahead.
 
 At the top every input has a minimum delay of 0 from the mean arrival, while the registers that it feeds are clocked up to 50 ps later with the derates on a 460 ps tree, and each input feeds three registers on average. Each input that misses therefore gets a delay cell at its port, raised one size at a time and doubled at the largest, which serves all of its registers, where hold repair would delay each register on its own. The cells are held to 35 ps of hold rather than the margin, because flat timing of both levels measures the top's inputs from a mean over both levels' registers, whose reference register reads up to 30 ps earlier at the fast corner than the top's own. They are kept from later repair, which would size them into buffers, but slew repair after detailed routing may still turn one on a long net into a buffer, and a new delay cell then goes in front.
 

@@ -120,7 +120,7 @@ A proof passes only when the equivalence tool says equivalent and its report lea
 
 The bad case (``tests/cases/equiv_routed_bad``, ``make equiv-routed-bad``) writes a copy of the routed partition in which the XOR gate that loads ``u_blend.u_pipe.destination_biased[4]`` is an XNOR. The target passes only when the proof finds the difference.
 
-On the layouts of release 1.1 the partition's proof decided all 1,509 compare points of the RTL in 11.3 s and the top's all 4,009 in 5.2 s, on four threads (``runs/routed_equivalence.rst``).
+On the layouts of release 1.1 the partition's proof decided all 1,509 compare points of the RTL in 11.3 s and the top's all 4,009 in 5.2 s, on four threads (``runs/routed_equivalence.rst``). On those of release 2.0 both decided the same counts of points.
 
 Not checked: scan mode, which the scan shift check covers, and timing.
 
@@ -169,7 +169,7 @@ The account of each release's routed layouts is kept in ``runs/cells_*.txt``, an
 Results
 -------
 
-This is the one table of the own checks' figures. It holds those of the latest release run, ``make signoff`` of release 1.1 at commit 388954f (``runs/release_1_1.rst``), which runs ``make own``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone. The README and the run records point here for these figures.
+This is the one table of the own checks' figures. It holds those of the latest release run, ``make signoff`` of release 2.0 at commit 4ce667a (``runs/release_2_0.rst``), which runs ``make own``, ``make equiv-routed``, ``make eco-check`` and both XORs. Every bad case failed as expected in the same clone, the XOR's after its case was mended (``runs/release_2_0.rst``). The README and the run records point here for these figures.
 
 =================================== ====== ==========================================================================
 Key                                 Result Figure
@@ -180,25 +180,25 @@ Key                                 Result Figure
 ``reset_x_menorca_pbe_rtl``         PASS   no unknown control output
 ``reset_x_pbe_part_netlist``        PASS   no unknown control output
 ``reset_x_menorca_pbe_netlist``     PASS   no unknown control output
-``slvt_share_pbe_part``             PASS   1,391 of 44,804 cells, 3.1%
-``slvt_share_menorca_pbe``          PASS   116 of 28,690 cells, 0.4%
-``spare_area_pbe_part``             PASS   3.25%, 265.0 um2 against 8,151.9 um2
-``spare_area_menorca_pbe``          PASS   3.38%, 175.9 um2 against 5,206.6 um2
-``spare_flops_pbe_part``            PASS   257 flops
+``slvt_share_pbe_part``             PASS   1,958 of 44,695 cells, 4.4%
+``slvt_share_menorca_pbe``          PASS   305 of 28,655 cells, 1.1%
+``spare_area_pbe_part``             PASS   3.23%, 262.9 um2 against 8,150.1 um2
+``spare_area_menorca_pbe``          PASS   3.39%, 175.9 um2 against 5,192.9 um2
+``spare_flops_pbe_part``            PASS   255 flops
 ``spare_flops_menorca_pbe``         PASS   171 flops
-``spare_spread_pbe_part``           PASS   127 clusters, no empty tile of 34
+``spare_spread_pbe_part``           PASS   126 clusters, no empty tile of 32
 ``spare_spread_menorca_pbe``        PASS   84 clusters, no empty tile of 12
 ``spare_banks_pbe_part``            PASS   each of the 4 banks
 ``channels_menorca_pbe``            PASS   10.04 um at most
 ``pin_order_menorca_pbe``           PASS   1,194 pins in order
-``flat_timing``                     PASS   setup +11.6 ps, hold +2.2 ps over both modes at slow and fast
-``ir_drop_sum``                     PASS   0.92% at worst against 2.5%
-``eco_gates_pbe_part``              PASS   18 spares of at most 30, no cell added, removed, moved or resized
+``flat_timing``                     PASS   setup +3.5 ps, hold +2.2 ps over both modes at slow and fast
+``ir_drop_sum``                     PASS   0.95% at worst against 2.5%
+``eco_gates_pbe_part``              PASS   19 spares of at most 30, no cell added, removed, moved or resized
 ``eco_gates_menorca_pbe``           PASS   21 spares of at most 30, no cell added, removed, moved or resized
 ``xor_base_pbe_part``               PASS   no difference on 16 layers below M1
 ``xor_base_menorca_pbe``            PASS   no difference on 16 layers below M1, partitions merged
+``equiv_routed_pbe_part``           PASS   1,509 compare points, none open
+``equiv_routed_menorca_pbe``        PASS   4,009 compare points, none open
 =================================== ====== ==========================================================================
-
-The routed netlist proofs were added after release 1.1 and have not run in a release run yet.
 
 The first run of the top's scan shift check failed: timing repair had put clock inverters on 15 of the top's chains, and the check counted only cells named ``INV*`` as inverters. It now counts ``CKINVDC*`` cells too.

@@ -412,4 +412,4 @@ What is not covered:
 - In release 1.0 the sign-off mutant check of ``menorca_pbe_b`` left one survivor that the base does not have (27 of 30 caught): ``park_clear_request`` inverted where ``park_clear_seen`` takes it, which clears ``PARK_FULL_SEEN`` one ``core_clk`` cycle late. The outcome differs only when a park is full in the cycle of the clear and not in the next, where that bench's sweep placed no clear. The sweep at both phases was added for it at commit 2d55453, and a run of bench, coverage, mutants and the gate-level check of ``menorca_pbe_b`` at that commit caught it (28 of 30, 18 of 20, every other check of the run passed). A first version read the partitions' ``park_full`` ports inside ``dut`` and was taken back, because the sign-off's mutant and gate-level builds of the top have no partition hierarchy and the bench did not build there.
 - The B stepping's sign-off bench holds the two new runs in place of ``rs_reset`` and ``l2_reset``, within the twelve runs that the sign-off command takes. Those two base runs still pass on the patched RTL under ``make b-bench``. With this set, coverage of the patched RTL is 100% of lines and branches at both levels (``--only design,bench,coverage`` runs at commit d9dc372).
 - The bench of commit a242523 has been run on the RTL only. The sign-off's ``gatesim`` check needs the routed ECO layouts, which were not built for these runs, and ``pbe_part_b``, whose bench is the same, was not run again.
-- The gate-level runs of the patched bench are those of the sign-off command's ``gatesim`` check, which runs the twelve runs of the B stepping's bench on the synthesized patched RTL and on the netlist of the routed ECO layout of each B configuration, from four initial states. It passed at both levels in release 1.0 (runs/release_1_0.rst) and, with the sweep over every partition, in release 1.1 (runs/release_1_1.rst). The ECO netlists are not simulated otherwise.
+- The gate-level runs of the patched bench are those of the sign-off command's ``gatesim`` check, which runs the twelve runs of the B stepping's bench on the synthesized patched RTL and on the netlist of the routed ECO layout of each B configuration, from four initial states. It passed at both levels in release 1.0 (runs/release_1_0.rst) and, with the sweep over every partition, in release 1.1 (runs/release_1_1.rst) and in release 2.0 (runs/release_2_0.rst). The ECO netlists are not simulated otherwise.

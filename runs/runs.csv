@@ -59,3 +59,4 @@ grade_r8,2026-12-24,f95843e,both levels,flow to finish (repeats r6 exactly) with
 grade_r8_part_signoff,2026-12-24,f95843e,pbe_part,sign-off placement clocks sdc constrained exceptions power ir size routing (PARTIAL; all passed; power 41.704 mW; IR 0.35%),,,,,,
 grade_r8_top_signoff,2026-12-24,f95843e,menorca_pbe,sign-off placement constrained exceptions size routing (PARTIAL; all passed; die 136890 um2),,,,,,
 grade_r8_whole,2026-12-24,fa490bf,all four configurations,make signoff with --record on r8 (SIGNOFF PASS at each: 28 29 29 30 checks; own checks and all steps passed; recorded at 4ce667a),0.0112,,0.0005,,0,
+release_2_0,2026-12-24,4ce667a,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each: 29 30 30 31 checks; all ten steps passed; 207435 placed; 7214 s),0.0112,0.000,0.0005,,0,

@@ -134,8 +134,13 @@ B stepping on the new base
 
 Both ECO scripts ran on r6's routed base (rebuilt as r8). The partition's reset tree now carries only ``rst_n_n`` near the arbiter, so the change takes one spare inverter more for ``rst_n`` (``eco/spare_eco.tcl`` now finds a name's complement under ``name_n`` too). The partition's change uses 19 spares and the top's 21, with no cell added, removed, moved or resized, and the abstract's 1,457 pins as in the base. Both proofs of each level passed (synthesized patched RTL against the patch, 1,509 and 4,009 compare points; ECO netlist against that, 28,665 and 21,481 points), and the XOR of the 16 layers below M1 found no difference at either level. The routed netlists of both base levels are proved against their RTL (1,509 and 4,009 compare points, none open). The B stepping's sign-offs passed in the whole runs above, and its bench passed its 14 runs on the patched RTL.
 
+Release
+-------
+
+Release 2.0 is commit 4ce667a, signed off from one clean ``make signoff`` with the release bars (``runs/release_2_0.rst``). Its figures equal those of r8 above, and its routed DEFs are byte for byte r8's.
+
 What is open
 ------------
 
-- The top's chain-end links to the west scan pins limit the top and flat timing, with +11.2 ps at the top's sign-off and +3.5 ps flat. Repeaters for them alone, sized for M6 and M7, are the next step; repair of every long wire (r5, r7) moved the rest of the top as well.
+- The top and flat timing have the least setup in hand, both on the same path: a return lane's read pointer to ``u_steer.rs_mark[3]``, +11.2 ps at the top's sign-off and +3.5 ps flat (a report of flat timing's worst setup path in the release clone, slow corner, ``func``). It loses about 66 ps to skew once the tree is built, so a useful-skew or placement fix at ``u_steer`` would be the next step. The chain ends of ``u_part3`` now keep +62.7 ps at the top's sign-off (``u_part3/scan_out[12]`` to ``scan_out[60]``).
 - Hold stays thin: +0.5 ps in the partition at sign-off.

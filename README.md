@@ -1,75 +1,63 @@
 # Menorca-PBE
 
-Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz (release 1.1 is signed off at 850 MHz) as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue.
+Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue.
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
-**Status.** The specification's limits now ask for a 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), and the repository's constraints and flow are set to it. The grade is **not signed off yet**: release 2.0 has not been run, and **release 1.1 is the signed-off release**, at commit 388954f, against the 850 MHz limits of its time. Its checkout still builds, with the limits of that commit beside it. The work toward the grade is in *Speed grade 900 MHz* below and in `runs/speed_grade_900.rst`.
+**Status.** Release 2.0 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 4ce667a. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, both proofs of the routed netlists against the RTL, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,214 seconds (`runs/release_2_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
 
-Release 1.1 took out the cells that budgets, clock structure and repair settings put in, with the RTL and every target of release 1.0 unchanged: 207,906 placed cells over the four partitions and the top, from 231,826 (`runs/cell_recovery.rst`). A fresh clone of commit 388954f beside the limits of its time, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,020 seconds (`runs/release_1_1.rst`). Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
+Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of its time (`runs/release_1_1.rst`), and still builds from its checkout with the limits of that commit beside it. Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). The port budgets are absolute and hold does not depend on the period, so a layout that meets the grade also meets the 850 MHz limits, and release 2.0 replaces 1.1.
 
 ## Targets and results
 
-Figures come from release 1.1 at 850 MHz (`runs/release_1_1.rst`), both whole sign-off runs and the own checks, whose figures are tabled in the own checks note. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from the release 2.0 run (`runs/release_2_0.rst`), its four whole sign-off runs and the own checks, whose figures are tabled in the own checks note. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition and top | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels | `runs/release_1_1.rst` |
-| `core_clk` 850 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +66 ps, top +58 ps, flat +12 ps | sign-off `slack`; own flat timing |
-| Hold, 8 ps, fast corner | slack >= 0 | partition +1.6 ps, top +3.1 ps, flat +2.2 ps; through the partitions' pins in flat +36 ps in, +101 ps out | same |
-| `cfg_clk` 425 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
-| Port budgets and port skew | as the limits; partition inputs' minimum delays 45 ps (scan 20 ps) | met | sign-off `sdc`, `clocks` |
+| Sign-off, both levels and both revisions | SIGNOFF PASS, release bars | SIGNOFF PASS at all four | `runs/release_2_0.rst` |
+| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +43.6 ps, top +11.2 ps, flat +3.5 ps | sign-off `slack`; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
+| `cfg_clk` 450 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
+| Port budgets and port skew | as the limits; partition inputs' minimum delays 45 ps (scan 20 ps) | met; partition port skew 15.5 ps of 55.6 | sign-off `sdc`, `clocks` |
 | Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
 | Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check |
 | Pins | south and west, in the neighbours' order | 1,194 south pins in map order | own pin order check |
-| Partition outline | 1.5:1, 53%, die at most 20,600 um2 | 1.501, 53.1% at placement, 20,581 um2 | floorplan check; sign-off `placement`, `goals` |
-| Top outline | die at most 137,000 um2 | 136,942 um2 | sign-off `goals` |
+| Partition outline | 1.5:1, 53%, die at most 20,600 um2 | core 1.502, 54.4% at detailed placement, die 20,571 um2 | floorplan check; sign-off `placement`, `goals` |
+| Top outline | die at most 137,000 um2 | 136,890 um2 | sign-off `goals` |
 | Channels between partitions | <= 12 um | 10.04 um at most | own physical check |
-| SLVT share | <= 32% of cells | partition 3.1%, top 0.4% | own physical check |
-| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.32%, top 0.60%, 0.92% summed | sign-off `ir` at both levels; own IR sum |
-| Spare cells | 3% of cell area | partition 3.25%, top 3.38% | own physical check |
+| SLVT share | <= 32% of cells | partition 4.4%, top 1.1% | own physical check |
+| Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.35%, top 0.62%, 0.95% summed | sign-off `ir` at both levels; own IR sum |
+| Spare cells | 3% of cell area | partition 3.23%, top 3.39% | own physical check |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
-| Placed cells, all levels | at most 210,000 | 207,906 | cell account |
+| Routed netlists against the RTL | proved | every compare point decided: 1,509 partition, 4,009 top | `make equiv-routed` |
+| Placed cells, all levels | at most 210,000 | 207,435 | cell account |
 
-## Speed grade 900 MHz
+## Release 2.0 against 1.1
 
-The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). The figures below come from run r6 (`runs/speed_grade_900.rst`), whose flow settings are those of commit f95843e, through the sign-off command's `slack`, `electrical`, `clocks` and `sdc` checks of each level (and `placement`, `routing`, `size`, `constrained` and `exceptions` at both levels, with `power` and `ir` of the partition), our flat timing and the B stepping's checks. They are not a release run.
+The grade takes 65 ps from every register-to-register path. We read the worst 200 ends of each level by class at placement before the first run (`make pbe_part-path-classes`, `make menorca_pbe-path-classes`). The blend arithmetic, the worst class of the partition at -18.5 ps on release 1.1's netlist, meets with +60 ps once synthesized for the new period. The chains of `u_part3` to the top's scan pins on the west edge, -53 ps in flat timing on release 1.1's layout, now run on M6 and M7 and meet. The partition's chain-end budget went from 900 to 860 ps (doc/constraints.rst). Four other attempts at the top's chain ends were dropped; `runs/speed_grade_900.rst` records each run, its paths before and after, and the cell account's growth by class.
 
-| Target | Required | Measured at the grade | Source |
-|---|---|---|---|
-| Setup, SS, `func` | slack >= 0 | partition +43.6 ps, top +11.2 ps, flat +3.5 ps | sign-off `slack` (passed at both levels); own flat timing |
-| Hold, FF | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
-| `shift` at 100 MHz | slack >= 0 | met at both corners | sign-off `slack` |
-| Slew, capacitance, clock checks | as the limits | passed at both levels | sign-off `electrical`, `clocks` |
-| SLVT share | <= 32% | partition 4.4%, top 1.1% (LVT 10.7% and 3.5%) | own physical check |
-| Power, sustained workload, TT | reported beside 1.1 | partition 41.70 mW at 900 MHz (39.97 mW at 850 MHz in 1.1), cells' leakage 0.68 mW; top not measured | sign-off `power` of the partition |
-| Static IR drop, partition | 1.5% | 0.35% | sign-off `ir` |
-| Placed cells, all levels | traced against 1.1 | 207,435 (44,695 a partition, 28,655 top) | `runs/cells_*.txt` |
-| B stepping on this base | at most 30 spares, proofs, XOR below M1 | 19 and 21 spares, four proofs, no difference below M1 | `make eco-check`, XORs |
-
-Open at the grade: the sign-off's other checks at each level, the recorded figures, the top's power and IR drop, the B stepping's sign-off and bench, and the whole release run. The top's chain-end links to the west scan pins leave the least in hand, and a repair of every long wire that helped them at the top's sign-off failed flat timing by 1.4 ps (run r7).
-
-## Release 1.1 against 1.0
-
-Placed cells by class (`runs/cells_1_0_*.txt` and `runs/cells_*.txt`, from the routed DEFs), and the sign-off figures of both releases:
-
-| | `pbe_part` 1.0 | `pbe_part` 1.1 | `menorca_pbe` 1.0 | `menorca_pbe` 1.1 |
+| | `pbe_part` 1.1 | `pbe_part` 2.0 | `menorca_pbe` 1.1 | `menorca_pbe` 2.0 |
 |---|---|---|---|---|
-| Logic | 23,844 | 23,824 | 11,798 | 11,922 |
+| Period | 1.176 ns | 1.111 ns | 1.176 ns | 1.111 ns |
+| Setup / hold slack at sign-off, ps | +66.1 / +1.6 | +43.6 / +0.5 | +58.2 / +3.1 | +11.2 / +2.7 |
+| Flat setup / hold, ps | | | +11.6 / +2.2 | +3.5 / +2.2 |
+| Logic | 23,824 | 23,635 | 11,922 | 11,829 |
 | Flops (spares apart) and clock gates | 13,739 | 13,739 | 8,791 | 8,791 |
-| Clock tree | 970 | 972 | 508 | 610 |
-| Hold cells | 4,691 | 244 | 8,224 | 533 |
-| Input delay cells | | 15 | | 1,504 |
-| Repair buffers (rebuffer, slew) | 2,789 | 2,745 | 6,000 | 3,882 |
-| Other repair, port buffers, ties | 575 | 1,221 | 182 | 92 |
-| Spares | 2,094 | 2,044 | 1,515 | 1,356 |
-| Placed cells | 48,702 | 44,804 | 37,018 | 28,690 |
-| All levels (four partitions and the top) | 231,826 | 207,906 | | |
-| Cell area, um2 | 8,685 | 8,417 | 6,120 | 5,383 |
-| Setup / hold slack, ps | +26.7 / +12.6 | +66.1 / +1.6 | +43.7 / +10.2 | +58.2 / +3.1 |
-| Power on the sustained workload, TT, mW | 39.9 | 40.0 | 194.0 | 193.3 |
+| Clock tree | 972 | 840 | 610 | 521 |
+| Hold cells | 244 | 505 | 533 | 209 |
+| Input delay cells | 15 | 41 | 1,504 | 1,527 |
+| Repair buffers (rebuffer, load) | 2,745 | 2,624 | 3,882 | 4,230 |
+| Other repair, port buffers, ties | 1,221 | 1,283 | 92 | 192 |
+| Spares | 2,044 | 2,028 | 1,356 | 1,356 |
+| Placed cells | 44,804 | 44,695 | 28,690 | 28,655 |
+| All levels (four partitions and the top) | 207,906 | 207,435 | | |
+| Cell area, um2 | 8,417 | 8,413 | 5,383 | 5,369 |
+| RVT / LVT / SLVT share of cells | 88.7 / 8.2 / 3.1% | 84.9 / 10.7 / 4.4% | 96.1 / 3.5 / 0.4% | 95.4 / 3.5 / 1.1% |
+| Power on the sustained workload, TT, mW | 40.0 | 41.7 | 193.3 | 201.6 |
+| Cells' leakage, TT, mW | 0.673 | 0.681 | not kept | 0.531 |
+| Static IR drop, worst rail | 0.32% | 0.35% | 0.60% | 0.62% |
 
-The partitions' port buffers rose by about 600, since the inputs, whose hold cells served as their buffers before, now meet hold without them. The top's power includes its four partitions. Power changes little, because hold cells switch with their data at a small load and the workload's power is in the registers, the clock and the SRAMs.
+Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). The top's power includes its four partitions and its SRAMs, and its leakage is that of its own cells. Power rises 4.3% at both levels for 5.9% more frequency. The comparison of releases 1.0 and 1.1 is in `runs/release_1_1.rst`.
 
 ## Size
 
@@ -77,41 +65,42 @@ The specification estimated about 120,000 placed cells: 27,000 a partition at a 
 
 | Level | Synthesized | Placed and routed | Copies | Synthesized, all copies | Placed, all copies |
 |---|---|---|---|---|---|
-| `pbe_part` | 38,018 | 44,804 | 4 | 152,072 | 179,216 |
-| `menorca_pbe` | 20,905 | 28,690 | 1 | 20,905 | 28,690 |
-| Whole design | | | | 172,977 | 207,906 |
+| `pbe_part` | 37,859 | 44,695 | 4 | 151,436 | 178,780 |
+| `menorca_pbe` | 20,922 | 28,655 | 1 | 20,922 | 28,655 |
+| Whole design | | | | 172,358 | 207,435 |
 
-Placed cells include spares, clock trees, hold and delay cells and repeaters, and leave out taps and fillers. The first full-size synthesis showed that a park entry costs about 670 cells, 260 of them flops, against a few hundred in the estimate, so a partition at the smallest accepted depth of 32 synthesizes to 38,000 cells, and clock trees, scan, spares and repair add about 18% more. The top holds about 8,700 flops of link queues and staging state. The planned size is therefore restated as about 38,000 synthesized cells a partition and 21,000 at the top, about 173,000 in all, within the limits' ceilings (54,000 and 24,000 synthesized). `PARK_DEPTH` stays at 32, the depth nearest the estimate, since the workload still blends 7.88 pixels per clock (`runs/first_synthesis.rst`). The top's synthesis reads the partition's timing views, so its count moved with the partition's layout (20,855 in release 1.0).
+Placed cells include spares, clock trees, hold and delay cells and repeaters, and leave out taps and fillers. The first full-size synthesis showed that a park entry costs about 670 cells, 260 of them flops, against a few hundred in the estimate, so a partition at the smallest accepted depth of 32 synthesizes to 38,000 cells, and clock trees, scan, spares and repair add about 18% more. The top holds about 8,700 flops of link queues and staging state. The planned size is therefore restated as about 38,000 synthesized cells a partition and 21,000 at the top, about 173,000 in all, within the limits' ceilings (54,000 and 24,000 synthesized). `PARK_DEPTH` stays at 32, the depth nearest the estimate, since the workload still blends 7.88 pixels per clock (`runs/first_synthesis.rst`). Synthesized counts are those of release 2.0 (38,018 and 20,905 in release 1.1). The top's synthesis reads the partition's timing views, so its count moves with the partition's layout.
 
 ## B stepping
 
-The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 1.1 (`runs/release_1_1.rst`). The ECO's development is recorded in `runs/b_stepping.rst`, and its move to the base of release 1.1 in `runs/cell_recovery.rst`.
+The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 2.0 (`runs/release_2_0.rst`). The ECO's development is recorded in `runs/b_stepping.rst`, its move to the base of release 1.1 in `runs/cell_recovery.rst`, and to the grade's base in `runs/speed_grade_900.rst`.
 
 | Target | Required | `pbe_part_b` | `menorca_pbe_b` |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| Spares used, all of them spares | at most 30 gates a change | 18 (15 gates, 3 flops) | 21 (19 gates, 2 flops) |
+| Spares used, all of them spares | at most 30 gates a change | 19 (16 gates, 3 flops) | 21 (19 gates, 2 flops) |
 | Cells added, removed, moved, resized | 0 | 0 | 0 |
 | Layers below M1 | no difference | none on 16 layers | none on 16 layers, partitions merged |
 | Equivalence with the patched RTL | proved | proved in two steps | proved in two steps |
-| Setup / hold | slack >= 0 | +66 / +1.6 ps | +57 / +3.1 ps |
-| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.32% | 0.61% |
+| Setup / hold | slack >= 0 | +43.6 / +0.5 ps | +11.2 / +2.6 ps |
+| Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.35% | 0.63% |
 | Frozen against the base: placement, layers below M1, pins, pin order, outline, ports, clock tree | no change | none | none |
 | Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 18 of 20 |
 | Drain under unbroken blending | a slot after four refusals running | a drain slot after every four blend slots (`drain_turn`); bench record 376 cycles of drain wait against the base's 550 | same |
 
-The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone, with the clear swept over every partition's park and caught when it acts any number of cycles early or late), and every base run passes on the patched RTL. On the routed base of release 1.1 the top's change reads the two `park_full` nets that are driven from far away through spare buffers, since a tap on one of them broke its slew limit. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
+The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone, with the clear swept over every partition's park and caught when it acts any number of cycles early or late), and every base run passes on the patched RTL. On the routed base of release 2.0 the top's change reads the two `park_full` nets that are driven from far away through spare buffers, since a tap on one of them broke its slew limit. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
 
 ## Not covered
 
-- The sign-off's RTL check of the partition is not a full proof: it reports 127 of its 41,905 compare points (the blend multiplier's `destination_biased` bits) as resting on 20,000 random cycles. Our proofs of each level's routed netlist against its RTL (`make equiv-routed`, `runs/routed_equivalence.rst`) decide every compare point, those registers included, and stand in for it.
+- The sign-off's RTL check of the partition is not a full proof: in release 2.0 it reports 110 of its 41,894 compare points (the blend multiplier's `destination_biased` bits) as resting on 20,000 random cycles (127 of 41,905 in release 1.1), and at `pbe_part_b` 111 of 41,810. Our proofs of each level's routed netlist against its RTL (`make equiv-routed`, `runs/routed_equivalence.rst`) decide every compare point, those registers included, and stand in for it; for the B stepping, the two proofs of each level in `make eco-check` (patched RTL against its synthesized netlist, and that against the ECO netlist) stand in.
 - Crosstalk. Timing at both levels is static timing without coupling, and the top's repair runs without crosstalk cures.
 - Electromigration and current density. The kit's LEF gives no current limits, and no check was run.
 - SRAM paths and power. Every SRAM has a typical-only view, taken with a 10% derate each way, so paths through them, power and IR drop are estimates.
 - The age order run makes every pair of park entries 0 to 29 the two oldest ready quads, but not pairs with entries 30 or 31, which only a quad ready on arrival can take (see the verification note). It stays a listed miss while the testbench is locked.
 - The B bench sweeps every partition's park alone and catches a clear of `PARK_FULL_SEEN` that acts any number of cycles early or late (seven hand-made mutants, `make b-bench-mutants`). It fills one park at a time, so two parks full at once and a clear as a park becomes full are not swept (see the verification note).
 - The partition's minimum input delays of 45 ps rest on the top's drivers, which flat timing checks for this top. A top of another shape must keep them, or its own hold repair adds the delay at the partition pins.
-- Hold is met with little in hand. Repair no longer pads ends that meet its margin (2 ps in the partition, 6 ps at the top), so the sign-off reads the worst hold ends a few picoseconds above 0 at each level and flat, where release 1.0 read about 10 ps.
+- Hold is met with little in hand. Repair no longer pads ends that meet its margin (2 ps in the partition, 6 ps at the top), so the sign-off reads the worst hold ends a few picoseconds above 0 at each level and flat (+0.5 ps in the partition at the grade), where release 1.0 read about 10 ps.
+- Setup at the top is thin at the grade: +11.2 ps at the top's sign-off and +3.5 ps flat, both on a return lane's read pointer to `u_steer.rs_mark[3]`, which loses about 66 ps to skew once the tree is built (`runs/speed_grade_900.rst`).
 - Flat timing takes the top's input budgets from a mean arrival over both levels' registers, which differs from the top's own by up to 30 ps at the fast corner, so the top's input delay cells are held to 35 ps to pass it (see the own checks note).
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
@@ -137,9 +126,9 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 26 minutes at commit f95843e, with the constraints and flow of the 900 MHz grade. Nearly all of the time is in the mutant check.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 24 minutes at commit 97fd3ad, whose build inputs are those of release 2.0. Nearly all of the time is in the mutant check.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, and `make handoff` writes the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
-- `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the proofs of both levels' routed netlists against the RTL (`equiv-routed`), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (both releases used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
+- `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the proofs of both levels' routed netlists against the RTL (`equiv-routed`), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
