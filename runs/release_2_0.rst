@@ -58,6 +58,11 @@ Repeats
 
 The release clone's synthesized, routed netlist and DEF of the partition were byte for byte those of run r8, from which the figures were recorded, and the layout pictures in ``doc/images`` were drawn from r8.
 
+Release 1.1
+-----------
+
+A clone checked out at commit 388954f rebuilt both levels with ``make route`` in 3.4 minutes, and its routed DEFs were byte for byte those of release 1.1's release run. Its whole sign-off was not run again, and the locked limits beside it are now the grade's.
+
 Not run or not covered
 ----------------------
 

@@ -6,7 +6,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 **Status.** Release 2.0 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 4ce667a. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, both proofs of the routed netlists against the RTL, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,214 seconds (`runs/release_2_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
 
-Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of its time (`runs/release_1_1.rst`), and still builds from its checkout with the limits of that commit beside it. Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). The port budgets are absolute and hold does not depend on the period, so a layout that meets the grade also meets the 850 MHz limits, and release 2.0 replaces 1.1.
+Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of its time (`runs/release_1_1.rst`), and still builds from its checkout: `make route` there gave release 1.1's routed DEFs byte for byte (`runs/release_2_0.rst`). Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). The port budgets are absolute and hold does not depend on the period, so a layout that meets the grade also meets the 850 MHz limits, and release 2.0 replaces 1.1.
 
 ## Targets and results
 
