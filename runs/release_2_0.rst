@@ -58,6 +58,8 @@ Repeats
 
 The release clone's synthesized, routed netlist and DEF of the partition were byte for byte those of run r8, from which the figures were recorded, and the layout pictures in ``doc/images`` were drawn from r8.
 
+The B stepping's hand-made mutants (``make b-bench-mutants``) were run in the same clone at commit bac64ef, whose RTL and bench equal the release's: ``park_seen`` caught all 7.
+
 Release 1.1
 -----------
 
