@@ -61,15 +61,7 @@ if {$level eq "pbe_part"} {
   puts [format "outline: cells %.1f um2 (scan flops), spares %.1f, taps %.1f, macros %.1f, core %.3f x %.3f" \
     $cell_area [expr {$cell_area * $spare_share}] $tap_area $macro_area $core_width $core_height]
 } else {
-  # The top follows from the partition row, its channels, the strip under it and the staging column.
-  lassign [master_size pbe_part] part_width part_height
-  lassign [master_size fakeram_256x128] staging_width staging_height
-  set row_width [expr {4 * $part_width + 3 * $part_channel}]
-  set column_width [expr {2 * ($pin_channel + $staging_width)}]
-  set core_width [snap [expr {$west_channel + $row_width + $column_width}] $site_width]
-  set core_height [snap [expr {$strip_height + $part_height}] $row_height]
-  puts [format "outline: partition %.3f x %.3f, row %.3f, column %.3f, core %.3f x %.3f" \
-    $part_width $part_height $row_width $column_width $core_width $core_height]
+  source [file join [file dirname [info script]] top_outline.tcl]
 }
 
 set core_llx $core_margin
@@ -110,41 +102,7 @@ if {$level eq "pbe_part"} {
   }
   place_fixed [one_of fakeram7_64x256] $core_llx $stack_bottom MY
 } else {
-  set parts [instances_of pbe_part]
-  if {[llength $parts] != 4} {
-    error "expected four partitions, found [llength $parts]"
-  }
-  set row_y [expr {$core_lly + $strip_height}]
-  set x [expr {$core_llx + $west_channel}]
-  foreach part $parts {
-    place_fixed $part $x $row_y R0
-    set x [expr {$x + $part_width + $part_channel}]
-  }
-
-  # Staging buffers side by side east of the row, each with a pin channel on its west side.
-  set x [expr {$x - $part_channel}]
-  set column_x $x
-  foreach staging [instances_of fakeram_256x128] {
-    set x [expr {$x + $pin_channel}]
-    place_fixed $staging $x $row_y R0
-    set x [expr {$x + $staging_width}]
-  }
-
-  # Render state copies on the core's south edge, each centred under the channel east of the
-  # partition that the settings name.
-  set copies [instances_of fakeram7_64x256]
-  if {[llength $copies] != 2} {
-    error "expected two render state copies, found [llength $copies]"
-  }
-  lassign [master_size fakeram7_64x256] copy_width copy_height
-  set copy_y $core_lly
-  set copy_spans {}
-  foreach copy $copies index $copy_channels orient $copy_orientations {
-    set centre [expr {[microns [[[lindex $parts $index] getBBox] xMax]] + $part_channel / 2.0}]
-    set copy_x [snap [expr {$centre - $copy_width / 2.0}] $site_width]
-    place_fixed $copy $copy_x $copy_y $orient
-    lappend copy_spans $copy_x [expr {$copy_x + $copy_width}]
-  }
+  source [file join [file dirname [info script]] top_macros.tcl]
 }
 
 # PIN CHANNELS

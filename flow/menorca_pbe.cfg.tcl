@@ -18,11 +18,16 @@ set sram_pin_channel 2.0             ;# soft blockage along each SRAM's pin edge
 set macro_orientations {R0 MY}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set part_rows 1
+set part_columns 4
 set part_channel 10.0                ;# between partitions, at most 12
+set row_channel 10.0
 set west_channel 10.0                ;# west of u_part0, beside the AXI4-Lite and scan pins
 set strip_height 64.8                ;# 240 rows, 17 um of them above the copies
-set copy_channels {0 2}              ;# each copy under the channel east of this partition
+set copy_sites {{channel 0} {channel 2}}   ;# each copy under the channel east of this partition
 set copy_orientations {MY R0}        ;# pins facing the middle of the die
+set copy_stack_gap 2.0
+set channel_blockages 0
 set pin_channel 10.0                 ;# before the pin edge of each staging buffer
 set spare_share 0.03                 ;# of the top's own cell area, placed after global placement
 
@@ -33,7 +38,9 @@ set pin_depth 0.288
 set shader_pin_map flow/pinmap/shader_core.map
 set l2_pin_map flow/pinmap/l2_slice.map
 set clock_pin_patterns {core_clk cfg_clk core_rst_n cfg_rst_n}
+set clock_pin_site core
 set west_pin_patterns {scan_in* scan_out* scan_en csr_*}   ;# scan from the south, by the strip
+set west_pin_span core                ;# along the whole edge, or by rows
 
 # POWER GRID
 # Straps as width, spacing, pitch and offset in um. M6 and M7 run over the whole die and the

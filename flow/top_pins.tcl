@@ -1,8 +1,8 @@
 # SHADER AND L2 PINS
 # The shader pins follow the shader core's map from the west edge to the staging column, with
-# the clock entry at the middle. No pin stands under a render state copy, because the copy
-# blocks the rows where its register would stand. The L2 pins follow the L2 slice's map under
-# the staging column.
+# the clock entry where the settings put it. No pin stands under a render state copy, because
+# the copy blocks the rows where its register would stand. The L2 pins follow the L2 slice's
+# map under the staging column.
 set shader [read_pin_map $shader_pin_map]
 set l2 [read_pin_map $l2_pin_map]
 set clock_pins {}
@@ -22,7 +22,19 @@ foreach name [port_names l2_*] {
   }
 }
 
-set middle [expr {($core_llx + $core_urx) / 2.0}]
+# The clock entry stands at the middle of the core or under the channel east of a partition.
+lassign $clock_pin_site kind index
+switch $kind {
+  core {
+    set middle [expr {($core_llx + $core_urx) / 2.0}]
+  }
+  channel {
+    set middle [expr {[microns [[[lindex $parts $index] getBBox] xMax]] + $part_channel / 2.0}]
+  }
+  default {
+    error "unknown clock pin site $clock_pin_site"
+  }
+}
 set clock_gap [expr {[llength $clock_pins] * 2.0}]
 set gaps [list [list [expr {$middle - $clock_gap / 2}] [expr {$middle + $clock_gap / 2}]]]
 set copy_margin [expr {$macro_halo + ([info exists sram_pin_channel] ? $sram_pin_channel : 0)}]
@@ -62,4 +74,28 @@ set west {}
 foreach pattern $west_pin_patterns {
   lappend west {*}[port_names $pattern]
 }
-place_pin_row $west $west_pin_layer west $core_lly $core_ury
+# With the pins by rows, the ports of a partition in an upper row stand level with the channel
+# under that row, so that its chain ends run along the channel, and the others beside the strip.
+if {$west_pin_span eq "core"} {
+  place_pin_row $west $west_pin_layer west $core_lly $core_ury
+} else {
+  set by_row {}
+  foreach name $west {
+    set row 0
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "pbe_part"} {
+        set foot [microns [[[$iterm getInst] getBBox] yMin]]
+        set row [expr {round(($foot - $row_y) / ($part_height + $row_channel))}]
+      }
+    }
+    dict lappend by_row $row $name
+  }
+  dict for {row names} $by_row {
+    if {$row == 0} {
+      place_pin_row $names $west_pin_layer west $core_lly $row_y
+    } else {
+      set foot [expr {$row_y + $row * ($part_height + $row_channel)}]
+      place_pin_row $names $west_pin_layer west [expr {$foot - $row_channel}] $foot
+    }
+  }
+}

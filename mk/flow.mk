@@ -47,7 +47,24 @@ SDC_HELPER_DIR := /opt/signoff
 CLOCKS_pbe_part := core_clk
 CLOCKS_menorca_pbe := core_clk cfg_clk
 
-LEVELS := pbe_part menorca_pbe
+# THE DERIVATIVE IN TWO ROWS
+# A configuration of the top with its own settings and build folder. Its top is the B stepping's
+# patched RTL, and its partitions are the routed B partition, read through that partition's views.
+TOP_menorca_pbe_2x2 := menorca_pbe
+SETTINGS_menorca_pbe_2x2 := flow/menorca_pbe.cfg.tcl flow/menorca_pbe_2x2.cfg.tcl
+MACROS_menorca_pbe_2x2 := $(MACROS_menorca_pbe)
+BLACKBOXES_menorca_pbe_2x2 := $(BLACKBOXES_menorca_pbe)
+RTL_menorca_pbe_2x2 = $(RTL_menorca_pbe_b)
+SDC_menorca_pbe_2x2 := $(SDC_menorca_pbe)
+CLOCKS_menorca_pbe_2x2 := $(CLOCKS_menorca_pbe)
+LIBS_menorca_pbe_2x2 = $(LIBS_menorca_pbe_b)
+FAST_LIBS_menorca_pbe_2x2 = $(FAST_LIBS_menorca_pbe_b)
+LEFS_menorca_pbe_2x2 = $(LEFS_menorca_pbe_b)
+PINMAPS_menorca_pbe_2x2 = $(PINMAPS_menorca_pbe)
+
+LEVELS := pbe_part menorca_pbe menorca_pbe_2x2
+top_of = $(or $(TOP_$(1)),$(1))
+settings_of = $(or $(SETTINGS_$(1)),flow/$(1).cfg.tcl)
 
 FORCE:
 .PHONY: FORCE
@@ -60,8 +77,8 @@ update_hash = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
 update_text = mkdir -p $(@D); printf '%s\n' $(1) > $@.$$$$; \
   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-layout_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B)/$(1) REPORT_DIR=$(B)/$(1)/reports \
-  LEFS="$(LEFS_$(1))" LIBS="$(LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" SDC=$(SDC_$(1)) SETTINGS=flow/$(1).cfg.tcl \
+layout_env = LEVEL=$(call top_of,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(B)/$(1) REPORT_DIR=$(B)/$(1)/reports \
+  LEFS="$(LEFS_$(1))" LIBS="$(LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" SDC=$(SDC_$(1)) SETTINGS=$(lastword $(call settings_of,$(1))) \
   DONT_USE="$(DONT_USE)" MACROS="$(MACROS_$(1))"
 
 # SYNTHESIS
@@ -76,13 +93,13 @@ $(B)/$(1)/1_synth.hash: tools/synth.tcl $(B)/$(1)/rtl.f $(RTL_$(1)) $(SDC_$(1)) 
 $(B)/$(1)/1_synth.v: $(B)/$(1)/1_synth.hash
 	@echo "== $(1) synthesis"
 	@mkdir -p $(B)/$(1)/reports
-	@$$(call run_synthesis,$(1),$(1),$(B)/$(1)/rtl.f,$(SDC_$(1)),$(B)/$(1))
+	@$$(call run_synthesis,$(1),$(call top_of,$(1)),$(B)/$(1)/rtl.f,$(SDC_$(1)),$(B)/$(1))
 endef
 
 # LAYOUT STAGES
 # $(1) level, $(2) stage, $(3) script, $(4) upstream product, $(5) further inputs
 define layout_stage
-$(B)/$(1)/$(2).hash: $(3) flow/load.tcl tools/layout_hook.tcl flow/$(1).cfg.tcl $(SDC_$(1)) $(B)/$(1)/settings.txt $(4) $(5) FORCE
+$(B)/$(1)/$(2).hash: $(3) flow/load.tcl tools/layout_hook.tcl $(call settings_of,$(1)) $(SDC_$(1)) $(B)/$(1)/settings.txt $(4) $(5) FORCE
 	@$$(update_hash)
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@echo "== $(1) $(2)"
@@ -91,10 +108,13 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 endef
 
 PINMAPS_menorca_pbe := flow/pinmap/shader_core.map flow/pinmap/l2_slice.map
+FLOORPLAN_INPUTS_pbe_part := flow/part_pins.tcl
+FLOORPLAN_INPUTS_menorca_pbe := flow/top_outline.tcl flow/top_macros.tcl flow/top_pins.tcl $(PINMAPS_menorca_pbe)
+FLOORPLAN_INPUTS_menorca_pbe_2x2 := $(FLOORPLAN_INPUTS_menorca_pbe)
 
 define level_rules
 $(call synthesis_rules,$(1))
-$(call layout_stage,$(1),2_floorplan,flow/floorplan.tcl,$(B)/$(1)/1_synth.v,$(PINMAPS_$(1)))
+$(call layout_stage,$(1),2_floorplan,flow/floorplan.tcl,$(B)/$(1)/1_synth.v,$(FLOORPLAN_INPUTS_$(1)))
 $(call layout_stage,$(1),3_pdn,flow/pdn.tcl,$(B)/$(1)/2_floorplan.odb)
 $(call layout_stage,$(1),4_scan_swap,flow/scan_swap.tcl,$(B)/$(1)/3_pdn.odb)
 $(call layout_stage,$(1),5_global_place,flow/global_place.tcl,$(B)/$(1)/4_scan_swap.odb,flow/report.tcl)
@@ -131,6 +151,8 @@ VIEW_LIBS_menorca_pbe_typical = $(TYPICAL_CELL_LIBS) $(foreach m,$(MACROS_menorc
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_pbe_part := $(CELL_GDS)
 GDS_menorca_pbe := $(CELL_GDS) $(B)/pbe_part/final.gds
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEW_LIBS_menorca_pbe_2x2_$(corner) = $$(VIEW_LIBS_menorca_pbe_b_$(corner))))
+GDS_menorca_pbe_2x2 = $(GDS_menorca_pbe_b)
 
 define view_rules
 $(B)/$(1)/view.sdc: $(SDC_$(1))
@@ -181,6 +203,7 @@ run_stream = TMPDIR=/tmp klayout -zz -r flow/stream_gds.py -rd design=$(1) -rd l
 # PICTURES
 IMAGE_WIDTH_pbe_part := 400
 IMAGE_WIDTH_menorca_pbe := 640
+IMAGE_WIDTH_menorca_pbe_2x2 := 480
 doc/images/%_placed.png: $(B)/%/7_detail_place.odb flow/picture.tcl $(B)/pbe_part/pbe_part.lef
 	@echo "== $* picture"
 	@LEVEL=$* DEF=$(B)/$*/7_detail_place.def LEFS="$(LEFS_$*)" IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
@@ -259,3 +282,10 @@ PATH_COUNT ?= 200
 $(addsuffix -path-classes,$(LEVELS)): %-path-classes:
 	@$(call layout_env,$*) IN_DB=$(B)/$*/$(CLASS_STAGE).odb STAGE=$(CLASS_STAGE) PATH_COUNT=$(PATH_COUNT) \
 	  $(call run_layout,flow/path_classes.tcl,$(B)/$*/reports/$(CLASS_STAGE).classes.log)
+
+# ROUTE ESTIMATE
+# A global route of the placed design, with overflow by region, to judge a floorplan before the tree.
+.PHONY: $(addsuffix -route-estimate,$(LEVELS))
+$(addsuffix -route-estimate,$(LEVELS)): %-route-estimate: $(B)/%/7_detail_place.odb
+	@$(call layout_env,$*) IN_DB=$(B)/$*/7_detail_place.odb STAGE=7_detail_place \
+	  $(call run_layout,flow/route_estimate.tcl,$(B)/$*/reports/7_detail_place.estimate.log)

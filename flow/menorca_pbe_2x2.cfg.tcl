@@ -1,0 +1,16 @@
+# The derivative in two rows takes the top's settings and changes its arrangement.
+source [file join [file dirname [info script]] menorca_pbe.cfg.tcl]
+
+# FLOORPLAN
+# Two rows of two partitions, u_part0 and u_part1 in the south row. The middle cut of the strip
+# carries about 2,000 nets, so no render state copy stands there.
+set part_rows 2
+set part_columns 2
+set copy_sites {column column}       ;# stacked above the staging buffers, pins facing west
+set copy_orientations {R0 R0}
+set strip_height 48.6
+set channel_blockages 1              ;# soft, so that the top's logic stays in the strip
+
+# PINS
+set clock_pin_site {channel 0}       ;# under the middle channel, between the two columns
+set west_pin_span rows
