@@ -29,6 +29,8 @@ Top ports
 
 Delays count from the mean clock arrival at the port registers. The SDC takes the reference register from the sign-off command's SDC procedure (``at_mean_arrival``), which gives the bare clock before the tree is built. Every minimum delay is 0. Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
 
+A level's budgets count from the mean clock arrival at that level's own registers. At the top and in the derivative these are the registers outside the partitions. The partitions' registers belong to hardened blocks, which the top sees only through their views, and their own budgets count from the partition's own mean. Sign-off of a top reads the partitions as macros and takes exactly this mean. Flat timing reads both levels' netlists, so it picks its reference register among the top's own registers by the same rule rather than among all registers (own checks, flat timing). Before release 2.1 flat timing took the mean over every register, the partitions' included, which read up to 30 ps earlier at the fast corner than the top's own and judged the top's inputs against a different edge than sign-off did.
+
 ======================================= ============ ============ ============
 Ports                                   Clock        ``func``     ``shift``
 ======================================= ============ ============ ============

@@ -213,3 +213,132 @@ Scan
 ----
 
 Plain flops become scan flops after the floorplan and are stitched by location after global placement, 16 chains per partition and eleven at the top (ten in ``core_clk`` and one in ``cfg_clk``), each of at most 1,000 flops. After the clock tree each chain is reordered by leaf clock net, as the clocking note describes. A chain runs out along one strip of the die and back along the next, so that it starts and ends by its ports. Reset synchronizer stages stay plain flops and belong to no chain.
+
+Derivative in two rows
+----------------------
+
+The derivative ``menorca_pbe_2x2`` places the same four partitions in two rows of two for a squarer slot. The top module, its ports, clocks, modes and SDCs are the top's, with the B stepping's patched RTL. The partitions are the routed B partition, read through its views. The scripts are the top's, and ``flow/menorca_pbe_2x2.cfg.tcl`` changes only the arrangement: rows and columns of partitions, the sites of the render state copies, the strip height, the clock entry, the west pins and the channel blockages.
+
+Outline
+~~~~~~~
+
+================================ ============ ============================================
+Item                             Size (um)    Reason
+================================ ============ ============================================
+West channel                     10           the chains of the north row leave along it
+Two columns of partitions        244.8        two partitions of 117.40 um and a 10 um channel
+Staging column                   53.44        two 16.72 um buffers, each with a 10 um pin channel
+Core width                       308.23
+Strip under the south row        48.6         180 rows of pin registers, queues and steering
+Two rows of partitions           360.46       two partitions of 175.23 um and a 10 um channel
+Core height                      409.32
+Die                              310.39 x 411.48, 127,720 um2, 1.33 to 1
+================================ ============ ============================================
+
+The limits allow 137,000 um2 and a ratio of 1.5. ``u_part0`` and ``u_part1`` stand in the south row from west to east, ``u_part2`` and ``u_part3`` above them, all in R0, so that every partition's pins face south. The channels between the columns and between the rows are 10 um, below the 12 um limit.
+
+Render state copies
+~~~~~~~~~~~~~~~~~~~
+
+About 1,870 nets cross the middle of the die on the placed layout, so no copy stands under the middle channel. We placed the top with the copies at both ends of the strip (copy 0 flush with its west end in MY, copy 1 against the staging column in R0) and with both copies stacked in the column above the staging buffers, pins facing west, and routed each globally before the clock tree:
+
+=============================================== ========== ===================================== ============
+Copies                                          Overflow   Tightest place                        Worst end
+=============================================== ========== ===================================== ============
+At both ends of the strip, strip 64.8 um        611        middle channel at (138, 68), 133%     +149 ps
+In the staging column, strip 64.8 um            31         foot of ``u_part1`` at (156, 66)      +75 ps
+=============================================== ========== ===================================== ============
+
+The worst end is the least setup slack at placement with ideal clocks. With the copies in the strip, their 256-bit read words and the lanes' heads met in the middle channel on their way to the north row. In the column the copies leave the strip whole to the pin registers and steering, and their read words run west to the decoders along the channel between the rows and through the strip. The copies stand in the column, 2 um above the staging buffers and 2 um apart. No copy stands under the ``l2_`` pins, which take the column's whole width.
+
+Strip and channels
+~~~~~~~~~~~~~~~~~~
+
+Without copies the strip holds only rows of logic, so its height follows from the wires. At 48.6 um, with the channels free to the placer, the placer pulled the north row's dispatch queues, the dispatch logic and the tile sequencer up into the channel between the rows and into the column, and the path from the dispatch registers into the queue of ``u_part2`` missed by 289 ps at placement. The queue's own feedback then ran 200 um over the south row. Soft placement blockages over both channels, over the west channel above the strip and over the column above the staging buffers keep the placer's logic in the strip and beside the staging buffers. Repair buffers, clock buffers and hold cells still stand there, since detailed placement may use a soft blockage. The top's registers then lie within the strip and the lower column, which also keeps their clock arrivals close.
+
+=============================================== ========== ===================================== ============
+Strip                                           Overflow   Tightest place                        Worst end
+=============================================== ========== ===================================== ============
+48.6 um, channels free                          66         foot of ``u_part1``, 200%             -289 ps
+48.6 um, channels under soft blockages          151        foot of ``u_part1`` at (157, 56)      +114 ps
+=============================================== ========== ===================================== ============
+
+We keep the strip at 48.6 um. The overflow is within the spread of repeated runs and lies at single gcells, where detailed routing fills what global routing left.
+
+Pins
+~~~~
+
+The south edge is 308 um, against 563 um in the base, for the same 1,198 ports.
+
+================================== ==================== ===========================================================
+Ports                              Stretch (um)         Order
+================================== ==================== ===========================================================
+``disp_``, ``ord_``, ``ret_``      1.2 to 239.6         the shader core's map, 889 pins, 0.24 um apart on average
+``core_clk``, ``cfg_clk``, resets  130.5 to 136.4       under the middle channel, in a gap of the shader pins
+``l2_``                            256.0 to 299.7       the L2 slice's map under the staging column, 305 pins
+``scan_`` of the south row and top 1.2 to 21.9 (west)   by name, beside the strip
+``csr_``                           22.1 to 47.3 (west)  by name, beside the strip
+``scan_`` of the north row         225.0 to 234.1 (west) by name, level with the channel between the rows
+================================== ==================== ===========================================================
+
+The AXI4-Lite and the south row's scan ports stand beside the strip, so that their registers stay in it. The 64 scan ports of ``u_part2`` and ``u_part3`` stand level with the channel between the rows, and their chain ends run about 240 um west along that channel instead of over the south row.
+
+Tracks over the south row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a partition the top routes only on M6, which runs east and west, and M7, which runs north and south. The partition's abstract blocks M1 to M5. Every wire from the strip to a north partition's pin therefore crosses the south partition under it on M7, unrepeated. M7 has a track every 0.064 um, and each VDD and VSS pair of the top's M7 straps (every 2.7 um) takes 12 of the 42 tracks, which leaves 11.2 tracks an um. Global routing keeps a quarter in reserve, so 8.4 tracks an um are usable, 985 over a partition's width.
+
+Of a north partition's 842 signal pins, 673 meet logic in the strip, 137 (the drain, ``buf_drained`` and ``stage_free``) meet the staging logic east of the rows, and 32 are scan ports. Only the first group loads M7 over the south row. The drain runs east along the channel between the rows to the column, and the scan ports west along the same channel.
+
+======================= ========== ========== ============= ==========================
+Stretch of the edge     To strip   Usable M7  Load          Others
+======================= ========== ========== ============= ==========================
+0 to 10 um              37         84         44%
+10 to 20 um             56         84         67%
+20 to 30 um             57         84         68%
+30 to 40 um             58         84         69%
+40 to 50 um             55         84         65%
+50 to 60 um             42         84         50%           18 scan, 2 drain
+60 to 70 um             61         84         73%           14 scan
+70 to 80 um             94         84         112%
+80 to 90 um             96         84         114%
+90 to 100 um            45         84         54%           52 drain
+100 to 110 um           42         84         50%           52 drain
+110 to 117.4 um         30         62         48%           31 drain
+Whole edge              673        985        68%           137 drain, 32 scan
+======================= ========== ========== ============= ==========================
+
+Stretches are measured from the partition's west edge and are the same for ``u_part2`` and ``u_part3``. Between 70 and 90 um the pins of the control word and the ticket fields come together, and their wires take M6 over the south row to the free tracks on either side. The routed layouts show no overflow there.
+
+Tracks at the cuts
+~~~~~~~~~~~~~~~~~~
+
+============================== ======= ============================== ========================
+Cut                            Nets    Strip tracks, usable           M6 over the south row
+============================== ======= ============================== ========================
+Middle channel, x = 133.5 um   1,868   2,160 (M2, M4, M6 in 48.6 um)   1,910
+West of the staging column     1,199   2,160                          1,910
+============================== ======= ============================== ========================
+
+Nets are those whose pins lie on both sides of the cut on the placed layout. The strip offers M2, M4 and M6 over its 48.6 um, less the M2 rails and the M6 straps, and global routing keeps a quarter of each in reserve. M6 over the south row and the channel between the rows add their own tracks.
+
+Links to the north row
+~~~~~~~~~~~~~~~~~~~~~~
+
+No repeater can stand over a partition, so each link to a north partition has one leg of about 185 um on M7 over the south row, driven from the strip or from the channel between the rows. Its budget is set by the partition's views, which ask for the inputs within the limits' budgets at the partition's pins.
+
+====================================== ========== ======================================================
+Link                                   Budget     Path at the derivative
+====================================== ========== ======================================================
+Control word to ``u_part3``            750 ps     copy in the column, decoder, 185 um up to the pins
+Shaded quad and notices                600 ps     steering register in the strip, 185 um up
+Drain from ``u_part2``                 700 ps     along the channel between the rows to the column
+Scan chain ends of the north row       590 ps     about 240 um west along the channel between the rows
+====================================== ========== ======================================================
+
+The figures at placement and at sign-off stand in the run records of the derivative.
+
+Clock
+~~~~~
+
+``core_clk`` enters under the middle channel. The partitions' clock pins stand at the middle of their south edges, 111 and 116 um from the clock pin in the south row and 296 and 301 um in the north row, against 110 to 276 um in the base. The tree must reach the north row's clock pins early by the partition's own insertion delay, as in the base, and its branches to them run up the middle channel and along the channel between the rows. The top's registers all stand in the strip and beside the staging buffers, so their leaves lie within about 300 um of each other. The clocking note gives the trees' figures.
