@@ -60,3 +60,11 @@ grade_r8_part_signoff,2026-12-24,f95843e,pbe_part,sign-off placement clocks sdc 
 grade_r8_top_signoff,2026-12-24,f95843e,menorca_pbe,sign-off placement constrained exceptions size routing (PARTIAL; all passed; die 136890 um2),,,,,,
 grade_r8_whole,2026-12-24,fa490bf,all four configurations,make signoff with --record on r8 (SIGNOFF PASS at each: 28 29 29 30 checks; own checks and all steps passed; recorded at 4ce667a),0.0112,,0.0005,,0,
 release_2_0,2026-12-24,4ce667a,all four configurations,clean make signoff with the release bars (SIGNOFF PASS at each: 29 30 30 31 checks; all ten steps passed; 207435 placed; 7214 s),0.0112,0.000,0.0005,,0,
+x1_copies_strip,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (copies at both ends of the strip; strip 64.8 um),0.149,,,611,,
+x2_copies_column,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (copies in the staging column; strip 64.8 um),0.075,,,31,,
+x3_strip_48,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (strip 48.6 um; north queues pulled into the channels),-0.289,,,66,,
+x4_fence_floorplan,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (fence set at the floorplan lost its members; not kept),-0.059,,,12331,,
+x5_fence_place,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (fence set at global placement kept other cells out; not kept),-0.268,,,176627,,
+x6_soft_channels,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (soft blockages over both channels),0.097,,,55,,
+x7_soft_all,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (also west channel and column; scan ends of the north row 400 um),-0.084,,,61,,
+x8_west_by_rows,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (north row's scan pins by the channel between the rows),0.114,,,151,,
