@@ -120,3 +120,48 @@ Second round
      - serious
      - The top's ``ir`` check takes each partition's power from the partition's own sign-off report as its load (runs/top_grid.rst), and the drops of the two levels sum to 0.92% (runs/clean_rebuild.rst).
      - top-level sign-off run, ir check
+
+Derivative in two rows
+----------------------
+
+The plan's section on the derivative had its own review before any layout (D1 and D2). Its floorplan plan was then reviewed again by one reviewer who had no part in it and got the specification and the plan (19 to 22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A render state copy centred under the south row's only channel stands on the die's middle cut, where about 2,000 nets cross. About 700 of them would climb over the south row and need M7 beside the north row's 842 wires, about 1,550 tracks against 1,090 usable.
+     - serious
+     - The middle cut stays free. Global routing of the placed top chose between copies at both ends of the strip (611 tracks of overflow, 407 of them in the middle channel) and both copies stacked in the staging column (31). The copies stand in the column, and the strip is 54.0 um.
+     - runs/derivative_global_route.rst (x1, x2), the strip heights in the floorplan note, and the control word's worst path at placement and at sign-off (runs/derivative_route.rst)
+   * - D2
+     - The plan counted M7 over the south row at 60%. With the top's straps, M7 has 1,270 to 1,450 tracks over a partition, 950 to 1,090 after the router's reserve, and the pin order puts 475 pins in the east 49.6 um of the edge.
+     - serious
+     - The north row's drain (137 nets) runs east along the channel between the rows and its 32 scan ports west along it. The floorplan note counts M7 per 10 um stretch: 673 nets against 985 usable tracks (68%), 114% at most in one stretch, where the wires take M6 sideways.
+     - runs/derivative_global_route.rst (overflow over ``u_part0`` and ``u_part1`` in x8) and the routed layout's DRC at sign-off
+   * - 19
+     - No spare cluster stands beside the top's SRAMs, which the limits ask for, and most of the top's free area lies under the new soft blockages, up to 360 um from any top logic.
+     - major
+     - A small cluster stands on the pin side of each copy and each staging buffer. The even grid stays over the whole free core, because the spares must be spread over the top's region, and detailed placement may use the blockages.
+     - own checks of the derivative (spare area, flops and spread) and the floorplan's spare report (spare_copy0, spare_copy1, spare_staging0, spare_staging1)
+   * - 20
+     - The tracks at the middle cut credited 1,910 M6 tracks over the south row, which a net of the strip reaches only on M7 over a partition. The copies' buses (2 x 256 read words and 265 write nets) were also not counted.
+     - major
+     - The cut table counts the strip's own tracks only (1,868 nets against 2,400 usable, 78%). The decoders stand beside the staging buffers, so the copies' buses run in the column's pin channels and never cross the south row.
+     - the placed layout's net ends of the copies (median at 260, 68 um) and the global route of x8 and of the routed runs
+   * - 21
+     - The plan followed the control word to ``u_part3``, but with the copies and decoders at the east end the longest link is to ``u_part2``, about 620 ps of 750 by estimate.
+     - minor
+     - The link table follows ``u_part2`` and ``u_part3``. Sign-off parasitics put the control word into ``u_part2`` at +71.4 ps, the derivative's worst register-to-register end, and from the copies at +255 ps.
+     - runs/derivative_route.rst (r2)
+   * - 22
+     - The strip height was not derived again with the soft blockages, and 48.6 um had the most overflow of the measured points.
+     - minor
+     - Strips of 48.6, 54.0, 59.4 and 64.8 um were placed and routed globally with the blockages. 54.0 um had 30 tracks of overflow and +115 ps at placement, and is kept.
+     - the strip table in the floorplan note

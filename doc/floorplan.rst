@@ -229,10 +229,10 @@ West channel                     10           the chains of the north row leave 
 Two columns of partitions        244.8        two partitions of 117.40 um and a 10 um channel
 Staging column                   53.44        two 16.72 um buffers, each with a 10 um pin channel
 Core width                       308.23
-Strip under the south row        48.6         180 rows of pin registers, queues and steering
+Strip under the south row        54.0         200 rows of pin registers, queues and steering
 Two rows of partitions           360.46       two partitions of 175.23 um and a 10 um channel
-Core height                      409.32
-Die                              310.39 x 411.48, 127,720 um2, 1.33 to 1
+Core height                      414.72
+Die                              310.39 x 416.88, 129,396 um2, 1.34 to 1
 ================================ ============ ============================================
 
 The limits allow 137,000 um2 and a ratio of 1.5. ``u_part0`` and ``u_part1`` stand in the south row from west to east, ``u_part2`` and ``u_part3`` above them, all in R0, so that every partition's pins face south. The channels between the columns and between the rows are 10 um, below the 12 um limit.
@@ -249,7 +249,7 @@ At both ends of the strip, strip 64.8 um        611        middle channel at (13
 In the staging column, strip 64.8 um            31         foot of ``u_part1`` at (156, 66)      +75 ps
 =============================================== ========== ===================================== ============
 
-The worst end is the least setup slack at placement with ideal clocks. With the copies in the strip, their 256-bit read words and the lanes' heads met in the middle channel on their way to the north row. In the column the copies leave the strip whole to the pin registers and steering, and their read words run west to the decoders along the channel between the rows and through the strip. The copies stand in the column, 2 um above the staging buffers and 2 um apart. No copy stands under the ``l2_`` pins, which take the column's whole width.
+The worst end is the least setup slack at placement with ideal clocks. With the copies in the strip, their 256-bit read words and the lanes' heads met in the middle channel on their way to the north row. In the column the copies leave the strip whole to the pin registers and steering. The decoders stand beside the staging buffers, so the copies' read words (2 x 256 nets) and their write bus (265 nets from the strip) run in the column's pin channels, and only the decoded control words cross the strip and the south row. The copies stand in the column, 2 um above the staging buffers and 2 um apart. No copy stands under the ``l2_`` pins, which take the column's whole width.
 
 Strip and channels
 ~~~~~~~~~~~~~~~~~~
@@ -261,9 +261,12 @@ Strip                                           Overflow   Tightest place       
 =============================================== ========== ===================================== ============
 48.6 um, channels free                          66         foot of ``u_part1``, 200%             -289 ps
 48.6 um, channels under soft blockages          151        foot of ``u_part1`` at (157, 56)      +114 ps
+54.0 um, channels under soft blockages          30         column at (266, 142), 133%            +115 ps
+59.4 um, channels under soft blockages          115        foot of ``u_part1`` at (153, 61)      +106 ps
+64.8 um, channels under soft blockages          125        column at (266, 153), 133%            +81 ps
 =============================================== ========== ===================================== ============
 
-We keep the strip at 48.6 um. The overflow is within the spread of repeated runs and lies at single gcells, where detailed routing fills what global routing left.
+We keep the strip at 54.0 um, which has the least overflow and the best worst end of the four heights. The overflow at 48.6 um gathered at the foot of ``u_part1``, where the strip's wires to the south row's pins meet the legs to the north row.
 
 Pins
 ~~~~
@@ -278,7 +281,7 @@ Ports                              Stretch (um)         Order
 ``l2_``                            256.0 to 299.7       the L2 slice's map under the staging column, 305 pins
 ``scan_`` of the south row and top 1.2 to 21.9 (west)   by name, beside the strip
 ``csr_``                           22.1 to 47.3 (west)  by name, beside the strip
-``scan_`` of the north row         225.0 to 234.1 (west) by name, level with the channel between the rows
+``scan_`` of the north row         230.4 to 239.4 (west) by name, level with the channel between the rows
 ================================== ==================== ===========================================================
 
 The AXI4-Lite and the south row's scan ports stand beside the strip, so that their registers stay in it. The 64 scan ports of ``u_part2`` and ``u_part3`` stand level with the channel between the rows, and their chain ends run about 240 um west along that channel instead of over the south row.
@@ -288,7 +291,7 @@ Tracks over the south row
 
 Over a partition the top routes only on M6, which runs east and west, and M7, which runs north and south. The partition's abstract blocks M1 to M5. Every wire from the strip to a north partition's pin therefore crosses the south partition under it on M7, unrepeated. M7 has a track every 0.064 um, and each VDD and VSS pair of the top's M7 straps (every 2.7 um) takes 12 of the 42 tracks, which leaves 11.2 tracks an um. Global routing keeps a quarter in reserve, so 8.4 tracks an um are usable, 985 over a partition's width.
 
-Of a north partition's 842 signal pins, 673 meet logic in the strip, 137 (the drain, ``buf_drained`` and ``stage_free``) meet the staging logic east of the rows, and 32 are scan ports. Only the first group loads M7 over the south row. The drain runs east along the channel between the rows to the column, and the scan ports west along the same channel.
+Of a north partition's 842 signal pins, 673 meet logic in the strip, 137 (the drain, ``buf_drained`` and ``stage_free``) meet the staging logic east of the rows, and 32 are scan ports. Only the first group loads M7 over the south row. The drain runs east along the channel between the rows to the column, and the scan ports west along the same channel. The copies' buses stay in the column (see above), so no other net of the top needs M7 over the south row.
 
 ======================= ========== ========== ============= ==========================
 Stretch of the edge     To strip   Usable M7  Load          Others
@@ -313,14 +316,14 @@ Stretches are measured from the partition's west edge and are the same for ``u_p
 Tracks at the cuts
 ~~~~~~~~~~~~~~~~~~
 
-============================== ======= ============================== ========================
-Cut                            Nets    Strip tracks, usable           M6 over the south row
-============================== ======= ============================== ========================
-Middle channel, x = 133.5 um   1,868   2,160 (M2, M4, M6 in 48.6 um)   1,910
-West of the staging column     1,199   2,160                          1,910
-============================== ======= ============================== ========================
+============================== ======= ============================== ==========
+Cut                            Nets    Strip tracks, usable           Load
+============================== ======= ============================== ==========
+Middle channel, x = 133.5 um   1,868   2,400 (M2, M4, M6 in 54.0 um)   78%
+West of the staging column     1,250   2,400                          52%
+============================== ======= ============================== ==========
 
-Nets are those whose pins lie on both sides of the cut on the placed layout. The strip offers M2, M4 and M6 over its 48.6 um, less the M2 rails and the M6 straps, and global routing keeps a quarter of each in reserve. M6 over the south row and the channel between the rows add their own tracks.
+Nets are those whose pins lie on both sides of the cut on the placed layout. The strip offers M2, M4 and M6 over its 54.0 um, less the M2 rails and the M6 straps, and global routing keeps a quarter of each in reserve. We count no M6 over the south row for these nets, because a net of the strip reaches it only on M7 over a partition. The 10 um channels add M2 to M7 of their own where a net turns north.
 
 Links to the north row
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -330,15 +333,23 @@ No repeater can stand over a partition, so each link to a north partition has on
 ====================================== ========== ======================================================
 Link                                   Budget     Path at the derivative
 ====================================== ========== ======================================================
-Control word to ``u_part3``            750 ps     copy in the column, decoder, 185 um up to the pins
+Control word to ``u_part2``            750 ps     steering register or copy, decoder beside the staging buffers, 190 um west and 185 um up
+Control word to ``u_part3``            750 ps     the same, 60 um west and 185 um up
 Shaded quad and notices                600 ps     steering register in the strip, 185 um up
 Drain from ``u_part2``                 700 ps     along the channel between the rows to the column
 Scan chain ends of the north row       590 ps     about 240 um west along the channel between the rows
 ====================================== ========== ======================================================
+
+The control word to ``u_part2`` is the longest link, since its decoder stands beside the staging buffers at the east end of the strip.
 
 The figures at placement and at sign-off stand in the run records of the derivative.
 
 Clock
 ~~~~~
 
-``core_clk`` enters under the middle channel. The partitions' clock pins stand at the middle of their south edges, 111 and 116 um from the clock pin in the south row and 296 and 301 um in the north row, against 110 to 276 um in the base. The tree must reach the north row's clock pins early by the partition's own insertion delay, as in the base, and its branches to them run up the middle channel and along the channel between the rows. The top's registers all stand in the strip and beside the staging buffers, so their leaves lie within about 300 um of each other. The clocking note gives the trees' figures.
+``core_clk`` enters under the middle channel. The partitions' clock pins stand at the middle of their south edges, 111 and 116 um from the clock pin in the south row and 296 and 301 um in the north row, against 110 to 276 um in the base. The tree must reach the north row's clock pins early by the partition's own insertion delay, as in the base, and its branches to them run up the middle channel and along the channel between the rows. The top's registers all stand in the strip and beside the staging buffers, in an area of about 310 by 150 um. The clocking note gives the trees' figures.
+
+Spare cells
+~~~~~~~~~~~
+
+The top's spares are placed as in the base, on an even grid over the whole free core, so that they are spread over the top's region. With the soft blockages, detailed placement still takes cells there. A small cluster also stands on the pin side of each render state copy and each staging buffer. Spare flops are clocked by the tree and stitched into the chains wherever they stand.

@@ -8,9 +8,15 @@ set part_rows 2
 set part_columns 2
 set copy_sites {column column}       ;# stacked above the staging buffers, pins facing west
 set copy_orientations {R0 R0}
-set strip_height 48.6
+set strip_height 54.0                ;# 200 rows of pin registers, queues and steering
 set channel_blockages 1              ;# soft, so that the top's logic stays in the strip
 
 # PINS
 set clock_pin_site {channel 0}       ;# under the middle channel, between the two columns
 set west_pin_span rows
+
+# SPARE CELLS
+set spare_macro_sides {copy fakeram7_64x256 staging fakeram_256x128}
+
+# CLOCK TREE
+set hold_margin 16                   ;# sign-off read the gated dispatch branch 14 ps later than the flow did
