@@ -53,3 +53,19 @@ Worst ends by class in x8::
   cfg_clk                   200      320.5
 
 Not checked at this stage: hold, which is repaired after the tree, and the drain's route along the channel between the rows, which the routed layout shows.
+
+Strip height under the blockages
+--------------------------------
+
+The floorplan's review found that the strip height had not been measured again once the channels were blocked. With the x8 settings, four heights were placed and routed globally:
+
+=========== =========== ========== ============================== ==========
+Run         Strip       Overflow   Tightest place                 Worst end
+=========== =========== ========== ============================== ==========
+x8          48.6 um     151        foot of ``u_part1`` (157, 56)  +114 ps
+h54         54.0 um     30         column (266, 142), 133%        +115 ps
+h59         59.4 um     115        foot of ``u_part1`` (153, 61)  +106 ps
+h65         64.8 um     125        column (266, 153), 133%        +81 ps
+=========== =========== ========== ============================== ==========
+
+The spread between neighbouring heights (30 to 125 tracks) is as large as the trend, so we took the height with the least overflow and the best worst end, 54.0 um, which adds 5.4 um to the die against x8.

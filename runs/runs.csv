@@ -68,3 +68,6 @@ x5_fence_place,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed des
 x6_soft_channels,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (soft blockages over both channels),0.097,,,55,,
 x7_soft_all,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (also west channel and column; scan ends of the north row 400 um),-0.084,,,61,,
 x8_west_by_rows,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed design (north row's scan pins by the channel between the rows),0.114,,,151,,
+h54_strip,2026-12-24,08c71f2,menorca_pbe_2x2,global route of the placed design (x8 with a 54.0 um strip; kept),0.115,,,30,,
+h59_strip,2026-12-24,08c71f2,menorca_pbe_2x2,global route of the placed design (x8 with a 59.4 um strip),0.106,,,115,,
+h65_strip,2026-12-24,08c71f2,menorca_pbe_2x2,global route of the placed design (x8 with a 64.8 um strip),0.081,,,125,,
