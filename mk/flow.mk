@@ -162,7 +162,7 @@ $(B)/$(1)/view.sdc: $(SDC_$(1))
 $(B)/$(1)/$(1)_%.lib: $(B)/$(1)/11_finish.odb $(B)/$(1)/view.sdc flow/abstract.tcl flow/load.tcl
 	@echo "== $(1) $$* view"
 	@$(call layout_env,$(1)) LIBS="$$(VIEW_LIBS_$(1)_$$*)" SDC=$(B)/$(1)/view.sdc IN_DB=$(B)/$(1)/final.odb \
-	  VIEW_CORNER=$$* STAGE=view_$$* $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/view_$$*.log)
+	  VIEW_CORNER=$$* VIEW_NAME=$(1) STAGE=view_$$* $$(call run_layout,flow/abstract.tcl,$(B)/$(1)/view_$$*.log)
 
 $(B)/$(1)/$(1).lef: $(B)/$(1)/$(1)_slow.lib
 
@@ -265,7 +265,7 @@ equiv-routed-bad: $(B)/pbe_part/11_finish.odb $(B)/pbe_part/rtl.f
 .PHONY: flow place route handoff images ci-flow
 place: pbe_part-place menorca_pbe-place
 route: pbe_part-route menorca_pbe-route
-handoff: pbe_part-handoff menorca_pbe-handoff
+handoff: pbe_part-handoff menorca_pbe-handoff menorca_pbe_2x2-handoff
 images: doc/images/pbe_part_placed.png doc/images/menorca_pbe_placed.png
 flow: place images
 

@@ -14,9 +14,10 @@ revision_files = $(subst $(B)/pbe_part/,$(B)/pbe_part$(2)/,$(1))
 run_handoff_check = LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF_SDC=$(4) NETLIST=$(5)/final.v SPEF=$(5)/final.spef \
   LIBS="$(6)" LEFS="$(7)" WORK_DIR=$(8) $(call run_layout,flow/handoff_sdc_check.tcl,$(8)/$(2)_$(3).log)
 
-# $(1) level, $(2) revision suffix (empty for the base, _b for the B stepping), $(3) the target
-# that makes the routed database (default final.odb). The revision's layout is in $(B)/$(1)$(2)
-# and its hand-off goes to $(B)/handoff/$(1)$(2).
+# $(1) configuration, $(2) revision suffix (empty for the base, _b for the B stepping), $(3) the
+# target that makes the routed database (default final.odb). The revision's layout is in
+# $(B)/$(1)$(2) and its hand-off goes to $(B)/handoff/$(1)$(2), in files named by the
+# configuration. The constraints and the design are those of its top module.
 define handoff_sdc_rules
 HANDOFF_SDC_$(1)$(2) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(B)/handoff/$(1)$(2)/$(1)_$(mode)_$(corner).sdc))
 HANDOFF_DB_$(1)$(2) := $(or $(3),$(B)/$(1)$(2)/final.odb)
@@ -25,10 +26,10 @@ $(foreach corner,$(VIEW_CORNERS),
 HANDOFF_LIBS_$(1)$(2)_$(corner) := $(call revision_files,$(VIEW_LIBS_$(1)_$(corner)),$(2)))
 
 $(foreach corner,$(VIEW_CORNERS),$(B)/handoff/$(1)$(2)/$(1)_%_$(corner).sdc): $$(HANDOFF_DB_$(1)$(2)) \
-    constraints/$(1)_%.sdc flow/handoff_sdc.tcl $$(filter $(B)/%,$(foreach corner,$(VIEW_CORNERS),$$(HANDOFF_LIBS_$(1)$(2)_$(corner))))
+    constraints/$(call top_of,$(1))_%.sdc flow/handoff_sdc.tcl $$(filter $(B)/%,$(foreach corner,$(VIEW_CORNERS),$$(HANDOFF_LIBS_$(1)$(2)_$(corner))))
 	@echo "== $(1)$(2) $$* hand-off SDC"
 	@mkdir -p $$(@D) $(B)/handoff_sdc/$(1)$(2)
-	@LEVEL=$(1) SDC=constraints/$(1)_$$*.sdc BUILD_DIR=$(B)/$(1)$(2) SIGNOFF_SDC=$(SDC_HELPER_DIR)/sdc.tcl \
+	@LEVEL=$(call top_of,$(1)) SDC=constraints/$(call top_of,$(1))_$$*.sdc BUILD_DIR=$(B)/$(1)$(2) SIGNOFF_SDC=$(SDC_HELPER_DIR)/sdc.tcl \
 	  LIBS="$$(HANDOFF_LIBS_$(1)$(2)_slow)" TYPICAL_LIBS="$$(HANDOFF_LIBS_$(1)$(2)_typical)" \
 	  FAST_LIBS="$$(HANDOFF_LIBS_$(1)$(2)_fast)" OUT_PREFIX=$$(@D)/$(1)_$$* \
 	  $$(call run_layout,flow/handoff_sdc.tcl,$(B)/handoff_sdc/$(1)$(2)/$$*.log)
@@ -46,7 +47,7 @@ define handoff_sdc_check_rule
 .PHONY: $(1)$(2)-handoff-sdc-check-$(3)-$(4)
 $(1)$(2)-handoff-sdc-check-$(3)-$(4): $(B)/handoff/$(1)$(2)/$(1)_$(3)_$(4).sdc flow/handoff_sdc_check.tcl $$(HANDOFF_DB_$(1)$(2))
 	@mkdir -p $(B)/handoff_sdc/$(1)$(2)
-	@$$(call run_handoff_check,$(1),$(3),$(4),$$<,$(B)/$(1)$(2),$$(HANDOFF_LIBS_$(1)$(2)_$(4)),$$(HANDOFF_LEFS_$(1)$(2)),$(B)/handoff_sdc/$(1)$(2))
+	@$$(call run_handoff_check,$(call top_of,$(1)),$(3),$(4),$$<,$(B)/$(1)$(2),$$(HANDOFF_LIBS_$(1)$(2)_$(4)),$$(HANDOFF_LEFS_$(1)$(2)),$(B)/handoff_sdc/$(1)$(2))
 	@grep -E '^(SLACK|PASS|FAIL) ' $(B)/handoff_sdc/$(1)$(2)/$(3)_$(4).log
 endef
 

@@ -27,7 +27,7 @@ $(call handoff_sdc_rules,$(1),_b)
 $(1)_b-handoff: $$(HANDOFF_$(1)_b) $$(HANDOFF_SDC_$(1)_b)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_b_rules,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call handoff_b_rules,$(level))))
 
 .PHONY: handoff-b
 handoff-b: pbe_part_b-handoff menorca_pbe_b-handoff
