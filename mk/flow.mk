@@ -219,12 +219,13 @@ doc/images/%_routed.png: $(B)/%/11_finish.odb flow/picture.tcl $(B)/pbe_part/pbe
 # synthesis's stages.
 SCAN_OUTPUTS := scan_out
 
-# $(1) level, $(2) work folder, $(3) netlist
+# $(1) level or configuration, $(2) work folder, $(3) netlist. The proof's top is the
+# configuration's top module, against its own RTL list and synthesis stages.
 prepare_equivalence = rm -rf $(2) && mkdir -p $(2)/in && cp -r $(B)/$(1)/stages $(2)/in/stages \
-  && python3 tools/strip_ports.py $(3) $(2)/in/net.v $(1) $(SCAN_OUTPUTS) \
-  && { $(call run_reference,$(1),$(1),$(B)/$(1)/rtl.f,$(2),$(SCAN_OUTPUTS)); } \
+  && python3 tools/strip_ports.py $(3) $(2)/in/net.v $(call top_of,$(1)) $(SCAN_OUTPUTS) \
+  && { $(call run_reference,$(1),$(call top_of,$(1)),$(B)/$(1)/rtl.f,$(2),$(SCAN_OUTPUTS)); } \
   && cd "$$(realpath $(2))" && EQUIV_THREADS=$(EQUIV_THREADS) \
-  sh $(CURDIR)/tools/equiv_job.sh $(1) "$(CLOCKS_$(1))" $(EQUIV_WALL_S) $(abspath $(LIBS_$(1)))
+  sh $(CURDIR)/tools/equiv_job.sh $(call top_of,$(1)) "$(CLOCKS_$(1))" $(EQUIV_WALL_S) $(abspath $(LIBS_$(1)))
 
 # $(1) level, $(2) work folder name, $(3) stage, $(4) netlist that the stage writes
 define equivalence_rules
@@ -235,7 +236,7 @@ $(B)/$(1)/$(2).pass: $(B)/$(1)/$(2).hash
 	@echo "== $(1) equivalence of $(4) against the RTL"
 	@rm -f $$@
 	@$$(call prepare_equivalence,$(1),$(B)/$(1)/$(2),$(B)/$(1)/$(4))
-	@$$(call run_equivalence,$(1),$(1),,$$$$(realpath $(B)/$(1)/$(2)))
+	@$$(call run_equivalence,$(1),$(call top_of,$(1)),,$$$$(realpath $(B)/$(1)/$(2)))
 	@touch $$@
 endef
 
@@ -260,6 +261,20 @@ equiv-routed-bad: $(B)/pbe_part/11_finish.odb $(B)/pbe_part/rtl.f
 	  if [ $$status -ne $(EQUIV_DIFFERS) ]; then \
 	    echo "the proof did not find the changed gate (exit status $$status), see $(EQUIV_BAD_DIR)"; exit 1; fi; \
 	  echo "the proof rejected the changed netlist as expected"
+
+# The base top's routed netlist lacks the B stepping's status bit, so proved against the
+# derivative's patched RTL it must be found different.
+EQUIV_BAD_2X2_DIR := $(B)/menorca_pbe_2x2/equiv_routed_bad
+
+.PHONY: equiv-routed-menorca_pbe_2x2-bad
+equiv-routed-bad: equiv-routed-menorca_pbe_2x2-bad
+equiv-routed-menorca_pbe_2x2-bad: $(B)/menorca_pbe/11_finish.odb $(B)/menorca_pbe_2x2/rtl.f
+	@echo "== menorca_pbe_2x2 equivalence of the base top's routed netlist against the patched RTL"
+	@$(call prepare_equivalence,menorca_pbe_2x2,$(EQUIV_BAD_2X2_DIR),$(B)/menorca_pbe/final.v)
+	@status=0; ( $(call run_equivalence,menorca_pbe_2x2,menorca_pbe,,$$(realpath $(EQUIV_BAD_2X2_DIR))) ) || status=$$?; \
+	  if [ $$status -ne $(EQUIV_DIFFERS) ]; then \
+	    echo "the proof did not find the missing status bit (exit status $$status), see $(EQUIV_BAD_2X2_DIR)"; exit 1; fi; \
+	  echo "the proof rejected the base top's netlist as expected"
 
 # TARGETS
 .PHONY: flow place route handoff images ci-flow
