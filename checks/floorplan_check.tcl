@@ -31,6 +31,8 @@ set targets {
     edges {}
   }
 }
+# The derivative in two rows is held to the top's targets.
+dict set targets menorca_pbe_2x2 [dict get $targets menorca_pbe]
 
 set level $::env(LEVEL)
 if {![dict exists $targets $level]} {
@@ -260,7 +262,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {$level eq "menorca_pbe"} {
+if {$level in {menorca_pbe menorca_pbe_2x2}} {
   # The L2 pins sit at the east end of the south edge, east of every shader pin.
   set shader_east 0
   set l2_west [$die xMax]

@@ -7,7 +7,7 @@ OWN_RESULTS := $(OWN)/results.txt
 .PHONY: own own-bad
 own: own-latency own-scan own-reset-x own-physical own-flat-timing own-ir-drop
 own-bad: own-latency-bad own-scan-bad own-reset-x-bad own-physical-bad own-flat-timing-bad own-ir-drop-bad \
-  cell-account-bad
+  cell-account-bad own-physical-menorca_pbe_2x2-bad
 
 # $(1) key, $(2) log, $(3) exit status of the run. Prints the verdict and records it.
 own_verdict = sh checks/own/verdict.sh $(2) $(1) $(3) $(OWN_RESULTS)
@@ -50,6 +50,28 @@ own-latency: $(OWN_MODELS)
 	  grep -E '^  lane' $(OWN)/latency/sim.log; \
 	  $(call own_verdict,return_to_write,$(OWN)/latency/sim.log,$$status)
 
+# The derivative in two rows on the patched RTL.
+LATENCY_FILES_menorca_pbe_2x2 = $(RTL_menorca_pbe_2x2) $(MACRO_MODELS) checks/own/return_latency_tb.sv
+
+.PHONY: own-latency-menorca_pbe_2x2
+own-latency: own-latency-menorca_pbe_2x2
+own-latency-menorca_pbe_2x2: $(OWN_MODELS) $(B_RTL_STAMP)
+	@echo "== menorca_pbe_2x2 return-to-write latency on the patched RTL"
+	@$(call write_file_list,$(OWN)/latency_menorca_pbe_2x2/files.f,$(LATENCY_FILES_menorca_pbe_2x2))
+	@status=0; $(call run_simulation,$(OWN)/latency_menorca_pbe_2x2/files.f,return_latency_tb,$(OWN)/latency_menorca_pbe_2x2/sim.log) || status=$$?; \
+	  sed -i 's/^\(PASS\|FAIL\) return_to_write:/\1 return_to_write_menorca_pbe_2x2:/' $(OWN)/latency_menorca_pbe_2x2/sim.log; \
+	  grep -E '^  lane' $(OWN)/latency_menorca_pbe_2x2/sim.log; \
+	  $(call own_verdict,return_to_write_menorca_pbe_2x2,$(OWN)/latency_menorca_pbe_2x2/sim.log,$$status)
+
+# The same slow bank in the patched RTL.
+.PHONY: own-latency-menorca_pbe_2x2-bad
+own-latency-bad: own-latency-menorca_pbe_2x2-bad
+own-latency-menorca_pbe_2x2-bad: $(OWN_MODELS) $(B_RTL_STAMP)
+	@echo "== menorca_pbe_2x2 return-to-write latency on the patched RTL with bank writes two edges late"
+	@$(call write_file_list,$(OWN)/latency_bad_2x2/files.f,$(subst $(B_RTL_DIR)/common/tile_bank.sv,$(LATENCY_BAD)/tile_bank.sv,$(LATENCY_FILES_menorca_pbe_2x2)))
+	@status=0; $(call run_simulation,$(OWN)/latency_bad_2x2/files.f,return_latency_tb,$(OWN)/latency_bad_2x2/sim.log) || status=$$?; \
+	  $(call own_expect_failure,return_to_write,$(OWN)/latency_bad_2x2/sim.log,$$status,^FAIL return_to_write: worst bank write at edge 15)
+
 own-latency-bad: $(OWN_MODELS)
 	@echo "== return-to-write latency with bank writes two edges late"
 	@$(call write_file_list,$(OWN)/latency_bad/files.f,$(subst rtl/common/tile_bank.sv,$(LATENCY_BAD)/tile_bank.sv,$(LATENCY_FILES)))
@@ -58,14 +80,18 @@ own-latency-bad: $(OWN_MODELS)
 
 # SCAN SHIFT
 # Each level's latest stitched netlist: the routed one once it is newer than the stitched one.
-# The top's chains run through the partition's netlist.
+# A top's chains run through its partition's netlist, which for the derivative is the B
+# partition's. The B stepping adds no flop and keeps every chain, so its chain list is the base's.
 latest_netlist = $$(if [ $(B)/$(1)/final.v -nt $(B)/$(1)/6_scan_stitch.v ]; then echo $(B)/$(1)/final.v; \
   else echo $(B)/$(1)/6_scan_stitch.v; fi)
 SCAN_BLOCK_pbe_part :=
 SCAN_BLOCK_menorca_pbe := pbe_part
+SCAN_BLOCK_menorca_pbe_2x2 := pbe_part_b
+SCAN_CHAINS_pbe_part := $(B)/pbe_part/scan_chains.txt
+SCAN_CHAINS_pbe_part_b := $(B)/pbe_part/scan_chains.txt
 
 .PHONY: own-scan own-scan-bad
-own-scan: own-scan-pbe_part own-scan-menorca_pbe
+own-scan: own-scan-pbe_part own-scan-menorca_pbe own-scan-menorca_pbe_2x2
 
 own-scan-%: $(OWN_MODELS)
 	@echo "== $* scan shift"
@@ -73,10 +99,10 @@ own-scan-%: $(OWN_MODELS)
 	@status=0; netlist=$(call latest_netlist,$*); block_netlist=""; block=""; \
 	  if [ -n "$(SCAN_BLOCK_$*)" ]; then \
 	    block_netlist=$(call latest_netlist,$(SCAN_BLOCK_$*)); \
-	    block="--block $(SCAN_BLOCK_$*):$$block_netlist:$(B)/$(SCAN_BLOCK_$*)/scan_chains.txt"; \
+	    block="--block pbe_part:$$block_netlist:$(SCAN_CHAINS_$(SCAN_BLOCK_$*))"; \
 	  fi; \
 	  echo "netlists: $$netlist $$block_netlist"; \
-	  python3 checks/own/scan_shift.py --top $* --netlist $$netlist --chains $(B)/$*/scan_chains.txt $$block \
+	  python3 checks/own/scan_shift.py --top $(call top_of,$*) --key $* --netlist $$netlist --chains $(B)/$*/scan_chains.txt $$block \
 	    --out $(OWN)/scan/$* > $(OWN)/scan/$*/check.log 2>&1 || status=1; \
 	  $(call write_file_list,$(OWN)/scan/$*/files.f,$(MACRO_MODELS) $$block_netlist $$netlist $(OWN)/scan/$*/scan_shift_tb.sv); \
 	  if [ -f $(OWN)/scan/$*/scan_shift_tb.sv ]; then \
@@ -102,11 +128,16 @@ own-scan-bad: $(OWN_MODELS)
 # FOUR-STATE RESET
 # The top's RTL, and the synthesized netlists of the partition and of the top with the
 # partition's netlist inside.
-RESET_X_RUNS := menorca_pbe_rtl pbe_part_netlist menorca_pbe_netlist
+RESET_X_RUNS := menorca_pbe_rtl pbe_part_netlist menorca_pbe_netlist menorca_pbe_2x2_netlist
 RESET_X_FILES_menorca_pbe_rtl = $(RTL_menorca_pbe) $(MACRO_MODELS) checks/own/reset_x_top_tb.sv
 RESET_X_FILES_pbe_part_netlist = $(MACRO_MODELS) $(B)/pbe_part/1_synth.v checks/own/reset_x_part_tb.sv
 RESET_X_FILES_menorca_pbe_netlist = $(MACRO_MODELS) $(B)/pbe_part/1_synth.v $(B)/menorca_pbe/1_synth.v \
   checks/own/reset_x_top_tb.sv
+# The derivative's routed netlist with the B partition's inside.
+RESET_X_FILES_menorca_pbe_2x2_netlist = $(MACRO_MODELS) $(B)/pbe_part_b/final.v $(B)/menorca_pbe_2x2/final.v \
+  checks/own/reset_x_top_tb.sv
+RESET_X_TOP_menorca_pbe_2x2_netlist := reset_x_top_tb
+RESET_X_SIM_menorca_pbe_2x2_netlist := run_gate_simulation
 RESET_X_TOP_menorca_pbe_rtl := reset_x_top_tb
 RESET_X_TOP_pbe_part_netlist := reset_x_part_tb
 RESET_X_TOP_menorca_pbe_netlist := reset_x_top_tb
@@ -131,6 +162,17 @@ own-reset-x-%: $(OWN_MODELS)
 	    $(OWN)/reset_x/$*/sim.log; \
 	  $(call own_verdict,reset_x_$*,$(OWN)/reset_x/$*/sim.log,$$status)
 
+# The derivative's routed netlist with both synchronizers' first stages tied high.
+.PHONY: own-reset-x-menorca_pbe_2x2-bad
+own-reset-x-bad: own-reset-x-menorca_pbe_2x2-bad
+own-reset-x-menorca_pbe_2x2-bad: $(OWN_MODELS)
+	@echo "== menorca_pbe_2x2 four-state reset on a netlist whose synchronizers never assert"
+	@mkdir -p $(OWN)/reset_x_bad_2x2
+	@python3 $(RESET_X_BAD)/tie_netlist.py $(B)/menorca_pbe_2x2/final.v $(OWN)/reset_x_bad_2x2/menorca_pbe.v
+	@$(call write_file_list,$(OWN)/reset_x_bad_2x2/files.f,$(subst $(B)/menorca_pbe_2x2/final.v,$(OWN)/reset_x_bad_2x2/menorca_pbe.v,$(RESET_X_FILES_menorca_pbe_2x2_netlist)))
+	@status=0; $(call run_gate_simulation,$(OWN)/reset_x_bad_2x2/files.f,reset_x_top_tb,$(OWN)/reset_x_bad_2x2/sim.log) || status=$$?; \
+	  $(call own_expect_failure,reset_x,$(OWN)/reset_x_bad_2x2/sim.log,$$status,^FAIL disp_ready unknown)
+
 own-reset-x-bad: $(OWN_MODELS)
 	@echo "== menorca_pbe four-state reset with a synchronizer that never asserts"
 	@$(call write_file_list,$(OWN)/reset_x_bad/files.f,$(subst rtl/common/reset_sync.sv,$(RESET_X_BAD)/reset_sync.sv,$(RESET_X_FILES_menorca_pbe_rtl)))
@@ -145,16 +187,28 @@ latest_def = $$(if [ $(B)/$(1)/final.def -nt $(B)/$(1)/7_detail_place.def ]; the
 run_physical_check = TMPDIR=/tmp openroad -exit -no_init -no_splash -threads 3 checks/own/physical.tcl
 PHYSICAL_KEYS_pbe_part := slvt_share spare_area spare_flops spare_spread spare_banks
 PHYSICAL_KEYS_menorca_pbe := slvt_share spare_area spare_flops spare_spread channels pin_order
+PHYSICAL_KEYS_menorca_pbe_2x2 := slvt_share spare_area spare_flops spare_spread spare_srams channels pin_order outline
 PHYSICAL_BAD := tests/cases/own_physical_bad
 
+# The top's AXI4-Lite pins stand on the west edge. The derivative's spares must stand beside its
+# SRAMs too, and its outline is held to its limits file.
+WEST_PINS_menorca_pbe := csr_*
+WEST_PINS_menorca_pbe_2x2 := csr_*
+SRAMS_menorca_pbe_2x2 := $(MACROS_menorca_pbe_2x2)
+LIMITS_menorca_pbe_2x2 := signoff/menorca_pbe_2x2.limits.toml
+
+# $(1) level or configuration, $(2) DEF
+physical_env = LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" PINMAPS="$(PINMAPS_$(1))" WEST_PINS="$(WEST_PINS_$(1))" \
+  SRAMS="$(SRAMS_$(1))" LIMITS=$(LIMITS_$(1))
+
 .PHONY: own-physical own-physical-bad
-own-physical: own-physical-pbe_part own-physical-menorca_pbe
+own-physical: own-physical-pbe_part own-physical-menorca_pbe own-physical-menorca_pbe_2x2
 
 own-physical-%:
 	@echo "== $* physical checks"
 	@mkdir -p $(OWN)/physical/$*
 	@def=$(call latest_def,$*); echo "$$def"; \
-	  LEVEL=$* DEF=$$def LEFS="$(LEFS_$*)" PINMAPS="$(PINMAPS_$*)" $(run_physical_check) \
+	  $(call physical_env,$*,$$def) $(run_physical_check) \
 	    > $(OWN)/physical/$*/check.log 2>&1; \
 	  status=0; grep -q '^physical checks of $*:' $(OWN)/physical/$*/check.log || status=1; \
 	  failed=0; for key in $(PHYSICAL_KEYS_$*); do \
@@ -168,8 +222,7 @@ own-physical-bad:
 	@echo "== menorca_pbe physical checks on a broken copy"
 	@mkdir -p $(OWN)/physical_bad
 	@python3 $(PHYSICAL_BAD)/break_def.py $(call latest_def,menorca_pbe) $(OWN)/physical_bad/menorca_pbe.def
-	@status=0; LEVEL=menorca_pbe DEF=$(OWN)/physical_bad/menorca_pbe.def LEFS="$(LEFS_menorca_pbe)" \
-	    PINMAPS="$(PINMAPS_menorca_pbe)" $(run_physical_check) \
+	@status=0; $(call physical_env,menorca_pbe,$(OWN)/physical_bad/menorca_pbe.def) $(run_physical_check) \
 	    > $(OWN)/physical_bad/check.log 2>&1 || status=$$?; \
 	  for key in $(PHYSICAL_KEYS_menorca_pbe); do \
 	    grep -q "^FAIL $${key}_menorca_pbe:" $(OWN)/physical_bad/check.log \
@@ -179,6 +232,28 @@ own-physical-bad:
 	  [ $$status -ne 0 ] || { echo "the check ended with 0 on the bad case"; exit 1; }; \
 	  echo "the check failed every rule of the bad case as expected"
 
+# The bad derivative has its die stretched north to 1.6 times its width, u_part2 5 um further
+# north, one AXI4-Lite pin 50 um off the west edge, and no spare cluster within 30 um of its
+# SRAMs. Each of its new rules must fail.
+PHYSICAL_BAD_2X2 := tests/cases/own_physical_2x2_bad
+PHYSICAL_BAD_KEYS_2X2 := spare_srams channels pin_order outline
+
+.PHONY: own-physical-menorca_pbe_2x2-bad
+own-physical-menorca_pbe_2x2-bad:
+	@echo "== menorca_pbe_2x2 physical checks on a broken copy"
+	@mkdir -p $(OWN)/physical_bad_2x2
+	@python3 $(PHYSICAL_BAD_2X2)/break_def.py $(call latest_def,menorca_pbe_2x2) $(OWN)/physical_bad_2x2/menorca_pbe_2x2.def \
+	  $(foreach macro,$(MACROS_menorca_pbe_2x2),$(LEF_DIR)/$(macro).lef)
+	@status=0; $(call physical_env,menorca_pbe_2x2,$(OWN)/physical_bad_2x2/menorca_pbe_2x2.def) $(run_physical_check) \
+	    > $(OWN)/physical_bad_2x2/check.log 2>&1 || status=$$?; \
+	  for key in $(PHYSICAL_BAD_KEYS_2X2); do \
+	    grep -q "^FAIL $${key}_menorca_pbe_2x2:" $(OWN)/physical_bad_2x2/check.log \
+	      || { echo "the check passed $$key on the bad case, see $(OWN)/physical_bad_2x2/check.log"; exit 1; }; \
+	  done; \
+	  grep -E '^FAIL ' $(OWN)/physical_bad_2x2/check.log; \
+	  [ $$status -ne 0 ] || { echo "the check ended with 0 on the bad case"; exit 1; }; \
+	  echo "the check failed every new rule of the bad case as expected"
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, each partition's under its instance, in every
 # mode and corner, one session a mode. The tile banks' view comes from the partition's list.
@@ -186,7 +261,7 @@ FLAT_MODES := func shift
 FLAT_NETLISTS = $(B)/pbe_part/final.v $(B)/menorca_pbe/final.v
 FLAT_SPEFS = $(B)/menorca_pbe/final.spef:top $(foreach part,0 1 2 3,$(B)/pbe_part/final.spef:u_part$(part))
 FLAT_BAD := tests/cases/own_flat_timing
-flat_libs = $(sort $(filter-out $(B)/pbe_part/%,$(1)))
+flat_libs = $(sort $(filter-out $(B)/pbe_part/% $(B)/pbe_part_b/%,$(1)))
 
 # $(1) top, $(2) netlists, $(3) parasitics, $(4) modes, $(5) SDC with MODE for the mode,
 # $(6) slow libraries, $(7) fast libraries, $(8) folder. Writes $(8)/check.log.
@@ -212,6 +287,20 @@ own-flat-timing:
 	  grep -E '^(slack|boundary) ' $(OWN)/flat_timing/check.log; \
 	  $(call own_verdict,flat_timing,$(OWN)/flat_timing/check.log,$$status)
 
+# The derivative in two rows, with the B partition's netlist and parasitics under each instance.
+FLAT_NETLISTS_menorca_pbe_2x2 = $(B)/pbe_part_b/final.v $(B)/menorca_pbe_2x2/final.v
+FLAT_SPEFS_menorca_pbe_2x2 = $(B)/menorca_pbe_2x2/final.spef:top $(foreach part,0 1 2 3,$(B)/pbe_part_b/final.spef:u_part$(part))
+
+.PHONY: own-flat-timing-menorca_pbe_2x2
+own-flat-timing: own-flat-timing-menorca_pbe_2x2
+own-flat-timing-menorca_pbe_2x2: THREADS := 3
+own-flat-timing-menorca_pbe_2x2:
+	@echo "== flat timing of menorca_pbe_2x2"
+	@$(call run_flat_timing,menorca_pbe,$(FLAT_NETLISTS_menorca_pbe_2x2),$(FLAT_SPEFS_menorca_pbe_2x2),$(FLAT_MODES),constraints/menorca_pbe_MODE.sdc,$(LIBS_menorca_pbe_2x2) $(LIBS_pbe_part_b),$(FAST_LIBS_menorca_pbe_2x2) $(FAST_LIBS_pbe_part_b),$(OWN)/flat_timing_menorca_pbe_2x2); \
+	  sed -i 's/^\(PASS\|FAIL\) flat_timing:/\1 flat_timing_menorca_pbe_2x2:/' $(OWN)/flat_timing_menorca_pbe_2x2/check.log; \
+	  grep -E '^(slack|boundary) ' $(OWN)/flat_timing_menorca_pbe_2x2/check.log; \
+	  $(call own_verdict,flat_timing_menorca_pbe_2x2,$(OWN)/flat_timing_menorca_pbe_2x2/check.log,$$status)
+
 # Two bad inputs: a missing parasitics file, and the routed partition alone under a 300 ps clock.
 own-flat-timing-bad: THREADS := 3
 own-flat-timing-bad:
@@ -233,6 +322,19 @@ own-ir-drop:
 	@status=0; python3 checks/own/ir_drop_sum.py $(IR_REPORTS) > $(OWN)/ir_drop/check.log 2>&1 || status=$$?; \
 	  grep -v '^FIGURE' $(OWN)/ir_drop/check.log; \
 	  $(call own_verdict,ir_drop_sum,$(OWN)/ir_drop/check.log,$$status)
+
+# The derivative's drop over the B partition's.
+IR_REPORTS_menorca_pbe_2x2 := $(B)/signoff/pbe_part_b/report.json $(B)/signoff/menorca_pbe_2x2/report.json
+
+.PHONY: own-ir-drop-menorca_pbe_2x2
+own-ir-drop: own-ir-drop-menorca_pbe_2x2
+own-ir-drop-menorca_pbe_2x2:
+	@echo "== IR drop of menorca_pbe_2x2 over both levels"
+	@mkdir -p $(OWN)/ir_drop_menorca_pbe_2x2
+	@status=0; python3 checks/own/ir_drop_sum.py --key ir_drop_sum_menorca_pbe_2x2 $(IR_REPORTS_menorca_pbe_2x2) \
+	    > $(OWN)/ir_drop_menorca_pbe_2x2/check.log 2>&1 || status=$$?; \
+	  grep -v '^FIGURE' $(OWN)/ir_drop_menorca_pbe_2x2/check.log; \
+	  $(call own_verdict,ir_drop_sum_menorca_pbe_2x2,$(OWN)/ir_drop_menorca_pbe_2x2/check.log,$$status)
 
 own-ir-drop-bad:
 	@echo "== IR drop over both levels from reports that add up to more than the limit"

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import re
 import sys
@@ -32,7 +33,12 @@ def level_drops(path):
 
 
 def main():
-    paths = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--key", default="ir_drop_sum")
+    parser.add_argument("reports", nargs="+")
+    args = parser.parse_args()
+    key = args.key
+    paths = args.reports
     levels = []
     unread = []
     for path in paths:
@@ -41,7 +47,7 @@ def main():
         except (OSError, ValueError) as error:
             unread.append(f"{path} ({error.strerror if isinstance(error, OSError) else error})")
     if unread:
-        print(f"FAIL ir_drop_sum: cannot read {', '.join(unread)}")
+        print(f"FAIL {key}: cannot read {', '.join(unread)}")
         return 1
 
     names = sorted({rail for level in levels for rail in level[2]}) or ["worst rail"]
@@ -59,11 +65,11 @@ def main():
         if total > LIMIT_PCT:
             failing.append(f"{rail} {total:.2f}%")
 
-    print(f"FIGURE ir_drop_sum_pct {worst:.2f}")
+    print(f"FIGURE {key}_pct {worst:.2f}")
     if failing:
-        print(f"FAIL ir_drop_sum: {', '.join(failing)} over both levels against {LIMIT_PCT}%")
+        print(f"FAIL {key}: {', '.join(failing)} over both levels against {LIMIT_PCT}%")
         return 1
-    print(f"PASS ir_drop_sum: {worst:.2f}% at worst over both levels against {LIMIT_PCT}%")
+    print(f"PASS {key}: {worst:.2f}% at worst over both levels against {LIMIT_PCT}%")
     return 0
 
 

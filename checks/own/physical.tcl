@@ -3,9 +3,11 @@ set slvt_limit_pct 32.0
 set spare_share_pct 3.0
 set bank_spare_distance 10.0         ;# um from a bank's outline to the nearest cluster centre
 set channel_limit 12.0
+set die_aspect_limit 1.5             ;# longer side over shorter, for a level that LIMITS names
 
 set level $::env(LEVEL)
 set banks {fakeregfile_128x64}
+set srams [expr {[info exists ::env(SRAMS)] ? $::env(SRAMS) : {}}]
 set partition_master pbe_part
 set sample_step 2.0
 
@@ -221,70 +223,144 @@ verdict spare_spread_$level [expr {$cluster_count > 0 && $tiles_counted > 0 && [
   [format "%d clusters over %.0f um2 of free core, pitch %.1f um, %d of %d tiles of %.1f um without a cluster %s" \
     $cluster_count $free_area $pitch [llength $empty_tiles] $tiles_counted $tile [lrange $empty_tiles 0 5]]
 
-# SPARES BESIDE THE BANKS
-set far_banks {}
-set bank_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $banks} {
-    continue
+# SPARES BESIDE THE BANKS AND SRAMS
+# Returns the instances of the masters, and those without a cluster centre within the distance.
+proc far_from_spares {masters} {
+  set count 0
+  set far {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] bx0 by0 bx1 by1
+    set nearest 1e9
+    foreach point $::points {
+      lassign $point px py
+      set dx [expr {max(0.0, max($bx0 - $px, $px - $bx1))}]
+      set dy [expr {max(0.0, max($by0 - $py, $py - $by1))}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    if {$nearest > $::bank_spare_distance} {
+      lappend far [format "%s %.1f um" [$inst getName] $nearest]
+    }
   }
-  incr bank_count
-  set box [$inst getBBox]
-  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] bx0 by0 bx1 by1
-  set nearest 1e9
-  foreach point $points {
-    lassign $point px py
-    set dx [expr {max(0.0, max($bx0 - $px, $px - $bx1))}]
-    set dy [expr {max(0.0, max($by0 - $py, $py - $by1))}]
-    set nearest [expr {min($nearest, hypot($dx, $dy))}]
-  }
-  if {$nearest > $bank_spare_distance} {
-    lappend far_banks [format "%s %.1f um" [$inst getName] $nearest]
-  }
+  return [list $count $far]
 }
+
+lassign [far_from_spares $banks] bank_count far_banks
 if {$bank_count > 0} {
   verdict spare_banks_$level [expr {[llength $far_banks] == 0}] \
     "$bank_count banks, [llength $far_banks] without a spare cluster within $bank_spare_distance um [lrange $far_banks 0 3]"
 }
 
+# The top's own SRAMs, where the level's list names them. A level that names SRAMs and has
+# none fails.
+if {[llength $srams] > 0} {
+  lassign [far_from_spares $srams] sram_count far_srams
+  verdict spare_srams_$level [expr {$sram_count > 0 && [llength $far_srams] == 0}] \
+    "$sram_count SRAMs, [llength $far_srams] without a spare cluster within $bank_spare_distance um [lrange $far_srams 0 3]"
+}
+
 # CHANNELS
-# The partitions stand in one row, and each channel is the gap between neighbours.
-set partitions [lsearch -all -inline -exact [lmap inst $blocks {[$inst getMaster] getName}] $partition_master]
-if {[llength $partitions] > 1} {
-  set row {}
-  foreach inst $blocks {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-      continue
+# The partitions stand in rows and columns. Partitions whose heights overlap share a row and
+# must stand level, and those whose widths overlap share a column and must stand in line. Each
+# channel is the gap between neighbours in a row or a column, and every row must hold as many
+# partitions as every other.
+proc neighbours {items low high other} {
+  set groups {}
+  foreach item [lsort -real -index $low $items] {
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set first [lindex $groups $index 0]
+      if {[lindex $item $other] < [lindex $first [expr {$other + 1}]] &&
+          [lindex $first $other] < [lindex $item [expr {$other + 1}]]} {
+        lset groups $index [concat [lindex $groups $index] [list $item]]
+        set placed 1
+        break
+      }
     }
-    set box [$inst getBBox]
-    lappend row [list [$inst getName] [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]]
+    if {!$placed} {
+      lappend groups [list $item]
+    }
   }
-  set row [lsort -real -index 1 $row]
+  return $groups
+}
+
+set parts {}
+foreach inst $blocks {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend parts [list [$inst getName] [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]]
+}
+if {[llength $parts] > 1} {
   set widest 0.0
   set faults {}
   set widths {}
-  for {set index 1} {$index < [llength $row]} {incr index} {
-    lassign [lindex $row [expr {$index - 1}]] west_name west_x0 west_x1 west_y
-    lassign [lindex $row $index] east_name east_x0 east_x1 east_y
-    set width [expr {$east_x0 - $west_x1}]
-    lappend widths [format "%s-%s %.2f" $west_name $east_name $width]
-    set widest [expr {max($widest, $width)}]
-    if {$width <= 0 || $width > $channel_limit || abs($east_y - $west_y) > 0.001} {
-      lappend faults "$west_name-$east_name"
+  set rows [neighbours $parts 1 2 3]
+  set columns [neighbours $parts 3 4 1]
+  foreach {groups direction start end across} [list $rows row 1 2 3 $columns column 3 4 1] {
+    foreach group $groups {
+      for {set index 1} {$index < [llength $group]} {incr index} {
+        set near [lindex $group [expr {$index - 1}]]
+        set far [lindex $group $index]
+        set width [expr {[lindex $far $start] - [lindex $near $end]}]
+        set pair "[lindex $near 0]-[lindex $far 0]"
+        lappend widths [format "%s %.2f" $pair $width]
+        set widest [expr {max($widest, $width)}]
+        if {$width <= 0 || $width > $channel_limit} {
+          lappend faults "$pair [format %.2f $width] um"
+        } elseif {abs([lindex $far $across] - [lindex $near $across]) > 0.001} {
+          lappend faults "$pair out of the $direction"
+        }
+      }
     }
+  }
+  set sizes [lsort -unique [lmap group $rows {llength $group}]]
+  if {[llength $sizes] != 1 || [llength $rows] * [lindex $sizes 0] != [llength $parts]} {
+    lappend faults "[llength $parts] partitions in rows of [join [lmap group $rows {llength $group}] {, }]"
   }
   figure channel_max_um_$level [format %.2f $widest]
   verdict channels_$level [expr {[llength $faults] == 0}] \
-    "[join $widths {, }] um against $channel_limit um, [llength $faults] too wide, shut or out of the row $faults"
+    "[llength $rows] rows and [llength $columns] columns, [join $widths {, }] um against $channel_limit um, [llength $faults] too wide, shut or out of line $faults"
 }
 
 # PIN ORDER
 # Each map lists port bits from west to east, and every one must stand on the south edge in
-# that order.
+# that order. Ports that WEST_PINS matches must stand on the west edge.
 if {[info exists ::env(PINMAPS)] && $::env(PINMAPS) ne ""} {
   set die_bottom [[$block getDieArea] yMin]
+  set die_west [[$block getDieArea] xMin]
   set pins 0
   set faults {}
+  set west_patterns [expr {[info exists ::env(WEST_PINS)] ? $::env(WEST_PINS) : {}}]
+  set west_pins 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $west_patterns {
+      set matched [expr {$matched || [string match $pattern [$bterm getName]]}]
+    }
+    if {!$matched} {
+      continue
+    }
+    incr west_pins
+    set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+    if {[llength $boxes] == 0} {
+      lappend faults "[$bterm getName] unplaced"
+    }
+    foreach box $boxes {
+      if {[$box xMin] != $die_west} {
+        lappend faults "[$bterm getName] off the west edge"
+        break
+      }
+    }
+  }
+  if {[llength $west_patterns] > 0 && $west_pins == 0} {
+    lappend faults "no port matches $west_patterns"
+  }
   foreach map $::env(PINMAPS) {
     set handle [open $map]
     set names [split [string trim [read $handle]] "\n"]
@@ -311,7 +387,29 @@ if {[info exists ::env(PINMAPS)] && $::env(PINMAPS) ne ""} {
   }
   figure pins_out_of_order_$level [llength $faults]
   verdict pin_order_$level [expr {$pins > 0 && [llength $faults] == 0}] \
-    "$pins pins in [llength $::env(PINMAPS)] maps, [llength $faults] out of order or missing [lrange $faults 0 3]"
+    "$pins pins in [llength $::env(PINMAPS)] maps and $west_pins west pins, [llength $faults] out of order, off their edge or missing [lrange $faults 0 3]"
+}
+
+# OUTLINE
+# The die's longer side against the shorter, and its area against the goal in the level's
+# limits file, which must hold one.
+if {[info exists ::env(LIMITS)] && $::env(LIMITS) ne ""} {
+  set handle [open $::env(LIMITS)]
+  set limits [read $handle]
+  close $handle
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> area_limit]} {
+    error "$::env(LIMITS) holds no maximum of die_area_um2"
+  }
+  set die [$block getDieArea]
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+  set area [expr {$die_width * $die_height}]
+  figure die_aspect_$level [format %.3f $aspect]
+  figure die_area_um2_$level [format %.0f $area]
+  verdict outline_$level [expr {$aspect <= $die_aspect_limit && $area <= $area_limit}] \
+    [format "die %.3f x %.3f um, sides %.3f:1 against %.1f:1, %.0f um2 against %.0f um2 of %s" \
+      $die_width $die_height $aspect $die_aspect_limit $area $area_limit [file tail $::env(LIMITS)]]
 }
 
 puts "physical checks of $level: $failed failed"

@@ -140,7 +140,7 @@ def trace(module, modules, block_chains):
 
 
 # TESTBENCH
-def write_testbench(path, top, module, expected, inverted, sources):
+def write_testbench(path, key, top, module, expected, inverted, sources):
     chains = len(expected)
     cycles = max(expected) + WINDOW
     clocks = {"core_clk", "cfg_clk"}
@@ -213,11 +213,11 @@ module scan_shift_tb;
                (matched[c] == WINDOW && checked[c] == WINDOW) ? "PASS" : "FAIL", c, matched[c], WINDOW,
                LENGTH[c], INVERT[c] ? ", inverted" : "");
     end
-    $display("FIGURE scan_chains_failing_{top} %0d", failing);
+    $display("FIGURE scan_chains_failing_{key} %0d", failing);
     if (failing == 0) begin
-      $display("PASS scan_shift_{top}: %0d chains shift ({sources})", CHAINS);
+      $display("PASS scan_shift_{key}: %0d chains shift ({sources})", CHAINS);
     end else begin
-      $display("FAIL scan_shift_{top}: %0d of %0d chains do not shift ({sources})", failing, CHAINS);
+      $display("FAIL scan_shift_{key}: %0d of %0d chains do not shift ({sources})", failing, CHAINS);
       $error("scan chains broken");
     end
     $finish;
@@ -229,12 +229,14 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the top module")
+    parser.add_argument("--key", default=None, help="the name in the verdict, by default the top")
     parser.add_argument("--netlist", required=True, help="the level's stitched netlist")
     parser.add_argument("--chains", required=True, help="the flow's chain list of the level")
     parser.add_argument("--block", default=None, help="NAME:NETLIST:CHAINS of a hardened block")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    key = args.key or args.top
 
     modules = {}
     block_chains = {}
@@ -283,9 +285,9 @@ def main():
         print(f"chain {chain}: {length} flops, {inverters - flops} inverters")
 
     sources = " and ".join(os.path.basename(path) for path in [args.netlist] + ([netlist] if args.block else []))
-    write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), args.top, top, expected, inverted, sources)
+    write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), key, args.top, top, expected, inverted, sources)
     for problem in problems:
-        print(f"FAIL scan_shift_{args.top}: {problem}")
+        print(f"FAIL scan_shift_{key}: {problem}")
     return 1 if problems else 0
 
 
