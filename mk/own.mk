@@ -268,9 +268,10 @@ flat_libs = $(sort $(filter-out $(B)/pbe_part/% $(B)/pbe_part_b/%,$(1)))
 run_flat_timing = mkdir -p $(8); status=0; : > $(8)/check.log; \
   for mode in $(4); do \
     ( TOP=$(1) NETLISTS="$(2)" SPEFS="$(3)" MODE=$$mode SDC=$$(echo $(5) | sed "s/MODE/$$mode/") \
+      FLAT_DIR=$(8) SIGNOFF_SDC=$(SDC_HELPER_DIR)/sdc.tcl \
       SLOW_LIBS="$(call flat_libs,$(6))" FAST_LIBS="$(call flat_libs,$(7))" \
       $(call run_layout,checks/own/flat_timing.tcl,$(8)/$$mode.log) ) > /dev/null || status=1; \
-    grep -E '^(PASS|FAIL|slack|boundary) ' $(8)/$$mode.log >> $(8)/check.log \
+    grep -E '^(PASS|FAIL|slack|boundary|reference|ports) ' $(8)/$$mode.log >> $(8)/check.log \
       || echo "FAIL flat_timing: no result in $(8)/$$mode.log" >> $(8)/check.log; \
   done; \
   if [ $$status -eq 0 ] && ! grep -q '^FAIL ' $(8)/check.log; then \
@@ -284,7 +285,7 @@ own-flat-timing: THREADS := 3
 own-flat-timing:
 	@echo "== flat timing of menorca_pbe"
 	@$(call run_flat_timing,menorca_pbe,$(FLAT_NETLISTS),$(FLAT_SPEFS),$(FLAT_MODES),constraints/menorca_pbe_MODE.sdc,$(LIBS_menorca_pbe) $(LIBS_pbe_part),$(FAST_LIBS_menorca_pbe) $(FAST_LIBS_pbe_part),$(OWN)/flat_timing); \
-	  grep -E '^(slack|boundary) ' $(OWN)/flat_timing/check.log; \
+	  grep -E '^(slack|boundary|reference|ports) ' $(OWN)/flat_timing/check.log; \
 	  $(call own_verdict,flat_timing,$(OWN)/flat_timing/check.log,$$status)
 
 # The derivative in two rows, with the B partition's netlist and parasitics under each instance.
@@ -298,10 +299,11 @@ own-flat-timing-menorca_pbe_2x2:
 	@echo "== flat timing of menorca_pbe_2x2"
 	@$(call run_flat_timing,menorca_pbe,$(FLAT_NETLISTS_menorca_pbe_2x2),$(FLAT_SPEFS_menorca_pbe_2x2),$(FLAT_MODES),constraints/menorca_pbe_MODE.sdc,$(LIBS_menorca_pbe_2x2) $(LIBS_pbe_part_b),$(FAST_LIBS_menorca_pbe_2x2) $(FAST_LIBS_pbe_part_b),$(OWN)/flat_timing_menorca_pbe_2x2); \
 	  sed -i 's/^\(PASS\|FAIL\) flat_timing:/\1 flat_timing_menorca_pbe_2x2:/' $(OWN)/flat_timing_menorca_pbe_2x2/check.log; \
-	  grep -E '^(slack|boundary) ' $(OWN)/flat_timing_menorca_pbe_2x2/check.log; \
+	  grep -E '^(slack|boundary|reference|ports) ' $(OWN)/flat_timing_menorca_pbe_2x2/check.log; \
 	  $(call own_verdict,flat_timing_menorca_pbe_2x2,$(OWN)/flat_timing_menorca_pbe_2x2/check.log,$$status)
 
-# Two bad inputs: a missing parasitics file, and the routed partition alone under a 300 ps clock.
+# Three bad inputs: a missing parasitics file, the routed partition alone under a 300 ps clock,
+# and an SDC that takes a number from a sign-off procedure that flat timing does not replace.
 own-flat-timing-bad: THREADS := 3
 own-flat-timing-bad:
 	@echo "== flat timing with a missing parasitics file"
@@ -310,6 +312,9 @@ own-flat-timing-bad:
 	@echo "== flat timing of the partition under a 300 ps clock"
 	@$(call run_flat_timing,pbe_part,$(B)/pbe_part/final.v,$(B)/pbe_part/final.spef:top,func,$(FLAT_BAD)/fast_clock.sdc,$(LIBS_pbe_part),$(FAST_LIBS_pbe_part),$(OWN)/flat_timing_bad/fast_clock); \
 	  $(call own_expect_failure,flat_timing,$(OWN)/flat_timing_bad/fast_clock/check.log,$$status,^FAIL flat_timing: .*negative)
+	@echo "== flat timing with a mean arrival taken as a number"
+	@$(call run_flat_timing,pbe_part,$(B)/pbe_part/final.v,$(B)/pbe_part/final.spef:top,func,$(FLAT_BAD)/mean_number.sdc,$(LIBS_pbe_part),$(FAST_LIBS_pbe_part),$(OWN)/flat_timing_bad/mean_number); \
+	  $(call own_expect_failure,flat_timing,$(OWN)/flat_timing_bad/mean_number/check.log,$$status,^FAIL flat_timing: .*sign-off procedure)
 
 # IR DROP OVER BOTH LEVELS
 IR_REPORTS := $(B)/signoff/pbe_part/report.json $(B)/signoff/menorca_pbe/report.json

@@ -49,8 +49,46 @@ foreach {file path} $spefs {
 # The top's SDC knows only the top's macros, so the tile banks inside the partitions take their
 # 10% typical-view derate here, as in the partition's own SDC.
 set clock_tree_built 1
-read_sdc $sdc
+set to_ns [expr {[sta::unit_scale time] * 1e9}]
+
+# The port budgets of the top's SDC count from at_mean_arrival of the sign-off procedures,
+# which in a flat session would take the mean over the partitions' registers too. The copy read
+# here takes them from top_mean_arrival, over the top's own registers as in the top's sign-off.
+# Any other use of those procedures stops the run.
+source [file join [file dirname [info script]] clock_reference.tcl]
+set partition_instances [lmap cell [get_cells -quiet u_part*] {get_full_name $cell}]
+set handle [open $sdc]
+set sdc_lines [split [read $handle] \n]
+close $handle
+set copied {}
+foreach line $sdc_lines {
+  if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]
+      && [file normalize $sourced] eq [file normalize $::env(SIGNOFF_SDC)]} {
+    continue
+  }
+  set line [regsub -all {\mat_mean_arrival\M} $line top_mean_arrival]
+  if {[regexp {mean_clock_arrival|clock_arrival::} $line]} {
+    puts "FAIL flat_timing: $sdc uses a sign-off procedure that flat timing does not replace: [string trim $line]"
+    exit 1
+  }
+  lappend copied $line
+}
+set flat_sdc [file join $::env(FLAT_DIR) [file rootname [file tail $sdc]].flat.sdc]
+set handle [open $flat_sdc w]
+puts $handle [join $copied \n]
+close $handle
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+if {![info exists clock_references]} {
+  set clock_references {}
+}
+dict for {clock reference} $clock_references {
+  lassign $reference name means count all_name all_means all_count
+  set own_text [join [lmap {corner mean} $means {format "%s %.1f" $corner [expr {$mean * $to_ns * 1000}]}] {, }]
+  set all_text [join [lmap {corner mean} $all_means {format "%s %.1f" $corner [expr {$mean * $to_ns * 1000}]}] {, }]
+  puts "reference $mode $clock: $name, mean $own_text ps over $count registers outside the partitions;\
+    over all $all_count registers $all_name, mean $all_text ps"
+}
 set banks [get_lib_cells -quiet */fakeregfile_128x64]
 if {[llength $banks] > 0} {
   set_timing_derate -early -cell_delay 0.90 $banks
@@ -58,7 +96,6 @@ if {[llength $banks] > 0} {
 }
 
 # SLACK
-set to_ns [expr {[sta::unit_scale time] * 1e9}]
 set negative {}
 set worst_setup 1e9
 set worst_hold 1e9
@@ -77,6 +114,29 @@ foreach corner $corners {
     report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
   }
 }
+# PORTS
+# Paths from the top's inputs and to its outputs, whose budgets count from the reference register.
+foreach corner $corners {
+  set figures {}
+  foreach {side ends} [list setup [list -from [all_inputs]] setup [list -to [all_outputs]] \
+      hold [list -from [all_inputs]] hold [list -to [all_outputs]]] {
+    set worst ""
+    foreach path [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] {*}$ends \
+        -scenes $corner -group_path_count 1] {
+      set slack [expr {[$path slack] * 1e9}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      lappend figures none
+    } else {
+      lappend figures [format %.4f $worst]
+    }
+  }
+  puts [format "ports %s %s input setup %s output setup %s input hold %s output hold %s ns" $mode $corner {*}$figures]
+}
+
 # BOUNDARY
 # Hold through the partitions' input and output pins, where the partition's minimum input
 # delay stands for the top's drivers.
