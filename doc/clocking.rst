@@ -58,6 +58,25 @@ At the top every input has a minimum delay of 0 from the mean arrival, while the
 
 Nothing is repaired on global routes at the top. Their estimate put the tree up to 100 ps later than extraction (610 against 502 ps), unevenly, and repair there added 1,935 hold cells and buffered 1,532 nets that only came near their slew limit. Slew, setup and hold are repaired after detailed routing, on extracted wires, with a hold margin of 6 ps and 5% of the slew limit in hand, because sign-off read the top's hold 5 ps worse than the flow did.
 
+Derivative in two rows
+----------------------
+
+The derivative's trees are built by the same scripts. ``core_clk`` enters under the middle channel, and its tree reaches the south row's clock pins over about 120 um and the north row's over about 305 um, up the middle channel and along the channel between the rows. The partition's view gives the same tree delay as in the base, so each partition pin is again driven early by it, and the north pins' longer branches come out of the same budget. The top's own registers all stand in the strip and beside the staging buffers, which keeps the steering logic and the lanes on nearby leaves.
+
+========================================== ================= =================
+Figure                                     Derivative (r2)   Base, release 2.0
+========================================== ================= =================
+Arrival at the partition clock pins, SS    195 to 202 ps     129 to 140 ps (flow)
+Latency of the tree at the tree stage      216 to 521 ps     188 to 480 ps
+Clock wire at the tree stage               22,804 um         27,914 um
+``cfg_clk`` step buffers                   15                10
+SRAM clock buffers, levels climbed         4                 3
+========================================== ================= =================
+
+Arrivals at the partition pins are read with sign-off's parasitics at the slow corner (runs/derivative_route.rst). The ``core_clk`` tree reaches the four partition pins within 7 ps of each other, although the north pins are 185 um farther from the root.
+
+Sign-off extracts the gated branch of the dispatch pin stage 14 ps later at the fast corner than the flow does, and that branch captures the ``cfg_clk`` render state words. The first routed derivative missed hold there by 5.6 ps after repair to the top's 6 ps margin, so the derivative repairs hold to 16 ps after detailed routing. Sign-off then read +4.2 ps on the same class of path.
+
 Scan shift
 ----------
 

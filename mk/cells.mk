@@ -7,7 +7,7 @@ CELL_ACCOUNT := checks/own/cell_account.py
 CELL_ACCOUNT_LEFS = $(sort $(CELL_LEFS) $(foreach level,$(CELL_ACCOUNT_LEVELS),$(filter-out $(B)/%,$(LEFS_$(level)))) \
   $(wildcard $(B)/pbe_part/pbe_part.lef))
 CELL_ACCOUNT_BAD := tests/cases/cell_account_bad
-CELL_ACCOUNT_LEVELS := pbe_part menorca_pbe
+CELL_ACCOUNT_LEVELS := pbe_part menorca_pbe menorca_pbe_2x2
 
 run_cell_account = python3 $(CELL_ACCOUNT) $(1) $(2) $(addprefix --lef ,$(CELL_ACCOUNT_LEFS))
 
