@@ -4,9 +4,10 @@ SIGNOFF_JOBS ?= 3
 # CI
 # Every step runs even when an earlier one fails, so that one failure hides no other, and the
 # last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe check-floorplan check-floorplan-bad ci-b-bench
+CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2 check-floorplan \
+  check-floorplan-bad ci-b-bench
 
-.PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe
+.PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -52,3 +53,25 @@ ci-early-menorca_pbe: $(B)/c/menorca_pbe/1_synth.v
 	[ $$timing = $(B)/pbe_part ] || echo "note: pbe_part lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
 	echo "signoff run signoff/menorca_pbe.toml -D part_timing=$$timing --early $<"; \
 	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe
+
+# The derivative in two rows is held to its own limits on a synthesized netlist of the patched
+# RTL, with the partition as a black box and the B partition's views where all three exist.
+LIBS_top_2x2_early = $(LIBS_top_early)
+LEFS_top_2x2_early = $(LEFS_top_early)
+BLACKBOXES_top_2x2_early = pbe_part
+KEEP_MODULES_top_2x2_early = $(KEEP_MODULES_menorca_pbe)
+
+$(B)/c/menorca_pbe_2x2/1_synth.v: $(B_RTL_STAMP) constraints/menorca_pbe_func.sdc tools/synth.tcl
+	@echo "== menorca_pbe_2x2 synthesis of the patched RTL for the early run"
+	@mkdir -p $(@D)/reports
+	@printf '%s\n' $(RTL_menorca_pbe_2x2) > $(@D)/rtl.f
+	@$(call run_synthesis,top_2x2_early,menorca_pbe,$(@D)/rtl.f,$(SDC_menorca_pbe),$(@D))
+
+ci-early-menorca_pbe_2x2: $(B)/c/menorca_pbe_2x2/1_synth.v
+	@timing=$(B)/pbe_part_b; \
+	for corner in $(PART_CORNERS); do \
+	  [ -f $(B)/pbe_part_b/pbe_part_$$corner.lib ] || timing=$(B)/c/no_views; \
+	done; \
+	[ $$timing = $(B)/pbe_part_b ] || echo "note: pbe_part_b lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
+	echo "signoff run signoff/menorca_pbe_2x2.toml -D part_timing=$$timing --early $<"; \
+	signoff run signoff/menorca_pbe_2x2.toml -j $(SIGNOFF_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe_2x2
