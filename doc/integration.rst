@@ -145,4 +145,9 @@ Each change is a script on the routed base database that rewires spare cells whi
 
 The B stepping's views have the file and cell names of the base's and are handed off in folders of their own, ``build/handoff/pbe_part_b`` and ``build/handoff/menorca_pbe_b``. The B top holds the B partition in its GDS and reads the B partition's views. A chip reads the folders of one revision, never both.
 
+Derivative in two rows
+----------------------
+
+The derivative ``menorca_pbe_2x2`` has the B stepping's function and the top's module, ports, modes and constraints, in a squarer outline with the four B partitions in two rows of two. Its views are in ``build/handoff/menorca_pbe_2x2``, named after the configuration (``menorca_pbe_2x2.gds``, ``menorca_pbe_2x2.lef``, ``menorca_pbe_2x2_slow.lib`` and so on, and ``menorca_pbe_2x2_func_slow.sdc`` and five more), with the same contents as the top's. The LEF macro, the Liberty cell and the netlist's module are still ``menorca_pbe``, and the Liberty libraries are ``menorca_pbe_2x2_slow`` and so on. The GDS holds the B partition's layout, and the partition's own views are those of ``build/handoff/pbe_part_b``. A chip reads the derivative's folder or a revision of the top, never both.
+
 The interface note gives both revisions the same registers, the ``ID`` value (0x50424501) included, apart from ``STATUS`` bit 9. That bit reads 0 in the base, and also in the B stepping until some park has filled, and software cannot set it. So software cannot tell the revisions apart from the block, and a driver that must know the revision has to learn it elsewhere on the chip.

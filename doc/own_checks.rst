@@ -3,6 +3,8 @@ Own checks
 
 Sign-off judges timing, layout and function at each level, but several of the specification's targets fall outside it: the return-to-write bound, scan shifting, unknown outputs after reset, the SLVT share, spare cells, channel widths, pin order, timing across the hierarchy and the IR drop of both levels together. We cover these with short scripts in ``checks/own/``, one make target each in ``mk/own.mk``, and the B stepping's spare-gate count and XOR in ``mk/eco.mk`` and ``mk/xor.mk``.
 
+The derivative in two rows, ``menorca_pbe_2x2``, is a configuration of the top, so every check of a top runs on it too, under keys that end in ``_menorca_pbe_2x2``. Its top is the B stepping's patched RTL in ``build/b/rtl`` and its partitions are the B partition, whose netlist, parasitics and sign-off report stand in for the base partition's. The sections below give what differs for it, and its section at the end gives its figures.
+
 ``make own`` runs them all and ``make own-bad`` runs every bad case. Each check prints its figures and one ``PASS`` or ``FAIL`` line per item, and its normal run writes that line to ``build/own/results.txt`` under the item's key. A check that cannot run, because a file is missing, a tool stops or no verdict line is printed, records a failure. Each bad case keeps its input under ``tests/cases/own_*`` and passes only when the check fails on it with the expected line.
 
 Simulations run in the simulator named in ``tools/``, in four states with every register starting unknown. Netlists use the kit's cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` without their timing. The kit models only RVT cells, so the build makes copies of them under the LVT and SLVT names in ``build/own/cells``. The SRAMs use the project's own models in ``models/``.
@@ -18,12 +20,16 @@ Note that the design's assertions use ``disable iff (!rst_n)``, which does not h
 
 The bad case (``tests/cases/own_latency_slow_bank``) replaces the tile bank wrapper with one whose writes reach the macro two edges late, and the check fails at edge 15.
 
+For the derivative, ``make own-latency-menorca_pbe_2x2`` runs the same harness on the patched RTL. Its bad case puts the same slow bank into the patched RTL (``make own-latency-menorca_pbe_2x2-bad``).
+
 Not checked: timing of the return path, and latency under contention.
 
 Scan shift
 ----------
 
 ``make own-scan`` shifts a random pattern through every chain of both levels on the latest stitched netlist, which is the routed ``final.v`` once it is newer than ``6_scan_stitch.v``. The top runs with the partition's netlist inside each ``u_partN``. ``checks/own/scan_shift.py`` follows each chain back from its ``scan_out`` bit through scan flops, buffers, inverters and the partitions, and writes the testbench. Both clocks come from one source, the resets are released and ``scan_en`` is high. Each chain's length is taken from the flow's ``scan_chains.txt``, and every chain must give 64 bits at ``scan_out`` exactly that many edges after they entered at ``scan_in``. Every scan flop of the level must lie on a chain, and each chain must hold as many flops as the list gives. Every flop inverts, because the kit's scan flops have only ``QN``, and so does every inverter found along the chain, so the expected polarity is the parity of both.
+
+The derivative's chains run through the B partition's routed netlist inside each ``u_partN``. The B stepping adds no flop and reconnects no scan input, so the partition's chain list is that of the base, and the check confirms it, since every partition chain must hold exactly the listed count.
 
 The bad case (``tests/cases/own_scan_broken``) copies the partition's netlist with the scan input of the 100th flop of chain 3 taken from the 98th. The chain then fails in simulation, and the skipped flop is on no chain.
 
@@ -41,9 +47,11 @@ Level           Outputs
 ``pbe_part``    ``note_free``, ``ord_valid``, ``quad_free``, ``drain_valid``, ``buf_drained``, ``park_full``
 =============== ===============================================================================
 
-The bad case (``tests/cases/own_reset_x_dead_sync``) uses a reset synchronizer whose input is tied off, so that no register is reset, and ten outputs of the top stay unknown.
+The derivative runs a fourth simulation, ``menorca_pbe_2x2_netlist``, on its routed netlist with the B partition's routed netlist inside, since those are the netlists that it hands off.
 
-Not checked: outputs while the reset is still low, payload outputs, and the routed netlists.
+The bad case (``tests/cases/own_reset_x_dead_sync``) uses a reset synchronizer whose input is tied off, so that no register is reset, and ten outputs of the top stay unknown. For the derivative, ``tie_netlist.py`` in the same folder feeds both synchronizers' first stages of its routed netlist a constant high, and twelve outputs stay unknown (``make own-reset-x-menorca_pbe_2x2-bad``).
+
+Not checked: outputs while the reset is still low, payload outputs, and the routed netlists of the base.
 
 Physical targets
 ----------------
@@ -53,18 +61,26 @@ Physical targets
 =================== =========== ==========================================================================
 Item                Level       Rule
 =================== =========== ==========================================================================
-``slvt_share``      both        SLVT cells (``*_SL``) at most 32% of all cells
-``spare_area``      both        cells named ``spare_*`` at least 3% of the area of the other cells
-``spare_flops``     both        every spare flop has its clock and scan input driven, not tied
-``spare_spread``    both        every tile of two pitches that is at least half free core holds a cluster
+``slvt_share``      all         SLVT cells (``*_SL``) at most 32% of all cells
+``spare_area``      all         cells named ``spare_*`` at least 3% of the area of the other cells
+``spare_flops``     all         every spare flop has its clock and scan input driven, not tied
+``spare_spread``    all         every tile of two pitches that is at least half free core holds a cluster
 ``spare_banks``     partition   a spare cluster within 10 um of each tile bank
-``channels``        top         neighbouring partitions in one row, 0 to 12 um apart
-``pin_order``       top         every pin of the shader core's and L2 slice's maps on the south edge, in map order from west to east
+``spare_srams``     derivative  a spare cluster within 10 um of each of the top's SRAMs
+``channels``        tops        partitions in rows and columns, neighbours 0 to 12 um apart, level in a row and in line in a column
+``pin_order``       tops        every pin of the shader core's and L2 slice's maps on the south edge, in map order from west to east, and every ``csr_*`` pin on the west edge
+``outline``         derivative  the die's longer side at most 1.5 times its shorter side, and its area at most the ``die_area_um2`` goal of its limits file
 =================== =========== ==========================================================================
+
+Partitions share a row when their heights overlap and a column when their widths overlap. Every row must hold as many partitions as every other, so the base's one row of four and the derivative's two rows of two are both judged, each channel between neighbours in a row and in a column. The area limit is read from ``signoff/menorca_pbe_2x2.limits.toml``, and a limits file without that goal stops the check. The 1.5:1 ratio is not in the limits file and stands in the script.
 
 A cluster is the set of spares that share their second name field (``spare_grid12_*``), taken at its centre. The pitch is the side of the free core's share of one cluster, counting at least the clusters that a 3% spare area needs at the present cluster size. On an even grid every tile of two pitches holds about four clusters, so an empty tile marks a hole. Tiles whose free core covers less than half a tile, at the core edge and in the 10 um channels between partitions, are not judged.
 
 The bad case (``tests/cases/own_physical_bad``) copies the top's DEF with all but five spare clusters renamed, one spare flop unclocked, two cells in five swapped to SLVT, ``u_part1`` moved 5 um east and the pins of ``disp_valid[0]`` and ``disp_valid[1]`` swapped. Every item of the top fails.
+
+The derivative's bad case (``tests/cases/own_physical_2x2_bad``, ``make own-physical-menorca_pbe_2x2-bad``) copies its DEF with the die stretched north to 1.6 times its width (154,149 um2), ``u_part2`` moved 5 um north, ``csr_awvalid`` moved 50 um off the west edge and every spare cluster with a cell within 30 um of an SRAM renamed. ``spare_srams``, ``channels``, ``pin_order`` and ``outline`` must all fail.
+
+``make check-floorplan-menorca_pbe_2x2`` holds the derivative's placed design to the top's floorplan and scan targets. It is run by hand and not by CI.
 
 Not checked: the spare cell mix of each cluster, the large clusters beside the arbiter and the register block, and the partition's pin order, which no map gives.
 
@@ -73,9 +89,55 @@ Flat timing
 
 ``make own-flat-timing`` runs ``checks/own/flat_timing.tcl`` in the layout tool, one session per mode. It reads both levels' routed netlists (``final.v``), links ``menorca_pbe``, reads the top's ``final.spef`` and the partition's ``final.spef`` under each of ``u_part0`` to ``u_part3`` at the slow and fast corners, and times the top's SDC of the mode with propagated clocks. The tile banks take their 10% derate here, since the top's SDC does not name them. It also prints the worst hold slack through the partitions' input pins and through their output pins at each corner, which is where the partition's minimum input delay stands for the top's registers and repeaters. The check fails when any file is missing, when no hold path crosses the partitions' pins, or when any setup or hold slack, those at the pins included, is negative, and prints the failing paths.
 
-The top's input budgets count from the mean arrival over all registers, which in the flat design the partitions' registers dominate. Its reference register reads up to 30 ps earlier at the fast corner than the top's own, so the top's inputs are held to more than the margin (doc/clocking.rst).
+The top's SDC takes its port budgets from the sign-off command's ``at_mean_arrival``, which in a flat session would average over every register, the partitions' included. The top's sign-off reads the partitions as macros, so its mean is that of the top's own registers. Flat timing therefore reads a copy of the mode's SDC, written beside the log, in which ``at_mean_arrival`` is replaced by ``top_mean_arrival`` from ``checks/own/clock_reference.tcl`` and the line that sources the sign-off procedures is left out. Our procedure takes each register that the clock's rising edge reaches upright, macros and cells that drive a clock left out, at the midpoint of its early and late arrival at each corner. It leaves out the registers under ``u_part0`` to ``u_part3``, averages the rest at each corner and picks the register whose largest distance from the mean over the corners is smallest, the first name on a tie. Any other use of the sign-off procedures in the SDC fails the check. Each run prints a ``reference`` line per clock with the chosen register and mean, and those of the same rule over every register, and a ``ports`` line with the worst setup and hold slack from the inputs and to the outputs.
 
-The bad cases (``tests/cases/own_flat_timing``) name a parasitics file that does not exist, and time the routed partition alone under a 300 ps clock, which misses setup by 0.79 ns.
+The bad cases (``tests/cases/own_flat_timing``) name a parasitics file that does not exist, time the routed partition alone under a 300 ps clock, which misses setup by 0.73 ns, and read an SDC that takes ``mean_clock_arrival`` as a number.
+
+For the derivative, ``make own-flat-timing-menorca_pbe_2x2`` reads its routed netlist and SPEF with the B partition's under each instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 24 24
+
+   * - Layout
+     - ``core_clk`` reference register
+     - Mean over the top's registers, slow / fast
+     - Mean over every register (before), slow / fast
+   * - ``menorca_pbe``
+     - ``g_lane[0].u_lane.g_entry[1].stored[370]``
+     - 464.4 / 278.1 ps, 8,463 registers
+     - 456.4 / 279.8 ps, 63,803 registers, reference in ``u_part2``
+   * - derivative
+     - ``g_queue[2].u_queue.g_entry[1].stored[3]``
+     - 484.4 / 293.1 ps, 8,467 registers
+     - 469.4 / 292.5 ps, 63,807 registers, reference in ``u_part1``
+
+The new means equal the ``core_clk`` means of the hand-off SDCs, which the layout tool takes with the partitions as macros. ``cfg_clk`` reaches no partition, so its reference is the same under both rules (474.3 / 292.4 ps at the base, 492.4 / 294.7 ps at the derivative). The worst slacks of both layouts are on paths inside the design and do not move. The worst port paths in ``func`` move by up to 16 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - Layout
+     - Corner
+     - Inputs, setup / hold, before and now (ps)
+     - Outputs, setup / hold, before and now (ps)
+   * - ``menorca_pbe``
+     - slow
+     - +42.8 / +55.5, +36.0 / +64.8
+     - +7.1 / +45.5, +16.5 / +38.8
+   * - ``menorca_pbe``
+     - fast
+     - +197.1 / +23.5, +199.9 / +23.0
+     - +155.2 / +6.4, +143.7 / +9.2
+   * - derivative
+     - slow
+     - +78.4 / +52.1, +64.1 / +67.8
+     - +71.9 / +65.6, +81.9 / +63.6
+   * - derivative
+     - fast
+     - +271.6 / +19.1, +271.8 / +20.7
+     - +262.3 / +15.9, +252.7 / +23.9
 
 Not checked: the typical corner, and clock skew across the boundary as a figure of its own.
 
@@ -83,6 +145,8 @@ IR drop over both levels
 ------------------------
 
 ``make own-ir-drop`` reads ``ir_drop_pct`` from the sign-off reports of both levels (``build/signoff/pbe_part/report.json`` and ``build/signoff/menorca_pbe/report.json``) and adds them per rail. Where a report gives no value per rail, its worst rail stands for both. The sum must be at most 2.5%. A missing report or figure fails.
+
+For the derivative, ``make own-ir-drop-menorca_pbe_2x2`` adds its own report to the B partition's (``build/signoff/pbe_part_b/report.json``), under the key ``ir_drop_sum_menorca_pbe_2x2``.
 
 The bad cases (``tests/cases/own_ir_drop``) are two reports whose ground drops add up to 2.70%, and a missing report.
 
@@ -116,9 +180,9 @@ Routed netlist equivalence
 - SRAMs are compared at their pins. At the top, so are the four partitions, which the partition's own proof covers.
 - At the top, with ``core_clk`` and ``cfg_clk``, glitches and transfers between the clocks are not judged.
 
-A proof passes only when the equivalence tool says equivalent and its report leaves no compare point open. No answer, a time-out, a crash or a missing report fails. The proof is redone when the content of the finish stage, the RTL, the partition's views or the proof scripts changes. ``make equiv-routed-pbe_part`` and ``make equiv-routed-menorca_pbe`` run one level each.
+A proof passes only when the equivalence tool says equivalent and its report leaves no compare point open. No answer, a time-out, a crash or a missing report fails. The proof is redone when the content of the finish stage, the RTL, the partition's views or the proof scripts changes. ``make equiv-routed-pbe_part``, ``make equiv-routed-menorca_pbe`` and ``make equiv-routed-menorca_pbe_2x2`` run one level each. The derivative's proof takes its top module, ``menorca_pbe``, against the patched RTL with the stages of its own synthesis.
 
-The bad case (``tests/cases/equiv_routed_bad``, ``make equiv-routed-bad``) writes a copy of the routed partition in which the XOR gate that loads ``u_blend.u_pipe.destination_biased[4]`` is an XNOR. The target passes only when the proof finds the difference.
+The bad case (``tests/cases/equiv_routed_bad``, ``make equiv-routed-bad``) writes a copy of the routed partition in which the XOR gate that loads ``u_blend.u_pipe.destination_biased[4]`` is an XNOR. The target passes only when the proof finds the difference. It also proves the base top's routed netlist, which lacks ``PARK_FULL_SEEN``, against the derivative's patched RTL, which must fail in the same way.
 
 On the layouts of release 1.1 the partition's proof decided all 1,509 compare points of the RTL in 11.3 s and the top's all 4,009 in 5.2 s, on four threads (``runs/routed_equivalence.rst``). On those of release 2.0 both decided the same counts of points.
 
@@ -202,3 +266,35 @@ Key                                 Result Figure
 =================================== ====== ==========================================================================
 
 The first run of the top's scan shift check failed: timing repair had put clock inverters on 15 of the top's chains, and the check counted only cells named ``INV*`` as inverters. It now counts ``CKINVDC*`` cells too.
+
+Derivative in two rows
+----------------------
+
+These figures come from single runs of each target on the derivative's first routed layout, not from ``make signoff``. The physical checks gave the same verdicts on its placed DEF.
+
+=================================================== ====== ==========================================================================
+Key                                                 Result Figure
+=================================================== ====== ==========================================================================
+``return_to_write_menorca_pbe_2x2``                 PASS   bank write at edge 13 at worst over 80 cases, patched RTL
+``scan_shift_menorca_pbe_2x2``                      FAIL   75 chains shift, but 316 of 8,905 scan flops of the top lie on no chain
+``reset_x_menorca_pbe_2x2_netlist``                 PASS   no unknown control output, routed netlists
+``slvt_share_menorca_pbe_2x2``                      PASS   18 of 28,589 cells, 0.1%
+``spare_area_menorca_pbe_2x2``                      PASS   3.38%, 178.0 um2 against 5,264.0 um2
+``spare_flops_menorca_pbe_2x2``                     PASS   173 flops
+``spare_spread_menorca_pbe_2x2``                    PASS   85 clusters, no empty tile of 13
+``spare_srams_menorca_pbe_2x2``                     FAIL   render state copies 68.7 and 19.9 um from the nearest cluster, staging buffers within 10 um
+``channels_menorca_pbe_2x2``                        PASS   2 rows and 2 columns, 10.00 um each
+``pin_order_menorca_pbe_2x2``                       PASS   1,194 pins in order, 106 west pins
+``outline_menorca_pbe_2x2``                         PASS   310.392 x 411.480 um, 1.326:1, 127,720 um2
+``flat_timing_menorca_pbe_2x2``                     PASS   setup +25.1 ps, hold +2.2 ps over both modes at slow and fast
+``ir_drop_sum_menorca_pbe_2x2``                     PASS   0.77% at worst (VDD 0.35% + 0.42%) against 2.5%
+``equiv_routed_menorca_pbe_2x2``                    PASS   4,009 compare points, none open, 4.8 s on four threads
+=================================================== ====== ==========================================================================
+
+The 316 flops all belong to chain 72. The stitched netlist holds all 848 of its flops, but the placed design already splits the chain after ``u_tiles.clear_value[105]``, its 532nd flop (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far. The routed chain 72 shifts its 532 flops, and the other 316 form a piece of chain that no scan port reaches. Both failing keys stand in ``signoff/pending`` with their figures.
+
+The IR drop comes from ``--only ir`` runs of the sign-off command on the B partition (0.35% on VDD, 0.33% on VSS) and on the derivative (0.42% and 0.38%), each against its own level's share.
+
+The floorplan check of the placed derivative also fails ``pins``, because ``core_clk`` stands 24.7 um from the middle of the south edge. The derivative's settings put it under the channel between the two columns, and the rule, written for the base, allows 5% of the die's width. The rule or the settings must change before that check can pass, and it is not run by ``make signoff``.
+
+Not run on the derivative: ``make signoff`` as a whole, and so the own checks on its sign-off's reports other than the IR drop.

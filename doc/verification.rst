@@ -413,3 +413,13 @@ What is not covered:
 - The B stepping's sign-off bench holds the two new runs in place of ``rs_reset`` and ``l2_reset``, within the twelve runs that the sign-off command takes. Those two base runs still pass on the patched RTL under ``make b-bench``. With this set, coverage of the patched RTL is 100% of lines and branches at both levels (``--only design,bench,coverage`` runs at commit d9dc372).
 - The bench of commit a242523 has been run on the RTL only. The sign-off's ``gatesim`` check needs the routed ECO layouts, which were not built for these runs, and ``pbe_part_b``, whose bench is the same, was not run again.
 - The gate-level runs of the patched bench are those of the sign-off command's ``gatesim`` check, which runs the twelve runs of the B stepping's bench on the synthesized patched RTL and on the netlist of the routed ECO layout of each B configuration, from four initial states. It passed at both levels in release 1.0 (runs/release_1_0.rst) and, with the sweep over every partition, in release 1.1 (runs/release_1_1.rst) and in release 2.0 (runs/release_2_0.rst). The ECO netlists are not simulated otherwise.
+
+Derivative in two rows
+----------------------
+
+The derivative ``menorca_pbe_2x2`` has the B stepping's function, so its sign-off configuration (``signoff/menorca_pbe_2x2.toml`` with ``designs/menorca_pbe_2x2.json``) takes the B stepping's bench and its twelve runs on the patched RTL, and the gate-level runs on the derivative's own synthesized and routed netlists. It has no bench of its own. ``make signoff`` runs it as its fifth configuration, after the B top, and ``make equiv-routed`` proves its routed netlist against the patched RTL.
+
+CI runs ``make ci-early-menorca_pbe_2x2``, an early sign-off run on a synthesized netlist of the patched RTL with the partition as a black box. The step took 102 s with the B partition's views present (lock, sdc, constrained and exceptions passed), which adds about 7% to the 1,433 s that CI's steps took in the last timed run, so CI stays above its aim of 20 minutes.
+
+On the derivative's first routed layout, one whole sign-off run at four jobs was killed after 9.5 minutes, most likely for memory while another sign-off ran on the machine. Up to then lock, size, structure, design, equiv, crossings, rtl, grid, coverage, bench and placement had passed, with frozen, rebuilt and antenna not applicable. Gatesim, mutants, timing, the decks and levels were not reached, and the ``levels`` check will need a whole passing run of ``pbe_part_b`` on the same GDS.
+
