@@ -108,11 +108,11 @@ For the derivative, ``make own-flat-timing-menorca_pbe_2x2`` reads its routed ne
      - 464.4 / 278.1 ps, 8,463 registers
      - 456.4 / 279.8 ps, 63,803 registers, reference in ``u_part2``
    * - derivative
-     - ``g_queue[2].u_queue.g_entry[1].stored[3]``
-     - 484.4 / 293.1 ps, 8,467 registers
-     - 469.4 / 292.5 ps, 63,807 registers, reference in ``u_part1``
+     - ``g_lane[1].u_lane.g_entry[0].stored[114]``
+     - 493.1 / 302.1 ps, 8,467 registers
+     - 470.6 / 294.6 ps, 63,807 registers, reference in ``u_part3``
 
-The new means equal the ``core_clk`` means of the hand-off SDCs, which the layout tool takes with the partitions as macros. ``cfg_clk`` reaches no partition, so its reference is the same under both rules (474.3 / 292.4 ps at the base, 492.4 / 294.7 ps at the derivative). The worst slacks of both layouts are on paths inside the design and do not move. The worst port paths in ``func`` move by up to 16 ps:
+The new means equal the ``core_clk`` means of the hand-off SDCs, which the layout tool takes with the partitions as macros. ``cfg_clk`` reaches no partition, so its reference is the same under both rules (474.3 / 292.4 ps at the base, 504.0 / 305.6 ps at the derivative). The worst slacks of both layouts are on paths inside the design and do not move. The worst port paths in ``func`` move by up to 30 ps:
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +132,12 @@ The new means equal the ``core_clk`` means of the hand-off SDCs, which the layou
      - +155.2 / +6.4, +143.7 / +9.2
    * - derivative
      - slow
-     - +78.4 / +52.1, +64.1 / +67.8
-     - +71.9 / +65.6, +81.9 / +63.6
+     - +96.4 / +49.1, +74.2 / +71.9
+     - +31.9 / +56.0, +61.5 / +49.5
    * - derivative
      - fast
-     - +271.6 / +19.1, +271.8 / +20.7
-     - +262.3 / +15.9, +252.7 / +23.9
+     - +277.9 / +18.2, +271.1 / +26.5
+     - +235.8 / +13.9, +248.6 / +17.3
 
 Not checked: the typical corner, and clock skew across the boundary as a figure of its own.
 
@@ -270,31 +270,31 @@ The first run of the top's scan shift check failed: timing repair had put clock 
 Derivative in two rows
 ----------------------
 
-These figures come from single runs of each target on the derivative's first routed layout, not from ``make signoff``. The physical checks gave the same verdicts on its placed DEF.
+These figures come from single runs of each target on the derivative's second routed layout, not from ``make signoff``.
 
 =================================================== ====== ==========================================================================
 Key                                                 Result Figure
 =================================================== ====== ==========================================================================
 ``return_to_write_menorca_pbe_2x2``                 PASS   bank write at edge 13 at worst over 80 cases, patched RTL
-``scan_shift_menorca_pbe_2x2``                      FAIL   75 chains shift, but 316 of 8,905 scan flops of the top lie on no chain
+``scan_shift_menorca_pbe_2x2``                      PASS   75 chains shift on both routed netlists
 ``reset_x_menorca_pbe_2x2_netlist``                 PASS   no unknown control output, routed netlists
-``slvt_share_menorca_pbe_2x2``                      PASS   18 of 28,589 cells, 0.1%
-``spare_area_menorca_pbe_2x2``                      PASS   3.38%, 178.0 um2 against 5,264.0 um2
+``slvt_share_menorca_pbe_2x2``                      PASS   15 of 29,083 cells, 0.1%
+``spare_area_menorca_pbe_2x2``                      PASS   3.38%, 178.0 um2 against 5,271.9 um2
 ``spare_flops_menorca_pbe_2x2``                     PASS   173 flops
-``spare_spread_menorca_pbe_2x2``                    PASS   85 clusters, no empty tile of 13
-``spare_srams_menorca_pbe_2x2``                     FAIL   render state copies 68.7 and 19.9 um from the nearest cluster, staging buffers within 10 um
+``spare_spread_menorca_pbe_2x2``                    PASS   85 clusters, no empty tile of 12
+``spare_srams_menorca_pbe_2x2``                     PASS   each of the 4 SRAMs
 ``channels_menorca_pbe_2x2``                        PASS   2 rows and 2 columns, 10.00 um each
 ``pin_order_menorca_pbe_2x2``                       PASS   1,194 pins in order, 106 west pins
-``outline_menorca_pbe_2x2``                         PASS   310.392 x 411.480 um, 1.326:1, 127,720 um2
+``outline_menorca_pbe_2x2``                         PASS   310.392 x 416.880 um, 1.343:1, 129,396 um2
 ``flat_timing_menorca_pbe_2x2``                     PASS   setup +25.1 ps, hold +2.2 ps over both modes at slow and fast
-``ir_drop_sum_menorca_pbe_2x2``                     PASS   0.77% at worst (VDD 0.35% + 0.42%) against 2.5%
-``equiv_routed_menorca_pbe_2x2``                    PASS   4,009 compare points, none open, 4.8 s on four threads
+``ir_drop_sum_menorca_pbe_2x2``                     PASS   0.97% at worst (VDD 0.35% + 0.61%) against 2.5%
+``equiv_routed_menorca_pbe_2x2``                    PASS   4,009 compare points, none open, 5.4 s on three threads
 =================================================== ====== ==========================================================================
 
-The 316 flops all belong to chain 72. The stitched netlist holds all 848 of its flops, but the placed design already splits the chain after ``u_tiles.clear_value[105]``, its 532nd flop (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far. The routed chain 72 shifts its 532 flops, and the other 316 form a piece of chain that no scan port reaches. Both failing keys stand in ``signoff/pending`` with their figures.
+The first routed layout failed two of these. Its render state copies, stacked in the staging column, stood 68.7 and 19.9 um from the nearest spare cluster. Its chain 72 was split after ``u_tiles.clear_value[105]``, the chain's 532nd flop, in the placed design (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far, so 316 of the top's 8,905 scan flops lay on no chain in the routed netlist although all 75 chains shifted. The second layout has a cluster beside every SRAM and whole chains.
 
-The IR drop comes from ``--only ir`` runs of the sign-off command on the B partition (0.35% on VDD, 0.33% on VSS) and on the derivative (0.42% and 0.38%), each against its own level's share.
+The IR drop comes from ``--only ir`` runs of the sign-off command on the B partition (0.35% on VDD, 0.33% on VSS) and on the derivative (0.61% on VDD, 0.62% on VSS), each within its own level's share of 1.5% and 1.0%. On the first layout the derivative read 0.42% and 0.38%.
 
-The floorplan check of the placed derivative also fails ``pins``, because ``core_clk`` stands 24.7 um from the middle of the south edge. The derivative's settings put it under the channel between the two columns, and the rule, written for the base, allows 5% of the die's width. The rule or the settings must change before that check can pass, and it is not run by ``make signoff``.
+The floorplan check of the placed derivative fails ``pins``, because ``core_clk`` stands 24.7 um from the middle of the south edge. The derivative's settings put it under the channel between the two columns, and the rule, written for the base, allows 5% of the die's width. The rule or the settings must change before that check can pass. It is run by hand, not by ``make signoff`` or CI.
 
-Not run on the derivative: ``make signoff`` as a whole, and so the own checks on its sign-off's reports other than the IR drop.
+Not run on the derivative: ``make signoff`` as a whole, and so the own checks on reports of its whole sign-off.
