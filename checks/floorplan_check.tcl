@@ -29,10 +29,11 @@ set targets {
     sides {south {disp_* ord_* ret_* l2_* core_clk} west {csr_* scan_*}}
     orientations {}
     edges {}
+    clock_site middle
   }
 }
-# The derivative in two rows is held to the top's targets.
-dict set targets menorca_pbe_2x2 [dict get $targets menorca_pbe]
+# The derivative in two rows is held to the top's targets, with its clock under the middle channel.
+dict set targets menorca_pbe_2x2 [dict merge [dict get $targets menorca_pbe] {clock_site channel}]
 
 set level $::env(LEVEL)
 if {![dict exists $targets $level]} {
@@ -281,12 +282,25 @@ if {$level in {menorca_pbe menorca_pbe_2x2}} {
     lappend wrong "l2_ pins start west of the last shader pin"
   }
 
-  # The clock enters at the middle of the south edge, here taken as the middle tenth.
+  # The clock enters at the middle of the south edge, or under the channel between the first two
+  # columns of partitions, within a twentieth of the die's width.
+  set clock_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set clock_site "the middle"
+  if {[dict get $target clock_site] eq "channel"} {
+    set parts [lsort -real -index 0 [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "pbe_part"} continue
+      list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }]]
+    set edges [lsort -real -unique [lmap part $parts {lindex $part 1}]]
+    set starts [lsort -real -unique [lmap part $parts {lindex $part 0}]]
+    set clock_x [expr {([lindex $edges 0] + [lindex $starts 1]) / 2.0}]
+    set clock_site "the middle channel"
+  }
   foreach bpin [[$block findBTerm core_clk] getBPins] {
     foreach box [$bpin getBoxes] {
-      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $clock_x)}]
       if {$offset > 0.05 * [$die dx]} {
-        lappend wrong "core_clk [format %.1f [microns $offset]] um from the middle"
+        lappend wrong "core_clk [format %.1f [microns $offset]] um from $clock_site"
       }
     }
   }

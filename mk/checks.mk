@@ -33,3 +33,19 @@ check-floorplan-bad: checks/floorplan_check.tcl $(BAD_CASE)/pbe_part.def $(BAD_C
 	  grep -q "^floorplan check of pbe_part: 0 passed, $$(wc -l < $(BAD_CASE)/expected) failed" $(B)/c/floorplan_bad.log \
 	    || { echo "the bad case failed other rules than expected"; exit 1; }; \
 	  echo "the check failed the bad case as expected"
+
+# The derivative's clock enters under its middle channel. The bad case moves it 60 um east.
+CLOCK_SITE_BAD := tests/cases/floorplan_clock_site
+.PHONY: check-floorplan-clock-bad
+check-floorplan-clock-bad: $(B)/c/menorca_pbe_2x2/$(FLOORPLAN_STAGE).def checks/floorplan_check.tcl
+	@echo "== menorca_pbe_2x2 floorplan check with the clock pin moved"
+	@python3 $(CLOCK_SITE_BAD)/move_clock.py $< $(B)/c/clock_site_bad.def
+	@LEVEL=menorca_pbe_2x2 SETTINGS=flow/menorca_pbe_2x2.cfg.tcl DEF=$(B)/c/clock_site_bad.def LEFS="$(LEFS_menorca_pbe_2x2)" \
+	  $(run_floorplan_check) > $(B)/c/clock_site_bad.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(B)/c/clock_site_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "the check ended with $$status, not 1"; exit 1; fi; \
+	  grep -q '^FAIL pins: .*core_clk .* from the middle channel' $(B)/c/clock_site_bad.log \
+	    || { echo "the check passed the moved clock pin"; exit 1; }; \
+	  grep -q '^floorplan check of menorca_pbe_2x2: 4 passed, 1 failed' $(B)/c/clock_site_bad.log \
+	    || { echo "the bad case failed other rules than expected"; exit 1; }; \
+	  echo "the check failed the moved clock pin as expected"
