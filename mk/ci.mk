@@ -61,7 +61,8 @@ LEFS_top_2x2_early = $(LEFS_top_early)
 BLACKBOXES_top_2x2_early = pbe_part
 KEEP_MODULES_top_2x2_early = $(KEEP_MODULES_menorca_pbe)
 
-$(B)/c/menorca_pbe_2x2/1_synth.v: $(B_RTL_STAMP) constraints/menorca_pbe_func.sdc tools/synth.tcl
+# The patched RTL's rules are read after this file, so the stamp is named here in full.
+$(B)/c/menorca_pbe_2x2/1_synth.v: $(B)/b/rtl.stamp constraints/menorca_pbe_func.sdc tools/synth.tcl
 	@echo "== menorca_pbe_2x2 synthesis of the patched RTL for the early run"
 	@mkdir -p $(@D)/reports
 	@printf '%s\n' $(RTL_menorca_pbe_2x2) > $(@D)/rtl.f
