@@ -230,12 +230,12 @@ Two columns of partitions        244.8        two partitions of 117.40 um and a 
 Staging column                   53.44        two 16.72 um buffers, each with a 10 um pin channel
 Core width                       308.23
 Strip under the south row        54.0         200 rows of pin registers, queues and steering
-Two rows of partitions           360.46       two partitions of 175.23 um and a 10 um channel
-Core height                      414.72
-Die                              310.39 x 416.88, 129,396 um2, 1.34 to 1
+Two rows of partitions           358.83       two partitions of 175.23 um and an 8.37 um channel
+Core height                      412.83
+Die                              310.39 x 414.99, 128,810 um2, 1.34 to 1
 ================================ ============ ============================================
 
-The limits allow 137,000 um2 and a ratio of 1.5. ``u_part0`` and ``u_part1`` stand in the south row from west to east, ``u_part2`` and ``u_part3`` above them, all in R0, so that every partition's pins face south. The channels between the columns and between the rows are 10 um, below the 12 um limit.
+The limits allow 137,000 um2 and a ratio of 1.5. ``u_part0`` and ``u_part1`` stand in the south row from west to east, ``u_part2`` and ``u_part3`` above them, all in R0, so that every partition's pins face south. The channel between the columns is 10 um and the channel between the rows 8.37 um (31 rows), both below the 12 um limit. The rows' channel is set by the power grid (see below).
 
 Render state copies
 ~~~~~~~~~~~~~~~~~~~
@@ -281,7 +281,7 @@ Ports                              Stretch (um)         Order
 ``l2_``                            256.0 to 299.7       the L2 slice's map under the staging column, 305 pins
 ``scan_`` of the south row and top 1.2 to 21.9 (west)   by name, beside the strip
 ``csr_``                           22.1 to 47.3 (west)  by name, beside the strip
-``scan_`` of the north row         230.4 to 239.4 (west) by name, level with the channel between the rows
+``scan_`` of the north row         230.4 to 236.4 (west) by name, level with the channel between the rows
 ================================== ==================== ===========================================================
 
 The AXI4-Lite and the south row's scan ports stand beside the strip, so that their registers stay in it. The 64 scan ports of ``u_part2`` and ``u_part3`` stand level with the channel between the rows, and their chain ends run about 240 um west along that channel instead of over the south row.
@@ -319,11 +319,11 @@ Tracks at the cuts
 ============================== ======= ============================== ==========
 Cut                            Nets    Strip tracks, usable           Load
 ============================== ======= ============================== ==========
-Middle channel, x = 133.5 um   1,868   2,400 (M2, M4, M6 in 54.0 um)   78%
-West of the staging column     1,250   2,400                          52%
+Middle channel, x = 133.5 um   1,891   2,400 (M2, M4, M6 in 54.0 um)   79%
+West of the staging column     1,257   2,400                          52%
 ============================== ======= ============================== ==========
 
-Nets are those whose pins lie on both sides of the cut on the placed layout. The strip offers M2, M4 and M6 over its 54.0 um, less the M2 rails and the M6 straps, and global routing keeps a quarter of each in reserve. We count no M6 over the south row for these nets, because a net of the strip reaches it only on M7 over a partition. The 10 um channels add M2 to M7 of their own where a net turns north.
+Nets are those whose pins lie on both sides of the cut on the placed layout. The strip offers M2, M4 and M6 over its 54.0 um, less the M2 rails and the M6 straps, and global routing keeps a quarter of each in reserve. We count no M6 over the south row for these nets, because a net of the strip reaches it only on M7 over a partition. The channels add M2 to M7 of their own where a net turns north.
 
 Links to the north row
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +347,12 @@ The figures at placement and at sign-off stand in the run records of the derivat
 Clock
 ~~~~~
 
-``core_clk`` enters under the middle channel. The partitions' clock pins stand at the middle of their south edges, 111 and 116 um from the clock pin in the south row and 296 and 301 um in the north row, against 110 to 276 um in the base. The tree must reach the north row's clock pins early by the partition's own insertion delay, as in the base, and its branches to them run up the middle channel and along the channel between the rows. The top's registers all stand in the strip and beside the staging buffers, in an area of about 310 by 150 um. The clocking note gives the trees' figures.
+``core_clk`` enters under the middle channel. The partitions' clock pins stand at the middle of their south edges, 116 and 121 um from the clock pin in the south row and 300 and 305 um in the north row, against 110 to 276 um in the base. The tree must reach the north row's clock pins early by the partition's own insertion delay, as in the base, and its branches to them run up the middle channel and along the channel between the rows. The top's registers all stand in the strip and beside the staging buffers, in an area of about 310 by 150 um. The clocking note gives the trees' figures.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's: M5 straps over the strip, channels and column, M6 pairs every 10.8 um and M7 pairs every 2.7 um over the whole die, with the M7 straps as the supply pins. The sign-off's IR drop analysis takes each partition's power from the partition's own sign-off report and feeds it at one point on the row through the partition's middle, from where it rises to the nearest M6 pair. In the base that row lies 0.2 um from a pair. In the derivative's r2 layout, with 10 um between the rows, the north row's middle lay 1.85 um from the nearest pair, and the north partitions read 2.36% of drop on VDD and 2.69% on VSS against 1.0%, where the south row read under 0.6%. The rows now stand 183.6 um apart, exactly 17 pitches of M6, so both rows' middles lie where the base's does. That sets the channel between the rows to 8.37 um (runs/derivative_route.rst).
 
 Spare cells
 ~~~~~~~~~~~
