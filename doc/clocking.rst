@@ -64,18 +64,18 @@ Derivative in two rows
 The derivative's trees are built by the same scripts. ``core_clk`` enters under the middle channel, and its tree reaches the south row's clock pins over about 120 um and the north row's over about 305 um, up the middle channel and along the channel between the rows. The partition's view gives the same tree delay as in the base, so each partition pin is again driven early by it, and the north pins' longer branches come out of the same budget. The top's own registers all stand in the strip and beside the staging buffers, which keeps the steering logic and the lanes on nearby leaves.
 
 ========================================== ================= =================
-Figure                                     Derivative (r2)   Base, release 2.0
+Figure                                     Derivative (r3)   Base, release 2.0
 ========================================== ================= =================
-Arrival at the partition clock pins, SS    195 to 202 ps     129 to 140 ps (flow)
-Latency of the tree at the tree stage      216 to 521 ps     188 to 480 ps
-Clock wire at the tree stage               22,804 um         27,914 um
-``cfg_clk`` step buffers                   15                10
-SRAM clock buffers, levels climbed         4                 3
+Arrival at the partition clock pins, SS    168 to 184 ps     129 to 140 ps (flow)
+Latency of the tree at the tree stage      192 to 493 ps     188 to 480 ps
+Clock wire at the tree stage               23,204 um         27,914 um
+``cfg_clk`` step buffers                   12                10
+SRAM clock buffers, levels climbed         3 to 5            3
 ========================================== ================= =================
 
-Arrivals at the partition pins are read with sign-off's parasitics at the slow corner (runs/derivative_route.rst). The ``core_clk`` tree reaches the four partition pins within 7 ps of each other, although the north pins are 185 um farther from the root.
+Arrivals at the partition pins are read with sign-off's parasitics at the slow corner (runs/derivative_route.rst). The ``core_clk`` tree reaches the four partition pins within 16 ps of each other, although the north pins are 184 um farther from the root.
 
-Sign-off extracts the gated branch of the dispatch pin stage 14 ps later at the fast corner than the flow does, and that branch captures the ``cfg_clk`` render state words. The first routed derivative missed hold there by 5.6 ps after repair to the top's 6 ps margin, so the derivative repairs hold to 16 ps after detailed routing. Sign-off then read +4.2 ps on the same class of path.
+Sign-off extracts the gated branch of the dispatch pin stage 14 ps later at the fast corner than the flow does, and that branch captures the ``cfg_clk`` render state words. The first routed derivative missed hold there by 5.6 ps after repair to the top's 6 ps margin, so the derivative repairs hold to 16 ps after detailed routing. Sign-off then read +4.2 ps on the same class of path in r2 and +10.7 ps as the worst hold end of r3.
 
 Scan shift
 ----------

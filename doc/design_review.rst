@@ -158,8 +158,8 @@ The plan's section on the derivative had its own review before any layout (D1 an
    * - 21
      - The plan followed the control word to ``u_part3``, but with the copies and decoders at the east end the longest link is to ``u_part2``, about 620 ps of 750 by estimate.
      - minor
-     - The link table follows ``u_part2`` and ``u_part3``. Sign-off parasitics put the control word into ``u_part2`` at +71.4 ps, the derivative's worst register-to-register end, and from the copies at +255 ps.
-     - runs/derivative_route.rst (r2)
+     - The link table follows ``u_part2`` and ``u_part3``. With the parasitics of the derivative's whole sign-off, the control word into ``u_part2`` keeps +85.2 ps from the steering registers and +253.4 ps from the copies.
+     - runs/derivative_route.rst (r3)
    * - 22
      - The strip height was not derived again with the soft blockages, and 48.6 um had the most overflow of the measured points.
      - minor

@@ -270,7 +270,7 @@ The first run of the top's scan shift check failed: timing repair had put clock 
 Derivative in two rows
 ----------------------
 
-These figures come from single runs of each target on the derivative's second routed layout, not from ``make signoff``.
+These figures come from single runs of each target on the derivative's third routed layout (r3, runs/derivative_route.rst), after its whole sign-off with ``--record``, not from ``make signoff``.
 
 =================================================== ====== ==========================================================================
 Key                                                 Result Figure
@@ -278,23 +278,23 @@ Key                                                 Result Figure
 ``return_to_write_menorca_pbe_2x2``                 PASS   bank write at edge 13 at worst over 80 cases, patched RTL
 ``scan_shift_menorca_pbe_2x2``                      PASS   75 chains shift on both routed netlists
 ``reset_x_menorca_pbe_2x2_netlist``                 PASS   no unknown control output, routed netlists
-``slvt_share_menorca_pbe_2x2``                      PASS   15 of 29,083 cells, 0.1%
-``spare_area_menorca_pbe_2x2``                      PASS   3.38%, 178.0 um2 against 5,271.9 um2
+``slvt_share_menorca_pbe_2x2``                      PASS   4 of 29,138 cells, 0.0%
+``spare_area_menorca_pbe_2x2``                      PASS   3.28%, 178.0 um2 against 5,424.9 um2
 ``spare_flops_menorca_pbe_2x2``                     PASS   173 flops
-``spare_spread_menorca_pbe_2x2``                    PASS   85 clusters, no empty tile of 12
+``spare_spread_menorca_pbe_2x2``                    PASS   85 clusters, no empty tile of 13
 ``spare_srams_menorca_pbe_2x2``                     PASS   each of the 4 SRAMs
-``channels_menorca_pbe_2x2``                        PASS   2 rows and 2 columns, 10.00 um each
+``channels_menorca_pbe_2x2``                        PASS   2 rows and 2 columns, 10.00 um between the columns, 8.37 um between the rows
 ``pin_order_menorca_pbe_2x2``                       PASS   1,194 pins in order, 106 west pins
-``outline_menorca_pbe_2x2``                         PASS   310.392 x 416.880 um, 1.343:1, 129,396 um2
+``outline_menorca_pbe_2x2``                         PASS   310.392 x 414.990 um, 1.337:1, 128,810 um2
 ``flat_timing_menorca_pbe_2x2``                     PASS   setup +25.1 ps, hold +2.2 ps over both modes at slow and fast
-``ir_drop_sum_menorca_pbe_2x2``                     PASS   0.97% at worst (VDD 0.35% + 0.61%) against 2.5%
-``equiv_routed_menorca_pbe_2x2``                    PASS   4,009 compare points, none open, 5.4 s on three threads
+``ir_drop_sum_menorca_pbe_2x2``                     PASS   1.01% at worst (VSS 0.33% + 0.68%) against 2.5%
+``equiv_routed_menorca_pbe_2x2``                    PASS   4,009 compare points, none open, 4.7 s on eight threads
 =================================================== ====== ==========================================================================
 
-The first routed layout failed two of these. Its render state copies, stacked in the staging column, stood 68.7 and 19.9 um from the nearest spare cluster. Its chain 72 was split after ``u_tiles.clear_value[105]``, the chain's 532nd flop, in the placed design (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far, so 316 of the top's 8,905 scan flops lay on no chain in the routed netlist although all 75 chains shifted. The second layout has a cluster beside every SRAM and whole chains.
+The first routed layout failed two of these. Its render state copies, stacked in the staging column, stood 68.7 and 19.9 um from the nearest spare cluster. Its chain 72 was split after ``u_tiles.clear_value[105]``, the chain's 532nd flop, in the placed design (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far, so 316 of the top's 8,905 scan flops lay on no chain in the routed netlist although all 75 chains shifted. We did not find why the placed design split that chain. The later layouts have a cluster beside every SRAM and whole chains.
 
-The IR drop comes from ``--only ir`` runs of the sign-off command on the B partition (0.35% on VDD, 0.33% on VSS) and on the derivative (0.61% on VDD, 0.62% on VSS), each within its own level's share of 1.5% and 1.0%. On the first layout the derivative read 0.42% and 0.38%.
+The IR drop sum reads the whole sign-off reports of ``pbe_part_b`` and of the derivative. The derivative's second layout read 2.36% and 2.69% there, once the partitions' loads were counted, which the floorplan note explains.
 
-The floorplan check of the placed derivative fails ``pins``, because ``core_clk`` stands 24.7 um from the middle of the south edge. The derivative's settings put it under the channel between the two columns, and the rule, written for the base, allows 5% of the die's width. The rule or the settings must change before that check can pass. It is run by hand, not by ``make signoff`` or CI.
+The floorplan check of the placed derivative passes all five rules. Its clock rule takes the derivative's clock site, under the channel between the first two columns, where the base keeps the middle of the south edge, within a twentieth of the die's width either way. Its bad case moves ``core_clk`` 60 um east in a copy of the placed DEF and must fail the pin rule alone (``make check-floorplan-clock-bad``). Both are run by hand, not by ``make signoff`` or CI.
 
-Not run on the derivative: ``make signoff`` as a whole, and so the own checks on reports of its whole sign-off.
+Not run on the derivative: ``make signoff`` as a whole, which is release 2.1's run.

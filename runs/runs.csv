@@ -71,3 +71,7 @@ x8_west_by_rows,2026-12-24,088fdf1,menorca_pbe_2x2,global route of the placed de
 h54_strip,2026-12-24,08c71f2,menorca_pbe_2x2,global route of the placed design (x8 with a 54.0 um strip; kept),0.115,,,30,,
 h59_strip,2026-12-24,08c71f2,menorca_pbe_2x2,global route of the placed design (x8 with a 59.4 um strip),0.106,,,115,,
 h65_strip,2026-12-24,08c71f2,menorca_pbe_2x2,global route of the placed design (x8 with a 64.8 um strip),0.081,,,125,,
+r1_route,2026-12-24,08c71f2,menorca_pbe_2x2,flow to finish and whole sign-off stopped at DRC and mutants (hold -5.6 ps at FF on the gated dispatch branch),0.054,,-0.0056,,,
+r2_route,2026-12-24,7a7600c,menorca_pbe_2x2,flow to finish (strip 54.0 um; spares beside the SRAMs; hold margin 16 ps) and sign-off slack (passed),0.061,0.000,0.0042,,0,
+r2_record,2026-12-25,7a7600c,menorca_pbe_2x2,whole sign-off with --record after pbe_part_b (FAIL on ir: 2.36% VDD 2.69% VSS at the north partitions' middles; figures discarded),0.0610,,0.0042,,0,
+r3_record,2026-12-25,56e03db,menorca_pbe_2x2,whole sign-off with --record (SIGNOFF PASS 29 checks; IR 0.63/0.68%; power 206.56 mW; recorded),0.0642,,0.0107,,0,128810

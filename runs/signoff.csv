@@ -15,6 +15,26 @@ menorca_pbe,setup_slack_ns,0.011155
 menorca_pbe,synth_cells,20922
 menorca_pbe,timed_endpoints,43162
 menorca_pbe,wire_length_um,1.08767e+06
+menorca_pbe_2x2,bench_cycles_per_tile,375.8
+menorca_pbe_2x2,bench_drain_slots_seen,32
+menorca_pbe_2x2,bench_drain_turn_slots_b,160
+menorca_pbe_2x2,bench_drain_turn_slots_base,199
+menorca_pbe_2x2,bench_drain_turn_wait_cycles,386
+menorca_pbe_2x2,bench_drain_wait_cycles,376
+menorca_pbe_2x2,bench_pixels_per_clock,7.88
+menorca_pbe_2x2,cell_area_um2,5602.86
+menorca_pbe_2x2,core_area_um2,127247
+menorca_pbe_2x2,die_area_um2,128810
+menorca_pbe_2x2,excepted_endpoints,8
+menorca_pbe_2x2,exceptions,6
+menorca_pbe_2x2,hold_slack_ns,0.010675
+menorca_pbe_2x2,max_delays_ns,1.111
+menorca_pbe_2x2,period_ns,1.111
+menorca_pbe_2x2,power_mw,206.559
+menorca_pbe_2x2,setup_slack_ns,0.064216
+menorca_pbe_2x2,synth_cells,20782
+menorca_pbe_2x2,timed_endpoints,43174
+menorca_pbe_2x2,wire_length_um,944433
 menorca_pbe_b,bench_cycles_per_tile,375.8
 menorca_pbe_b,bench_drain_slots_seen,32
 menorca_pbe_b,bench_drain_turn_slots_b,160

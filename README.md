@@ -1,10 +1,14 @@
 # Menorca-PBE
 
-Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue.
+Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue. The derivative `menorca_pbe_2x2` is a new top layout for a squarer slot, with the B stepping's function: the same top module around four copies of the routed B partition in two rows of two.
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
+![Routed derivative in two rows: the north row above, the south row with the north row's M7 links over it, the strip along the south edge, the staging column with both render state copies stacked above the staging buffers; the band below magnifies cell rows of the strip](doc/images/menorca_pbe_2x2_layout.png)
+
 **Status.** Release 2.0 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 4ce667a. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, both proofs of the routed netlists against the RTL, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,214 seconds (`runs/release_2_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
+
+The derivative in two rows, `menorca_pbe_2x2`, passed its whole sign-off (SIGNOFF PASS, 29 checks) on its routed layout r3, after the whole sign-off of `pbe_part_b` in the same build, and its figures are recorded in `runs/signoff.csv`; every own check and the proof of its routed netlist against the patched RTL pass on that layout (`runs/derivative_route.rst`). Release 2.1, one clean `make signoff` of all five configurations under the release bars in a fresh clone, has not been run yet, so the derivative is not yet part of a release, and release 2.0 at commit 4ce667a stays the signed-off release of the base and the B stepping. The base's and the B stepping's routed DEFs rebuilt with the derivative's scripts are byte for byte those of release 2.0.
 
 Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of its time (`runs/release_1_1.rst`), and still builds from its checkout: `make route` there gave release 1.1's routed DEFs byte for byte (`runs/release_2_0.rst`). Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). The port budgets are absolute and hold does not depend on the period, so a layout that meets the grade also meets the 850 MHz limits, and release 2.0 replaces 1.1.
 
@@ -59,6 +63,41 @@ The grade takes 65 ps from every register-to-register path. We read the worst 20
 
 Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). The top's power includes its four partitions and its SRAMs, and its leakage is that of its own cells. Power rises 4.3% at both levels for 5.9% more frequency. The comparison of releases 1.0 and 1.1 is in `runs/release_1_1.rst`.
 
+## Derivative in two rows
+
+`menorca_pbe_2x2` places the four partitions in two rows of two, `u_part0` and `u_part1` in the south row, under a strip of 54.0 um along the south edge, with the staging column east of the rows and both render state copies stacked in it above the staging buffers. Its top is synthesized, placed and routed from the B stepping's patched RTL with the top's scripts and SDCs; `flow/menorca_pbe_2x2.cfg.tcl` changes only the arrangement. The partitions are the routed B partition as released, read through the same views: the derivative's build reads `build/pbe_part_b` (`pbe_part.lef`, the three Liberty views and `final.gds`), whose abstract and Liberty views are byte for byte those of release 2.0 and whose GDS differs from release 2.0's only in the stream's date records (`runs/derivative_route.rst`). The floorplan and its review are in the floorplan note and the design review, the first runs in `runs/derivative_global_route.rst`, the routed runs in `runs/derivative_route.rst`.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | whole run with `--record` (`runs/derivative_route.rst`) |
+| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | +64.2 ps, flat +25.1 ps | sign-off `slack`; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | +10.7 ps, flat +2.2 ps | same |
+| Port budgets and port skew | as the top's limits | met | sign-off `sdc`, `clocks` |
+| Outline | longer side at most 1.5 times the shorter, die at most 137,000 um2 | 310.39 x 414.99 um, 1.337:1, 128,810 um2 | own outline check; sign-off `goals` |
+| Channels between partitions | <= 12 um | 10.00 um between the columns, 8.37 um between the rows | own physical check |
+| Pins | south in the neighbours' map order, AXI4-Lite on the west | 1,194 south pins in map order, 106 west pins | own pin order check |
+| Static IR drop per rail | 1.0% at the top, 2.5% with the partition's | 0.63% VDD, 0.68% VSS; 1.01% summed | sign-off `ir`; own IR sum |
+| Spare cells | 3% of the top's cell area, spread, beside the SRAMs, flops clocked and scanned | 3.28%, no empty tile, a cluster within 10 um of each of the 4 SRAMs, 173 flops | own physical checks |
+| SLVT share | <= 32% of cells | 0.0% (4 cells) | own physical check |
+| Layers | M1 to M7 | M7 at most | sign-off `routing` |
+| Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check on the patched RTL |
+| Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench on the patched RTL |
+| Routed netlist against the patched RTL | proved | 4,009 of 4,009 compare points | `make equiv-routed-menorca_pbe_2x2` |
+| Scan and reset | every chain shifts; no control output unknown after reset | 75 chains; none unknown | own scan shift, reset from X |
+
+| | `menorca_pbe_b` (release 2.0) | `menorca_pbe_2x2` (r3) |
+|---|---|---|
+| Die | 565.22 x 242.19 um, 136,890 um2 | 310.39 x 414.99 um, 128,810 um2 |
+| Setup / hold at sign-off | +11.2 / +2.6 ps | +64.2 / +10.7 ps |
+| Placed cells | 28,655 | 29,138 |
+| Logic / flops and gates / spares | 11,829 / 8,791 / 1,356 | 11,882 / 8,793 / 1,372 |
+| Clock tree / hold and delay cells / repair buffers | 521 / 1,736 / 4,230 | 537 / 2,661 / 3,801 |
+| RVT / LVT / SLVT share of cells | 95.4 / 3.5 / 1.1% | 97.8 / 2.1 / 0.0% |
+| Power on the sustained workload, TT, with four partitions | 206.5 mW | 206.6 mW |
+| Leakage of the top's own cells and SRAMs, TT | 0.531 mW (base) | 0.524 mW (cells 0.008, SRAMs 0.516) |
+
+The derivative's figures come from r3 (`runs/derivative_route.rst`) and its cell account (`runs/cells_menorca_pbe_2x2.txt`); the B stepping's from release 2.0. The B top's cells are the base's, since its change only reconnects spares. The derivative spends about 900 more hold and delay cells on a 16 ps hold margin, which the gated dispatch branch needs (clocking note), and about 430 fewer repair buffers on its shorter links.
+
 ## Size
 
 The specification estimated about 120,000 placed cells: 27,000 a partition at a park depth of 40 and 12,000 at the top.
@@ -101,7 +140,11 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - The partition's minimum input delays of 45 ps rest on the top's drivers, which flat timing checks for this top. A top of another shape must keep them, or its own hold repair adds the delay at the partition pins.
 - Hold is met with little in hand. Repair no longer pads ends that meet its margin (2 ps in the partition, 6 ps at the top), so the sign-off reads the worst hold ends a few picoseconds above 0 at each level and flat (+0.5 ps in the partition at the grade), where release 1.0 read about 10 ps.
 - Setup at the top is thin at the grade: +11.2 ps at the top's sign-off and +3.5 ps flat, both on a return lane's read pointer to `u_steer.rs_mark[3]`, which loses about 66 ps to skew once the tree is built (`runs/speed_grade_900.rst`).
-- Flat timing takes the top's input budgets from a mean arrival over both levels' registers, which differs from the top's own by up to 30 ps at the fast corner, so the top's input delay cells are held to 35 ps to pass it (see the own checks note).
+- Flat timing now takes the top's port budgets from the mean over the top's own registers, as the top's sign-off does (constraints note). Release 2.0's figures (+3.5 and +2.2 ps flat) were read with the earlier mean over both levels' registers, and read the same with the new one. The base's input delay cells stay held to the 35 ps that the earlier mean asked for, since the base's layout stays as released.
+- The derivative's hold rests on a 16 ps margin in its hold repair, because sign-off extracts the gated branch of the dispatch pin stage about 14 ps later than the flow. Its worst hold end reads +10.7 ps at sign-off.
+- The derivative's IR drop passes because its rows stand 17 M6 pitches apart, so that the point where the sign-off's analysis feeds each north partition lies beside an M6 pair, as it does in the base. With a 10 um channel the north row read 2.36% and 2.69% (runs/derivative_route.rst). A partition's real current is spread over its area, which the analysis does not model.
+- The derivative's first routed layout had chain 72 split at placement, which left 316 flops on no chain; we did not find the cause. Every later layout, r3 included, has whole chains by the floorplan check and the scan shift simulation.
+- The derivative's outline check holds the 1.5 to 1 ratio as a number in `checks/own/physical.tcl`, since the limits file has no key for it; the area comes from the limits file.
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
@@ -118,7 +161,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 | `eco/` | the B stepping: RTL and testbench patches and the ECO scripts |
 | `tools/` | the tools' command lines, the synthesis script and the tool versions (`tools/README.rst`) |
 | `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels, the B stepping's spare-gate count and XOR below M1, and the cell account |
-| `signoff/`, `designs/` | sign-off configuration of both levels and both revisions, the specification's locked limits and the pending list |
+| `signoff/`, `designs/` | sign-off configuration of both levels, both revisions and the derivative, the specification's locked limits and the pending list |
 | `doc/` | the plan (the specification), interface, partition and top notes, floorplan, clocking, constraints, verification, own checks, ordering model, design review and integration notes |
 | `runs/` | the run table, the records of deciding runs and the cell account of each level |
 
@@ -127,11 +170,11 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
 - `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 24 minutes at commit 97fd3ad, whose build inputs are those of release 2.0. Nearly all of the time is in the mutant check.
-- `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, and `make handoff` writes the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
-- `make signoff` rebuilds both levels and both revisions, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b` and `menorca_pbe_b`, then the own checks, the proofs of both levels' routed netlists against the RTL (`equiv-routed`), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
+- `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, `make menorca_pbe_2x2-route` builds the derivative, and `make handoff` writes the hand-off views of both revisions and of the derivative under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
+- `make signoff` rebuilds both levels, both revisions and the derivative, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b` and `menorca_pbe_2x2`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
 - `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
 - `make equiv-routed` proves the routed netlist of each level against its RTL (`equiv-routed-pbe_part`, `equiv-routed-menorca_pbe`), and `make equiv-routed-bad` must see the proof reject a routed partition with one gate changed (`runs/routed_equivalence.rst`).
-- `make pbe_part-path-classes` and `make menorca_pbe-path-classes` list the worst ends of a stage's database by class (`CLASS_STAGE`, default `7_detail_place`; `PATH_COUNT`, default 200 a clock group) in the level's reports folder.
+- `make menorca_pbe_2x2-route-estimate` routes the placed derivative globally and reports overflow by region (partitions, strip, cuts, channels, column), and `make pbe_part-path-classes`, `make menorca_pbe-path-classes` and `make menorca_pbe_2x2-path-classes` list the worst ends of a stage's database by class (`CLASS_STAGE`, default `7_detail_place`; `PATH_COUNT`, default 200 a clock group) in the level's reports folder.
 - `make cell-account` classes the placed cells of each level's routed DEF and writes `runs/cells_pbe_part.txt` and `runs/cells_menorca_pbe.txt`. `make cell-account-def DEF=file OUT=file` accounts any other DEF, and `make cell-account-bad` runs its bad cases (see the own checks note).
