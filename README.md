@@ -8,7 +8,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 **Status.** Release 2.0 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 4ce667a. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, both proofs of the routed netlists against the RTL, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,214 seconds (`runs/release_2_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
 
-The derivative in two rows, `menorca_pbe_2x2`, passed its whole sign-off (SIGNOFF PASS, 29 checks) on its routed layout r3, after the whole sign-off of `pbe_part_b` in the same build, and its figures are recorded in `runs/signoff.csv`; every own check and the proof of its routed netlist against the patched RTL pass on that layout (`runs/derivative_route.rst`). Release 2.1, one clean `make signoff` of all five configurations under the release bars in a fresh clone, has not been run yet, so the derivative is not yet part of a release, and release 2.0 at commit 4ce667a stays the signed-off release of the base and the B stepping. The base's and the B stepping's routed DEFs rebuilt with the derivative's scripts are byte for byte those of release 2.0.
+The derivative in two rows, `menorca_pbe_2x2`, passed its whole sign-off (SIGNOFF PASS, 29 checks) on its routed layout r3 (the flow of commit 56e03db), after the whole sign-off of `pbe_part_b` in the same build, and its figures are recorded in `runs/signoff.csv`; every own check and the proof of its routed netlist against the patched RTL pass on that layout (`runs/derivative_route.rst`). Release 2.1, one clean `make signoff` of all five configurations under the release bars in a fresh clone, has not been run yet, so the derivative is not yet part of a release, and release 2.0 at commit 4ce667a stays the signed-off release of the base and the B stepping. The base's and the B stepping's routed DEFs rebuilt with the derivative's scripts are byte for byte those of release 2.0.
 
 Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of its time (`runs/release_1_1.rst`), and still builds from its checkout: `make route` there gave release 1.1's routed DEFs byte for byte (`runs/release_2_0.rst`). Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). The port budgets are absolute and hold does not depend on the period, so a layout that meets the grade also meets the 850 MHz limits, and release 2.0 replaces 1.1.
 
@@ -169,7 +169,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL. It passed in a clean clone with an empty home folder in 24 minutes at commit 97fd3ad, whose build inputs are those of release 2.0. Nearly all of the time is in the mutant check.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the derivative's early constraint run on a synthesized netlist of the patched RTL. It passed in a clean clone with an empty home folder in 1,590 seconds (26.5 minutes) at commit 31fdbfc, above the 20 minutes that CI aims for; 1,108 seconds of it are the top's sign-off of bench, coverage and mutants at three jobs, and the derivative's early run adds 90 seconds.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, `make menorca_pbe_2x2-route` builds the derivative, and `make handoff` writes the hand-off views of both revisions and of the derivative under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
 - `make signoff` rebuilds both levels, both revisions and the derivative, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b` and `menorca_pbe_2x2`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
