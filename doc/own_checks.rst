@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off judges timing, layout and function at each level, but several of the specification's targets fall outside it: the return-to-write bound, scan shifting, unknown outputs after reset, the SLVT share, spare cells, channel widths, pin order, timing across the hierarchy and the IR drop of both levels together. We cover these with short scripts in ``checks/own/``, one make target each in ``mk/own.mk``, and the B stepping's spare-gate count and XOR in ``mk/eco.mk`` and ``mk/xor.mk``.
+Sign-off judges timing, layout and function at each level, but several of the specification's targets fall outside it: the return-to-write bound, scan shifting, unknown outputs after reset, the SLVT share, spare cells, channel widths, pin order, timing across the hierarchy and the IR drop of both levels together. One more guards the flow itself against timing views whose corners are mixed. We cover these with short scripts in ``checks/own/``, one make target each in ``mk/own.mk``, and the B stepping's spare-gate count and XOR in ``mk/eco.mk`` and ``mk/xor.mk``.
 
 The derivative in two rows, ``menorca_pbe_2x2``, is a configuration of the top, so every check of a top runs on it too, under keys that end in ``_menorca_pbe_2x2``. Its top is the B stepping's patched RTL in ``build/b/rtl`` and its partitions are the B partition, whose netlist, parasitics and sign-off report stand in for the base partition's. The sections below give what differs for it, and its section at the end gives its figures.
 
@@ -151,6 +151,17 @@ For the derivative, ``make own-ir-drop-menorca_pbe_2x2`` adds its own report to 
 The bad cases (``tests/cases/own_ir_drop``) are two reports whose ground drops add up to 2.70%, and a missing report.
 
 Not checked: where the two levels' worst points lie, which the sum takes as coinciding.
+
+Timing views by corner
+----------------------
+
+Each level's Liberty views are written one corner a session (``flow/abstract.tcl``), since a session with several corners loaded can put the slow corner's figures into the fast view, which would hide hold misses at the level that reads it. ``make own-view-corners`` (``checks/own/view_corners.py``) reads the slow, typical and fast views of ``pbe_part``, ``pbe_part_b``, ``menorca_pbe``, ``menorca_pbe_b`` and ``menorca_pbe_2x2``. For each output pin's arcs of one kind from one related pin (clock to output, input to output, the clock tree's insertion delay) and for the clock's minimum period, it takes the smallest entry of each table, and compares the least and the greatest of these over the pin's arcs. Each must fall strictly from slow to typical to fast, and all three views must hold the same arcs. A file, table or group that cannot be read fails the check.
+
+A one-off session on the base partition's routed database with the slow and the fast corner loaded, writing the fast view with ``write_timing_model -corner fast``, gave a view that equals the one-corner view but for the minimum period, which kept the slow corner's 1,085.9 ps against 647.7 ps. The check fails that view on the two minimum-period arcs. Clock-to-output figures were not mixed in that session.
+
+The bad cases (``make own-view-corners-bad``) give the partition's slow view as its fast one, and all 374 arcs fail, and a fast view cut off after 100,000 bytes, which fails as unreadable.
+
+Not checked: setup and hold constraints of the views, which need not fall with the corner, pin capacitances, and how closely the views agree with flat timing, which no check compares.
 
 Spare gates of the B stepping
 -----------------------------

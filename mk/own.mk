@@ -5,9 +5,9 @@ OWN_RESULTS := $(OWN)/results.txt
 # The project's own checks of what sign-off does not measure. Each prints its figures and a
 # PASS or FAIL line, and its normal run writes them to the results file.
 .PHONY: own own-bad
-own: own-latency own-scan own-reset-x own-physical own-flat-timing own-ir-drop
+own: own-latency own-scan own-reset-x own-physical own-flat-timing own-ir-drop own-view-corners
 own-bad: own-latency-bad own-scan-bad own-reset-x-bad own-physical-bad own-flat-timing-bad own-ir-drop-bad \
-  cell-account-bad own-physical-menorca_pbe_2x2-bad
+  cell-account-bad own-physical-menorca_pbe_2x2-bad own-view-corners-bad
 
 # $(1) key, $(2) log, $(3) exit status of the run. Prints the verdict and records it.
 own_verdict = sh checks/own/verdict.sh $(2) $(1) $(3) $(OWN_RESULTS)
@@ -351,3 +351,35 @@ own-ir-drop-bad:
 	@status=0; python3 checks/own/ir_drop_sum.py $(IR_BAD)/pbe_part.json $(IR_BAD)/none.json \
 	    > $(OWN)/ir_drop_bad/missing.log 2>&1 || status=$$?; \
 	  $(call own_expect_failure,ir_drop_sum,$(OWN)/ir_drop_bad/missing.log,$$status,^FAIL ir_drop_sum: .*none.json)
+
+# TIMING VIEWS BY CORNER
+# Each level's views, as the level above and the hand-off read them: $(1) key, $(2) views' stem.
+VIEW_SETS := pbe_part:$(B)/pbe_part/pbe_part pbe_part_b:$(ECO_DIR_pbe_part)/pbe_part \
+  menorca_pbe:$(B)/menorca_pbe/menorca_pbe menorca_pbe_b:$(ECO_DIR_menorca_pbe)/menorca_pbe \
+  menorca_pbe_2x2:$(B)/menorca_pbe_2x2/menorca_pbe_2x2
+run_view_corners = python3 checks/own/view_corners.py $(1) $(2)_slow.lib $(2)_typical.lib $(2)_fast.lib
+
+.PHONY: own-view-corners own-view-corners-bad
+own-view-corners:
+	@mkdir -p $(OWN)/view_corners
+	@failed=0; for set in $(VIEW_SETS); do \
+	  name=$${set%%:*}; stem=$${set#*:}; log=$(OWN)/view_corners/$$name.log; \
+	  echo "== timing views of $$name by corner"; \
+	  status=0; $(call run_view_corners,$$name,$${stem}) > $$log 2>&1 || status=$$?; \
+	  grep -v '^  ' $$log | grep -v '^[PF]A[SI][SL] '; \
+	  $(call own_verdict,view_corners_$$name,$$log,$$status) || failed=1; \
+	done; test $$failed -eq 0
+
+# The slow view given as the fast one, as a session with several corners loaded can write it,
+# and a fast view cut off in the middle.
+own-view-corners-bad:
+	@mkdir -p $(OWN)/view_corners_bad
+	@echo "== timing views of pbe_part with the slow view as the fast one"
+	@status=0; python3 checks/own/view_corners.py bad $(B)/pbe_part/pbe_part_slow.lib $(B)/pbe_part/pbe_part_typical.lib \
+	    $(B)/pbe_part/pbe_part_slow.lib > $(OWN)/view_corners_bad/slow_as_fast.log 2>&1 || status=$$?; \
+	  $(call own_expect_failure,view_corners_bad,$(OWN)/view_corners_bad/slow_as_fast.log,$$status,^FAIL view_corners_bad: [1-9][0-9]* of)
+	@echo "== timing views of pbe_part with the fast view cut off"
+	@head -c 100000 $(B)/pbe_part/pbe_part_fast.lib > $(OWN)/view_corners_bad/cut_fast.lib
+	@status=0; python3 checks/own/view_corners.py bad $(B)/pbe_part/pbe_part_slow.lib $(B)/pbe_part/pbe_part_typical.lib \
+	    $(OWN)/view_corners_bad/cut_fast.lib > $(OWN)/view_corners_bad/cut_fast.log 2>&1 || status=$$?; \
+	  $(call own_expect_failure,view_corners_bad,$(OWN)/view_corners_bad/cut_fast.log,$$status,groups are not closed)
