@@ -1,5 +1,7 @@
 B ?= build
-SIGNOFF_JOBS ?= 3
+# CI's sign-off runs take the machine's cores, at most eight: the mutants of the bench, which
+# are most of CI's time, run side by side.
+CI_JOBS ?= $(shell n=$$(nproc 2>/dev/null || echo 3); [ $$n -gt 8 ] && n=8; echo $$n)
 
 # CI
 # Every step runs even when an earlier one fails, so that one failure hides no other, and the
@@ -21,12 +23,12 @@ ci:
 
 # Coverage and mutants hold the frozen RTL to the bench.
 ci-signoff:
-	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(B)/signoff-c-ci
+	signoff run signoff/menorca_pbe.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(B)/signoff-c-ci
 
 # Constraints of each level against its limits: the partition on its placed DEF, the top on
 # its synthesized netlist.
 ci-early-pbe_part: $(B)/c/pbe_part/$(FLOORPLAN_STAGE).def
-	signoff run signoff/pbe_part.toml -j $(SIGNOFF_JOBS) --early $< --out $(B)/signoff-c-early-pbe_part
+	signoff run signoff/pbe_part.toml -j $(CI_JOBS) --early $< --out $(B)/signoff-c-early-pbe_part
 
 # The top is synthesized for this run with the partition as a black box, so that CI needs no
 # routed partition for it.
@@ -52,7 +54,7 @@ ci-early-menorca_pbe: $(B)/c/menorca_pbe/1_synth.v
 	done; \
 	[ $$timing = $(B)/pbe_part ] || echo "note: pbe_part lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
 	echo "signoff run signoff/menorca_pbe.toml -D part_timing=$$timing --early $<"; \
-	signoff run signoff/menorca_pbe.toml -j $(SIGNOFF_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe
+	signoff run signoff/menorca_pbe.toml -j $(CI_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe
 
 # The derivative in two rows is held to its own limits on a synthesized netlist of the patched
 # RTL, with the partition as a black box and the B partition's views where all three exist.
@@ -75,4 +77,4 @@ ci-early-menorca_pbe_2x2: $(B)/c/menorca_pbe_2x2/1_synth.v
 	done; \
 	[ $$timing = $(B)/pbe_part_b ] || echo "note: pbe_part_b lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
 	echo "signoff run signoff/menorca_pbe_2x2.toml -D part_timing=$$timing --early $<"; \
-	signoff run signoff/menorca_pbe_2x2.toml -j $(SIGNOFF_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe_2x2
+	signoff run signoff/menorca_pbe_2x2.toml -j $(CI_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe_2x2
