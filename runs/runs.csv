@@ -75,3 +75,4 @@ r1_route,2026-12-24,08c71f2,menorca_pbe_2x2,flow to finish and whole sign-off st
 r2_route,2026-12-24,7a7600c,menorca_pbe_2x2,flow to finish (strip 54.0 um; spares beside the SRAMs; hold margin 16 ps) and sign-off slack (passed),0.061,0.000,0.0042,,0,
 r2_record,2026-12-25,7a7600c,menorca_pbe_2x2,whole sign-off with --record after pbe_part_b (FAIL on ir: 2.36% VDD 2.69% VSS at the north partitions' middles; figures discarded),0.0610,,0.0042,,0,
 r3_record,2026-12-25,56e03db,menorca_pbe_2x2,whole sign-off with --record (SIGNOFF PASS 29 checks; IR 0.63/0.68%; power 206.56 mW; recorded),0.0642,,0.0107,,0,128810
+release_2_1,2026-12-25,a97a33b,all five configurations,clean make signoff with the release bars (SIGNOFF PASS at each: 29 30 30 31 30 checks; all eleven steps passed; base and B stepping byte for byte release 2.0; derivative 207918 placed over its partitions and top; 9137 s),0.0112,0.000,0.0005,,0,

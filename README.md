@@ -6,19 +6,19 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed derivative in two rows: the north row above, the south row with the north row's M7 links over it, the strip along the south edge, the staging column with both render state copies stacked above the staging buffers; the band below magnifies cell rows of the strip](doc/images/menorca_pbe_2x2_layout.png)
 
-**Status.** Release 2.0 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 4ce667a. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30) and `menorca_pbe_b` (31), and every own check, both proofs of the routed netlists against the RTL, the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, in 7,214 seconds (`runs/release_2_0.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade.
+**Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
 
-The derivative in two rows, `menorca_pbe_2x2`, passed its whole sign-off (SIGNOFF PASS, 29 checks) on its routed layout r3 (the flow of commit 56e03db), after the whole sign-off of `pbe_part_b` in the same build, and its figures are recorded in `runs/signoff.csv`; every own check and the proof of its routed netlist against the patched RTL pass on that layout (`runs/derivative_route.rst`). Release 2.1, one clean `make signoff` of all five configurations under the release bars in a fresh clone, has not been run yet, so the derivative is not yet part of a release, and release 2.0 at commit 4ce667a stays the signed-off release of the base and the B stepping. The base's and the B stepping's routed DEFs rebuilt with the derivative's scripts are byte for byte those of release 2.0.
+Release 2.1 keeps the base and the B stepping of release 2.0 as they were: its routed DEFs and netlists of both levels and both revisions, and the B partition's abstract and Liberty views that the derivative reads, are byte for byte those of release 2.0's build, and every one of their figures equals release 2.0's. Release 2.0 stays at commit 4ce667a (`runs/release_2_0.rst`). The own check of the timing views' corners (`make own-view-corners`) came after the release commit, at 0774393, and passed on the release build's views.
 
 Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of its time (`runs/release_1_1.rst`), and still builds from its checkout: `make route` there gave release 1.1's routed DEFs byte for byte (`runs/release_2_0.rst`). Release 1.0 stays at commit 8329dae (`runs/release_1_0.rst`). The port budgets are absolute and hold does not depend on the period, so a layout that meets the grade also meets the 850 MHz limits, and release 2.0 replaces 1.1.
 
 ## Targets and results
 
-Figures come from the release 2.0 run (`runs/release_2_0.rst`), its four whole sign-off runs and the own checks, whose figures are tabled in the own checks note. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from the release 2.1 run (`runs/release_2_1.rst`), in which the base's and the B stepping's figures equal those of release 2.0 (`runs/release_2_0.rst`), its whole sign-off runs and the own checks, whose figures are tabled in the own checks note. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off, both levels and both revisions | SIGNOFF PASS, release bars | SIGNOFF PASS at all four | `runs/release_2_0.rst` |
+| Sign-off, both levels, both revisions and the derivative | SIGNOFF PASS, release bars | SIGNOFF PASS at all five | `runs/release_2_1.rst` |
 | `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +43.6 ps, top +11.2 ps, flat +3.5 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
 | `cfg_clk` 450 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
@@ -69,7 +69,7 @@ Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). Th
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | whole run with `--record` (`runs/derivative_route.rst`) |
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks, in release 2.1; figures recorded from r3's whole run | `runs/release_2_1.rst`, `runs/derivative_route.rst` |
 | `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | +64.2 ps, flat +25.1 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | +10.7 ps, flat +2.2 ps | same |
 | Port budgets and port skew | as the top's limits | met | sign-off `sdc`, `clocks` |
@@ -85,7 +85,7 @@ Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). Th
 | Routed netlist against the patched RTL | proved | 4,009 of 4,009 compare points | `make equiv-routed-menorca_pbe_2x2` |
 | Scan and reset | every chain shifts; no control output unknown after reset | 75 chains; none unknown | own scan shift, reset from X |
 
-| | `menorca_pbe_b` (release 2.0) | `menorca_pbe_2x2` (r3) |
+| | `menorca_pbe_b` (release 2.0 and 2.1) | `menorca_pbe_2x2` (r3, release 2.1) |
 |---|---|---|
 | Die | 565.22 x 242.19 um, 136,890 um2 | 310.39 x 414.99 um, 128,810 um2 |
 | Setup / hold at sign-off | +11.2 / +2.6 ps | +64.2 / +10.7 ps |
@@ -96,7 +96,7 @@ Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). Th
 | Power on the sustained workload, TT, with four partitions | 206.5 mW | 206.6 mW |
 | Leakage of the top's own cells and SRAMs, TT | 0.531 mW (base) | 0.524 mW (cells 0.008, SRAMs 0.516) |
 
-The derivative's figures come from r3 (`runs/derivative_route.rst`) and its cell account (`runs/cells_menorca_pbe_2x2.txt`); the B stepping's from release 2.0. The B top's cells are the base's, since its change only reconnects spares. The derivative spends about 900 more hold and delay cells on a 16 ps hold margin, which the gated dispatch branch needs (clocking note), and about 430 fewer repair buffers on its shorter links.
+The derivative's figures come from r3 (`runs/derivative_route.rst`), which the release 2.1 run rebuilt byte for byte and signed off with the same figures, and from its cell account (`runs/cells_menorca_pbe_2x2.txt`); the B stepping's from release 2.0, which release 2.1 repeated. The B top's cells are the base's, since its change only reconnects spares. The derivative spends about 900 more hold and delay cells on a 16 ps hold margin, which the gated dispatch branch needs (clocking note), and about 430 fewer repair buffers on its shorter links.
 
 ## Size
 
@@ -160,7 +160,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 | `flow/` | layout scripts, one per stage, per-level settings, the neighbours' pin maps, the hand-off SDC writer and the layout pictures |
 | `eco/` | the B stepping: RTL and testbench patches and the ECO scripts |
 | `tools/` | the tools' command lines, the synthesis script and the tool versions (`tools/README.rst`) |
-| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels, the B stepping's spare-gate count and XOR below M1, and the cell account |
+| `checks/` | the project's own checks: floorplan and scan, latency, scan shift, reset from X, physical targets, flat timing, IR drop over both levels, the timing views' corners, the B stepping's spare-gate count and XOR below M1, and the cell account |
 | `signoff/`, `designs/` | sign-off configuration of both levels, both revisions and the derivative, the specification's locked limits and the pending list |
 | `doc/` | the plan (the specification), interface, partition and top notes, floorplan, clocking, constraints, verification, own checks, ordering model, design review and integration notes |
 | `runs/` | the run table, the records of deciding runs and the cell account of each level |
@@ -169,12 +169,12 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the derivative's early constraint run on a synthesized netlist of the patched RTL. It passed in a clean clone with an empty home folder in 1,590 seconds (26.5 minutes) at commit 31fdbfc, above the 20 minutes that CI aims for; 1,108 seconds of it are the top's sign-off of bench, coverage and mutants at three jobs, and the derivative's early run adds 90 seconds.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the derivative's early constraint run on a synthesized netlist of the patched RTL. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). It passed in a clean clone with an empty home folder in 931 seconds (15.5 minutes) at commit ff60790, within the 20 minutes that CI aims for; 683 seconds of it are the top's sign-off of bench, coverage and mutants at eight jobs, and the derivative's early run takes 51 seconds.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, `make menorca_pbe_2x2-route` builds the derivative, and `make handoff` writes the hand-off views of both revisions and of the derivative under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
 - `make signoff` rebuilds both levels, both revisions and the derivative, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b` and `menorca_pbe_2x2`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
-- `make own` runs the own checks, and `make model` the Murphi models (outside CI, with Debian's `rumur`).
+- `make own` runs the own checks (`make own-bad` their bad cases), and `make model` the Murphi models (outside CI, with Debian's `rumur`).
 - `make equiv-routed` proves the routed netlist of each level against its RTL (`equiv-routed-pbe_part`, `equiv-routed-menorca_pbe`), and `make equiv-routed-bad` must see the proof reject a routed partition with one gate changed (`runs/routed_equivalence.rst`).
 - `make menorca_pbe_2x2-route-estimate` routes the placed derivative globally and reports overflow by region (partitions, strip, cuts, channels, column), and `make pbe_part-path-classes`, `make menorca_pbe-path-classes` and `make menorca_pbe_2x2-path-classes` list the worst ends of a stage's database by class (`CLASS_STAGE`, default `7_detail_place`; `PATH_COUNT`, default 200 a clock group) in the level's reports folder.
 - `make cell-account` classes the placed cells of each level's routed DEF and writes `runs/cells_pbe_part.txt` and `runs/cells_menorca_pbe.txt`. `make cell-account-def DEF=file OUT=file` accounts any other DEF, and `make cell-account-bad` runs its bad cases (see the own checks note).
