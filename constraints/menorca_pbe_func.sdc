@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+set core_period 1111
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # The shader core divides core_clk by two and delivers it with rising edges aligned, so cfg_clk is
 # declared as a divided clock of core_clk and paths between the two domains are timed as synchronous.
@@ -81,5 +82,5 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports "scan_out\[$cfg_chain\]"]
 # RESETS
 # Both resets change at any time and reach only the first stage of their two-stage synchronizers.
 # Each is bounded to one core_clk period and has no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+# The resets keep the functional period in shift too.
+set shift_period 10000
+set core_period 1111
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
 
 # The tester drives both clock pins from one source at 10 ns in shift, so cfg_clk stays a clock of
 # core_clk's domain, undivided.
@@ -66,6 +69,6 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports -filter "direction == output"
 
 # RESETS
 # Both resets change at any time and reach only the first stage of their two-stage synchronizers.
-# Each is bounded to one core_clk period and has no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n cfg_rst_n}]
+# Each is bounded to one functional core_clk period and has no hold check.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

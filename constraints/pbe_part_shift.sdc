@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -9,11 +10,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The park macro and the tile banks have typical views only, so they take 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The park store and the tile banks have typical views only, so they take 10% each way. The park
+# store is the 64x256 SRAM or, in the derivative, four 64x64 register files. A derate given no
+# cells would apply to every cell, so a macro that the design lacks is skipped.
+foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+  }
+}
 
 # MODE
 # Shift mode holds the scan enable high, so every chain flop takes its scan input.
