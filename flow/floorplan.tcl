@@ -8,12 +8,16 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+proc size_of {master} {
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
 proc master_size {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
     error "no master $name"
   }
-  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+  return [size_of $master]
 }
 
 proc area_of {master} {
@@ -78,29 +82,44 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 
 # MACROS
-proc one_of {master} {
-  set found [instances_of $master]
-  if {[llength $found] != 1} {
-    error "expected one $master, found [llength $found]"
+# The macros of one module, in the order of their names.
+proc macros_under {module} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $module.* [$inst getName]]} {
+      lappend found $inst
+    }
   }
-  return [lindex $found 0]
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
 if {$level eq "pbe_part"} {
-  # Banks stacked on the east edge from the top down, pins facing west. The park macro sits on
-  # the west edge level with the bottom of the stack, mirrored so that its pins face east.
-  set banks [instances_of fakeregfile_128x64]
+  # Banks stacked on the east edge from the top down, pins facing west. The park store stands on
+  # the west edge in a column that starts level with the bottom of the stack, mirrored so that
+  # its pins face east, with a halo between its macros.
+  set banks [macros_under u_blend]
+  set park_store [macros_under u_park]
   if {[llength $banks] != 4} {
     error "expected four banks, found [llength $banks]"
   }
-  lassign [master_size fakeregfile_128x64] bank_width bank_height
+  if {[llength $park_store] == 0} {
+    error "no park store macro"
+  }
+  lassign [size_of [[lindex $banks 0] getMaster]] bank_width bank_height
   set stack_bottom [expr {$core_ury - 4 * $bank_height - $macro_track_margin}]
   set index 0
   foreach bank $banks {
     place_fixed $bank [expr {$core_urx - $bank_width}] [expr {$stack_bottom + $index * $bank_height}] R0
     incr index
   }
-  place_fixed [one_of fakeram7_64x256] $core_llx $stack_bottom MY
+  set y $stack_bottom
+  foreach macro $park_store {
+    place_fixed $macro $core_llx $y MY
+    set y [expr {$y + [lindex [size_of [$macro getMaster]] 1] + $macro_halo}]
+  }
+  if {$y - $macro_halo > $core_ury - $macro_track_margin} {
+    error [format "the park store's column ends at %.3f, above the core" [expr {$y - $macro_halo}]]
+  }
 } else {
   source [file join [file dirname [info script]] top_macros.tcl]
 }

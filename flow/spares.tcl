@@ -63,7 +63,11 @@ foreach {name master} $spare_macro_sides {
   set index 0
   foreach inst [instances_of $master] {
     set box [$inst getBBox]
-    set x [expr {[microns [$box xMin]] - $macro_halo - $spare_macro_gap}]
+    if {[$inst getOrient] eq "MY"} {
+      set x [expr {[microns [$box xMax]] + $macro_halo + $spare_macro_gap}]
+    } else {
+      set x [expr {[microns [$box xMin]] - $macro_halo - $spare_macro_gap}]
+    }
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     lappend extra [list $name$index small $x $y]
     incr index

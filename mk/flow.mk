@@ -62,7 +62,7 @@ FAST_LIBS_menorca_pbe_2x2 = $(FAST_LIBS_menorca_pbe_b)
 LEFS_menorca_pbe_2x2 = $(LEFS_menorca_pbe_b)
 PINMAPS_menorca_pbe_2x2 = $(PINMAPS_menorca_pbe)
 
-LEVELS := pbe_part menorca_pbe menorca_pbe_2x2
+LEVELS := pbe_part menorca_pbe menorca_pbe_2x2 pbe_part_rf menorca_pbe_rf
 top_of = $(or $(TOP_$(1)),$(1))
 settings_of = $(or $(SETTINGS_$(1)),flow/$(1).cfg.tcl)
 
