@@ -11,8 +11,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $strap_layers end]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# A layer named in strap_over_partition_middle takes its offset from the placed partitions, so
+# that one of its pairs is centred on the row through the middle of the lowest partitions. The
+# IR drop analysis feeds each partition at that row and takes its current up to the nearest pair.
+proc partition_middle_offset {width spacing pitch} {
+  set middles {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "pbe_part"} {
+      set box [$inst getBBox]
+      lappend middles [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $middles] == 0} {
+    error "no placed partition to align the straps with"
+  }
+  set core_lly [microns [[$::block getCoreArea] yMin]]
+  set pair_centre [expr {$width + $spacing / 2.0}]
+  set middle [tcl::mathfunc::min {*}$middles]
+  set offset [expr {fmod($middle - $core_lly - $pair_centre, $pitch)}]
+  set offset [expr {round($offset / 0.004) * 0.004}]
+  foreach middle [lsort -real -unique $middles] {
+    set distance [expr {fmod($middle - $core_lly - $offset - $pair_centre, $pitch)}]
+    set distance [expr {min($distance, $pitch - $distance)}]
+    puts [format "partition middle %.3f um: %.3f um from a strap pair's centre" $middle $distance]
+  }
+  return $offset
+}
+
 foreach layer $strap_layers {
   lassign [dict get $straps $layer] width spacing pitch offset
+  if {[info exists strap_over_partition_middle] && $layer in $strap_over_partition_middle} {
+    set offset [partition_middle_offset $width $spacing $pitch]
+    puts [format "%s straps: offset %.3f um from the partitions' middle" $layer $offset]
+  }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
     {*}[expr {$layer in $boundary_strap_layers ? "-extend_to_boundary" : ""}]
 }
