@@ -304,3 +304,20 @@ $(addsuffix -path-classes,$(LEVELS)): %-path-classes:
 $(addsuffix -route-estimate,$(LEVELS)): %-route-estimate: $(B)/%/7_detail_place.odb
 	@$(call layout_env,$*) IN_DB=$(B)/$*/7_detail_place.odb STAGE=7_detail_place \
 	  $(call run_layout,flow/route_estimate.tcl,$(B)/$*/reports/7_detail_place.estimate.log)
+
+# HOLD CORRELATION
+# Clock arrivals by branch and hold slack by end, read once with the flow's parasitics and once
+# with sign-off's, from the routed database. Sign-off's come from a run of the level's whole
+# sign-off or of its timing.
+CORRELATION_SPEF ?= $(B)/signoff/$*/parasitics/FF.spef
+.PHONY: $(addsuffix -hold-correlation,$(LEVELS))
+$(addsuffix -hold-correlation,$(LEVELS)): %-hold-correlation: $(B)/%/11_finish.odb
+	@test -f $(CORRELATION_SPEF) || { echo "no sign-off parasitics at $(CORRELATION_SPEF)"; exit 1; }
+	@for source in flow signoff; do \
+	  spef=$(B)/$*/final.spef; [ $$source = flow ] || spef=$(CORRELATION_SPEF); \
+	  $(call layout_env,$*) IN_DB=$(B)/$*/11_finish.odb STAGE=correlation_$$source SPEF=$$spef \
+	    OUT=$(B)/$*/reports/correlation_$$source.tsv \
+	    $(call run_layout,flow/hold_correlation.tcl,$(B)/$*/reports/correlation_$$source.log) || exit 1; \
+	done
+	@python3 flow/hold_correlation.py $(B)/$*/reports/correlation_flow.tsv $(B)/$*/reports/correlation_signoff.tsv \
+	  $(B)/$*/final.spef $(CORRELATION_SPEF) | tee $(B)/$*/reports/hold_correlation.rpt
