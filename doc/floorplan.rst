@@ -358,3 +358,66 @@ Spare cells
 ~~~~~~~~~~~
 
 The top's spares are placed as in the base, on an even grid over the whole free core, so that they are spread over the top's region. With the soft blockages, detailed placement still takes cells there. A small cluster also stands on the pin side of each render state copy and each staging buffer. Spare flops are clocked by the tree and stitched into the chains wherever they stand.
+
+Derivative with register-file park stores
+-----------------------------------------
+
+The derivative's partition (``pbe_part_rf``) holds four ``fakeregfile_64x64`` files in place of the park SRAM, and its top (``menorca_pbe_rf``) has the base's arrangement around four copies of it. The scripts are those of the base. ``flow/pbe_part_rf.cfg.tcl`` and ``flow/menorca_pbe_rf.cfg.tcl`` change only the pin stretches, the files' pin access, the spare clusters beside the files and the top's M6 offset. The floorplan script takes the bank stack and the park store by query, as the macros under ``u_blend`` and under ``u_park``, so the base's and the derivative's partitions share it.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+=========================== ============
+Item                        Area (um2)
+=========================== ============
+Cells, with scan flops      7,555
+Spares (3%)                 227
+Taps                        77
+Eight macros                2,060
+Core at 53%                 18,715
+=========================== ============
+
+A 1 by 1.5 rectangle of that area, snapped to the site and the row, is 111.73 um wide and 167.67 um high, so the die is 113.89 x 169.83 um, 19,341 um2, within the specification's 19,700 um2. The cell area moves with every synthesis, and a partition at the limit would be 114.95 x 171.38 um.
+
+Partition macros
+~~~~~~~~~~~~~~~~
+
+======================= ====== ======= ================================================
+Macro                   Count  Orient  Place
+======================= ====== ======= ================================================
+``fakeregfile_128x64``  4      R0      stacked on the east edge from the top down
+``fakeregfile_64x64``   4      MY      one column on the west edge, from the stack's bottom up
+======================= ====== ======= ================================================
+
+The bank stack fills 134.4 um of the 167.67 um core, one M4 pitch below its top, so its bottom lies at 34.32 um and the band under the banks is 33.24 um high, against about 39 um in the base. The files stand flush with the west edge from 34.32 um upwards, pixel 0 lowest, each 1 um (one halo) above the one below: 112 um of files, 115 um with the three joints, and 117 um with the halos at both ends, so the column ends at 149.34 um and its halo at 150.34 um, 18.5 um below the core's top. The placed files stand at 34.32, 63.31, 92.30 and 121.34 um, since the placer puts each on an M4 track.
+
+The park's read data go to the source register of the blend pipeline (``u_blend.u_pipe.tested_source``) for every pixel, and the pipeline starts in the rows between the band and the middle of the column. The files of pixels 0 and 1 therefore stand lowest. Pixels 2 and 3 pass through the same multiplexer one cycle later, so their paths are timed like those of pixels 0 and 1, and the file of pixel 3, at the top of the column, gives the partition's worst setup path in the first routed layout (+37.2 ps in the flow).
+
+The files' pins are 24 nm squares like the banks', so the floorplan puts the same V4 obstruction over the outer 0.1 um of each file's pin edge, and the router enters them on M4 from the east. Every file keeps the 2 um soft blockage along its pin edge. A small spare cluster stands 4 um beyond the halo on the pin side of each of the eight macros: west of each bank and east of each file.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The narrower core leaves 257 free slots east of 0.57 of its width for the 269 pins of the clear values, the stage frees, the drain and the buffer pulses. Their stretch therefore starts at 0.54, and the stretch of the scan pins, the clock and the reset is 0.43 to 0.54. The shaded quad and the notice stretch are the base's.
+
+Top outline
+~~~~~~~~~~~
+
+================================ ============ ============================================
+Item                             Size (um)    Reason
+================================ ============ ============================================
+West channel                     10.01        AXI4-Lite and scan pin registers, CSR block
+Partition row                    485.55       four partitions of 113.89 um and three channels of 10 um
+Staging column                   53.46        two 16.72 um buffers, each with a 10 um pin channel
+Core width                       549.02
+Strip under the row              64.8         the base's strip
+Core height                      234.63       strip and partition height (169.83 um)
+Die                              551.18 x 236.79, 130,513 um2
+================================ ============ ============================================
+
+The specification's 132,400 um2 follows from a partition at its own limit: 114.95 x 171.38 um gives a top die of about 555.1 x 238.4 um, 132,340 um2.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top's straps are the base's but for the offset of M6. The IR drop analysis feeds each partition at the row through its middle and takes the current up to the nearest M6 pair. In the base that row (153.50 um) lies 0.2 um from a pair, and in the derivative in two rows the channel between the rows was set to keep the north row there too. The derivative's partitions are 5.4 um shorter, so their middle (150.80 um) lies 2.7 um lower and would lie 2.8 um from a pair at the base's offset. ``strap_over_partition_middle`` in the derivative's settings makes the power grid script read the placed partitions' middles and set the M6 offset so that a pair is centred on the lowest row's middle (offset 8.98 um), and it reports the distance of every row's middle from its nearest pair.

@@ -256,3 +256,53 @@ longest refusal run in a partition                  128       4
 ================================================== ========= =========
 
 Synthesis of the arbiter alone, restricted to the spare cell kinds, gives 19 gates and 4 flops for the B stepping against 7 gates and 1 flop for the base. A fresh build thus needs 12 more gates and 3 more flops, against the 16 gates and 3 flops counted above for a change that keeps the base's gates in place. The tables above are the planned counts. The ECO scripts map the changes by query on the routed base, and use 15 gates and 3 flops in the partition and 17 gates and 2 flops at the top. The top needs one more inverter than planned and reads every ``park_full`` inverted from its repeater beside the register slave, because a spare that loaded those nets at their far end broke their slew limit in the first sign-off run. Both ECO netlists are proved equal to the synthesized patched RTL, which is proved equal to the patched RTL (``runs/b_stepping.rst``).
+
+Derivative with register-file park stores
+-----------------------------------------
+
+The derivative is the same block for a lower-cost shader core that must spend less area at the same rate. Each partition's park color store moves from the single-port 64x256 SRAM into four 64x64 register files with one read and one write port (``fakeregfile_64x64``, 8.36 x 28.0 um, pins on the west edge on M4). File ``k`` holds pixel ``k`` of every park entry, that is bits ``64k`` to ``64k+63`` of the 256-bit park word, the pixel's RGBA FP16. A partition then holds eight macros, and its macro area falls from 2,680 to 2,060 um2. Both levels are hardened again as the configurations ``pbe_part_rf`` and ``menorca_pbe_rf``. The modules stay ``pbe_part`` and ``menorca_pbe``, with the same ports, clocks, resets, modes, SDCs and instance names, and the top has 36 macros in all.
+
+Both levels carry the B stepping's function as ordinary logic. Make applies the B stepping's two patches and then the park store's patch (``rf/park_ram_rtl.patch``) to a copy of ``rtl/`` under ``$(B)/rf/rtl/`` (``mk/derivative_rf.mk``), and both levels are synthesized, placed and routed from that copy. The base's RTL files do not change, and the base, the B stepping and the derivative in two rows stay as released.
+
+Park store
+~~~~~~~~~~
+
+The park store keeps the module ``park_ram`` and its ports, so ``part_park`` and every cycle at the partition's ports are those of the B stepping. The wrapper keeps the rules of the single port:
+
+- At most one access is made per edge. A read and a write asked at one edge make a read alone, which the caller's read-first rule already expects, because ``part_park`` holds its write until the port is free.
+- A read returns the word of the address registered at the edge before.
+- The read data hold from one read to the next, through any write. The blend pipeline takes pixels 0 and 1 in the cycle after the read and pixels 2 and 3 one cycle later from the same read data.
+
+All four files share the address, the read enable and the write enable (``write & ~read``), and every write mask bit is high. Both clocks of every file are ``core_clk``. The files load their read registers only on a read, so the read data hold through writes with no register of our own. A read and a write of one address never meet at an edge, so the files' read-during-write behaviour does not matter.
+
+A real file in this place must keep these rules: one read port and one write port on one clock, a read latency of one edge, read data held until the next read, whole-word writes, and a clock to output, setup and hold within the view's figures below. It must hold at least ``PARK_DEPTH`` words (32 now, up to 64 in one file). It needs no scan inside, since its pins are timed from scan flops on both sides.
+
+========================== =================== ===================
+Figure (typical view)      ``fakeram7_64x256``  ``fakeregfile_64x64``
+========================== =================== ===================
+Size                       33.25 x 46.8 um      8.36 x 28.0 um
+Clock to output            218 ps               218 ps
+Setup and hold at inputs   50 ps                50 ps
+Macro power in the limits  2.5 mW               1.2 mW
+========================== =================== ===================
+
+The files' views are typical only, like the SRAMs', so they take the same 10% derate each way, and every path through them is an estimate. The read path is unchanged but for its wires: in the trial synthesis and at placement it was not among the 200 worst ends, and in the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register (``runs/derivative_rf.rst``).
+
+Return-to-write bound
+~~~~~~~~~~~~~~~~~~~~~
+
+The bound stays at most 14 edges. A shaded arrival that meets an issuing quad's park read at edge 4 writes the park at edge 5 and reaches the bank write at edge 14 at worst, as in the table above, because a park read still takes the port ahead of a write. The latency check runs on the derivative's RTL with arrivals in both phases.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline follows the base's rule: synthesized cells with scan flops, 3% of spares, taps and the eight macros at 53% utilization in a 1 by 1.5 rectangle. The first synthesis gives a core of 111.73 x 167.67 um and a die of 113.89 x 169.83 um (19,341 um2), within the specification's 19,700 um2. The four banks stay stacked on the east edge in R0. The four files stand in one column on the west edge in MY, pins east, from the bottom of the bank stack upwards, pixel 0 lowest, with a 1 um halo at every joint: 112 um of files, about 115 um abutted with the halos between them and 117 um with the halos at both ends. Two columns back to back would turn one column's pins into the other's back, so they are not used. A spare cluster stands on the pin side of each of the eight macros.
+
+The top keeps the base's arrangement: one row of four partitions with 10 um channels over the strip, the render state copies under the outer channels, the staging column, the pin order and the clock entry. Its outline follows from the narrower partitions, a die of 551.18 x 236.79 um (130,513 um2) against the specification's 132,400 um2. The floorplan note derives both outlines and the places.
+
+The IR drop analysis feeds each partition at the row through its middle and takes the current up to the top's nearest M6 strap pair. The top's M6 pairs are therefore set from the placed partitions by query, so that one pair is centred on the partitions' middle row. At the base's fixed offset that row would lie 2.8 um from a pair.
+
+Sign-off
+~~~~~~~~
+
+``pbe_part_rf`` and ``menorca_pbe_rf`` run the whole sign-off against their own limits, with the B stepping's bench on the derivative's RTL and netlists, the own checks of a partition and of a top, proofs of both routed netlists against the derivative's RTL, and hand-off views (``make handoff``). ``make signoff`` runs them after the other five configurations, and CI runs their early sign-off on synthesized netlists.
