@@ -10,7 +10,7 @@ Partition
 
 We take the SRAMs off the tree before it is built. The tree builder would otherwise put the five macros on a branch of their own, clocked well ahead of the registers around them. After the tree each macro gets a ``BUFx12`` of its own, first driven from the same net as the leaf buffer of its nearest register. That clocked it about 30 ps after the registers that write it, while it needs 50 ps of hold time, and its read data has the least setup slack around it. The buffer therefore climbs the tree, a level at a time, until the macro is clocked 60 ps before the mean arrival at the registers at the slow corner, and stops below a clock gate or at the root. The paths into the macros keep over 200 ps of setup slack. In the partition the macros climb two to four levels.
 
-The scan chains are stitched by location before the tree. Each chain is then reordered so that it visits its flops leaf net by leaf net, so that only the steps between leaves carry clock skew. Leaves are inserted one by one where they add least to the chain's cost. A step costs its length in repeater spans (50 um) and, where its end is clocked later than its start, that difference in hold cells (25 ps each at the slow corner, with 10 ps added, since a step between leaves with equal arrivals misses too). The chain's ends stay at its scan ports. In release 1.0 the leaves followed the order of stitching, and 1,825 of the 2,589 steps between leaves needed hold cells. Ordered by falling arrival alone, the chains needed no hold cells, but repair put about 2,000 repeaters on their long steps (runs/cell_recovery.rst).
+The scan chains are stitched by location before the tree. Each chain is then reordered so that it visits its flops leaf net by leaf net, so that only the steps between leaves carry clock skew. Leaves are inserted one by one where they add least to the chain's cost. A step costs its length in repeater spans (50 um) and, where its end is clocked later than its start, that difference in hold cells (25 ps each at the slow corner, with 10 ps added, since a step between leaves with equal arrivals misses too). The chain's ends stay at its scan ports. Before and after the reorder every chain is followed from its scan input to its scan output through buffers and inverters of any name, and the stage stops when a chain splits or stops or a scan flop lies on no chain. In release 1.0 the leaves followed the order of stitching, and 1,825 of the 2,589 steps between leaves needed hold cells. Ordered by falling arrival alone, the chains needed no hold cells, but repair put about 2,000 repeaters on their long steps (runs/cell_recovery.rst).
 
 Once the tree stands, the flow marks it as built and reads the SDC again, so that the port delays count from the mean arrival at the registers, as the sign-off does.
 

@@ -302,7 +302,7 @@ Key                                                 Result Figure
 ``equiv_routed_menorca_pbe_2x2``                    PASS   4,009 compare points, none open, 4.7 s on eight threads
 =================================================== ====== ==========================================================================
 
-The first routed layout failed two of these. Its render state copies, stacked in the staging column, stood 68.7 and 19.9 um from the nearest spare cluster. Its chain 72 was split after ``u_tiles.clear_value[105]``, the chain's 532nd flop, in the placed design (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far, so 316 of the top's 8,905 scan flops lay on no chain in the routed netlist although all 75 chains shifted. We did not find why the placed design split that chain. The later layouts have a cluster beside every SRAM and whole chains.
+The first routed layout failed two of these. Its render state copies, stacked in the staging column, stood 68.7 and 19.9 um from the nearest spare cluster. Its chain 72 was split after ``u_tiles.clear_value[105]``, the chain's 532nd flop, in the placed design (``make check-floorplan-menorca_pbe_2x2``, rule ``chains``), and the clock tree stage, which orders each chain again, followed it only that far, so 316 of the top's 8,905 scan flops lay on no chain in the routed netlist although all 75 chains shifted. The chain was whole in logic. Placement repair had sized the inverter from ``u_tiles.clear_value[105]`` toward ``u_part1`` to a ``CKINVDCx16`` cell and moved the next flop's scan input behind it and a second inverter, while the check and the clock tree stage followed a chain only through cells named ``BUF``, ``INV`` or ``HB``. Both now take any cell with one input and one output as a repeater, and the clock tree stage stops with an error when a chain does not run whole from its scan input to its scan output or a scan flop lies on no chain. Its bad case cuts one chain of the placed partition, and the stage must stop on it (``make scan-order-bad``). The later layouts have a cluster beside every SRAM and whole chains.
 
 The IR drop sum reads the whole sign-off reports of ``pbe_part_b`` and of the derivative. The derivative's second layout read 2.36% and 2.69% there, once the partitions' loads were counted, which the floorplan note explains.
 

@@ -119,12 +119,17 @@ if {[info exists balanced_clocks]} {
 # SRAM CLOCK LEAD
 # An SRAM needs 50 ps of hold at its inputs, and its read data has the least setup slack
 # around it, while the paths into it have slack to spare. Each SRAM's buffer climbs the tree
-# until the SRAM is clocked macro_clock_lead before the mean arrival at the registers, and
-# stops below a clock gate or at the root.
+# until the SRAM is clocked macro_clock_lead (or its master's own lead) before the mean arrival
+# at the registers, and stops below a clock gate or at the root.
 set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $macro_clock] slow]]
 foreach entry $macro_buffers {
   lassign $entry buffer pins register
-  set target [expr {$register_mean - $macro_clock_lead}]
+  set lead $macro_clock_lead
+  set master [[[lindex $pins 0] getInst] getMaster]
+  if {[info exists macro_clock_leads] && [dict exists $macro_clock_leads [$master getName]]} {
+    set lead [dict get $macro_clock_leads [$master getName]]
+  }
+  set target [expr {$register_mean - $lead}]
   set climbed 0
   while {1} {
     set arrival [tcl::mathfunc::max {*}[lmap iterm $pins {
@@ -154,7 +159,6 @@ foreach entry $macro_buffers {
 # is launched needs delay and a long step needs repeaters. A chain is followed through the
 # buffers and inverter pairs that placement repair put on it, and each scan input is then
 # joined to its new neighbour's output directly.
-set scan_path_cells {^(BUF|INV|HB)}
 proc clock_arrival_at {flop} {
   return [get_property [sta::find_pin "[$flop getName]/CLK"] arrival_max_rise]
 }
@@ -167,40 +171,120 @@ proc scan_step_cost {from to} {
   set later [expr {$to_arrival - $from_arrival + $::scan_step_skew}]
   return [expr {$distance / $::scan_step_span + max(0.0, $later) / $::scan_step_hold}]
 }
-proc next_scan_flop {net} {
+
+# Repeaters are known by their pins, not their names. Repair sizes a functional inverter on a
+# flop's output to a CKINVDC cell and may move the next scan input behind it.
+proc scan_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+      }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Every scan input and scan output port that a net reaches through repeaters.
+proc scan_successors {net} {
+  set found {}
+  set seen {}
   set queue [list $net]
   while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp $::scan_path_cells [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        set out_net [[$inst findITerm Y] getNet]
-        if {$out_net ne "NULL"} {
-          lappend queue $out_net
-        }
+        lappend found [list flop $inst]
+      } elseif {[scan_repeater $inst]} {
+        lappend queue [repeater_output $inst]
       }
     }
   }
-  return NULL
+  return $found
 }
 
+# Each chain must run from its scan input to its own scan output, one flop after the other, and
+# every scan flop must lie on one of them. The flow stops on a chain that splits, stops or meets
+# a flop twice, since the order below would keep only the part that it followed.
+proc follow_scan_chains {} {
+  set chains {}
+  set chained {}
+  foreach {clock ports} $::scan_chain_ports {
+    foreach index $ports {
+      set flops {}
+      set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+      while {1} {
+        set after [expr {[llength $flops] > 0 ? "flop [llength $flops], [[lindex $flops end] getName]" : "its input"}]
+        set next [scan_successors $net]
+        if {[llength $next] != 1} {
+          error "chain $index splits or stops after $after: [llength $next] scan inputs or outputs follow"
+        }
+        lassign [lindex $next 0] kind object
+        if {$kind eq "port"} {
+          if {$object ne "scan_out\[$index\]"} {
+            error "chain $index ends at $object"
+          }
+          break
+        }
+        if {[dict exists $chained [$object getName]]} {
+          error "chain $index meets [$object getName] of chain [dict get $chained [$object getName]] after $after"
+        }
+        dict set chained [$object getName] $index
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+      }
+      dict set chains $index $flops
+    }
+  }
+
+  set loose {}
+  foreach inst [$::block getInsts] {
+    if {[string match $::register_pattern [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+      lappend loose [$inst getName]
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "[llength $loose] scan flops lie on no chain, among them [lrange $loose 0 4]"
+  }
+  return $chains
+}
+
+set chains [follow_scan_chains]
+set reordered {}
 set order_file [open $::env(BUILD_DIR)/scan_chains.txt w]
 set report [open $report_dir/$stage.chains.rpt w]
 foreach {clock ports} $scan_chain_ports {
   foreach index $ports {
-    set flops {}
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    while {[set flop [next_scan_flop $net]] ne "NULL"} {
-      lappend flops $flop
-      set net [[$flop findITerm QN] getNet]
-    }
+    set flops [dict get $chains $index]
     set leaves {}
     foreach flop $flops {
       dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
@@ -241,6 +325,7 @@ foreach {clock ports} $scan_chain_ports {
     $out_pin disconnect
     $out_pin connect $previous
 
+    dict set reordered $index [lmap flop $ordered {$flop getName}]
     puts $report [format "chain %2d %-9s %4d flops on %3d leaf nets" $index $clock [llength $ordered] [dict size $leaves]]
     puts $order_file "chain $index $clock [llength $ordered]"
     foreach flop $ordered {
@@ -257,10 +342,10 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp $scan_path_cells [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![scan_repeater $inst] || [$inst isDoNotTouch]} {
       continue
     }
-    set net [[$inst findITerm Y] getNet]
+    set net [repeater_output $inst]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
       odb::dbInst_destroy $inst
       set removed 1
@@ -309,6 +394,15 @@ puts "port buffers after hold repair: $port_buffers"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# CHAINS AFTER REPAIR
+# Hold cells and port buffers go onto scan nets as well, so each chain is followed once more and
+# must hold its flops in the order above.
+dict for {index flops} [follow_scan_chains] {
+  if {[lmap flop $flops {$flop getName}] ne [dict get $reordered $index]} {
+    error "chain $index no longer holds its flops in the order of $::env(BUILD_DIR)/scan_chains.txt"
+  }
+}
 
 # REPORTS
 report_stage
