@@ -34,6 +34,13 @@ set targets {
 }
 # The derivative in two rows is held to the top's targets, with its clock under the middle channel.
 dict set targets menorca_pbe_2x2 [dict merge [dict get $targets menorca_pbe] {clock_site channel}]
+# The derivative with register-file park stores keeps the base's targets at both levels, with the
+# park files in place of the park SRAM on the partition's west edge.
+dict set targets pbe_part_rf [dict merge [dict get $targets pbe_part] {
+  orientations {fakeregfile_64x64 MY fakeregfile_128x64 R0}
+  edges {fakeregfile_64x64 west fakeregfile_128x64 east}
+}]
+dict set targets menorca_pbe_rf [dict get $targets menorca_pbe]
 
 set level $::env(LEVEL)
 if {![dict exists $targets $level]} {
@@ -94,8 +101,22 @@ proc is_scan_flop {master} {
   return [regexp {^SDF} [$master getName]]
 }
 
+# Buffers and inverters by their pins, since repair also sizes inverters to CKINVDC cells.
 proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  if {[$master getType] ne "CORE"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+      }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
 }
 
 proc is_clock_gate {master} {
@@ -263,7 +284,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {$level in {menorca_pbe menorca_pbe_2x2}} {
+if {$level in {menorca_pbe menorca_pbe_2x2 menorca_pbe_rf}} {
   # The L2 pins sit at the east end of the south edge, east of every shader pin.
   set shader_east 0
   set l2_west [$die xMax]

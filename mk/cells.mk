@@ -4,12 +4,17 @@ B ?= build
 # Placed cells of each level's routed DEF by class, written to runs/ beside the run records.
 # Any DEF can be accounted with DEF and OUT given, such as a copy of an earlier run's.
 CELL_ACCOUNT := checks/own/cell_account.py
-CELL_ACCOUNT_LEFS = $(sort $(CELL_LEFS) $(foreach level,$(CELL_ACCOUNT_LEVELS),$(filter-out $(B)/%,$(LEFS_$(level)))) \
-  $(wildcard $(B)/pbe_part/pbe_part.lef))
 CELL_ACCOUNT_BAD := tests/cases/cell_account_bad
-CELL_ACCOUNT_LEVELS := pbe_part menorca_pbe menorca_pbe_2x2
+CELL_ACCOUNT_LEVELS := pbe_part menorca_pbe menorca_pbe_2x2 pbe_part_rf menorca_pbe_rf
 
-run_cell_account = python3 $(CELL_ACCOUNT) $(1) $(2) $(addprefix --lef ,$(CELL_ACCOUNT_LEFS))
+# A top's partitions take their size from the abstract of the partition that it places. Both
+# partitions' abstracts name the module pbe_part, so only one of them is read for a level.
+CELL_ACCOUNT_PART_LEF_menorca_pbe_rf = $(B)/pbe_part_rf/pbe_part_rf.lef
+cell_account_lefs = $(sort $(CELL_LEFS) $(foreach level,$(CELL_ACCOUNT_LEVELS),$(filter-out $(B)/%,$(LEFS_$(level)))) \
+  $(or $(CELL_ACCOUNT_PART_LEF_$(1)),$(wildcard $(B)/pbe_part/pbe_part.lef)))
+
+# $(1) DEF, $(2) output, $(3) level or configuration, which chooses the partition's abstract
+run_cell_account = python3 $(CELL_ACCOUNT) $(1) $(2) $(addprefix --lef ,$(call cell_account_lefs,$(3)))
 
 # The routed DEF is read where it lies. As a prerequisite it would make the flow run up to it,
 # since its rule depends on the finishing stage.
@@ -19,7 +24,7 @@ cell-account: $(addprefix cell-account-,$(CELL_ACCOUNT_LEVELS))
 $(addprefix cell-account-,$(CELL_ACCOUNT_LEVELS)): cell-account-%:
 	@echo "== $* cell account"
 	@test -f $(B)/$*/final.def || { echo "no $(B)/$*/final.def, route the level first"; exit 1; }
-	@$(call run_cell_account,$(B)/$*/final.def,runs/cells_$*.txt)
+	@$(call run_cell_account,$(B)/$*/final.def,runs/cells_$*.txt,$*)
 
 cell-account-def:
 	@test -n "$(DEF)" -a -n "$(OUT)" || { echo "give DEF=routed.def and OUT=file"; exit 1; }

@@ -6,10 +6,11 @@ CI_JOBS ?= $(shell n=$$(nproc 2>/dev/null || echo 3); [ $$n -gt 8 ] && n=8; echo
 # CI
 # Every step runs even when an earlier one fails, so that one failure hides no other, and the
 # last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2 check-floorplan \
-  check-floorplan-bad ci-b-bench
+CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2 ci-early-pbe_part_rf \
+  ci-early-menorca_pbe_rf check-floorplan check-floorplan-bad ci-b-bench
 
-.PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2
+.PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2 ci-early-pbe_part_rf \
+  ci-early-menorca_pbe_rf
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -78,3 +79,36 @@ ci-early-menorca_pbe_2x2: $(B)/c/menorca_pbe_2x2/1_synth.v
 	[ $$timing = $(B)/pbe_part_b ] || echo "note: pbe_part_b lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
 	echo "signoff run signoff/menorca_pbe_2x2.toml -D part_timing=$$timing --early $<"; \
 	signoff run signoff/menorca_pbe_2x2.toml -j $(CI_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe_2x2
+
+# The derivative with register-file park stores is not placed in CI. Its partition is held to
+# its own limits on a synthesized netlist of the derivative's RTL, and its top on a synthesized
+# netlist with the partition as a black box and the derivative partition's views where all three
+# exist. The derivative's RTL rules are read after this file, so its stamp is named here in full.
+$(B)/c/pbe_part_rf/1_synth.v: $(B)/rf/rtl.stamp constraints/pbe_part_func.sdc tools/synth.tcl
+	@echo "== pbe_part_rf synthesis of the derivative's RTL for the early run"
+	@mkdir -p $(@D)/reports
+	@printf '%s\n' $(RTL_pbe_part_rf) > $(@D)/rtl.f
+	@$(call run_synthesis,pbe_part_rf,pbe_part,$(@D)/rtl.f,$(SDC_pbe_part_rf),$(@D))
+
+ci-early-pbe_part_rf: $(B)/c/pbe_part_rf/1_synth.v
+	signoff run signoff/pbe_part_rf.toml -j $(CI_JOBS) --early $< --out $(B)/signoff-c-early-pbe_part_rf
+
+LIBS_top_rf_early = $(LIBS_top_early)
+LEFS_top_rf_early = $(LEFS_top_early)
+BLACKBOXES_top_rf_early = pbe_part
+KEEP_MODULES_top_rf_early = $(KEEP_MODULES_menorca_pbe)
+
+$(B)/c/menorca_pbe_rf/1_synth.v: $(B)/rf/rtl.stamp constraints/menorca_pbe_func.sdc tools/synth.tcl
+	@echo "== menorca_pbe_rf synthesis of the derivative's RTL for the early run"
+	@mkdir -p $(@D)/reports
+	@printf '%s\n' $(RTL_menorca_pbe_rf) > $(@D)/rtl.f
+	@$(call run_synthesis,top_rf_early,menorca_pbe,$(@D)/rtl.f,$(SDC_menorca_pbe),$(@D))
+
+ci-early-menorca_pbe_rf: $(B)/c/menorca_pbe_rf/1_synth.v
+	@timing=$(B)/pbe_part_rf; \
+	for corner in $(PART_CORNERS); do \
+	  [ -f $(B)/pbe_part_rf/pbe_part_rf_$$corner.lib ] || timing=$(B)/c/no_views; \
+	done; \
+	[ $$timing = $(B)/pbe_part_rf ] || echo "note: pbe_part_rf lacks a timing view at some of $(PART_CORNERS), so its paths are left out"; \
+	echo "signoff run signoff/menorca_pbe_rf.toml -D part_timing=$$timing --early $<"; \
+	signoff run signoff/menorca_pbe_rf.toml -j $(CI_JOBS) -D part_timing=$$timing --early $< --out $(B)/signoff-c-early-menorca_pbe_rf

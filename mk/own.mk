@@ -72,6 +72,28 @@ own-latency-menorca_pbe_2x2-bad: $(OWN_MODELS) $(B_RTL_STAMP)
 	@status=0; $(call run_simulation,$(OWN)/latency_bad_2x2/files.f,return_latency_tb,$(OWN)/latency_bad_2x2/sim.log) || status=$$?; \
 	  $(call own_expect_failure,return_to_write,$(OWN)/latency_bad_2x2/sim.log,$$status,^FAIL return_to_write: worst bank write at edge 15)
 
+# The derivative with register-file park stores on its own RTL.
+LATENCY_FILES_menorca_pbe_rf = $(RTL_menorca_pbe_rf) $(MACRO_MODELS) checks/own/return_latency_tb.sv
+
+.PHONY: own-latency-menorca_pbe_rf
+own-latency: own-latency-menorca_pbe_rf
+own-latency-menorca_pbe_rf: $(OWN_MODELS) $(RF_RTL_STAMP)
+	@echo "== menorca_pbe_rf return-to-write latency on the derivative's RTL"
+	@$(call write_file_list,$(OWN)/latency_menorca_pbe_rf/files.f,$(LATENCY_FILES_menorca_pbe_rf))
+	@status=0; $(call run_simulation,$(OWN)/latency_menorca_pbe_rf/files.f,return_latency_tb,$(OWN)/latency_menorca_pbe_rf/sim.log) || status=$$?; \
+	  sed -i 's/^\(PASS\|FAIL\) return_to_write:/\1 return_to_write_menorca_pbe_rf:/' $(OWN)/latency_menorca_pbe_rf/sim.log; \
+	  grep -E '^  lane' $(OWN)/latency_menorca_pbe_rf/sim.log; \
+	  $(call own_verdict,return_to_write_menorca_pbe_rf,$(OWN)/latency_menorca_pbe_rf/sim.log,$$status)
+
+# The same slow bank in the derivative's RTL.
+.PHONY: own-latency-menorca_pbe_rf-bad
+own-latency-bad: own-latency-menorca_pbe_rf-bad
+own-latency-menorca_pbe_rf-bad: $(OWN_MODELS) $(RF_RTL_STAMP)
+	@echo "== menorca_pbe_rf return-to-write latency on the derivative's RTL with bank writes two edges late"
+	@$(call write_file_list,$(OWN)/latency_bad_rf/files.f,$(subst $(RF_RTL_DIR)/common/tile_bank.sv,$(LATENCY_BAD)/tile_bank.sv,$(LATENCY_FILES_menorca_pbe_rf)))
+	@status=0; $(call run_simulation,$(OWN)/latency_bad_rf/files.f,return_latency_tb,$(OWN)/latency_bad_rf/sim.log) || status=$$?; \
+	  $(call own_expect_failure,return_to_write,$(OWN)/latency_bad_rf/sim.log,$$status,^FAIL return_to_write: worst bank write at edge 15)
+
 own-latency-bad: $(OWN_MODELS)
 	@echo "== return-to-write latency with bank writes two edges late"
 	@$(call write_file_list,$(OWN)/latency_bad/files.f,$(subst rtl/common/tile_bank.sv,$(LATENCY_BAD)/tile_bank.sv,$(LATENCY_FILES)))
@@ -80,18 +102,22 @@ own-latency-bad: $(OWN_MODELS)
 
 # SCAN SHIFT
 # Each level's latest stitched netlist: the routed one once it is newer than the stitched one.
-# A top's chains run through its partition's netlist, which for the derivative is the B
-# partition's. The B stepping adds no flop and keeps every chain, so its chain list is the base's.
+# A top's chains run through its partition's netlist, which for the derivative in two rows is the
+# B partition's and for the derivative with register-file park stores its own partition's. The B
+# stepping adds no flop and keeps every chain, so its chain list is the base's.
 latest_netlist = $$(if [ $(B)/$(1)/final.v -nt $(B)/$(1)/6_scan_stitch.v ]; then echo $(B)/$(1)/final.v; \
   else echo $(B)/$(1)/6_scan_stitch.v; fi)
 SCAN_BLOCK_pbe_part :=
 SCAN_BLOCK_menorca_pbe := pbe_part
 SCAN_BLOCK_menorca_pbe_2x2 := pbe_part_b
+SCAN_BLOCK_pbe_part_rf :=
+SCAN_BLOCK_menorca_pbe_rf := pbe_part_rf
 SCAN_CHAINS_pbe_part := $(B)/pbe_part/scan_chains.txt
 SCAN_CHAINS_pbe_part_b := $(B)/pbe_part/scan_chains.txt
+SCAN_CHAINS_pbe_part_rf := $(B)/pbe_part_rf/scan_chains.txt
 
 .PHONY: own-scan own-scan-bad
-own-scan: own-scan-pbe_part own-scan-menorca_pbe own-scan-menorca_pbe_2x2
+own-scan: own-scan-pbe_part own-scan-menorca_pbe own-scan-menorca_pbe_2x2 own-scan-pbe_part_rf own-scan-menorca_pbe_rf
 
 own-scan-%: $(OWN_MODELS)
 	@echo "== $* scan shift"
@@ -125,10 +151,26 @@ own-scan-bad: $(OWN_MODELS)
 	  cat $(OWN)/scan_bad/sim.log >> $(OWN)/scan_bad/check.log; \
 	  $(call own_expect_failure,scan_shift_pbe_part,$(OWN)/scan_bad/check.log,$$status,^FAIL chain 3: [0-9]+ of 64 bits)
 
+# The same fault in chain 3 of the derivative's partition.
+.PHONY: own-scan-pbe_part_rf-bad
+own-scan-bad: own-scan-pbe_part_rf-bad
+own-scan-pbe_part_rf-bad: $(OWN_MODELS)
+	@echo "== pbe_part_rf scan shift on a netlist with one scan input reconnected"
+	@mkdir -p $(OWN)/scan_bad_rf
+	@status=0; python3 $(SCAN_BAD)/reconnect.py $(call latest_netlist,pbe_part_rf) $(SCAN_CHAINS_pbe_part_rf) \
+	    $(OWN)/scan_bad_rf/pbe_part.v; \
+	  python3 checks/own/scan_shift.py --top pbe_part --key pbe_part_rf --netlist $(OWN)/scan_bad_rf/pbe_part.v \
+	    --chains $(SCAN_CHAINS_pbe_part_rf) --out $(OWN)/scan_bad_rf > $(OWN)/scan_bad_rf/check.log 2>&1 || status=1; \
+	  $(call write_file_list,$(OWN)/scan_bad_rf/files.f,$(MACRO_MODELS) $(OWN)/scan_bad_rf/pbe_part.v $(OWN)/scan_bad_rf/scan_shift_tb.sv); \
+	  $(call run_gate_simulation,$(OWN)/scan_bad_rf/files.f,scan_shift_tb,$(OWN)/scan_bad_rf/sim.log) || status=$$?; \
+	  cat $(OWN)/scan_bad_rf/sim.log >> $(OWN)/scan_bad_rf/check.log; \
+	  $(call own_expect_failure,scan_shift_pbe_part_rf,$(OWN)/scan_bad_rf/check.log,$$status,^FAIL chain 3: [0-9]+ of 64 bits)
+
 # FOUR-STATE RESET
 # The top's RTL, and the synthesized netlists of the partition and of the top with the
 # partition's netlist inside.
-RESET_X_RUNS := menorca_pbe_rtl pbe_part_netlist menorca_pbe_netlist menorca_pbe_2x2_netlist
+RESET_X_RUNS := menorca_pbe_rtl pbe_part_netlist menorca_pbe_netlist menorca_pbe_2x2_netlist \
+  pbe_part_rf_netlist menorca_pbe_rf_netlist
 RESET_X_FILES_menorca_pbe_rtl = $(RTL_menorca_pbe) $(MACRO_MODELS) checks/own/reset_x_top_tb.sv
 RESET_X_FILES_pbe_part_netlist = $(MACRO_MODELS) $(B)/pbe_part/1_synth.v checks/own/reset_x_part_tb.sv
 RESET_X_FILES_menorca_pbe_netlist = $(MACRO_MODELS) $(B)/pbe_part/1_synth.v $(B)/menorca_pbe/1_synth.v \
@@ -138,6 +180,15 @@ RESET_X_FILES_menorca_pbe_2x2_netlist = $(MACRO_MODELS) $(B)/pbe_part_b/final.v 
   checks/own/reset_x_top_tb.sv
 RESET_X_TOP_menorca_pbe_2x2_netlist := reset_x_top_tb
 RESET_X_SIM_menorca_pbe_2x2_netlist := run_gate_simulation
+# The derivative with register-file park stores: its routed partition alone, and its routed top
+# with that partition inside.
+RESET_X_FILES_pbe_part_rf_netlist = $(MACRO_MODELS) $(B)/pbe_part_rf/final.v checks/own/reset_x_part_tb.sv
+RESET_X_FILES_menorca_pbe_rf_netlist = $(MACRO_MODELS) $(B)/pbe_part_rf/final.v $(B)/menorca_pbe_rf/final.v \
+  checks/own/reset_x_top_tb.sv
+RESET_X_TOP_pbe_part_rf_netlist := reset_x_part_tb
+RESET_X_TOP_menorca_pbe_rf_netlist := reset_x_top_tb
+RESET_X_SIM_pbe_part_rf_netlist := run_gate_simulation
+RESET_X_SIM_menorca_pbe_rf_netlist := run_gate_simulation
 RESET_X_TOP_menorca_pbe_rtl := reset_x_top_tb
 RESET_X_TOP_pbe_part_netlist := reset_x_part_tb
 RESET_X_TOP_menorca_pbe_netlist := reset_x_top_tb
@@ -173,6 +224,17 @@ own-reset-x-menorca_pbe_2x2-bad: $(OWN_MODELS)
 	@status=0; $(call run_gate_simulation,$(OWN)/reset_x_bad_2x2/files.f,reset_x_top_tb,$(OWN)/reset_x_bad_2x2/sim.log) || status=$$?; \
 	  $(call own_expect_failure,reset_x,$(OWN)/reset_x_bad_2x2/sim.log,$$status,^FAIL disp_ready unknown)
 
+# The same synchronizers tied high in the routed top with register-file park stores.
+.PHONY: own-reset-x-menorca_pbe_rf-bad
+own-reset-x-bad: own-reset-x-menorca_pbe_rf-bad
+own-reset-x-menorca_pbe_rf-bad: $(OWN_MODELS)
+	@echo "== menorca_pbe_rf four-state reset on a netlist whose synchronizers never assert"
+	@mkdir -p $(OWN)/reset_x_bad_rf
+	@python3 $(RESET_X_BAD)/tie_netlist.py $(B)/menorca_pbe_rf/final.v $(OWN)/reset_x_bad_rf/menorca_pbe.v
+	@$(call write_file_list,$(OWN)/reset_x_bad_rf/files.f,$(subst $(B)/menorca_pbe_rf/final.v,$(OWN)/reset_x_bad_rf/menorca_pbe.v,$(RESET_X_FILES_menorca_pbe_rf_netlist)))
+	@status=0; $(call run_gate_simulation,$(OWN)/reset_x_bad_rf/files.f,reset_x_top_tb,$(OWN)/reset_x_bad_rf/sim.log) || status=$$?; \
+	  $(call own_expect_failure,reset_x,$(OWN)/reset_x_bad_rf/sim.log,$$status,^FAIL disp_ready unknown)
+
 own-reset-x-bad: $(OWN_MODELS)
 	@echo "== menorca_pbe four-state reset with a synchronizer that never asserts"
 	@$(call write_file_list,$(OWN)/reset_x_bad/files.f,$(subst rtl/common/reset_sync.sv,$(RESET_X_BAD)/reset_sync.sv,$(RESET_X_FILES_menorca_pbe_rtl)))
@@ -188,21 +250,34 @@ run_physical_check = TMPDIR=/tmp openroad -exit -no_init -no_splash -threads 3 c
 PHYSICAL_KEYS_pbe_part := slvt_share spare_area spare_flops spare_spread spare_banks
 PHYSICAL_KEYS_menorca_pbe := slvt_share spare_area spare_flops spare_spread channels pin_order
 PHYSICAL_KEYS_menorca_pbe_2x2 := slvt_share spare_area spare_flops spare_spread spare_srams channels pin_order outline
+PHYSICAL_KEYS_pbe_part_rf := slvt_share spare_area spare_flops spare_spread spare_banks spare_macros
+PHYSICAL_KEYS_menorca_pbe_rf := slvt_share spare_area spare_flops spare_spread spare_srams channels pin_order outline
 PHYSICAL_BAD := tests/cases/own_physical_bad
 
 # The top's AXI4-Lite pins stand on the west edge. The derivative's spares must stand beside its
-# SRAMs too, and its outline is held to its limits file.
+# SRAMs too, and its outline is held to the die area of its limits file and to sides of at most
+# 1.5:1.
 WEST_PINS_menorca_pbe := csr_*
 WEST_PINS_menorca_pbe_2x2 := csr_*
 SRAMS_menorca_pbe_2x2 := $(MACROS_menorca_pbe_2x2)
 LIMITS_menorca_pbe_2x2 := signoff/menorca_pbe_2x2.limits.toml
+DIE_ASPECT_menorca_pbe_2x2 := 1.5
+
+# The partition with register-file park stores keeps a cluster beside each of its eight macros.
+# Its top is held to the top's rules and to the die area of its limits file, which sets no
+# limit on the sides.
+SPARE_MACROS_pbe_part_rf = $(MACROS_pbe_part_rf)
+WEST_PINS_menorca_pbe_rf := csr_*
+SRAMS_menorca_pbe_rf = $(MACROS_menorca_pbe_rf)
+LIMITS_menorca_pbe_rf := signoff/menorca_pbe_rf.limits.toml
 
 # $(1) level or configuration, $(2) DEF
 physical_env = LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" PINMAPS="$(PINMAPS_$(1))" WEST_PINS="$(WEST_PINS_$(1))" \
-  SRAMS="$(SRAMS_$(1))" LIMITS=$(LIMITS_$(1))
+  SRAMS="$(SRAMS_$(1))" SPARE_MACROS="$(SPARE_MACROS_$(1))" LIMITS=$(LIMITS_$(1)) DIE_ASPECT=$(DIE_ASPECT_$(1))
 
 .PHONY: own-physical own-physical-bad
-own-physical: own-physical-pbe_part own-physical-menorca_pbe own-physical-menorca_pbe_2x2
+own-physical: own-physical-pbe_part own-physical-menorca_pbe own-physical-menorca_pbe_2x2 own-physical-pbe_part_rf \
+  own-physical-menorca_pbe_rf
 
 own-physical-%:
 	@echo "== $* physical checks"
@@ -254,6 +329,37 @@ own-physical-menorca_pbe_2x2-bad:
 	  [ $$status -ne 0 ] || { echo "the check ended with 0 on the bad case"; exit 1; }; \
 	  echo "the check failed every new rule of the bad case as expected"
 
+# The bad partition with register-file park stores has no spare cluster within 12 um of its park
+# files, and the bad top is broken as the bad derivative in two rows is, which takes it over the
+# die area of its limits file.
+PHYSICAL_BAD_RF := tests/cases/own_physical_rf_bad
+
+.PHONY: own-physical-pbe_part_rf-bad own-physical-menorca_pbe_rf-bad
+own-physical-bad: own-physical-pbe_part_rf-bad own-physical-menorca_pbe_rf-bad
+own-physical-pbe_part_rf-bad:
+	@echo "== pbe_part_rf physical checks on a copy without spares beside the park files"
+	@mkdir -p $(OWN)/physical_bad_rf
+	@python3 $(PHYSICAL_BAD_RF)/break_def.py $(call latest_def,pbe_part_rf) $(OWN)/physical_bad_rf/pbe_part_rf.def \
+	  $(LEF_DIR)/fakeregfile_64x64.lef
+	@status=0; $(call physical_env,pbe_part_rf,$(OWN)/physical_bad_rf/pbe_part_rf.def) $(run_physical_check) \
+	    > $(OWN)/physical_bad_rf/check.log 2>&1 || status=$$?; \
+	  $(call own_expect_failure,spare_macros_pbe_part_rf,$(OWN)/physical_bad_rf/check.log,$$status,^FAIL spare_macros_pbe_part_rf: 8 macros .* [1-8] without)
+
+own-physical-menorca_pbe_rf-bad:
+	@echo "== menorca_pbe_rf physical checks on a broken copy"
+	@mkdir -p $(OWN)/physical_bad_top_rf
+	@python3 $(PHYSICAL_BAD_2X2)/break_def.py $(call latest_def,menorca_pbe_rf) $(OWN)/physical_bad_top_rf/menorca_pbe_rf.def \
+	  $(foreach macro,$(MACROS_menorca_pbe_rf),$(LEF_DIR)/$(macro).lef)
+	@status=0; $(call physical_env,menorca_pbe_rf,$(OWN)/physical_bad_top_rf/menorca_pbe_rf.def) $(run_physical_check) \
+	    > $(OWN)/physical_bad_top_rf/check.log 2>&1 || status=$$?; \
+	  for key in $(PHYSICAL_BAD_KEYS_2X2); do \
+	    grep -q "^FAIL $${key}_menorca_pbe_rf:" $(OWN)/physical_bad_top_rf/check.log \
+	      || { echo "the check passed $$key on the bad case, see $(OWN)/physical_bad_top_rf/check.log"; exit 1; }; \
+	  done; \
+	  grep -E '^FAIL ' $(OWN)/physical_bad_top_rf/check.log; \
+	  [ $$status -ne 0 ] || { echo "the check ended with 0 on the bad case"; exit 1; }; \
+	  echo "the check failed every rule of the bad case as expected"
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, each partition's under its instance, in every
 # mode and corner, one session a mode. The tile banks' view comes from the partition's list.
@@ -261,7 +367,7 @@ FLAT_MODES := func shift
 FLAT_NETLISTS = $(B)/pbe_part/final.v $(B)/menorca_pbe/final.v
 FLAT_SPEFS = $(B)/menorca_pbe/final.spef:top $(foreach part,0 1 2 3,$(B)/pbe_part/final.spef:u_part$(part))
 FLAT_BAD := tests/cases/own_flat_timing
-flat_libs = $(sort $(filter-out $(B)/pbe_part/% $(B)/pbe_part_b/%,$(1)))
+flat_libs = $(sort $(filter-out $(B)/pbe_part/% $(B)/pbe_part_b/% $(B)/pbe_part_rf/%,$(1)))
 
 # $(1) top, $(2) netlists, $(3) parasitics, $(4) modes, $(5) SDC with MODE for the mode,
 # $(6) slow libraries, $(7) fast libraries, $(8) folder. Writes $(8)/check.log.
@@ -302,6 +408,21 @@ own-flat-timing-menorca_pbe_2x2:
 	  grep -E '^(slack|boundary|reference|ports) ' $(OWN)/flat_timing_menorca_pbe_2x2/check.log; \
 	  $(call own_verdict,flat_timing_menorca_pbe_2x2,$(OWN)/flat_timing_menorca_pbe_2x2/check.log,$$status)
 
+# The derivative with register-file park stores, with its own partition's netlist and parasitics
+# under each instance.
+FLAT_NETLISTS_menorca_pbe_rf = $(B)/pbe_part_rf/final.v $(B)/menorca_pbe_rf/final.v
+FLAT_SPEFS_menorca_pbe_rf = $(B)/menorca_pbe_rf/final.spef:top $(foreach part,0 1 2 3,$(B)/pbe_part_rf/final.spef:u_part$(part))
+
+.PHONY: own-flat-timing-menorca_pbe_rf
+own-flat-timing: own-flat-timing-menorca_pbe_rf
+own-flat-timing-menorca_pbe_rf: THREADS := 3
+own-flat-timing-menorca_pbe_rf:
+	@echo "== flat timing of menorca_pbe_rf"
+	@$(call run_flat_timing,menorca_pbe,$(FLAT_NETLISTS_menorca_pbe_rf),$(FLAT_SPEFS_menorca_pbe_rf),$(FLAT_MODES),constraints/menorca_pbe_MODE.sdc,$(LIBS_menorca_pbe_rf) $(LIBS_pbe_part_rf),$(FAST_LIBS_menorca_pbe_rf) $(FAST_LIBS_pbe_part_rf),$(OWN)/flat_timing_menorca_pbe_rf); \
+	  sed -i 's/^\(PASS\|FAIL\) flat_timing:/\1 flat_timing_menorca_pbe_rf:/' $(OWN)/flat_timing_menorca_pbe_rf/check.log; \
+	  grep -E '^(slack|boundary|reference|ports) ' $(OWN)/flat_timing_menorca_pbe_rf/check.log; \
+	  $(call own_verdict,flat_timing_menorca_pbe_rf,$(OWN)/flat_timing_menorca_pbe_rf/check.log,$$status)
+
 # Three bad inputs: a missing parasitics file, the routed partition alone under a 300 ps clock,
 # and an SDC that takes a number from a sign-off procedure that flat timing does not replace.
 own-flat-timing-bad: THREADS := 3
@@ -341,6 +462,19 @@ own-ir-drop-menorca_pbe_2x2:
 	  grep -v '^FIGURE' $(OWN)/ir_drop_menorca_pbe_2x2/check.log; \
 	  $(call own_verdict,ir_drop_sum_menorca_pbe_2x2,$(OWN)/ir_drop_menorca_pbe_2x2/check.log,$$status)
 
+# The derivative with register-file park stores over its own partition's.
+IR_REPORTS_menorca_pbe_rf := $(B)/signoff/pbe_part_rf/report.json $(B)/signoff/menorca_pbe_rf/report.json
+
+.PHONY: own-ir-drop-menorca_pbe_rf
+own-ir-drop: own-ir-drop-menorca_pbe_rf
+own-ir-drop-menorca_pbe_rf:
+	@echo "== IR drop of menorca_pbe_rf over both levels"
+	@mkdir -p $(OWN)/ir_drop_menorca_pbe_rf
+	@status=0; python3 checks/own/ir_drop_sum.py --key ir_drop_sum_menorca_pbe_rf $(IR_REPORTS_menorca_pbe_rf) \
+	    > $(OWN)/ir_drop_menorca_pbe_rf/check.log 2>&1 || status=$$?; \
+	  grep -v '^FIGURE' $(OWN)/ir_drop_menorca_pbe_rf/check.log; \
+	  $(call own_verdict,ir_drop_sum_menorca_pbe_rf,$(OWN)/ir_drop_menorca_pbe_rf/check.log,$$status)
+
 own-ir-drop-bad:
 	@echo "== IR drop over both levels from reports that add up to more than the limit"
 	@mkdir -p $(OWN)/ir_drop_bad
@@ -356,7 +490,8 @@ own-ir-drop-bad:
 # Each level's views, as the level above and the hand-off read them: $(1) key, $(2) views' stem.
 VIEW_SETS := pbe_part:$(B)/pbe_part/pbe_part pbe_part_b:$(ECO_DIR_pbe_part)/pbe_part \
   menorca_pbe:$(B)/menorca_pbe/menorca_pbe menorca_pbe_b:$(ECO_DIR_menorca_pbe)/menorca_pbe \
-  menorca_pbe_2x2:$(B)/menorca_pbe_2x2/menorca_pbe_2x2
+  menorca_pbe_2x2:$(B)/menorca_pbe_2x2/menorca_pbe_2x2 pbe_part_rf:$(B)/pbe_part_rf/pbe_part_rf \
+  menorca_pbe_rf:$(B)/menorca_pbe_rf/menorca_pbe_rf
 run_view_corners = python3 checks/own/view_corners.py $(1) $(2)_slow.lib $(2)_typical.lib $(2)_fast.lib
 
 .PHONY: own-view-corners own-view-corners-bad

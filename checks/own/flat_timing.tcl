@@ -46,8 +46,8 @@ foreach {file path} $spefs {
 }
 
 # CONSTRAINTS
-# The top's SDC knows only the top's macros, so the tile banks inside the partitions take their
-# 10% typical-view derate here, as in the partition's own SDC.
+# The top's SDC knows only the top's macros, so the tile banks and register-file park stores
+# inside the partitions take their 10% typical-view derate here, as in the partition's own SDC.
 set clock_tree_built 1
 set to_ns [expr {[sta::unit_scale time] * 1e9}]
 
@@ -89,10 +89,13 @@ dict for {clock reference} $clock_references {
   puts "reference $mode $clock: $name, mean $own_text ps over $count registers outside the partitions;\
     over all $all_count registers $all_name, mean $all_text ps"
 }
-set banks [get_lib_cells -quiet */fakeregfile_128x64]
-if {[llength $banks] > 0} {
-  set_timing_derate -early -cell_delay 0.90 $banks
-  set_timing_derate -late -cell_delay 1.10 $banks
+# A derate given no cells would apply to every cell, so a macro that the design lacks is skipped.
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+  }
 }
 
 # SLACK

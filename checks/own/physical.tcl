@@ -3,11 +3,12 @@ set slvt_limit_pct 32.0
 set spare_share_pct 3.0
 set bank_spare_distance 10.0         ;# um from a bank's outline to the nearest cluster centre
 set channel_limit 12.0
-set die_aspect_limit 1.5             ;# longer side over shorter, for a level that LIMITS names
 
 set level $::env(LEVEL)
 set banks {fakeregfile_128x64}
 set srams [expr {[info exists ::env(SRAMS)] ? $::env(SRAMS) : {}}]
+set spare_macros [expr {[info exists ::env(SPARE_MACROS)] ? $::env(SPARE_MACROS) : {}}]
+set die_aspect_limit [expr {[info exists ::env(DIE_ASPECT)] ? $::env(DIE_ASPECT) : {}}]   ;# longer side over shorter
 set partition_master pbe_part
 set sample_step 2.0
 
@@ -263,6 +264,13 @@ if {[llength $srams] > 0} {
     "$sram_count SRAMs, [llength $far_srams] without a spare cluster within $bank_spare_distance um [lrange $far_srams 0 3]"
 }
 
+# Every macro of a partition whose list names their masters, park files and banks alike.
+if {[llength $spare_macros] > 0} {
+  lassign [far_from_spares $spare_macros] macro_count far_macros
+  verdict spare_macros_$level [expr {$macro_count > 0 && [llength $far_macros] == 0}] \
+    "$macro_count macros ([join $spare_macros {, }]), [llength $far_macros] without a spare cluster within $bank_spare_distance um [lrange $far_macros 0 3]"
+}
+
 # CHANNELS
 # The partitions stand in rows and columns. Partitions whose heights overlap share a row and
 # must stand level, and those whose widths overlap share a column and must stand in line. Each
@@ -391,8 +399,8 @@ if {[info exists ::env(PINMAPS)] && $::env(PINMAPS) ne ""} {
 }
 
 # OUTLINE
-# The die's longer side against the shorter, and its area against the goal in the level's
-# limits file, which must hold one.
+# The die's area against the goal in the level's limits file, which must hold one, and its longer
+# side against the shorter where the level has a limit for that.
 if {[info exists ::env(LIMITS)] && $::env(LIMITS) ne ""} {
   set handle [open $::env(LIMITS)]
   set limits [read $handle]
@@ -407,9 +415,15 @@ if {[info exists ::env(LIMITS)] && $::env(LIMITS) ne ""} {
   set area [expr {$die_width * $die_height}]
   figure die_aspect_$level [format %.3f $aspect]
   figure die_area_um2_$level [format %.0f $area]
-  verdict outline_$level [expr {$aspect <= $die_aspect_limit && $area <= $area_limit}] \
-    [format "die %.3f x %.3f um, sides %.3f:1 against %.1f:1, %.0f um2 against %.0f um2 of %s" \
-      $die_width $die_height $aspect $die_aspect_limit $area $area_limit [file tail $::env(LIMITS)]]
+  if {$die_aspect_limit ne ""} {
+    verdict outline_$level [expr {$aspect <= $die_aspect_limit && $area <= $area_limit}] \
+      [format "die %.3f x %.3f um, sides %.3f:1 against %.1f:1, %.0f um2 against %.0f um2 of %s" \
+        $die_width $die_height $aspect $die_aspect_limit $area $area_limit [file tail $::env(LIMITS)]]
+  } else {
+    verdict outline_$level [expr {$area <= $area_limit}] \
+      [format "die %.3f x %.3f um, sides %.3f:1, %.0f um2 against %.0f um2 of %s" \
+        $die_width $die_height $aspect $area $area_limit [file tail $::env(LIMITS)]]
+  }
 }
 
 puts "physical checks of $level: $failed failed"

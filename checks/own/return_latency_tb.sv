@@ -91,7 +91,9 @@ module return_latency_tb;
   menorca_pbe dut (.*);
 
   // PROBES
-  // Bank writes and park accesses are taken at the macro pins of each partition.
+  // Bank writes are taken at the macro pins of each partition. Park accesses are taken at the
+  // park store's wrapper, whose read and write-only strobes drive the SRAM's port or the register
+  // files' read and write ports, so that one probe serves both park stores.
   logic [PARTS-1:0][3:0] bank_write;
   logic [PARTS-1:0][3:0][6:0] bank_address;
   logic [PARTS-1:0] park_read;
@@ -108,9 +110,9 @@ module return_latency_tb;
                             dut.u_part``p.u_blend.g_bank[2].u_bank.u_macro.waddr_in, \
                             dut.u_part``p.u_blend.g_bank[1].u_bank.u_macro.waddr_in, \
                             dut.u_part``p.u_blend.g_bank[0].u_bank.u_macro.waddr_in}; \
-  assign park_read[p] = dut.u_part``p.u_park.u_ram.u_macro.ce_in & ~dut.u_part``p.u_park.u_ram.u_macro.we_in; \
-  assign park_write[p] = dut.u_part``p.u_park.u_ram.u_macro.ce_in & dut.u_part``p.u_park.u_ram.u_macro.we_in; \
-  assign park_data[p] = dut.u_part``p.u_park.u_ram.u_macro.wd_in; \
+  assign park_read[p] = dut.u_part``p.u_park.u_ram.read; \
+  assign park_write[p] = dut.u_part``p.u_park.u_ram.write_only; \
+  assign park_data[p] = dut.u_part``p.u_park.u_ram.write_data; \
   assign slot_end[p] = dut.u_part``p.u_arbiter.slot_end;
 
   `PART_PROBES(0)
