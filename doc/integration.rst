@@ -151,3 +151,8 @@ Derivative in two rows
 The derivative ``menorca_pbe_2x2`` has the B stepping's function and the top's module, ports, modes and constraints, in a squarer outline with the four B partitions in two rows of two. Its views are in ``build/handoff/menorca_pbe_2x2``, named after the configuration (``menorca_pbe_2x2.gds``, ``menorca_pbe_2x2.lef``, ``menorca_pbe_2x2_slow.lib`` and so on, and ``menorca_pbe_2x2_func_slow.sdc`` and five more), with the same contents as the top's. The LEF macro, the Liberty cell and the netlist's module are still ``menorca_pbe``, and the Liberty libraries are ``menorca_pbe_2x2_slow`` and so on. The GDS holds the B partition's layout, and the partition's own views are those of ``build/handoff/pbe_part_b``. A chip reads the derivative's folder or a revision of the top, never both.
 
 The interface note gives both revisions the same registers, the ``ID`` value (0x50424501) included, apart from ``STATUS`` bit 9. That bit reads 0 in the base, and also in the B stepping until some park has filled, and software cannot set it. So software cannot tell the revisions apart from the block, and a driver that must know the revision has to learn it elsewhere on the chip.
+
+Derivative with register-file park stores
+-----------------------------------------
+
+The derivative ``menorca_pbe_rf`` has the B stepping's function and the top's module, ports, modes and constraints, with the base's arrangement in a narrower outline around four copies of its own partition ``pbe_part_rf``, in which four register files hold the parked colors. Its views are in ``build/handoff/menorca_pbe_rf`` and the partition's in ``build/handoff/pbe_part_rf``, named after the configurations like those of the derivative in two rows. The LEF macros, Liberty cells and netlist modules are still ``menorca_pbe`` and ``pbe_part``. The partition's macro power for static IR drop rises from 7.3 to 9.6 mW, since the specification's limits take 1.2 mW for each file. A chip reads the derivative's folders or those of one revision of the base, never both.

@@ -307,3 +307,10 @@ While a drain is pending and quads are ready at every boundary, a partition ther
 - When a park is full in the same ``core_clk`` cycle as the clear, the bit stays set, so no event is lost, and the next read returns 1. While any park stays full the bit cannot be cleared.
 - The bit follows ``PARK_FULL`` by one ``core_clk`` cycle, so one read can show a ``PARK_FULL`` bit set while ``PARK_FULL_SEEN`` is still 0. A read performed at a later ``cfg_clk`` edge shows it set.
 - The bit lives in ``core_clk`` and resets to 0 with ``core_rst_n``. ``cfg_rst_n`` alone keeps it. A clearing write that a ``cfg_clk`` reset cancels before it is performed clears nothing.
+
+Derivative with register-file park stores
+-----------------------------------------
+
+The derivative ``menorca_pbe_rf`` has the B stepping's function, registers and ports, with the same cycles at every port, so everything above that is marked for the B stepping holds for it. Only the memory that parks shaded colors inside each partition changes: four 64x64 register files with one read and one write port, one for each pixel of a quad, in place of one single-port 64x256 SRAM. The files keep the single port's rules (one access an edge, a read ahead of a write, read data held from one read to the next), so the return-to-write bound of 14 cycles and the blend rate are unchanged. The plan gives the rules that a real file in this place must keep.
+
+Software cannot tell the derivative from the B stepping, since the ``ID`` value and every register are the same.

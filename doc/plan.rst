@@ -275,7 +275,7 @@ The park store keeps the module ``park_ram`` and its ports, so ``part_park`` and
 
 All four files share the address, the read enable and the write enable (``write & ~read``), and every write mask bit is high. Both clocks of every file are ``core_clk``. The files load their read registers only on a read, so the read data hold through writes with no register of our own. A read and a write of one address never meet at an edge, so the files' read-during-write behaviour does not matter.
 
-A real file in this place must keep these rules: one read port and one write port on one clock, a read latency of one edge, read data held until the next read, whole-word writes, and a clock to output, setup and hold within the view's figures below. It must hold at least ``PARK_DEPTH`` words (32 now, up to 64 in one file). It needs no scan inside, since its pins are timed from scan flops on both sides.
+A real file in this place must keep these rules: one read port and one write port on one clock, a read latency of one edge, read data held until the next read, whole-word writes, and a clock to output, setup and hold within the budgets below. It must hold at least ``PARK_DEPTH`` words (32 now, up to 64 in one file). Scan treats the files as black boxes, like the SRAM before them: the logic between the files' pins and the scan flops around them is not tested by scan, and the specification asks for no memory test.
 
 ========================== =================== ===================
 Figure (typical view)      ``fakeram7_64x256``  ``fakeregfile_64x64``
@@ -286,17 +286,19 @@ Setup and hold at inputs   50 ps                50 ps
 Macro power in the limits  2.5 mW               1.2 mW
 ========================== =================== ===================
 
-The files' views are typical only, like the SRAMs', so they take the same 10% derate each way, and every path through them is an estimate. The read path is unchanged but for its wires: in the trial synthesis and at placement it was not among the 200 worst ends, and in the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register (``runs/derivative_rf.rst``).
+The requirements price static IR drop at 1.2 mW for each 128x64 register file and 2.5 mW for each larger macro, and give no figure for a smaller file. The specification's limits of the derivative take 1.2 mW for each 64x64 file, the figure of the smallest macro named, and the kit's views give the file the bank's energy an access and its leakage. Priced at 2.5 mW, a partition's macro load would be 14.8 mW instead of 9.6 mW.
+
+The files' views are typical only, like the SRAMs', so their delays take the same 10% derate each way, and every path through them is an estimate. The derate scales the clock to output, not the 50 ps setup and hold, which are used as the view gives them, as for the SRAMs. The read path is unchanged but for its wires. In the trial synthesis it had +76.7 ps, at placement +74.0 ps (the 50th of the 200 worst ends), and in the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register. A file 27% slower than its view would have failed there, while the kit's cells slow by 42 to 60% from typical to slow. The files are therefore clocked 150 ps ahead of the mean register instead of the banks' 60 ps, which the paths into them can afford (``runs/derivative_rf.rst``). A real file must keep its clock to output at the slow corner within the budget that the routed partition states there.
 
 Return-to-write bound
 ~~~~~~~~~~~~~~~~~~~~~
 
-The bound stays at most 14 edges. A shaded arrival that meets an issuing quad's park read at edge 4 writes the park at edge 5 and reaches the bank write at edge 14 at worst, as in the table above, because a park read still takes the port ahead of a write. The latency check runs on the derivative's RTL with arrivals in both phases.
+The bound stays at most 14 edges. A shaded arrival that meets an issuing quad's park read at edge 4 writes the park at edge 5, issues at edge 7 and reaches the bank write at edge 13, as in the table above, because a park read still takes the port ahead of a write. The latency check runs on the derivative's RTL with arrivals in both phases and holds it to 14.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition's outline follows the base's rule: synthesized cells with scan flops, 3% of spares, taps and the eight macros at 53% utilization in a 1 by 1.5 rectangle. The first synthesis gives a core of 111.73 x 167.67 um and a die of 113.89 x 169.83 um (19,341 um2), within the specification's 19,700 um2. The four banks stay stacked on the east edge in R0. The four files stand in one column on the west edge in MY, pins east, from the bottom of the bank stack upwards, pixel 0 lowest, with a 1 um halo at every joint: 112 um of files, about 115 um abutted with the halos between them and 117 um with the halos at both ends. Two columns back to back would turn one column's pins into the other's back, so they are not used. A spare cluster stands on the pin side of each of the eight macros.
+The partition's outline follows the base's rule: synthesized cells with scan flops, 3% of spares, taps and the eight macros at 53% utilization in a 1 by 1.5 rectangle. The first synthesis gives a core of 111.73 x 167.67 um and a die of 113.89 x 169.83 um (19,341 um2), within the specification's 19,700 um2. The four banks stay stacked on the east edge in R0. The four files stand in one column on the west edge in MY, pins east, from the bottom of the bank stack upwards, pixel 0 lowest, with at least the 1 um halo at every joint: 112 um of files, about 115 um with the halos between them and 117 um with the halos at both ends. Two columns back to back would turn one column's pins into the other's back, so they are not used. A spare cluster stands on the pin side of each of the eight macros.
 
 The top keeps the base's arrangement: one row of four partitions with 10 um channels over the strip, the render state copies under the outer channels, the staging column, the pin order and the clock entry. Its outline follows from the narrower partitions, a die of 551.18 x 236.79 um (130,513 um2) against the specification's 132,400 um2. The floorplan note derives both outlines and the places.
 

@@ -119,17 +119,12 @@ if {[info exists balanced_clocks]} {
 # SRAM CLOCK LEAD
 # An SRAM needs 50 ps of hold at its inputs, and its read data has the least setup slack
 # around it, while the paths into it have slack to spare. Each SRAM's buffer climbs the tree
-# until the SRAM is clocked macro_clock_lead (or its master's own lead) before the mean arrival
-# at the registers, and stops below a clock gate or at the root.
+# until the SRAM is clocked macro_clock_lead before the mean arrival at the registers, and
+# stops below a clock gate or at the root.
 set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks $macro_clock] slow]]
 foreach entry $macro_buffers {
   lassign $entry buffer pins register
-  set lead $macro_clock_lead
-  set master [[[lindex $pins 0] getInst] getMaster]
-  if {[info exists macro_clock_leads] && [dict exists $macro_clock_leads [$master getName]]} {
-    set lead [dict get $macro_clock_leads [$master getName]]
-  }
-  set target [expr {$register_mean - $lead}]
+  set target [expr {$register_mean - $macro_clock_lead}]
   set climbed 0
   while {1} {
     set arrival [tcl::mathfunc::max {*}[lmap iterm $pins {

@@ -112,13 +112,18 @@ if {$level eq "pbe_part"} {
     place_fixed $bank [expr {$core_urx - $bank_width}] [expr {$stack_bottom + $index * $bank_height}] R0
     incr index
   }
+  # The placer moves a macro onto the nearest M4 track, so each next one starts a track above
+  # the placed top of the one below and its halo, to keep the whole halo between them.
+  set grid [$block findTrackGrid [$tech findLayer M4]]
+  set track_pitch [microns [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]]
   set y $stack_bottom
   foreach macro $park_store {
     place_fixed $macro $core_llx $y MY
-    set y [expr {$y + [lindex [size_of [$macro getMaster]] 1] + $macro_halo}]
+    set y [expr {[microns [[$macro getBBox] yMax]] + $macro_halo + $track_pitch / 2}]
   }
-  if {$y - $macro_halo > $core_ury - $macro_track_margin} {
-    error [format "the park store's column ends at %.3f, above the core" [expr {$y - $macro_halo}]]
+  set column_top [expr {$y - $macro_halo - $track_pitch / 2}]
+  if {$column_top > $core_ury - $macro_track_margin} {
+    error [format "the park store's column ends at %.3f, above the core" $column_top]
   }
 } else {
   source [file join [file dirname [info script]] top_macros.tcl]

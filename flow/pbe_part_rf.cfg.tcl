@@ -17,3 +17,8 @@ dict set via_free_pin_edges fakeregfile_64x64 {V4 0.1}
 # SPARE CELLS
 # A cluster beside each of the eight macros, on its pin side.
 set spare_macro_sides {bank fakeregfile_128x64 park fakeregfile_64x64}
+
+# CLOCK TREE
+# Sign-off read the near-critical hold ends of the first routed partition at most 3.5 ps worse
+# than the flow (make pbe_part_rf-hold-correlation).
+set hold_margin 4
