@@ -5,6 +5,7 @@ import statistics
 import sys
 
 flow_table, signoff_table, flow_spef, signoff_spef = sys.argv[1:5]
+timing_dir = sys.argv[5] if len(sys.argv) > 5 else None
 NEAR_PS = 30.0
 
 
@@ -135,3 +136,33 @@ for kind in sorted(classes):
     count, cap, signoff_cap, res, signoff_res = classes[kind]
     print(f"{kind:28s} {count:7d} {cap:10.0f} {signoff_cap / cap:10.3f} {res:11.0f} "
           f"{(signoff_res / res if res else float('nan')):10.3f}")
+
+# SIGN-OFF'S OWN HOLD SLACK
+# Sign-off's timer picks its own reference register for the port budgets at each corner, so the
+# ends fed from ports are compared apart from those fed from registers.
+if timing_dir:
+    print()
+    print("Hold slack of sign-off's own timing against the flow's, ends within %.0f ps in the flow (ps)" % NEAR_PS)
+    print(f"{'corner':8s} {'start':10s} {'ends':>6s} {'mean':>7s} {'lowest':>7s}  at")
+    plain = {pin.replace("\\", ""): slack for pin, slack in flow_holds.items()}
+    for corner in ("FF", "SS"):
+        rows = collections.defaultdict(list)
+        found = 0
+        with open(f"{timing_dir}/{corner}/sta.tsv") as handle:
+            for line in handle:
+                parts = line.rstrip("\n").split("\t")
+                if parts[:3] != ["slack", "min", "hold"]:
+                    continue
+                found += 1
+                end, start = parts[5], parts[6]
+                if end not in plain or plain[end] >= NEAR_PS:
+                    continue
+                kind = "register" if "/" in start or start.startswith("u_") else "port"
+                rows[kind].append((float(parts[4]) * 1e3 - plain[end], end, start))
+        if not found:
+            raise SystemExit(f"{timing_dir}/{corner}/sta.tsv: no hold slack")
+        for kind in ("port", "register"):
+            if rows[kind]:
+                worst = min(rows[kind])
+                mean = statistics.mean(delta for delta, _, _ in rows[kind])
+                print(f"{corner:8s} {kind:10s} {len(rows[kind]):6d} {mean:7.1f} {worst[0]:7.1f}  {worst[1]} from {worst[2]}")

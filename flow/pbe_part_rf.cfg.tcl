@@ -20,5 +20,7 @@ set spare_macro_sides {bank fakeregfile_128x64 park fakeregfile_64x64}
 
 # CLOCK TREE
 # Sign-off read the near-critical hold ends of the first routed partition at most 3.5 ps worse
-# than the flow (make pbe_part_rf-hold-correlation).
+# than the flow, and those fed from ports up to 12.9 ps worse, since its timer takes the port
+# budgets from another reference register (make pbe_part_rf-hold-correlation).
 set hold_margin 4
+set input_hold_margin 17

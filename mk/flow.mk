@@ -320,4 +320,5 @@ $(addsuffix -hold-correlation,$(LEVELS)): %-hold-correlation: $(B)/%/11_finish.o
 	    $(call run_layout,flow/hold_correlation.tcl,$(B)/$*/reports/correlation_$$source.log) || exit 1; \
 	done
 	@python3 flow/hold_correlation.py $(B)/$*/reports/correlation_flow.tsv $(B)/$*/reports/correlation_signoff.tsv \
-	  $(B)/$*/final.spef $(CORRELATION_SPEF) | tee $(B)/$*/reports/hold_correlation.rpt
+	  $(B)/$*/final.spef $(CORRELATION_SPEF) $(dir $(CORRELATION_SPEF))../timing/func \
+	  | tee $(B)/$*/reports/hold_correlation.rpt
