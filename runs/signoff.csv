@@ -89,3 +89,22 @@ pbe_part_b,setup_slack_ns,0.043555
 pbe_part_b,synth_cells,37728
 pbe_part_b,timed_endpoints,56678
 pbe_part_b,wire_length_um,384592
+pbe_part_rf,bench_cycles_per_tile,375.8
+pbe_part_rf,bench_drain_slots_seen,32
+pbe_part_rf,bench_drain_turn_slots_b,160
+pbe_part_rf,bench_drain_turn_slots_base,199
+pbe_part_rf,bench_drain_turn_wait_cycles,386
+pbe_part_rf,bench_drain_wait_cycles,376
+pbe_part_rf,bench_pixels_per_clock,7.88
+pbe_part_rf,cell_area_um2,8403.49
+pbe_part_rf,core_area_um2,18733.1
+pbe_part_rf,die_area_um2,19341.3
+pbe_part_rf,excepted_endpoints,0
+pbe_part_rf,exceptions,2
+pbe_part_rf,hold_slack_ns,0.002619
+pbe_part_rf,period_ns,1.111
+pbe_part_rf,power_mw,62.373
+pbe_part_rf,setup_slack_ns,0.036331
+pbe_part_rf,synth_cells,37704
+pbe_part_rf,timed_endpoints,56766
+pbe_part_rf,wire_length_um,390056
