@@ -16,7 +16,8 @@ Clock           Source                                   ``func``     ``shift``
 - The shader core divides ``core_clk`` by two and delivers ``cfg_clk`` with rising edges aligned. We declare it as a generated clock on its own port, so every path between the domains is timed as synchronous and one ``core_clk`` period wide. The timer notes that no path leads from ``core_clk`` to the ``cfg_clk`` port. That is expected, since the divider is outside the block, and ``cfg_clk`` then takes its own port as its source.
 - In shift the tester drives both clock pins from one source at 10 ns, so ``cfg_clk`` stays in the ``core_clk`` domain, undivided.
 - Uncertainty is 35 ps for setup and 8 ps for hold in both modes.
-- Cells and nets take a 5% derate early and late. The SRAM macros have typical views only, so their cell delays take 10% (``fakeram7_64x256`` and ``fakeregfile_128x64`` in the partition, ``fakeram7_64x256`` and ``fakeram_256x128`` at the top). Every figure through them is an estimate.
+- Cells and nets take a 5% derate early and late. The SRAM macros have typical views only, so their cell delays take 10% (``fakeram7_64x256`` and ``fakeregfile_128x64`` in the partition, ``fakeregfile_64x64`` in place of the first in the derivative with register-file park stores, ``fakeram7_64x256`` and ``fakeram_256x128`` at the top). Every figure through them is an estimate. The partition's SDC derates each of its three macro kinds only where the design holds it, because a derate given an empty list of cells applies to every cell: before this guard, the derivative's trial synthesis read 0.90 and 1.10 on every cell from the 64x256 SRAM's lines and grew by 524 cells.
+- Each SDC states each clock's period once and takes the reset bound from it. The shift SDCs keep the functional period for the reset bound, since the resets are timed for functional mode in both.
 
 Modes
 -----

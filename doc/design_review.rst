@@ -165,3 +165,69 @@ The plan's section on the derivative had its own review before any layout (D1 an
      - minor
      - Strips of 48.6, 54.0, 59.4 and 64.8 um were placed and routed globally with the blockages. 54.0 um had 30 tracks of overflow and +115 ps at placement, and is kept.
      - the strip table in the floorplan note
+
+Derivative with register-file park stores
+-----------------------------------------
+
+The derivative's plan section and its floorplan derivation were reviewed by one reviewer who had no part in them and got the specification, the plan, the floorplan and interface notes, the kit's views of the three macros involved, the wrapper's patch and the limits. The reviewer worked each case by hand from the RTL, the views and the reports of the first layouts, and ran no tool. No serious fault was found. The plan's own review findings of the specification (R1 to R3) are answered after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The park read path was the first routed partition's worst setup path, +37.2 ps from the file of pixel 3 to the pipeline's source register, with the file's clock to output at 239.8 ps (218 ps and the 10% derate). A file 27% slower than its typical view breaks it, and the kit's cells slow by 42 to 60% from typical to slow. At placement it was the 50th of the 200 worst ends (+74.0 ps), not outside them as the plan said.
+     - major
+     - We clocked the files 100 and 150 ps ahead of the mean register instead of 60 ps. The read path rose to +112 ps, but the files' clock buffers, climbing to the root, loaded the tree's upper levels and raised the partition's mean register latency by 41 and 57 ps, which made every partition output later and failed the top's chain ends from ``u_part3`` by 23 ps in the flow. The lead stays 60 ps. In the kept layout the read path has +121.2 ps in the flow (+121 ps to +150 ps over the four files), so a file whose clock to output at the slow corner stays within about 360 ps meets it. The plan gives that budget and the correction of the placement figure.
+     - ``runs/derivative_rf.rst`` (p1 to p5, the read path by file) and sign-off setup of ``pbe_part_rf``
+   * - F2
+     - The 10% derate on the files is a cell-delay derate, so it scales the clock to output but not the 50 ps setup and hold at their inputs.
+     - minor
+     - The plan states that the margins are used as the view gives them, as for the SRAMs of the base. The SDC is shared with the released base, whose layouts must not move. The worst hold end at the files' inputs has +44.9 ps in the kept layout.
+     - sign-off hold of ``pbe_part_rf`` and the read path table in ``runs/derivative_rf.rst``
+   * - F3
+     - The derivative's section gave edge 14 as the worst return-to-write edge. The plan's table and a walk of the arbiter give 13: a park read at edge 4 moves the write to edge 5, the issue to edge 7 and the bank write to edge 13.
+     - minor
+     - The section says edge 13 at worst against the bound of 14, and the check keeps 14.
+     - own latency check on the derivative's RTL: edge 13 of 14 over 80 cases, with the busy port met in the phase in which it occurs
+   * - F4
+     - The requirements price macros at 1.2 mW for a 128x64 file and 2.5 mW for a larger macro, and give no figure for a 64x64 file, while the integration note credited the 1.2 mW to the specification.
+     - minor
+     - The plan states that the limits take 1.2 mW, the figure of the smallest macro named, and that the kit's views give the file the bank's energy an access and its leakage. The integration note says the same. Priced at 2.5 mW the partition's macro load would be 14.8 mW, and scaled from the partition's 0.65% drop the verdict would not change.
+     - ``ir`` of ``pbe_part_rf`` and the own IR sum of both levels
+   * - F5
+     - CI had no early run of the derivative, the floorplan check had no target for it, and the IR sum, the views' corner check and the run record were missing.
+     - major
+     - CI runs ``ci-early-pbe_part_rf`` and ``ci-early-menorca_pbe_rf`` on synthesized netlists. ``check-floorplan-pbe_part_rf`` holds the files to MY on the west edge and the banks to R0 on the east edge, with a bad case that turns and moves two files. The own checks run on both levels, with their bad cases, and ``runs/derivative_rf.rst`` records the runs.
+     - CI's steps and ``make own`` with the derivative's keys
+   * - F6
+     - Two joints of the file column were 0.992 um, because the placer moves each file onto an M4 track after the script has stepped the column by the halo.
+     - minor
+     - Each file now starts half an M4 track above the placed top of the one below and its halo, so the placer's move keeps the whole halo. The joints are 1.040 um.
+     - ``check-floorplan-pbe_part_rf`` and the floorplan log of the kept layout
+   * - F7
+     - The top's limit of 132,400 um2 holds for a partition at its own limit only when the partition's core is at least 1.5 high to 1 wide. A partition of 19,700 um2 at 1.495 would give a top of 132,407 um2.
+     - minor
+     - The floorplan script rounds the height up after the width, so its partitions are never flatter than 1.5. The floorplan note states the assumption.
+     - ``goals`` of both whole sign-offs and the floorplan check
+   * - F8
+     - The plan gave a timing reason for having no scan inside the file, where the reason is that scan treats the files as black boxes, as it did the SRAM.
+     - minor
+     - The plan says so, and that the specification asks for no memory test.
+     - own scan shift check of ``pbe_part_rf``
+   * - F9
+     - The wrapper began with a list of its rules, which the plan already gives.
+     - minor
+     - The wrapper begins with one sentence and keeps one comment at the read-wins term.
+     - reading of ``rf/park_ram_rtl.patch``
+
+Findings of the specification's review of the derivative:
+
+- R1 (the two die limits). The floorplan note derives both outlines: a partition die of 113.89 x 169.83 um (19,341 um2 against 19,700) and a top die of 551.18 x 236.79 um (130,513 um2 against 132,400). Covered by ``goals`` in the whole sign-off runs of ``pbe_part_rf`` and ``menorca_pbe_rf`` (``runs/derivative_rf.rst``).
+- R2 (the bound stated as 13 edges). The bound stays 14 edges with the one-cycle wait for the park port. Covered by the own latency check on the derivative's RTL, which measured edge 13 at worst over 80 cases and holds the limit at 14.
+- R3 (the column's height with its halos). The floorplan note derives the column from the script's halo: 112 um of files, 115.1 um with the three joints and 117.1 um with the halos at both ends, ending 18.3 um below the core's top above the 33.24 um band. Covered by ``check-floorplan-pbe_part_rf`` (keep-outs and orientations) and the placed layout picture.

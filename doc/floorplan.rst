@@ -389,9 +389,9 @@ Macro                   Count  Orient  Place
 ``fakeregfile_64x64``   4      MY      one column on the west edge, from the stack's bottom up
 ======================= ====== ======= ================================================
 
-The bank stack fills 134.4 um of the 167.67 um core, one M4 pitch below its top, so its bottom lies at 34.32 um and the band under the banks is 33.24 um high, against about 39 um in the base. The files stand flush with the west edge from 34.32 um upwards, pixel 0 lowest, each 1 um (one halo) above the one below: 112 um of files, 115 um with the three joints, and 117 um with the halos at both ends, so the column ends at 149.34 um and its halo at 150.34 um, 18.5 um below the core's top. The placed files stand at 34.32, 63.31, 92.30 and 121.34 um, since the placer puts each on an M4 track.
+The bank stack fills 134.4 um of the 167.67 um core, one M4 pitch below its top, so its bottom lies at 34.32 um and the band under the banks is 33.24 um high, against about 39 um in the base. The files stand flush with the west edge from 34.32 um upwards, pixel 0 lowest, each at least one halo (1 um) above the one below. The placer moves every macro onto an M4 track, so each file is asked for half a track above the placed top of the one below and its halo, and the joints come out at 1.04 um. The files stand at 34.32, 63.36, 92.40 and 121.44 um: 112 um of files, 115.1 um with the three joints and 117.1 um with the halos at both ends, so the column's halo ends at 150.44 um, 18.3 um below the core's top.
 
-The park's read data go to the source register of the blend pipeline (``u_blend.u_pipe.tested_source``) for every pixel, and the pipeline starts in the rows between the band and the middle of the column. The files of pixels 0 and 1 therefore stand lowest. Pixels 2 and 3 pass through the same multiplexer one cycle later, so their paths are timed like those of pixels 0 and 1, and the file of pixel 3, at the top of the column, gives the partition's worst setup path in the first routed layout (+37.2 ps in the flow).
+The park's read data go to the source register of the blend pipeline (``u_blend.u_pipe.tested_source``) for every pixel, and the pipeline starts in the rows between the band and the middle of the column. The files of pixels 0 and 1 therefore stand lowest. Pixels 2 and 3 pass through the same multiplexer one cycle later, so their paths are timed like those of pixels 0 and 1, and the file of pixel 3, at the top of the column, gave the partition's worst setup path in the first routed layout (+37.2 ps in the flow). In the kept layout the four read paths have +121 to +150 ps.
 
 The files' pins are 24 nm squares like the banks', so the floorplan puts the same V4 obstruction over the outer 0.1 um of each file's pin edge, and the router enters them on M4 from the east. Every file keeps the 2 um soft blockage along its pin edge. A small spare cluster stands 4 um beyond the halo on the pin side of each of the eight macros: west of each bank and east of each file.
 
@@ -415,7 +415,7 @@ Core height                      234.63       strip and partition height (169.83
 Die                              551.18 x 236.79, 130,513 um2
 ================================ ============ ============================================
 
-The specification's 132,400 um2 follows from a partition at its own limit: 114.95 x 171.38 um gives a top die of about 555.1 x 238.4 um, 132,340 um2.
+The specification's 132,400 um2 follows from a partition at its own limit: 114.95 x 171.38 um gives a top die of about 555.4 x 238.3 um, 132,382 um2 with the derivative's channels. This holds for a partition at least 1.5 times as high as it is wide. The floorplan script rounds the partition's height up after its width, so its partitions are never flatter than that.
 
 Top power grid
 ~~~~~~~~~~~~~~

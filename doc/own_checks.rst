@@ -309,3 +309,41 @@ The IR drop sum reads the whole sign-off reports of ``pbe_part_b`` and of the de
 The floorplan check of the placed derivative passes all five rules. Its clock rule takes the derivative's clock site, under the channel between the first two columns, where the base keeps the middle of the south edge, within a twentieth of the die's width either way. Its bad case moves ``core_clk`` 60 um east in a copy of the placed DEF and must fail the pin rule alone (``make check-floorplan-clock-bad``). Both are run by hand, not by ``make signoff`` or CI.
 
 Release 2.1's ``make signoff`` ran every check above on the derivative with the same results (``runs/release_2_1.rst``).
+
+Derivative with register-file park stores
+-----------------------------------------
+
+``pbe_part_rf`` and ``menorca_pbe_rf`` are configurations of the partition and of the top, so every check of a partition and of a top runs on them too, under keys that end in ``_pbe_part_rf`` or ``_menorca_pbe_rf``. Their RTL is the derivative's copy in ``build/rf/rtl``, and the top's checks read the derivative's partition (netlist, parasitics and sign-off report) in place of the base partition. What differs from the base:
+
+- The return-to-write check reads the park port's strobes at the wrapper (``read``, ``write_only``, ``write_data``), which the SRAM's wrapper and the files' wrapper both hold, so one bench serves every RTL. Its base and derivative-in-two-rows logs are the same as before.
+- The partition's spare check adds ``spare_macros``: a spare cluster within 10 um of each of its eight macros. Its bad case moves the clusters beside two files away.
+- The top's outline check reads the area limit from ``signoff/menorca_pbe_rf.limits.toml``. The 1.5 to 1 ratio applies to the derivative in two rows only and comes from the make file (``DIE_ASPECT``).
+- The floorplan check holds the files to MY on the west edge and the banks to R0 on the east edge (``make check-floorplan-pbe_part_rf``). Its bad case turns one file and moves another off the edge, and must fail the orientation rule alone (``make check-floorplan-park-bad``).
+- Flat timing derates both kinds of register file in the partition, skipping a kind that the design lacks.
+- The cell account reads each level's own partition abstract, since both abstracts hold a macro named ``pbe_part``.
+
+Single runs of each target on the kept layouts (p4 and x4 in ``runs/derivative_rf.rst``) gave:
+
+=================================================== ====== ==========================================================================
+Key                                                 Result Figure
+=================================================== ====== ==========================================================================
+``return_to_write_menorca_pbe_rf``                  PASS   bank write at edge 13 at worst over 80 cases, derivative's RTL
+``scan_shift_pbe_part_rf``                          PASS   16 chains shift on the routed netlist
+``scan_shift_menorca_pbe_rf``                       PASS   75 chains shift on both routed netlists
+``reset_x_pbe_part_rf_netlist``                     PASS   no unknown control output, routed netlist
+``reset_x_menorca_pbe_rf_netlist``                  PASS   no unknown control output, routed netlists
+``slvt_share_pbe_part_rf``                          PASS   1,615 of 44,844 cells, 3.6%
+``spare_area_pbe_part_rf``                          PASS   3.23%, 262.9 um2 against 8,140.6 um2
+``spare_macros_pbe_part_rf``                        PASS   each of the 8 macros
+``slvt_share_menorca_pbe_rf``                       PASS   195 of 29,250 cells, 0.7%
+``spare_area_menorca_pbe_rf``                       PASS   3.33%, 175.9 um2 against 5,277.8 um2
+``spare_srams_menorca_pbe_rf``                      PASS   each of the 4 SRAMs
+``channels_menorca_pbe_rf``                         PASS   one row of four, 10.00 um between neighbours
+``pin_order_menorca_pbe_rf``                        PASS   1,194 pins in order, 106 west pins
+``outline_menorca_pbe_rf``                          PASS   551.178 x 236.790 um, 130,513 um2 against 132,400
+``flat_timing_menorca_pbe_rf``                      PASS   setup +19.7 ps, hold +4.1 ps over both modes at slow and fast
+``view_corners_pbe_part_rf``                        PASS   374 arcs in corner order
+``view_corners_menorca_pbe_rf``                     PASS   932 arcs in corner order
+=================================================== ====== ==========================================================================
+
+The floorplan check of the placed partition passes all six rules (utilization 54.5%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.

@@ -288,7 +288,7 @@ Macro power in the limits  2.5 mW               1.2 mW
 
 The requirements price static IR drop at 1.2 mW for each 128x64 register file and 2.5 mW for each larger macro, and give no figure for a smaller file. The specification's limits of the derivative take 1.2 mW for each 64x64 file, the figure of the smallest macro named, and the kit's views give the file the bank's energy an access and its leakage. Priced at 2.5 mW, a partition's macro load would be 14.8 mW instead of 9.6 mW.
 
-The files' views are typical only, like the SRAMs', so their delays take the same 10% derate each way, and every path through them is an estimate. The derate scales the clock to output, not the 50 ps setup and hold, which are used as the view gives them, as for the SRAMs. The read path is unchanged but for its wires. In the trial synthesis it had +76.7 ps, at placement +74.0 ps (the 50th of the 200 worst ends), and in the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register. A file 27% slower than its view would have failed there, while the kit's cells slow by 42 to 60% from typical to slow. The files are therefore clocked 150 ps ahead of the mean register instead of the banks' 60 ps, which the paths into them can afford (``runs/derivative_rf.rst``). A real file must keep its clock to output at the slow corner within the budget that the routed partition states there.
+The files' views are typical only, like the SRAMs', so their delays take the same 10% derate each way, and every path through them is an estimate. The derate scales the clock to output, not the 50 ps setup and hold, which are used as the view gives them, as for the SRAMs. The read path is unchanged but for its wires. In the trial synthesis it had +76.7 ps and at placement +74.0 ps (the 50th of the 200 worst ends). In the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register, and in the kept layout it has +121 ps to +150 ps over the four files, with the files clocked 60 ps ahead of the mean register like the banks (``runs/derivative_rf.rst``). A real file must therefore keep its clock to output at the slow corner within about 360 ps, against 240 ps as timed from the typical view, and its setup and hold within 50 ps.
 
 Return-to-write bound
 ~~~~~~~~~~~~~~~~~~~~~

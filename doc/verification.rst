@@ -423,3 +423,12 @@ CI runs ``make ci-early-menorca_pbe_2x2``, an early sign-off run on a synthesize
 
 On the derivative's first routed layout, one whole sign-off run at four jobs was killed after 9.5 minutes, most likely for memory while another sign-off ran on the machine. Up to then lock, size, structure, design, equiv, crossings, rtl, grid, coverage, bench and placement had passed, with frozen, rebuilt and antenna not applicable. Gatesim, mutants, timing, the decks and levels were not reached, and the ``levels`` check will need a whole passing run of ``pbe_part_b`` on the same GDS.
 
+
+Derivative with register-file park stores
+-----------------------------------------
+
+The derivative with register-file park stores has the B stepping's function, so its sign-off configurations (``signoff/pbe_part_rf.toml`` and ``signoff/menorca_pbe_rf.toml``, with ``designs/pbe_part_rf.json`` and ``designs/menorca_pbe_rf.json``) take the B stepping's bench and its twelve runs, unchanged, on the derivative's RTL in ``build/rf/rtl`` and on its own synthesized and routed netlists. The bench has no reference into the park store, so it needs no change for the four files. ``make rf-bench`` runs six of its runs (``workload``, ``overlap``, ``ordering``, ``age_pairs``, ``drain_turn`` and ``park_seen``) in the four-state simulator on the derivative's RTL with the files' model, and all six pass, with 7.88 pixels per clock on the sustained workload. ``make signoff`` runs both configurations after the other five, and ``make equiv-routed`` proves both routed netlists against the derivative's RTL.
+
+The return-to-write check reads the park port's strobes at the wrapper (``read``, ``write_only``), which both the SRAM and the files' wrapper hold, so it runs unchanged on the base, the B stepping and the derivative. On the derivative's RTL the worst bank write is at edge 13 over 80 cases. A shaded arrival meets a busy park port only in one phase of the two-cycle slots, because quads issue only at slot ends, and every lane and partition meets it there.
+
+CI runs ``make ci-early-pbe_part_rf`` and ``make ci-early-menorca_pbe_rf``, early sign-off runs on netlists synthesized from the derivative's RTL, the top's with the partition as a black box and the derivative partition's views where all three exist. Together with their two syntheses they add about 160 seconds to CI.

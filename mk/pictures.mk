@@ -10,9 +10,16 @@ LAYOUT_ZOOM_menorca_pbe_2x2 := 100,20,116,22.4
 LAYOUT_LEFS_pbe_part = $(foreach macro,$(MACROS_pbe_part),$(LEF_DIR)/$(macro).lef)
 LAYOUT_LEFS_menorca_pbe = $(foreach macro,$(sort $(MACROS_pbe_part) $(MACROS_menorca_pbe)),$(LEF_DIR)/$(macro).lef)
 LAYOUT_LEFS_menorca_pbe_2x2 = $(LAYOUT_LEFS_menorca_pbe)
+LAYOUT_WIDTH_pbe_part_rf := 400
+LAYOUT_WIDTH_menorca_pbe_rf := 800
+LAYOUT_ZOOM_pbe_part_rf := $(LAYOUT_ZOOM_pbe_part)
+LAYOUT_ZOOM_menorca_pbe_rf := $(LAYOUT_ZOOM_menorca_pbe)
+LAYOUT_LEFS_pbe_part_rf = $(foreach macro,$(MACROS_pbe_part_rf),$(LEF_DIR)/$(macro).lef)
+LAYOUT_LEFS_menorca_pbe_rf = $(foreach macro,$(sort $(MACROS_pbe_part_rf) $(MACROS_menorca_pbe)),$(LEF_DIR)/$(macro).lef)
 
 .PHONY: layout-pictures
-layout-pictures: doc/images/menorca_pbe_layout.png doc/images/pbe_part_layout.png doc/images/menorca_pbe_2x2_layout.png
+layout-pictures: doc/images/menorca_pbe_layout.png doc/images/pbe_part_layout.png doc/images/menorca_pbe_2x2_layout.png \
+  doc/images/pbe_part_rf_layout.png doc/images/menorca_pbe_rf_layout.png
 
 doc/images/%_layout.png: $(B)/%/final.gds flow/layout_picture.py
 	@echo "== $* layout picture"

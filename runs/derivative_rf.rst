@@ -1,0 +1,126 @@
+Derivative with register-file park stores
+=========================================
+
+The derivative replaces each partition's 64x256 park SRAM with four 64x64 register files behind the same ``park_ram`` ports and hardens both levels again as ``pbe_part_rf`` and ``menorca_pbe_rf``. The runs below took it from the trial synthesis to the signed-off layouts. Every flow run used eight threads. The partition's flow takes about 80 seconds from synthesis to the routed database, the top's about four minutes.
+
+Trial synthesis
+---------------
+
+The derivative's partition was synthesized before any layout, from the B stepping's RTL with the park store's patch.
+
+================================== ============== ==============
+Figure                             ``pbe_part_b`` ``pbe_part_rf``
+================================== ============== ==============
+Cells                              37,733         37,712
+Registers                          13,578         13,578
+Cell area with macros, um2         9,188.7        8,583.7
+Clock missed by the estimate       19 ps          26 ps
+================================== ============== ==============
+
+The first synthesis gave 38,236 cells. The partition's SDC then derated ``fakeram7_64x256``, which the derivative lacks, and a derate given no cells applies 0.90 and 1.10 to every cell. The SDC now derates each macro kind only where the design holds it (``constraints/pbe_part_func.sdc``), and the count fell to 37,712. The base's layouts do not change with it (see below).
+
+The park read path, read on the floorplan's database with the file's view and the 10% derate, had +76.7 ps at worst (file 1), against about 240 ps of clock to output::
+
+  u_park.u_ram.g_file[1].u_macro/rdata_out[30] (fakeregfile_64x64)  239.8 ps
+  file 0  +86.1 ps   file 1  +76.7 ps   file 2  +88.2 ps   file 3  +77.7 ps
+
+The outline follows from the synthesized area: a core of 111.73 x 167.67 um and a die of 113.89 x 169.83 um, 19,341 um2 against the specification's 19,700 (floorplan note).
+
+Partition
+---------
+
+p1 placed the partition with the files in one column on the west edge and routed it globally before the tree. Global routing ended with no overflow, the tightest place at (42.2, 127.7) um at 104% of what detailed routing can fill, and 0.1% of the die above 100%. By region (``make pbe_part_rf-route-estimate``)::
+
+  region                   box                                overflow    worst
+  park store pin side      9.4 34.3 19.4 149.3                       0       0%
+  band under the banks     104.4 1.1 112.8 34.3                      0       0%
+  south pins               1.1 1.1 112.8 6.1                         0       0%
+
+The narrower edge first had 257 free slots east of 0.57 for the 269 pins of the clear values and the drain, and the pin script stopped. Their stretch starts at 0.54. The worst 200 ends at placement by class (``make pbe_part_rf-path-classes``)::
+
+  class                    ends   worst_ps
+  blend arithmetic          110       54.0
+  wakeup and select          68       62.5
+  scan ports                 16       82.5
+  boundary links              6       91.7
+
+p1 was then routed with no router violation, and its whole sign-off passed 28 checks and failed only ``record``, since the configuration had no recorded row yet: setup +38.1 ps, hold +0.3 ps, IR drop 0.65%, 62.4 mW on the sustained workload. Its worst setup path in the flow was the park read path from the file of pixel 3, +37.2 ps, through an ``INVx1`` that drove 14 loads after the file's output.
+
+Hold correlation
+~~~~~~~~~~~~~~~~
+
+On p1's routed database, ``make pbe_part_rf-hold-correlation`` read the clock arrivals and hold slacks once with the flow's parasitics and once with the sign-off run's::
+
+  Clock arrival at the fast corner, sign-off less flow (ps)
+  branch                            sinks    mean     min     max
+  gated, ICGx1                       9559     0.5    -0.6     2.2
+  macro clock pins                     16     1.0     0.6     1.8
+  ungated registers                  4438     0.4    -0.2     1.2
+  ends within 30 ps in the flow: 11506
+    sign-off less flow: mean -0.5, lowest -3.5 at u_park.g_entry\[30\].stored\[148\]$_DFF_P_/SI
+  class                           nets   cap flow  cap ratio    res flow  res ratio
+  clock nets                      1134       7298      0.928     1884630      1.018
+  signal nets under 1 fF         32183      10434      0.855     4488034      1.021
+
+The partition's hold margin is therefore 4 ps, in place of the base's 2 ps.
+
+Clock lead of the files
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The design review found the read path's margin too small for a typical-only view (design review, F1). We clocked the files further ahead of the mean register than the banks' 60 ps:
+
+====== ============= ========================= =================== ===================
+Run    Files' lead   Mean port register, SS    Read path, worst    Partition worst
+====== ============= ========================= =================== ===================
+p2     150 ps        341.1 ps                  +112.0 ps (file 3)  +31.3 ps
+p3     100 ps        325.6 ps                  not read            +28.6 ps
+p4     60 ps         284.4 ps                  +121.2 ps (file 3)  +35.0 ps
+====== ============= ========================= =================== ===================
+
+The files' buffers climb to the tree's upper nets and join them from the west edge, and their load made the whole tree later, so every partition output left later. The views of p2 put the chain ends 30 to 45 ps later than the B partition's, and the top built on them (x3 below) missed a chain end from ``u_part3`` to ``scan_out[50]`` by 23 ps in the flow. The lead stays 60 ps. p4 also kept the whole halo between the files (joints of 1.04 um) and the 4 ps hold margin, and in it the read path has +121 to +150 ps over the four files, because repair sized the cells after the files' outputs differently from p1. p4 is the kept partition: with the files' own lead taken out of the settings again, the flow rebuilt the same databases.
+
+=================================== ========= ========= =========== =========
+In p4, slow corner                  File 0    File 1    File 2      File 3
+=================================== ========= ========= =========== =========
+Read path, setup                    +140.0    +122.9    +150.3      +121.2
+Paths into the file, setup          +178.4    +178.9    +172.6      +188.9
+Paths into the file, hold           +45.3     +49.8     +49.0       +44.9
+Clock arrival at ``rclk``           202.2     203.7     183.0       189.6
+=================================== ========= ========= =========== =========
+
+Figures are in ps, in the flow with its own parasitics.
+
+Top
+---
+
+x1 placed the top around p1's views. Global routing of the placed top left 3,928 tracks of overflow, 3,920 of them in the strip, with the worst place at (145.1, 35.1) um at 150%, and the flow's global routing after the tree 5,333 tracks, against 3,161 in the base's released build at the same stage. Both concentrate at the north-east corner of the west render state copy, as in the base. Detailed routing closed with no violation, as in the base.
+
+x2 set the top's M6 pairs from the placed partitions. The partitions' middle lies at 150.795 um, 2.8 um from a pair at the base's offset::
+
+  partition middle 150.795 um: 0.001 um from a strap pair's centre
+  M6 straps: offset 8.980 um from the partitions' middle
+
+x3 took p2's views. The flow read -23.0 ps at the chain end from ``u_part3`` to ``scan_out[50]``, 658 ps at the partition pin and 314 ps across the top. A sign-off run of ``slack`` alone read the layout at +35.3 ps setup and +3.2 ps hold, and the hold correlation on it gave::
+
+  gated, ICGx1                       5772     3.4     1.3     5.8
+  ungated registers                  3196     4.0     1.6     8.3
+  ends within 30 ps in the flow: 8126
+    sign-off less flow: mean -0.6, lowest -6.5 at u_steer.quad_fields\[1404\]$_DFF_P_/SI
+
+The top's hold margin is therefore 7 ps, in place of the base's 6 ps. x4 took p4's views, the 7 ps margin and spare clusters beside the top's four SRAMs, and closed in the flow with no violation.
+
+Power
+-----
+
+p1's whole sign-off read 62.4 mW for the partition on the sustained workload, against 42.6 mW for the B partition, of which 49.6 mW against 29.9 mW in the macros. The kit's view of ``fakeregfile_64x64`` charges 1.345 pJ at every rising edge of ``rclk`` and of ``wclk``, enabled or not, and every file's clocks run at every cycle, so the four files' eight clock pins cost about 19 mW more than the SRAM's one. Leakage rises from 0.68 to 1.06 mW. Gating the files' clocks with their enables would bring this down to the access rate. It is not done in this derivative, because the wrapper would need clock gates and the test enable, and the files would leave the flow's SRAM clock handling.
+
+Base unchanged
+--------------
+
+The SDC, floorplan, spare, power grid and clock tree scripts changed for the derivative. A build of commit a092f90 in an empty folder, and again of 8396ce4, ran ``make pbe_part-route menorca_pbe-route eco menorca_pbe_2x2-route``. The routed DEFs and netlists of ``pbe_part``, ``menorca_pbe``, ``pbe_part_b``, ``menorca_pbe_b`` and ``menorca_pbe_2x2`` are byte for byte those of release 2.1's build. At 8396ce4 the floorplan and clock tree stages ran again and wrote the same databases, so no later stage ran.
+
+Not checked
+-----------
+
+- p3's read path was not read.
+- The top's global routing overflow was not brought to zero before detailed routing. It is 1.7 times the base's at the same stage, and detailed routing closes it, as in the base.
