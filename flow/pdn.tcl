@@ -11,9 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $strap_layers end]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-# A layer named in strap_over_partition_middle takes its offset from the placed partitions, so
-# that one of its pairs is centred on the row through the middle of the lowest partitions. The
-# IR drop analysis feeds each partition at that row and takes its current up to the nearest pair.
+# A layer named in strap_over_partition_middle takes its offset from the placed partitions. The IR
+# drop analysis feeds each partition at the row through its middle and joins each strap of the
+# nearest pair at the strap's lower edge, so the pair is set with that row halfway between the
+# lower edges of its two straps, which gives both nets the same run on the partition's straps.
 proc partition_middle_offset {width spacing pitch} {
   set middles {}
   foreach inst [$::block getInsts] {
@@ -26,14 +27,14 @@ proc partition_middle_offset {width spacing pitch} {
     error "no placed partition to align the straps with"
   }
   set core_lly [microns [[$::block getCoreArea] yMin]]
-  set pair_centre [expr {$width + $spacing / 2.0}]
+  set pair_centre [expr {($width + $spacing) / 2.0}]
   set middle [tcl::mathfunc::min {*}$middles]
   set offset [expr {fmod($middle - $core_lly - $pair_centre, $pitch)}]
   set offset [expr {round($offset / 0.004) * 0.004}]
   foreach middle [lsort -real -unique $middles] {
     set distance [expr {fmod($middle - $core_lly - $offset - $pair_centre, $pitch)}]
     set distance [expr {min($distance, $pitch - $distance)}]
-    puts [format "partition middle %.3f um: %.3f um from a strap pair's centre" $middle $distance]
+    puts [format "partition middle %.3f um: %.3f um from the point halfway between a pair's lower edges" $middle $distance]
   }
   return $offset
 }
