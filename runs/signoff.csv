@@ -96,15 +96,15 @@ pbe_part_rf,bench_drain_turn_slots_base,199
 pbe_part_rf,bench_drain_turn_wait_cycles,386
 pbe_part_rf,bench_drain_wait_cycles,376
 pbe_part_rf,bench_pixels_per_clock,7.88
-pbe_part_rf,cell_area_um2,8403.49
+pbe_part_rf,cell_area_um2,8437.74
 pbe_part_rf,core_area_um2,18733.1
 pbe_part_rf,die_area_um2,19341.3
 pbe_part_rf,excepted_endpoints,0
 pbe_part_rf,exceptions,2
-pbe_part_rf,hold_slack_ns,0.002619
+pbe_part_rf,hold_slack_ns,0.003807
 pbe_part_rf,period_ns,1.111
-pbe_part_rf,power_mw,62.373
-pbe_part_rf,setup_slack_ns,0.036331
+pbe_part_rf,power_mw,62.4541
+pbe_part_rf,setup_slack_ns,0.064959
 pbe_part_rf,synth_cells,37704
 pbe_part_rf,timed_endpoints,56766
-pbe_part_rf,wire_length_um,390056
+pbe_part_rf,wire_length_um,390143
