@@ -183,12 +183,12 @@ The derivative's plan section and its floorplan derivation were reviewed by one 
    * - F1
      - The park read path was the first routed partition's worst setup path, +37.2 ps from the file of pixel 3 to the pipeline's source register, with the file's clock to output at 239.8 ps (218 ps and the 10% derate). A file 27% slower than its typical view breaks it, and the kit's cells slow by 42 to 60% from typical to slow. At placement it was the 50th of the 200 worst ends (+74.0 ps), not outside them as the plan said.
      - major
-     - We clocked the files 100 and 150 ps ahead of the mean register instead of 60 ps. The read path rose to +112 ps, but the files' clock buffers, climbing to the root, loaded the tree's upper levels and raised the partition's mean register latency by 41 and 57 ps, which made every partition output later and failed the top's chain ends from ``u_part3`` by 23 ps in the flow. The lead stays 60 ps. In the kept layout the read path has +121.2 ps in the flow (+121 ps to +150 ps over the four files), so a file whose clock to output at the slow corner stays within about 360 ps meets it. The plan gives that budget and the correction of the placement figure.
-     - ``runs/derivative_rf.rst`` (p1 to p5, the read path by file) and sign-off setup of ``pbe_part_rf``
+     - We clocked the files 100 and 150 ps ahead of the mean register instead of 60 ps. The read path rose to +112 ps, but the files' clock buffers, climbing to the root, loaded the tree's upper levels and raised the partition's mean register latency by 41 and 57 ps, which made every partition output later and failed the top's chain ends from ``u_part3`` by 23 ps in the flow. The lead stays 60 ps. In the kept layout the read path has +95.2 ps in the flow (+95 ps to +170 ps over the four files), so a file whose clock to output at the slow corner stays within about 330 ps meets it. The plan gives that budget and the correction of the placement figure.
+     - ``runs/derivative_rf.rst`` (p1 to p6, the read path by file) and sign-off setup of ``pbe_part_rf``
    * - F2
      - The 10% derate on the files is a cell-delay derate, so it scales the clock to output but not the 50 ps setup and hold at their inputs.
      - minor
-     - The plan states that the margins are used as the view gives them, as for the SRAMs of the base. The SDC is shared with the released base, whose layouts must not move. The worst hold end at the files' inputs has +44.9 ps in the kept layout.
+     - The plan states that the margins are used as the view gives them, as for the SRAMs of the base. The SDC is shared with the released base, whose layouts must not move. The worst hold end at the files' inputs has +39.8 ps in the kept layout.
      - sign-off hold of ``pbe_part_rf`` and the read path table in ``runs/derivative_rf.rst``
    * - F3
      - The derivative's section gave edge 14 as the worst return-to-write edge. The plan's table and a walk of the arbiter give 13: a park read at edge 4 moves the write to edge 5, the issue to edge 7 and the bank write to edge 13.

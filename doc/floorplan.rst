@@ -391,14 +391,19 @@ Macro                   Count  Orient  Place
 
 The bank stack fills 134.4 um of the 167.67 um core, one M4 pitch below its top, so its bottom lies at 34.32 um and the band under the banks is 33.24 um high, against about 39 um in the base. The files stand flush with the west edge from 34.32 um upwards, pixel 0 lowest, each at least one halo (1 um) above the one below. The placer moves every macro onto an M4 track, so each file is asked for half a track above the placed top of the one below and its halo, and the joints come out at 1.04 um. The files stand at 34.32, 63.36, 92.40 and 121.44 um: 112 um of files, 115.1 um with the three joints and 117.1 um with the halos at both ends, so the column's halo ends at 150.44 um, 18.3 um below the core's top.
 
-The park's read data go to the source register of the blend pipeline (``u_blend.u_pipe.tested_source``) for every pixel, and the pipeline starts in the rows between the band and the middle of the column. The files of pixels 0 and 1 therefore stand lowest. Pixels 2 and 3 pass through the same multiplexer one cycle later, so their paths are timed like those of pixels 0 and 1, and the file of pixel 3, at the top of the column, gave the partition's worst setup path in the first routed layout (+37.2 ps in the flow). In the kept layout the four read paths have +121 to +150 ps.
+The park's read data go to the source register of the blend pipeline (``u_blend.u_pipe.tested_source``) for every pixel, and the pipeline starts in the rows between the band and the middle of the column. The files of pixels 0 and 1 therefore stand lowest. Pixels 2 and 3 pass through the same multiplexer one cycle later, so their paths are timed like those of pixels 0 and 1, and the file of pixel 3, at the top of the column, gave the partition's worst setup path in the first routed layout (+37.2 ps in the flow). In the kept layout the four read paths have +95 to +170 ps.
 
 The files' pins are 24 nm squares like the banks', so the floorplan puts the same V4 obstruction over the outer 0.1 um of each file's pin edge, and the router enters them on M4 from the east. Every file keeps the 2 um soft blockage along its pin edge. A small spare cluster stands 4 um beyond the halo on the pin side of each of the eight macros: west of each bank and east of each file.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-The narrower core leaves 257 free slots east of 0.57 of its width for the 269 pins of the clear values, the stage frees, the drain and the buffer pulses. Their stretch therefore starts at 0.54, and the stretch of the scan pins, the clock and the reset is 0.43 to 0.54. The shaded quad and the notice stretch are the base's.
+The narrower core and the denser M5 straps (below) leave 986 slots, against 1,108 in the base, and 234 free slots east of 0.54 of the width for the 269 pins of the clear values, the stage frees, the drain and the buffer pulses. The stretches therefore move west: the notices, ordinals and park-full pin take 0.04 to 0.32, the scan pins, the clock and the reset 0.34 to 0.45, and the clear values and the drain 0.45 to 1.00. The shaded quad is spread over the whole edge as in the base.
+
+Partition power grid
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative partition's M5 straps repeat every 2.7 um instead of 5.4 um, with the base's width and spacing. The files' clocks make the partition draw 62 mW on the sustained workload against the B partition's 43 mW, and the top's IR drop analysis takes each partition's current up every M5 strap that crosses the row through its middle. With the base's pitch the top read 0.98% on both nets (limit 1.0%), and with half the pitch 0.44% and 0.43%, since each strap and its vias to M6 carry half the current. The straps take 12% of the M5 tracks, against 6% in the base.
 
 Top outline
 ~~~~~~~~~~~
@@ -420,4 +425,4 @@ The specification's 132,400 um2 follows from a partition at its own limit: 114.9
 Top power grid
 ~~~~~~~~~~~~~~
 
-The top's straps are the base's but for the offset of M6. The IR drop analysis feeds each partition at the row through its middle and takes the current up to the nearest M6 pair. In the base that row (153.50 um) lies 0.2 um from a pair, and in the derivative in two rows the channel between the rows was set to keep the north row there too. The derivative's partitions are 5.4 um shorter, so their middle (150.80 um) lies 2.7 um lower and would lie 2.8 um from a pair at the base's offset. ``strap_over_partition_middle`` in the derivative's settings makes the power grid script read the placed partitions' middles and set the M6 offset so that a pair is centred on the lowest row's middle (offset 8.98 um), and it reports the distance of every row's middle from its nearest pair.
+The top's straps are the base's but for the offset of M6. The IR drop analysis feeds each partition at the row through its middle and takes the current up to the nearest M6 pair. In the base that row (153.50 um) lies 0.2 um from a pair, and in the derivative in two rows the channel between the rows was set to keep the north row there too. The derivative's partitions are 5.4 um shorter, so their middle (150.80 um) lies 2.7 um lower and would lie 2.8 um from a pair at the base's offset. The analysis joins each strap of the pair at the strap's lower edge. ``strap_over_partition_middle`` in the derivative's settings makes the power grid script read the placed partitions' middles and set the M6 offset so that the row through the lowest partitions' middle lies halfway between the lower edges of a pair's two straps (offset 9.124 um), and it reports the distance of every row's middle from that point. A pair centred on the middle (offset 8.98 um) left the VSS strap's lower edge 0.33 um from the row and read 1.67% on VSS against 0.98% on VDD.

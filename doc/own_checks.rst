@@ -322,7 +322,7 @@ Derivative with register-file park stores
 - Flat timing derates both kinds of register file in the partition, skipping a kind that the design lacks.
 - The cell account reads each level's own partition abstract, since both abstracts hold a macro named ``pbe_part``.
 
-Single runs of each target on the kept layouts (p4 and x4 in ``runs/derivative_rf.rst``) gave:
+Single runs of each target on the kept layouts (p6 and x6 in ``runs/derivative_rf.rst``) gave:
 
 =================================================== ====== ==========================================================================
 Key                                                 Result Figure
@@ -332,18 +332,18 @@ Key                                                 Result Figure
 ``scan_shift_menorca_pbe_rf``                       PASS   75 chains shift on both routed netlists
 ``reset_x_pbe_part_rf_netlist``                     PASS   no unknown control output, routed netlist
 ``reset_x_menorca_pbe_rf_netlist``                  PASS   no unknown control output, routed netlists
-``slvt_share_pbe_part_rf``                          PASS   1,615 of 44,844 cells, 3.6%
-``spare_area_pbe_part_rf``                          PASS   3.23%, 262.9 um2 against 8,140.6 um2
+``slvt_share_pbe_part_rf``                          PASS   1,282 of 45,184 cells, 2.8%
+``spare_area_pbe_part_rf``                          PASS   3.22%, 262.9 um2 against 8,174.8 um2
 ``spare_macros_pbe_part_rf``                        PASS   each of the 8 macros
-``slvt_share_menorca_pbe_rf``                       PASS   195 of 29,250 cells, 0.7%
-``spare_area_menorca_pbe_rf``                       PASS   3.33%, 175.9 um2 against 5,277.8 um2
+``slvt_share_menorca_pbe_rf``                       PASS   467 of 29,097 cells, 1.6%
+``spare_area_menorca_pbe_rf``                       PASS   3.34%, 175.9 um2 against 5,266.9 um2
 ``spare_srams_menorca_pbe_rf``                      PASS   each of the 4 SRAMs
 ``channels_menorca_pbe_rf``                         PASS   one row of four, 10.00 um between neighbours
 ``pin_order_menorca_pbe_rf``                        PASS   1,194 pins in order, 106 west pins
 ``outline_menorca_pbe_rf``                          PASS   551.178 x 236.790 um, 130,513 um2 against 132,400
-``flat_timing_menorca_pbe_rf``                      PASS   setup +19.7 ps, hold +4.1 ps over both modes at slow and fast
+``flat_timing_menorca_pbe_rf``                      PASS   setup +1.1 ps, hold +4.1 ps over both modes at slow and fast
 ``view_corners_pbe_part_rf``                        PASS   374 arcs in corner order
 ``view_corners_menorca_pbe_rf``                     PASS   932 arcs in corner order
 =================================================== ====== ==========================================================================
 
-The floorplan check of the placed partition passes all six rules (utilization 54.5%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.
+Flat timing's thin setup is on the top's input ports, whose budgets it takes from its own reference register (+1.1 ps at the slow corner, +7.3 ps at the outputs), as in the base (+3.5 ps). The floorplan check of the placed partition passes all six rules (utilization 54.4%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.

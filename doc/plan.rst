@@ -288,7 +288,7 @@ Macro power in the limits  2.5 mW               1.2 mW
 
 The requirements price static IR drop at 1.2 mW for each 128x64 register file and 2.5 mW for each larger macro, and give no figure for a smaller file. The specification's limits of the derivative take 1.2 mW for each 64x64 file, the figure of the smallest macro named, and the kit's views give the file the bank's energy an access and its leakage. Priced at 2.5 mW, a partition's macro load would be 14.8 mW instead of 9.6 mW.
 
-The files' views are typical only, like the SRAMs', so their delays take the same 10% derate each way, and every path through them is an estimate. The derate scales the clock to output, not the 50 ps setup and hold, which are used as the view gives them, as for the SRAMs. The read path is unchanged but for its wires. In the trial synthesis it had +76.7 ps and at placement +74.0 ps (the 50th of the 200 worst ends). In the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register, and in the kept layout it has +121 ps to +150 ps over the four files, with the files clocked 60 ps ahead of the mean register like the banks (``runs/derivative_rf.rst``). A real file must therefore keep its clock to output at the slow corner within about 360 ps, against 240 ps as timed from the typical view, and its setup and hold within 50 ps.
+The files' views are typical only, like the SRAMs', so their delays take the same 10% derate each way, and every path through them is an estimate. The derate scales the clock to output, not the 50 ps setup and hold, which are used as the view gives them, as for the SRAMs. The read path is unchanged but for its wires. In the trial synthesis it had +76.7 ps and at placement +74.0 ps (the 50th of the 200 worst ends). In the first routed partition it was the worst setup path at +37.2 ps, from the file of pixel 3 to the pipeline's source register, and in the kept layout it has +95 ps to +170 ps over the four files, with the files clocked 60 ps ahead of the mean register like the banks (``runs/derivative_rf.rst``). A real file must therefore keep its clock to output at the slow corner within about 330 ps, against 240 ps as timed from the typical view, and its setup and hold within 50 ps.
 
 Return-to-write bound
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +302,7 @@ The partition's outline follows the base's rule: synthesized cells with scan flo
 
 The top keeps the base's arrangement: one row of four partitions with 10 um channels over the strip, the render state copies under the outer channels, the staging column, the pin order and the clock entry. Its outline follows from the narrower partitions, a die of 551.18 x 236.79 um (130,513 um2) against the specification's 132,400 um2. The floorplan note derives both outlines and the places.
 
-The IR drop analysis feeds each partition at the row through its middle and takes the current up to the top's nearest M6 strap pair. The top's M6 pairs are therefore set from the placed partitions by query, so that one pair is centred on the partitions' middle row. At the base's fixed offset that row would lie 2.8 um from a pair.
+The IR drop analysis feeds each partition at the row through its middle and takes the current up the partition's M5 straps to the top's nearest M6 strap pair. The top's M6 pairs are therefore set from the placed partitions by query, with the middle row halfway between the lower edges of a pair's straps, where the analysis joins them. At the base's fixed offset that row would lie 2.8 um from a pair. The files' clocks raise a partition's power from 43 to 62 mW, so the derivative partition's M5 straps repeat every 2.7 um, which halves the current in each.
 
 Sign-off
 ~~~~~~~~

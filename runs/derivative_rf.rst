@@ -77,15 +77,37 @@ p3     100 ps        325.6 ps                  not read            +28.6 ps
 p4     60 ps         284.4 ps                  +121.2 ps (file 3)  +35.0 ps
 ====== ============= ========================= =================== ===================
 
-The files' buffers climb to the tree's upper nets and join them from the west edge, and their load made the whole tree later, so every partition output left later. The views of p2 put the chain ends 30 to 45 ps later than the B partition's, and the top built on them (x3 below) missed a chain end from ``u_part3`` to ``scan_out[50]`` by 23 ps in the flow. The lead stays 60 ps. p4 also kept the whole halo between the files (joints of 1.04 um) and the 4 ps hold margin, and in it the read path has +121 to +150 ps over the four files, because repair sized the cells after the files' outputs differently from p1. p4 is the kept partition: with the files' own lead taken out of the settings again, the flow rebuilt the same databases.
+The files' buffers climb to the tree's upper nets and join them from the west edge, and their load made the whole tree later, so every partition output left later. The views of p2 put the chain ends 30 to 45 ps later than the B partition's, and the top built on them (x3 below) missed a chain end from ``u_part3`` to ``scan_out[50]`` by 23 ps in the flow. The lead stays 60 ps. p4 also kept the whole halo between the files (joints of 1.04 um) and the 4 ps hold margin. Repair sized the cells after the files' outputs differently from p1, and the read paths have +121 to +150 ps over the four files.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+p4's whole sign-off with ``--record`` failed ``slack`` on hold alone, on three or four ends at each corner, all of them the first flop of a chain fed from a ``scan_in`` pin::
+
+  fail hold/func/SS: -0.00583 ns (at least 0), scan_in[12] to u_park.g_entry[11].stored[65]$_DFF_P_/SI; 4 of 28199 endpoints miss
+  fail hold/func/FF: -0.004637 ns (at least 0), scan_in[2] to u_notice.place[1][1]$_DFFE_PP_/SI; 3 of 28199 endpoints miss
+
+The sign-off timer takes the port budgets from a register near the mean arrival that it picks at each corner (``u_park.g_entry[22].stored[1]`` at the fast corner, at 161.1 ps), while the flow reads the SDC once, before extraction. The correlation report now compares sign-off's own hold slack by the kind of start::
+
+  corner   start        ends    mean  lowest  at
+  FF       port           75    -8.9    -9.8  u_park.g_entry[11].stored[65]$_DFF_P_/SI from scan_in[12]
+  FF       register    11267    -0.5    -2.7  u_park.g_entry[3].stored[116]$_DFF_P_/SI from u_notice...
+  SS       port           75    -5.0   -12.9  u_park.g_entry[7].stored[58]$_DFF_P_/SI from scan_in[10]
+
+p5 holds the input delay cells to 17 ps (the 4 ps margin and the 12.9 ps measured) and keeps 4 ps for the rest. The tree stage then put delay cells on 584 inputs, against 16 in p4, for 38.1 um2, and the flow's worst setup end fell from +35.0 to +27.8 ps. No end fed from a port is left within 30 ps of hold in the flow. p5's whole sign-off with ``--record`` at commit ecbf123 passed::
+
+  SIGNOFF PASS pbe_part_rf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... die_area_um2=19341 ... power_mw=62.373 period_ns=1.111 setup_slack_ns=0.036331 hold_slack_ns=0.002619
+
+with 0.64% of IR drop. Its figures were recorded, and then replaced by p6's (see the top's IR drop).
 
 =================================== ========= ========= =========== =========
-In p4, slow corner                  File 0    File 1    File 2      File 3
+In p6, slow corner                  File 0    File 1    File 2      File 3
 =================================== ========= ========= =========== =========
-Read path, setup                    +140.0    +122.9    +150.3      +121.2
-Paths into the file, setup          +178.4    +178.9    +172.6      +188.9
-Paths into the file, hold           +45.3     +49.8     +49.0       +44.9
-Clock arrival at ``rclk``           202.2     203.7     183.0       189.6
+Read path, setup                    +169.7    +95.2     +135.0      +117.1
+Paths into the file, setup          +169.0    +208.9    +232.1      +221.6
+Paths into the file, hold           +58.1     +43.6     +39.8       +50.1
+Clock arrival at ``rclk``           188.0     211.0     213.0       178.7
 =================================== ========= ========= =========== =========
 
 Figures are in ps, in the flow with its own parasitics.
@@ -107,7 +129,32 @@ x3 took p2's views. The flow read -23.0 ps at the chain end from ``u_part3`` to 
   ends within 30 ps in the flow: 8126
     sign-off less flow: mean -0.6, lowest -6.5 at u_steer.quad_fields\[1404\]$_DFF_P_/SI
 
-The top's hold margin is therefore 7 ps, in place of the base's 6 ps. x4 took p4's views, the 7 ps margin and spare clusters beside the top's four SRAMs, and closed in the flow with no violation.
+The top's hold margin is therefore 7 ps, in place of the base's 6 ps. x4 took p4's views, the 7 ps margin and spare clusters beside the top's four SRAMs, and closed in the flow with no violation. x5 is x4 built again on p5's views, and closed in the flow with no setup or hold violation either.
+
+Top IR drop
+~~~~~~~~~~~
+
+x5's whole sign-off with ``--record`` passed every check but ``ir``, so its figures were not kept::
+
+  fail drop/VSS: 1.6733 % (at most 1), 11.7 mV at u_part3 (438.132, 150.788)
+  Percentage drop (VDD): 0.98 %
+
+The analysis feeds each partition along the row through its middle, on every one of the partition's M5 straps of the net, and takes the current up each strap to the top's M6 strap of the net, which it joins at the strap's lower edge. With the pair centred on the row, the VSS strap's lower edge lay 0.33 um below the row and the VDD strap's 0.04 um above it, and every strap carried about 4 mA, since the files' clocks make each partition draw 62 mW against the B partition's 43 mW. We made two changes, each judged by a run of ``ir`` alone on the routed top:
+
+============================================================ ========== ========== ==============
+Top grid and partition straps                                VDD        VSS        Run
+============================================================ ========== ========== ==============
+M6 pair centred on the middle row, M5 straps every 5.4 um    0.98%      1.67%      x5, whole run
+Middle row halfway between the pair's lower edges            0.98%      0.98%      x5a, ``ir``
+As above, and the partition's M5 straps every 2.7 um         0.44%      0.43%      x6, ``ir``
+============================================================ ========== ========== ==============
+
+The second run used p6, built in a side folder with the denser straps and the pin stretches moved west for the 52 slots that they take. Its routed partition has +50.9 ps of setup in the flow and no router violation. The runs in the side folder and in the main build gave the same routed DEFs of both levels byte for byte. p6 and x6 are the kept layouts. p6's whole sign-off with ``--record`` at commit 038f977 passed::
+
+  SIGNOFF PASS pbe_part_rf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... cell_area_um2=8437.7 ... power_mw=62.454 period_ns=1.111 setup_slack_ns=0.064959 hold_slack_ns=0.003807
+
+with 0.41% of IR drop, and its figures replace p5's in ``runs/signoff.csv``. On p6 the correlation report reads sign-off's hold at most 5.0 ps worse than the flow's on register paths, 1 ps more than the margin, and the whole sign-off passes hold all the same.
 
 Power
 -----
@@ -123,4 +170,5 @@ Not checked
 -----------
 
 - p3's read path was not read.
+- The two runs of ``ir`` alone took each partition's load from the whole sign-off report of p5, not of p6. p6's whole run and x6's recorded run stand for the kept layouts.
 - The top's global routing overflow was not brought to zero before detailed routing. It is 1.7 times the base's at the same stage, and detailed routing closes it, as in the base.

@@ -76,3 +76,11 @@ r2_route,2026-12-24,7a7600c,menorca_pbe_2x2,flow to finish (strip 54.0 um; spare
 r2_record,2026-12-25,7a7600c,menorca_pbe_2x2,whole sign-off with --record after pbe_part_b (FAIL on ir: 2.36% VDD 2.69% VSS at the north partitions' middles; figures discarded),0.0610,,0.0042,,0,
 r3_record,2026-12-25,56e03db,menorca_pbe_2x2,whole sign-off with --record (SIGNOFF PASS 29 checks; IR 0.63/0.68%; power 206.56 mW; recorded),0.0642,,0.0107,,0,128810
 release_2_1,2026-12-25,a97a33b,all five configurations,clean make signoff with the release bars (SIGNOFF PASS at each: 29 30 30 31 30 checks; all eleven steps passed; base and B stepping byte for byte release 2.0; derivative 207918 placed over its partitions and top; 9137 s),0.0112,0.000,0.0005,,0,
+rf_t1_synth,2026-12-25,739aaf4,pbe_part_rf,trial synthesis (37712 cells against pbe_part_b's 37733; 38236 under the empty-list derate; park read path +76.7 ps),-0.026,,,,,19341
+rf_p1_route,2026-12-25,739aaf4,pbe_part_rf,flow to finish and whole sign-off (28 passed; record not yet written; no global routing overflow; park read +37.2 ps in the flow),0.0381,,0.0003,0,0,19341
+rf_p2_lead150,2026-12-25,8396ce4,pbe_part_rf,flow to finish with the files clocked 150 ps ahead (mean port register 341.1 ps against 284.4; not kept),0.0313,,,,0,19341
+rf_p4_route,2026-12-25,8396ce4,pbe_part_rf,whole sign-off with --record (FAIL on hold from scan_in ports: -5.8 ps at SS; figures discarded),0.0363,,-0.0058,,0,19341
+rf_p5_route,2026-12-25,ecbf123,pbe_part_rf,whole sign-off with --record (input delay cells held to 17 ps; SIGNOFF PASS 28 checks; IR 0.64%; replaced by p6),0.0363,,0.0026,,0,19341
+rf_x5_route,2026-12-25,b55dd3a,menorca_pbe_rf,whole sign-off with --record (FAIL on ir: VSS 1.67% VDD 0.98%; figures discarded),0.0098,,0.0024,5333,0,130513
+rf_x5a_ir,2026-12-25,038f977,menorca_pbe_rf,ir alone with the M6 pair's lower edges around the middle row and p5 (the base's strap pitch) inside (VDD 0.98% VSS 0.98%),,,,,,130513
+rf_p6_route,2026-12-25,038f977,pbe_part_rf,whole sign-off with --record (M5 straps every 2.7 um; SIGNOFF PASS 28 checks; IR 0.41%; 62.5 mW; kept),0.0650,,0.0038,0,0,19341
