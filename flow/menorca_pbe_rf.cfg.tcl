@@ -15,3 +15,9 @@ set spare_macro_sides {copy fakeram7_64x256 staging fakeram_256x128}
 # Sign-off read the near-critical hold ends of the first routed top at most 6.5 ps worse than
 # the flow (make menorca_pbe_rf-hold-correlation).
 set hold_margin 7
+
+# TIMING REPAIR
+# Sign-off read the chain ends into u_part3 26 ps later than the flow: its reference register for
+# the port budgets is clocked 12.6 ps later than the flow's, and its extraction adds 13.5 ps on the
+# 400 um link. Setup repair after detailed routing keeps 30 ps in hand.
+set setup_margin 30
