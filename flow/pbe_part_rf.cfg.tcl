@@ -4,12 +4,10 @@ source [file join [file dirname [info script]] pbe_part.cfg.tcl]
 
 # FLOORPLAN
 # The narrower edge and the denser M5 straps (see the power grid) leave 234 free slots east of
-# 0.54 for the 269 pins of the clear values and the drain, so their stretch starts at 0.45. The
-# scan pins and the clock stand at the west end, nearest the top's scan pins on its west edge,
-# since the chains of u_part3 run about 400 um to them and missed setup by 17.7 ps at sign-off.
+# 0.54 for the 269 pins of the clear values and the drain, so the stretches move west.
 set south_pin_stretches {
-  {scan_in* core_clk part_rst_n scan_en scan_out*}           0.02 0.13
-  {note_* ord_* park_full}                                   0.15 0.43
+  {note_* ord_* park_full}                                   0.04 0.32
+  {scan_in* core_clk part_rst_n scan_en scan_out*}           0.34 0.45
   {clear_value* stage_free* drain_* buf_drained*}            0.45 1.00
 }
 
