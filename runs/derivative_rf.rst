@@ -156,6 +156,26 @@ The second run used p6, built in a side folder with the denser straps and the pi
 
 with 0.41% of IR drop, and its figures replace p5's in ``runs/signoff.csv``. On p6 the correlation report reads sign-off's hold at most 5.0 ps worse than the flow's on register paths, 1 ps more than the margin, and the whole sign-off passes hold all the same.
 
+Top setup
+~~~~~~~~~
+
+x6's whole sign-off with ``--record`` passed every check but ``slack``, so its figures were not kept::
+
+  fail setup/func/SS: -0.017672 ns (at least 0), scan_in[60] to u_part3/scan_in[12]; 9 of 21124 endpoints miss, by 0.05092 ns in all
+
+The chain runs from the top's scan pin on the west edge to ``u_part3``'s scan input, about 400 um, on M6 and M7 through seven repeaters (229 ps). The flow read the same path at +7.0 ps. Sign-off's reference register for the port budgets is clocked 12.6 ps later than the flow's and its extraction makes the link 13.5 ps slower. The partition's view also asks for 101.6 ps of setup at that pin, since p5 and p6 hold their input delay cells to 17 ps. In x5, with p5's middle stretch for the scan pins, the same class passed at +9.8 ps. Three attempts followed, each judged in the flow on the same path:
+
+===================================================================== =================== ============================
+Attempt                                                               Flow, worst chain   Outcome
+===================================================================== =================== ============================
+x6, repair with no setup margin                                       +7.0 ps             sign-off -17.7 ps
+x6 with 30 ps of setup margin in the top's repair after routing       +17.8 ps            TOPFINAL
+p7: scan pins and clock at the partition's west end, with the margin  -16.8 ps            partition tree 19 ps later
+p8: scan pins at the west end, clock in the middle, with the margin   +10.9 ps            not signed off
+===================================================================== =================== ============================
+
+Repair gained 11 ps on a link that is already built of the largest repeaters on the top layers. Moving the scan pins west shortened the link, but the chains' first flops stayed where stitching put them, and with the clock pin at the west end the partition's mean register arrival rose from 287 to 306 ps, which moved the whole top's reference later. The kept layouts are p6 and x6 with the margin, and the miss stands in ``signoff/pending``. Closing it needs the link's budget to be shared again between the levels, a scan register in the strip for the chains of ``u_part3``, or a partition whose scan inputs need no delay cells, since their hold and this setup pull the same pin in opposite directions.
+
 Power
 -----
 

@@ -1,12 +1,16 @@
 # Menorca-PBE
 
-Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue. The derivative `menorca_pbe_2x2` is a new top layout for a squarer slot, with the B stepping's function: the same top module around four copies of the routed B partition in two rows of two.
+Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch notices from the rasterizer, returns per-pixel ordinals to the shader, parks shaded quads until their pixels are free, tests and blends them two pixels per cycle into an on-chip 32x32 tile, and drains finished tiles to the L2 over a 256-bit AXI4 write port. It is built in ASAP7 for 900 MHz as four identical hardened partitions (`pbe_part`, five SRAMs each) under the top level `menorca_pbe` (four SRAMs). The registers sit on an AXI4-Lite port in the divided `cfg_clk`. The B stepping is a metal-only respin of the routed base on spare cells: the drain wins a bank slot after four refusals running, and `STATUS.PARK_FULL_SEEN` records a full park queue. The derivative `menorca_pbe_2x2` is a new top layout for a squarer slot, with the B stepping's function: the same top module around four copies of the routed B partition in two rows of two. The derivative with register-file park stores (`pbe_part_rf` and `menorca_pbe_rf`) is the block for a lower-cost shader core: each partition's park store is four 64x64 register files in place of the 64x256 SRAM, with the B stepping's function, and both levels are laid out again on smaller outlines.
 
 ![Routed top level: four partitions (white outlines, SRAMs inside) over the strip, the staging column at the east end, pins on the south and west edges, M1 to M7; the band below magnifies a strip of cell rows](doc/images/menorca_pbe_layout.png)
 
 ![Routed derivative in two rows: the north row above, the south row with the north row's M7 links over it, the strip along the south edge, the staging column with both render state copies stacked above the staging buffers; the band below magnifies cell rows of the strip](doc/images/menorca_pbe_2x2_layout.png)
 
+![Routed derivative with register-file park stores: four narrower partitions, each with its four park files in a column on the west edge and its four banks on the east edge, over the base's strip and staging column; the band below magnifies cell rows of the strip](doc/images/menorca_pbe_rf_layout.png)
+
 **Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
+
+The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`: setup misses by TOPMISS on the scan chain from the west edge into the east partition `u_part3`, which stands in `signoff/pending` after three attempts (TOPRESULT). The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
 
 Release 2.1 keeps the base and the B stepping of release 2.0 as they were: its routed DEFs and netlists of both levels and both revisions, and the B partition's abstract and Liberty views that the derivative reads, are byte for byte those of release 2.0's build, and every one of their figures equals release 2.0's. Release 2.0 stays at commit 4ce667a (`runs/release_2_0.rst`). The own check of the timing views' corners (`make own-view-corners`) came after the release commit, at 0774393, and passed on the release build's views.
 
@@ -98,6 +102,43 @@ Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). Th
 
 The derivative's figures come from r3 (`runs/derivative_route.rst`), which the release 2.1 run rebuilt byte for byte and signed off with the same figures, and from its cell account (`runs/cells_menorca_pbe_2x2.txt`); the B stepping's from release 2.0, which release 2.1 repeated. The B top's cells are the base's, since its change only reconnects spares. The derivative spends about 900 more hold and delay cells on a 16 ps hold margin, which the gated dispatch branch needs (clocking note), and about 430 fewer repair buffers on its shorter links.
 
+## Derivative with register-file park stores
+
+`pbe_part_rf` holds four `fakeregfile_64x64` files in one column on the partition's west edge, one per pixel, behind the `park_ram` wrapper, which keeps the single port's rules: one access an edge, a read ahead of a write, and read data held from one read to the next. Both levels are synthesized from the B stepping's RTL with the park store's patch (`rf/park_ram_rtl.patch`), laid out by the base's scripts with the settings in `flow/pbe_part_rf.cfg.tcl` and `flow/menorca_pbe_rf.cfg.tcl`, and signed off against their own limits. The plan, the floorplan note and the design review give the derivation and its review, and `runs/derivative_rf.rst` the runs.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (release bars not run) | `runs/derivative_rf.rst` (p6) |
+| Sign-off, top | SIGNOFF PASS | TOPROW | `runs/derivative_rf.rst` (x6) |
+| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +65.0 ps, top TOPSETUP, flat +1.1 ps | sign-off `slack`; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +3.8 ps, top TOPHOLD, flat +4.1 ps | same |
+| Partition die | at most 19,700 um2 | 113.89 x 169.83 um, 19,341 um2; 54.4% at detailed placement | sign-off `goals`; floorplan check |
+| Top die | at most 132,400 um2 | 551.18 x 236.79 um, 130,513 um2 | sign-off `goals`; own outline check |
+| Channels between partitions | <= 12 um | 10.00 um | own physical check |
+| Static IR drop per rail | 1.5% partition, 1.0% top, 2.5% summed | partition 0.41%, top TOPIR | sign-off `ir`; own IR sum |
+| Spare cells | 3%, beside each macro | partition 3.22%, a cluster by each of its 8 macros; top 3.34%, one by each SRAM | own physical checks |
+| SLVT share | <= 32% of cells | partition 2.8%, top 1.4% | own physical check |
+| Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check on the derivative's RTL |
+| Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | sign-off bench on the derivative's RTL |
+| Routed netlists against the derivative's RTL | proved | 1,820 and 4,009 compare points, none open | `make equiv-routed-pbe_part_rf`, `-menorca_pbe_rf` |
+| Scan and reset | every chain shifts; no control output unknown | 16 and 75 chains; none unknown | own scan shift, reset from X |
+
+| | `pbe_part_b` | `pbe_part_rf` | `menorca_pbe_b` | `menorca_pbe_rf` |
+|---|---|---|---|---|
+| Macro area, um2 | 2,680 | 2,060 | 88,206 with partitions | 83,286 with partitions |
+| Core, um2 | 19,944 | 18,733 | 135,151 | 128,817 |
+| Die, um2 | 20,571 | 19,341 | 136,890 | 130,513 |
+| Synthesized cells | 37,728 | 37,704 | 20,782 | 20,831 |
+| Placed cells | 44,695 | 45,184 | 28,655 | 29,097 |
+| Logic / flops and gates / spares | 23,635 / 13,739 / 2,028 | 23,371 / 13,742 / 2,028 | 11,829 / 8,791 / 1,356 | 11,827 / 8,793 / 1,356 |
+| Clock tree / hold and delay cells / repair buffers | 840 / 546 / 2,624 | 964 / 1,174 / 2,768 | 521 / 1,736 / 4,230 | 602 / 2,209 / 4,094 |
+| RVT / LVT / SLVT share of cells | 84.9 / 10.7 / 4.4% | 86.9 / 10.3 / 2.8% | 95.4 / 3.5 / 1.1% | 95.1 / 3.5 / 1.4% |
+| Setup / hold at sign-off | +43.6 / +0.5 ps | +65.0 / +3.8 ps | +11.2 / +2.6 ps | TOPSH |
+| Power on the sustained workload, TT | 42.6 mW | 62.5 mW | 206.5 mW with four partitions | TOPPOWER |
+| Leakage | 0.68 mW | 1.06 mW | 0.531 mW (top's own cells) | TOPLEAK |
+
+Figures of the B columns come from release 2.1 (its B partition's and B top's cells are the base's, since the B stepping only reconnects spares), those of the derivative from p6 and x6 and their cell accounts (`runs/cells_pbe_part_rf.txt`, `runs/cells_menorca_pbe_rf.txt`). The derivative spends 6% less die area at each level. The partition's power rises by 20 mW, because the kit's view of each file charges every edge of both its clocks, enabled or not, and eight file clocks run at every cycle where the SRAM had one. Gating the files' clocks with their enables would bring this to the access rate. It is left out of this derivative, since the read clock would then pass a clock gate after the tree and lose the 60 ps by which the files are clocked ahead of their registers. The extra current made the top's IR drop fail at first (1.67% on VSS); the top's M6 pairs now follow the partitions' middle row, and the partition's M5 straps repeat every 2.7 um instead of 5.4 um (`runs/derivative_rf.rst`).
+
 ## Size
 
 The specification estimated about 120,000 placed cells: 27,000 a partition at a park depth of 40 and 12,000 at the top.
@@ -143,6 +184,12 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Flat timing now takes the top's port budgets from the mean over the top's own registers, as the top's sign-off does (constraints note). Release 2.0's figures (+3.5 and +2.2 ps flat) were read with the earlier mean over both levels' registers, and read the same with the new one. The base's input delay cells stay held to the 35 ps that the earlier mean asked for, since the base's layout stays as released.
 - The derivative's hold rests on a 16 ps margin in its hold repair, because sign-off extracts the gated branch of the dispatch pin stage about 14 ps later than the flow. Its worst hold end reads +10.7 ps at sign-off.
 - The derivative's IR drop passes because its rows stand 17 M6 pitches apart, so that the point where the sign-off's analysis feeds each north partition lies beside an M6 pair, as it does in the base. With a 10 um channel the north row read 2.36% and 2.69% (runs/derivative_route.rst). A partition's real current is spread over its area, which the analysis does not model.
+- The derivative with register-file park stores is not signed off: its top misses setup on the scan chain from `scan_in[60]` on the west edge into `u_part3`, about 400 um away, which sign-off reads 26 ps later than the flow (pending row), and the clean `make signoff` of all seven configurations with the release bars has not been run.
+- Its partition draws 62.5 mW against the B partition's 42.6 mW, because the kit's view of each register file charges every edge of both its clocks, enabled or not. Gating the files' clocks is not done. Its IR drop passes with the partition's M5 straps at half the base's pitch, which takes 12% of the partition's M5 tracks.
+- Its park read path has +95 ps in the flow on the files' typical-only view, so a real file must keep its clock to output within about 330 ps at the slow corner (plan).
+- Its hold margins come from comparing the flow's timing with sign-off's (`make <level>-hold-correlation`): 4 ps in the partition and 7 ps at the top, and 17 ps for the partition's input delay cells, because sign-off's timer takes the port budgets from its own reference register at each corner. On the kept partition sign-off read register paths up to 5.0 ps worse than the flow, 1 ps more than the margin, and hold still passes at +3.8 ps.
+- Its flat timing passes with +1.1 ps of setup, on the top's input ports.
+- Its top's global routing after the tree leaves 1.7 times the base's overflow in the strip, which detailed routing clears as in the base.
 - The derivative's outline check holds the 1.5 to 1 ratio as a number in `checks/own/physical.tcl`, since the limits file has no key for it; the area comes from the limits file.
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
@@ -168,12 +215,13 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the derivative's early constraint run on a synthesized netlist of the patched RTL. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). It passed in a clean clone with an empty home folder in 931 seconds (15.5 minutes) at commit ff60790, within the 20 minutes that CI aims for; 683 seconds of it are the top's sign-off of bench, coverage and mutants at eight jobs, and the derivative's early run takes 51 seconds.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the early constraint runs of both derivatives on synthesized netlists. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). It passed in a clean clone with an empty home folder in 931 seconds (15.5 minutes) at commit ff60790, within the 20 minutes that CI aims for, and at commit 8396ce4, with the register-file derivative's two early runs (103 and 80 seconds), in 1,666 seconds at four jobs beside a whole sign-off run, so its time there is not a measure of CI alone; 683 seconds of it are the top's sign-off of bench, coverage and mutants at eight jobs, and the derivative's early run takes 51 seconds.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, `make menorca_pbe_2x2-route` builds the derivative, and `make handoff` writes the hand-off views of both revisions and of the derivative under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
-- `make signoff` rebuilds both levels, both revisions and the derivative, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b` and `menorca_pbe_2x2`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run takes about two hours at eight jobs.
+- `make signoff` rebuilds both levels, both revisions and both derivatives, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b`, `menorca_pbe_2x2`, `pbe_part_rf` and `menorca_pbe_rf`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run of the five earlier configurations took 2.5 hours at eight jobs (release 2.1), and the derivative's two whole runs take about 25 and 40 minutes more.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
 - `make own` runs the own checks (`make own-bad` their bad cases), and `make model` the Murphi models (outside CI, with Debian's `rumur`).
 - `make equiv-routed` proves the routed netlist of each level against its RTL (`equiv-routed-pbe_part`, `equiv-routed-menorca_pbe`), and `make equiv-routed-bad` must see the proof reject a routed partition with one gate changed (`runs/routed_equivalence.rst`).
+- `make rf-route` and `make rf-handoff` build the derivative with register-file park stores (`pbe_part_rf`, `menorca_pbe_rf`), `make rf-bench` runs six runs of the B stepping's bench on its RTL, and `make <level>-hold-correlation` compares the flow's clock arrivals, hold slacks and parasitics with those of the level's last sign-off run. `make scan-order-bad` must see the clock tree stage stop on a cut scan chain.
 - `make menorca_pbe_2x2-route-estimate` routes the placed derivative globally and reports overflow by region (partitions, strip, cuts, channels, column), and `make pbe_part-path-classes`, `make menorca_pbe-path-classes` and `make menorca_pbe_2x2-path-classes` list the worst ends of a stage's database by class (`CLASS_STAGE`, default `7_detail_place`; `PATH_COUNT`, default 200 a clock group) in the level's reports folder.
 - `make cell-account` classes the placed cells of each level's routed DEF and writes `runs/cells_pbe_part.txt` and `runs/cells_menorca_pbe.txt`. `make cell-account-def DEF=file OUT=file` accounts any other DEF, and `make cell-account-bad` runs its bad cases (see the own checks note).
