@@ -335,15 +335,15 @@ Key                                                 Result Figure
 ``slvt_share_pbe_part_rf``                          PASS   1,282 of 45,184 cells, 2.8%
 ``spare_area_pbe_part_rf``                          PASS   3.22%, 262.9 um2 against 8,174.8 um2
 ``spare_macros_pbe_part_rf``                        PASS   each of the 8 macros
-``slvt_share_menorca_pbe_rf``                       PASS   467 of 29,097 cells, 1.6%
-``spare_area_menorca_pbe_rf``                       PASS   3.34%, 175.9 um2 against 5,266.9 um2
+``slvt_share_menorca_pbe_rf``                       PASS   402 of 29,064 cells, 1.4%
+``spare_area_menorca_pbe_rf``                       PASS   3.34%, 175.9 um2 against 5,268.1 um2
 ``spare_srams_menorca_pbe_rf``                      PASS   each of the 4 SRAMs
 ``channels_menorca_pbe_rf``                         PASS   one row of four, 10.00 um between neighbours
 ``pin_order_menorca_pbe_rf``                        PASS   1,194 pins in order, 106 west pins
 ``outline_menorca_pbe_rf``                          PASS   551.178 x 236.790 um, 130,513 um2 against 132,400
-``flat_timing_menorca_pbe_rf``                      PASS   setup +1.1 ps, hold +4.1 ps over both modes at slow and fast
+``flat_timing_menorca_pbe_rf``                      PASS   setup +3.6 ps, hold +4.1 ps over both modes at slow and fast
 ``view_corners_pbe_part_rf``                        PASS   374 arcs in corner order
 ``view_corners_menorca_pbe_rf``                     PASS   932 arcs in corner order
 =================================================== ====== ==========================================================================
 
-Flat timing's thin setup is on the top's input ports, whose budgets it takes from its own reference register (+1.1 ps at the slow corner, +7.3 ps at the outputs), as in the base (+3.5 ps). The floorplan check of the placed partition passes all six rules (utilization 54.4%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.
+Flat timing's thin setup is on the top's input ports, whose budgets it takes from its own reference register (+3.6 ps at the slow corner), as in the base (+3.5 ps). Sign-off reads the chain from the west edge into ``u_part3`` at -17.3 ps, which stands in ``signoff/pending`` (``runs/derivative_rf.rst``). The floorplan check of the placed partition passes all six rules (utilization 54.4%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.

@@ -169,12 +169,17 @@ The chain runs from the top's scan pin on the west edge to ``u_part3``'s scan in
 Attempt                                                               Flow, worst chain   Outcome
 ===================================================================== =================== ============================
 x6, repair with no setup margin                                       +7.0 ps             sign-off -17.7 ps
-x6 with 30 ps of setup margin in the top's repair after routing       +17.8 ps            TOPFINAL
+x6 with 30 ps of setup margin in the top's repair after routing       +17.8 ps            sign-off -17.3 ps, 12 ends
 p7: scan pins and clock at the partition's west end, with the margin  -16.8 ps            partition tree 19 ps later
 p8: scan pins at the west end, clock in the middle, with the margin   +10.9 ps            not signed off
 ===================================================================== =================== ============================
 
-Repair gained 11 ps on a link that is already built of the largest repeaters on the top layers. Moving the scan pins west shortened the link, but the chains' first flops stayed where stitching put them, and with the clock pin at the west end the partition's mean register arrival rose from 287 to 306 ps, which moved the whole top's reference later. The kept layouts are p6 and x6 with the margin, and the miss stands in ``signoff/pending``. Closing it needs the link's budget to be shared again between the levels, a scan register in the strip for the chains of ``u_part3``, or a partition whose scan inputs need no delay cells, since their hold and this setup pull the same pin in opposite directions.
+Repair gained 11 ps on a link that is already built of the largest repeaters on the top layers. Moving the scan pins west shortened the link, but the chains' first flops stayed where stitching put them, and with the clock pin at the west end the partition's mean register arrival rose from 287 to 306 ps, which moved the whole top's reference later. The kept layouts are p6 and x6 with the margin, and the miss stands in ``signoff/pending``. The whole run of x6 with the margin read::
+
+  OPEN  slack        35 of 36 items passed, 865 s
+        fail setup/func/SS: -0.017305 ns (at least 0), scan_in[60] to u_part3/scan_in[12]; 12 of 21124 endpoints miss
+
+That run started while a whole run of p7 had emptied the partition's sign-off folder and had been stopped, so its ``levels`` check found no run of the partition and its power and IR drop left the partitions out (36.3 mW, 0.44%). x6's earlier whole run, with p6's report in place, passed ``levels``, ``power`` (286.3 mW) and ``ir``. Closing it needs the link's budget to be shared again between the levels, a scan register in the strip for the chains of ``u_part3``, or a partition whose scan inputs need no delay cells, since their hold and this setup pull the same pin in opposite directions.
 
 Power
 -----

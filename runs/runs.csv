@@ -84,3 +84,7 @@ rf_p5_route,2026-12-25,ecbf123,pbe_part_rf,whole sign-off with --record (input d
 rf_x5_route,2026-12-25,b55dd3a,menorca_pbe_rf,whole sign-off with --record (FAIL on ir: VSS 1.67% VDD 0.98%; figures discarded),0.0098,,0.0024,5333,0,130513
 rf_x5a_ir,2026-12-25,038f977,menorca_pbe_rf,ir alone with the M6 pair's lower edges around the middle row and p5 (the base's strap pitch) inside (VDD 0.98% VSS 0.98%),,,,,,130513
 rf_p6_route,2026-12-25,038f977,pbe_part_rf,whole sign-off with --record (M5 straps every 2.7 um; SIGNOFF PASS 28 checks; IR 0.41%; 62.5 mW; kept),0.0650,,0.0038,0,0,19341
+rf_x6_route,2026-12-25,dae45b0,menorca_pbe_rf,whole sign-off with --record (FAIL on slack alone: setup -17.7 ps from scan_in[60] into u_part3; ir passed; 286.3 mW; figures discarded),-0.0177,,0.0023,,0,130513
+rf_p7_pins,2026-12-25,db7d3a6,pbe_part_rf,flow to finish with scan pins and clock at the west end (partition tree 19 ps later; top flow -16.8 ps on the chain into u_part3; not kept),0.0204,,,,0,19341
+rf_p8_pins,2026-12-25,db7d3a6,pbe_part_rf,flow to finish with scan pins at the west end and the clock in the middle (stretches not committed) (top flow +10.9 ps on the chain into u_part3; not kept),0.0332,,,,0,19341
+rf_x6m_route,2026-12-25,fe9cb9f,menorca_pbe_rf,whole sign-off with 30 ps of repair margin (OPEN on slack: -17.3 ps; levels failed on a stopped partition run; kept; pending),-0.0173,,0.0011,,0,130513

@@ -10,7 +10,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 **Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
 
-The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`: setup misses by TOPMISS on the scan chain from the west edge into the east partition `u_part3`, which stands in `signoff/pending` after three attempts (TOPRESULT). The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
+The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`: setup misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`, which stands in `signoff/pending` after three attempts x6's whole run passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps. The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
 
 Release 2.1 keeps the base and the B stepping of release 2.0 as they were: its routed DEFs and netlists of both levels and both revisions, and the B partition's abstract and Liberty views that the derivative reads, are byte for byte those of release 2.0's build, and every one of their figures equals release 2.0's. Release 2.0 stays at commit 4ce667a (`runs/release_2_0.rst`). The own check of the timing views' corners (`make own-view-corners`) came after the release commit, at 0774393, and passed on the release build's views.
 
@@ -109,13 +109,13 @@ The derivative's figures come from r3 (`runs/derivative_route.rst`), which the r
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (release bars not run) | `runs/derivative_rf.rst` (p6) |
-| Sign-off, top | SIGNOFF PASS | TOPROW | `runs/derivative_rf.rst` (x6) |
-| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +65.0 ps, top TOPSETUP, flat +1.1 ps | sign-off `slack`; own flat timing |
-| Hold, 8 ps, fast corner | slack >= 0 | partition +3.8 ps, top TOPHOLD, flat +4.1 ps | same |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone (28 checks passed), setup listed as pending | `runs/derivative_rf.rst` (x6) |
+| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +65.0 ps, top -17.3 ps on the chain into `u_part3` (pending), flat +3.6 ps | sign-off `slack`; own flat timing |
+| Hold, 8 ps, fast corner | slack >= 0 | partition +3.8 ps, top +1.1 ps, flat +4.1 ps | same |
 | Partition die | at most 19,700 um2 | 113.89 x 169.83 um, 19,341 um2; 54.4% at detailed placement | sign-off `goals`; floorplan check |
 | Top die | at most 132,400 um2 | 551.18 x 236.79 um, 130,513 um2 | sign-off `goals`; own outline check |
 | Channels between partitions | <= 12 um | 10.00 um | own physical check |
-| Static IR drop per rail | 1.5% partition, 1.0% top, 2.5% summed | partition 0.41%, top TOPIR | sign-off `ir`; own IR sum |
+| Static IR drop per rail | 1.5% partition, 1.0% top, 2.5% summed | partition 0.41%, top 0.44% VDD and 0.43% VSS (a run of `ir` alone); `ir` passed in x6's whole run | sign-off `ir`; own IR sum |
 | Spare cells | 3%, beside each macro | partition 3.22%, a cluster by each of its 8 macros; top 3.34%, one by each SRAM | own physical checks |
 | SLVT share | <= 32% of cells | partition 2.8%, top 1.4% | own physical check |
 | Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check on the derivative's RTL |
@@ -129,13 +129,13 @@ The derivative's figures come from r3 (`runs/derivative_route.rst`), which the r
 | Core, um2 | 19,944 | 18,733 | 135,151 | 128,817 |
 | Die, um2 | 20,571 | 19,341 | 136,890 | 130,513 |
 | Synthesized cells | 37,728 | 37,704 | 20,782 | 20,831 |
-| Placed cells | 44,695 | 45,184 | 28,655 | 29,097 |
+| Placed cells | 44,695 | 45,184 | 28,655 | 29,064 |
 | Logic / flops and gates / spares | 23,635 / 13,739 / 2,028 | 23,371 / 13,742 / 2,028 | 11,829 / 8,791 / 1,356 | 11,827 / 8,793 / 1,356 |
 | Clock tree / hold and delay cells / repair buffers | 840 / 546 / 2,624 | 964 / 1,174 / 2,768 | 521 / 1,736 / 4,230 | 602 / 2,209 / 4,094 |
 | RVT / LVT / SLVT share of cells | 84.9 / 10.7 / 4.4% | 86.9 / 10.3 / 2.8% | 95.4 / 3.5 / 1.1% | 95.1 / 3.5 / 1.4% |
-| Setup / hold at sign-off | +43.6 / +0.5 ps | +65.0 / +3.8 ps | +11.2 / +2.6 ps | TOPSH |
-| Power on the sustained workload, TT | 42.6 mW | 62.5 mW | 206.5 mW with four partitions | TOPPOWER |
-| Leakage | 0.68 mW | 1.06 mW | 0.531 mW (top's own cells) | TOPLEAK |
+| Setup / hold at sign-off | +43.6 / +0.5 ps | +65.0 / +3.8 ps | +11.2 / +2.6 ps | -17.3 / +1.1 ps |
+| Power on the sustained workload, TT | 42.6 mW | 62.5 mW | 206.5 mW with four partitions | 286.3 mW with four partitions |
+| Leakage | 0.68 mW | 1.06 mW | 0.531 mW (top's own cells) | 0.536 mW (top's own cells) |
 
 Figures of the B columns come from release 2.1 (its B partition's and B top's cells are the base's, since the B stepping only reconnects spares), those of the derivative from p6 and x6 and their cell accounts (`runs/cells_pbe_part_rf.txt`, `runs/cells_menorca_pbe_rf.txt`). The derivative spends 6% less die area at each level. The partition's power rises by 20 mW, because the kit's view of each file charges every edge of both its clocks, enabled or not, and eight file clocks run at every cycle where the SRAM had one. Gating the files' clocks with their enables would bring this to the access rate. It is left out of this derivative, since the read clock would then pass a clock gate after the tree and lose the 60 ps by which the files are clocked ahead of their registers. The extra current made the top's IR drop fail at first (1.67% on VSS); the top's M6 pairs now follow the partitions' middle row, and the partition's M5 straps repeat every 2.7 um instead of 5.4 um (`runs/derivative_rf.rst`).
 
@@ -188,7 +188,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Its partition draws 62.5 mW against the B partition's 42.6 mW, because the kit's view of each register file charges every edge of both its clocks, enabled or not. Gating the files' clocks is not done. Its IR drop passes with the partition's M5 straps at half the base's pitch, which takes 12% of the partition's M5 tracks.
 - Its park read path has +95 ps in the flow on the files' typical-only view, so a real file must keep its clock to output within about 330 ps at the slow corner (plan).
 - Its hold margins come from comparing the flow's timing with sign-off's (`make <level>-hold-correlation`): 4 ps in the partition and 7 ps at the top, and 17 ps for the partition's input delay cells, because sign-off's timer takes the port budgets from its own reference register at each corner. On the kept partition sign-off read register paths up to 5.0 ps worse than the flow, 1 ps more than the margin, and hold still passes at +3.8 ps.
-- Its flat timing passes with +1.1 ps of setup, on the top's input ports.
+- Its flat timing passes with +3.6 ps of setup, on the top's input ports.
 - Its top's global routing after the tree leaves 1.7 times the base's overflow in the strip, which detailed routing clears as in the base.
 - The derivative's outline check holds the 1.5 to 1 ratio as a number in `checks/own/physical.tcl`, since the limits file has no key for it; the area comes from the limits file.
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
