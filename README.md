@@ -10,7 +10,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 **Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
 
-The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`: setup misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`, which stands in `signoff/pending` after three attempts x6's whole run passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps. The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
+The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`: setup misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`, which stands in `signoff/pending` after three attempts. Its whole run x6 passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps (`runs/derivative_rf.rst`). The figures below are from commit 245d0bc's build and those runs. The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
 
 Release 2.1 keeps the base and the B stepping of release 2.0 as they were: its routed DEFs and netlists of both levels and both revisions, and the B partition's abstract and Liberty views that the derivative reads, are byte for byte those of release 2.0's build, and every one of their figures equals release 2.0's. Release 2.0 stays at commit 4ce667a (`runs/release_2_0.rst`). The own check of the timing views' corners (`make own-view-corners`) came after the release commit, at 0774393, and passed on the release build's views.
 
