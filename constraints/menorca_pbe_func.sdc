@@ -22,7 +22,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-# Functional mode holds the scan enable low, which leaves the scan inputs of every flop untimed.
+# Functional mode holds the scan enable low. The kit's scan flops check setup and hold on their
+# scan input whatever the enable, so chain steps and scan port links are still timed at this period.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

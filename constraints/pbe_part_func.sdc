@@ -22,7 +22,8 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # MODE
-# Functional mode holds the scan enable low, which leaves the scan inputs of every flop untimed.
+# Functional mode holds the scan enable low. The kit's scan flops check setup and hold on their
+# scan input whatever the enable, so chain steps and scan port links are still timed at this period.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -82,7 +82,7 @@ Derivative with register-file park stores
 
 The derivative's trees are built by the same scripts and settings as the base's. In the partition the four park files are taken off the tree like the banks, each gets its own buffer, and the buffers climb four or five levels until the files are clocked 60 ps ahead of the mean register at the slow corner. Clocking the files 100 or 150 ps ahead made their read paths easier, but their buffers then joined the tree's upper nets from the west edge, and the extra load raised the mean arrival at the partition's port registers from 284.4 ps to 325.6 and 341.1 ps, which made every partition output later (``runs/derivative_rf.rst``). The top's tree is the base's, with the partitions' clock pins driven early by the derivative partition's own insertion delay.
 
-Each level's hold margin is set from a comparison of the flow's parasitics and clock arrivals with sign-off's on its routed layout (``make <level>-hold-correlation``). Sign-off's extraction sets the cut resistances of every via layer and grounds coupling below 0.1 fF, and it reads 0.84 to 0.96 times the flow's capacitance and 1.01 to 1.02 times its resistance by class of net. Its clock arrivals at the fast corner lie within 2.2 ps of the flow's in the partition and 1.3 to 8.3 ps later at the top, where the latest branches are the clock gates of the dispatch queue and the ordinal buffer that serve ``u_part2``. Over the hold ends within 30 ps in the flow, sign-off read at most 3.5 ps less in the partition and 6.5 ps less at the top. The partition therefore repairs hold to 4 ps and the top to 7 ps after detailed routing, in place of the base's 2 and 6 ps. Ends fed from the partition's ports read up to 12.9 ps worse at sign-off than in the flow, because sign-off's timer takes the port budgets from its own reference register at each corner while the flow reads the SDC once, before extraction, so the partition holds its input delay cells to 17 ps. That raises the setup that the partition's view asks at its scan inputs to about 100 ps, and the top's chain from its west edge into ``u_part3`` misses setup at sign-off (``runs/derivative_rf.rst``).
+Each level's hold margin is set from a comparison of the flow's parasitics and clock arrivals with sign-off's on its routed layout (``make <level>-hold-correlation``). Sign-off's extraction sets the cut resistances of every via layer and grounds coupling below 0.1 fF, and it reads 0.84 to 0.96 times the flow's capacitance and 1.01 to 1.02 times its resistance by class of net. Its clock arrivals at the fast corner lie within 2.2 ps of the flow's in the partition and 1.3 to 8.3 ps later at the top, where the latest branches are the clock gates of the dispatch queue and the ordinal buffer that serve ``u_part2``. Over the hold ends within 30 ps in the flow, sign-off read at most 3.5 ps less in the partition and 6.5 ps less at the top. The partition therefore repairs hold to 4 ps and the top to 7 ps after detailed routing, in place of the base's 2 and 6 ps. Ends fed from the partition's ports read up to 12.9 ps worse at sign-off than in the flow, because sign-off's timer takes the port budgets from its own reference register at each corner while the flow reads the SDC once, before extraction, so the partition holds its input delay cells to 17 ps. That raises the setup that the partition's view asks at its scan inputs to about 100 ps, and the top's scan chain from its west edge into ``u_part3`` misses the functional mode's setup check at sign-off (``runs/derivative_rf.rst``).
 
 Scan shift
 ----------

@@ -22,7 +22,7 @@ Clock           Source                                   ``func``     ``shift``
 Modes
 -----
 
-- ``func`` holds ``scan_en`` at 0, which leaves the scan inputs of the flops untimed.
+- ``func`` holds ``scan_en`` at 0. The kit's mux-D scan flop has setup and hold checks on its scan input that depend on no pin, beside those that apply while the scan enable is high, so every chain step and every link between a chain and the scan ports is still timed in ``func`` at the functional period, against the scan ports' functional budgets (590 ps at the top). These paths carry data only in shift.
 - ``shift`` holds ``scan_en`` at 1, so every chain flop takes its scan input.
 
 Top ports

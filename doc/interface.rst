@@ -10,7 +10,7 @@ Conventions
 - Coverage, live and ordinal fields are indexed by pixel: bit ``p`` (or bits ``2p+1:2p`` for an ordinal) belong to pixel ``p``.
 - A lane's field sits in its own slice of a port: lane ``l`` of a ``W``-bit field uses bits ``W*l+W-1 : W*l``.
 - A transfer on a valid/ready link happens at a rising edge of the link's clock at which both are high. Every link here has AXI's rules: once valid is high, the payload holds and valid stays high until the transfer.
-- Payload outputs (``ord_`` fields, ``l2_awaddr``, ``l2_wdata``, ``l2_wlast``, ``csr_rdata``, ``csr_rresp``, ``csr_bresp``) are undefined while their valid is low. Valid and ready outputs are defined from the first edge at which the logic is in reset.
+- Payload outputs (``ord_`` fields, ``l2_awaddr``, ``l2_wdata``, ``l2_wlast``, ``csr_rdata``, ``csr_rresp``, ``csr_bresp``) are undefined while their valid is low. The ready outputs ``disp_ready``, ``ret_ready``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` fall at the edge at which the logic of their clock enters reset. The valid outputs (``ord_valid``, ``l2_awvalid``, ``l2_wvalid``, ``csr_bvalid``, ``csr_rvalid``) and ``l2_bready`` are registers with a synchronous reset and fall at the next edge of their clock. Every valid and ready output is defined from then on.
 - RGBA8 words hold red in bits 7:0, green in 15:8, blue in 23:16 and alpha in 31:24. FP16 colors hold red in bits 15:0 up to alpha in 63:48 of a pixel's 64 bits.
 
 Ports
@@ -48,7 +48,7 @@ Port                Dir   Width   Description
 ``disp_tag``        in    2x16    the shader's tag, or the tile index when ``disp_end`` is high
 =================== ===== ======= ==========================================================
 
-Lane ``l`` transfers when ``disp_valid[l]`` and ``disp_ready`` are high. Lane 0 is older than lane 1 of the same edge. Notices must come in raster order and a tile ends with exactly one notice that has ``disp_end`` high. Tiles are numbered by the order of their ends from reset, and tile ``k`` uses tile buffer ``k mod 2``. The index carried by the end notice is used only for the tile's L2 address.
+Lane ``l`` transfers when ``disp_valid[l]`` and ``disp_ready`` are high. Lane 0 is older than lane 1 of the same edge. Quad positions may come in any order, and notices on one pixel are applied in the order in which they are taken. A tile ends with exactly one notice that has ``disp_end`` high. Tiles are numbered by the order of their ends from reset, and tile ``k`` uses tile buffer ``k mod 2``. The index carried by the end notice is used only for the tile's L2 address.
 
 A notice with no covered pixel is legal. It gets ordinals like any other and its shaded return writes nothing.
 
@@ -65,7 +65,7 @@ Port                Dir   Width   Description
 ``ord_credit``      out   2       ticket: the notice holds a park credit
 =================== ===== ======= ==========================================================
 
-The link has no ready, so the shader must take ordinals on both lanes in every cycle. Every quad notice gets exactly one ordinal transfer. Tile ends get none. Ordinals of notices that go to one partition (``p = (qx + 2*qy) mod 4``) leave in dispatch order. Between partitions the order is free. The ordinal of an uncovered pixel is 0. The shader carries the three ticket fields back unchanged with the quad.
+The link has no ready, so the shader must take ordinals on both lanes in every cycle. Every quad notice gets exactly one ordinal transfer. Tile ends get none. Ordinals of notices that go to one partition (``p = (qx + 2*qy) mod 4``) leave in dispatch order. Between partitions the order is free. The ordinal of an uncovered pixel is 0. ``ord_tag`` is the notice's ``disp_tag``, unchanged. The block never reads a quad notice's tag, so any value is legal, repeated ones included. The shader carries the three ticket fields back unchanged with the quad.
 
 Shaded returns (``ret_``, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,9 +254,9 @@ A notice is dependent when one of its covered pixels has a quad between dispatch
 Tile sequencing
 ---------------
 
-Tile ``k`` fills buffer ``k mod 2``. A notice of a new tile is accepted into the block only once every partition has drained that buffer's previous tile, so while the two buffers are both closing or draining ``disp_ready`` stays low. The clear values and ``FB_BASE`` are latched for a buffer in ``core_clk`` when the first notice of its tile is taken from the pins. CSR writes to them, and a lone ``cfg_rst_n``, therefore affect only tiles that start later. The tile index arrives with the tile's end notice, and the index and the latched ``FB_BASE`` travel with the tile into staging and are kept until its eighth write response, so a later tile in the same buffer cannot change them.
+Tile ``k`` fills buffer ``k mod 2``. A notice of a new tile passes the tile gate only once every partition has drained that buffer's previous tile. Until then the new tile's notices wait at the gate, and ``disp_ready`` falls once the three pair places hold them, so up to three pairs (six notices) are taken at the pins first. They pass the gate when their buffer is free, with the values taken at the pins. The clear values and ``FB_BASE`` are latched for a buffer in ``core_clk`` when the first notice of its tile is taken from the pins. CSR writes to them, and a lone ``cfg_rst_n``, therefore affect only tiles that start later. The tile index arrives with the tile's end notice, and the index and the latched ``FB_BASE`` travel with the tile into staging and are kept until its eighth write response, so a later tile in the same buffer cannot change them.
 
-A partition drains its quarter of a buffer after the tile's end notice has reached it and every quad of that tile in the partition has been written. After the drain, every pixel of that buffer reads as the clear values of the next tile started in it, until the pixel is written. After ``core_rst_n`` every pixel of both buffers reads as the clear values.
+A partition drains its quarter of a buffer after the tile's end notice has reached it and every quad of that tile in the partition that has a covered pixel has been written. A quad with no covered pixel does not hold the drain, so its return may come after its tile has been written to the L2. After the drain, every pixel of that buffer reads as the clear values of the next tile started in it, until the pixel is written. After ``core_rst_n`` every pixel of both buffers reads as the clear values.
 
 Throughput and latency
 ----------------------
@@ -268,14 +268,16 @@ Resets
 
 Both resets may assert and release at any time. Each is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so the logic enters and leaves reset on clock edges. The ``cfg_clk`` logic does so at the second ``cfg_clk`` edge after the pin changes, and the ``core_clk`` logic at the fifth ``core_clk`` edge, because the register slave must close its readies before the core logic enters reset. A pin change close to an edge can move this by one edge. The ready outputs of a domain (``disp_ready`` and ``ret_ready`` for ``core_clk``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` for ``cfg_clk``) fall at the edge at which that domain's logic enters reset, so no port accepts a transfer while the logic behind it is in reset, and no path runs from a reset pin to an output. While the logic of either domain is in reset the AXI4-Lite port accepts nothing, because it reaches registers in both domains.
 
+The ready outputs rise one edge after the logic leaves reset, at the sixth ``core_clk`` edge and the third ``cfg_clk`` edge after the pin rises (one edge later for a pin change close to an edge), so the first transfer comes at the edge after that. After ``core_rst_n`` the AXI4-Lite readies rise at the first ``cfg_clk`` edge after the ``core_clk`` logic leaves reset, the sixth or seventh ``core_clk`` edge. ``l2_bready`` rises with ``disp_ready``.
+
 ================ ===================== =======================================================
 Reset            Minimum length        Effect alone
 ================ ===================== =======================================================
-``core_rst_n``   16 ``core_clk``       Empties every queue, park and pipeline, clears the counts, credits, cleared flags (every pixel reads as clear values), staging and the AXI4 master, and resets ``L2_ERROR``, ``TILES_DONE`` and, in the B stepping, ``PARK_FULL_SEEN``. Registers in ``cfg_clk`` keep their values. The tile buffers' contents and the render state copies are kept but unreachable until written.
+``core_rst_n``   16 ``core_clk``       Empties every queue, park and pipeline, clears the counts, credits, cleared flags (every pixel reads as clear values), staging and the AXI4 master, and resets ``L2_ERROR``, ``TILES_DONE`` and, in the B stepping, ``PARK_FULL_SEEN``. Registers in ``cfg_clk`` keep their values. The tile buffers' contents are kept but read as the clear values until written. The render state copies are kept and used.
 ``cfg_rst_n``    8 ``cfg_clk``         Resets the register slave and the registers in ``cfg_clk`` (``FB_BASE``, clear values, ``RS_DATA``). ``L2_ERROR`` and ``PARK_FULL_SEEN`` keep their values. Traffic on the ``core_clk`` links goes on, and tiles already started keep their latched values. A render state write in progress is either completed or not started.
 ================ ===================== =======================================================
 
-``core_rst_n`` is the reset of the whole ``core_clk`` interface. The rasterizer's dispatch and ordinal links, the shader's return link and the L2 slice's write port must be reset with it, as AXI4 requires of both ends of a link, so a burst half sent or a response outstanding at reset is abandoned by both ends. The clocks must run during both resets. The first transfer after a reset may come in the first cycle after the reset's release reaches the logic, which the ready outputs show.
+``core_rst_n`` is the reset of the whole ``core_clk`` interface. The rasterizer's dispatch and ordinal links, the shader's return link and the L2 slice's write port must be reset with it, as AXI4 requires of both ends of a link, so a burst half sent or a response outstanding at reset is abandoned by both ends. The clocks must run during both resets.
 
 B stepping
 ----------
@@ -293,9 +295,9 @@ Drain against blending            a drain slot only when no      the drain also 
 Drain turn
 ~~~~~~~~~~
 
-Each partition reads its banks in two-cycle slots, and each slot goes to one blend issue or to the drain, which reads two quads of the finished tile. A refusal is a slot boundary at which the partition's drain requests and a blend issue takes the slot. After four refusals running, the next slot goes to the drain, even when a quad is ready, provided the drain still requests. A drain grant, a slot boundary at which the drain does not request and a ``core_rst_n`` reset all restart the count from zero.
+Each partition reads its banks in two-cycle slots, and each slot goes to one blend issue or to the drain, which reads two quads of the finished tile. A drain requests at a slot boundary once the top's staging slot for its buffer is free and while at least two of its four drain places in the top are free, since each slot sends two quads. A refusal is a slot boundary at which the partition's drain requests and a blend issue takes the slot. After four refusals running, the next slot goes to the drain, even when a quad is ready, provided the drain still requests. A drain grant, a slot boundary at which the drain does not request and a ``core_rst_n`` reset all restart the count from zero.
 
-While a drain is pending and quads are ready at every boundary, a partition therefore blends in four slots of five and drains in the fifth, so it blends at four fifths of its rate during such a stretch. The rate of 7.8 pixels per clock or more for the sustained workload is measured over a window with no drain pending and holds in both revisions. The order of drained quads, the L2 writes and the pixel results are the same as in the base. Only the timing of drains against blending changes.
+While a drain is pending and quads are ready at every boundary, a partition therefore blends in four slots of five and drains in the fifth. Where a boundary finds fewer than two places free, the drain does not request there and the count restarts, so the partition blends in five slots of six. The rate of 7.8 pixels per clock or more for the sustained workload is measured over a window with no drain pending and holds in both revisions. The order of drained quads, the L2 writes and the pixel results are the same as in the base. Only the timing of drains against blending changes.
 
 ``PARK_FULL_SEEN``
 ~~~~~~~~~~~~~~~~~~

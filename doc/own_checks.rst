@@ -346,4 +346,4 @@ Key                                                 Result Figure
 ``view_corners_menorca_pbe_rf``                     PASS   932 arcs in corner order
 =================================================== ====== ==========================================================================
 
-Flat timing's thin setup is on the top's input ports, whose budgets it takes from its own reference register (+3.6 ps at the slow corner), as in the base (+3.5 ps). Sign-off reads the chain from the west edge into ``u_part3`` at -17.3 ps, which stands in ``signoff/pending`` (``runs/derivative_rf.rst``). The floorplan check of the placed partition passes all six rules (utilization 54.4%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.
+Flat timing's thin setup is on the top's input ports, whose budgets it takes from its own reference register (+3.6 ps at the slow corner), as in the base (+3.5 ps). Sign-off reads the scan chain from the west edge into ``u_part3`` at -17.3 ps in the functional mode, which stands in ``signoff/pending`` (``runs/derivative_rf.rst``). The floorplan check of the placed partition passes all six rules (utilization 54.4%, aspect 1.5007, halos, orientations, pins, chains of at most 866 flops), and that of the placed top all five. On the second top layout (x3), whose partition had its files clocked 150 ps ahead, flat timing failed at -2.6 ps on a chain end from ``u_part3`` to ``scan_out[50]``, and before the top's spare clusters stood beside its SRAMs, ``spare_srams`` failed with both staging buffers 13.2 um from a cluster.

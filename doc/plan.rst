@@ -59,9 +59,9 @@ Port                Dir   Width          Description
 Notice stage
 ~~~~~~~~~~~~
 
-The notice stage takes the oldest notice from its places, one per cycle at most. It reads the dispatch and retire counts of the quad's four pixels in its buffer from flip-flop tables (2 bits per pixel and buffer, 512 pixels each). A covered pixel with a dispatch count unequal to its retire count has a quad in flight, which makes the notice dependent. The notice waits when a covered pixel has three in flight (``dispatch - retire = 3`` modulo 4), when it is dependent and no park credit is left, or when no ordinal place is free in the top. Otherwise it sends the dispatch counts of the covered pixels as ordinals (0 for uncovered pixels), sets the ticket's credit bit and takes a credit if it is dependent, increments the covered pixels' dispatch counts and the buffer's count of quads in flight. The counts read by the next notice include this update.
+The notice stage takes the oldest notice from its places, one per cycle at most. It reads the dispatch and retire counts of the quad's four pixels in its buffer from flip-flop tables (2 bits per pixel and buffer, 512 pixels each). A covered pixel with a dispatch count unequal to its retire count has a quad in flight, which makes the notice dependent. The notice waits when a covered pixel has three in flight (``dispatch - retire = 3`` modulo 4), when it is dependent and no park credit is left, or when no ordinal place is free in the top. Otherwise it sends the dispatch counts of the covered pixels as ordinals (0 for uncovered pixels), sets the ticket's credit bit and takes a credit if it is dependent, increments the covered pixels' dispatch counts and, when a pixel is covered, the buffer's count of quads in flight. The counts read by the next notice include this update. A quad with no covered pixel is left out of that count, since it writes nothing and the three-in-flight rule does not bound it, so it never holds its tile's drain and its return may come after the tile has been written to the L2.
 
-A tile end sends no ordinals. It marks its buffer closing. Once a closing buffer has no quad in flight in the partition, the drain takes it.
+A tile end sends no ordinals. It marks its buffer closing. Once a closing buffer has no covered quad in flight in the partition, the drain takes it.
 
 The credit counter starts at ``PARK_DEPTH - 2``. A release whose ticket has the credit bit returns one credit.
 
@@ -98,12 +98,12 @@ s+5       pixels 2 and 3 combined; merged quad registered for the write
 s+6       bank write of every covered live pixel; release registered
 ========= ===================================================================================
 
-A read of a pixel whose cleared flag is set returns the buffer's clear values instead of the bank word. The write clears the flags of the written pixels. The release (buffer, quad, coverage including killed pixels, credit bit) is broadcast in the cycle after the bank write, so a woken quad always reads the new data. The release decrements the buffer's count of quads in flight.
+A read of a pixel whose cleared flag is set returns the buffer's clear values instead of the bank word. The write clears the flags of the written pixels. The release (buffer, quad, coverage including killed pixels, credit bit) is broadcast in the cycle after the bank write, so a woken quad always reads the new data. The release of a quad with a covered pixel decrements the buffer's count of quads in flight, and the pipeline's busy bits, which keep the drain off a buffer, likewise count only such quads.
 
 Drain
 ~~~~~
 
-When a closing buffer has no quad in flight and the top shows its staging slot free, the drain asks the arbiter for slots while at least two drain places are free in the top. A drain slot reads one whole quad from all four banks in each of its two cycles, in local quad order. Pixels whose cleared flag is set read as the clear values, and every read pixel's flag is set. After the 64th quad the partition pulses ``buf_drained`` for the buffer and the buffer is free again.
+When a closing buffer has no covered quad in flight and the top shows its staging slot free, the drain asks the arbiter for slots while at least two drain places are free in the top. A drain slot reads one whole quad from all four banks in each of its two cycles, in local quad order. Pixels whose cleared flag is set read as the clear values, and every read pixel's flag is set. After the 64th quad the partition pulses ``buf_drained`` for the buffer and the buffer is free again.
 
 Return-to-write bound
 ---------------------
@@ -185,7 +185,7 @@ Refusals therefore count only at consecutive slot boundaries. The count never pa
 - ``blend_grant = slot_end & ready_any & ~drain_turn``
 - ``drain_grant = slot_end & drain_request & (~ready_any | drain_turn)``
 
-where ``drain_turn = refusal_count[2] & drain_request``. While the drain requests at every boundary and an entry is ready at every boundary, the slots run blend, blend, blend, blend, drain. Blending then gets four slots of five while a drain is pending, and a drain that keeps requesting is never held off for more than four slots (eight cycles). Over a window with no drain pending the arbiter acts as in the base, so the sustained blend rate stays at 7.8 pixels per clock or more. The return-to-write bound holds without contention, and a drain turn delays a ready quad by one slot.
+where ``drain_turn = refusal_count[2] & drain_request``. While the drain requests at every boundary and an entry is ready at every boundary, the slots run blend, blend, blend, blend, drain. Blending then gets four slots of five, and a drain that keeps requesting is never held off for more than four slots (eight cycles). A boundary at which fewer than two drain places are free in the top has no request and restarts the count (see Drain), and five blend slots then pass before the next drain slot. Over a window with no drain pending the arbiter acts as in the base, so the sustained blend rate stays at 7.8 pixels per clock or more. The return-to-write bound holds without contention, and a drain turn delays a ready quad by one slot.
 
 The patch maps to these spare cells. ``slot_end``, ``ready_any``, ``drain_request``, ``rst_n`` and their inverted forms are nets of the base.
 
