@@ -8,7 +8,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed derivative with register-file park stores: four narrower partitions, each with its four park files in a column on the west edge and its four banks on the east edge, over the base's strip and staging column; the band below magnifies cell rows of the strip](doc/images/menorca_pbe_rf_layout.png)
 
-**Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` is empty. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
+**Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` was empty at that commit. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
 
 The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`, where the functional mode's setup check misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`. The kit's scan flops check their scan input at the functional period, although a chain carries data only in shift, where the shift mode passes. The miss stands in `signoff/pending` after three attempts. Its whole run x6 passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps (`runs/derivative_rf.rst`). The figures below are from commit 245d0bc's build and those runs. The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
 
@@ -26,7 +26,7 @@ Figures come from the release 2.1 run (`runs/release_2_1.rst`), in which the bas
 | `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +43.6 ps, top +11.2 ps, flat +3.5 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
 | `cfg_clk` 450 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
-| Port budgets and port skew | as the limits; partition inputs' minimum delays 45 ps (scan 20 ps) | met; partition port skew 15.5 ps of 55.6 | sign-off `sdc`, `clocks` |
+| Port budgets and port skew | as the limits | met, and the partition's own budgets from the constraints note (minimum input delays 45 ps, scan 20 ps); partition port skew 15.5 ps of 55.6 | sign-off `sdc`, `clocks` |
 | Blend rate, sustained workload | >= 7.8 pixels per clock | 7.88 | testbench `+test=workload` |
 | Shaded return to color write | <= 14 cycles | 13 at worst over 80 cases | own latency check |
 | Pins | south and west, in the neighbours' order | 1,194 south pins in map order | own pin order check |
@@ -38,7 +38,7 @@ Figures come from the release 2.1 run (`runs/release_2_1.rst`), in which the bas
 | Spare cells | 3% of cell area | partition 3.23%, top 3.39% | own physical check |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
 | Routed netlists against the RTL | proved | every compare point decided: 1,509 partition, 4,009 top | `make equiv-routed` |
-| Placed cells, all levels | at most 210,000 | 207,435 | cell account |
+| Placed cells, all levels | about 120,000: 27,000 a partition, 12,000 at the top | 207,435, missed by 73% (pending): a park entry costs about 670 cells, so a partition has 44,695 at the smallest accepted depth of 32 (Size) | cell account |
 
 ## Release 2.0 against 1.1
 
@@ -141,7 +141,7 @@ Figures of the B columns come from release 2.1 (its B partition's and B top's ce
 
 ## Size
 
-The specification estimated about 120,000 placed cells: 27,000 a partition at a park depth of 40 and 12,000 at the top.
+The specification estimated about 120,000 placed cells: 27,000 a partition at a park depth of 40 and 12,000 at the top. The design has 207,435, 73% more, and this miss stands in `signoff/pending`.
 
 | Level | Synthesized | Placed and routed | Copies | Synthesized, all copies | Placed, all copies |
 |---|---|---|---|---|---|
