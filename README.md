@@ -38,7 +38,7 @@ Figures come from the release 2.1 run (`runs/release_2_1.rst`), in which the bas
 | Spare cells | 3% of cell area | partition 3.23%, top 3.39% | own physical check |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
 | Routed netlists against the RTL | proved | every compare point decided: 1,509 partition, 4,009 top | `make equiv-routed` |
-| Placed cells, all levels | about 120,000: 27,000 a partition, 12,000 at the top | 207,435, missed by 73% (pending): a park entry costs about 670 cells, so a partition has 44,695 at the smallest accepted depth of 32 (Size) | cell account |
+| Placed cells, all levels | about 120,000 (27,000 a partition, 12,000 at the top) | 207,435, missed by 73% (pending), because a park entry costs about 670 cells and a partition has 44,695 at the smallest accepted depth of 32 (Size) | cell account |
 
 ## Release 2.0 against 1.1
 
@@ -110,7 +110,7 @@ The derivative's figures come from r3 (`runs/derivative_route.rst`), which the r
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (release bars not run) | `runs/derivative_rf.rst` (p6) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone (28 checks passed), setup listed as pending | `runs/derivative_rf.rst` (x6) |
-| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +65.0 ps, top -17.3 ps in the functional mode on the scan chain into `u_part3` (pending; shift passes), flat +3.6 ps | sign-off `slack`; own flat timing |
+| `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +65.0 ps, top -17.3 ps in the functional mode on the scan chain into `u_part3` (pending, shift passes), flat +3.6 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | partition +3.8 ps, top +1.1 ps, flat +4.1 ps | same |
 | Partition die | at most 19,700 um2 | 113.89 x 169.83 um, 19,341 um2; 54.4% at detailed placement | sign-off `goals`; floorplan check |
 | Top die | at most 132,400 um2 | 551.18 x 236.79 um, 130,513 um2 | sign-off `goals`; own outline check |
@@ -215,7 +215,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the early constraint runs of both derivatives on synthesized netlists. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). It passed in a clean clone with an empty home folder in 931 seconds (15.5 minutes) at commit ff60790, within the 20 minutes that CI aims for, and at commit 8396ce4, with the register-file derivative's two early runs (103 and 80 seconds), in 1,666 seconds at four jobs beside a whole sign-off run, so its time there is not a measure of CI alone; 683 seconds of it are the top's sign-off of bench, coverage and mutants at eight jobs, and the derivative's early run takes 51 seconds.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the early constraint runs of both derivatives on synthesized netlists. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). At commit bab152b it passed in a clean clone with an empty home folder in 1,788 seconds, run alone, which is above the 20 minutes that CI aims for. The top's sign-off of bench, coverage and mutants took 886 seconds, the five early runs 786 and the rest 116. At commit ff60790, before the register-file derivative's two early runs, it passed in 931 seconds.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, `make menorca_pbe_2x2-route` builds the derivative, and `make handoff` writes the hand-off views of both revisions and of the derivative under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
 - `make signoff` rebuilds both levels, both revisions and both derivatives, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b`, `menorca_pbe_2x2`, `pbe_part_rf` and `menorca_pbe_rf`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run of the five earlier configurations took 2.5 hours at eight jobs (release 2.1), and the derivative's two whole runs take about 25 and 40 minutes more.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
