@@ -222,18 +222,18 @@ The derivative ``menorca_pbe_2x2`` places the same four partitions in two rows o
 Outline
 ~~~~~~~
 
-================================ ============ ============================================
-Item                             Size (um)    Reason
-================================ ============ ============================================
-West channel                     10           the chains of the north row leave along it
-Two columns of partitions        244.8        two partitions of 117.40 um and a 10 um channel
-Staging column                   53.44        two 16.72 um buffers, each with a 10 um pin channel
+================================ =============== ============================================
+Item                             Size (um)       Reason
+================================ =============== ============================================
+West channel                     10              the chains of the north row leave along it
+Two columns of partitions        244.8           two partitions of 117.40 um and a 10 um channel
+Staging column                   53.44           two 16.72 um buffers, each with a 10 um pin channel
 Core width                       308.23
-Strip under the south row        54.0         200 rows of pin registers, queues and steering
-Two rows of partitions           358.83       two partitions of 175.23 um and an 8.37 um channel
+Strip under the south row        54.0            200 rows of pin registers, queues and steering
+Two rows of partitions           358.83          two partitions of 175.23 um and an 8.37 um channel
 Core height                      412.83
-Die                              310.39 x 414.99, 128,810 um2, 1.34 to 1
-================================ ============ ============================================
+Die                              310.39 x 414.99 128,810 um2, 1.34 to 1
+================================ =============== ============================================
 
 The limits allow 137,000 um2 and a ratio of 1.5. ``u_part0`` and ``u_part1`` stand in the south row from west to east, ``u_part2`` and ``u_part3`` above them, all in R0, so that every partition's pins face south. The channel between the columns is 10 um and the channel between the rows 8.37 um (31 rows), both below the 12 um limit. The rows' channel is set by the power grid (see below).
 
@@ -273,16 +273,16 @@ Pins
 
 The south edge is 308 um, against 563 um in the base, for the same 1,198 ports.
 
-================================== ==================== ===========================================================
-Ports                              Stretch (um)         Order
-================================== ==================== ===========================================================
-``disp_``, ``ord_``, ``ret_``      1.2 to 239.6         the shader core's map, 889 pins, 0.24 um apart on average
-``core_clk``, ``cfg_clk``, resets  130.5 to 136.4       under the middle channel, in a gap of the shader pins
-``l2_``                            256.0 to 299.7       the L2 slice's map under the staging column, 305 pins
-``scan_`` of the south row and top 1.2 to 21.9 (west)   by name, beside the strip
-``csr_``                           22.1 to 47.3 (west)  by name, beside the strip
+================================== ===================== ===========================================================
+Ports                              Stretch (um)          Order
+================================== ===================== ===========================================================
+``disp_``, ``ord_``, ``ret_``      1.2 to 239.6          the shader core's map, 889 pins, 0.24 um apart on average
+``core_clk``, ``cfg_clk``, resets  130.5 to 136.4        under the middle channel, in a gap of the shader pins
+``l2_``                            256.0 to 299.7        the L2 slice's map under the staging column, 305 pins
+``scan_`` of the south row and top 1.2 to 21.9 (west)    by name, beside the strip
+``csr_``                           22.1 to 47.3 (west)   by name, beside the strip
 ``scan_`` of the north row         230.4 to 236.4 (west) by name, level with the channel between the rows
-================================== ==================== ===========================================================
+================================== ===================== ===========================================================
 
 The AXI4-Lite and the south row's scan ports stand beside the strip, so that their registers stay in it. The 64 scan ports of ``u_part2`` and ``u_part3`` stand level with the channel between the rows, and their chain ends run about 240 um west along that channel instead of over the south row.
 
@@ -417,7 +417,8 @@ Staging column                   53.46        two 16.72 um buffers, each with a 
 Core width                       549.02
 Strip under the row              64.8         the base's strip
 Core height                      234.63       strip and partition height (169.83 um)
-Die                              551.18 x 236.79, 130,513 um2
+Die                              551.18 x     130,513 um2
+                                 236.79
 ================================ ============ ============================================
 
 The specification's 132,400 um2 follows from a partition at its own limit: 114.95 x 171.38 um gives a top die of about 555.4 x 238.3 um, 132,382 um2 with the derivative's channels. This holds for a partition at least 1.5 times as high as it is wide. The floorplan script rounds the partition's height up after its width, so its partitions are never flatter than that.

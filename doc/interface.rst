@@ -143,19 +143,18 @@ Registers
 
 All registers are 32 bits wide. Fields not listed read as 0 and ignore writes. Writes honour ``csr_wstrb``.
 
-========= ==================== ====== =======================================================
-Offset    Name                 Access Description
-========= ==================== ====== =======================================================
-``0x000`` ``ID``               RO     0x50424501
-``0x004`` ``STATUS``           mixed  see below
-``0x008`` ``TILES_DONE``       RO     bits 15:0 count completed tiles since ``core_rst_n``, wrapping
-``0x010`` ``FB_BASE``          RW     bits 31:12 of the frame buffer base, bits 11:0 read 0
-``0x014`` ``CLEAR_COLOR``      RW     RGBA8 clear color
-``0x018`` ``CLEAR_DEPTH_STENCIL`` RW  bits 23:0 clear depth, bits 31:24 clear stencil
-``0x020`` ``RS_WRITE``         WO     bits 5:0 draw index, reads 0; a write with ``csr_wstrb[0]`` low starts nothing
-``0x040`` ``RS_DATA0`` to      RW     the 256-bit render state being gathered, bits 31:0 in
-``0x05C`` ``RS_DATA7``                ``RS_DATA0``
-========= ==================== ====== =======================================================
+====================== ============================ ====== ==============================================================================
+Offset                 Name                         Access Description
+====================== ============================ ====== ==============================================================================
+``0x000``              ``ID``                       RO     0x50424501
+``0x004``              ``STATUS``                   mixed  see below
+``0x008``              ``TILES_DONE``               RO     bits 15:0 count completed tiles since ``core_rst_n``, wrapping
+``0x010``              ``FB_BASE``                  RW     bits 31:12 of the frame buffer base, bits 11:0 read 0
+``0x014``              ``CLEAR_COLOR``              RW     RGBA8 clear color
+``0x018``              ``CLEAR_DEPTH_STENCIL``      RW     bits 23:0 clear depth, bits 31:24 clear stencil
+``0x020``              ``RS_WRITE``                 WO     bits 5:0 draw index, reads 0; a write with ``csr_wstrb[0]`` low starts nothing
+``0x040`` to ``0x05C`` ``RS_DATA0`` to ``RS_DATA7`` RW     the 256-bit render state being gathered, bits 31:0 in ``RS_DATA0``
+====================== ============================ ====== ==============================================================================
 
 ``STATUS``:
 
