@@ -59,7 +59,9 @@ TNS, setup and hold                  0               0
 Cells                                42,618          50,222
 Utilization (cells, taps, macros)    54.2%           57.8%
 SLVT share of cells                  2.7%            2.4%
-Spare cells, area                    1,852, 240 um2 (3.08% of cell area)
+Spare cells, area                    1,852, 240 um2
+                                     (3.08% of
+                                     cell area)
 Global route overflow                                23 (adjusted capacity)
 Routing markers (sign-off)                           1,076
 ==================================== =============== ===============

@@ -23,18 +23,18 @@ It took 7,020 seconds, and every step passed::
   == b-bench passed
   9 passed, 0 failed
 
-============================== ================ ================ ================ ================
+============================== ================ ================ ================ =================
 Figure                         ``pbe_part``     ``menorca_pbe``  ``pbe_part_b``   ``menorca_pbe_b``
-============================== ================ ================ ================ ================
-Verdict                        SIGNOFF PASS, 29 SIGNOFF PASS, 30 SIGNOFF PASS, 30   SIGNOFF PASS, 31
-Setup slack                    +66.1 ps         +58.2 ps         +66.1 ps     +56.5 ps
-Hold slack                     +1.6 ps          +3.1 ps          +1.6 ps      +3.1 ps
+============================== ================ ================ ================ =================
+Verdict                        SIGNOFF PASS, 29 SIGNOFF PASS, 30 SIGNOFF PASS, 30 SIGNOFF PASS, 31
+Setup slack                    +66.1 ps         +58.2 ps         +66.1 ps         +56.5 ps
+Hold slack                     +1.6 ps          +3.1 ps          +1.6 ps          +3.1 ps
 Cell area                      8,417 um2        5,383 um2        8,417 um2        5,383 um2
-Power, sustained workload, TT  40.0 mW          193.3 mW         40.8 mW     197.9 mW
-IR drop, worst rail            0.32%            0.60%            0.32%        0.61%
-Mutants, all and control       28/30, 20/20     28/30, 18/20     28/30, 20/20       28/30, 18/20
+Power, sustained workload, TT  40.0 mW          193.3 mW         40.8 mW          197.9 mW
+IR drop, worst rail            0.32%            0.60%            0.32%            0.61%
+Mutants, all and control       28/30, 20/20     28/30, 18/20     28/30, 20/20     28/30, 18/20
 Coverage, lines and branches   100%, 100%       100%, 100%       100%, 100%       100%, 100%
-============================== ================ ================ ================ ================
+============================== ================ ================ ================ =================
 
 The record check compared each configuration's figures with ``runs/signoff.csv`` and passed. The top's power of a whole run counts its four partitions, 193.3 mW against 194.0 mW in release 1.0.
 

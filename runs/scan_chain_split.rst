@@ -1,5 +1,5 @@
 Scan chain 72 of the derivative's first layout
-=============================================
+==============================================
 
 The derivative's top stitches its own 8,905 scan flops into ten ``core_clk`` chains (64 to 73) and one ``cfg_clk`` chain (74) by location after global placement and spares (``flow/scan_stitch.tcl``). The clock tree stage (``flow/cts.tcl``) follows each chain in the placed netlist and orders it again leaf net by leaf net. In r1 (commit 08c71f2) chain 72 held 848 flops after stitching and 532 after the clock tree stage, and 316 flops lay on no chain in the routed netlist.
 
