@@ -54,7 +54,7 @@ The interface note gives no latency from an L2 response to ``STATUS`` and ``TILE
 Reset timing
 ~~~~~~~~~~~~
 
-The interface note, section Resets, says that the ``cfg_clk`` logic enters and leaves reset at the second ``cfg_clk`` edge after its pin changes and the ``core_clk`` logic at the fifth ``core_clk`` edge, either of which a pin change close to an edge can move by one. The ready outputs fall at the edge at which the logic enters reset, and valid and ready outputs are defined from then on. The bench changes the reset pins a quarter period after a rising edge and allows the extra edge. Counting the first edge at which the pin is low as edge 1, it checks:
+The interface note, section Resets, says that the ``cfg_clk`` logic enters and leaves reset at the second ``cfg_clk`` edge after its pin changes and the ``core_clk`` logic at the fifth ``core_clk`` edge, either of which a pin change close to an edge can move by one. The ready outputs fall at the edge at which the logic enters reset, the valid outputs and ``l2_bready`` one edge later, and the ready outputs rise one edge after the logic leaves reset. The bench changes the reset pins a quarter period after a rising edge and allows the extra edge. Counting the first edge at which the pin is low as edge 1, it checks:
 
 - ``disp_ready`` and ``ret_ready`` are low from edge 7 with ``core_rst_n`` low, and at the first four edges after it rises.
 - ``ord_valid``, ``l2_awvalid`` and ``l2_wvalid`` are low from edge 8 with ``core_rst_n`` low.
