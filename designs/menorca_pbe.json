@@ -2,6 +2,7 @@
   "top": "menorca_pbe",
   "files": [
     "rtl/common/pbe_pkg.sv",
+    "rtl/common/check_hold.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/park_ram.sv",
     "rtl/common/tile_bank.sv",

@@ -2,6 +2,7 @@
   "top": "menorca_pbe",
   "files": [
     "build/rf/rtl/common/pbe_pkg.sv",
+    "build/rf/rtl/common/check_hold.sv",
     "build/rf/rtl/common/clock_gate.sv",
     "build/rf/rtl/common/park_ram.sv",
     "build/rf/rtl/common/tile_bank.sv",

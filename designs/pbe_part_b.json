@@ -2,6 +2,7 @@
   "top": "pbe_part",
   "files": [
     "build/b/rtl/common/pbe_pkg.sv",
+    "build/b/rtl/common/check_hold.sv",
     "build/b/rtl/common/clock_gate.sv",
     "build/b/rtl/common/park_ram.sv",
     "build/b/rtl/common/tile_bank.sv",

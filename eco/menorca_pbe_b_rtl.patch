@@ -10,7 +10,7 @@
  endpackage
 --- a/rtl/top/csr_block.sv
 +++ b/rtl/top/csr_block.sv
-@@ -34,10 +34,12 @@
+@@ -35,10 +35,12 @@
    output logic                 rs_request,        // level until the core acknowledges
    input  logic                 rs_done,           // core_clk level
    output logic                 status_clear_request,
@@ -23,7 +23,7 @@
    input  logic [15:0]          tiles_done
  );
  
-@@ -159,6 +161,12 @@
+@@ -160,6 +162,12 @@
      end
    end
  
@@ -36,7 +36,7 @@
    // READ
    // A read waits out a write in the same cycle, so it returns the written value.
    logic read_go;
-@@ -173,6 +181,7 @@
+@@ -174,6 +182,7 @@
        CSR_STATUS[11:2]: begin
          read_value[STATUS_PARK_FULL +: PARTS] = park_full;
          read_value[STATUS_L2_ERROR] = l2_error;
@@ -46,7 +46,7 @@
        CSR_TILES_DONE[11:2]: read_value[15:0] = tiles_done;
 --- a/rtl/top/menorca_pbe.sv
 +++ b/rtl/top/menorca_pbe.sv
-@@ -363,8 +363,8 @@
+@@ -365,8 +365,8 @@
    );
  
    // STATUS NETS
@@ -57,7 +57,7 @@
    (* keep *) logic park_full_any;
    (* keep *) logic status_clear_strobe;
    logic status_clear_request;
-@@ -384,6 +384,27 @@
+@@ -386,6 +386,27 @@
      end
    end
  
@@ -85,7 +85,7 @@
    l2_writer u_l2 (
      .clk          (core_clk),
      .rst_n        (core_logic_rst_n),
-@@ -442,8 +463,10 @@
+@@ -446,8 +467,10 @@
      .rs_request           (rs_request),
      .rs_done              (rs_done),
      .status_clear_request (status_clear_request),

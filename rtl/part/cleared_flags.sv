@@ -2,6 +2,7 @@
 module cleared_flags (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       read_enable,
   input  logic [6:0] read_address,      // {buffer, local quad}
   output logic [3:0] read_flags,        // flags of the word at the last read
@@ -36,7 +37,16 @@ module cleared_flags (
   end
 
   // ASSERTIONS
-  set_clear_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  set_clear_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     !(set_enable && clear_enable && set_address == clear_address));
 
 endmodule

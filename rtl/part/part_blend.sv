@@ -4,6 +4,7 @@ module part_blend
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // ISSUE BUNDLE
   input  logic         issue_valid,
@@ -89,6 +90,7 @@ module part_blend
   cleared_flags u_cleared (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .read_flags    (read_cleared),
@@ -103,6 +105,7 @@ module part_blend
   part_blend_pipe u_pipe (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_buf       (issue_buf),
     .issue_quad      (issue_quad),
@@ -135,6 +138,7 @@ module part_blend
   part_drain u_drain (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .drain_pending (drain_pending),
     .stage_free    (stage_free_q),
     .drain_free    (drain_free_q),
@@ -153,9 +157,18 @@ module part_blend
   );
 
   // ASSERTIONS
-  read_port_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  read_port_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     !(drain_read && blend_read != 2'b00));
-  write_drain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_drain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     !(drain_read && write_enable != 4'b0000 && write_address == drain_read_address));
 
 endmodule

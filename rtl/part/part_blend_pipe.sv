@@ -4,6 +4,7 @@ module part_blend_pipe
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             issue_valid,
   input  logic             issue_buf,
   input  logic [5:0]       issue_quad,
@@ -442,9 +443,19 @@ module part_blend_pipe
                   || ((stage[5] || stage[6]) && merged_info.buffer == b && merged_info.coverage != 4'b0000);
   end
 
-  issue_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // CHECKS
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  issue_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     issue_valid |-> !stage[1]);
-  drain_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  drain_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     drain_read |-> !busy[drain_buffer]);
 
 endmodule

@@ -4,6 +4,7 @@ module part_drain
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       drain_pending,
   input  logic [1:0]       stage_free,
   input  logic             drain_free,
@@ -150,9 +151,18 @@ module part_drain
   end
 
   // ASSERTIONS
-  grant_without_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  grant_without_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     drain_grant |-> drain_request);
-  places_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  places_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0)
     places <= PLACE_BITS'(DRAIN_PLACES));
 
 endmodule

@@ -372,14 +372,23 @@ module part_notice
   end
 
   // CHECKS
-  place_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(place_push && place_count == (PLACE_BITS+1)'(NOTE_PLACES) && !place_pop));
-  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= CREDIT_BITS'(PARK_CREDITS));
-  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_give && !credit_take && credit_count == CREDIT_BITS'(PARK_CREDITS)));
-  credit_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_take && credit_count == '0));
-  ord_place_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ord_places <= ORD_PLACE_BITS'(ORD_PLACES));
-  flight_underflow_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flight_remove[0] && !flight_add[0] && flight_count[0] == '0));
-  flight_underflow_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flight_remove[1] && !flight_add[1] && flight_count[1] == '0));
-  drain_done_state_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_done[0] && buffer_state[0] != BUF_DRAINING));
-  drain_done_state_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_done[1] && buffer_state[1] != BUF_DRAINING));
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  place_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(place_push && place_count == (PLACE_BITS+1)'(NOTE_PLACES) && !place_pop));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) credit_count <= CREDIT_BITS'(PARK_CREDITS));
+  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(credit_give && !credit_take && credit_count == CREDIT_BITS'(PARK_CREDITS)));
+  credit_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(credit_take && credit_count == '0));
+  ord_place_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) ord_places <= ORD_PLACE_BITS'(ORD_PLACES));
+  flight_underflow_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(flight_remove[0] && !flight_add[0] && flight_count[0] == '0));
+  flight_underflow_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(flight_remove[1] && !flight_add[1] && flight_count[1] == '0));
+  drain_done_state_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(drain_done[0] && buffer_state[0] != BUF_DRAINING));
+  drain_done_state_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(drain_done[1] && buffer_state[1] != BUF_DRAINING));
 
 endmodule

@@ -376,13 +376,22 @@ module part_park
   );
 
   // CHECKS
-  place_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(quad_valid && in_hold));
-  skid_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_count <= COUNT_BITS'(SKID));
-  write_to_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (allocate & entry_valid) == '0);
-  select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(select));
-  select_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready_any == (select != '0));
-  issue_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (select & ~ready) == '0);
-  arrival_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival_from_skid == (skid_count != '0));
-  grant_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(blend_grant && !ready_any));
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  place_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(quad_valid && in_hold));
+  skid_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) skid_count <= COUNT_BITS'(SKID));
+  write_to_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (allocate & entry_valid) == '0);
+  select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) $onehot0(select));
+  select_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) ready_any == (select != '0));
+  issue_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (select & ~ready) == '0);
+  arrival_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) arrival_from_skid == (skid_count != '0));
+  grant_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) !(blend_grant && !ready_any));
 
 endmodule

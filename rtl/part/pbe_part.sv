@@ -200,6 +200,7 @@ module pbe_part
   part_blend u_blend (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_buf       (issue_buf),
     .issue_quad      (issue_quad),

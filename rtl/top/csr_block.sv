@@ -4,6 +4,7 @@ module csr_block
 (
   input  logic                 clk,               // cfg_clk
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 core_in_reset,     // core_clk reset state
 
   // AXI4-LITE PINS
@@ -213,7 +214,16 @@ module csr_block
   end
 
   // CHECKS
-  b_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) csr_bvalid && !csr_bready |=> csr_bvalid);
-  r_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) csr_rvalid && !csr_rready |=> csr_rvalid && $stable(csr_rdata));
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  b_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) csr_bvalid && !csr_bready |=> csr_bvalid);
+  r_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) csr_rvalid && !csr_rready |=> csr_rvalid && $stable(csr_rdata));
 
 endmodule

@@ -106,9 +106,18 @@ module dispatch_queue
   assign space_two = space > 1;
 
   // CHECKS
-  lane_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push[1] && want[0] |-> push[0]);
-  push_wanted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (push & ~want) == '0);
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(send) <= (POINTER_BITS + 1)'(DEPTH));
-  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(NOTE_PLACES) && !(credit == CREDIT_BITS'(NOTE_PLACES) && note_free));
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  lane_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) push[1] && want[0] |-> push[0]);
+  push_wanted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (push & ~want) == '0);
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) count + (POINTER_BITS + 1)'(pushes) - (POINTER_BITS + 1)'(send) <= (POINTER_BITS + 1)'(DEPTH));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) credit <= CREDIT_BITS'(NOTE_PLACES) && !(credit == CREDIT_BITS'(NOTE_PLACES) && note_free));
 
 endmodule

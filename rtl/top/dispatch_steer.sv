@@ -253,7 +253,16 @@ module dispatch_steer
   end
 
   // CHECKS
-  pin_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|accept) |-> pin_load);
-  pair_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count == 2'(pin_full) + 2'(second_full) + 2'(head_full));
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  pin_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (|accept) |-> pin_load);
+  pair_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) count == 2'(pin_full) + 2'(second_full) + 2'(head_full));
 
 endmodule

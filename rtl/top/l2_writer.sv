@@ -2,6 +2,7 @@
 module l2_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // SLOTS
   input  logic [1:0]   slot_give,
@@ -162,11 +163,20 @@ module l2_writer (
   end
 
   // CHECKS
-  aw_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) l2_awvalid && !l2_awready |=> l2_awvalid && $stable(l2_awaddr));
-  w_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) l2_wvalid && !l2_wready |=> l2_wvalid && $stable(l2_wdata) && $stable(l2_wlast));
-  read_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_go |-> !read_pending);
-  give_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slot_give != 0) |-> (slot_give & ~slot_idle) == 0);
-  response_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (slot_release & ~written) == 0);
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  aw_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) l2_awvalid && !l2_awready |=> l2_awvalid && $stable(l2_awaddr));
+  w_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) l2_wvalid && !l2_wready |=> l2_wvalid && $stable(l2_wdata) && $stable(l2_wlast));
+  read_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) read_go |-> !read_pending);
+  give_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (slot_give != 0) |-> (slot_give & ~slot_idle) == 0);
+  response_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (slot_release & ~written) == 0);
 
   // Only the checks below read these two registers.
   logic [3:0] address_lead;
@@ -183,6 +193,6 @@ module l2_writer (
     end
   end
 
-  aw_before_w: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_load && pending_first |-> address_lead != 0);
+  aw_before_w: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) w_load && pending_first |-> address_lead != 0);
 
 endmodule

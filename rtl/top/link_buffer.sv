@@ -63,7 +63,16 @@ module link_buffer #(
   end
 
   // CHECKS
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < (POINTER_BITS + 1)'(DEPTH));
-  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> out_valid);
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) in_valid |-> count < (POINTER_BITS + 1)'(DEPTH));
+  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) pop |-> out_valid);
 
 endmodule

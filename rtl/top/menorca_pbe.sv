@@ -276,6 +276,7 @@ module menorca_pbe
   return_steer u_steer (
     .clk         (core_clk),
     .rst_n       (core_logic_rst_n),
+    .scan_en     (scan_en),
     .head_valid  (head_valid),
     .head_part   (head_part),
     .head_face   (head_face),
@@ -332,6 +333,7 @@ module menorca_pbe
   tile_sequencer u_tiles (
     .clk                 (core_clk),
     .rst_n               (core_logic_rst_n),
+    .scan_en             (scan_en),
     .tile_start          (tile_start),
     .tile_end            (tile_end),
     .end_index           (end_index),
@@ -387,6 +389,7 @@ module menorca_pbe
   l2_writer u_l2 (
     .clk          (core_clk),
     .rst_n        (core_logic_rst_n),
+    .scan_en      (scan_en),
     .slot_give    (slot_give),
     .tile_address (tile_address),
     .slot_full    (slot_full),
@@ -416,6 +419,7 @@ module menorca_pbe
   csr_block u_csr (
     .clk                  (cfg_clk),
     .rst_n                (cfg_rst_sync_n),
+    .scan_en              (scan_en),
     .core_in_reset        (~core_rst_sync_n | ~core_logic_rst_n),
     .csr_awvalid          (csr_awvalid),
     .csr_awready          (csr_awready),

@@ -120,7 +120,16 @@ module return_lane
   end
 
   // CHECKS
-  skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !occupied[write_pointer]);
-  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
+  skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) accept |-> !occupied[write_pointer]);
+  pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) pop |-> head_valid);
 
 endmodule

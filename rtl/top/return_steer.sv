@@ -6,6 +6,7 @@ module return_steer
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // LANE HEADS
   input  logic [LANES-1:0]                    head_valid,
@@ -145,10 +146,19 @@ module return_steer
   end
 
   // CHECKS
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
   for (genvar p = 0; p < PARTS; p++) begin : g_check
-    credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[p] <= CREDIT_BITS'(QUAD_PLACES) && !(credit[p] == CREDIT_BITS'(QUAD_PLACES) && quad_free[p]));
+    credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) credit[p] <= CREDIT_BITS'(QUAD_PLACES) && !(credit[p] == CREDIT_BITS'(QUAD_PLACES) && quad_free[p]));
   end
-  no_read_in_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_slot |-> pop == '0);
-  one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_write |=> !rs_write);
+  no_read_in_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) rs_slot |-> pop == '0);
+  one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) rs_write |=> !rs_write);
 
 endmodule

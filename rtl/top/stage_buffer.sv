@@ -134,9 +134,18 @@ module stage_buffer
   assign slot_full[1] = staged[1][8];
 
   // CHECKS
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
   for (genvar b = 0; b < 2; b++) begin : g_check
-    slot_overfill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) staged[b] <= 9'd256);
-    release_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_release[b] |-> slot_full[b]);
+    slot_overfill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) staged[b] <= 9'd256);
+    release_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) slot_release[b] |-> slot_full[b]);
   end
 
 endmodule

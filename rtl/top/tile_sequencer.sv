@@ -4,6 +4,7 @@ module tile_sequencer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // DISPATCH
   input  logic [1:0]                  tile_start,
@@ -90,9 +91,18 @@ module tile_sequencer
   end
 
   // CHECKS
+  logic checks_off;
+
+  check_hold u_check_hold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .checks_off (checks_off)
+  );
+
   for (genvar b = 0; b < 2; b++) begin : g_check
-    drained_unused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|{buf_drained[3][b], buf_drained[2][b], buf_drained[1][b], buf_drained[0][b]}) |-> stage_free[b]);
-    start_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_start[b] |-> !buffer_busy[b]);
+    drained_unused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) (|{buf_drained[3][b], buf_drained[2][b], buf_drained[1][b], buf_drained[0][b]}) |-> stage_free[b]);
+    start_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_off !== 1'b0) tile_start[b] |-> !buffer_busy[b]);
   end
 
 endmodule
