@@ -7,7 +7,7 @@ CI_JOBS ?= $(shell n=$$(nproc 2>/dev/null || echo 3); [ $$n -gt 8 ] && n=8; echo
 # Every step runs even when an earlier one fails, so that one failure hides no other, and the
 # last line counts them.
 CI_STEPS := ci-signoff ci-flow ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2 ci-early-pbe_part_rf \
-  ci-early-menorca_pbe_rf check-floorplan check-floorplan-bad ci-b-bench
+  ci-early-menorca_pbe_rf check-floorplan check-floorplan-bad ci-b-bench scan-bench scan-bench-bad
 
 .PHONY: ci ci-signoff ci-early-pbe_part ci-early-menorca_pbe ci-early-menorca_pbe_2x2 ci-early-pbe_part_rf \
   ci-early-menorca_pbe_rf

@@ -13,7 +13,7 @@ SIGNOFF_FLAGS ?=
 # check within a step, even when an earlier one fails, and the last line counts the steps.
 SIGNOFF_STEPS := signoff-pbe_part signoff-menorca_pbe signoff-pbe_part_b signoff-menorca_pbe_b \
   signoff-menorca_pbe_2x2 signoff-pbe_part_rf signoff-menorca_pbe_rf own equiv-routed eco-check xor-pbe_part \
-  xor-menorca_pbe b-bench
+  xor-menorca_pbe b-bench scan-bench
 
 .PHONY: signoff signoff-pbe_part signoff-menorca_pbe signoff-pbe_part_b signoff-menorca_pbe_b signoff-menorca_pbe_2x2 \
   signoff-pbe_part_rf signoff-menorca_pbe_rf
