@@ -113,6 +113,8 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The partitions' chains 
 
 ``scan_en`` high selects shift. Every scan flop then takes its scan input and every clock gate is held open, since ``scan_en`` drives their test enable. ``scan_en`` is a plain input with its own buffer tree and no synchronizer. In shift both clock pins carry one 100 MHz clock from the tester, so the ``cfg_clk`` chain shifts in step with the others. The longest chain takes 866 shift cycles to load. The constraints have the functional and shift modes only, so a capture cycle with ``scan_en`` low is covered by the functional timing.
 
+A shift can leave any value in the registers and the SRAMs, the render state copies included, so both resets and a new setup of the registers and render states must follow it. In RTL simulation the block's assertions are held off from the rise of ``scan_en`` until the next reset of their clock domain reaches its logic (``check_hold``), so a chip-level simulation can pass through a shift.
+
 Hand-off views
 --------------
 

@@ -16,7 +16,7 @@ Return-to-write latency
 
 Every lane sends to every partition, the farthest included, at two consecutive cycles, so that the return meets both phases of the partition's slot. In the other cases an earlier quad of the same partition is returned 1 to 4 cycles ahead, which puts that quad's park read at edge 4 of the quad under test for some of them. Each case is classed by whether the park port was read at edge 4. The check fails when any bank write comes after edge 14, when a quad is not written within 60 cycles, or when a lane and partition never met the port free in both slot phases and busy at least once.
 
-Note that the design's assertions use ``disable iff (!rst_n)``, which does not hold them off while ``rst_n`` is unknown. The harness turns assertions off until the first reset has reached every register.
+The harness turns the design's assertions off until the first reset has reached every register, since every register starts unknown.
 
 The bad case (``tests/cases/own_latency_slow_bank``) replaces the tile bank wrapper with one whose writes reach the macro two edges late, and the check fails at edge 15.
 

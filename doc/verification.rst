@@ -264,7 +264,7 @@ Misses
 ------
 
 - The return-to-write bound of 14 cycles is measured by the latency script, not by the bench.
-- Scan is not exercised: ``scan_en`` is held low.
+- The acceptance bench holds ``scan_en`` low. Shifts run in the scan shift bench alone, on the RTL (see Scan shift bench).
 - ``PARK_FULL`` is never required to be set. The park is full only briefly, because the credits keep two entries free or held by ready quads, and a ready entry issues at the next slot boundary. The interface note gives no latency for the live bit, so a read need not see it. The park-full case fills the park in every partition, and ``PARK_FULL`` must still read clear whenever fewer than ``PARK_DEPTH`` quads of the partition can be parked.
 - The partition's input register never holds its quad. A park write waits at most two cycles (the full cycle and the port read after an issue), and a place freed by a write reaches the top and brings the next quad four cycles later, so three quads never wait in the partition at once. In the park-full case both skid places fill, and the input register then moves its quad on.
 - The exact latencies of ``STATUS`` and ``TILES_DONE`` are not checked, since the interface note gives none. The bench allows 8 cycles.
@@ -432,3 +432,32 @@ The derivative with register-file park stores has the B stepping's function, so 
 The return-to-write check reads the park port's strobes at the wrapper (``read``, ``write_only``), which both the SRAM and the files' wrapper hold, so it runs unchanged on the base, the B stepping and the derivative. On the derivative's RTL the worst bank write is at edge 13 over 80 cases. A shaded arrival meets a busy park port only in one phase of the two-cycle slots, because quads issue only at slot ends, and every lane and partition meets it there.
 
 CI runs ``make ci-early-pbe_part_rf`` and ``make ci-early-menorca_pbe_rf``, early sign-off runs on netlists synthesized from the derivative's RTL, the top's with the partition as a black box and the derivative partition's views where all three exist. Together with their two syntheses they add about 160 seconds to CI.
+
+Scan shift bench
+----------------
+
+In shift the registers behind the open clock gates load at every edge while the ungated valid bits run on, so no invariant of the function holds until a reset, and the RTL's assertions are held off over that time (integration note, Scan). ``tests/menorca_pbe_scan_tb.sv`` tests this at the top's ports with the acceptance bench's models, which it imports. It is not one of the sign-off bench's twelve runs. ``make scan-bench`` runs it at seed 33 on the base RTL, and with ``+REVISION=B`` and the B stepping's bench package on the B stepping's and the register-file derivative's RTL. CI and the whole sign-off run it.
+
+- After power-up the bench writes ``FB_BASE``, the clear values and the render states of two or three random draws, and reads some registers back.
+- Three tiles of random quads are queued before each of the 40 shifts, and at least one of them must be written and checked first. The shift starts 0 to 119 cycles later, at the first cycle where notices wait for their ordinals, the shader holds quads and a quad returned in the last four cycles has not reached the L2, so it is parked or in the blend pipeline.
+- ``scan_en`` rises at 2% to 98% of a ``core_clk`` period. From the next edge ``cfg_clk`` follows ``core_clk`` and ``scan_in`` is random at every cycle, while the reset pins and the other inputs keep their values. A shift lasts 64 cycles, and the last one 900, which loads every chain of the netlist.
+- ``scan_en`` falls within a cycle, ``cfg_clk`` is divided again, and zero to three edges later both resets are applied for 16 ``core_clk`` edges.
+- From the rise of ``scan_en`` until both reset pins are low the models neither step nor judge the pins. From then on the reset timing above is checked. The registers and render states are written again before traffic resumes, since a shift can write the SRAMs of a netlist. Every other check applies to the traffic, and the run ends with two more tiles checked byte for byte.
+
+============================== ====== ====== ============= ===========
+RTL at commit 126f4bf          Cycles Tiles  Bytes checked Time
+============================== ====== ====== ============= ===========
+base                           49,074 42     193,024       11 s
+B stepping                     47,892 42     190,464       11 s
+register-file derivative       47,892 42     190,464       8 s
+============================== ====== ====== ============= ===========
+
+Each run ended with exit status 0 and BENCH PASS in the four-state simulator. Verilator, which the sign-off command uses for benches, also builds the bench, and ran the base run to BENCH PASS in the same 49,074 cycles. On the RTL of commit 85e76b3, whose assertions stayed on in shift, the same base run fails in five of the forty shifts, with ``flight_underflow_0``, ``flight_underflow_1`` or ``credit_overflow`` of a partition's ``part_notice`` in each, and ``credit_range`` and ``part_blend_pipe``'s ``drain_of_busy_buffer`` after two of them. ``make scan-bench-bad`` runs the bench on a copy of the base RTL in which ``tests/cases/scan_check_hold_inert`` ties ``checks_off`` low, and passes only when the run fails with one of the notice checks that ``expected`` names. It fails in the same five shifts. With that copy, seeds 31 to 38 fired in one to five of the forty shifts each, some of them also with ``l2_writer``'s ``response_written`` and ``stage_buffer``'s ``release_full``.
+
+Note that the simulator runs on after a failed assertion and exits with status 1 at the end, so the last line of a failing run can still read BENCH PASS. The targets judge the exit status as well.
+
+Not covered:
+
+- shifts while the block is idle, during a reset or at power-up;
+- a shift followed by one reset only, after which the other domain's assertions stay off until its own reset;
+- the bench on a netlist, where every scan flop and SRAM holds scan data after a shift.
