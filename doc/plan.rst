@@ -147,7 +147,7 @@ The floorplan note derives the outlines. A partition's core is the synthesized c
 RTL freeze
 ----------
 
-The RTL is frozen at commit 671e1ad, the last RTL change, which took a tile's ``FB_BASE`` and clear values at the pins after the testbench's ``drain`` run failed on the earlier latch point. Later RTL changes must cite the report, review finding or failing test that asks for them. The outlines follow from the frozen RTL:
+The RTL's function is frozen at commit 671e1ad, which took a tile's ``FB_BASE`` and clear values at the pins after the testbench's ``drain`` run failed on the earlier latch point. Later RTL changes must cite the report, review finding or failing test that asks for them. Only the assertions have changed since, at commit 2e15bd5, which holds them off over a scan shift (``runs/release_2_1_1.rst``), and synthesis gives the same netlists from it. The outlines follow from the frozen RTL:
 
 - Partition: core 115.3 x 173.1 um (die 117.5 x 175.2 um), from its synthesized area with scan flops, 3% of spares, taps and its five macros at 53% utilization in a 1 by 1.5 rectangle.
 - Top: core 563.3 x 240.0 um, from the row of four partitions with 10 um channels, a 10 um west channel, the 53.4 um staging column, and a 64.8 um strip that holds the 46.8 um render state copies with 17 um of rows above them.

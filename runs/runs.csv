@@ -88,3 +88,5 @@ rf_x6_route,2026-12-25,dae45b0,menorca_pbe_rf,whole sign-off with --record (FAIL
 rf_p7_pins,2026-12-25,db7d3a6,pbe_part_rf,flow to finish with scan pins and clock at the west end (partition tree 19 ps later; top flow -16.8 ps on the chain into u_part3; not kept),0.0204,,,,0,19341
 rf_p8_pins,2026-12-25,db7d3a6,pbe_part_rf,flow to finish with scan pins at the west end and the clock in the middle (stretches not committed) (top flow +10.9 ps on the chain into u_part3; not kept),0.0332,,,,0,19341
 rf_x6m_route,2026-12-25,fe9cb9f,menorca_pbe_rf,whole sign-off with 30 ps of repair margin (OPEN on slack: -17.3 ps; levels failed on a stopped partition run; kept; pending),-0.0173,,0.0011,,0,130513
+ref_85e76b3,2026-12-26,85e76b3,all seven configurations,flow to the hand-off views at eight threads in a clone of its own (reference for the assertion hold; no sign-off),,,,,,
+release_2_1_1,2026-12-26,2e15bd5,all seven configurations,clean make signoff with the release bars stopped after the five released configurations (SIGNOFF PASS at each: 29 30 30 31 30 checks; proofs and B checks and XORs and B bench passed; own passed but for two register-file checks run ahead of that derivative's sign-off; netlists DEFs SPEFs equal to ref_85e76b3; 16103 s),0.0112,0.000,0.0005,,0,

@@ -8,9 +8,9 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 ![Routed derivative with register-file park stores: four narrower partitions, each with its four park files in a column on the west edge and its four banks on the east edge, over the base's strip and staging column; the band below magnifies cell rows of the strip](doc/images/menorca_pbe_rf_layout.png)
 
-**Status.** Release 2.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit a97a33b. A fresh clone of that commit beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` once: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30), and every own check, the proofs of the routed netlists against the RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed: 11 of 11 steps, in 9,137 seconds (`runs/release_2_1.rst`). `signoff/pending` was empty at that commit. The RTL is frozen at commit 671e1ad (see the plan) and did not change for the grade or the derivative.
+**Status.** Release 2.1.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 2e15bd5. It keeps the layouts of release 2.1 (commit a97a33b) and changes only the RTL's assertions, which are now held off from the rise of `scan_en` until the next reset of their clock domain, so that an RTL simulation can pass through a scan shift. Synthesis removes the hold: every synthesized and routed netlist, DEF and SPEF of the seven configurations, and every abstract and Liberty view compared, equals that of a build of commit 85e76b3, before the change, and every sign-off figure equals release 2.1's but coverage (`runs/release_2_1_1.rst`). A fresh clone of 2e15bd5 beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30). The run was then stopped, and its other steps ran in the same clone with the same commands. The proofs of every level's routed netlist against the new RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, and so did every own check of those five configurations, with release 2.1's figures. The scan shift bench came at commit 126f4bf, after the release commit, on the same RTL, and passes on the base, B stepping and register-file RTL (verification note, Scan shift bench). The RTL's function is frozen at commit 671e1ad (see the plan), and only its assertions changed since.
 
-The derivative with register-file park stores is not signed off yet, and release 2.1 stays the signed-off release. Its partition passes its whole sign-off run and is recorded (`pbe_part_rf`, SIGNOFF PASS with 28 checks at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`, where the functional mode's setup check misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`. The kit's scan flops check their scan input at the functional period, although a chain carries data only in shift, where the shift mode passes. The miss stands in `signoff/pending` after three attempts. Its whole run x6 passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps (`runs/derivative_rf.rst`). The figures below are from commit 245d0bc's build and those runs. The release run that would state release 2.2, a clean `make signoff` of all seven configurations with the release bars, has not been run. The base, the B stepping and the derivative in two rows still build byte for byte as in release 2.1 after the derivative's changes to the shared scripts and SDCs (`runs/derivative_rf.rst`).
+The derivative with register-file park stores is not signed off yet. Its partition passes its whole sign-off run (`pbe_part_rf`, SIGNOFF PASS with 28 checks, recorded at commit 038f977). Its top (`menorca_pbe_rf`) passes every check but `slack`, where the functional mode's setup check misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`. The kit's scan flops check their scan input at the functional period, although a chain carries data only in shift, where the shift mode passes. The miss stands in `signoff/pending` after three attempts. Its whole run x6 passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps (`runs/derivative_rf.rst`). The figures below are from commit 245d0bc's build and those runs, and its layouts are unchanged since. Its two whole runs on the RTL of 2e15bd5 had not ended when these figures were written.
 
 Release 2.1 keeps the base and the B stepping of release 2.0 as they were: its routed DEFs and netlists of both levels and both revisions, and the B partition's abstract and Liberty views that the derivative reads, are byte for byte those of release 2.0's build, and every one of their figures equals release 2.0's. Release 2.0 stays at commit 4ce667a (`runs/release_2_0.rst`). The own check of the timing views' corners (`make own-view-corners`) came after the release commit, at 0774393, and passed on the release build's views.
 
@@ -18,11 +18,11 @@ Release 1.1 stays at commit 388954f, signed off against the 850 MHz limits of it
 
 ## Targets and results
 
-Figures come from the release 2.1 run (`runs/release_2_1.rst`), in which the base's and the B stepping's figures equal those of release 2.0 (`runs/release_2_0.rst`), its whole sign-off runs and the own checks, whose figures are tabled in the own checks note. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from the release 2.1.1 run (`runs/release_2_1_1.rst`), its whole sign-off runs and the own checks, whose figures are tabled in the own checks note. They equal those of release 2.1 (`runs/release_2_1.rst`), and the base's and the B stepping's those of release 2.0 (`runs/release_2_0.rst`), but for coverage, since the sign-off bench never raises `scan_en` and so leaves the hold's shift branch uncovered. Power, drop and every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off, both levels, both revisions and the derivative | SIGNOFF PASS, release bars | SIGNOFF PASS at all five | `runs/release_2_1.rst` |
+| Sign-off, both levels, both revisions and the derivative | SIGNOFF PASS, release bars | SIGNOFF PASS at all five | `runs/release_2_1_1.rst` |
 | `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +43.6 ps, top +11.2 ps, flat +3.5 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | partition +0.5 ps, top +2.7 ps, flat +2.2 ps; through the partitions' pins in flat +21.8 ps in, +110.7 ps out | same |
 | `cfg_clk` 450 MHz, shift mode 100 MHz | slack >= 0 | met in both modes at every corner | sign-off `slack` at both levels |
@@ -36,7 +36,7 @@ Figures come from the release 2.1 run (`runs/release_2_1.rst`), in which the bas
 | SLVT share | <= 32% of cells | partition 4.4%, top 1.1% | own physical check |
 | Static IR drop per rail | 2.5% in all: 1.5% partition, 1.0% top | partition 0.35%, top 0.62%, 0.95% summed | sign-off `ir` at both levels; own IR sum |
 | Spare cells | 3% of cell area | partition 3.23%, top 3.39% | own physical check |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 99.6% and 99.6%, top 99.8% and 99.7%, with only the hold's shift branch uncovered; top 28 and 18, partition 28 and 20 | sign-off `coverage`, `mutants` |
 | Routed netlists against the RTL | proved | every compare point decided: 1,509 partition, 4,009 top | `make equiv-routed` |
 | Placed cells, all levels | about 120,000 (27,000 a partition, 12,000 at the top) | 207,435, missed by 73% (pending), because a park entry costs about 670 cells and a partition has 44,695 at the smallest accepted depth of 32 (Size) | cell account |
 
@@ -73,7 +73,7 @@ Cells come from the routed DEFs (`runs/cells_1_1_*.txt`, `runs/cells_*.txt`). Th
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks, in release 2.1; figures recorded from r3's whole run | `runs/release_2_1.rst`, `runs/derivative_route.rst` |
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks, in releases 2.1 and 2.1.1; figures recorded from r3's whole run | `runs/release_2_1.rst`, `runs/derivative_route.rst` |
 | `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | +64.2 ps, flat +25.1 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | +10.7 ps, flat +2.2 ps | same |
 | Port budgets and port skew | as the top's limits | met | sign-off `sdc`, `clocks` |
@@ -153,7 +153,7 @@ Placed cells include spares, clock trees, hold and delay cells and repeaters, an
 
 ## B stepping
 
-The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 2.0 (`runs/release_2_0.rst`). The ECO's development is recorded in `runs/b_stepping.rst`, its move to the base of release 1.1 in `runs/cell_recovery.rst`, and to the grade's base in `runs/speed_grade_900.rst`.
+The specification of both revisions is in the plan and the interface note, the RTL and testbench changes are patches in `eco/`, and each change is a script on the routed base (`eco/pbe_part_b.tcl`, `eco/menorca_pbe_b.tcl`). Figures below come from release 2.0 (`runs/release_2_0.rst`), and coverage from release 2.1.1 (`runs/release_2_1_1.rst`), whose other figures equal them. The ECO's development is recorded in `runs/b_stepping.rst`, its move to the base of release 1.1 in `runs/cell_recovery.rst`, and to the grade's base in `runs/speed_grade_900.rst`.
 
 | Target | Required | `pbe_part_b` | `menorca_pbe_b` |
 |---|---|---|---|
@@ -165,7 +165,7 @@ The specification of both revisions is in the plan and the interface note, the R
 | Setup / hold | slack >= 0 | +43.6 / +0.5 ps | +11.2 / +2.6 ps |
 | Static IR drop, worst rail | 1.5% partition, 1.0% top | 0.35% | 0.63% |
 | Frozen against the base: placement, layers below M1, pins, pin order, outline, ports, clock tree | no change | none | none |
-| Coverage, mutants | as the base | 100%, 100%; 28 of 30, 20 of 20 | 100%, 100%; 28 of 30, 18 of 20 |
+| Coverage, mutants | as the base | 99.6%, 99.6%; 28 of 30, 20 of 20 | 99.8%, 99.7%; 28 of 30, 18 of 20 |
 | Drain under unbroken blending | a slot after four refusals running | a drain slot after every four blend slots (`drain_turn`); bench record 376 cycles of drain wait against the base's 550 | same |
 
 The B stepping's bench adds `drain_turn` (a drain slot after every four blend slots) and `park_seen` (the sticky bit from each partition, its clear and each reset alone, with the clear swept over every partition's park and caught when it acts any number of cycles early or late), and every base run passes on the patched RTL. On the routed base of release 2.0 the top's change reads the two `park_full` nets that are driven from far away through spare buffers, since a tap on one of them broke its slew limit. `make handoff` builds the hand-off views of both revisions, each with its ECO script and patches.
@@ -184,13 +184,14 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Flat timing now takes the top's port budgets from the mean over the top's own registers, as the top's sign-off does (constraints note). Release 2.0's figures (+3.5 and +2.2 ps flat) were read with the earlier mean over both levels' registers, and read the same with the new one. The base's input delay cells stay held to the 35 ps that the earlier mean asked for, since the base's layout stays as released.
 - The derivative's hold rests on a 16 ps margin in its hold repair, because sign-off extracts the gated branch of the dispatch pin stage about 14 ps later than the flow. Its worst hold end reads +10.7 ps at sign-off.
 - The derivative's IR drop passes because its rows stand 17 M6 pitches apart, so that the point where the sign-off's analysis feeds each north partition lies beside an M6 pair, as it does in the base. With a 10 um channel the north row read 2.36% and 2.69% (runs/derivative_route.rst). A partition's real current is spread over its area, which the analysis does not model.
-- The derivative with register-file park stores is not signed off. Its top misses the functional mode's setup check on the scan chain from `scan_in[60]` on the west edge into `u_part3`, about 400 um away, which sign-off reads 26 ps later than the flow (pending row). The chain carries data only in shift, where the shift mode passes, but the kit's scan flops check their scan input at the functional period too. The clean `make signoff` of all seven configurations with the release bars has not been run either.
+- The derivative with register-file park stores is not signed off. Its top misses the functional mode's setup check on the scan chain from `scan_in[60]` on the west edge into `u_part3`, about 400 um away, which sign-off reads 26 ps later than the flow (pending row). The chain carries data only in shift, where the shift mode passes, but the kit's scan flops check their scan input at the functional period too. Its whole runs on the RTL of 2e15bd5 follow the release run's other steps.
 - Its partition draws 62.5 mW against the B partition's 42.6 mW, because the kit's view of each register file charges every edge of both its clocks, enabled or not. Gating the files' clocks is not done. Its IR drop passes with the partition's M5 straps at half the base's pitch, which takes 12% of the partition's M5 tracks.
 - Its park read path has +95 ps in the flow on the files' typical-only view, so a real file must keep its clock to output within about 330 ps at the slow corner (plan).
 - Its hold margins come from comparing the flow's timing with sign-off's (`make <level>-hold-correlation`): 4 ps in the partition and 7 ps at the top, and 17 ps for the partition's input delay cells, because sign-off's timer takes the port budgets from its own reference register at each corner. On the kept partition sign-off read register paths up to 5.0 ps worse than the flow, 1 ps more than the margin, and hold still passes at +3.8 ps.
 - Its flat timing passes with +3.6 ps of setup, on the top's input ports.
 - Its top's global routing after the tree leaves 1.7 times the base's overflow in the strip, which detailed routing clears as in the base.
 - The derivative's outline check holds the 1.5 to 1 ratio as a number in `checks/own/physical.tcl`, since the limits file has no key for it; the area comes from the limits file.
+- The sign-off bench never raises `scan_en`. Shifts run only in the scan shift bench, on the RTL, and never while idle, during a reset or at power-up. A shift followed by one reset only leaves the other domain's assertions off until its own reset, with no message (verification note).
 - Flat timing is our own run in the layout tool's timer, with the partitions' parasitics read under each instance, at the slow and fast corners.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them, and the kit has no LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 
@@ -201,7 +202,8 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 | `rtl/` | SystemVerilog RTL: `common/` (package, SRAM, clock gate and synchronizer wrappers), `part/` (partition), `top/` (top level) |
 | `models/` | behavioural models of the SRAM macros, for simulation only |
 | `model/` | the reference model (`pbe_ref.sv`, both revisions) and the Murphi models of the ordering protocol (`murphi/`) |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, which is also the sign-off bench |
+| `tests/` | the scan shift bench (`menorca_pbe_scan_tb.sv`) and the inputs of the own checks' failing cases (`cases/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage, per-level settings, the neighbours' pin maps, the hand-off SDC writer and the layout pictures |
 | `eco/` | the B stepping: RTL and testbench patches and the ECO scripts |
@@ -215,11 +217,12 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
-- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL and the early constraint runs of both derivatives on synthesized netlists. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). At commit bab152b it passed in a clean clone with an empty home folder in 1,788 seconds, run alone, which is above the 20 minutes that CI aims for. The top's sign-off of bench, coverage and mutants took 886 seconds, the five early runs 786 and the rest 116. At commit ff60790, before the register-file derivative's two early runs, it passed in 931 seconds.
+- `make ci` is the test command. It runs sign-off of lock, design, bench, coverage and mutants at the top, the partition through detailed placement with its flow checks and an equivalence proof of its stitched netlist, the early constraint runs of both levels, and the floorplan and scan check with its failing case. It also runs the B stepping's bench on its patched RTL, the early constraint runs of both derivatives on synthesized netlists, and the scan shift bench with its failing case. Its sign-off runs take the machine's cores, at most eight (`CI_JOBS`). At commit cd88b86 it passed its 12 steps in a clean clone with an empty home folder in 1,927 seconds, beside a whole sign-off run, which is above the 20 minutes that CI aims for. The top's sign-off of bench, coverage and mutants took 969 seconds, the five early runs 777, the scan shift bench and its failing case 51, and the rest 130. At commit bab152b, run alone, it passed in 1,788 seconds. At commit ff60790, before the register-file derivative's two early runs, it passed in 931 seconds.
 - `make flow` runs both levels through detailed placement, `make route` takes them to the routed database, `make menorca_pbe_2x2-route` builds the derivative, and `make handoff` writes the hand-off views of both revisions and of the derivative under `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, and a self-contained SDC for each mode and corner, with the ECO scripts and patches beside the B stepping's.
-- `make signoff` rebuilds both levels, both revisions and both derivatives, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b`, `menorca_pbe_2x2`, `pbe_part_rf` and `menorca_pbe_rf`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1 and the B stepping's bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run of the five earlier configurations took 2.5 hours at eight jobs (release 2.1), and the derivative's two whole runs take about 25 and 40 minutes more.
+- `make signoff` rebuilds both levels, both revisions and both derivatives, and runs the whole sign-off of `pbe_part`, `menorca_pbe`, `pbe_part_b`, `menorca_pbe_b`, `menorca_pbe_2x2`, `pbe_part_rf` and `menorca_pbe_rf`, then the own checks, the proofs of the routed netlists against the RTL (`equiv-routed`, the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs (`eco-check`), both XORs below M1, the B stepping's bench and the scan shift bench. Every step runs even when an earlier one fails, and the last line counts them. `SIGNOFF_JOBS` sets the sign-off's cores (every release used 8) and `SIGNOFF_FLAGS` passes `--release` or `--record`. The flow runs at eight threads, so a rebuild repeats exactly. A whole run of the five earlier configurations took 2.5 hours at eight jobs (release 2.1), and 4.5 hours beside other runs (release 2.1.1). The register-file derivative's two whole runs took about 25 and 40 minutes more when run alone.
 - `make eco` builds the B stepping of both levels on the routed base, and `make eco-check` counts its spare gates and proves it against the patched RTL. `make xor-pbe_part` and `make xor-menorca_pbe` compare every layer below M1 between the revisions.
 - `make b-bench` runs the B stepping's bench on its patched RTL, `make b-bench-on-base` runs its two new runs on the base RTL, where each must fail, and `make b-bench-mutants` runs `park_seen` on the hand-made mutants of the patched RTL in `tests/cases/park_seen_mutants/`, each of which it must catch. CI runs a subset of the first (`make ci-b-bench`) and neither of the others.
+- `make scan-bench` runs the scan shift bench on the base, B stepping and register-file RTL, and `make scan-bench-bad` must see it fail on RTL whose assertions stay on in shift (verification note, Scan shift bench).
 - `make own` runs the own checks (`make own-bad` their bad cases), and `make model` the Murphi models (outside CI, with Debian's `rumur`).
 - `make equiv-routed` proves the routed netlist of each level against its RTL (`equiv-routed-pbe_part`, `equiv-routed-menorca_pbe`), and `make equiv-routed-bad` must see the proof reject a routed partition with one gate changed (`runs/routed_equivalence.rst`).
 - `make rf-route` and `make rf-handoff` build the derivative with register-file park stores (`pbe_part_rf`, `menorca_pbe_rf`), `make rf-bench` runs six runs of the B stepping's bench on its RTL, and `make <level>-hold-correlation` compares the flow's clock arrivals, hold slacks and parasitics with those of the level's last sign-off run. `make scan-order-bad` must see the clock tree stage stop on a cut scan chain.
