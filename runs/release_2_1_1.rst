@@ -64,6 +64,7 @@ The run was stopped once the derivative in two rows was signed off, and its rema
   == xor-menorca_pbe passed in 255 s
   == b-bench passed in 46 s
   == own failed in 325 s
+  == signoff-pbe_part_rf passed in 2070 s
 
 
 ============================= ============ =============== ============== ================= ===================
@@ -93,7 +94,7 @@ The own step failed on two checks of the register-file derivative alone, its dro
 
 The proofs decided every compare point: 1,509 at the partition, 4,009 at the base top and at the derivative in two rows against the patched RTL, 1,820 and 4,009 at the register-file derivative's levels. The B stepping used 19 and 21 spares with no cell added, removed, moved or resized, its four proofs held, both XORs found no difference on 16 layers below M1, and the B bench passed its 14 runs.
 
-The register-file derivative's two sign-offs on this RTL ran after the own checks and had not ended when this record was written.
+The register-file partition passed its whole run under the release bars with 29 checks, one more than its recorded run at 038f977, whose record check had nothing to compare. Its figures are those of that run: setup +65.0 ps, hold +3.8 ps, 19,341 um2, 45,184 placed cells, 62.5 mW, 0.41% drop, 28 of 30 and 20 of 20 mutants, and coverage of 99.6% of lines and branches with the same branch of ``check_hold`` uncovered. The top's whole run followed, and had not ended when this record was written. Its layout is unchanged, so its pending setup miss of -17.3 ps stands.
 
 Not run or not covered
 ----------------------
