@@ -35,7 +35,7 @@ Netlists
 Before the release run, commit 85e76b3 was built in a clone of its own, at the flow's eight threads, through every configuration's hand-off views. Against that build:
 
 - The synthesized netlists of ``pbe_part``, ``menorca_pbe``, ``menorca_pbe_2x2``, ``pbe_part_rf`` and ``menorca_pbe_rf`` from commit 2e15bd5 were equal, as were the routed netlists and DEFs of ``pbe_part`` and ``pbe_part_rf``. The B stepping's levels have no synthesis of their own.
-- The release clone's build gave the same files again, 55 of 55 equal: the synthesized and stitched netlists, routed netlists, DEFs and SPEFs of all seven configurations, and the abstracts and three Liberty views of all but the register-file top, whose views had not been built when the builds were compared.
+- The release clone's build gave the same files again, 59 of 59 equal: the synthesized and stitched netlists, routed netlists, DEFs and SPEFs, abstracts and three Liberty views of all seven configurations.
 
 The proofs of the routed netlists against the new RTL passed in the release run (``equiv-routed``, and ``eco-check`` for the B stepping).
 
@@ -65,6 +65,7 @@ The run was stopped once the derivative in two rows was signed off, and its rema
   == b-bench passed in 46 s
   == own failed in 325 s
   == signoff-pbe_part_rf passed in 2070 s
+  == signoff-menorca_pbe_rf failed in 3737 s
 
 
 ============================= ============ =============== ============== ================= ===================
@@ -94,7 +95,9 @@ The own step failed on two checks of the register-file derivative alone, its dro
 
 The proofs decided every compare point: 1,509 at the partition, 4,009 at the base top and at the derivative in two rows against the patched RTL, 1,820 and 4,009 at the register-file derivative's levels. The B stepping used 19 and 21 spares with no cell added, removed, moved or resized, its four proofs held, both XORs found no difference on 16 layers below M1, and the B bench passed its 14 runs.
 
-The register-file partition passed its whole run under the release bars with 29 checks, one more than its recorded run at 038f977, whose record check had nothing to compare. Its figures are those of that run: setup +65.0 ps, hold +3.8 ps, 19,341 um2, 45,184 placed cells, 62.5 mW, 0.41% drop, 28 of 30 and 20 of 20 mutants, and coverage of 99.6% of lines and branches with the same branch of ``check_hold`` uncovered. The top's whole run followed, and had not ended when this record was written. Its layout is unchanged, so its pending setup miss of -17.3 ps stands.
+The register-file partition passed its whole run under the release bars with 29 checks, one more than its recorded run at 038f977, whose record check had nothing to compare. Its figures are those of that run: setup +65.0 ps, hold +3.8 ps, 19,341 um2, 45,184 placed cells, 62.5 mW, 0.41% drop, 28 of 30 and 20 of 20 mutants, and coverage of 99.6% of lines and branches with the same branch of ``check_hold`` uncovered. The register-file top failed, as before, on ``slack`` (functional-mode setup -17.3 ps at SS from ``scan_in[60]`` into ``u_part3``, the pending row) and also on ``record``, since ``runs/signoff.csv`` holds no figures of it: x6's were discarded. The record miss now stands in ``signoff/pending`` too. Its other 28 checks passed, ``levels`` among them, with hold +1.1 ps, 286.1 mW and 0.53% of drop in the whole run.
+
+After it, ``make own-ir-drop own-view-corners`` in the same clone passed every check that the own step had failed or skipped: the drop over both levels is 0.95% at the base, 1.01% at the derivative in two rows and 0.93% at the register-file derivative, and the register-file levels' views keep corner order on 374 and 932 arcs. With the register-file top's abstract and views built, 59 of 59 files equal the build of 85e76b3.
 
 Not run or not covered
 ----------------------

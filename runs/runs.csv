@@ -91,3 +91,4 @@ rf_x6m_route,2026-12-25,fe9cb9f,menorca_pbe_rf,whole sign-off with 30 ps of repa
 ref_85e76b3,2026-12-26,85e76b3,all seven configurations,flow to the hand-off views at eight threads in a clone of its own (reference for the assertion hold; no sign-off),,,,,,
 release_2_1_1,2026-12-26,2e15bd5,all seven configurations,clean make signoff with the release bars stopped after the five released configurations (SIGNOFF PASS at each: 29 30 30 31 30 checks; proofs and B checks and XORs and B bench passed; own passed but for two register-file checks run ahead of that derivative's sign-off; netlists DEFs SPEFs equal to ref_85e76b3; 16103 s),0.0112,0.000,0.0005,,0,
 release_2_1_1_rf,2026-12-26,2e15bd5,pbe_part_rf,whole sign-off with the release bars in the release clone (SIGNOFF PASS 29 checks; figures as rf_p6_route; coverage 99.6%),0.0650,,0.0038,,0,19341
+release_2_1_1_rf_top,2026-12-26,2e15bd5,menorca_pbe_rf,whole sign-off with the release bars in the release clone (FAIL on slack -17.3 ps from scan_in[60] into u_part3 and on record with no recorded row; 28 passed; levels passed; own IR sum 0.93%),-0.0173,,0.0011,,0,130513

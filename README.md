@@ -10,7 +10,7 @@ Menorca-PBE is the tile pixel backend of a GPU shader core. It takes dispatch no
 
 **Status.** Release 2.1.1 is signed off at the 900 MHz grade (`core_clk` 1.111 ns, `cfg_clk` 2.222 ns), at commit 2e15bd5. It keeps the layouts of release 2.1 (commit a97a33b) and changes only the RTL's assertions, which are now held off from the rise of `scan_en` until the next reset of their clock domain, so that an RTL simulation can pass through a scan shift. Synthesis removes the hold: every synthesized and routed netlist, DEF and SPEF of the seven configurations, and every abstract and Liberty view compared, equals that of a build of commit 85e76b3, before the change, and every sign-off figure equals release 2.1's but coverage (`runs/release_2_1_1.rst`). A fresh clone of 2e15bd5 beside the specification's locked limits, with an empty build folder, ran `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`: SIGNOFF PASS under the release bars at `pbe_part` (29 checks), `menorca_pbe` (30), `pbe_part_b` (30), `menorca_pbe_b` (31) and the derivative in two rows, `menorca_pbe_2x2` (30). The run was then stopped, and its other steps ran in the same clone with the same commands. The proofs of every level's routed netlist against the new RTL (the derivative's against the patched RTL), the B stepping's spare-gate counts and proofs, both XORs below M1 and the B stepping's bench passed, and so did every own check of those five configurations, with release 2.1's figures. The scan shift bench came at commit 126f4bf, after the release commit, on the same RTL, and passes on the base, B stepping and register-file RTL (verification note, Scan shift bench). The RTL's function is frozen at commit 671e1ad (see the plan), and only its assertions changed since.
 
-The derivative with register-file park stores is not signed off yet. Its partition passes its whole sign-off run (`pbe_part_rf`, SIGNOFF PASS with 28 checks, recorded at commit 038f977), and passed again on the RTL of 2e15bd5 under the release bars, with 29 checks and the same figures (`runs/release_2_1_1.rst`). Its top (`menorca_pbe_rf`) passes every check but `slack`, where the functional mode's setup check misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`. The kit's scan flops check their scan input at the functional period, although a chain carries data only in shift, where the shift mode passes. The miss stands in `signoff/pending` after three attempts. Its whole run x6 passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps (`runs/derivative_rf.rst`). The figures below are from commit 245d0bc's build and those runs, and its layouts are unchanged since. Its top's whole run on the RTL of 2e15bd5 had not ended when these figures were written.
+The derivative with register-file park stores is not signed off yet. Its partition passes its whole sign-off run (`pbe_part_rf`, SIGNOFF PASS with 28 checks, recorded at commit 038f977), and passed again on the RTL of 2e15bd5 under the release bars, with 29 checks and the same figures (`runs/release_2_1_1.rst`). Its top (`menorca_pbe_rf`) passes every check but `slack`, where the functional mode's setup check misses by 17.3 ps on the scan chain from the west edge into the east partition `u_part3`. The kit's scan flops check their scan input at the functional period, although a chain carries data only in shift, where the shift mode passes. The miss stands in `signoff/pending` after three attempts. Its whole run x6 passed 28 checks and failed `slack` alone at -17.7 ps, and with 30 ps of setup margin in the top's repair the miss is -17.3 ps (`runs/derivative_rf.rst`). The figures below are from commit 245d0bc's build and those runs, and its layouts are unchanged since. Its top's whole run on the RTL of 2e15bd5 failed on `slack` at the same -17.3 ps and on `record`, since no figures of it were ever recorded (both in `signoff/pending`), and passed its other 28 checks.
 
 Release 2.1 keeps the base and the B stepping of release 2.0 as they were: its routed DEFs and netlists of both levels and both revisions, and the B partition's abstract and Liberty views that the derivative reads, are byte for byte those of release 2.0's build, and every one of their figures equals release 2.0's. Release 2.0 stays at commit 4ce667a (`runs/release_2_0.rst`). The own check of the timing views' corners (`make own-view-corners`) came after the release commit, at 0774393, and passed on the release build's views.
 
@@ -109,7 +109,7 @@ The derivative's figures come from r3 (`runs/derivative_route.rst`), which the r
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (release bars not run) | `runs/derivative_rf.rst` (p6) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone (28 checks passed), setup listed as pending | `runs/derivative_rf.rst` (x6) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone in x6 (28 checks passed), setup listed as pending; in release 2.1.1's run on `slack` and `record`, which has no recorded figures (both pending) | `runs/derivative_rf.rst` (x6), `runs/release_2_1_1.rst` |
 | `core_clk` 900 MHz setup, SS, 5% OCV, 35 ps | slack >= 0 | partition +65.0 ps, top -17.3 ps in the functional mode on the scan chain into `u_part3` (pending, shift passes), flat +3.6 ps | sign-off `slack`; own flat timing |
 | Hold, 8 ps, fast corner | slack >= 0 | partition +3.8 ps, top +1.1 ps, flat +4.1 ps | same |
 | Partition die | at most 19,700 um2 | 113.89 x 169.83 um, 19,341 um2; 54.4% at detailed placement | sign-off `goals`; floorplan check |
@@ -184,7 +184,7 @@ The B stepping's bench adds `drain_turn` (a drain slot after every four blend sl
 - Flat timing now takes the top's port budgets from the mean over the top's own registers, as the top's sign-off does (constraints note). Release 2.0's figures (+3.5 and +2.2 ps flat) were read with the earlier mean over both levels' registers, and read the same with the new one. The base's input delay cells stay held to the 35 ps that the earlier mean asked for, since the base's layout stays as released.
 - The derivative's hold rests on a 16 ps margin in its hold repair, because sign-off extracts the gated branch of the dispatch pin stage about 14 ps later than the flow. Its worst hold end reads +10.7 ps at sign-off.
 - The derivative's IR drop passes because its rows stand 17 M6 pitches apart, so that the point where the sign-off's analysis feeds each north partition lies beside an M6 pair, as it does in the base. With a 10 um channel the north row read 2.36% and 2.69% (runs/derivative_route.rst). A partition's real current is spread over its area, which the analysis does not model.
-- The derivative with register-file park stores is not signed off. Its top misses the functional mode's setup check on the scan chain from `scan_in[60]` on the west edge into `u_part3`, about 400 um away, which sign-off reads 26 ps later than the flow (pending row). The chain carries data only in shift, where the shift mode passes, but the kit's scan flops check their scan input at the functional period too. Its top's whole run on the RTL of 2e15bd5 follows its partition's.
+- The derivative with register-file park stores is not signed off. Its top misses the functional mode's setup check on the scan chain from `scan_in[60]` on the west edge into `u_part3`, about 400 um away, which sign-off reads 26 ps later than the flow (pending row). The chain carries data only in shift, where the shift mode passes, but the kit's scan flops check their scan input at the functional period too. Its top's whole run on the RTL of 2e15bd5 also fails `record`, because no figures of the top were ever kept.
 - Its partition draws 62.5 mW against the B partition's 42.6 mW, because the kit's view of each register file charges every edge of both its clocks, enabled or not. Gating the files' clocks is not done. Its IR drop passes with the partition's M5 straps at half the base's pitch, which takes 12% of the partition's M5 tracks.
 - Its park read path has +95 ps in the flow on the files' typical-only view, so a real file must keep its clock to output within about 330 ps at the slow corner (plan).
 - Its hold margins come from comparing the flow's timing with sign-off's (`make <level>-hold-correlation`): 4 ps in the partition and 7 ps at the top, and 17 ps for the partition's input delay cells, because sign-off's timer takes the port budgets from its own reference register at each corner. On the kept partition sign-off read register paths up to 5.0 ps worse than the flow, 1 ps more than the margin, and hold still passes at +3.8 ps.
